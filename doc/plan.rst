@@ -1,0 +1,522 @@
+Pochard-FDE plan
+================
+
+Pochard-FDE equalizes the eight single-carrier receive streams of a 60 GHz
+point-to-multipoint node. Each ADC sends 880 Msym/s of 8-bit I/Q in 512-symbol
+blocks, and each block ends in a 64-symbol Golay guard interval. A lane captures its
+ADC's forwarded-clock DDR bus, crosses to ``clk_core`` through an asynchronous FIFO,
+transforms each block, weights every bin with an MMSE weight, transforms back and
+tracks carrier phase before it hands 20-bit soft symbols to the demapper. A shared
+engine at the top forms the weights from each lane's channel-estimation spectrum.
+
+This document is the specification. Ports and registers are in the interface note
+(Pochard-FDE interface), and the Python reference model in ``model/`` is bit-exact
+to it.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+     - notes
+   * - top level
+     - ``fde_top``
+     - flat logic, eight lane instances, eight CE stores
+   * - hardened partition
+     - ``fde_lane``
+     - placed eight times (``u_lane0`` to ``u_lane7``), routes to M5
+   * - core clock
+     - ``clk_core``
+     - 941 ps, from the PLL pin on the south edge
+   * - forwarded clocks
+     - ``fclk0`` to ``fclk7``
+     - 2272 ps, DDR, on ports ``adc<k>_fclk``, named ``fclk`` inside the lane
+   * - scan clock
+     - ``scan_clk``
+     - 10 ns, shift mode only
+   * - modes
+     - ``func``, ``shift``
+     - shift holds ``test_mode`` and ``scan_en`` at 1
+
+Timing is closed at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5%
+OCV. Setup uncertainty is 28 ps (60 ps on fclk) and hold uncertainty 8 ps.
+
+In shift mode a mux at the top's clock root puts ``scan_clk`` on the clk_core trunk,
+and a mux inside each lane puts the lane's clk_core port on its fclk branch. Every
+register then shifts on one clock, and the top-level fclk route carries no mux.
+
+Sizing parameter
+----------------
+
+The transform word width ``W`` is the number of bits per rail in the FFT, the
+weighting and the IFFT. It is a package parameter (``fde_pkg::W``), so no instance
+overrides it. The requirements accept 9 to 11. Each delay SRAM word holds two complex
+samples (4W bits), so the 32x46 macro caps W at 11. We set W from the first
+synthesis (runs/, first synthesis record) and keep it at 10.
+
+Traffic model
+-------------
+
+The transmitter sends blocks of 512 symbols back to back. A data block carries 448
+data symbols followed by the guard. Symbol ``n`` of a block (``n`` = 0 to 511) is
+sent as ``s[n] = c[n] * j^n`` (pi/2 rotation). Data symbols take ``c`` from QPSK
+(rails +-1) or 16-QAM (rails +-1, +-3). Guard symbols are ``c[n] = g[n mod 64] *
+(1 + j)``, where ``g`` is the length-64 Golay sequence built as ``a0 = b0 = [1]``,
+``a(i+1) = a(i) ++ b(i)``, ``b(i+1) = a(i) ++ (-b(i))``, ``g = a6``.
+
+Two special blocks exist.
+
+- A channel-estimation (CE) block carries the known training spectrum ``X``. Its time
+  samples are the inverse DFT of ``X``. It has no guard, so it is not cyclic over its
+  own length; the error this leaves is small for channels much shorter than 64
+  symbols.
+- A training block is sent as the first block after each weight swap. All 512 of its
+  symbols follow the guard rule, ``c[n] = g[n mod 64] * (1 + j)``.
+
+The training spectrum is defined in FFT output order. For output position ``t``
+(bin ``rev9(t)``), ``X = (1 - 2 p[2t]) + j (1 - 2 p[2t+1])``, where ``p`` is the
+PRBS9 sequence ``x^9 + x^5 + 1``. A 9-bit register ``s`` starts at all ones, and
+step ``i`` (from 0) computes ``p[i] = s[8] xor s[4]`` and then ``s = {s[7:0], p[i]}``.
+
+Lane pipeline
+-------------
+
+A lane advances one sample per clk_core cycle while its FIFO has data. The ADC
+supplies 880 Msym/s against 1062.5 MHz, so 82.8% of cycles carry a sample. Only the
+SDF delay lines and stage counters advance on valid samples. Every other pipeline
+register runs each cycle with a valid bit, so a bubble costs no latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - storage
+   * - capture
+     - 16 rising and 16 falling capture flops, pair assembly, sample counter, start marks (fclk domain)
+     - flops
+   * - async FIFO
+     - 8 words of two samples and two mark bits (34 bits), Gray pointers, two-flop synchronizers, four-phase flush handshake
+     - flops
+   * - unpack and aligner
+     - one sample per cycle, even sample first. Starts on the next start mark, counts 512-sample blocks
+     - counters
+   * - FFT
+     - radix-2^3 single-path delay feedback (SDF), decimation in frequency, natural order in, bit-reversed out
+     - 128x64, 64x64, 32x46
+   * - CE capture
+     - writes the armed block's FFT output to the top's CE store, two positions per word
+     - none in lane
+   * - weighting
+     - ``Z = Wk * Y``, weights in FFT output order, two banks in ping-pong
+     - two 256x64
+   * - IFFT
+     - radix-2^3 SDF, decimation in time, bit-reversed in, natural order out, conjugate twiddles
+     - 32x46, 64x64, 128x64
+   * - phase tracker
+     - derotation, pi/2 removal, slicer, phase error, PI loop filter, NCO, phasor table
+     - flops, table
+   * - output FIFO
+     - 16 entries, one reserved for a block's last symbol
+     - flops
+
+Capture and crossing
+~~~~~~~~~~~~~~~~~~~~
+
+The rising edge of fclk captures the even sample of a pair and the falling edge the
+odd one. On the next rising edge the pair is written to the FIFO with its two mark
+bits. The sample counter counts samples (two per fclk cycle), is 24 bits wide and
+wraps. It is cleared by chip reset and by a capture restart, and by nothing else.
+
+A write of ``START_COUNT`` loads S into the fclk domain, where a toggle through a
+two-flop synchronizer qualifies the stable 24-bit value. Marks start when the counter
+equals S and then repeat every 512 samples (the counter's low 9 bits equal S's).
+A capture restart or a new S stops the marks until the counter equals S again, so
+after a restart no mark is made until ``START_COUNT`` has been written.
+
+The count is defined at the pins. If fclk is stopped while the chip reset or a
+capture restart request arrives, the pair whose even sample is captured on the third
+rising edge of fclk after it starts again gets count 0 (two edges pass the two-flop
+synchronizer). The testbench relies on this rule to place S.
+
+The read side takes a word when the synchronized write pointer shows one, and
+unpacks it over two consecutive cycles. The aligner waits for a marked sample, then
+numbers samples 0 to 511 within each block. It starts only after reset, enable or a
+capture restart. A running aligner counts and ignores marks.
+
+A capture restart flushes both pointers by a four-phase handshake. The core side
+raises its request, clears its read pointer and stops reading. The fclk side sees
+the request, clears its write pointer and the counter, stops writing and raises
+its acknowledge. The core side waits for the acknowledge and for a synchronized
+write pointer of zero, then drops its request. The fclk side drops the acknowledge
+and resumes writing, and the core side resumes reading when it sees the acknowledge
+fall.
+
+FFT
+~~~
+
+The 512-point FFT has nine radix-2 SDF stages with delays 256, 128, 64, 32, 16, 8, 4,
+2 and 1, grouped by three. Stage ``s`` (1 to 9) has delay ``D = 2^(9-s)``. In each
+block of ``2D`` samples at its input, the first ``D`` go into the delay and the delay
+output leaves. In the second ``D`` the butterfly forms ``a + b`` (leaves) and
+``a - b`` (into the delay), ``a`` from the delay and ``b`` the input. Delays of 256,
+128 and 64 samples are SRAMs, the rest flops.
+
+Between stages the stream is multiplied by a factor that depends on the position
+``t`` (0 to 511) of the sample within the block at that point, and on ``M``, the
+size of the group (512 for stages 1 to 3, 64 for 4 to 6, 8 for 7 to 9). Write
+``u = t mod M`` and let ``b1``, ``b2`` and ``b3`` be the bits of ``u`` of weight
+``M/2``, ``M/4`` and ``M/8``, and ``r = u mod (M/8)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after stage
+     - factor
+   * - 1st of a group (1, 4, 7)
+     - ``-j`` if ``b1 = 1`` and ``b2 = 1``, else 1
+   * - 2nd of a group (2, 5, 8)
+     - ``W8^(b1 + 2 b2)`` if ``b3 = 1``, else 1
+   * - 3rd of a group (3, 6)
+     - ``W_M^(r * (b1 + 2 b2 + 4 b3))``
+   * - 9
+     - none
+
+``W_N^e = exp(-j 2 pi e / N)``. ``W8^2 = -j`` is a trivial rotation, ``W8^1`` and
+``W8^3`` use the constant multiplier, and the general twiddle after stages 3 and 6 uses
+the twiddle table with exponent ``e * 512 / M``. The output order is bit-reversed:
+output position ``t`` holds bin ``rev9(t)``.
+
+IFFT
+~~~~
+
+The IFFT has nine radix-2 SDF stages of decimation in time with delays 1, 2, 4, 8,
+16, 32, 64, 128 and 256. Stage ``s`` has delay ``h = 2^(s-1)``. The input comes in
+FFT output order. In each block of ``2h`` samples at its input, the first ``h`` go
+into the delay and the delay output leaves. In the second ``h`` the input is first
+multiplied by the stage factor ``f``, then the butterfly forms ``a + f b`` (leaves)
+and ``a - f b`` (into the delay). The factors are conjugates of the DIT twiddles, and
+the general twiddles between groups are applied to the whole stream.
+
+Write ``h0`` for the first delay of the stage's group (1, 8 or 64) and ``p`` for the
+position of the sample (0 to 511) at that point. ``j1`` and ``j2`` are the bits of
+``p`` of weight ``h0`` and ``2 h0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - factor
+   * - 1st stage of a group (1, 4, 7)
+     - 1
+   * - 2nd stage of a group (2, 5, 8)
+     - ``+j`` if ``j1 = 1``, else 1
+   * - 3rd stage of a group (3, 6, 9)
+     - ``W8^-(j1 + 2 j2)``
+   * - before stages 4 and 7, on every sample
+     - ``W_(8 h0)^-(q * rev3(m))``, with ``q = p mod h0`` and ``m = (p / h0) mod 8`` for the next group's ``h0``
+
+The output leaves in natural order and is the unnormalized inverse DFT, scaled by
+the stage shifts.
+
+Datapath arithmetic
+~~~~~~~~~~~~~~~~~~~
+
+All values are two's complement. ``sat_n(v)`` clamps to ``[-2^(n-1), 2^(n-1)-1]``,
+and ``rnd_k(v) = (v + 2^(k-1)) >> k`` with an arithmetic shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - definition
+   * - FFT input
+     - ``x = sample * 2^(W-8)`` on each rail
+   * - butterfly
+     - ``a + b`` and ``a - b`` on W+1 bits, then ``sat_W(rnd_1(v))`` if the stage's shift bit is set, else ``sat_W(v)``
+   * - ``-j``, ``+j``
+     - ``(re, im) * -j = (im, -re)``, ``(re, im) * j = (-im, re)``, each negation saturated to W bits
+   * - ``W8^1``, ``W8^-1``
+     - ``W8^1``: ``re' = c(re + im)``, ``im' = c(im - re)``. ``W8^-1``: ``re' = c(re - im)``, ``im' = c(re + im)``
+   * - ``W8^3``, ``W8^-3``
+     - ``W8^3``: ``re' = c(im - re)``, ``im' = c(-re - im)``. ``W8^-3``: ``re' = c(-re - im)``, ``im' = c(re - im)``
+   * - constant multiplier
+     - ``c(v) = sat_W(rnd_8(181 v))``, with ``v`` on W+1 bits
+   * - twiddle table
+     - for ``e = 128 q + i`` (``i`` below 128): ``C = round(2048 cos(2 pi i / 512))`` and ``S = round(-2048 sin(2 pi i / 512))``, each clamped to [-2047, 2047], then ``(C, S)`` is turned by ``q`` quarter turns: ``q = 1`` gives ``(S, -C)``, ``q = 2`` gives ``(-C, -S)``, ``q = 3`` gives ``(-S, C)``. The conjugate negates S after the turn
+   * - general twiddle
+     - ``re' = sat_W(rnd_11(re C - im S))``, ``im' = sat_W(rnd_11(re S + im C))``
+   * - weighting
+     - ``Zr = sat_W(rnd_13(Yr Wr - Yi Wi))``, ``Zi = sat_W(rnd_13(Yr Wi + Yi Wr))``, with 16-bit weight rails
+   * - lane output
+     - the tracker's W-bit rails as 10 bits: unchanged for W = 10, ``v * 2`` for W = 9, ``sat_10(rnd_1(v))`` for W = 11
+
+``round`` is to nearest, halves away from zero. While no weights are valid (from
+reset or lane reset until the first swap), the weighting outputs zero.
+
+Weight engine
+~~~~~~~~~~~~~
+
+For each output position ``t`` of a captured block, with ``Y`` the captured FFT
+output and ``X`` the training spectrum value at ``t`` (rails +-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - definition
+   * - estimate
+     - ``Hr = Yr Xr + Yi Xi``, ``Hi = Yi Xr - Yr Xi`` (W+1 bits)
+   * - denominator
+     - ``den = min(Hr^2 + Hi^2 + NOISE_VAR, 2^24 - 1)``. If ``den = 0`` the weight is 0
+   * - normalization
+     - ``lz`` = leading zeros of ``den`` in 24 bits, ``m = den << lz`` (24 bits)
+   * - seed
+     - ``i = m[22:16]``, ``r0 = floor(2^23 / (128 + i + 0.5) + 0.5)`` (equal to ``round(2^16 * 128 / (128 + i + 0.5))``)
+   * - Newton step
+     - ``t1 = (m * r0) >> 23``, ``e1 = 2^17 - t1``, ``r1 = (r0 * e1) >> 16``
+   * - weight
+     - ``sh = 39 - Q - lz`` with ``Q = WEIGHT_SHIFT``. ``Wr = sat_16(rnd_sh(Hr r1))``, ``Wi = sat_16(rnd_sh(-Hi r1))`` for ``sh`` above 0, and ``sat_16(v << -sh)`` otherwise
+
+The weight approximates ``conj(H) * 2^Q / (|H|^2 + NOISE_VAR)``. Weights are written
+in output-position order, two per word. The engine serves one bin per cycle and
+completes a lane in at most 520 cycles from the start of its service.
+
+Phase tracker
+~~~~~~~~~~~~~
+
+The tracker works on symbols ``k`` in arrival order. Symbol ``k`` is derotated by the
+phasor that symbol ``k - 4`` produced. The loop holds four registers (derotator,
+phase error, loop filter with NCO, phasor table), so the phasor of symbol ``k - 4``
+is ready when ``k`` arrives back to back. The read side delivers samples in pairs
+with at most two idle cycles in any two gaps between pairs, so four symbols span at
+most six cycles and the phasor is applied within six cycles of its symbol's
+derotator input (requirement item 10). A bubble makes the phasor wait, and never
+changes which phasor is applied, so the output does not depend on where the bubbles
+fall.
+
+For symbol ``k`` at position ``n`` of its block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - definition
+   * - phasor
+     - ``i = ((theta + 128) >> 8) mod 256``, ``pc = round(2047 cos(2 pi i / 256))``, ``ps = round(2047 sin(2 pi i / 256))``, from ``theta`` after symbol ``k - 4``
+   * - derotation
+     - ``ur = sat_W(rnd_11(zr pc + zi ps))``, ``ui = sat_W(rnd_11(zi pc - zr ps))``
+   * - pi/2 removal
+     - ``v = u * (-j)^(n mod 4)``, negations saturated
+   * - reference
+     - known symbols: ``d = g[n mod 64] * (1 + j)``. Data symbols: QPSK ``dr = +1`` if ``vr >= 0`` else ``-1``. 16-QAM with unit ``a``: ``dr = +3`` if ``vr >= 2a``, ``+1`` if ``0 <= vr < 2a``, ``-1`` if ``-2a <= vr < 0``, ``-3`` below. ``di`` likewise
+   * - phase error
+     - ``e = vi dr - vr di``
+   * - loop filter
+     - ``P = sat_24(e * 2^KP)``, ``I = sat_24(I + e * 2^KI)``
+   * - NCO
+     - ``theta = (theta + ((P + I) >> 8)) mod 2^16``
+
+Block kinds at the tracker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - known symbols
+     - loop
+     - delivered
+   * - data
+     - positions 448 to 511
+     - runs
+     - positions 0 to 447, after the first training block since reset
+   * - training (first block after a swap)
+     - all 512
+     - ``theta`` and ``I`` set to 0 at its start, so that its symbols 0 to 3 use the phasor of ``theta = 0``. Updates from symbols before it are discarded
+     - no
+   * - hold (a block armed as CE, captured or refused)
+     - none
+     - runs with ``e = 0``, so the NCO keeps its frequency
+     - no
+
+The weighting tags each block at its input (training after a swap, hold for an armed
+CE block) and the tag follows the block to the tracker through a small queue. Chip
+reset and lane reset clear the loop state. A capture restart keeps it.
+
+Output
+~~~~~~
+
+The output FIFO and its drop rule are in the interface note. ``sym_data`` is
+``{vr, vi}`` in 10 bits each. Latency is measured with ``sym_ready`` high.
+
+Block numbering and arming
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each unit counts its own output positions and block numbers, started by its first
+output built from real samples. Nothing built from delay memory that was never
+written is valid. CE capture acts on the block at the FFT output, a swap on the block
+at the weighting input, and the block kinds on the block at the tracker. One
+reservation per lane covers its CE store and inactive weight bank from the start of a
+capture until the swap. The outcomes of every meeting of requests are in the
+interface note.
+
+SDF delays in SRAM
+~~~~~~~~~~~~~~~~~~
+
+A delay line of ``D`` samples in a two-port SRAM holds two samples per word, so it
+uses about ``D/2`` words less the samples held in its own pipeline registers; the
+registers around the macro count toward ``D``. A word is read one sample period ahead
+of use. Every macro input comes from a register, and every output goes to a register
+through at most a 2:1 mux. The register after a macro loads on the cycle after every
+read, whether or not a sample is valid then, because the macro's output is not held
+(our own SRAM models drive X after a cycle without a read). A read and a write of the
+same address in one cycle never happen.
+
+Latency budget
+--------------
+
+The IFFT's first output of block ``b`` needs all 512 FFT outputs of ``b``, and the
+last of those leaves the FFT as sample 510 of block ``b+1`` enters. That structural
+part is 511 sample periods, or 617.0 clk_core cycles after the last sample of ``b``
+reaches the pins at 1.2074 cycles per sample. Requirement item 10 allows 700 cycles,
+so everything else has 83.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cycles (budget)
+   * - capture, FIFO write, pointer synchronizer, read, unpack
+     - 8
+   * - FFT pipeline registers outside the delay lines
+     - 28
+   * - weighting (bank read, complex multiply, rounding)
+     - 6
+   * - IFFT pipeline registers outside the delay lines
+     - 28
+   * - tracker to output register
+     - 5
+   * - output FIFO and port register
+     - 2
+   * - total against 83
+     - 77
+
+The testbench measures the total (``FIGURE latency_cycles``) from the fclk edge that
+carries sample 511 of a block at the pins to the first ``sym_valid`` of that block.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - clock root
+     - ``clk_core`` pin buffer, scan mux, then a placed buffered H-tree along the south band to each lane's clk_core port
+   * - reset
+     - ``rst_n`` synchronizer for clk_core, registered and pipelined to the top's flops, sent to each lane's ``rst_n``. Soft resets reach the lanes as ``ctl_lane_reset``
+   * - config decoder
+     - ``cfg_*`` packets in, register writes and reads, ``sts_*`` responses out
+   * - lane registers
+     - per-lane ``ctl_*`` fields, sticky status
+   * - CE store
+     - one 256x64 per lane, written by that lane's ``ce_*`` port, read by the engine
+   * - weight engine
+     - one bin per cycle, serves waiting lanes round robin, writes the lane's inactive bank through its ``wt_*`` port
+   * - band bus
+     - pipelined address, read data and weight buses along the band, one register stage per lane slice
+
+With all eight lanes capturing the same block, the engine starts the last lane at
+most ``7 * 520`` cycles after the captures end and completes it 520 cycles later,
+4,160 cycles or 6.8 blocks after the end of its CE block at the FFT output.
+
+Ports
+-----
+
+Ports and their protocols are in the interface note. Port budgets are 380 ps either
+side of each fclk edge at the pins for ADC data, 330 ps on ``sym*`` and 470 ps on
+``cfg*``, ``sts*`` and the other functional pins, against the mean clock arrival.
+Every port has a buffer at the pin. Every port has 3 ns each way in shift mode.
+
+Floorplan
+---------
+
+Est. per lane: 30,000 cells at about 0.12 um2 with scan, 3,600 um2, plus 2,639 um2 of
+SRAM. At 52% that is a lane of about 12,000 um2, drawn as 64 x 188 um. The top holds
+16,000 cells (1,900 um2) and eight 256x64 macros (5,618 um2) in a south band of
+48 um. The first synthesis replaces these estimates (runs/).
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place (est.)
+   * - die
+     - about 606 x 240 um, 5:2, fixed at RTL freeze
+   * - south band
+     - y 0 to 48 um, full width: slices of the top per lane, CE stores upright (R0 or MY, pins facing the band logic), engine beside and above the keep-out, config decoder at the west end
+   * - PLL keep-out
+     - 40 x 30 um on the south edge, x 303 to 343 (centred 20 um right of the die centre), no cell and no wire on any layer. Lane 4's CE store sits east of it
+   * - lanes
+     - one row from y = 50 um to 2 um below the north edge, lane k at x = 5 + 76k, 12 um channels, 5 um side margins, R0
+   * - ADC pins
+     - under each lane's ADC ports, except lane 4's, which sit east of the keep-out. One buffer of the same cell at every ADC pin, fclk included, in a row by the pins, and each lane's 17 nets routed as a matched bundle
+
+Inside a lane the data flows south to north. Capture, FIFO and the port registers
+sit along the south edge. SRAMs stand on the two long edges with pins facing the
+logic (MY on the west edge). The FFT macros are low on the west edge, the IFFT macros
+high on the west edge, and the weight banks mid-height on the east edge. Tracker and
+output FIFO sit under the north edge. Macros sit flush with the lane's core edge so
+that no short row loses its taps.
+
+Clocks, power and test
+----------------------
+
+- clk_core: insertion at most 590 ps, budgeted as 260 ps from the pin (buffer, scan
+  mux, trunk) to each lane's clk_core port and 290 ps in the lane, with 40 ps spare.
+  The top's registers and CE stores hang on local trees balanced to the lanes' mean
+  arrival within 50 ps, because skew across partitions must stay within 100 ps.
+- fclk: at most 350 ps pin to capture flop. The 32 capture flops hang on a shallow
+  branch next to the lane's ports, and each data bit is delay-matched to it.
+  Clock-to-data skew at each capture flop is within 50 ps, of which the top-level
+  route contributes at most 15 ps.
+- Clock gates (ICG behind a wrapper) sit at each lane root (lane enable), on the
+  engine and on the CE and weight-load logic. Their test enable follows ``scan_en``.
+  The lane's enable and reset port registers sit on the ungated clock, and the lane
+  gate is open while the lane enters and leaves reset (interface note, lane reset).
+- Grid: lanes carry M5 straps as power pins. The top adds M6 and M7 straps and joins
+  the lanes' M5 in macro grids. Static IR drop is 1.0% in the lane and 2.0% at the
+  top, 3% together, with 4 mW per 256x64 and 2.5 mW per two-port SRAM. The top is fed
+  over its M7 straps, which the chip grid joins from above.
+- Vt: RVT and LVT first, SLVT at most 35% of cells in each level.
+- Scan: SDFH flops, four chains per lane and four at the top, each at most 1,500
+  flops, stitched by location. Reset synchronizers and the first stage of every
+  synchronizer stay off the chains, and a lockup latch sits where a chain changes
+  clock branch.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously and each domain leaves reset on its own clock. Core
+flops use the synchronized reset synchronously, since the scan flops have no reset
+pin. No port accepts a transfer while the logic behind it is in reset. The fclk
+domain has two resets, both synchronized to fclk: the chip reset, which alone clears
+the sample counter and S, and the lane reset (chip reset, lane reset, disable), which
+holds the capture and FIFO write side. Lane reset, disable and capture restart are
+specified in the interface note.
+
+Verification
+------------
+
+The reference model (``model/``) is bit-exact to this document. It generates
+stimulus and expected outputs into ``tests/cases/`` for the self-checking top-level
+testbench, which tests the lanes where they stand. Its workload runs all eight lanes
+at 880 Msym/s through a multipath channel with phase noise and prints
+``FIGURE sustained_msps`` and ``FIGURE latency_cycles``. The same stimulus runs at
+several fclk phases and with a frequency offset, and must give the same symbols.
+The model also checks its own decisions against the transmitted symbols, so that a
+defect of the algorithm cannot hide behind bit-exact agreement.
