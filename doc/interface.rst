@@ -136,9 +136,10 @@ lane's status. If any symbol of a block is delivered, its last symbol is deliver
 so a delivered block always ends with ``sym<k>_last``, possibly short. A block of
 which no symbol is accepted is absent from the stream.
 
-A lane reset or disable ends a block early. The symbols already in the output FIFO
-are discarded, ``sym<k>_valid`` falls in the next cycle, the cut block is not closed
-by ``sym<k>_last``, and ``block_cut`` is set in status if a block was open.
+A lane reset, a disable or a capture restart ends a block early. The symbols already
+in the output FIFO are discarded, ``sym<k>_valid`` falls in the next cycle, the cut
+block is not closed by ``sym<k>_last``, and ``block_cut`` is set in status if a block
+was open.
 
 Configuration packets
 ---------------------
@@ -302,7 +303,8 @@ Lane registers, at base ``0x0100 + 0x0010 * k``:
      - [15:0] block number at the phase tracker
 
 Writing 1 to a sticky bit of ``STATUS`` clears it. An event in the same cycle as
-the clearing write sets the bit again.
+the clearing write sets the bit again. Bits outside the listed fields read 0, and a
+write to a read-only register is answered as a write and has no effect.
 
 Lane state and its outcomes
 ---------------------------
@@ -372,8 +374,9 @@ tracker's loop state are kept, so the first block that starts after the new mark
 delivered.
 
 Chip reset (``rst_n``) clears everything, the sample counter included. Each clock
-domain leaves reset on its own clock. ``fclk<k>`` must run for 4 cycles during reset
-for the lane's fclk domain to leave it.
+domain leaves reset on its own clock. The lane's fclk domain enters reset at once,
+with or without fclk, and leaves it two rising fclk edges after the release reaches
+it (the count rule of the plan, section "Capture and crossing").
 
 Lane partition ports
 --------------------

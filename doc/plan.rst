@@ -71,8 +71,10 @@ Two special blocks exist.
 
 - A channel-estimation (CE) block carries the known training spectrum ``X``. Its time
   samples are the inverse DFT of ``X``. It has no guard, so it is not cyclic over its
-  own length; the error this leaves is small for channels much shorter than 64
-  symbols.
+  own length. The estimate error this leaves grows with the delay spread: the model
+  measured about -24 dB with taps at delays 0, 2, 5 and 9, and -14 dB with taps out
+  to 11 holding 35% of the power, so the design assumes channels whose power beyond
+  the main tap stays within about 10 symbols.
 - A training block is sent as the first block after each weight swap. All 512 of its
   symbols follow the guard rule, ``c[n] = g[n mod 64] * (1 + j)``.
 
@@ -248,7 +250,7 @@ and ``rnd_k(v) = (v + 2^(k-1)) >> k`` with an arithmetic shift.
    * - twiddle table
      - for ``e = 128 q + i`` (``i`` below 128): ``C = round(2048 cos(2 pi i / 512))`` and ``S = round(-2048 sin(2 pi i / 512))``, each clamped to [-2047, 2047], then ``(C, S)`` is turned by ``q`` quarter turns: ``q = 1`` gives ``(S, -C)``, ``q = 2`` gives ``(-C, -S)``, ``q = 3`` gives ``(-S, C)``. The conjugate negates S after the turn
    * - general twiddle
-     - ``re' = sat_W(rnd_11(re C - im S))``, ``im' = sat_W(rnd_11(re S + im C))``
+     - ``re' = sat_W(rnd_11(re C - im S))``, ``im' = sat_W(rnd_11(re S + im C))``, applied to every sample, so exponent 0 multiplies by 2047/2048
    * - weighting
      - ``Zr = sat_W(rnd_13(Yr Wr - Yi Wi))``, ``Zi = sat_W(rnd_13(Yr Wi + Yi Wr))``, with 16-bit weight rails
    * - lane output
@@ -269,7 +271,7 @@ output and ``X`` the training spectrum value at ``t`` (rails +-1):
    * - step
      - definition
    * - estimate
-     - ``Hr = Yr Xr + Yi Xi``, ``Hi = Yi Xr - Yr Xi`` (W+1 bits)
+     - ``Hr = sat_(W+1)(Yr Xr + Yi Xi)``, ``Hi = sat_(W+1)(Yi Xr - Yr Xi)``
    * - denominator
      - ``den = min(Hr^2 + Hi^2 + NOISE_VAR, 2^24 - 1)``. If ``den = 0`` the weight is 0
    * - normalization

@@ -1,0 +1,113 @@
+Pochard-FDE design review
+=========================
+
+The plan was reviewed against the requirements before design work, by reviewers who
+had no part in it, each case worked through step by step. A second reading of the
+plan and the requirements added cases S1 to S6. Every fault below was fixed in the
+plan without easing a requirement, and each has a test or run. Test names are the
+testbench runs (``+test=NAME``) or the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Loop registers that ran every cycle put the phasor of symbol n on n+4, n+5 or n+6 depending on where the FIFO's bubbles fell, so the same samples at another fclk phase gave other symbols and no sample-level model could be bit-exact
+     - high
+     - The loop is defined in symbols. Symbol k uses the phasor made by symbol k-4, waiting in a short queue when a bubble delays k
+     - ``phases``: the workload stimulus at other fclk phases and +100 ppm gives the model's symbols
+   * - R2
+     - After enable, the first 1,022 samples drove outputs built from never-written delay SRAM, and the one block count at the aligner was two blocks ahead of the FFT output
+     - high
+     - Each unit counts its own output blocks from its first real output, nothing built from unwritten memory is valid, and CE capture, swap and block kinds act at their own units
+     - ``enable_mid`` (X-filled SRAM models), four-state reset run
+   * - R3
+     - A block offset counted from the enable write, so the same offset gave another block phase on each enable
+     - high
+     - A free-running fclk sample counter and a start count S define the block phase, and the fclk side marks the start sample
+     - ``enable_mid``: two enables at different cycle offsets with the same S give the same symbols
+   * - R4
+     - ``sym_ready`` low for 20 cycles overflowed the 16-entry output FIFO with no defined outcome
+     - high
+     - Up to 16 low cycles are lossless, later symbols are dropped with a sticky bit, and a reserved entry keeps ``sym_last`` on every delivered block
+     - ``ready_stall``: 16, 17 and 100 cycles, at a block's first symbol and mid-block
+   * - R5
+     - A word read one sample ahead was lost when a bubble followed the read, because the register after the macro loaded only on valid
+     - high
+     - The register after each macro loads on the cycle after every read. Own SRAM models drive X without a read and overwrite on write
+     - ``workload`` with the FIFO's natural bubbles, unit benches of the transforms with random bubbles and X checks
+   * - R6
+     - A lane disabled at reset had its root gate closed, so its flops never reset and its enable register could never capture a later enable
+     - high
+     - Enable and reset port registers on the ungated clock, and the gate open while the lane enters and leaves reset
+     - ``disabled_reset``, four-state reset run with one lane disabled
+   * - R7
+     - With eight CE blocks at once, a second CE on lane 7 overwrote the first unread, and a CE between load complete and swap overwrote loaded weights
+     - high
+     - One reservation per lane from the start of a capture until the swap, a refused CE sets a sticky bit, and the worst-case weight latency is stated
+     - ``ce_race``
+   * - R8
+     - A lane soft reset in mid-load left the engine writing a bank the lane used, left stale arming at the top and cut the demapper's block without a definition
+     - high
+     - The lane reset clears the lane's state at the top, a cut block is not closed and sets a status bit, and the lane restarts at its next start mark
+     - ``lane_reset``: reset mid-block during a load, then an arm and a write in the first cycle after release
+   * - R9
+     - A capture restart reset only the write pointer, so the read side saw 10 words in an 8-word FIFO, and the aligner kept its old count
+     - high
+     - Both pointers are flushed by a four-phase handshake, blocks in flight are dropped and the aligner waits for the next mark
+     - ``restart``: fclk stopped 2 us mid-block, and a restart with 1,000 samples lost
+   * - R10
+     - Lane registers saw clk_core about 280 ps after the top's registers, against the 100 ps limit across partitions
+     - high
+     - 260 ps to each lane port and 290 ps in the lane, with the top's registers and CE stores balanced to the lanes' mean arrival within 50 ps
+     - flat timing and the item 5 table for all eight placements at SS and FF (after clock tree synthesis)
+   * - R11
+     - The 16.72 x 42 um CE SRAM did not fit the 40 um band and could not be rotated, and lane 4's slice was taken by the keep-out
+     - high
+     - 48 um band, CE stores upright with pins to the band logic, lane 4's east of the keep-out, outline about 606 x 240 um
+     - floorplan check in CI, top placement
+   * - R12
+     - ADC, clk_core and sym routes were bare wires, against the rule of a buffer at each switching port
+     - medium
+     - One buffer of the same cell at every ADC pin, fclk included, in a row, and buffers at every other port
+     - ``signoff run --only timing`` at the top, item 4 table (after routing)
+   * - R13
+     - The SRAMs draw 216 mW and the top carries all lane current, yet the drop was split 1.5% each
+     - medium
+     - Lane 1.0%, top 2.0%, the top fed over its M7 straps
+     - IR check at each level (after routing)
+   * - S1
+     - The first data block after a swap was derotated with the phase tracked under the old weights, up to 180 degrees away with a 1 ppm carrier offset, and a new station starts from an unrelated phase
+     - high
+     - The first block after each swap is a training block of known symbols. The tracker clears its state there, acquires on it and does not deliver it. CE blocks are held with the loop coasting
+     - ``training``, with the model's decisions checked against the transmitted symbols
+   * - S2
+     - Six loop registers with the phasor of symbol k-6 span 7 or 8 cycles at 82.8% occupancy, against the six-cycle limit of item 10
+     - high
+     - Four loop registers and the phasor of symbol k-4, which spans at most six cycles with the FIFO's read pattern
+     - tracker unit bench assertion on the measured span, ``workload``
+   * - S3
+     - Disabling a running lane kept ``sym_valid`` high on a stopped clock and left the read pointer and the aligner's count stale for the next enable
+     - high
+     - Disable performs a lane reset before the gate closes, and the aligner waits for a new mark after enable
+     - ``enable_mid``, ``disabled_reset``
+   * - S4
+     - Capture restart and lane reset cleared the sample counter, so S marked the wrong samples if the ADC framing continued
+     - high
+     - The chip reset reaches the lane apart from the soft resets, and only it and the restart clear the counter. After a restart no mark is made until S is written again
+     - ``restart``, ``lane_reset``
+   * - S5
+     - The top's IR-drop run counted only the CE stores, not the current of the lanes' SRAMs and logic that flows through the top's straps
+     - medium
+     - Each lane instance is loaded at the top with its own run's full power, SRAMs included, and the 2.0% limit is kept
+     - IR check at the top (after routing)
+   * - S6
+     - A CE capture could start between the release of the CE store and the lock of the loaded bank, so a swap activated weights mixed from two captures
+     - high
+     - One reservation per lane covers both from the start of a capture until the swap
+     - ``ce_race``

@@ -1,0 +1,1146 @@
+import argparse
+import os
+import sys
+import time
+
+import numpy as np
+
+import channel as ch
+import fde_model as fm
+import lane as ln
+import scenario as sc
+import selftest
+
+N = fm.N
+CLK = ln.CLK_CORE_NS
+SER_LIMIT = 1e-3
+
+ADC_RMS = 32.0
+TAP_DELAYS = [0, 2, 5, 9]
+TAP_POWERS = [1.0, 0.1, 0.03, 0.01]
+
+
+# LANE SETTINGS
+
+def settings_for(qam16):
+    if qam16:
+        track = fm.TrackerConfig(qam16=True, kp=9, ki=3, unit=40)
+    else:
+        track = fm.TrackerConfig(qam16=False, kp=10, ki=4, unit=128)
+    return ln.LaneSettings(fft_shift=0x155, ifft_shift=0x154, track=track, noise_var=100, weight_shift=20)
+
+
+def make_stream(seed, qam16, first_block, block_count, cfo=2e-5, phase_noise=0.002, snr_db=32.0):
+    rng = np.random.default_rng(seed)
+    taps = ch.random_taps(rng, TAP_DELAYS, TAP_POWERS)
+    amplitude = ADC_RMS / (np.sqrt(5.0) if qam16 else 1.0)
+    transmitter = ch.Transmitter(seed + 1, qam16, amplitude, ADC_RMS)
+    channel = ch.Channel(seed + 2, taps, cfo, phase_noise, snr_db, phase=2 * np.pi * rng.random())
+    return sc.AirStream(transmitter, channel, first_block, block_count)
+
+
+class Lane:
+    def __init__(self, lane, qam16, phase_ps, start_count, block_count, seed, ppm=0.0, **stream_args):
+        self.lane = lane
+        self.settings = settings_for(qam16)
+        self.run = sc.LaneRun(lane, self.settings, phase_ps, ppm)
+        self.zero_line = 4
+        self.start_count = start_count
+        self.block0_line = start_count + self.zero_line
+        self.lead = self.block0_line // N + 2
+        self.stream = make_stream(seed, qam16, 0, self.lead + block_count + 3, **stream_args)
+        first_air = self.lead * N - self.block0_line
+        self.run.add_source(0, (self.lead + block_count + 3) * N, self.stream, first_air)
+        self.origin = self.lead
+
+    # block j is counted from the air block of the first block 0
+    def line(self, block, position=0):
+        air = (self.origin + block) * N
+        for first_line, count, stream, first_air in reversed(self.run.sources):
+            if first_air <= air < first_air + count:
+                return first_line + air - first_air + position
+        raise ValueError("lane %d block %d is not in its file" % (self.lane, block))
+
+    def count_of(self, block):
+        return self.line(block) - self.zero_line
+
+    def air(self, block):
+        return self.origin + block
+
+    def t_pin(self, block, position=0):
+        return self.run.t_line(self.line(block, position))
+
+    def t_fft(self, block, position=0):
+        return self.run.t_fft(self.line(block), position)
+
+    def t_tracker(self, block, position=0):
+        return self.run.t_tracker(self.line(block), position)
+
+    def stop(self, time_ns):
+        return self.run.clock.stop(time_ns)
+
+    def resume(self, last_line, time_ns, lost=0, new_count=False):
+        next_line = last_line + 1
+        stream, air = self.run.air_of_line(next_line)
+        first, count, _, first_air = self.run.sources[-1]
+        self.run.sources[-1] = (first, next_line - first, stream, first_air)
+        self.run.add_source(next_line, count - (next_line - first) - lost, stream, air + lost)
+        self.run.clock.resume(next_line, time_ns)
+        if new_count:
+            self.zero_line = next_line + 4
+        return next_line
+
+    def process(self, first, last, ce=(), swap=(), check=()):
+        for block in range(first, last + 1):
+            self.run.run_block(self.line(block), ce=block in ce, swap=block in swap, check=block in check)
+
+
+def end_window(holds):
+    earliest = max(lane.t_tracker(hold - 1, ch.DATA) + sc.TRACKER_SLACK_NS for lane, hold in holds)
+    latest = min(lane.t_tracker(hold + 1) for lane, hold in holds)
+    if latest - earliest < 2 * sc.MID_BLOCK_MARGIN_NS:
+        raise ln.MarginError("no common END window: %.0f to %.0f ns" % (earliest, latest))
+    return (earliest + latest) / 2
+
+
+def finish_lines(runs, end_time):
+    for run in runs:
+        last = run.clock.line_at(end_time) + 16
+        run.sources = [(first, min(count, last - first), stream, air)
+                       for first, count, stream, air in run.sources if first < last]
+
+
+def ser_line(name, runs):
+    errors = 0
+    total = 0
+    parts = []
+    for run in runs:
+        e, t = run.decision_errors()
+        errors += e
+        total += t
+        parts.append("%d:%d/%d" % (run.lane, e, t))
+    rate = errors / total if total else 0.0
+    print("  %s symbol errors %d of %d (SER %.2e)  %s" % (name, errors, total, rate, " ".join(parts)))
+    if total == 0 or rate > SER_LIMIT:
+        raise RuntimeError("%s: SER %.2e is above %.0e or nothing was checked" % (name, rate, SER_LIMIT))
+    return errors, total
+
+
+def base_params(lanes_by_index, blocks, latency_block, phases, ppm):
+    params = [("fclk_period_ps", ln.FCLK_PERIOD_PS)]
+    for k in range(8):
+        params.append(("fclk_phase_ps_%d" % k, phases[k]))
+    params.append(("fclk_ppm", ppm))
+    params.append(("blocks", blocks))
+    params.append(("latency_from_block", latency_block))
+    for k, lane in sorted(lanes_by_index.items()):
+        params.append(("start_count_%d" % k, lane.start_count))
+        params.append(("block0_line_%d" % k, lane.block0_line))
+    return params
+
+
+# WORKLOAD
+
+WORKLOAD_PHASES = [0, 271, 542, 813, 1084, 1355, 1626, 1897]
+PHASES_PHASES = [1500, 90, 2010, 700, 1250, 333, 1800, 1010]
+PHASES_PPM = 100
+
+
+def configure(events, time, lane, start_count, ce_block, swap_block):
+    base = sc.lane_base(lane.lane)
+    effect = 0.0
+    for addr, data in lane.settings.register_writes(lane.lane):
+        effect = events.write(time, addr, data)[1]
+    effect = events.write(time, base + sc.REG_START_COUNT, start_count)[1]
+    events.write(time, base + sc.REG_CE_BLOCK, ce_block)
+    events.write(time, base + sc.REG_SWAP_BLOCK, swap_block)
+    return effect
+
+
+def build_workload(phases, ppm, check_margins_only=False):
+    margins = sc.MarginLog("workload")
+    events = sc.Events()
+    swap = 10
+    last_data = 14
+    hold = last_data + 1
+    lanes = []
+    for k in range(8):
+        lanes.append(Lane(k, k >= 4, phases[k], 3800 + 17 * k, hold + 3, seed=100 + 10 * k, ppm=ppm))
+
+    # configuration, S loaded before the lanes leave reset
+    start_effect = 0.0
+    for lane in lanes:
+        start_effect = max(start_effect, configure(events, 0, lane, lane.start_count, 0, swap))
+    enable_time, enable_effect = events.write(0, sc.LANE_ENABLE, 0xFF)
+    arm_time = enable_effect + 300
+    arm_effect = 0.0
+    for lane in lanes:
+        base = sc.lane_base(lane.lane)
+        events.write(arm_time, base + sc.REG_CE_ARM, 1)
+        arm_effect = events.write(arm_time, base + sc.REG_SWAP_ARM, 1)[1]
+    for lane in lanes:
+        margins.before(start_effect, lane.t_pin(0), sc.MARGIN_NS, "start count: lane %d" % lane.lane)
+        margins.before(enable_effect, lane.t_pin(0), sc.MARGIN_NS, "enable before mark: lane %d" % lane.lane)
+        margins.before(arm_effect, lane.t_fft(0), sc.MARGIN_NS, "arm before CE block: lane %d" % lane.lane)
+
+    # weights of all eight lanes, then the swap
+    capture_end = max(lane.t_fft(0, N) + sc.FFT_SLACK_NS for lane in lanes)
+    load_bound = capture_end + 8 * sc.ENGINE_SERVICE * CLK
+    for lane in lanes:
+        margins.before(load_bound, lane.t_fft(swap), 300, "load before swap: lane %d" % lane.lane)
+
+    # hold block for the end of the run
+    rearm_time = max(lane.t_fft(0, N) for lane in lanes) + 500
+    rearm_effect = 0.0
+    for lane in lanes:
+        base = sc.lane_base(lane.lane)
+        events.write(rearm_time, base + sc.REG_CE_BLOCK, hold)
+        rearm_effect = events.write(rearm_time, base + sc.REG_CE_ARM, 1)[1]
+    for lane in lanes:
+        margins.before(rearm_effect, lane.t_fft(hold), sc.MARGIN_NS, "arm before CE block: lane %d end" % lane.lane)
+        margins.before(rearm_effect, lane.t_fft(swap), sc.MARGIN_NS, "swap arm untouched: lane %d" % lane.lane)
+
+    end_time = end_window([(lane, hold) for lane in lanes])
+    events.plain(end_time, "END")
+    if check_margins_only:
+        return margins
+
+    for lane in lanes:
+        lane.stream.set_kind(lane.air(0), "ce")
+        lane.stream.set_kind(lane.air(swap), "training")
+        lane.stream.render()
+        lane.process(0, hold, ce=(0, hold), swap=(swap,), check=range(swap + 1, last_data + 1))
+    finish_lines([lane.run for lane in lanes], end_time)
+    return lanes, events, margins, end_time
+
+
+def case_workload(root):
+    lanes, events, margins, end_time = build_workload(WORKLOAD_PHASES, 0)
+    alternative = build_workload(PHASES_PHASES, PHASES_PPM, check_margins_only=True)
+    ser_line("workload", [lane.run for lane in lanes])
+    params = base_params({lane.lane: lane for lane in lanes}, 16, 11, WORKLOAD_PHASES, 0)
+    readme = """Generated by model/gen_cases.py (case workload), do not edit.
+
+All eight lanes at 880 Msym/s, multipath with phase noise and a small carrier
+offset, lanes 0 to 3 QPSK and 4 to 7 16-QAM. Every lane captures block 0 as
+channel estimate, swaps at block 10 (training) and delivers data blocks 11 to 14.
+Block 15 is armed as channel estimate so that END falls in a block that is not
+delivered. FIGURE latency_cycles counts from block 11.
+"""
+    readme = readme.rstrip() + "\n" + settings_text(lanes)
+    folder = sc.write_case(root, "workload", {lane.lane: lane.run for lane in lanes}, events, params, readme)
+    print("  workload margins: %s" % margins.report())
+    print("  phases margins:   %s" % alternative.report())
+    return folder, end_time
+
+
+def case_phases(root, workload_folder):
+    folder = os.path.join(root, "phases")
+    os.makedirs(folder, exist_ok=True)
+    for entry in os.listdir(folder):
+        os.remove(os.path.join(folder, entry))
+    for name in sorted(os.listdir(workload_folder)):
+        if name.endswith(".hex") or name == "events.txt":
+            os.symlink(os.path.join("..", "workload", name), os.path.join(folder, name))
+    with open(os.path.join(workload_folder, "params.txt")) as handle:
+        lines = handle.read().splitlines()
+    params = []
+    for line in lines:
+        key, value = line.split()
+        if key.startswith("fclk_phase_ps_"):
+            value = str(PHASES_PHASES[int(key.rsplit("_", 1)[1])])
+        if key == "fclk_ppm":
+            value = str(PHASES_PPM)
+        params.append("%s %s" % (key, value))
+    with open(os.path.join(folder, "params.txt"), "w") as handle:
+        handle.write("\n".join(params) + "\n")
+    with open(os.path.join(folder, "README.txt"), "w") as handle:
+        handle.write("""Generated by model/gen_cases.py (case phases), do not edit.
+
+The workload stimulus and expected symbols (links to the workload folder) with
+other fclk phases and fclk at +100 ppm. The symbols must equal those of the
+workload run.
+""")
+
+
+# COMMON START
+
+def first_start_count(lane_count):
+    enable_effect = (8 * lane_count + 1) * sc.TRANSACTION_NS + sc.EFFECT_NS
+    arm_effect = enable_effect + 300 + 2 * lane_count * sc.TRANSACTION_NS
+    sample_ns = ln.FCLK_PERIOD_PS / 2000.0
+    first = max(enable_effect + sc.MARGIN_NS + 100, arm_effect + sc.MARGIN_NS + 100 - N * sample_ns)
+    return int(first / sample_ns) - 4
+
+
+def enable_mask(lanes):
+    mask = 0
+    for lane in lanes:
+        mask |= 1 << lane.lane
+    return mask
+
+
+def standard_start(events, margins, lanes, swap, time=0.0, mask=None):
+    start_effect = 0.0
+    for lane in lanes:
+        start_effect = max(start_effect, configure(events, time, lane, lane.count_of(0), 0, swap))
+    _, enable_effect = events.write(time, sc.LANE_ENABLE, enable_mask(lanes) if mask is None else mask)
+    arm_time = enable_effect + 300
+    arm_effect = 0.0
+    for lane in lanes:
+        base = sc.lane_base(lane.lane)
+        events.write(arm_time, base + sc.REG_CE_ARM, 1)
+        arm_effect = events.write(arm_time, base + sc.REG_SWAP_ARM, 1)[1]
+    for lane in lanes:
+        margins.before(start_effect, lane.t_pin(0), sc.MARGIN_NS, "start count: lane %d" % lane.lane)
+        margins.before(enable_effect, lane.t_pin(0), sc.MARGIN_NS, "enable before mark: lane %d" % lane.lane)
+        margins.before(arm_effect, lane.t_fft(0), sc.MARGIN_NS, "arm before CE block: lane %d" % lane.lane)
+    return arm_effect
+
+
+def check_load(margins, lanes, ce_block, swap, sharing=None):
+    sharing = len(lanes) if sharing is None else sharing
+    capture_end = max(lane.t_fft(ce_block, N) + sc.FFT_SLACK_NS for lane in lanes)
+    bound = capture_end + sharing * sc.ENGINE_SERVICE * CLK
+    for lane in lanes:
+        margins.before(bound, lane.t_fft(swap), 300, "load before swap: lane %d" % lane.lane)
+    return bound
+
+
+def arm_ce(events, margins, time, lane, block, after_block=None, margin=sc.MARGIN_NS, first=0):
+    base = sc.lane_base(lane.lane)
+    time = events.write(time, base + sc.REG_CE_BLOCK, block - first)[0]
+    effect = events.write(time, base + sc.REG_CE_ARM, 1)[1]
+    margins.before(effect, lane.t_fft(block), margin, "arm before CE block: lane %d block %d" % (lane.lane, block))
+    if after_block is not None:
+        margins.before(lane.t_fft(after_block, N) + sc.FFT_SLACK_NS, time, margin if margin < sc.MARGIN_NS else 200,
+                       "arm after earlier CE: lane %d block %d" % (lane.lane, after_block))
+    return effect
+
+
+def arm_swap(events, margins, time, lane, block, margin=sc.MARGIN_NS, first=0):
+    base = sc.lane_base(lane.lane)
+    events.write(time, base + sc.REG_SWAP_BLOCK, block - first)
+    effect = events.write(time, base + sc.REG_SWAP_ARM, 1)[1]
+    margins.before(effect, lane.t_fft(block), margin, "arm before swap block: lane %d block %d" % (lane.lane, block))
+    return effect
+
+
+def status_addr(lane):
+    return sc.lane_base(lane.lane) + sc.REG_STATUS
+
+
+def params_for(lanes, blocks, latency_block, phases, ppm=0):
+    table = [0] * 8
+    for lane in lanes:
+        table[lane.lane] = phases[lane.lane]
+    return base_params({lane.lane: lane for lane in lanes}, blocks, latency_block, table, ppm)
+
+
+def settings_text(lanes):
+    rows = ["", "lane  S (first)  FFT_SHIFT  IFFT_SHIFT  TRACK_CFG  NOISE_VAR  WEIGHT_SHIFT  modulation"]
+    for lane in sorted(lanes, key=lambda item: item.lane):
+        s = lane.settings
+        rows.append("%-4d  %-9d  %03x        %03x         %08x   %-9d  %-12d  %s"
+                    % (lane.lane, lane.start_count, s.fft_shift, s.ifft_shift, s.track.register(),
+                       s.noise_var, s.weight_shift, "16-QAM" if s.track.qam16 else "QPSK"))
+    rows.append("")
+    rows.append("Channel: taps at delays %s with powers %s, Wiener phase noise 0.002 rad per"
+                % (TAP_DELAYS, TAP_POWERS))
+    rows.append("sample, carrier offset 2e-5 rad per sample unless stated above, AWGN at 32 dB,")
+    rows.append("ADC rms %d LSB per rail, 8-bit clipping." % ADC_RMS)
+    return "\n".join(rows)
+
+
+def write(root, name, lanes, events, params, readme, margins):
+    readme = readme.rstrip() + "\n" + settings_text(lanes)
+    sc.write_case(root, name, {lane.lane: lane.run for lane in lanes}, events, params, readme)
+    print("  %s margins: %s" % (name, margins.report()))
+
+
+# READY STALL
+
+def case_ready_stall(root):
+    margins = sc.MarginLog("ready_stall")
+    events = sc.Events()
+    start = first_start_count(2)
+    exact = Lane(0, False, 700, start, 14, seed=300)
+    lossy = Lane(6, True, 1900, start + 40, 14, seed=310)
+    lanes = [exact, lossy]
+    swap = 4
+    hold = 10
+    standard_start(events, margins, lanes, swap)
+    check_load(margins, lanes, 0, swap)
+    events.plain(events.cfg_done + 10, "CHECK 6 subseq")
+    arm_time = max(lane.t_fft(0, N) for lane in lanes) + 300
+    for lane in lanes:
+        arm_ce(events, margins, arm_time, lane, hold, after_block=0)
+
+    stalls = []
+    for lane, cycles in ((exact, 16), (lossy, 17)):
+        stalls.append((lane.t_tracker(5, 200), lane.lane, cycles))
+        stalls.append((lane.t_tracker(6) - 10, lane.lane, cycles))
+    stalls.append((exact.t_tracker(7, 300), 0, 16))
+    stalls.append((lossy.t_tracker(7, 200), 6, 100))
+    stalls.append((lossy.t_tracker(8) - 10, 6, 100))
+    stalls.append((exact.t_tracker(8) - 10, 0, 16))
+    for when, k, cycles in sorted(stalls):
+        events.plain(when, "RDY %d %d" % (k, cycles))
+
+    end_time = end_window([(lane, hold) for lane in lanes])
+    events.read(end_time - 400, status_addr(lossy), sc.STATUS_SYM_DROP, sc.STATUS_SYM_DROP)
+    events.read(end_time - 400, status_addr(exact), 0, sc.STATUS_SYM_DROP | sc.STATUS_BLOCK_CUT)
+    events.plain(end_time, "END")
+
+    for lane in lanes:
+        lane.stream.set_kind(lane.air(0), "ce")
+        lane.stream.set_kind(lane.air(swap), "training")
+        lane.stream.render()
+        lane.process(0, hold, ce=(0, hold), swap=(swap,), check=range(swap + 1, hold))
+    finish_lines([lane.run for lane in lanes], end_time)
+    ser_line("ready_stall", [lane.run for lane in lanes])
+    readme = """Generated by model/gen_cases.py (case ready_stall), do not edit.
+
+Lane 0 (QPSK) gets sym_ready low for 16 cycles four times, mid-block and near a
+block's first symbol, and must lose nothing (CHECK exact). Lane 6 (16-QAM) gets
+17 and 100 cycles mid-block and near a first symbol, under CHECK subseq, and
+must report sym_drop. Data blocks 5 to 9 are delivered on both lanes.
+"""
+    write(root, "ready_stall", lanes, events, params_for(lanes, hold + 1, swap + 1, [700] * 6 + [1900] * 2),
+          readme, margins)
+
+
+# CE RACE
+
+def case_ce_race(root):
+    margins = sc.MarginLog("ce_race")
+    events = sc.Events()
+    phases = [150, 2100, 880, 1330, 40, 1700, 600, 1210]
+    start = first_start_count(8)
+    lanes = [Lane(k, k % 2 == 1, phases[k], start, 18, seed=400 + 10 * k) for k in range(8)]
+    late = lanes[5]
+    second = lanes[7]
+    locked = lanes[3]
+    swap = 10
+    hold = 15
+    late_swap = 1
+    events.plain(0, "CHECK 5 none")
+    start_effect = 0.0
+    for lane in lanes:
+        start_effect = max(start_effect, configure(events, 0, lane, lane.count_of(0), 0,
+                                                   late_swap if lane is late else swap))
+    _, enable_effect = events.write(0, sc.LANE_ENABLE, 0xFF)
+    arm_time = enable_effect + 300
+    for lane in lanes:
+        base = sc.lane_base(lane.lane)
+        events.write(arm_time, base + sc.REG_CE_ARM, 1)
+        effect = events.write(arm_time, base + sc.REG_SWAP_ARM, 1)[1]
+        margins.before(effect, lane.t_fft(0), sc.MARGIN_NS, "arm before CE block: lane %d" % lane.lane)
+        margins.before(start_effect, lane.t_pin(0), sc.MARGIN_NS, "start count: lane %d" % lane.lane)
+    bound = check_load(margins, [lane for lane in lanes if lane is not late], 0, swap, sharing=8)
+
+    captured = max(lane.t_fft(0, N) for lane in lanes) + sc.FFT_SLACK_NS + 100
+    for lane in lanes:
+        events.read(captured, status_addr(lane), sc.STATUS_CE_CAPTURED, sc.STATUS_CE_CAPTURED)
+    second_time = (second.t_fft(1) + second.t_fft(3)) / 2
+    arm_ce(events, margins, second_time, second, 3, after_block=0, margin=400)
+    events.read(late.t_fft(2) + 200, status_addr(late), sc.STATUS_SWAP_LATE, sc.STATUS_SWAP_LATE)
+    events.read(second.t_fft(4) + 200, status_addr(second), sc.STATUS_CE_REFUSED, sc.STATUS_CE_REFUSED)
+    hold_time = max(lane.t_fft(3, N) for lane in lanes) + 300
+    for lane in lanes:
+        if lane is not late and lane is not locked:
+            arm_ce(events, margins, hold_time, lane, hold, after_block=3 if lane is second else 0)
+    locked_time = locked.t_fft(5)
+    arm_ce(events, margins, locked_time, locked, swap - 1, after_block=0)
+    load_read = max(bound + 50, locked.t_fft(swap - 1) + 100)
+    margins.before(load_read, locked.t_fft(swap) - sc.TRANSACTION_NS * 2, 150, "load complete read: lane 3")
+    events.read(load_read, status_addr(lanes[0]), 1 << 10, 1 << 10)
+    hold_time = locked.t_fft(swap - 1, N) + 300
+    arm_ce(events, margins, hold_time, locked, hold, after_block=swap - 1)
+    events.read(hold_time + 600, status_addr(locked), sc.STATUS_CE_REFUSED, sc.STATUS_CE_REFUSED)
+    events.read(hold_time + 600, status_addr(lanes[0]), 0, sc.STATUS_CE_REFUSED | sc.STATUS_SWAP_LATE)
+    checked = [lane for lane in lanes if lane is not late]
+    end_time = end_window([(lane, hold) for lane in checked])
+    events.plain(end_time, "END")
+
+    for lane in lanes:
+        lane.stream.set_kind(lane.air(0), "ce")
+        if lane is not late:
+            lane.stream.set_kind(lane.air(swap), "training")
+        lane.stream.render()
+    for lane in checked:
+        ce = (0, hold)
+        if lane is second:
+            ce = (0, 3, hold)
+        if lane is locked:
+            ce = (0, swap - 1, hold)
+        lane.process(0, hold, ce=ce, swap=(swap,), check=range(swap + 1, hold))
+        outcomes = [entry["ce"] for entry in lane.run.core.log if entry["ce"]]
+        if lane in (second, locked) and outcomes != ["captured", "refused", "captured"]:
+            raise RuntimeError("ce_race: lane %d outcomes %s" % (lane.lane, outcomes))
+    finish_lines([lane.run for lane in lanes], end_time)
+    ser_line("ce_race", [lane.run for lane in checked])
+    readme = """Generated by model/gen_cases.py (case ce_race), do not edit.
+
+All eight lanes capture block 0 as channel estimate with the same start count.
+Lane 7 arms a second capture at block 3, which is refused (ce_refused) and held.
+Lane 3 arms a capture at block 9, after its load completes and before its swap at
+block 10, which is refused and held. Lane 5 arms its swap at block 1, before its
+load completes, so swap_late is set and its swap block depends on the engine;
+lane 5 runs under CHECK none and has no expected symbols. The other lanes swap at
+block 10 and deliver blocks 11 to 14.
+"""
+    write(root, "ce_race", lanes, events, params_for(lanes, hold + 1, swap + 1, phases), readme, margins)
+
+
+# TRAINING
+
+def case_training(root):
+    margins = sc.MarginLog("training")
+    events = sc.Events()
+    start = first_start_count(2)
+    swap_a = 8
+    ce_b = 12
+    swap_b = 16
+    hold = 19
+    drift = np.deg2rad(126.0) / (N * swap_a)
+    lanes = [Lane(1, False, 1000, start, hold + 2, seed=500, cfo=drift),
+             Lane(5, True, 300, start + 24, hold + 2, seed=510, cfo=drift)]
+    standard_start(events, margins, lanes, swap_a)
+    check_load(margins, lanes, 0, swap_a)
+    arm_time = max(lane.t_fft(0, N) for lane in lanes) + 300
+    for lane in lanes:
+        arm_ce(events, margins, arm_time, lane, ce_b, after_block=0)
+    arm_time = max(lane.t_fft(swap_a) for lane in lanes) + 300
+    for lane in lanes:
+        arm_swap(events, margins, arm_time, lane, swap_b)
+    check_load(margins, lanes, ce_b, swap_b)
+    hold_time = max(lane.t_fft(ce_b, N) for lane in lanes) + 300
+    for lane in lanes:
+        arm_ce(events, margins, hold_time, lane, hold, after_block=ce_b)
+    end_time = end_window([(lane, hold) for lane in lanes])
+    events.plain(end_time, "END")
+
+    for index, lane in enumerate(lanes):
+        station_b = make_stream(600 + 10 * index, lane.settings.track.qam16, 0, len(lane.stream.kinds),
+                                cfo=-0.6 * drift)
+        switch_line = lane.line(ce_b)
+        for stream in (lane.stream, station_b):
+            stream.set_kind(lane.air(0), "ce")
+            stream.set_kind(lane.air(swap_a), "training")
+            stream.set_kind(lane.air(ce_b), "ce")
+            stream.set_kind(lane.air(swap_b), "training")
+            stream.render()
+        first, count, stream, first_air = lane.run.sources[0]
+        lane.run.sources = [(first, switch_line - first, stream, first_air),
+                            (switch_line, count - (switch_line - first), station_b,
+                             first_air + switch_line - first)]
+        checked = list(range(swap_a + 1, ce_b)) + list(range(swap_b + 1, hold))
+        lane.process(0, hold, ce=(0, ce_b, hold), swap=(swap_a, swap_b), check=checked)
+    finish_lines([lane.run for lane in lanes], end_time)
+    print("  phase drift between CE block and swap: %.0f degrees (station A)" % np.rad2deg(drift * N * swap_a))
+    ser_line("training", [lane.run for lane in lanes])
+    readme = """Generated by model/gen_cases.py (case training), do not edit.
+
+Lane 1 (QPSK) and lane 5 (16-QAM) see a carrier offset that turns the phase by
+126 degrees between the channel-estimate block (0) and the swap (block 8). From
+block 12 a second station with another channel, phase and offset is received.
+Its channel estimate is block 12 and its swap block 16. Blocks 13 to 15 carry the
+second station's data through the first station's weights and are compared like
+any other block. Data blocks 9 to 11 and 17 to 18 are decided correctly.
+"""
+    write(root, "training", lanes, events, params_for(lanes, hold + 1, swap_a + 1, [1000] * 4 + [300] * 4),
+          readme, margins)
+
+
+# ENABLE MID-STREAM AND RE-ENABLE
+
+def enable_write(events, time, lanes_on):
+    return events.write(time, sc.LANE_ENABLE, enable_mask(lanes_on))
+
+
+def mark_times(lane, first, last):
+    return [lane.t_pin(block) for block in range(first, last + 1)]
+
+
+def case_enable_mid(root):
+    margins = sc.MarginLog("enable_mid")
+    events = sc.Events()
+    start = first_start_count(3)
+    early = Lane(2, False, 1400, start, 24, seed=700)
+    late = Lane(3, False, 1400, start, 24, seed=700)
+    again = Lane(5, True, 420, start + 32, 24, seed=720)
+    lanes = [early, late, again]
+    hold = 21
+
+    # lane 5 from the start, block 0 at grid block 0
+    start_effect = 0.0
+    for lane in lanes:
+        start_effect = max(start_effect, configure(events, 0, lane, lane.count_of(0), 0, 5))
+    _, effect = enable_write(events, 0, [again])
+    margins.before(effect, again.t_pin(0), sc.MARGIN_NS, "enable before mark: lane 5")
+    margins.before(start_effect, again.t_pin(0), sc.MARGIN_NS, "start count: lane 5")
+    base = sc.lane_base(again.lane)
+    events.write(effect + 300, base + sc.REG_CE_ARM, 1)
+    arm_effect = events.write(effect + 300, base + sc.REG_SWAP_ARM, 1)[1]
+    margins.before(arm_effect, again.t_fft(0), sc.MARGIN_NS, "arm before CE block: lane 5")
+
+    # lanes 2 and 3 enabled mid-stream at different offsets, block 0 at grid blocks 2 and 3
+    enable_2 = early.t_pin(1, 256)
+    _, effect = enable_write(events, enable_2, [again, early])
+    margins.clear_of((enable_2, effect), mark_times(early, 0, 4), sc.MID_BLOCK_MARGIN_NS, "mid-stream enable: lane 2")
+    enable_3 = late.t_pin(2, 170)
+    _, effect_3 = enable_write(events, enable_3, [again, early, late])
+    margins.clear_of((enable_3, effect_3), mark_times(late, 0, 5), sc.MID_BLOCK_MARGIN_NS, "mid-stream enable: lane 3")
+    ce_grid = 6
+    swap_grid = 11
+    arm_time = effect_3 + 300
+    events.write(arm_time, sc.lane_base(2) + sc.REG_CE_BLOCK, ce_grid - 2)
+    events.write(arm_time, sc.lane_base(3) + sc.REG_CE_BLOCK, ce_grid - 3)
+    events.write(arm_time, sc.lane_base(2) + sc.REG_CE_ARM, 1)
+    events.write(arm_time, sc.lane_base(3) + sc.REG_CE_ARM, 1)
+    events.write(arm_time, sc.lane_base(2) + sc.REG_SWAP_BLOCK, swap_grid - 2)
+    events.write(arm_time, sc.lane_base(3) + sc.REG_SWAP_BLOCK, swap_grid - 3)
+    events.write(arm_time, sc.lane_base(2) + sc.REG_SWAP_ARM, 1)
+    effect = events.write(arm_time, sc.lane_base(3) + sc.REG_SWAP_ARM, 1)[1]
+    margins.before(effect, late.t_fft(ce_grid), sc.MARGIN_NS, "arm before CE block: lanes 2 and 3")
+    check_load(margins, [again], 0, 5, sharing=1)
+    check_load(margins, [early, late], ce_grid, swap_grid, sharing=3)
+
+    # lane 5: hold block 8, disabled during it, enabled again mid-block 11, block 0 at grid 12
+    arm_ce(events, margins, again.t_fft(0, N) + 300, again, 8, after_block=0)
+    disable_time = again.t_tracker(8, 256)
+    _, effect = enable_write(events, disable_time, [early, late])
+    margins.before(again.t_tracker(8) + sc.TRACKER_SLACK_NS, disable_time, sc.MID_BLOCK_MARGIN_NS,
+                   "disable inside hold block: lane 5")
+    margins.before(effect, again.t_tracker(9), sc.MID_BLOCK_MARGIN_NS, "disable inside hold block: lane 5")
+    events.read(effect + 100, status_addr(again), sc.STATUS_IN_RESET, sc.STATUS_IN_RESET | sc.STATUS_BLOCK_CUT)
+    enable_time = again.t_pin(11, 300)
+    _, effect = enable_write(events, enable_time, [early, late, again])
+    margins.clear_of((enable_time, effect), mark_times(again, 9, 13), sc.MID_BLOCK_MARGIN_NS, "re-enable: lane 5")
+    zero = 12
+    events.write(effect + 300, base + sc.REG_CE_BLOCK, 3)
+    events.write(effect + 300, base + sc.REG_SWAP_BLOCK, 6)
+    events.write(effect + 300, base + sc.REG_CE_ARM, 1)
+    arm_effect = events.write(effect + 300, base + sc.REG_SWAP_ARM, 1)[1]
+    margins.before(arm_effect, again.t_fft(zero + 3), sc.MARGIN_NS, "arm before CE block: lane 5 again")
+    check_load(margins, [again], zero + 3, zero + 6, sharing=1)
+
+    hold_time = max(again.t_fft(zero + 3, N), early.t_fft(ce_grid, N)) + 300
+    for lane, first in ((early, 2), (late, 3), (again, zero)):
+        arm_ce(events, margins, hold_time, lane, hold, first=first)
+    end_time = end_window([(lane, hold) for lane in lanes])
+    events.plain(end_time, "END")
+
+    for lane in lanes:
+        lane.stream.set_kind(lane.air(ce_grid), "ce")
+        lane.stream.set_kind(lane.air(swap_grid), "training")
+    again.stream.kinds = ["data"] * len(again.stream.kinds)
+    for grid in (0, zero + 3):
+        again.stream.set_kind(again.air(grid), "ce")
+    for grid in (5, zero + 6):
+        again.stream.set_kind(again.air(grid), "training")
+    for lane in lanes:
+        lane.stream.render()
+    early.process(2, hold, ce=(ce_grid, hold), swap=(swap_grid,), check=range(swap_grid + 1, hold))
+    late.process(3, hold, ce=(ce_grid, hold), swap=(swap_grid,), check=range(swap_grid + 1, hold))
+    again.process(0, 8, ce=(0, 8), swap=(5,), check=(6, 7))
+    again.run.core.reset()
+    again.process(zero, hold, ce=(zero + 3, hold), swap=(zero + 6,), check=range(zero + 7, hold))
+    if early.run.words != late.run.words:
+        raise RuntimeError("enable_mid: lanes 2 and 3 expect different symbols")
+    finish_lines([lane.run for lane in lanes], end_time)
+    ser_line("enable_mid", [lane.run for lane in lanes])
+    readme = """Generated by model/gen_cases.py (case enable_mid), do not edit.
+
+Lanes 2 and 3 receive the same samples with the same start count and are enabled
+mid-stream at different offsets, so their block 0 falls on different marks. Both
+capture the same block as channel estimate, swap on the same block and must
+deliver identical symbols. Lane 5 (16-QAM) runs from the start, is disabled
+while its hold block is at the tracker and enabled again mid-block with the same
+start count. It then waits for the next mark (its new block 0), captures block 3,
+swaps at block 6 and delivers blocks 7 and 8.
+"""
+    write(root, "enable_mid", lanes, events, params_for(lanes, hold + 1, swap_grid - 1, [1400] * 5 + [420] * 3),
+          readme, margins)
+
+
+# LANE RESET
+
+def case_lane_reset(root):
+    margins = sc.MarginLog("lane_reset")
+    events = sc.Events()
+    start = first_start_count(2)
+    target = Lane(2, False, 1111, start, 26, seed=800)
+    other = Lane(6, True, 222, start + 48, 26, seed=810)
+    lanes = [target, other]
+    swap = 4
+    ce_cut = 8
+    zero = 12
+    ce_again = zero + 3
+    swap_again = zero + 6
+    hold = zero + 9
+    base = sc.lane_base(target.lane)
+    standard_start(events, margins, lanes, swap)
+    check_load(margins, lanes, 0, swap)
+    arm_time = max(lane.t_fft(0, N) for lane in lanes) + 300
+    arm_ce(events, margins, arm_time, target, ce_cut, after_block=0)
+
+    # reset while block 8 is captured and block 7 is delivered
+    events.plain(target.t_tracker(6, ch.DATA) + sc.TRACKER_SLACK_NS + 10, "CHECK 2 subseq")
+    reset_time = target.t_pin(ce_cut + 1, 256)
+    _, reset_effect = events.write(reset_time, sc.LANE_RESET, 1 << target.lane)
+    margins.before(target.t_fft(ce_cut) + sc.FFT_SLACK_NS, reset_time, sc.MID_BLOCK_MARGIN_NS, "reset during capture: lane 2")
+    margins.before(reset_effect, target.t_fft(ce_cut, N), sc.MID_BLOCK_MARGIN_NS, "reset during capture: lane 2")
+    margins.before(target.t_tracker(ce_cut - 1) + sc.TRACKER_SLACK_NS, reset_time, sc.MID_BLOCK_MARGIN_NS,
+                   "reset during delivery: lane 2")
+    margins.before(reset_effect, target.t_tracker(ce_cut - 1, ch.DATA), sc.MID_BLOCK_MARGIN_NS,
+                   "reset during delivery: lane 2")
+    events.read(reset_effect + 100, base + sc.REG_STATUS, sc.STATUS_IN_RESET | sc.STATUS_BLOCK_CUT,
+                sc.STATUS_IN_RESET | sc.STATUS_BLOCK_CUT | (1 << 12))
+    events.write(reset_effect + 150, base + sc.REG_CE_BLOCK, ce_again - zero)
+    events.write(reset_effect + 150, base + sc.REG_SWAP_BLOCK, swap_again - zero)
+
+    # release mid-block, then an arm and a configuration write at once
+    release_time = target.t_pin(zero - 1, 220)
+    _, release_effect = events.write(release_time, sc.LANE_RESET, 0)
+    events.write(release_time, base + sc.REG_CE_ARM, 1)
+    new_track = fm.TrackerConfig(False, kp=9, ki=4, unit=128)
+    arm_effect = events.write(release_time, base + 0x3, new_track.register())[1]
+    margins.clear_of((release_time, release_effect), mark_times(target, zero - 2, zero + 1), sc.MID_BLOCK_MARGIN_NS,
+                     "release: lane 2")
+    margins.before(arm_effect, target.t_fft(ce_again), sc.MARGIN_NS, "arm before CE block: lane 2 again")
+    events.read(arm_effect + 100, base + sc.REG_STATUS, sc.STATUS_BLOCK_CUT | (1 << 13),
+                sc.STATUS_IN_RESET | sc.STATUS_BLOCK_CUT | (1 << 13))
+    swap_effect = events.write(arm_effect + 200, base + sc.REG_SWAP_ARM, 1)[1]
+    margins.before(swap_effect, target.t_fft(swap_again), sc.MARGIN_NS, "arm before swap block: lane 2 again")
+    check_load(margins, [target], ce_again, swap_again, sharing=1)
+
+    hold_time = target.t_fft(ce_again, N) + 300
+    arm_ce(events, margins, hold_time, target, hold, after_block=ce_again, first=zero)
+    arm_ce(events, margins, hold_time, other, hold)
+    end_time = end_window([(lane, hold) for lane in lanes])
+    events.plain(end_time, "END")
+
+    target.stream.set_kind(target.air(0), "ce")
+    target.stream.set_kind(target.air(swap), "training")
+    target.stream.set_kind(target.air(ce_again), "ce")
+    target.stream.set_kind(target.air(swap_again), "training")
+    other.stream.set_kind(other.air(0), "ce")
+    other.stream.set_kind(other.air(swap), "training")
+    for lane in lanes:
+        lane.stream.render()
+    target.process(0, ce_cut - 1, ce=(0,), swap=(swap,), check=range(swap + 1, ce_cut))
+    target.run.core.reset()
+    target.run.core.settings = ln.LaneSettings(target.settings.fft_shift, target.settings.ifft_shift, new_track,
+                                               target.settings.noise_var, target.settings.weight_shift)
+    target.process(zero, hold, ce=(ce_again, hold), swap=(swap_again,), check=range(swap_again + 1, hold))
+    other.process(0, hold, ce=(0, hold), swap=(swap,), check=range(swap + 1, hold))
+    finish_lines([lane.run for lane in lanes], end_time)
+    ser_line("lane_reset", [lane.run for lane in lanes])
+    readme = """Generated by model/gen_cases.py (case lane_reset), do not edit.
+
+Lane 2 is reset while block 8 is captured as channel estimate and block 7 is
+being delivered, so block 7 is cut (block_cut) and the lane runs under CHECK
+subseq from just before. LANE_RESET is released mid-block, and CE_ARM and a
+TRACK_CFG write (KP 9) follow at once. The lane takes its next mark as block 0,
+captures block 3, swaps at block 6 and delivers blocks 7 and 8 (grid blocks 19
+and 20). Lane 6 runs undisturbed and delivers blocks 5 to 20.
+"""
+    write(root, "lane_reset", lanes, events, params_for(lanes, hold + 1, swap + 1, [1111] * 6 + [222] * 2),
+          readme, margins)
+
+
+# DISABLED THROUGH CHIP RESET
+
+def fclk_stop_time(lane, near):
+    line = lane.run.clock.line_at(near)
+    line -= line % 2
+    return float(np.ceil(lane.run.t_line(line) + lane.run.clock.half_ns / 4))
+
+
+def stop_lanes(events, lanes, near):
+    # FSTOP lands a quarter period or more after a rising edge, so the last line is known
+    planned = sorted((max(fclk_stop_time(lane, near), events.last_time), lane.lane, lane) for lane in lanes)
+    last_lines = {}
+    for when, _, lane in planned:
+        stamped = events.plain(when, "FSTOP %d" % lane.lane)
+        last_lines[lane.lane] = lane.stop(stamped)
+    return last_lines
+
+
+def case_disabled_reset(root):
+    margins = sc.MarginLog("disabled_reset")
+    events = sc.Events()
+    keep = Lane(1, False, 1800, 6000, 30, seed=900)
+    cycle = Lane(4, True, 500, 6000 + 56, 30, seed=910)
+    lanes = [keep, cycle]
+
+    # before the chip reset: lane 4 disabled, lane 1 enabled without marks
+    for lane in lanes:
+        configure(events, 0, lane, 0xFFFFFF, 0, 0)
+    events.write(0, sc.LANE_ENABLE, 0x12)
+    events.write(events.cfg_done + 300, sc.LANE_ENABLE, 0x02)
+    last_lines = stop_lanes(events, lanes, events.cfg_done + 500)
+    reset_time = events.last_time + 300
+    events.reset(reset_time, 32)
+    start_time = reset_time + 32 * CLK + 500
+    for lane in lanes:
+        lane.resume(last_lines[lane.lane], start_time, new_count=True)
+        events.plain(start_time, "FSTART %d" % lane.lane)
+
+    # after the chip reset every register is at its reset value
+    events.read(start_time + 10, sc.LANE_ENABLE, 0, 0xFF)
+    config_time = start_time + 100
+    first_grid = None
+    enable_effect_guess = config_time + 20 * sc.TRANSACTION_NS + 200
+    for grid in range(0, 40):
+        if all(lane.t_pin(grid) > enable_effect_guess + sc.MARGIN_NS + 50 for lane in lanes):
+            first_grid = grid
+            break
+    zero = first_grid
+    swap = zero + 4
+    cut = zero + 6
+    again = zero + 10
+    ce_again = again + 3
+    swap_again = again + 6
+    hold = again + 9
+    for lane in lanes:
+        configure(events, config_time, lane, lane.count_of(zero), 0, swap - zero)
+    _, enable_effect = events.write(config_time, sc.LANE_ENABLE, 0x12)
+    arm_time = enable_effect + 300
+    for lane in lanes:
+        margins.before(enable_effect, lane.t_pin(zero), sc.MARGIN_NS, "enable before mark: lane %d" % lane.lane)
+        base = sc.lane_base(lane.lane)
+        events.write(arm_time, base + sc.REG_CE_ARM, 1)
+        effect = events.write(arm_time, base + sc.REG_SWAP_ARM, 1)[1]
+        margins.before(effect, lane.t_fft(zero), sc.MARGIN_NS, "arm before CE block: lane %d" % lane.lane)
+    check_load(margins, lanes, zero, swap)
+
+    # lane 4 disabled while block 6 is delivered, enabled again mid-block
+    events.plain(cycle.t_tracker(cut - 1, ch.DATA) + sc.TRACKER_SLACK_NS + 10, "CHECK 4 subseq")
+    disable_time = cycle.t_pin(cut + 2, 256)
+    _, disable_effect = events.write(disable_time, sc.LANE_ENABLE, 0x02)
+    margins.before(cycle.t_tracker(cut) + sc.TRACKER_SLACK_NS, disable_time, sc.MID_BLOCK_MARGIN_NS,
+                   "disable during delivery: lane 4")
+    margins.before(disable_effect, cycle.t_tracker(cut, ch.DATA), sc.MID_BLOCK_MARGIN_NS,
+                   "disable during delivery: lane 4")
+    base = sc.lane_base(cycle.lane)
+    events.read(disable_effect + 100, base + sc.REG_STATUS, sc.STATUS_IN_RESET | sc.STATUS_BLOCK_CUT,
+                sc.STATUS_IN_RESET | sc.STATUS_BLOCK_CUT)
+    enable_time = cycle.t_pin(again - 1, 250)
+    _, effect = events.write(enable_time, sc.LANE_ENABLE, 0x12)
+    margins.clear_of((enable_time, effect), mark_times(cycle, again - 2, again + 1), sc.MID_BLOCK_MARGIN_NS,
+                     "re-enable: lane 4")
+    events.write(effect + 300, base + sc.REG_CE_BLOCK, ce_again - again)
+    events.write(effect + 300, base + sc.REG_SWAP_BLOCK, swap_again - again)
+    events.write(effect + 300, base + sc.REG_CE_ARM, 1)
+    arm_effect = events.write(effect + 300, base + sc.REG_SWAP_ARM, 1)[1]
+    margins.before(arm_effect, cycle.t_fft(ce_again), sc.MARGIN_NS, "arm before CE block: lane 4 again")
+    check_load(margins, [cycle], ce_again, swap_again, sharing=1)
+
+    hold_time = cycle.t_fft(ce_again, N) + 300
+    arm_ce(events, margins, hold_time, cycle, hold, after_block=ce_again, first=again)
+    arm_ce(events, margins, hold_time, keep, hold, first=zero)
+    end_time = end_window([(lane, hold) for lane in lanes])
+    events.plain(end_time, "END")
+
+    for lane in lanes:
+        lane.stream.set_kind(lane.air(zero), "ce")
+        lane.stream.set_kind(lane.air(swap), "training")
+    cycle.stream.set_kind(cycle.air(ce_again), "ce")
+    cycle.stream.set_kind(cycle.air(swap_again), "training")
+    for lane in lanes:
+        lane.stream.render()
+    keep.process(zero, hold, ce=(zero, hold), swap=(swap,), check=range(swap + 1, hold))
+    cycle.process(zero, cut, ce=(zero,), swap=(swap,), check=range(swap + 1, cut + 1))
+    cycle.run.core.reset()
+    cycle.process(again, hold, ce=(ce_again, hold), swap=(swap_again,), check=range(swap_again + 1, hold))
+    finish_lines([lane.run for lane in lanes], end_time)
+    ser_line("disabled_reset", [lane.run for lane in lanes])
+    readme = """Generated by model/gen_cases.py (case disabled_reset), do not edit.
+
+Lanes 1 and 4 are enabled, then lane 4 is disabled. Both fclks are stopped, the
+chip is reset for 32 cycles, and the fclks start again, so that the pair of the
+fifth line after FSTART gets count 0. Both lanes are then configured from reset
+values and enabled, capture block 0, swap at block 4 and deliver data. Lane 4 is
+disabled while block 6 is delivered (block_cut, CHECK subseq from just before)
+and enabled again mid-block. It takes its next mark as block 0, captures block 3,
+swaps at block 6 and delivers blocks 7 and 8. Lane 1 delivers blocks 5 to 18.
+"""
+    write(root, "disabled_reset", lanes, events, params_for(lanes, hold + 1, swap + 1, [1800] * 4 + [500] * 4),
+          readme, margins)
+
+
+# CAPTURE RESTART AND STOPPED FCLK
+
+def restart_lanes(offset):
+    start = first_start_count(3)
+    new_phase = Lane(0, False, 640, start, 40, seed=1000)
+    lost = Lane(3, True, 1720, start, 40, seed=1010)
+    waiting = Lane(6, False, 1260, start + offset, 40, seed=1020)
+    return new_phase, lost, waiting
+
+
+def case_restart(root):
+    lost_samples = {0: 2613, 3: 1000}
+    swap = 5
+    ce_second = 7
+    stop_block = 12
+    for offset in range(0, N, 16):
+        margins = sc.MarginLog("restart")
+        events = sc.Events()
+        new_phase, lost, waiting = restart_lanes(offset)
+        lanes = [new_phase, lost, waiting]
+        restarted = [new_phase, lost]
+        standard_start(events, margins, lanes, swap)
+        check_load(margins, lanes, 0, swap)
+        arm_time = max(lane.t_fft(0, N) for lane in lanes) + 300
+        for lane in restarted:
+            arm_ce(events, margins, arm_time, lane, ce_second, after_block=0)
+        capture_end = max(lane.t_fft(ce_second, N) for lane in restarted) + sc.FFT_SLACK_NS
+        load_bound = capture_end + 2 * sc.ENGINE_SERVICE * CLK
+
+        # stop while the tracker is in the guard of block 10
+        stop_near = new_phase.t_pin(stop_block, 470)
+        margins.before(load_bound, stop_near, 300, "second load before stop: lanes 0 and 3")
+        last_lines = stop_lanes(events, lanes, stop_near)
+        for lane in restarted:
+            position = last_lines[lane.lane] - lane.line(stop_block)
+            if not 456 <= position <= 500:
+                raise ln.MarginError("restart: lane %d stops at position %d" % (lane.lane, position))
+            events.plain(events.last_time, "CHECK %d count" % lane.lane)
+        restart_time = events.last_time + 1000
+        events.write(restart_time, sc.CAPTURE_RESTART, 0x09)
+        start_time = restart_time + 1000
+        for lane in lanes:
+            lane.resume(last_lines[lane.lane], start_time, lost=lost_samples.get(lane.lane, 0),
+                        new_count=lane in restarted)
+            events.plain(start_time, "FSTART %d" % lane.lane)
+
+        # new start counts, then the swap to the weights loaded before the restart
+        write_time = start_time + 1000
+        zero = {}
+        for lane in restarted:
+            first_after = None
+            for grid in range(stop_block, 40):
+                try:
+                    when = lane.t_pin(grid)
+                except ValueError:
+                    continue
+                if lane.line(grid) > lane.zero_line and when > write_time + 300 + sc.MARGIN_NS:
+                    first_after = grid
+                    break
+            zero[lane.lane] = first_after
+        effects = []
+        for lane in restarted:
+            base = sc.lane_base(lane.lane)
+            effects.append(events.write(write_time, base + sc.REG_START_COUNT, lane.count_of(zero[lane.lane]))[1])
+        for lane in restarted:
+            base = sc.lane_base(lane.lane)
+            events.write(write_time, base + sc.REG_SWAP_BLOCK, 2)
+            effects.append(events.write(write_time, base + sc.REG_SWAP_ARM, 1)[1])
+        for lane in restarted:
+            margins.before(max(effects), lane.t_pin(zero[lane.lane]), sc.MARGIN_NS, "start count: lane %d" % lane.lane)
+        events.read(write_time + 300, status_addr(new_phase), 1 << 10, 1 << 10)
+
+        hold = {lane.lane: zero[lane.lane] + 5 for lane in restarted}
+        hold_time = write_time + 400
+        for lane in restarted:
+            arm_ce(events, margins, hold_time, lane, hold[lane.lane], first=zero[lane.lane])
+        holds = [(lane, hold[lane.lane]) for lane in restarted]
+        try:
+            end_time = end_window(holds)
+        except ln.MarginError:
+            continue
+        wait_hold = None
+        for grid in range(stop_block, 40):
+            try:
+                end_window(holds + [(waiting, grid)])
+            except (ln.MarginError, ValueError):
+                continue
+            wait_hold = grid
+            break
+        if wait_hold is None:
+            continue
+        end_time = end_window(holds + [(waiting, wait_hold)])
+        arm_ce(events, margins, hold_time, waiting, wait_hold, after_block=0)
+        exact_time = {}
+        for lane in restarted:
+            training = lane.t_tracker(zero[lane.lane] + 2, 256)
+            exact_time[lane.lane] = training
+        for lane in sorted(restarted, key=lambda item: exact_time[item.lane]):
+            events.plain(exact_time[lane.lane], "CHECK %d exact" % lane.lane)
+        events.plain(end_time, "END")
+        break
+    else:
+        raise ln.MarginError("restart: no offset of lane 6 gives a common END window")
+
+    for lane in lanes:
+        lane.stream.set_kind(lane.air(0), "ce")
+        lane.stream.set_kind(lane.air(swap), "training")
+    for lane in restarted:
+        lane.stream.set_kind(lane.air(ce_second), "ce")
+        lane.stream.set_kind(lane.air(zero[lane.lane] + 2), "training")
+    for lane in lanes:
+        lane.stream.render()
+    for lane in restarted:
+        lane.process(0, stop_block - 2, ce=(0, ce_second), swap=(swap,),
+                     check=[b for b in range(swap + 1, stop_block - 1) if b != ce_second])
+        lane.run.core.restart()
+        first = zero[lane.lane]
+        lane.process(first, first + 5, ce=(first + 5,), swap=(first + 2,), check=(first + 3, first + 4))
+    waiting.process(0, wait_hold, ce=(0, wait_hold), swap=(swap,), check=range(swap + 1, wait_hold))
+    finish_lines([lane.run for lane in lanes], end_time)
+    ser_line("restart", [lane.run for lane in lanes])
+    print("  lane 6 start count offset %d, hold block %d" % (offset, wait_hold))
+    readme = """Generated by model/gen_cases.py (case restart), do not edit.
+
+All three lanes capture block 0 and swap at block 5. Lanes 0 and 3 also capture
+block 7, whose load completes before the stop. The fclks of lanes 0, 3 and 6 are
+stopped for 2 us while the tracker is in the guard of block 10 (every symbol of
+block 10 has been delivered). During the stop lanes 0 and 3 get a capture
+restart. On FSTART lane 0 resumes 2,613 samples later (a new block phase) and
+lane 3 1,000 samples later. Each gets a new START_COUNT, so the pair of the fifth
+line after FSTART has count 0 and the marks follow the new S. Blocks 0 and 1
+after the restart are delivered with the old weights under CHECK count, because
+the loop state at the restart depends on how many guard symbols of block 10 the
+tracker saw. The swap to the block 7 weights at block 2 resets the loop, and
+blocks 3 and 4 are compared exactly. Lane 6 gets no restart, so its blocks wait
+and every symbol is compared.
+"""
+    write(root, "restart", lanes, events, params_for(lanes, 30, swap + 1, [640] * 3 + [1720] * 3 + [1260] * 2),
+          readme, margins)
+
+
+# CONFIGURATION
+
+ID_VALUE = 0x46444531
+LANE_DEFAULTS = [
+    (0x0, 0x00000000, 0x00FFFFFF),
+    (0x1, 0x000001FF, 0x000001FF),
+    (0x2, 0x00000000, 0x000001FF),
+    (0x3, 0x00800060, 0x01FF0FF1),
+    (0x4, 0x00000000, 0x00FFFFFF),
+    (0x5, 0x00000000, 0x0000001F),
+    (0x6, 0x00000000, 0x0000FFFF),
+    (0x7, 0x00000000, 0x00000000),
+    (0x8, 0x00000000, 0x0000FFFF),
+    (0x9, 0x00000000, 0x00000000),
+    (0xA, 0x00000100, 0x00000000),
+    (0xB, 0x00000000, 0x00000000),
+    (0xC, 0x00000000, 0x00000000),
+]
+
+
+def case_config(root):
+    events = sc.Events()
+    full = 0xFFFFFFFF
+    t = 0
+    events.read(t, 0x0000, ID_VALUE, full)
+    for addr in (0x0001, 0x0002, 0x0003, 0x0004):
+        events.read(t, addr, 0, full)
+    for lane in (0, 7):
+        base = sc.lane_base(lane)
+        for offset, value, _ in LANE_DEFAULTS:
+            events.read(t, base + offset, value, full)
+    for addr in (0x0005, 0x00FF, 0x010D, 0x010F, 0x0180, 0x0800, 0xFFFF):
+        events.read(t, addr, 0, full)
+
+    # writes and read-backs, fields only
+    base = sc.lane_base(3)
+    patterns = (full, 0xA5A5A5A5, 0x5A5A5A5A, 0)
+    for offset, _, mask in LANE_DEFAULTS:
+        if mask == 0:
+            continue
+        for pattern in patterns:
+            events.write(t, base + offset, pattern)
+            events.read(t, base + offset, pattern & mask, full)
+    for offset, value, mask in LANE_DEFAULTS:
+        if mask:
+            events.write(t, base + offset, value)
+    for offset in (0x7, 0x9, 0xA, 0xB, 0xC):
+        events.write(t, base + offset, full)
+        events.read(t, base + offset, 0x00000100 if offset == 0xA else 0, full)
+    for lane in range(8):
+        events.write(t, sc.lane_base(lane) + 0x0, 0x111111 * (lane + 1) & 0xFFFFFF)
+    for lane in range(8):
+        events.read(t, sc.lane_base(lane) + 0x0, 0x111111 * (lane + 1) & 0xFFFFFF, full)
+    events.write(t, 0x0000, 0x12345678)
+    events.read(t, 0x0000, ID_VALUE, full)
+    events.write(t, sc.LANE_RESET, 0xFFFFFF5A)
+    events.read(t, sc.LANE_RESET, 0x5A, full)
+    events.write(t, sc.LANE_RESET, 0)
+    events.write(t, sc.CAPTURE_RESTART, 0xFF)
+    events.read(t, sc.CAPTURE_RESTART, 0, full)
+    events.write(t, 0x0004, full)
+    events.read(t, 0x0004, 0, full)
+    events.write(t, sc.LANE_ENABLE, 0xFFFFFF00)
+    events.read(t, sc.LANE_ENABLE, 0, full)
+
+    # malformed requests have no effect
+    target = sc.lane_base(1) + 0x4
+    events.write(t, target, 0x000ABC)
+    events.packet(t, [0x00000000, 0x00000000], 0xC0000000)
+    events.packet(t, [target, 0, 0], 0xC0000000 | target)
+    events.packet(t, [0x80000000 | target], 0xC0000000 | target)
+    events.packet(t, [0x80000000 | target, 0x55, 0x66], 0xC0000000 | target)
+    events.read(t, target, 0x000ABC, full)
+    events.packet(t, [0x80000000 | target, 0x77], 0x80000000 | target)
+    events.packet(t, [target], 0x77)
+    events.packet(t, [0x00000000], ID_VALUE)
+
+    # chip reset, then a read in the first cycle the decoder accepts
+    events.write(t, sc.lane_base(5) + 0x4, 0x1234)
+    events.write(t, sc.LANE_RESET, 0x81)
+    when = events.cfg_done + 100
+    events.reset(when, 20)
+    events.read(when, 0x0000, ID_VALUE, full)
+    events.read(when, sc.lane_base(5) + 0x4, 0, full)
+    events.read(when, sc.LANE_RESET, 0, full)
+    events.read(when, sc.lane_base(3) + 0x0, 0, full)
+    events.plain(events.cfg_done + 200, "END", quiet=False)
+
+    readme = """Generated by model/gen_cases.py (case config), do not edit.
+
+Configuration only, no fclk runs and no symbols are expected. The case reads ID
+and every reset value, writes and reads back each field of lane 3, checks that
+W1P and read-only registers read as specified, sends malformed requests (read of
+two or three words, write of one or three words) and checks that they have no
+effect, then resets the chip and reads in the first cycle the decoder accepts.
+Bits outside the listed fields read 0.
+"""
+    params = base_params({}, 0, 0, [0] * 8, 0)
+    sc.write_case(root, "config", {}, events, params, readme)
+    print("  config: %d events" % (len(events.lines)))
+
+
+# MAIN
+
+CASES = ["workload", "ready_stall", "ce_race", "training", "enable_mid", "lane_reset", "disabled_reset", "restart", "config"]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("--only", nargs="*", default=None)
+    args = parser.parse_args()
+    started = time.time()
+    if selftest.main() != 0:
+        print("GEN_CASES FAIL (self-test)")
+        return 1
+    os.makedirs(args.out, exist_ok=True)
+    selected = args.only or CASES
+    for name in selected:
+        print("case %s" % name)
+        if name == "workload":
+            folder, _ = case_workload(args.out)
+            case_phases(args.out, folder)
+        else:
+            globals()["case_" + name](args.out)
+    print("GEN_CASES PASS in %.0f s" % (time.time() - started))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
