@@ -1,0 +1,58 @@
+# CLOCKS
+
+# In shift mode the top drives scan_clk onto the lane's clk_core port.
+create_clock -name scan_clk -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 28 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# OCV
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM views are typical only, so their delays and checks get 10% each way.
+set typical_only_macros [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeregfile_64x64 */fakeregfile_32x46}]
+set_timing_derate -early -cell_delay 0.90 $typical_only_macros
+set_timing_derate -late -cell_delay 1.10 $typical_only_macros
+set_timing_derate -early -cell_check 0.90 $typical_only_macros
+set_timing_derate -late -cell_check 1.10 $typical_only_macros
+
+# MODE
+
+# Shift mode: test_mode high puts the clk_core port on the capture branch, so every
+# register shifts on scan_clk.
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode: scan_en high selects the scan input of every scan flop and holds every
+# clock gate open.
+set_case_analysis 1 [get_ports scan_en]
+
+# PORT DRIVERS AND LOADS
+
+# fclk is an idle input in this mode and is budgeted like the others.
+set inputs [get_ports {fclk adc_data* rst_n test_mode scan_en scan_in* ctl_* wt_* sym_ready}]
+set outputs [get_ports {scan_out* stat_* ce_* sym_valid sym_last sym_data*}]
+
+# No driving cell on clk_core, because the lane's timing model would count it into
+# every arc.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
+set_load 4 $outputs
+
+source /opt/signoff/sdc.tcl
+set shift_mean [at_mean_arrival scan_clk]
+
+# PORT BUDGETS
+
+# The top allows 3000 ps outside every pin in shift mode. Its pin buffers and the
+# route from the west-edge test pins to the farthest lane get another 1000 ps, so
+# the lane sees 4000 ps. The least delay is the top's fastest buffer (10 ps at FF)
+# less a 50 ps offset between the lane's and the top's mean clock arrival.
+set_input_delay {*}$shift_mean -min -40 $inputs
+set_input_delay {*}$shift_mean -max 4000 $inputs
+set_output_delay {*}$shift_mean -min -40 $outputs
+set_output_delay {*}$shift_mean -max 4000 $outputs
