@@ -129,9 +129,11 @@ A transfer takes place on a rising edge of ``clk_core`` with ``sym<k>_valid`` an
 Training blocks and blocks captured as channel estimate are not delivered.
 
 The demapper may hold ``sym<k>_ready`` low for up to 16 consecutive cycles without
-loss. The output FIFO holds 16 symbols and keeps its last entry for a block's last
-symbol. A symbol that is not a block's last and finds 15 or more entries in use is
-dropped, and so is a last symbol that finds 16. A drop sets ``sym_drop`` in the
+loss. The output FIFO holds 16 symbols (15 entries and the output register) and keeps
+its last entry for a block's last symbol. Entries in use are counted before a transfer
+on the same edge. A symbol that is not a block's last and finds 15 or more entries in
+use is dropped, and so is a last symbol that finds 16. A block is open from its first
+transfer until the transfer of its last symbol. A drop sets ``sym_drop`` in the
 lane's status. If any symbol of a block is delivered, its last symbol is delivered,
 so a delivered block always ends with ``sym<k>_last``, possibly short. A block of
 which no symbol is accepted is absent from the stream.
@@ -373,7 +375,15 @@ the aligner waits for the next start mark. Loaded weights, the active bank and t
 tracker's loop state are kept, so the first block that starts after the new mark is
 delivered.
 
-Chip reset (``rst_n``) clears everything, the sample counter included. Each clock
+The clock gate stays open through a chip reset and closes 8 cycles after the release
+if the lane is then disabled or in lane reset. A capture restart is ignored while the
+lane is in reset, in the 8 cycles of its release, and while a restart is running.
+
+Chip reset (``rst_n``) clears everything, the sample counter included. S reads 0 and
+counts as written, so marks start at count 0 until ``START_COUNT`` is written.
+Writes of ``START_COUNT`` closer together than the crossing's round trip (about 3
+fclk and 2 clk_core cycles) load the latest value. ``SAMPLE_COUNT`` reads 0 until the
+fclk domain has left reset, and holds its value while a restart handshake runs. Each clock
 domain leaves reset on its own clock. The lane's fclk domain enters reset at once,
 with or without fclk, and leaves it two rising fclk edges after the release reaches
 it (the count rule of the plan, section "Capture and crossing").
@@ -382,8 +392,10 @@ Lane partition ports
 --------------------
 
 Every lane port is registered inside the lane, except ``adc_data``, ``fclk`` and
-``clk_core``. All ``ctl_*`` inputs come from registers at the top, and pulses last
-one ``clk_core`` cycle.
+``clk_core``, the static test controls ``test_mode`` and ``scan_en``, and
+``sym_ready``, which must act in the cycle it is sampled and reaches the output
+register through four gates. All ``ctl_*`` inputs come from registers at the top, and
+pulses last one ``clk_core`` cycle.
 
 .. list-table::
    :header-rows: 1

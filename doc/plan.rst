@@ -246,7 +246,7 @@ and ``rnd_k(v) = (v + 2^(k-1)) >> k`` with an arithmetic shift.
    * - ``W8^3``, ``W8^-3``
      - ``W8^3``: ``re' = c(im - re)``, ``im' = c(-re - im)``. ``W8^-3``: ``re' = c(-re - im)``, ``im' = c(re - im)``
    * - constant multiplier
-     - ``c(v) = sat_W(rnd_8(181 v))``, with ``v`` on W+1 bits
+     - ``c(v) = sat_W(rnd_8(181 v))``, with ``v`` the exact sum or difference (W+2 bits for ``-re - im``)
    * - twiddle table
      - for ``e = 128 q + i`` (``i`` below 128): ``C = round(2048 cos(2 pi i / 512))`` and ``S = round(-2048 sin(2 pi i / 512))``, each clamped to [-2047, 2047], then ``(C, S)`` is turned by ``q`` quarter turns: ``q = 1`` gives ``(S, -C)``, ``q = 2`` gives ``(-C, -S)``, ``q = 3`` gives ``(-S, C)``. The conjugate negates S after the turn
    * - general twiddle
