@@ -3,7 +3,7 @@ import math
 import numpy as np
 
 N = 512
-W_DEFAULT = 10
+W_DEFAULT = 9  # transform word width, equal to fde_pkg::W of the RTL
 
 
 # ARITHMETIC

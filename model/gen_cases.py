@@ -1,5 +1,6 @@
 import argparse
 import os
+import re
 import sys
 import time
 
@@ -22,12 +23,18 @@ TAP_POWERS = [1.0, 0.1, 0.03, 0.01]
 
 # LANE SETTINGS
 
+# The settings were tuned at W = 10. One bit less halves the symbols' scale, so the
+# weight exponent, slicer unit and noise term follow it and the loop gains rise.
+SCALE = 10 - fm.W_DEFAULT
+
+
 def settings_for(qam16):
     if qam16:
-        track = fm.TrackerConfig(qam16=True, kp=9, ki=3, unit=40)
+        track = fm.TrackerConfig(qam16=True, kp=9 + SCALE, ki=3 + SCALE, unit=40 >> SCALE)
     else:
-        track = fm.TrackerConfig(qam16=False, kp=10, ki=4, unit=128)
-    return ln.LaneSettings(fft_shift=0x155, ifft_shift=0x154, track=track, noise_var=100, weight_shift=20)
+        track = fm.TrackerConfig(qam16=False, kp=10 + SCALE, ki=4 + SCALE, unit=128)
+    return ln.LaneSettings(fft_shift=0x155, ifft_shift=0x154, track=track, noise_var=100 >> (2 * SCALE),
+                           weight_shift=20 - SCALE)
 
 
 def make_stream(seed, qam16, first_block, block_count, cfo=2e-5, phase_noise=0.002, snr_db=32.0):
@@ -705,7 +712,7 @@ def case_lane_reset(root):
     release_time = target.t_pin(zero - 1, 220)
     _, release_effect = events.write(release_time, sc.LANE_RESET, 0)
     events.write(release_time, base + sc.REG_CE_ARM, 1)
-    new_track = fm.TrackerConfig(False, kp=9, ki=4, unit=128)
+    new_track = fm.TrackerConfig(False, kp=9 + SCALE, ki=4 + SCALE, unit=128)
     arm_effect = events.write(release_time, base + 0x3, new_track.register())[1]
     margins.clear_of((release_time, release_effect), mark_times(target, zero - 2, zero + 1), sc.MID_BLOCK_MARGIN_NS,
                      "release: lane 2")
@@ -1126,6 +1133,11 @@ def main():
     parser.add_argument("--only", nargs="*", default=None)
     args = parser.parse_args()
     started = time.time()
+    package = os.path.join(os.path.dirname(__file__), "..", "rtl", "common", "fde_pkg.sv")
+    declared = re.search(r"localparam int W = (\d+);", open(package).read())
+    if declared is None or int(declared.group(1)) != fm.W_DEFAULT:
+        print("GEN_CASES FAIL (the model's W differs from fde_pkg::W)")
+        return 1
     if selftest.main() != 0:
         print("GEN_CASES FAIL (self-test)")
         return 1

@@ -1,6 +1,6 @@
 // Constants shared by the lane and the top level.
 package fde_pkg;
 
-  localparam int W = 10; // transform word width
+  localparam int W = 9; // transform word width, set from the first synthesis
 
 endpackage
