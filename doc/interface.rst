@@ -183,7 +183,9 @@ high.
    * - read with more than one word, or write of one word or more than two
      - ``0xC000_0000`` or the address of the first word. The request has no effect
 
-The decoder takes one request at a time. ``cfg_ready`` is low from the last word of
+A header whose bits [30:16] are not zero addresses no register. The decoder takes
+one request at a time. The response to a register access leaves 18 cycles after the
+request's last word. ``cfg_ready`` is low from the last word of
 a request until its response has been accepted on ``sts_*``, so requests are served
 in arrival order and a read returns the value left by every earlier write. The
 decoder holds ``cfg_ready`` low while ``rst_n`` is asserted and raises it in the
@@ -226,7 +228,7 @@ Global registers:
      - ``ENGINE_STATUS``
      - RO
      - 0
-     - [7:0] lanes waiting for the engine, [8] engine busy, [11:9] lane in service
+     - [7:0] lanes waiting for the engine, [8] engine busy, [11:9] lane in service, up to 6 cycles old
 
 Lane registers, at base ``0x0100 + 0x0010 * k``:
 
@@ -379,7 +381,8 @@ The clock gate stays open through a chip reset and closes 8 cycles after the rel
 if the lane is then disabled or in lane reset. A capture restart is ignored while the
 lane is in reset, in the 8 cycles of its release, and while a restart is running.
 
-Chip reset (``rst_n``) clears everything, the sample counter included. S reads 0 and
+Chip reset (``rst_n``) clears everything, the sample counter included. It must be
+held low for at least 10 clk_core cycles, so that it reaches every slice of the band. S reads 0 and
 counts as written, so marks start at count 0 until ``START_COUNT`` is written.
 Writes of ``START_COUNT`` closer together than the crossing's round trip (about 3
 fclk and 2 clk_core cycles) load the latest value. ``SAMPLE_COUNT`` reads 0 until the

@@ -284,8 +284,10 @@ output and ``X`` the training spectrum value at ``t`` (rails +-1):
      - ``sh = 39 - Q - lz`` with ``Q = WEIGHT_SHIFT``. ``Wr = sat_16(rnd_sh(Hr r1))``, ``Wi = sat_16(rnd_sh(-Hi r1))`` for ``sh`` above 0, and ``sat_16(v << -sh)`` otherwise
 
 The weight approximates ``conj(H) * 2^Q / (|H|^2 + NOISE_VAR)``. Weights are written
-in output-position order, two per word. The engine serves one bin per cycle and
-completes a lane in at most 520 cycles from the start of its service.
+in output-position order, two per word. The engine forms one bin per cycle and
+completes a lane in at most 560 cycles from the start of its service (512 bins, the
+datapath and the round trip along the band). It reads ``NOISE_VAR`` and
+``WEIGHT_SHIFT`` once, at the start of the service.
 
 Phase tracker
 ~~~~~~~~~~~~~
@@ -433,8 +435,8 @@ Top level
      - pipelined address, read data and weight buses along the band, one register stage per lane slice
 
 With all eight lanes capturing the same block, the engine starts the last lane at
-most ``7 * 520`` cycles after the captures end and completes it 520 cycles later,
-4,160 cycles or 6.8 blocks after the end of its CE block at the FFT output.
+most ``7 * 560`` cycles after the captures end and completes it 560 cycles later,
+4,480 cycles or 7.3 blocks after the end of its CE block at the FFT output.
 
 Ports
 -----
