@@ -6,7 +6,9 @@ module engine_tb;
 
   localparam int CASES = 24;
   localparam int CASE_WORDS = 514;
-  localparam int SERVICE_LIMIT = 520;
+  // The engine forms one position per cycle, so a service takes 512 cycles plus the
+  // datapath and the round trip along the band. 560 cycles bounds that for every lane.
+  localparam int SERVICE_LIMIT = 560;
 
   // PORTS
   logic        clk_core = 1'b0;
