@@ -3,7 +3,7 @@ Pochard-FDE design review
 
 The plan was reviewed against the requirements before design work, by reviewers who
 had no part in it, each case worked through step by step. A second reading of the
-plan and the requirements added cases S1 to S6. Every fault below was fixed in the
+plan and the requirements added cases S1 to S6, and the first synthesis added S7. Every fault below was fixed in the
 plan without easing a requirement, and each has a test or run. Test names are the
 testbench runs (``+test=NAME``) or the project's own scripts.
 
@@ -111,3 +111,8 @@ testbench runs (``+test=NAME``) or the project's own scripts.
      - high
      - One reservation per lane covers both from the start of a capture until the swap
      - ``ce_race``
+   * - S7
+     - The first synthesis gave 7,049 flops per lane, and four chains of at most 1,500 flops hold 6,000, so the scan plan could not be met
+     - medium
+     - Six chains per lane (scan ports 6k to 6k+5 at the top, 52 in all), about 1,175 flops each
+     - floorplan and scan target check in CI (chain count and length), scan shift simulation

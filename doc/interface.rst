@@ -112,10 +112,10 @@ Lane ``k`` runs from 0 to 7. Pins of one lane sit together and in lane order.
      - scan shift enable, also the test enable of every clock gate
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 36
+     - 52
      - ``scan_clk``
      - west
-     - chains 0 to 31 are lane ``k``'s chains ``4k`` to ``4k+3``, chains 32 to 35 are the top's
+     - chains 0 to 47 are lane ``k``'s chains ``6k`` to ``6k+5``, chains 48 to 51 are the top's
 
 Every input is registered or buffered at the pin, and every output comes from a
 register through a buffer.
@@ -430,7 +430,7 @@ pulses last one ``clk_core`` cycle.
      - test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 4
+     - 6
      - south
      - scan chains
    * - ``ctl_enable``, ``ctl_lane_reset``

@@ -497,8 +497,10 @@ Clocks, power and test
   top, 3% together, with 4 mW per 256x64 and 2.5 mW per two-port SRAM. The top is fed
   over its M7 straps, which the chip grid joins from above.
 - Vt: RVT and LVT first, SLVT at most 35% of cells in each level.
-- Scan: SDFH flops, four chains per lane and four at the top, each at most 1,500
-  flops, stitched by location. Reset synchronizers and the first stage of every
+- Scan: SDFH flops, six chains per lane and four at the top, each at most 1,500
+  flops, stitched by location. The first synthesis gave 7,049 flops per lane at
+  W = 9, more than four chains of 1,500 can hold, so the lane has six chains
+  (about 1,175 flops each, with room for pipelining) and the top 52 scan ports. Reset synchronizers and the first stage of every
   synchronizer stay off the chains, and a lockup latch sits where a chain changes
   clock branch.
 

@@ -14,8 +14,8 @@ module fde_tb;
   logic        scan_clk = 1'b0;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
-  logic [35:0] scan_in = '0;
-  wire  [35:0] scan_out;
+  logic [51:0] scan_in = '0;
+  wire  [51:0] scan_out;
 
   logic        cfg_valid = 1'b0;
   logic        cfg_last = 1'b0;

@@ -72,8 +72,8 @@ module fde_top
   input  logic        scan_clk,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [35:0] scan_in,
-  output logic [35:0] scan_out
+  input  logic [51:0] scan_in,
+  output logic [51:0] scan_out
 );
 
   // CLOCK AND RESET
@@ -1123,8 +1123,8 @@ module fde_top
     .rst_n             (reset_chain[1]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[3:0]),
-    .scan_out          (scan_out[3:0]),
+    .scan_in           (scan_in[5:0]),
+    .scan_out          (scan_out[5:0]),
     .ctl_enable        (lane_enable[0]),
     .ctl_lane_reset    (lane_reset[0]),
     .ctl_restart       (lane_restart[0]),
@@ -1165,8 +1165,8 @@ module fde_top
     .rst_n             (reset_chain[2]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[7:4]),
-    .scan_out          (scan_out[7:4]),
+    .scan_in           (scan_in[11:6]),
+    .scan_out          (scan_out[11:6]),
     .ctl_enable        (lane_enable[1]),
     .ctl_lane_reset    (lane_reset[1]),
     .ctl_restart       (lane_restart[1]),
@@ -1207,8 +1207,8 @@ module fde_top
     .rst_n             (reset_chain[3]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[11:8]),
-    .scan_out          (scan_out[11:8]),
+    .scan_in           (scan_in[17:12]),
+    .scan_out          (scan_out[17:12]),
     .ctl_enable        (lane_enable[2]),
     .ctl_lane_reset    (lane_reset[2]),
     .ctl_restart       (lane_restart[2]),
@@ -1249,8 +1249,8 @@ module fde_top
     .rst_n             (reset_chain[4]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[15:12]),
-    .scan_out          (scan_out[15:12]),
+    .scan_in           (scan_in[23:18]),
+    .scan_out          (scan_out[23:18]),
     .ctl_enable        (lane_enable[3]),
     .ctl_lane_reset    (lane_reset[3]),
     .ctl_restart       (lane_restart[3]),
@@ -1291,8 +1291,8 @@ module fde_top
     .rst_n             (reset_chain[5]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[19:16]),
-    .scan_out          (scan_out[19:16]),
+    .scan_in           (scan_in[29:24]),
+    .scan_out          (scan_out[29:24]),
     .ctl_enable        (lane_enable[4]),
     .ctl_lane_reset    (lane_reset[4]),
     .ctl_restart       (lane_restart[4]),
@@ -1333,8 +1333,8 @@ module fde_top
     .rst_n             (reset_chain[6]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[23:20]),
-    .scan_out          (scan_out[23:20]),
+    .scan_in           (scan_in[35:30]),
+    .scan_out          (scan_out[35:30]),
     .ctl_enable        (lane_enable[5]),
     .ctl_lane_reset    (lane_reset[5]),
     .ctl_restart       (lane_restart[5]),
@@ -1375,8 +1375,8 @@ module fde_top
     .rst_n             (reset_chain[7]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[27:24]),
-    .scan_out          (scan_out[27:24]),
+    .scan_in           (scan_in[41:36]),
+    .scan_out          (scan_out[41:36]),
     .ctl_enable        (lane_enable[6]),
     .ctl_lane_reset    (lane_reset[6]),
     .ctl_restart       (lane_restart[6]),
@@ -1417,8 +1417,8 @@ module fde_top
     .rst_n             (reset_chain[8]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[31:28]),
-    .scan_out          (scan_out[31:28]),
+    .scan_in           (scan_in[47:42]),
+    .scan_out          (scan_out[47:42]),
     .ctl_enable        (lane_enable[7]),
     .ctl_lane_reset    (lane_reset[7]),
     .ctl_restart       (lane_restart[7]),
@@ -1454,6 +1454,6 @@ module fde_top
 
   // TOP SCAN CHAINS
   // Chains 32 to 35 are stitched through the top's flops after synthesis.
-  assign scan_out[35:32] = 4'd0;
+  assign scan_out[51:48] = 4'd0;
 
 endmodule
