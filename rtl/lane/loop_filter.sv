@@ -1,0 +1,103 @@
+// Proportional-integral loop filter and phase accumulator of the phase tracker.
+module loop_filter
+  import fde_pkg::*;
+(
+  input  logic signed [W+2:0]  error,
+  input  logic [3:0]           kp,
+  input  logic [3:0]           ki,
+  input  logic [W+2:0]         proportional_mask,  // error bits that must equal its sign
+  input  logic                 restart,            // training block start: theta and I from zero
+  input  logic [15:0]          theta,
+  input  logic signed [23:0]   integral,
+  output logic [15:0]          theta_next,
+  output logic signed [23:0]   integral_next
+);
+
+  localparam int SHIFTED_WIDTH = W + 3 + 15;
+  localparam int HIGH_WIDTH    = SHIFTED_WIDTH - 22;   // sum bits from 23 up
+
+  localparam logic signed [23:0] MOST_POSITIVE = 24'sh7F_FFFF;
+  localparam logic signed [23:0] MOST_NEGATIVE = 24'sh80_0000;
+
+  // One 3:2 compressor stage over 24 bits, returned as {sum, carry}.
+  function automatic logic [47:0] compress(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
+    logic [23:0] sum;
+    logic [23:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {sum, carry};
+  endfunction
+
+  // STATE AT A TRAINING START
+  logic [15:0]        theta_base;
+  logic signed [23:0] integral_base;
+
+  assign theta_base = restart ? '0 : theta;
+  assign integral_base = restart ? '0 : integral;
+
+  // PROPORTIONAL TERM
+  // The saturation test looks at the error itself, in parallel with the shift.
+  logic signed [23:0] error_proportional;
+  logic               error_negative;
+  logic               proportional_clamped;
+  logic signed [23:0] proportional;
+
+  assign error_proportional = 24'(error) <<< kp;
+  assign error_negative = error < 0;
+  assign proportional_clamped = ((error ^ {(W+3){error_negative}}) & proportional_mask) != '0;
+
+  assign proportional = !proportional_clamped ? error_proportional
+                      : (error_negative ? MOST_NEGATIVE : MOST_POSITIVE);
+
+  // INTEGRATOR
+  // The bits above 22 are summed for both carries from the low part, so that the
+  // overflow test waits only for that carry.
+  logic signed [SHIFTED_WIDTH-1:0] error_integral;
+  logic [23:0]                     low_sum;
+  logic [HIGH_WIDTH-1:0]           high_integral;
+  logic [HIGH_WIDTH-1:0]           high_error;
+  logic [HIGH_WIDTH-1:0]           high_without_carry;
+  logic [HIGH_WIDTH-1:0]           high_with_carry;
+  logic [HIGH_WIDTH-1:0]           high_sum;
+  logic                            integral_clamped;
+  logic                            integral_negative;
+
+  assign error_integral = SHIFTED_WIDTH'(error) <<< ki;
+  assign low_sum = {1'b0, integral_base[22:0]} + {1'b0, error_integral[22:0]};
+  assign high_integral = {HIGH_WIDTH{integral_base[23]}};
+  assign high_error = HIGH_WIDTH'(signed'(error_integral[SHIFTED_WIDTH-1:23]));
+  assign high_without_carry = high_integral + high_error;
+  assign high_with_carry = high_integral + high_error + HIGH_WIDTH'(1);
+  assign high_sum = low_sum[23] ? high_with_carry : high_without_carry;
+  assign integral_clamped = (high_sum != '0) && (high_sum != '1);
+
+  assign integral_negative = high_sum[HIGH_WIDTH-1];
+  assign integral_next = !integral_clamped ? {high_sum[0], low_sum[22:0]}
+                       : (integral_negative ? MOST_NEGATIVE : MOST_POSITIVE);
+
+  // PHASE ACCUMULATOR
+  // theta + ((P + I) >> 8) is bits [23:8] of theta * 256 + P + I. The three
+  // choices of the saturated I are summed in parallel with the integrator, so that
+  // only a final select follows its overflow test.
+  logic [23:0] theta_scaled;
+  logic [47:0] free_first;
+  logic [47:0] free_second;
+  logic [47:0] high_terms;
+  logic [47:0] low_terms;
+  logic [15:0] free_total;
+  logic [15:0] high_total;
+  logic [15:0] low_total;
+
+  assign theta_scaled = {theta_base, 8'd0};
+  assign free_first = compress(theta_scaled, integral_base, error_integral[23:0]);
+  assign free_second = compress(free_first[47:24], free_first[23:0], proportional);
+  assign high_terms = compress(theta_scaled, proportional, MOST_POSITIVE);
+  assign low_terms = compress(theta_scaled, proportional, MOST_NEGATIVE);
+
+  assign free_total = 16'((free_second[47:24] + free_second[23:0]) >> 8);
+  assign high_total = 16'((high_terms[47:24] + high_terms[23:0]) >> 8);
+  assign low_total = 16'((low_terms[47:24] + low_terms[23:0]) >> 8);
+
+  assign theta_next = !integral_clamped ? free_total : (integral_negative ? low_total : high_total);
+
+endmodule
