@@ -358,6 +358,17 @@ its inactive weight bank.
    * - register write and a lane event in the same cycle
      - both take effect (sticky bits see note above)
 
+The swap is decided at a block's last sample, where the first weight word of the next
+block is read one sample ahead, or in any idle cycle before block 0. An arming or a
+load that completes after that point counts at the next boundary. ``swap_late``
+pulses once per arming, at the first block at or after the armed number if the swap
+has not happened. After a reset or restart with the load complete, the swap takes
+place at once and block 0 is the training block. Weight writes are ignored from load
+complete until the swap. CE words leave as the block arrives, and an abandoned
+capture leaves partial words in the store with no ``ce_done``. ``ce_done`` follows the
+last word by one cycle. ``trained`` is set by the last symbol of a training block, and
+``BLOCK_COUNT`` restarts at 0 after a reset or restart.
+
 Lane reset and disable
 ----------------------
 
