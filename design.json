@@ -147,8 +147,7 @@
   "flow": {
     "config": "flow/settings/fde_top.tcl",
     "sdc": [
-      "constraints/fde_top.func.sdc",
-      "constraints/fde_top.shift.sdc"
+      "constraints/fde_top.func.sdc"
     ]
   },
   "goal": {

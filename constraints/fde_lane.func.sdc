@@ -19,11 +19,11 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM views are typical only, so their delays and checks get 10% each way.
+# The SRAM views are typical only, so their delays get 10% each way and their
+# setup checks 10% more.
 set typical_only_macros [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeregfile_64x64 */fakeregfile_32x46}]
 set_timing_derate -early -cell_delay 0.90 $typical_only_macros
 set_timing_derate -late -cell_delay 1.10 $typical_only_macros
-set_timing_derate -early -cell_check 0.90 $typical_only_macros
 set_timing_derate -late -cell_check 1.10 $typical_only_macros
 
 # MODE
@@ -46,8 +46,12 @@ set band_outputs [get_ports {scan_out* stat_* ce_*}]
 set north_inputs [get_ports sym_ready]
 set north_outputs [get_ports {sym_valid sym_last sym_data*}]
 
-# No driving cell on clk_core and fclk, because the lane's timing model would count
-# it into every arc. The top drives them from its own clock buffers.
+# The top drives clk_core and fclk from its own clock buffers. The lane's timing
+# views are written without that driving cell, which write_timing_model would count
+# into every arc, so the flow sets lane_view_export while it writes them.
+if {![info exists ::lane_view_export] || !$::lane_view_export} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk_core fclk}]
+}
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $adc_inputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $band_inputs $north_inputs]
 set_load 4 [concat $band_outputs $north_outputs]

@@ -26,7 +26,6 @@ set_timing_derate -late -net_delay 1.05
 set typical_only_macros [get_lib_cells */fakeram_256x64]
 set_timing_derate -early -cell_delay 0.90 $typical_only_macros
 set_timing_derate -late -cell_delay 1.10 $typical_only_macros
-set_timing_derate -early -cell_check 0.90 $typical_only_macros
 set_timing_derate -late -cell_check 1.10 $typical_only_macros
 
 # MODE

@@ -108,8 +108,7 @@
   "flow": {
     "config": "flow/settings/fde_lane.tcl",
     "sdc": [
-      "constraints/fde_lane.func.sdc",
-      "constraints/fde_lane.shift.sdc"
+      "constraints/fde_lane.func.sdc"
     ]
   },
   "goal": {

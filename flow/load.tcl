@@ -1,0 +1,82 @@
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(SETTINGS)
+set out $::env(OUT)
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+
+proc read_views {} {
+  global vt_list macro_masters
+  foreach lib [concat [cell_libs $vt_list slow] [macro_libs $macro_masters]] {
+    read_liberty $lib
+  }
+}
+
+proc read_physical {} {
+  global tech_lef vt_list macro_masters
+  read_lef $tech_lef
+  foreach lef [concat [cell_lefs $vt_list] [macro_lefs $macro_masters]] {
+    read_lef $lef
+  }
+}
+
+proc open_checkpoint {file} {
+  read_db $file
+  read_views
+}
+
+# A constraint whose object query matches nothing stops the stage. The
+# timer would only warn and drop it.
+proc read_constraints {files} {
+  set ::clock_tree_built 0
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::loose_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::loose_QUERY {*}$args]
+      if {[llength $found] == 0 && [lsearch -exact $args -quiet] < 0} {
+        error "constraint query matches nothing: QUERY $args"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {
+    foreach file $files {
+      read_sdc $file
+    }
+  } message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::loose_$query ::$query
+  }
+  if {$failed} {
+    error $message
+  }
+}
+
+# Every supply pin of every instance must sit on a supply net.
+proc check_supply_pins {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    error "[llength $open] supply pins are unconnected, first: [lrange $open 0 9]"
+  }
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
