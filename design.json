@@ -141,7 +141,8 @@
     "fakeram_256x64",
     "fakeregfile_128x64",
     "fakeregfile_64x64",
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "fde_lane"
   ],
   "platform": "asap7",
   "flow": {

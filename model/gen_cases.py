@@ -110,6 +110,34 @@ def end_window(holds):
     return (earliest + latest) / 2
 
 
+def read_block_count(events, margins, lane, block, first=0, position=256):
+    events.read(lane.t_tracker(block, position), sc.lane_base(lane.lane) + sc.REG_BLOCK_COUNT, (block - first) & 0xFFFF,
+                0xFFFF)
+    what = "block count read: lane %d block %d" % (lane.lane, block)
+    margins.before(lane.t_tracker(block) + sc.TRACKER_SLACK_NS, events.cfg_done - sc.TRANSACTION_NS,
+                   sc.MID_BLOCK_MARGIN_NS, what)
+    margins.before(events.cfg_done, lane.t_tracker(block + 1), sc.MID_BLOCK_MARGIN_NS, what)
+
+
+# A lane reset in the final hold block cuts no block. Each lane must then show its own
+# sticky bits, no live state but "in reset", and block count 0.
+def end_checks(events, margins, holds, sticky=None, others=()):
+    sticky = sticky or {}
+    earliest = max(lane.t_tracker(hold - 1, ch.DATA) + sc.TRACKER_SLACK_NS for lane, hold in holds)
+    latest = min(lane.t_tracker(hold + 1) for lane, hold in holds)
+    middle = end_window(holds)
+    lanes = sorted([lane for lane, _ in holds] + list(others), key=lambda item: item.lane)
+    _, effect = events.write(earliest, sc.LANE_RESET, enable_mask(lanes))
+    margins.before(effect, latest, sc.MID_BLOCK_MARGIN_NS, "end reset inside the hold block")
+    for lane in lanes:
+        value, mask = sticky.get(lane.lane, (sc.STATUS_CE_CAPTURED, sc.STATUS_STICKY))
+        events.read(effect, status_addr(lane), sc.STATUS_IN_RESET | value, sc.STATUS_LIVE | mask)
+        events.read(effect, sc.lane_base(lane.lane) + sc.REG_BLOCK_COUNT, 0, 0xFFFF)
+    end_time = max(middle, events.cfg_done + 10)
+    events.plain(end_time, "END")
+    return end_time
+
+
 def finish_lines(runs, end_time):
     for run in runs:
         last = run.clock.line_at(end_time) + 16
@@ -272,6 +300,11 @@ workload run.
 
 # COMMON START
 
+# A lane whose fclk was stopped while it was configured is enabled once fclk runs
+# again and the latest S has crossed.
+FCLK_SETTLE_NS = 200.0
+
+
 def first_start_count(lane_count):
     enable_effect = (8 * lane_count + 1) * sc.TRANSACTION_NS + sc.EFFECT_NS
     arm_effect = enable_effect + 300 + 2 * lane_count * sc.TRANSACTION_NS
@@ -287,10 +320,14 @@ def enable_mask(lanes):
     return mask
 
 
-def standard_start(events, margins, lanes, swap, time=0.0, mask=None):
+def standard_start(events, margins, lanes, swap, time=0.0, mask=None, fclk_start=None):
     start_effect = 0.0
     for lane in lanes:
         start_effect = max(start_effect, configure(events, time, lane, lane.count_of(0), 0, swap))
+    if fclk_start:
+        for lane in sorted(lanes, key=lambda item: fclk_start[item.lane]):
+            events.plain(fclk_start[lane.lane], "FSTART %d" % lane.lane)
+        time = max(fclk_start.values()) + FCLK_SETTLE_NS
     _, enable_effect = events.write(time, sc.LANE_ENABLE, enable_mask(lanes) if mask is None else mask)
     arm_time = enable_effect + 300
     arm_effect = 0.0
@@ -394,10 +431,13 @@ def case_ready_stall(root):
     for when, k, cycles in sorted(stalls):
         events.plain(when, "RDY %d %d" % (k, cycles))
 
+    for lane in sorted(lanes, key=lambda item: item.t_tracker(hold - 1)):
+        read_block_count(events, margins, lane, hold - 1)
     end_time = end_window([(lane, hold) for lane in lanes])
     events.read(end_time - 400, status_addr(lossy), sc.STATUS_SYM_DROP, sc.STATUS_SYM_DROP)
     events.read(end_time - 400, status_addr(exact), 0, sc.STATUS_SYM_DROP | sc.STATUS_BLOCK_CUT)
-    events.plain(end_time, "END")
+    sticky = {lossy.lane: (sc.STATUS_SYM_DROP | sc.STATUS_CE_CAPTURED, sc.STATUS_STICKY)}
+    end_time = end_checks(events, margins, [(lane, hold) for lane in lanes], sticky)
 
     for lane in lanes:
         lane.stream.set_kind(lane.air(0), "ce")
@@ -412,6 +452,8 @@ Lane 0 (QPSK) gets sym_ready low for 16 cycles four times, mid-block and near a
 block's first symbol, and must lose nothing (CHECK exact). Lane 6 (16-QAM) gets
 17 and 100 cycles mid-block and near a first symbol, under CHECK subseq, and
 must report sym_drop. Data blocks 5 to 9 are delivered on both lanes.
+BLOCK_COUNT is read while block 9 is at the tracker. Both lanes are reset inside
+the hold block and must then read no live status and block 0.
 """
     write(root, "ready_stall", lanes, events, params_for(lanes, hold + 1, swap + 1, [700] * 6 + [1900] * 2),
           readme, margins)
@@ -425,17 +467,18 @@ def case_ce_race(root):
     phases = [150, 2100, 880, 1330, 40, 1700, 600, 1210]
     start = first_start_count(8)
     lanes = [Lane(k, k % 2 == 1, phases[k], start, 18, seed=400 + 10 * k) for k in range(8)]
-    late = lanes[5]
+    late = [lanes[3], lanes[5]]
     second = lanes[7]
-    locked = lanes[3]
+    locked = lanes[1]
     swap = 10
     hold = 15
     late_swap = 1
-    events.plain(0, "CHECK 5 none")
+    for lane in late:
+        events.plain(0, "CHECK %d none" % lane.lane)
     start_effect = 0.0
     for lane in lanes:
         start_effect = max(start_effect, configure(events, 0, lane, lane.count_of(0), 0,
-                                                   late_swap if lane is late else swap))
+                                                   late_swap if lane in late else swap))
     _, enable_effect = events.write(0, sc.LANE_ENABLE, 0xFF)
     arm_time = enable_effect + 300
     for lane in lanes:
@@ -444,35 +487,65 @@ def case_ce_race(root):
         effect = events.write(arm_time, base + sc.REG_SWAP_ARM, 1)[1]
         margins.before(effect, lane.t_fft(0), sc.MARGIN_NS, "arm before CE block: lane %d" % lane.lane)
         margins.before(start_effect, lane.t_pin(0), sc.MARGIN_NS, "start count: lane %d" % lane.lane)
-    bound = check_load(margins, [lane for lane in lanes if lane is not late], 0, swap, sharing=8)
+    checked = [lane for lane in lanes if lane not in late]
+    bound = check_load(margins, checked, 0, swap, sharing=8)
 
-    captured = max(lane.t_fft(0, N) for lane in lanes) + sc.FFT_SLACK_NS + 100
-    for lane in lanes:
-        events.read(captured, status_addr(lane), sc.STATUS_CE_CAPTURED, sc.STATUS_CE_CAPTURED)
+    # The late lanes are read first, while no load can be complete: swap armed, swap_late,
+    # active bank and weights unchanged. The engine bits are left out, since the order of
+    # service is not known.
+    capture_end = max(lane.t_fft(0, N) for lane in lanes) + sc.FFT_SLACK_NS
+    captured = capture_end + 100
+    first_load = min(lane.t_fft(0, N) for lane in lanes) + N * CLK
+    for lane in late:
+        events.read(captured, status_addr(lane), sc.STATUS_SWAP_ARMED | sc.STATUS_RESERVED | sc.STATUS_CE_CAPTURED |
+                    sc.STATUS_SWAP_LATE, sc.STATUS_STICKY | 0xFF00)
+    margins.before(events.cfg_done, first_load, 150, "swap still armed read")
+    for lane in checked:
+        events.read(captured, status_addr(lane), sc.STATUS_SWAP_ARMED | sc.STATUS_RESERVED | sc.STATUS_CE_CAPTURED,
+                    sc.STATUS_STICKY | (0xFF00 & ~sc.STATUS_LOAD_COMPLETE))
     second_time = (second.t_fft(1) + second.t_fft(3)) / 2
     arm_ce(events, margins, second_time, second, 3, after_block=0, margin=400)
-    events.read(late.t_fft(2) + 200, status_addr(late), sc.STATUS_SWAP_LATE, sc.STATUS_SWAP_LATE)
     events.read(second.t_fft(4) + 200, status_addr(second), sc.STATUS_CE_REFUSED, sc.STATUS_CE_REFUSED)
     hold_time = max(lane.t_fft(3, N) for lane in lanes) + 300
-    for lane in lanes:
-        if lane is not late and lane is not locked:
+    for lane in checked:
+        if lane is not locked:
             arm_ce(events, margins, hold_time, lane, hold, after_block=3 if lane is second else 0)
     locked_time = locked.t_fft(5)
     arm_ce(events, margins, locked_time, locked, swap - 1, after_block=0)
     load_read = max(bound + 50, locked.t_fft(swap - 1) + 100)
-    margins.before(load_read, locked.t_fft(swap) - sc.TRANSACTION_NS * 2, 150, "load complete read: lane 3")
-    events.read(load_read, status_addr(lanes[0]), 1 << 10, 1 << 10)
+    margins.before(load_read, locked.t_fft(swap) - sc.TRANSACTION_NS * 2, 150, "load complete read: lane %d" % locked.lane)
+    events.read(load_read, status_addr(locked), sc.STATUS_LOAD_COMPLETE, sc.STATUS_LOAD_COMPLETE)
     hold_time = locked.t_fft(swap - 1, N) + 300
     arm_ce(events, margins, hold_time, locked, hold, after_block=swap - 1)
     events.read(hold_time + 600, status_addr(locked), sc.STATUS_CE_REFUSED, sc.STATUS_CE_REFUSED)
     events.read(hold_time + 600, status_addr(lanes[0]), 0, sc.STATUS_CE_REFUSED | sc.STATUS_SWAP_LATE)
-    checked = [lane for lane in lanes if lane is not late]
-    end_time = end_window([(lane, hold) for lane in checked])
-    events.plain(end_time, "END")
+
+    # block counts in two groups, so that each group fits inside one block
+    for group, block in ((lanes[:4], hold - 2), (lanes[4:], hold - 1)):
+        for lane in sorted(group, key=lambda item: item.t_tracker(block)):
+            read_block_count(events, margins, lane, block)
+
+    # The late swap has taken place once the last lane's load is complete, and its
+    # training block has passed the tracker.
+    load_bound = capture_end + 8 * sc.ENGINE_SERVICE * CLK
+    for lane in late:
+        swap_late_block = next(block for block in range(late_swap, hold) if lane.t_fft(block) > load_bound)
+        trained_time = lane.t_tracker(swap_late_block + 1) + sc.TRACKER_SLACK_NS
+        events.read(lane.t_tracker(hold - 1, 300), status_addr(lane),
+                    sc.STATUS_TRAINED | sc.STATUS_WEIGHTS_VALID | sc.STATUS_ACTIVE_BANK | sc.STATUS_CE_CAPTURED |
+                    sc.STATUS_SWAP_LATE, sc.STATUS_ALL)
+        margins.before(trained_time, events.cfg_done - sc.TRANSACTION_NS, sc.MID_BLOCK_MARGIN_NS,
+                       "late swap done: lane %d" % lane.lane)
+
+    refused = sc.STATUS_CE_REFUSED | sc.STATUS_CE_CAPTURED
+    sticky = {second.lane: (refused, sc.STATUS_STICKY), locked.lane: (refused, sc.STATUS_STICKY)}
+    for lane in late:
+        sticky[lane.lane] = (sc.STATUS_SWAP_LATE | sc.STATUS_CE_CAPTURED, sc.STATUS_STICKY & ~sc.STATUS_BLOCK_CUT)
+    end_time = end_checks(events, margins, [(lane, hold) for lane in checked], sticky, others=late)
 
     for lane in lanes:
         lane.stream.set_kind(lane.air(0), "ce")
-        if lane is not late:
+        if lane not in late:
             lane.stream.set_kind(lane.air(swap), "training")
         lane.stream.render()
     for lane in checked:
@@ -491,11 +564,15 @@ def case_ce_race(root):
 
 All eight lanes capture block 0 as channel estimate with the same start count.
 Lane 7 arms a second capture at block 3, which is refused (ce_refused) and held.
-Lane 3 arms a capture at block 9, after its load completes and before its swap at
-block 10, which is refused and held. Lane 5 arms its swap at block 1, before its
-load completes, so swap_late is set and its swap block depends on the engine;
-lane 5 runs under CHECK none and has no expected symbols. The other lanes swap at
-block 10 and deliver blocks 11 to 14.
+Lane 1 arms a capture at block 9, after its load completes and before its swap at
+block 10, which is refused and held. Lanes 3 and 5 arm their swap at block 1,
+before their loads complete. Their status is read while block 1 is at the
+weighting input and no load can be complete yet (swap_late set, swap still
+armed, active bank 0), and again near the end (swap done, trained). Their swap
+block depends on the engine, so they run under CHECK none and have no expected
+symbols. The other lanes swap at block 10 and deliver blocks 11 to 14.
+BLOCK_COUNT is read during blocks 13 and 14, and all lanes are reset inside the
+hold block.
 """
     write(root, "ce_race", lanes, events, params_for(lanes, hold + 1, swap + 1, phases), readme, margins)
 
@@ -525,8 +602,9 @@ def case_training(root):
     hold_time = max(lane.t_fft(ce_b, N) for lane in lanes) + 300
     for lane in lanes:
         arm_ce(events, margins, hold_time, lane, hold, after_block=ce_b)
-    end_time = end_window([(lane, hold) for lane in lanes])
-    events.plain(end_time, "END")
+    for lane in sorted(lanes, key=lambda item: item.t_tracker(hold - 1)):
+        read_block_count(events, margins, lane, hold - 1)
+    end_time = end_checks(events, margins, [(lane, hold) for lane in lanes])
 
     for index, lane in enumerate(lanes):
         station_b = make_stream(600 + 10 * index, lane.settings.track.qam16, 0, len(lane.stream.kinds),
@@ -555,6 +633,8 @@ block 12 a second station with another channel, phase and offset is received.
 Its channel estimate is block 12 and its swap block 16. Blocks 13 to 15 carry the
 second station's data through the first station's weights and are compared like
 any other block. Data blocks 9 to 11 and 17 to 18 are decided correctly.
+BLOCK_COUNT is read during block 18, and both lanes are reset inside the hold
+block.
 """
     write(root, "training", lanes, events, params_for(lanes, hold + 1, swap_a + 1, [1000] * 4 + [300] * 4),
           readme, margins)
@@ -621,7 +701,7 @@ def case_enable_mid(root):
     margins.before(again.t_tracker(8) + sc.TRACKER_SLACK_NS, disable_time, sc.MID_BLOCK_MARGIN_NS,
                    "disable inside hold block: lane 5")
     margins.before(effect, again.t_tracker(9), sc.MID_BLOCK_MARGIN_NS, "disable inside hold block: lane 5")
-    events.read(effect + 100, status_addr(again), sc.STATUS_IN_RESET, sc.STATUS_IN_RESET | sc.STATUS_BLOCK_CUT)
+    events.read(effect + 100, status_addr(again), sc.STATUS_IN_RESET | sc.STATUS_CE_CAPTURED, sc.STATUS_ALL)
     enable_time = again.t_pin(11, 300)
     _, effect = enable_write(events, enable_time, [early, late, again])
     margins.clear_of((enable_time, effect), mark_times(again, 9, 13), sc.MID_BLOCK_MARGIN_NS, "re-enable: lane 5")
@@ -634,10 +714,12 @@ def case_enable_mid(root):
     check_load(margins, [again], zero + 3, zero + 6, sharing=1)
 
     hold_time = max(again.t_fft(zero + 3, N), early.t_fft(ce_grid, N)) + 300
-    for lane, first in ((early, 2), (late, 3), (again, zero)):
+    firsts = ((early, 2), (late, 3), (again, zero))
+    for lane, first in firsts:
         arm_ce(events, margins, hold_time, lane, hold, first=first)
-    end_time = end_window([(lane, hold) for lane in lanes])
-    events.plain(end_time, "END")
+    for lane, first in sorted(firsts, key=lambda item: item[0].t_tracker(hold - 1)):
+        read_block_count(events, margins, lane, hold - 1, first)
+    end_time = end_checks(events, margins, [(lane, hold) for lane in lanes])
 
     for lane in lanes:
         lane.stream.set_kind(lane.air(ce_grid), "ce")
@@ -666,7 +748,8 @@ capture the same block as channel estimate, swap on the same block and must
 deliver identical symbols. Lane 5 (16-QAM) runs from the start, is disabled
 while its hold block is at the tracker and enabled again mid-block with the same
 start count. It then waits for the next mark (its new block 0), captures block 3,
-swaps at block 6 and delivers blocks 7 and 8.
+swaps at block 6 and delivers blocks 7 and 8. BLOCK_COUNT is read during the last
+data block, and all three lanes are reset inside the hold block.
 """
     write(root, "enable_mid", lanes, events, params_for(lanes, hold + 1, swap_grid - 1, [1400] * 5 + [420] * 3),
           readme, margins)
@@ -677,7 +760,10 @@ swaps at block 6 and delivers blocks 7 and 8.
 def case_lane_reset(root):
     margins = sc.MarginLog("lane_reset")
     events = sc.Events()
-    start = first_start_count(2)
+    stop_near = 60.0
+    fclk_start = {2: 700.0, 6: 701.0}
+    gap = int((fclk_start[2] - stop_near) / (ln.FCLK_PERIOD_PS / 2000.0))
+    start = first_start_count(2) + 400 - gap
     target = Lane(2, False, 1111, start, 26, seed=800)
     other = Lane(6, True, 222, start + 48, 26, seed=810)
     lanes = [target, other]
@@ -688,7 +774,17 @@ def case_lane_reset(root):
     swap_again = zero + 6
     hold = zero + 9
     base = sc.lane_base(target.lane)
-    standard_start(events, margins, lanes, swap)
+
+    # Both fclks stop once their capture side has left reset, so the second START_COUNT
+    # write comes well within the crossing's round trip and must replace the first,
+    # which is half a block off.
+    last_lines = stop_lanes(events, lanes, stop_near)
+    for lane in lanes:
+        lane.resume(last_lines[lane.lane], fclk_start[lane.lane])
+    for lane in lanes:
+        events.write(events.last_time, sc.lane_base(lane.lane) + sc.REG_START_COUNT,
+                     (lane.count_of(0) + N // 2) & 0xFFFFFF)
+    standard_start(events, margins, lanes, swap, time=events.last_time, fclk_start=fclk_start)
     check_load(margins, lanes, 0, swap)
     arm_time = max(lane.t_fft(0, N) for lane in lanes) + 300
     arm_ce(events, margins, arm_time, target, ce_cut, after_block=0)
@@ -703,8 +799,8 @@ def case_lane_reset(root):
                    "reset during delivery: lane 2")
     margins.before(reset_effect, target.t_tracker(ce_cut - 1, ch.DATA), sc.MID_BLOCK_MARGIN_NS,
                    "reset during delivery: lane 2")
-    events.read(reset_effect + 100, base + sc.REG_STATUS, sc.STATUS_IN_RESET | sc.STATUS_BLOCK_CUT,
-                sc.STATUS_IN_RESET | sc.STATUS_BLOCK_CUT | (1 << 12))
+    events.read(reset_effect + 100, base + sc.REG_STATUS,
+                sc.STATUS_IN_RESET | sc.STATUS_BLOCK_CUT | sc.STATUS_CE_CAPTURED, sc.STATUS_ALL)
     events.write(reset_effect + 150, base + sc.REG_CE_BLOCK, ce_again - zero)
     events.write(reset_effect + 150, base + sc.REG_SWAP_BLOCK, swap_again - zero)
 
@@ -717,8 +813,8 @@ def case_lane_reset(root):
     margins.clear_of((release_time, release_effect), mark_times(target, zero - 2, zero + 1), sc.MID_BLOCK_MARGIN_NS,
                      "release: lane 2")
     margins.before(arm_effect, target.t_fft(ce_again), sc.MARGIN_NS, "arm before CE block: lane 2 again")
-    events.read(arm_effect + 100, base + sc.REG_STATUS, sc.STATUS_BLOCK_CUT | (1 << 13),
-                sc.STATUS_IN_RESET | sc.STATUS_BLOCK_CUT | (1 << 13))
+    events.read(arm_effect + 100, base + sc.REG_STATUS,
+                sc.STATUS_BLOCK_CUT | sc.STATUS_CE_CAPTURED | sc.STATUS_CE_ARMED, sc.STATUS_ALL)
     swap_effect = events.write(arm_effect + 200, base + sc.REG_SWAP_ARM, 1)[1]
     margins.before(swap_effect, target.t_fft(swap_again), sc.MARGIN_NS, "arm before swap block: lane 2 again")
     check_load(margins, [target], ce_again, swap_again, sharing=1)
@@ -726,8 +822,10 @@ def case_lane_reset(root):
     hold_time = target.t_fft(ce_again, N) + 300
     arm_ce(events, margins, hold_time, target, hold, after_block=ce_again, first=zero)
     arm_ce(events, margins, hold_time, other, hold)
-    end_time = end_window([(lane, hold) for lane in lanes])
-    events.plain(end_time, "END")
+    for lane, first in sorted(((target, zero), (other, 0)), key=lambda item: item[0].t_tracker(hold - 1)):
+        read_block_count(events, margins, lane, hold - 1, first)
+    sticky = {target.lane: (sc.STATUS_BLOCK_CUT | sc.STATUS_CE_CAPTURED, sc.STATUS_STICKY)}
+    end_time = end_checks(events, margins, [(lane, hold) for lane in lanes], sticky)
 
     target.stream.set_kind(target.air(0), "ce")
     target.stream.set_kind(target.air(swap), "training")
@@ -753,6 +851,12 @@ subseq from just before. LANE_RESET is released mid-block, and CE_ARM and a
 TRACK_CFG write (KP 9) follow at once. The lane takes its next mark as block 0,
 captures block 3, swaps at block 6 and delivers blocks 7 and 8 (grid blocks 19
 and 20). Lane 6 runs undisturbed and delivers blocks 5 to 20.
+
+Both fclks are stopped about 60 ns after time 0 and start again at 700 ns. While
+they are stopped, START_COUNT of each lane is written twice, first half a block
+off and then with the real S, so the marks must follow the second write. The
+lanes are enabled after fclk has started. BLOCK_COUNT is read during the last
+data block, and both lanes are reset inside the hold block.
 """
     write(root, "lane_reset", lanes, events, params_for(lanes, hold + 1, swap + 1, [1111] * 6 + [222] * 2),
           readme, margins)
@@ -833,8 +937,8 @@ def case_disabled_reset(root):
     margins.before(disable_effect, cycle.t_tracker(cut, ch.DATA), sc.MID_BLOCK_MARGIN_NS,
                    "disable during delivery: lane 4")
     base = sc.lane_base(cycle.lane)
-    events.read(disable_effect + 100, base + sc.REG_STATUS, sc.STATUS_IN_RESET | sc.STATUS_BLOCK_CUT,
-                sc.STATUS_IN_RESET | sc.STATUS_BLOCK_CUT)
+    events.read(disable_effect + 100, base + sc.REG_STATUS,
+                sc.STATUS_IN_RESET | sc.STATUS_BLOCK_CUT | sc.STATUS_CE_CAPTURED, sc.STATUS_ALL)
     enable_time = cycle.t_pin(again - 1, 250)
     _, effect = events.write(enable_time, sc.LANE_ENABLE, 0x12)
     margins.clear_of((enable_time, effect), mark_times(cycle, again - 2, again + 1), sc.MID_BLOCK_MARGIN_NS,
@@ -849,8 +953,10 @@ def case_disabled_reset(root):
     hold_time = cycle.t_fft(ce_again, N) + 300
     arm_ce(events, margins, hold_time, cycle, hold, after_block=ce_again, first=again)
     arm_ce(events, margins, hold_time, keep, hold, first=zero)
-    end_time = end_window([(lane, hold) for lane in lanes])
-    events.plain(end_time, "END")
+    for lane, first in sorted(((keep, zero), (cycle, again)), key=lambda item: item[0].t_tracker(hold - 1)):
+        read_block_count(events, margins, lane, hold - 1, first)
+    sticky = {cycle.lane: (sc.STATUS_BLOCK_CUT | sc.STATUS_CE_CAPTURED, sc.STATUS_STICKY)}
+    end_time = end_checks(events, margins, [(lane, hold) for lane in lanes], sticky)
 
     for lane in lanes:
         lane.stream.set_kind(lane.air(zero), "ce")
@@ -874,6 +980,8 @@ values and enabled, capture block 0, swap at block 4 and deliver data. Lane 4 is
 disabled while block 6 is delivered (block_cut, CHECK subseq from just before)
 and enabled again mid-block. It takes its next mark as block 0, captures block 3,
 swaps at block 6 and delivers blocks 7 and 8. Lane 1 delivers blocks 5 to 18.
+BLOCK_COUNT is read during the last data block, and both lanes are reset inside
+the hold block.
 """
     write(root, "disabled_reset", lanes, events, params_for(lanes, hold + 1, swap + 1, [1800] * 4 + [500] * 4),
           readme, margins)
@@ -978,7 +1086,10 @@ def case_restart(root):
             exact_time[lane.lane] = training
         for lane in sorted(restarted, key=lambda item: exact_time[item.lane]):
             events.plain(exact_time[lane.lane], "CHECK %d exact" % lane.lane)
-        events.plain(end_time, "END")
+        counts = [(lane, hold[lane.lane] - 1, zero[lane.lane]) for lane in restarted] + [(waiting, wait_hold - 1, 0)]
+        for lane, block, first in sorted(counts, key=lambda item: item[0].t_tracker(item[1])):
+            read_block_count(events, margins, lane, block, first)
+        end_time = end_checks(events, margins, holds + [(waiting, wait_hold)])
         break
     else:
         raise ln.MarginError("restart: no offset of lane 6 gives a common END window")
@@ -1014,7 +1125,9 @@ after the restart are delivered with the old weights under CHECK count, because
 the loop state at the restart depends on how many guard symbols of block 10 the
 tracker saw. The swap to the block 7 weights at block 2 resets the loop, and
 blocks 3 and 4 are compared exactly. Lane 6 gets no restart, so its blocks wait
-and every symbol is compared.
+and every symbol is compared. BLOCK_COUNT is read during the last data block,
+which is block 4 after the restart on lanes 0 and 3, and all three lanes are reset
+inside the hold block.
 """
     write(root, "restart", lanes, events, params_for(lanes, 30, swap + 1, [640] * 3 + [1720] * 3 + [1260] * 2),
           readme, margins)
@@ -1047,10 +1160,12 @@ def case_config(root):
     events.read(t, 0x0000, ID_VALUE, full)
     for addr in (0x0001, 0x0002, 0x0003, 0x0004):
         events.read(t, addr, 0, full)
+    # No fclk has run since power-up, so SAMPLE_COUNT is undefined in a simulation that
+    # starts from random values, and its reads are not compared until test mode below.
     for lane in (0, 7):
         base = sc.lane_base(lane)
         for offset, value, _ in LANE_DEFAULTS:
-            events.read(t, base + offset, value, full)
+            events.read(t, base + offset, value, 0 if offset == sc.REG_SAMPLE_COUNT else full)
     for addr in (0x0005, 0x00FF, 0x010D, 0x010F, 0x0180, 0x0800, 0xFFFF):
         events.read(t, addr, 0, full)
 
@@ -1068,7 +1183,8 @@ def case_config(root):
             events.write(t, base + offset, value)
     for offset in (0x7, 0x9, 0xA, 0xB, 0xC):
         events.write(t, base + offset, full)
-        events.read(t, base + offset, 0x00000100 if offset == 0xA else 0, full)
+        events.read(t, base + offset, 0x00000100 if offset == 0xA else 0,
+                    0 if offset == sc.REG_SAMPLE_COUNT else full)
     for lane in range(8):
         events.write(t, sc.lane_base(lane) + 0x0, 0x111111 * (lane + 1) & 0xFFFFFF)
     for lane in range(8):
@@ -1106,6 +1222,22 @@ def case_config(root):
     events.read(when, sc.lane_base(5) + 0x4, 0, full)
     events.read(when, sc.LANE_RESET, 0, full)
     events.read(when, sc.lane_base(3) + 0x0, 0, full)
+
+    # Test mode puts clk_core on every fclk branch while the bench holds the fclk pins
+    # high, so each sample counter must advance by two per cycle from the chip reset.
+    # The reads fall between 1,044 and 2,068 cycles after the release, where the count
+    # lies between 2,048 and 4,095.
+    test_time = events.cfg_done + 100
+    events.plain(test_time, "TEST 1")
+    reset_time = test_time + 10 * CLK
+    events.reset(reset_time, 16)
+    count_time = reset_time + 1200 * CLK
+    for lane in range(8):
+        events.read(count_time, sc.lane_base(lane) + sc.REG_SAMPLE_COUNT, 0x800, 0xFFF800)
+    if events.cfg_done > count_time + 300 * CLK:
+        raise ln.MarginError("config: sample count reads end %.0f ns after the first" % (events.cfg_done - count_time))
+    events.plain(events.cfg_done + 100, "TEST 0")
+    events.read(events.last_time + 100, 0x0000, ID_VALUE, full)
     events.plain(events.cfg_done + 200, "END", quiet=False)
 
     readme = """Generated by model/gen_cases.py (case config), do not edit.
@@ -1115,7 +1247,9 @@ and every reset value, writes and reads back each field of lane 3, checks that
 W1P and read-only registers read as specified, sends malformed requests (read of
 two or three words, write of one or three words) and checks that they have no
 effect, then resets the chip and reads in the first cycle the decoder accepts.
-Bits outside the listed fields read 0.
+Bits outside the listed fields read 0. Last, in test mode with every fclk pin held
+high, the chip is reset again and SAMPLE_COUNT of every lane must lie between
+2,048 and 4,095 some 1,200 cycles later.
 """
     params = base_params({}, 0, 0, [0] * 8, 0)
     sc.write_case(root, "config", {}, events, params, readme)

@@ -11,7 +11,7 @@ module fde_tb;
 
   logic        clk_core = 1'b0;
   logic        rst_n = 1'b0;
-  logic        scan_clk = 1'b0;
+  wire         scan_clk;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
   logic [51:0] scan_in = '0;
@@ -27,6 +27,7 @@ module fde_tb;
   logic        sts_ready = 1'b1;
 
   wire  [7:0]  adc_fclk;
+  wire  [7:0]  fclk_pin;
   wire  [15:0] adc_data [LANES];
   wire  [7:0]  sym_valid;
   wire  [7:0]  sym_ready;
@@ -36,21 +37,21 @@ module fde_tb;
   fde_top dut (
     .clk_core    (clk_core),
     .rst_n       (rst_n),
-    .adc0_fclk   (adc_fclk[0]),
+    .adc0_fclk   (fclk_pin[0]),
     .adc0_data   (adc_data[0]),
-    .adc1_fclk   (adc_fclk[1]),
+    .adc1_fclk   (fclk_pin[1]),
     .adc1_data   (adc_data[1]),
-    .adc2_fclk   (adc_fclk[2]),
+    .adc2_fclk   (fclk_pin[2]),
     .adc2_data   (adc_data[2]),
-    .adc3_fclk   (adc_fclk[3]),
+    .adc3_fclk   (fclk_pin[3]),
     .adc3_data   (adc_data[3]),
-    .adc4_fclk   (adc_fclk[4]),
+    .adc4_fclk   (fclk_pin[4]),
     .adc4_data   (adc_data[4]),
-    .adc5_fclk   (adc_fclk[5]),
+    .adc5_fclk   (fclk_pin[5]),
     .adc5_data   (adc_data[5]),
-    .adc6_fclk   (adc_fclk[6]),
+    .adc6_fclk   (fclk_pin[6]),
     .adc6_data   (adc_data[6]),
-    .adc7_fclk   (adc_fclk[7]),
+    .adc7_fclk   (fclk_pin[7]),
     .adc7_data   (adc_data[7]),
     .sym0_valid  (sym_valid[0]),
     .sym0_ready  (sym_ready[0]),
@@ -155,8 +156,6 @@ module fde_tb;
     end
   endtask
 
-  always #5.0 scan_clk = ~scan_clk;
-
   task automatic wait_until(real moment);
     real delay;
     delay = moment - $realtime;
@@ -168,6 +167,36 @@ module fde_tb;
   task automatic drive_slot();
     @(posedge clk_core);
     #drive_delay;
+  endtask
+
+  // TEST MODE
+  // scan_clk takes clk_core's waveform before test_mode rises, so the clock root
+  // switches between equal clocks and the bench keeps its clk_core timing. Every
+  // fclk pin is then held high, so only the clk_core branch can clock a lane's
+  // capture side.
+  logic scan_clk_free = 1'b0;
+  logic scan_follows_core = 1'b0;
+  logic fclk_high = 1'b0;
+
+  always #5.0 scan_clk_free = ~scan_clk_free;
+
+  assign scan_clk = scan_follows_core ? clk_core : scan_clk_free;
+  assign fclk_pin = fclk_high ? 8'hff : adc_fclk;
+
+  task automatic set_test_mode(bit on);
+    drive_slot();
+    if (on) begin
+      scan_follows_core = 1'b1;
+      drive_slot();
+      test_mode = 1'b1;
+      fclk_high = 1'b1;
+    end
+    else begin
+      test_mode = 1'b0;
+      fclk_high = 1'b0;
+      drive_slot();
+      scan_follows_core = 1'b0;
+    end
   endtask
 
   // LANE STATE AS WRITTEN BY THE EVENTS
@@ -396,6 +425,11 @@ module fde_tb;
       if (count != 3 || !is_decimal(text) || text.atoi() < 1)
         return "RST needs a decimal cycle count";
     end
+    else if (op == "TEST") begin
+      text = token(line, 2);
+      if (count != 3 || !(text == "0" || text == "1"))
+        return "TEST needs 0 or 1";
+    end
     else if (op == "MARK") begin
       if (count < 3 || !is_lane(token(line, 2)))
         return "MARK needs a lane";
@@ -527,6 +561,10 @@ module fde_tb;
       else if (op == "RST") begin
         reset_length = decimal_token(line, 2);
         reset_request++;
+      end
+      else if (op == "TEST") begin
+        wait (cfg_busy == 0);
+        set_test_mode(token(line, 2) == "1");
       end
       else if (op == "MARK")
         $display("MARK %0.3f ns lane %0d: %s", $realtime, lane, rest_of_line(line, 3));
