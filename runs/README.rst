@@ -1,0 +1,45 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Timing is at SS (0.63 V,
+100 C) with the SDC's 5% derates and uncertainty. Before clock tree synthesis the
+clocks are ideal and hold is not repaired, so the hold column is the worst hold
+slack as found. Overflow is from the global route that the placement stage runs as
+a congestion estimate. Areas are standard cells (macros excluded) after repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 1
+     - 7d2ee5a
+     - lane
+     - synthesis (W = 9, 10, 11)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 46,657 / 49,487 / 55,224 cells
+     - First synthesis and the choice of W
+   * - 2
+     - 4e0e7f5
+     - lane
+     - placement, 64 x 188 um
+     - -234
+     - -7,925
+     - -15
+     - 0
+     - not run
+     - 9,701 (89% placed)
+     - Lane placement on the planned outline
