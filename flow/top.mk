@@ -1,0 +1,99 @@
+.PHONY: lane-views synth-top floorplan-top ports-top pdn-top scan-top place-top \
+        check-floorplan-top check-floorplan-top-bad clean-top
+
+# LANE VIEWS
+
+# The top reads the lane as an abstract and two timing models written from
+# the placed lane. They are estimates until the lane is routed.
+VIEWS := build/lane_views
+VIEW_ENV = SETTINGS=$(SETTINGS_fde_lane) OUT=$(LANE) VIEWS=$(VIEWS) SDC="$(SDC_fde_lane)"
+
+define run_view
+@mkdir -p $(VIEWS)
+@start=$$(date +%s); \
+$(VIEW_ENV) VIEW=$(1) $(OPENROAD_RUN) flow/top/lane_views.tcl > $(VIEWS)/$(1).log 2>&1 || { tail -n 25 $(VIEWS)/$(1).log; echo "lane view $(1) failed"; exit 1; }; \
+test -s $@ || { echo "lane view $(1) wrote no $@"; exit 1; }; \
+echo "lane view $(1) $$(( $$(date +%s) - start )) s"
+endef
+
+LANE_VIEW_INPUTS = $(LANE)/5_place.odb flow/top/lane_views.tcl flow/load.tcl flow/platform.tcl $(SETTINGS_fde_lane)
+
+$(VIEWS)/fde_lane_placed.lef: $(LANE_VIEW_INPUTS)
+	$(call run_view,abstract)
+
+$(VIEWS)/fde_lane_placed_ss.lib: $(LANE_VIEW_INPUTS) $(SDC_fde_lane)
+	$(call run_view,slow)
+
+$(VIEWS)/fde_lane_placed_ff.lib: $(LANE_VIEW_INPUTS) $(SDC_fde_lane)
+	$(call run_view,fast)
+
+LANE_VIEWS := $(VIEWS)/fde_lane_placed.lef $(VIEWS)/fde_lane_placed_ss.lib $(VIEWS)/fde_lane_placed_ff.lib
+
+lane-views: $(LANE_VIEWS)
+
+# TOP LEVEL
+
+# The lane is a black box here, so its RTL stays out of the top's synthesis.
+SETTINGS_fde_top ?= flow/settings/fde_top.tcl
+RTL_fde_top ?= $(filter-out rtl/lane/%,$(shell jq -r '.files[]' design.json))
+SDC_fde_top ?= constraints/fde_top.func.sdc
+
+TOP := build/fde_top
+TOP_COMMON = flow/platform.tcl flow/load.tcl $(SETTINGS_fde_top)
+
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+ports-top: $(TOP)/2_ports.odb
+pdn-top: $(TOP)/3_pdn.odb
+scan-top: $(TOP)/4_scan.odb
+place-top: $(TOP)/5_place.odb $(TOP)/5_place.png
+
+clean-top:
+	rm -rf $(TOP) $(VIEWS)
+
+# Static pattern rules, so that each stage keeps the stem for run_stage and
+# takes the place of the lane's pattern rule where the top needs its own script.
+$(TOP)/1_synth.v: build/%/1_synth.v: $(RTL_fde_top) $(VIEWS)/fde_lane_placed_ss.lib flow/top/synth_top.tcl flow/synth.tcl $(TOP_COMMON)
+	$(call run_stage,1_synth,$(YOSYS) -c flow/top/synth_top.tcl)
+
+$(TOP)/2_floorplan.odb: build/%/2_floorplan.odb: build/%/1_synth.v $(LANE_VIEWS) flow/top/floorplan_top.tcl flow/top/pins_top.tcl flow/top/load_top.tcl $(TOP_COMMON)
+	$(call run_stage,2_floorplan,$(OPENROAD_RUN) flow/top/floorplan_top.tcl)
+
+$(TOP)/2_ports.odb: build/%/2_ports.odb: build/%/2_floorplan.odb flow/top/port_buffers.tcl flow/top/buffer_port.tcl flow/top/load_top.tcl $(TOP_COMMON)
+	$(call run_stage,2_ports,$(OPENROAD_RUN) flow/top/port_buffers.tcl)
+
+$(TOP)/3_pdn.odb: build/%/3_pdn.odb: build/%/2_ports.odb flow/top/pdn_top.tcl flow/top/load_top.tcl $(TOP_COMMON)
+	$(call run_stage,3_pdn,$(OPENROAD_RUN) flow/top/pdn_top.tcl)
+
+# Scan twins come from the generic script, which needs no timing views.
+$(TOP)/4_scan.odb: build/%/4_scan.odb: build/%/3_pdn.odb flow/scan.tcl $(TOP_COMMON)
+	$(call run_stage,4_scan,$(OPENROAD_RUN) flow/scan.tcl)
+
+$(TOP)/5_place.odb: build/%/5_place.odb: build/%/4_scan.odb $(SDC_fde_top) flow/top/place_top.tcl flow/stitch.tcl flow/top/buffer_port.tcl flow/top/load_top.tcl $(TOP_COMMON)
+	$(call run_stage,5_place,$(OPENROAD_RUN) flow/top/place_top.tcl)
+
+# FLOORPLAN TARGETS
+
+check-floorplan-top: $(TOP)/5_place.odb
+	SETTINGS=$(SETTINGS_fde_top) OUT=$(TOP) $(OPENROAD) -exit -no_init flow/top/check_floorplan_top.tcl
+
+# The script in tests/cases moves lane 4's CE SRAM into the keep-out on a
+# copy of the buffered floorplan. The check must fail on it, and this target
+# passes only when it fails on that SRAM.
+BAD_CASE := tests/cases/fde_top_sram_in_keepout.tcl
+TOP_BAD := $(TOP)/bad
+
+$(TOP_BAD)/2_ports.odb: $(TOP)/2_ports.odb $(BAD_CASE)
+	@mkdir -p $(TOP_BAD)
+	@IN=$(TOP)/2_ports.odb OUT=$(TOP_BAD) $(OPENROAD_RUN) $(BAD_CASE) > $(TOP_BAD)/2_ports.log 2>&1 || \
+	  { tail -n 25 $(TOP_BAD)/2_ports.log; echo "$(BAD_CASE) failed"; exit 1; }
+
+check-floorplan-top-bad: $(TOP_BAD)/2_ports.odb flow/top/check_floorplan_top.tcl
+	@if SETTINGS=$(SETTINGS_fde_top) OUT=$(TOP_BAD) CHECK_DB=$(TOP_BAD)/2_ports.odb \
+	    $(OPENROAD) -exit -no_init flow/top/check_floorplan_top.tcl > $(TOP_BAD)/check.log 2>&1; then \
+	  cat $(TOP_BAD)/check.log; echo "check_floorplan_top passed a CE SRAM in the keep-out"; exit 1; \
+	elif grep -q "^FAIL  keep-out (layout).*u_ce_store4" $(TOP_BAD)/check.log; then \
+	  grep "^FAIL" $(TOP_BAD)/check.log; echo "check_floorplan_top failed as expected"; \
+	else \
+	  cat $(TOP_BAD)/check.log; echo "check_floorplan_top failed for another reason"; exit 1; \
+	fi

@@ -1,0 +1,69 @@
+source $::env(FLOW_DIR)/load.tcl
+
+# One view per session: the abstract, or the timing model at one corner. With
+# several corners loaded, every model would get the slow clock-to-output.
+set view $::env(VIEW)
+set views $::env(VIEWS)
+file mkdir $views
+
+read_db $out/5_place.odb
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+# ABSTRACT
+
+if {$view eq "abstract"} {
+  # Every signal pin must sit on the outline, and the supply pins on the straps.
+  foreach bterm [$block getBTerms] {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      if {[[$box getTechLayer] getName] ne $strap_layer} {
+        error "supply pin [$bterm getName] is on [[$box getTechLayer] getName], not $strap_layer"
+      }
+    } elseif {[$box xMin] > [$die xMin] && [$box xMax] < [$die xMax] &&
+              [$box yMin] > [$die yMin] && [$box yMax] < [$die yMax]} {
+      error "pin [$bterm getName] is not on the lane's outline"
+    }
+  }
+
+  # The lane is placed, not routed, so its signal layers are still empty. The
+  # top must keep off them all the same: every layer up to the lane's top
+  # routing layer is blocked over the whole outline.
+  set top_level [[[ord::get_db_tech] findLayer $max_route_layer] getRoutingLevel]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level >= 1 && $level <= $top_level} {
+      odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    }
+  }
+  write_abstract_lef -bloat_occupied_layers $views/${design}_placed.lef
+  exit
+}
+
+# TIMING MODEL
+
+# The lane's SDC leaves clk_core and fclk without a driving cell while
+# lane_view_export is set, since the model would count it into every arc.
+set ::lane_view_export 1
+foreach lib [concat [cell_libs $vt_list $view] [macro_libs $macro_masters]] {
+  read_liberty $lib
+}
+read_constraints $::env(SDC)
+source $platform_dir/setRC.tcl
+
+# The placed lane has no clock tree yet, and a model of its bare clock nets
+# puts 8 ns of insertion on clk_core. A tree is built in this session only,
+# with the clock wire on M5, so that the model carries the insertion and
+# clock-to-output of a buffered tree. The lane database is not changed.
+set_dont_use $dont_use
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -root_buf BUFx12f_ASAP7_75t_R -sink_clustering_enable
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set tag [string tolower [dict get $corner_tag $view]]
+tee -file $views/${design}_placed_$tag.rpt -quiet {report_clock_latency}
+tee -file $views/${design}_placed_$tag.rpt -append -quiet {report_worst_slack -max}
+tee -file $views/${design}_placed_$tag.rpt -append -quiet {report_worst_slack -min}
+write_timing_model -library_name ${design}_placed_$tag -cell_name $design $views/${design}_placed_$tag.lib
