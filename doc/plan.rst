@@ -254,7 +254,7 @@ and ``rnd_k(v) = (v + 2^(k-1)) >> k`` with an arithmetic shift.
    * - weighting
      - ``Zr = sat_W(rnd_13(Yr Wr - Yi Wi))``, ``Zi = sat_W(rnd_13(Yr Wi + Yi Wr))``, with 16-bit weight rails
    * - lane output
-     - the tracker's W-bit rails as 10 bits: unchanged for W = 10, ``v * 2`` for W = 9, ``sat_10(rnd_1(v))`` for W = 11
+     - the tracker's W-bit rails as 10 bits: unchanged for W = 10, sign-extended for W = 9 (so that no output bit is constant), ``sat_10(rnd_1(v))`` for W = 11
 
 ``round`` is to nearest, halves away from zero. While no weights are valid (from
 reset or lane reset until the first swap), the weighting outputs zero.

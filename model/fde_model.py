@@ -431,10 +431,8 @@ def track_block(state, block, kind, config, w=W_DEFAULT):
 
 def output_rails(v, w=W_DEFAULT):
     v = np.asarray(v, dtype=np.int64)
-    if w == 10:
+    if w <= 10:
         return v
-    if w == 9:
-        return v * 2
     return sat(rnd(v, 1), 10)
 
 

@@ -56,9 +56,7 @@ module phase_tracker
   logic [3:0]          ki_q;
   logic                reach;
   logic signed [W+1:0] threshold_high;
-  logic signed [W+1:0] threshold_above;
   logic signed [W+1:0] threshold_low;
-  logic signed [W+1:0] threshold_below;
   logic [W+2:0]        proportional_mask;
   logic [W+1:0]        twice_unit;
 
@@ -70,15 +68,40 @@ module phase_tracker
     ki_q <= ki;
     reach <= twice_unit <= (W+2)'((1 << (W - 1)) - 1);
     threshold_high <= twice_unit;
-    threshold_above <= twice_unit + (W+2)'(1);
     threshold_low <= -twice_unit;
-    threshold_below <= (W+2)'(1) - twice_unit;
   end
 
   // P = sat(error << KP) clamps when error bits from 23 - KP up differ from its sign.
   always_ff @(posedge clk) begin
     for (int bit_index = 0; bit_index < W + 3; bit_index++)
       proportional_mask[bit_index] <= (bit_index < W + 2) && (bit_index + 32'(kp) >= 23);
+  end
+
+  // ENTRY REGISTERS
+  // Every input but the reset and the settings is taken one cycle late, so the
+  // tracker behaves exactly as one cycle further down the stream. The derotator
+  // registers its own recoding of the symbol.
+  logic       entry_valid;
+  logic [8:0] entry_pos;
+  logic       entry_flush_n;
+  logic       entry_tag_valid;
+  logic [1:0] entry_tag_kind;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+      entry_flush_n <= 1'b1;
+      entry_tag_valid <= 1'b0;
+    end else begin
+      entry_valid <= in_valid;
+      entry_flush_n <= flush_n;
+      entry_tag_valid <= tag_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_pos <= in_pos;
+    entry_tag_kind <= tag_kind;
   end
 
   // BLOCK KINDS
@@ -89,15 +112,15 @@ module phase_tracker
   logic       next_head_valid;
   logic [1:0] next_head_kind;
 
-  assign accept = in_valid && flush_n;
-  assign block_start = accept && (in_pos == 9'd0);
+  assign accept = entry_valid && entry_flush_n;
+  assign block_start = accept && (entry_pos == 9'd0);
 
   tag_queue u_tags (
     .clk             (clk),
     .rst_n           (rst_n),
-    .flush_n         (flush_n),
-    .push            (tag_valid),
-    .push_kind       (tag_kind),
+    .flush_n         (entry_flush_n),
+    .push            (entry_tag_valid),
+    .push_kind       (entry_tag_kind),
     .pop             (block_start),
     .head_valid      (head_valid),
     .head_kind       (head_kind),
@@ -115,7 +138,7 @@ module phase_tracker
 
   always_comb begin
     symbol_kind = block_kind;
-    if (in_pos == 9'd0)
+    if (entry_pos == 9'd0)
       symbol_kind = head_valid ? head_kind : KIND_DATA;
   end
 
@@ -124,13 +147,13 @@ module phase_tracker
   assign symbol_data = !symbol_training && !symbol_hold;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !flush_n) begin
+    if (!rst_n || !entry_flush_n) begin
       block_kind <= KIND_DATA;
       started <= 1'b0;
       block_count <= '0;
       next_position <= '0;
     end else if (accept) begin
-      next_position <= in_pos + 9'd1;
+      next_position <= entry_pos + 9'd1;
       if (block_start) begin
         block_kind <= symbol_kind;
         started <= 1'b1;
@@ -144,7 +167,7 @@ module phase_tracker
   always_ff @(posedge clk) begin
     if (!rst_n)
       trained <= 1'b0;
-    else if (accept && symbol_training && in_pos == 9'd511)
+    else if (accept && symbol_training && entry_pos == 9'd511)
       trained <= 1'b1;
   end
 
@@ -165,11 +188,11 @@ module phase_tracker
       reset_fill_next = reset_fill - 3'd1;
     position_next = next_position;
     kind_next = block_kind;
-    if (!flush_n) begin
+    if (!entry_flush_n) begin
       position_next = '0;
       kind_next = KIND_DATA;
     end else if (accept) begin
-      position_next = in_pos + 9'd1;
+      position_next = entry_pos + 9'd1;
       if (block_start)
         kind_next = symbol_kind;
     end
@@ -190,25 +213,33 @@ module phase_tracker
 
   // STAGE 1: DEROTATION
   logic [23:0]         head;
-  logic signed [W-1:0] derotated_re;
-  logic signed [W-1:0] derotated_im;
+  logic [W-1:0]        derotated_re;
+  logic                derotated_re_fits;
+  logic [W-1:0]        derotated_im;
+  logic                derotated_im_fits;
 
   derotator u_derotator (
+    .clk           (clk),
     .in_re         (in_re),
     .in_im         (in_im),
+    .quarter       (in_pos[1:0]),
     .cos_negative  (head[23]),
     .cos_magnitude (head[22:12]),
     .sin_negative  (head[11]),
     .sin_magnitude (head[10:0]),
     .out_re        (derotated_re),
-    .out_im        (derotated_im)
+    .out_re_fits   (derotated_re_fits),
+    .out_im        (derotated_im),
+    .out_im_fits   (derotated_im_fits)
   );
 
   // The loop registers take no flush. A symbol already in the loop finishes its
   // update, so that the phasor history stays whole across a capture restart.
   logic                first_valid;
-  logic signed [W-1:0] first_re;
-  logic signed [W-1:0] first_im;
+  logic [W-1:0]        first_re;
+  logic                first_re_fits;
+  logic [W-1:0]        first_im;
+  logic                first_im_fits;
   logic [1:0]          first_quarter;
   logic                first_known;
   logic                first_golay_negative;
@@ -226,37 +257,39 @@ module phase_tracker
 
   always_ff @(posedge clk) begin
     first_re <= derotated_re;
+    first_re_fits <= derotated_re_fits;
     first_im <= derotated_im;
-    first_quarter <= in_pos[1:0];
-    first_known <= symbol_training || (symbol_data && in_pos >= 9'd448);
-    first_golay_negative <= GOLAY_NEGATIVE[in_pos[5:0]];
+    first_im_fits <= derotated_im_fits;
+    first_quarter <= entry_pos[1:0];
+    first_known <= symbol_training || (symbol_data && entry_pos >= 9'd448);
+    first_golay_negative <= GOLAY_NEGATIVE[entry_pos[5:0]];
     first_hold <= symbol_hold;
-    first_restart <= symbol_training && in_pos == 9'd0;
-    first_deliver <= symbol_data && trained && in_pos < 9'd448;
-    first_last <= in_pos == 9'd447;
+    first_restart <= symbol_training && entry_pos == 9'd0;
+    first_deliver <= symbol_data && trained && entry_pos < 9'd448;
+    first_last <= entry_pos == 9'd447;
   end
 
-  // STAGE 2: QUARTER TURN, DECISION AND PHASE ERROR
+  // STAGE 2: SATURATION, DECISION AND PHASE ERROR
   logic signed [W-1:0] turned_re;
   logic signed [W-1:0] turned_im;
   logic signed [W+2:0] phase_error;
 
   phase_detector u_detector (
-    .u_re            (first_re),
-    .u_im            (first_im),
-    .quarter         (first_quarter),
-    .known           (first_known),
-    .golay_negative  (first_golay_negative),
-    .hold            (first_hold),
-    .qam16           (qam16_q),
-    .reach           (reach),
-    .threshold_high  (threshold_high),
-    .threshold_above (threshold_above),
-    .threshold_low   (threshold_low),
-    .threshold_below (threshold_below),
-    .v_re            (turned_re),
-    .v_im            (turned_im),
-    .error           (phase_error)
+    .v_re_rounded   (first_re),
+    .v_re_fits      (first_re_fits),
+    .v_im_rounded   (first_im),
+    .v_im_fits      (first_im_fits),
+    .quarter        (first_quarter),
+    .known          (first_known),
+    .golay_negative (first_golay_negative),
+    .hold           (first_hold),
+    .qam16          (qam16_q),
+    .reach          (reach),
+    .threshold_high (threshold_high),
+    .threshold_low  (threshold_low),
+    .v_re           (turned_re),
+    .v_im           (turned_im),
+    .error          (phase_error)
   );
 
   logic                second_valid;
@@ -277,7 +310,7 @@ module phase_tracker
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
-    if (!rst_n || !flush_n) begin
+    if (!rst_n || !entry_flush_n) begin
       out_valid <= 1'b0;
       out_last <= 1'b0;
     end else begin
@@ -293,7 +326,7 @@ module phase_tracker
   function automatic logic [9:0] output_rail(input logic signed [W-1:0] value);
     logic signed [W:0] rounded;
     if (W == 9)
-      return 10'({value, 1'b0});
+      return 10'({value[W-1], value});
     if (W == 11) begin
       rounded = ((W+1)'(value) + (W+1)'(1)) >>> 1;
       if (rounded > (W+1)'(511))
@@ -351,11 +384,19 @@ module phase_tracker
     .sin_magnitude (table_sin)
   );
 
+  // A negative magnitude is inverted here, where the table leaves time, so that
+  // the derotator's rows need no sign logic.
+  logic [10:0] inverted_cos;
+  logic [10:0] inverted_sin;
+
+  assign inverted_cos = table_cos ^ {11{table_cos_negative}};
+  assign inverted_sin = table_sin ^ {11{table_sin_negative}};
+
   phasor_queue u_phasors (
     .clk         (clk),
     .rst_n       (rst_n),
     .push        (third_valid),
-    .push_phasor ({table_cos_negative, table_cos, table_sin_negative, table_sin}),
+    .push_phasor ({table_cos_negative, inverted_cos, table_sin_negative, inverted_sin}),
     .pop         (accept),
     .zero_phase  (zero_phase_next),
     .head        (head)
@@ -363,7 +404,7 @@ module phase_tracker
 
   // TAG AT EVERY BLOCK START
   always_ff @(posedge clk) begin
-    if (rst_n && flush_n)
+    if (rst_n && entry_flush_n)
       assert (!(block_start && !head_valid));
   end
 

@@ -183,14 +183,16 @@ def build(run, rng, pattern, data_rng_seed):
                 trained = True
             continue
         # Cut block: the symbol in the cycle before the cut reaches the loop but
-        # not the output, and the cut cycle takes no symbol.
+        # not the output, and the cut cycle takes no symbol. The tracker takes
+        # the flush one cycle late, with its other inputs, but not the reset, so a
+        # reset also loses the symbol of the cycle before.
         action = cut[0]
         out_words = []
         if deliver:
             scratch = state.copy()
             full = fm.track_block(scratch, block, kind, config, W)
             out_words = fm.symbol_words(full, W)
-        delivered = count - 1
+        delivered = count - (1 if action == "flush" else 2)
         expected.extend(out_words[:min(delivered, 448)])
         if action == "flush":
             track_prefix(state, block, kind, config, count)

@@ -119,7 +119,7 @@ module tracker_tb;
       push_cycle.delete();
       stream_cycle.delete();
     end else begin
-      if (!flush_n)
+      if (!dut.entry_flush_n)
         stream_cycle.delete();
       if (dut.u_phasors.push)
         push_cycle.push_back(now);
@@ -156,8 +156,9 @@ module tracker_tb;
   end
 
   // LATENCY
-  // Delivered symbols are counted from the cycle they enter to the cycle they
-  // appear at the output.
+  // Delivered symbols are counted from the cycle they reach the ports, which is
+  // the cycle before the tracker accepts them from its entry registers, to the
+  // cycle they appear at the output.
   longint deliver_cycle [$];
   int     worst_latency;
   int     best_latency;
@@ -171,10 +172,10 @@ module tracker_tb;
       if (latency < best_latency)
         best_latency = latency;
     end
-    if (!rst_n || !flush_n)
+    if (!rst_n || !dut.entry_flush_n)
       deliver_cycle.delete();
-    else if (dut.accept && dut.symbol_data && dut.trained && in_pos < 9'd448)
-      deliver_cycle.push_back(now);
+    else if (dut.accept && dut.symbol_data && dut.trained && dut.entry_pos < 9'd448)
+      deliver_cycle.push_back(now - 1);
   end
 
   // X CHECKS
