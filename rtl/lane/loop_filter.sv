@@ -49,30 +49,76 @@ module loop_filter
   assign proportional = !proportional_clamped ? error_proportional
                       : (error_negative ? MOST_NEGATIVE : MOST_POSITIVE);
 
+  // ADDERS
+  // Kogge-Stone carries for the four 24-bit sums below. Every level is a kept
+  // net, because synthesis would otherwise fold each tree into a ripple carry,
+  // which misses the cycle.
+  localparam int LEVELS = 5;
+
+  logic [3:0][23:0] addend_a;
+  logic [3:0][23:0] addend_b;
+  logic [3:0][23:0] total;
+
+  for (genvar index = 0; index < 4; index++) begin : g_adder
+    (* keep *) logic [LEVELS:0][23:0]   generate_bits;
+    (* keep *) logic [LEVELS-1:0][23:0] propagate_bits;
+
+    assign generate_bits[0] = addend_a[index] & addend_b[index];
+    assign propagate_bits[0] = addend_a[index] ^ addend_b[index];
+
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      for (genvar position = 0; position < 24; position++) begin : g_position
+        if (position >= (1 << level)) begin : g_merge
+          assign generate_bits[level+1][position] = generate_bits[level][position]
+                                                 || (propagate_bits[level][position]
+                                                     && generate_bits[level][position-(1<<level)]);
+        end else begin : g_pass
+          assign generate_bits[level+1][position] = generate_bits[level][position];
+        end
+        if (level + 1 < LEVELS) begin : g_propagate
+          if (position >= (1 << level)) begin : g_merge
+            assign propagate_bits[level+1][position] = propagate_bits[level][position]
+                                                    && propagate_bits[level][position-(1<<level)];
+          end else begin : g_pass
+            assign propagate_bits[level+1][position] = propagate_bits[level][position];
+          end
+        end
+      end
+    end
+
+    assign total[index] = propagate_bits[0] ^ {generate_bits[LEVELS][22:0], 1'b0};
+  end
+
   // INTEGRATOR
-  // The bits above 22 are summed for both carries from the low part, so that the
-  // overflow test waits only for that carry.
+  // The bits above 22 are summed and tested for both carries from the low part,
+  // so that the overflow test waits only for that carry.
   logic signed [SHIFTED_WIDTH-1:0] error_integral;
   logic [23:0]                     low_sum;
   logic [HIGH_WIDTH-1:0]           high_integral;
   logic [HIGH_WIDTH-1:0]           high_error;
   logic [HIGH_WIDTH-1:0]           high_without_carry;
   logic [HIGH_WIDTH-1:0]           high_with_carry;
-  logic [HIGH_WIDTH-1:0]           high_sum;
+  logic                            clamped_without_carry;
+  logic                            clamped_with_carry;
   logic                            integral_clamped;
   logic                            integral_negative;
+  logic                            integral_sign;
 
   assign error_integral = SHIFTED_WIDTH'(error) <<< ki;
-  assign low_sum = {1'b0, integral_base[22:0]} + {1'b0, error_integral[22:0]};
+  assign addend_a[0] = {1'b0, integral_base[22:0]};
+  assign addend_b[0] = {1'b0, error_integral[22:0]};
+  assign low_sum = total[0];
   assign high_integral = {HIGH_WIDTH{integral_base[23]}};
   assign high_error = HIGH_WIDTH'(signed'(error_integral[SHIFTED_WIDTH-1:23]));
   assign high_without_carry = high_integral + high_error;
   assign high_with_carry = high_integral + high_error + HIGH_WIDTH'(1);
-  assign high_sum = low_sum[23] ? high_with_carry : high_without_carry;
-  assign integral_clamped = (high_sum != '0) && (high_sum != '1);
+  assign clamped_without_carry = (high_without_carry != '0) && (high_without_carry != '1);
+  assign clamped_with_carry = (high_with_carry != '0) && (high_with_carry != '1);
 
-  assign integral_negative = high_sum[HIGH_WIDTH-1];
-  assign integral_next = !integral_clamped ? {high_sum[0], low_sum[22:0]}
+  assign integral_clamped = low_sum[23] ? clamped_with_carry : clamped_without_carry;
+  assign integral_negative = low_sum[23] ? high_with_carry[HIGH_WIDTH-1] : high_without_carry[HIGH_WIDTH-1];
+  assign integral_sign = low_sum[23] ? high_with_carry[0] : high_without_carry[0];
+  assign integral_next = !integral_clamped ? {integral_sign, low_sum[22:0]}
                        : (integral_negative ? MOST_NEGATIVE : MOST_POSITIVE);
 
   // PHASE ACCUMULATOR
@@ -94,9 +140,16 @@ module loop_filter
   assign high_terms = compress(theta_scaled, proportional, MOST_POSITIVE);
   assign low_terms = compress(theta_scaled, proportional, MOST_NEGATIVE);
 
-  assign free_total = 16'((free_second[47:24] + free_second[23:0]) >> 8);
-  assign high_total = 16'((high_terms[47:24] + high_terms[23:0]) >> 8);
-  assign low_total = 16'((low_terms[47:24] + low_terms[23:0]) >> 8);
+  assign addend_a[1] = free_second[47:24];
+  assign addend_b[1] = free_second[23:0];
+  assign addend_a[2] = high_terms[47:24];
+  assign addend_b[2] = high_terms[23:0];
+  assign addend_a[3] = low_terms[47:24];
+  assign addend_b[3] = low_terms[23:0];
+
+  assign free_total = total[1][23:8];
+  assign high_total = total[2][23:8];
+  assign low_total = total[3][23:8];
 
   assign theta_next = !integral_clamped ? free_total : (integral_negative ? low_total : high_total);
 

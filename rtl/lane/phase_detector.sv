@@ -1,9 +1,11 @@
-// Quarter-turn removal, symbol decision and phase error of one derotated symbol.
+// Saturation, symbol decision and phase error of one derotated and turned symbol.
 module phase_detector
   import fde_pkg::*;
 (
-  input  logic signed [W-1:0]   u_re,
-  input  logic signed [W-1:0]   u_im,
+  input  logic [W-1:0]          v_re_rounded,     // rounded rail of v, sign and low bits
+  input  logic                  v_re_fits,        // within W bits, else saturates to its sign
+  input  logic [W-1:0]          v_im_rounded,
+  input  logic                  v_im_fits,
   input  logic [1:0]            quarter,          // n mod 4
   input  logic                  known,            // reference from the Golay sequence
   input  logic                  golay_negative,
@@ -11,135 +13,127 @@ module phase_detector
   input  logic                  qam16,
   input  logic                  reach,            // 2a within the W-bit range
   input  logic signed [W+1:0]   threshold_high,   // 2a
-  input  logic signed [W+1:0]   threshold_above,  // 2a + 1
   input  logic signed [W+1:0]   threshold_low,    // -2a
-  input  logic signed [W+1:0]   threshold_below,  // 1 - 2a
   output logic signed [W-1:0]   v_re,
   output logic signed [W-1:0]   v_im,
   output logic signed [W+2:0]   error
 );
 
-  // v = u * (-j)^n takes each rail of v from one rail of u, negated or not. The
-  // decisions and the error terms are formed from u directly, in parallel with the
-  // negation, so that the only adder after the decisions is the final one.
+  // SATURATION
+  // Index 0 is v_re and index 1 is v_im. A rail that the quarter turn negated
+  // saturates to -2^(W-1) + 1, as the negation of a saturated value does.
+  logic [W-1:0]        rounded [2];
+  logic [1:0]          fits;
+  logic [1:0]          negated;
+  logic signed [W-1:0] value [2];
+  logic [1:0]          negative;
+  logic [1:0]          outer;                 // |d| = 3, the outer level
 
-  localparam logic signed [W-1:0] MOST_NEGATIVE = W'(-(1 << (W - 1)));
-  localparam logic signed [W-1:0] MOST_POSITIVE = W'((1 << (W - 1)) - 1);
-
-  function automatic logic signed [W-1:0] negate(input logic signed [W-1:0] value);
-    if (value == MOST_NEGATIVE)
-      return MOST_POSITIVE;
-    return -value;
-  endfunction
-
-  // RAIL TESTS
-  // Index 0 is u_re and index 1 is u_im.
-  logic signed [W-1:0]      source [2];
-  logic [1:0]               negative;
-  logic [1:0]               positive;
-  logic [1:0]               at_high;            // u >= 2a
-  logic [1:0]               above_high;         // u > 2a
-  logic [1:0]               below_low;          // u < -2a
-  logic [1:0]               at_low;             // u <= -2a
-  logic signed [W-1:0]      adjusted [2];      // most negative value moved up by one
-  logic signed [W+1:0]      triple [2];
-  logic signed [W+1:0]      adjusted_triple [2];
-
-  assign source[0] = u_re;
-  assign source[1] = u_im;
+  assign rounded[0] = v_re_rounded;
+  assign rounded[1] = v_im_rounded;
+  assign fits = {v_im_fits, v_re_fits};
+  assign negated = {quarter[0] ^ quarter[1], quarter[1]};
 
   for (genvar rail = 0; rail < 2; rail++) begin : g_rail
-    logic signed [W+1:0] wide;
+    logic low_zero;
+    logic lowest;
+    logic at_high;
+    logic below_low;
 
-    assign wide = (W+2)'(source[rail]);
-    assign negative[rail] = source[rail][W-1];
-    assign positive[rail] = !source[rail][W-1] && (source[rail] != '0);
-    assign at_high[rail] = wide >= threshold_high;
-    assign above_high[rail] = wide >= threshold_above;
-    assign below_low[rail] = wide < threshold_low;
-    assign at_low[rail] = wide < threshold_below;
-    assign adjusted[rail] = {source[rail][W-1:1], source[rail][0] || (source[rail] == MOST_NEGATIVE)};
-    assign triple[rail] = wide + (wide <<< 1);
-    assign adjusted_triple[rail] = (W+2)'(adjusted[rail]) + ((W+2)'(adjusted[rail]) <<< 1);
+    assign negative[rail] = rounded[rail][W-1];
+    assign low_zero = rounded[rail][W-2:0] == '0;
+    assign lowest = negated[rail] && negative[rail] && (!fits[rail] || low_zero);
+    assign value[rail] = fits[rail] ? {rounded[rail][W-1:1], rounded[rail][0] || lowest}
+                                    : {negative[rail], {(W - 2){!negative[rail]}}, !negative[rail] || lowest};
+
+    // The thresholds are even, so moving the lowest value up by one changes neither test.
+    assign at_high = fits[rail] ? (signed'((W+2)'(signed'(rounded[rail]))) >= threshold_high)
+                                : (!negative[rail] && reach);
+    assign below_low = fits[rail] ? (signed'((W+2)'(signed'(rounded[rail]))) < threshold_low)
+                                  : (negative[rail] && reach);
+    assign outer[rail] = qam16 && !known && (at_high || below_low);
   end
 
-  // QUARTER TURN
-  // v_re comes from u_re for n mod 4 = 0 or 2, negated for 2 or 3.
-  // v_im comes from u_im for n mod 4 = 0 or 2, negated for 1 or 2.
-  logic re_source;
-  logic re_flip;
-  logic im_source;
-  logic im_flip;
-
-  assign re_source = quarter[0];
-  assign re_flip = quarter[1];
-  assign im_source = !quarter[0];
-  assign im_flip = quarter[0] ^ quarter[1];
-
-  assign v_re = re_flip ? negate(source[re_source]) : source[re_source];
-  assign v_im = im_flip ? negate(source[im_source]) : source[im_source];
-
-  // DECISIONS
-  // A decision is a sign and a flag for magnitude 3. A negated rail saturates at
-  // the most positive value, which the tests on u account for.
-  logic re_negative;
-  logic re_large;
-  logic im_negative;
-  logic im_large;
-
-  always_comb begin
-    re_negative = re_flip ? positive[re_source] : negative[re_source];
-    im_negative = im_flip ? positive[im_source] : negative[im_source];
-    re_large = re_flip ? ((at_low[re_source] && reach) || above_high[re_source])
-                       : (at_high[re_source] || below_low[re_source]);
-    im_large = im_flip ? ((at_low[im_source] && reach) || above_high[im_source])
-                       : (at_high[im_source] || below_low[im_source]);
-    if (known) begin
-      re_negative = golay_negative;
-      im_negative = golay_negative;
-    end
-    if (known || !qam16) begin
-      re_large = 1'b0;
-      im_large = 1'b0;
-    end
-  end
+  assign v_re = value[0];
+  assign v_im = value[1];
 
   // PHASE ERROR
-  // error = v_im * d_re - v_re * d_im. Each product is a multiple of one u rail
-  // with a sign. A negated rail uses u with its most negative value moved up by
-  // one, which gives the saturated negation exactly.
-  logic signed [W+1:0] single_a;
-  logic signed [W+1:0] triple_a;
-  logic signed [W+1:0] single_b;
-  logic signed [W+1:0] triple_b;
+  // error = v_im * d_re - v_re * d_im. The sign of each decision is the sign of
+  // its rail, or the Golay sign for a known symbol.
+  logic         term_a_negative;            // sign of v_im * d_re
+  logic         term_b_negative;            // sign of -v_re * d_im
+  logic [W+2:0] single_a;
+  logic [W+2:0] single_b;
 
-  assign single_a = (W+2)'(im_flip ? adjusted[im_source] : source[im_source]);
-  assign triple_a = im_flip ? adjusted_triple[im_source] : triple[im_source];
-  assign single_b = (W+2)'(re_flip ? adjusted[re_source] : source[re_source]);
-  assign triple_b = re_flip ? adjusted_triple[re_source] : triple[re_source];
+  assign term_a_negative = known ? golay_negative : negative[0];
+  assign term_b_negative = !(known ? golay_negative : negative[1]);
+  assign single_a = (W+3)'(value[1]);
+  assign single_b = (W+3)'(value[0]);
 
-  logic signed [W+1:0] term_a;              // |d_re| * u rail of v_im
-  logic signed [W+1:0] term_b;              // |d_im| * u rail of v_re
-  logic                term_a_negative;
-  logic                term_b_negative;
+  // The error is summed for each pair of magnitudes (1 or 3) while the slicer
+  // decides, and the decisions select at the end. A magnitude of 3 adds the rail
+  // once more, doubled. A negative term is inverted, and its +1s go in a last row.
+  logic [3:0][W+2:0] candidate;
 
-  assign term_a = re_large ? triple_a : single_a;
-  assign term_b = im_large ? triple_b : single_b;
-  assign term_a_negative = re_negative ^ im_flip;
-  assign term_b_negative = !(im_negative ^ re_flip);
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    localparam bit TRIPLE_A = pair[0];
+    localparam bit TRIPLE_B = pair[1];
 
-  // A negative term is inverted, and the two +1 go in a third row.
-  logic [W+2:0] row_a;
-  logic [W+2:0] row_b;
-  logic [W+2:0] row_c;
-  logic [W+2:0] partial_sum;
-  logic [W+2:0] partial_carry;
+    logic [4:0][W+2:0] rows;
+    logic [W+2:0]      first_sum;
+    logic [W+2:0]      first_carry;
+    logic [W+2:0]      second_sum;
+    logic [W+2:0]      second_carry;
+    logic [W+2:0]      sum;
+    logic [W+2:0]      carry;
 
-  assign row_a = (W+3)'(term_a) ^ {(W+3){term_a_negative}};
-  assign row_b = (W+3)'(term_b) ^ {(W+3){term_b_negative}};
-  assign row_c = (W+3)'({term_a_negative && term_b_negative, term_a_negative ^ term_b_negative});
-  assign partial_sum = row_a ^ row_b ^ row_c;
-  assign partial_carry = ((row_a & row_b) | (row_a & row_c) | (row_b & row_c)) << 1;
-  assign error = hold ? '0 : signed'(partial_sum + partial_carry);
+    assign rows[0] = single_a ^ {(W+3){term_a_negative}};
+    assign rows[1] = single_b ^ {(W+3){term_b_negative}};
+    assign rows[2] = TRIPLE_A ? ((single_a << 1) ^ {(W+3){term_a_negative}}) : '0;
+    assign rows[3] = TRIPLE_B ? ((single_b << 1) ^ {(W+3){term_b_negative}}) : '0;
+    assign rows[4] = (W+3)'({1'b0, term_a_negative && TRIPLE_A, term_a_negative && !TRIPLE_A})
+                   + (W+3)'({1'b0, term_b_negative && TRIPLE_B, term_b_negative && !TRIPLE_B});
+
+    assign first_sum = rows[0] ^ rows[1] ^ rows[4];
+    assign first_carry = ((rows[0] & rows[1]) | (rows[0] & rows[4]) | (rows[1] & rows[4])) << 1;
+    assign second_sum = first_sum ^ first_carry ^ rows[2];
+    assign second_carry = ((first_sum & first_carry) | (first_sum & rows[2]) | (first_carry & rows[2])) << 1;
+    assign sum = second_sum ^ second_carry ^ rows[3];
+    assign carry = ((second_sum & second_carry) | (second_sum & rows[3]) | (second_carry & rows[3])) << 1;
+
+    // Kogge-Stone carries. Every level is a kept net, because synthesis would
+    // otherwise fold the tree into a ripple carry, which misses the cycle.
+    localparam int LEVELS = $clog2(W + 3);
+
+    (* keep *) logic [LEVELS:0][W+2:0]   generate_bits;
+    (* keep *) logic [LEVELS-1:0][W+2:0] propagate_bits;
+
+    assign generate_bits[0] = sum & carry;
+    assign propagate_bits[0] = sum ^ carry;
+
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      for (genvar position = 0; position < W + 3; position++) begin : g_position
+        if (position >= (1 << level)) begin : g_merge
+          assign generate_bits[level+1][position] = generate_bits[level][position]
+                                                 || (propagate_bits[level][position]
+                                                     && generate_bits[level][position-(1<<level)]);
+        end else begin : g_pass
+          assign generate_bits[level+1][position] = generate_bits[level][position];
+        end
+        if (level + 1 < LEVELS) begin : g_propagate
+          if (position >= (1 << level)) begin : g_merge
+            assign propagate_bits[level+1][position] = propagate_bits[level][position]
+                                                    && propagate_bits[level][position-(1<<level)];
+          end else begin : g_pass
+            assign propagate_bits[level+1][position] = propagate_bits[level][position];
+          end
+        end
+      end
+    end
+
+    assign candidate[pair] = propagate_bits[0] ^ {generate_bits[LEVELS][W+1:0], 1'b0};
+  end
+
+  assign error = hold ? '0 : signed'(candidate[{outer[1], outer[0]}]);
 
 endmodule
