@@ -7,6 +7,11 @@ module reciprocal (
   output logic        zero
 );
 
+  // Both products are formed modulo 2^32 as two carry-save rows, and each is added
+  // up in the stage after its rows.
+  localparam int WIDTH = 32;
+  localparam int ROWS = 10;
+
   // LEADING ZEROS
   logic [4:0]  count;
   logic [23:0] den_q;
@@ -38,9 +43,13 @@ module reciprocal (
   end
 
   // SEED
+  // r0 is recoded here into radix-4 Booth digits, so that m * r0 takes nine rows.
   logic [15:0] seed;
+  logic [18:0] seed_bits;
   logic [23:0] m_product;
   logic [15:0] r0_product;
+  logic [8:0]  digit_one;
+  logic [8:0]  digit_two;
   logic [4:0]  lz_product;
   logic        zero_product;
 
@@ -49,69 +58,124 @@ module reciprocal (
     .seed  (seed)
   );
 
+  assign seed_bits = {2'b00, seed, 1'b0};
+
   always_ff @(posedge clk) begin
     m_product <= m_seed;
     r0_product <= seed;
+    for (int k = 0; k < 9; k++) begin
+      digit_one[k] <= seed_bits[2 * k + 1] ^ seed_bits[2 * k];
+      digit_two[k] <= (seed_bits[2 * k + 2] != seed_bits[2 * k + 1]) && (seed_bits[2 * k + 1] == seed_bits[2 * k]);
+    end
     lz_product <= lz_seed;
     zero_product <= zero_seed;
   end
 
-  // m * r0 AS TWO PARTIAL PRODUCTS
-  logic [24:0] partial_high;
-  logic [31:0] partial_low;
-  logic [15:0] r0_sum;
-  logic [4:0]  lz_sum;
-  logic        zero_sum;
+  // m * r0 ROWS
+  // t1 = (m * r0) >> 23 always lies within 255 of 2^16, so product bits 31:23 give the
+  // signed offset delta = t1 - 2^16, and the product is only needed modulo 2^32. A
+  // negative digit's row is formed as ~x + 1, and the +1 goes into the next row, below
+  // that row's first bit.
+  logic [8:0]                 digit_negative;
+  logic [ROWS-1:0][WIDTH-1:0] seed_rows;
+  logic [1:0][WIDTH-1:0]      seed_pair;
+  logic [15:0]                r0_sum;
+  logic [4:0]                 lz_sum;
+  logic                       zero_sum;
+
+  assign digit_negative = {1'b0, r0_product[15], r0_product[13], r0_product[11], r0_product[9],
+                           r0_product[7], r0_product[5], r0_product[3], r0_product[1]};
+
+  always_comb begin
+    logic [24:0] magnitude;
+    seed_rows = '0;
+    for (int k = 0; k < 9; k++) begin
+      magnitude = (digit_one[k] ? 25'(m_product) : '0) | (digit_two[k] ? 25'(m_product) << 1 : '0);
+      seed_rows[k] = (digit_negative[k] ? ~WIDTH'(magnitude) : WIDTH'(magnitude)) << (2 * k);
+    end
+    for (int k = 0; k < 8; k++)
+      seed_rows[k + 1] = seed_rows[k + 1] | (WIDTH'(digit_negative[k]) << (2 * k));
+  end
 
   always_ff @(posedge clk) begin
-    partial_high <= 25'(32'(m_product) * 32'(r0_product[15:8]));
-    partial_low <= 32'(m_product) * 32'(r0_product[7:0]);
+    seed_pair <= compress(seed_rows, 9);
     r0_sum <= r0_product;
     lz_sum <= lz_product;
     zero_sum <= zero_product;
   end
 
   // NEWTON ERROR
-  // t1 = (m * r0) >> 23 always lies within 255 of 2^16, so its low ten bits give the
-  // signed offset delta = t1 - 2^16 and e1 = 2^16 - delta. Only product bits 32:0 are formed.
-  logic [32:0] product;
-  logic [9:0]  delta;
+  logic [8:0]  delta;
   logic [15:0] r0_error;
   logic [4:0]  lz_error;
   logic        zero_error;
 
-  assign product = {partial_high, 8'd0} + {1'b0, partial_low};
-
   always_ff @(posedge clk) begin
-    delta <= product[32:23];
+    delta <= 9'((seed_pair[0] + seed_pair[1]) >> 23);
     r0_error <= r0_sum;
     lz_error <= lz_sum;
     zero_error <= zero_sum;
   end
 
-  // NEWTON PRODUCT
-  // r0 * e1 = r0 * 2^16 + r0 * (~delta + 1), so r1 = r0 + ((r0 * ~delta + r0) >> 16).
-  logic signed [26:0] correction;
-  logic [15:0]        r0_step;
-  logic [4:0]         lz_step;
-  logic               zero_step;
+  // r0 * e1 ROWS
+  // e1 = 2^17 - t1 = 2^16 - delta = 2^16 + 1 + ~delta, with ~delta read as a signed 9-bit
+  // number, so r0 * e1 = {r0, r0} + r0 * ~delta. The row of the sign bit is formed as
+  // ~x + 1, and the +1 goes into bit 0 of the row for bit 1, which is free.
+  logic [8:0]                 inverse;
+  logic [ROWS-1:0][WIDTH-1:0] newton_rows;
+  logic [1:0][WIDTH-1:0]      newton_pair;
+  logic [4:0]                 lz_newton;
+  logic                       zero_newton;
+
+  assign inverse = ~delta;
+
+  always_comb begin
+    newton_rows = '0;
+    newton_rows[0] = {r0_error, r0_error};
+    for (int j = 0; j < 8; j++)
+      newton_rows[j + 1] = inverse[j] ? (WIDTH'(r0_error) << j) : '0;
+    newton_rows[9] = inverse[8] ? ~(WIDTH'(r0_error) << 8) : '0;
+    newton_rows[2][0] = inverse[8];
+  end
 
   always_ff @(posedge clk) begin
-    correction <= 27'($signed({1'b0, r0_error})) * 27'($signed(~delta));
-    r0_step <= r0_error;
-    lz_step <= lz_error;
-    zero_step <= zero_error;
+    newton_pair <= compress(newton_rows, 10);
+    lz_newton <= lz_error;
+    zero_newton <= zero_error;
   end
 
   // NEWTON STEP
-  logic signed [26:0] rounding;
-
-  assign rounding = correction + $signed({11'd0, r0_step});
-
   always_ff @(posedge clk) begin
-    r1 <= r0_step + 16'(rounding >>> 16);
-    lz <= lz_step;
-    zero <= zero_step;
+    r1 <= 16'((newton_pair[0] + newton_pair[1]) >> 16);
+    lz <= lz_newton;
+    zero <= zero_newton;
   end
+
+  // Reduces the first used rows to two with rows of full adders, three rows into two
+  // per group, until two are left.
+  function automatic logic [1:0][WIDTH-1:0] compress(input logic [ROWS-1:0][WIDTH-1:0] rows, input int used);
+    logic [ROWS-1:0][WIDTH-1:0] work;
+    logic [ROWS-1:0][WIDTH-1:0] next;
+    int                         remaining;
+    int                         kept;
+    work = rows;
+    remaining = used;
+    while (remaining > 2) begin
+      next = '0;
+      kept = 0;
+      for (int i = 0; i + 2 < remaining; i += 3) begin
+        next[kept] = work[i] ^ work[i + 1] ^ work[i + 2];
+        next[kept + 1] = ((work[i] & work[i + 1]) | (work[i] & work[i + 2]) | (work[i + 1] & work[i + 2])) << 1;
+        kept += 2;
+      end
+      for (int i = remaining - remaining % 3; i < remaining; i++) begin
+        next[kept] = work[i];
+        kept++;
+      end
+      work = next;
+      remaining = kept;
+    end
+    return work[1:0];
+  endfunction
 
 endmodule

@@ -13,87 +13,146 @@ module weight_scale
   output logic signed [15:0]  weight_im
 );
 
-  // |H| <= 2^W and r1 < 2^16, so each product fits in W + 17 bits.
-  localparam int PARTIAL = W + 11;
-  localparam int PRODUCT = W + 17;
-  localparam int SPREAD = PRODUCT + 16;
-  localparam logic signed [SPREAD-1:0] PART_MAX = 131071;
-  localparam logic signed [SPREAD-1:0] PART_MIN = -131072;
+  // |H| <= 2^W and r1 < 2^16, so |H r1| < 2^(W+16), and the rounding term adds at most
+  // 2^(W+16). For a shift sh = 39 - Q - lz of W + 17 or more every weight rounds to 0,
+  // so the shift is clamped there. Both directions become one right shift by
+  // amount = sh + 15 of the sum placed 15 bits up.
+  localparam int ROWS = W + 2;
+  localparam int PRODUCT = W + 18;
+  localparam logic [5:0] AMOUNT_BIAS = 6'd54;  // 39 + 15
+  localparam logic [5:0] AMOUNT_MAX = 6'(W + 32);
 
-  // PARTIAL PRODUCTS
-  logic signed [PARTIAL-1:0] high_re;
-  logic signed [PARTIAL-1:0] low_re;
-  logic signed [PARTIAL-1:0] high_im;
-  logic signed [PARTIAL-1:0] low_im;
-  logic [5:0]                amount_partial;
-  logic                      zero_partial;
+  // PRODUCT ROWS
+  logic [ROWS-1:0][PRODUCT-1:0] rows_re;
+  logic [ROWS-1:0][PRODUCT-1:0] rows_im;
+  logic [1:0][PRODUCT-1:0]      pair_re;
+  logic [1:0][PRODUCT-1:0]      pair_im;
+  logic [5:0]                   amount_full;
+  logic [5:0]                   amount_clamped;
+  logic [5:0]                   amount_rows;
+  logic [PRODUCT-1:0]           rounding;
+  logic                         zero_rows;
 
-  // The shift sh = 39 - Q - lz runs from -15 to 39. Both directions become one right
-  // shift of the product placed 16 bits up, by amount = sh + 15.
-  always_ff @(posedge clk) begin
-    high_re <= PARTIAL'(h_re) * PARTIAL'($signed({1'b0, r1[15:8]}));
-    low_re <= PARTIAL'(h_re) * PARTIAL'($signed({1'b0, r1[7:0]}));
-    high_im <= PARTIAL'(h_im_negative) * PARTIAL'($signed({1'b0, r1[15:8]}));
-    low_im <= PARTIAL'(h_im_negative) * PARTIAL'($signed({1'b0, r1[7:0]}));
-    amount_partial <= 6'd54 - 6'(weight_shift) - 6'(lz);
-    zero_partial <= zero;
-  end
-
-  // PRODUCTS
-  logic signed [PRODUCT-1:0] product_re;
-  logic signed [PRODUCT-1:0] product_im;
-  logic [5:0]                amount;
-  logic                      zero_product;
+  assign rows_re = product_rows((W+2)'(h_re), r1);
+  assign rows_im = product_rows(h_im_negative, r1);
+  assign amount_full = AMOUNT_BIAS - 6'(weight_shift) - 6'(lz);
+  assign amount_clamped = (amount_full > AMOUNT_MAX) ? AMOUNT_MAX : amount_full;
 
   always_ff @(posedge clk) begin
-    product_re <= (PRODUCT'(high_re) <<< 8) + PRODUCT'(low_re);
-    product_im <= (PRODUCT'(high_im) <<< 8) + PRODUCT'(low_im);
-    amount <= amount_partial;
-    zero_product <= zero_partial;
+    pair_re <= compress(rows_re);
+    pair_im <= compress(rows_im);
+    amount_rows <= amount_clamped;
+    rounding <= round_term(amount_clamped);
+    zero_rows <= zero;
   end
 
-  // SHIFT AND CLAMP
-  // The shift leaves v * 2^(1 - sh). Clamping it to 18 bits keeps the final result,
-  // which saturates to 16 bits after the last halving.
-  logic signed [SPREAD-1:0] spread_re;
-  logic signed [SPREAD-1:0] spread_im;
-  logic signed [17:0]       part_re;
-  logic signed [17:0]       part_im;
-  logic                     zero_part;
-
-  assign spread_re = $signed({product_re, 16'd0}) >>> amount;
-  assign spread_im = $signed({product_im, 16'd0}) >>> amount;
+  // SUM AND ROUNDING
+  // The weight fits in 16 bits when every bit of the sum from bit amount upwards equals
+  // its sign. The mask selects those bits. The shift amount is decoded into one-hot
+  // steps of 8 and of 1 here, so that the shift itself is two AND-OR selections.
+  logic signed [PRODUCT-1:0] sum_re;
+  logic signed [PRODUCT-1:0] sum_im;
+  logic [PRODUCT-2:0]        mask;
+  logic [5:0]                coarse;
+  logic [7:0]                fine;
+  logic                      zero_sum;
 
   always_ff @(posedge clk) begin
-    part_re <= clamp_18(spread_re);
-    part_im <= clamp_18(spread_im);
-    zero_part <= zero_product;
+    sum_re <= pair_re[0] + pair_re[1] + rounding;
+    sum_im <= pair_im[0] + pair_im[1] + rounding;
+    for (int j = 0; j < PRODUCT - 1; j++)
+      mask[j] <= (6'(j) >= amount_rows);
+    for (int c = 0; c < 6; c++)
+      coarse[c] <= (amount_rows[5:3] == 3'(c));
+    for (int f = 0; f < 8; f++)
+      fine[f] <= (amount_rows[2:0] == 3'(f));
+    zero_sum <= zero_rows;
   end
 
-  // ROUND AND SATURATE
+  // SHIFT AND SATURATE
+  logic [15:0] spread_re;
+  logic [15:0] spread_im;
+  logic        fits_re;
+  logic        fits_im;
+
+  assign spread_re = shift(sum_re, coarse, fine);
+  assign spread_im = shift(sum_im, coarse, fine);
+  assign fits_re = ((sum_re[PRODUCT-2:0] ^ {(PRODUCT-1){sum_re[PRODUCT-1]}}) & mask) == '0;
+  assign fits_im = ((sum_im[PRODUCT-2:0] ^ {(PRODUCT-1){sum_im[PRODUCT-1]}}) & mask) == '0;
+
   always_ff @(posedge clk) begin
-    weight_re <= zero_part ? 16'sd0 : round_16(part_re);
-    weight_im <= zero_part ? 16'sd0 : round_16(part_im);
+    weight_re <= zero_sum ? 16'sd0 : saturate(spread_re, fits_re, sum_re[PRODUCT-1]);
+    weight_im <= zero_sum ? 16'sd0 : saturate(spread_im, fits_im, sum_im[PRODUCT-1]);
   end
 
-  function automatic logic signed [17:0] clamp_18(input logic signed [SPREAD-1:0] value);
-    if (value > PART_MAX)
-      return 18'sd131071;
-    else if (value < PART_MIN)
-      return -18'sd131072;
-    else
-      return 18'(value);
+  // Rows of h * r1 for a signed h. The row of the sign bit is negated as ~x + 1, and
+  // its +1 goes into bit 0 of the row for bit 1, which is free.
+  function automatic logic [ROWS-1:0][PRODUCT-1:0] product_rows(input logic [W+1:0] h, input logic [15:0] r);
+    logic [ROWS-1:0][PRODUCT-1:0] rows;
+    for (int j = 0; j < W + 1; j++)
+      rows[j] = h[j] ? (PRODUCT'(r) << j) : '0;
+    rows[W+1] = h[W+1] ? ~(PRODUCT'(r) << (W + 1)) : '0;
+    rows[1][0] = h[W+1];
+    return rows;
   endfunction
 
-  function automatic logic signed [15:0] round_16(input logic signed [17:0] value);
-    logic signed [18:0] halved;
-    halved = ($signed({value[17], value}) + 19'sd1) >>> 1;
-    if (halved > 19'sd32767)
-      return 16'sd32767;
-    else if (halved < -19'sd32768)
+  // 2^(sh - 1) for a shift above 0, added before the shift for round half up.
+  function automatic logic [PRODUCT-1:0] round_term(input logic [5:0] amount_value);
+    logic [PRODUCT-1:0] term;
+    for (int j = 0; j < PRODUCT; j++)
+      term[j] = (amount_value == 6'(j + 16));
+    return term;
+  endfunction
+
+  // Bits 15:0 of the sum placed 15 bits up and shifted right by 8 coarse + fine.
+  function automatic logic [15:0] shift(input logic signed [PRODUCT-1:0] sum, input logic [5:0] coarse_step, input logic [7:0] fine_step);
+    logic signed [PRODUCT+14:0] placed;
+    logic [22:0]                middle;
+    logic [15:0]                result;
+    placed = {sum, 15'd0};
+    middle = '0;
+    for (int c = 0; c < 6; c++)
+      middle |= coarse_step[c] ? 23'(placed >>> (8 * c)) : '0;
+    result = '0;
+    for (int f = 0; f < 8; f++)
+      result |= fine_step[f] ? 16'(middle >> f) : '0;
+    return result;
+  endfunction
+
+  function automatic logic signed [15:0] saturate(input logic [15:0] value, input logic fits, input logic negative);
+    if (fits)
+      return value;
+    else if (negative)
       return -16'sd32768;
     else
-      return 16'(halved);
+      return 16'sd32767;
+  endfunction
+
+  // Reduces the rows to two with rows of full adders, three rows into two per group,
+  // until two are left.
+  function automatic logic [1:0][PRODUCT-1:0] compress(input logic [ROWS-1:0][PRODUCT-1:0] rows);
+    logic [ROWS-1:0][PRODUCT-1:0] work;
+    logic [ROWS-1:0][PRODUCT-1:0] next;
+    int                           remaining;
+    int                           kept;
+    work = rows;
+    remaining = ROWS;
+    while (remaining > 2) begin
+      next = '0;
+      kept = 0;
+      for (int i = 0; i + 2 < remaining; i += 3) begin
+        next[kept] = work[i] ^ work[i + 1] ^ work[i + 2];
+        next[kept + 1] = ((work[i] & work[i + 1]) | (work[i] & work[i + 2]) | (work[i + 1] & work[i + 2])) << 1;
+        kept += 2;
+      end
+      for (int i = remaining - remaining % 3; i < remaining; i++) begin
+        next[kept] = work[i];
+        kept++;
+      end
+      work = next;
+      remaining = kept;
+    end
+    return work[1:0];
   endfunction
 
 endmodule
