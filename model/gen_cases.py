@@ -37,19 +37,32 @@ def settings_for(qam16):
                            weight_shift=20 - SCALE)
 
 
-def make_stream(seed, qam16, first_block, block_count, cfo=2e-5, phase_noise=0.002, snr_db=32.0):
+# A stress lane saturates the datapath on both sides: no FFT or IFFT stage halves its
+# sums, the ADC input is twice as strong, the weights are scaled up and both loop gains
+# are at their limits. Its symbols carry no data but are exactly defined, so they are
+# compared in full and left out of the symbol error rate.
+STRESS_RMS = 2 * ADC_RMS
+
+
+def stress_settings(qam16):
+    track = fm.TrackerConfig(qam16=qam16, kp=15, ki=15, unit=40 >> SCALE)
+    return ln.LaneSettings(fft_shift=0x000, ifft_shift=0x000, track=track, noise_var=100 >> (2 * SCALE),
+                           weight_shift=24)
+
+
+def make_stream(seed, qam16, first_block, block_count, cfo=2e-5, phase_noise=0.002, snr_db=32.0, rms=ADC_RMS):
     rng = np.random.default_rng(seed)
     taps = ch.random_taps(rng, TAP_DELAYS, TAP_POWERS)
-    amplitude = ADC_RMS / (np.sqrt(5.0) if qam16 else 1.0)
-    transmitter = ch.Transmitter(seed + 1, qam16, amplitude, ADC_RMS)
+    amplitude = rms / (np.sqrt(5.0) if qam16 else 1.0)
+    transmitter = ch.Transmitter(seed + 1, qam16, amplitude, rms)
     channel = ch.Channel(seed + 2, taps, cfo, phase_noise, snr_db, phase=2 * np.pi * rng.random())
     return sc.AirStream(transmitter, channel, first_block, block_count)
 
 
 class Lane:
-    def __init__(self, lane, qam16, phase_ps, start_count, block_count, seed, ppm=0.0, **stream_args):
+    def __init__(self, lane, qam16, phase_ps, start_count, block_count, seed, ppm=0.0, settings=None, **stream_args):
         self.lane = lane
-        self.settings = settings_for(qam16)
+        self.settings = settings or settings_for(qam16)
         self.run = sc.LaneRun(lane, self.settings, phase_ps, ppm)
         self.zero_line = 4
         self.start_count = start_count
@@ -59,6 +72,7 @@ class Lane:
         first_air = self.lead * N - self.block0_line
         self.run.add_source(0, (self.lead + block_count + 3) * N, self.stream, first_air)
         self.origin = self.lead
+        self.results = []
 
     # block j is counted from the air block of the first block 0
     def line(self, block, position=0):
@@ -99,7 +113,8 @@ class Lane:
 
     def process(self, first, last, ce=(), swap=(), check=()):
         for block in range(first, last + 1):
-            self.run.run_block(self.line(block), ce=block in ce, swap=block in swap, check=block in check)
+            result = self.run.run_block(self.line(block), ce=block in ce, swap=block in swap, check=block in check)
+            self.results.append(result)
 
 
 def end_window(holds):
@@ -161,6 +176,21 @@ def ser_line(name, runs):
     return errors, total
 
 
+# Counts of full-scale values on each side at the FFT output, IFFT output and tracker
+# output of a stress lane, which must all be reached.
+def saturation_text(lane):
+    top = (1 << (lane.settings.w - 1)) - 1
+    parts = []
+    for name in ("spectrum", "time_domain", "tracked"):
+        values = np.concatenate([np.concatenate([result[name].real, result[name].imag]) for result in lane.results])
+        high = int(np.sum(values == top))
+        low = int(np.sum(values == -top - 1))
+        if high == 0 or low == 0:
+            raise RuntimeError("stress lane %d: %s reaches %d and %d times full scale" % (lane.lane, name, high, low))
+        parts.append("%s %d/%d" % (name, high, low))
+    return ", ".join(parts)
+
+
 def base_params(lanes_by_index, blocks, latency_block, phases, ppm):
     params = [("fclk_period_ps", ln.FCLK_PERIOD_PS)]
     for k in range(8):
@@ -186,7 +216,8 @@ def configure(events, time, lane, start_count, ce_block, swap_block):
     effect = 0.0
     for addr, data in lane.settings.register_writes(lane.lane):
         effect = events.write(time, addr, data)[1]
-    effect = events.write(time, base + sc.REG_START_COUNT, start_count)[1]
+    if start_count is not None:
+        effect = events.write(time, base + sc.REG_START_COUNT, start_count)[1]
     events.write(time, base + sc.REG_CE_BLOCK, ce_block)
     events.write(time, base + sc.REG_SWAP_BLOCK, swap_block)
     return effect
@@ -392,7 +423,7 @@ def settings_text(lanes):
     rows.append("Channel: taps at delays %s with powers %s, Wiener phase noise 0.002 rad per"
                 % (TAP_DELAYS, TAP_POWERS))
     rows.append("sample, carrier offset 2e-5 rad per sample unless stated above, AWGN at 32 dB,")
-    rows.append("ADC rms %d LSB per rail, 8-bit clipping." % ADC_RMS)
+    rows.append("ADC rms %d LSB per rail unless stated above, 8-bit clipping." % ADC_RMS)
     return "\n".join(rows)
 
 
@@ -407,12 +438,13 @@ def write(root, name, lanes, events, params, readme, margins):
 def case_ready_stall(root):
     margins = sc.MarginLog("ready_stall")
     events = sc.Events()
-    start = first_start_count(2)
+    start = first_start_count(3)
     exact = Lane(0, False, 700, start, 14, seed=300)
+    stress = Lane(3, True, 1300, start + 20, 14, seed=320, settings=stress_settings(True), rms=STRESS_RMS)
     lossy = Lane(6, True, 1900, start + 40, 14, seed=310)
-    lanes = [exact, lossy]
-    swap = 4
-    hold = 10
+    lanes = [exact, stress, lossy]
+    swap = 5
+    hold = 11
     standard_start(events, margins, lanes, swap)
     check_load(margins, lanes, 0, swap)
     events.plain(events.cfg_done + 10, "CHECK 6 subseq")
@@ -422,12 +454,12 @@ def case_ready_stall(root):
 
     stalls = []
     for lane, cycles in ((exact, 16), (lossy, 17)):
-        stalls.append((lane.t_tracker(5, 200), lane.lane, cycles))
-        stalls.append((lane.t_tracker(6) - 10, lane.lane, cycles))
-    stalls.append((exact.t_tracker(7, 300), 0, 16))
-    stalls.append((lossy.t_tracker(7, 200), 6, 100))
-    stalls.append((lossy.t_tracker(8) - 10, 6, 100))
-    stalls.append((exact.t_tracker(8) - 10, 0, 16))
+        stalls.append((lane.t_tracker(6, 200), lane.lane, cycles))
+        stalls.append((lane.t_tracker(7) - 10, lane.lane, cycles))
+    stalls.append((exact.t_tracker(8, 300), 0, 16))
+    stalls.append((lossy.t_tracker(8, 200), 6, 100))
+    stalls.append((lossy.t_tracker(9) - 10, 6, 100))
+    stalls.append((exact.t_tracker(9) - 10, 0, 16))
     for when, k, cycles in sorted(stalls):
         events.plain(when, "RDY %d %d" % (k, cycles))
 
@@ -445,18 +477,23 @@ def case_ready_stall(root):
         lane.stream.render()
         lane.process(0, hold, ce=(0, hold), swap=(swap,), check=range(swap + 1, hold))
     finish_lines([lane.run for lane in lanes], end_time)
-    ser_line("ready_stall", [lane.run for lane in lanes])
+    ser_line("ready_stall", [exact.run, lossy.run])
+    print("  ready_stall stress lane saturation: %s" % saturation_text(stress))
     readme = """Generated by model/gen_cases.py (case ready_stall), do not edit.
 
 Lane 0 (QPSK) gets sym_ready low for 16 cycles four times, mid-block and near a
 block's first symbol, and must lose nothing (CHECK exact). Lane 6 (16-QAM) gets
 17 and 100 cycles mid-block and near a first symbol, under CHECK subseq, and
-must report sym_drop. Data blocks 5 to 9 are delivered on both lanes.
-BLOCK_COUNT is read while block 9 is at the tracker. Both lanes are reset inside
+must report sym_drop. Lane 3 (16-QAM) is a stress lane with sym_ready high: ADC
+rms 64 LSB, no halving in the FFT or IFFT, WEIGHT_SHIFT 24, KP and KI 15. The
+FFT, IFFT and tracker outputs reach full scale on both sides, so its symbols are
+compared exactly but carry no data and are left out of the symbol error rate.
+All three lanes capture block 0, swap at block 5 and deliver data blocks 6 to 10.
+BLOCK_COUNT is read while block 10 is at the tracker. All lanes are reset inside
 the hold block and must then read no live status and block 0.
 """
-    write(root, "ready_stall", lanes, events, params_for(lanes, hold + 1, swap + 1, [700] * 6 + [1900] * 2),
-          readme, margins)
+    write(root, "ready_stall", lanes, events,
+          params_for(lanes, hold + 1, swap + 1, [700] * 3 + [1300] * 3 + [1900] * 2), readme, margins)
 
 
 # CE RACE
@@ -895,21 +932,39 @@ def case_disabled_reset(root):
     last_lines = stop_lanes(events, lanes, events.cfg_done + 500)
     reset_time = events.last_time + 300
     events.reset(reset_time, 32)
-    start_time = reset_time + 32 * CLK + 500
-    for lane in lanes:
-        lane.resume(last_lines[lane.lane], start_time, new_count=True)
-        events.plain(start_time, "FSTART %d" % lane.lane)
 
     # after the chip reset every register is at its reset value
-    events.read(start_time + 10, sc.LANE_ENABLE, 0, 0xFF)
-    config_time = start_time + 100
-    first_grid = None
-    enable_effect_guess = config_time + 20 * sc.TRANSACTION_NS + 200
-    for grid in range(0, 40):
-        if all(lane.t_pin(grid) > enable_effect_guess + sc.MARGIN_NS + 50 for lane in lanes):
-            first_grid = grid
-            break
-    zero = first_grid
+    config_time = events.cfg_done
+    events.read(config_time, sc.LANE_ENABLE, 0, 0xFF)
+
+    # Both lanes are configured, enabled and armed while their fclks are still stopped.
+    # S keeps its reset value 0, so block 0 starts with the first pair that each capture
+    # side writes into its FIFO after FSTART.
+    for lane in lanes:
+        configure(events, config_time, lane, None, 0, 4)
+    _, enable_effect = events.write(config_time, sc.LANE_ENABLE, 0x12)
+    arm_time = enable_effect + 300
+    arm_effect = 0.0
+    for lane in lanes:
+        base = sc.lane_base(lane.lane)
+        events.write(arm_time, base + sc.REG_CE_ARM, 1)
+        arm_effect = events.write(arm_time, base + sc.REG_SWAP_ARM, 1)[1]
+    start_time = arm_effect + sc.MARGIN_NS
+
+    # Samples lost during the stop put an air block edge on the line of count 0.
+    resume_air = {}
+    for lane in lanes:
+        _, air = lane.run.air_of_line(last_lines[lane.lane] + 1)
+        resume_air[lane.lane] = air
+    zero = max(-(-(resume_air[lane.lane] + 4) // N) - lane.origin for lane in lanes)
+    for lane in lanes:
+        lost = (lane.origin + zero) * N - resume_air[lane.lane] - 4
+        lane.resume(last_lines[lane.lane], start_time, lost=lost, new_count=True)
+        if lane.line(zero) != lane.zero_line:
+            raise RuntimeError("disabled_reset: lane %d block %d is not on count 0" % (lane.lane, zero))
+        lane.start_count = 0
+        lane.block0_line = lane.zero_line
+        events.plain(start_time, "FSTART %d" % lane.lane)
     swap = zero + 4
     cut = zero + 6
     again = zero + 10
@@ -917,15 +972,8 @@ def case_disabled_reset(root):
     swap_again = again + 6
     hold = again + 9
     for lane in lanes:
-        configure(events, config_time, lane, lane.count_of(zero), 0, swap - zero)
-    _, enable_effect = events.write(config_time, sc.LANE_ENABLE, 0x12)
-    arm_time = enable_effect + 300
-    for lane in lanes:
         margins.before(enable_effect, lane.t_pin(zero), sc.MARGIN_NS, "enable before mark: lane %d" % lane.lane)
-        base = sc.lane_base(lane.lane)
-        events.write(arm_time, base + sc.REG_CE_ARM, 1)
-        effect = events.write(arm_time, base + sc.REG_SWAP_ARM, 1)[1]
-        margins.before(effect, lane.t_fft(zero), sc.MARGIN_NS, "arm before CE block: lane %d" % lane.lane)
+        margins.before(arm_effect, lane.t_fft(zero), sc.MARGIN_NS, "arm before CE block: lane %d" % lane.lane)
     check_load(margins, lanes, zero, swap)
 
     # lane 4 disabled while block 6 is delivered, enabled again mid-block
@@ -973,15 +1021,17 @@ def case_disabled_reset(root):
     ser_line("disabled_reset", [lane.run for lane in lanes])
     readme = """Generated by model/gen_cases.py (case disabled_reset), do not edit.
 
-Lanes 1 and 4 are enabled, then lane 4 is disabled. Both fclks are stopped, the
-chip is reset for 32 cycles, and the fclks start again, so that the pair of the
-fifth line after FSTART gets count 0. Both lanes are then configured from reset
-values and enabled, capture block 0, swap at block 4 and deliver data. Lane 4 is
-disabled while block 6 is delivered (block_cut, CHECK subseq from just before)
-and enabled again mid-block. It takes its next mark as block 0, captures block 3,
-swaps at block 6 and delivers blocks 7 and 8. Lane 1 delivers blocks 5 to 18.
-BLOCK_COUNT is read during the last data block, and both lanes are reset inside
-the hold block.
+Lanes 1 and 4 are enabled, then lane 4 is disabled. Both fclks are stopped and
+the chip is reset for 32 cycles. While the fclks are still stopped, both lanes
+are configured from reset values, enabled and armed. S keeps its reset value 0,
+so the pair of the fifth line after FSTART gets count 0 and the start mark, and
+block 0 begins with the first pair each lane writes after FSTART. Both lanes
+capture block 0, swap at block 4 and deliver data. Lane 4 is disabled while
+block 6 is delivered (block_cut, CHECK subseq from just before) and enabled
+again mid-block. It takes its next mark as block 0, captures block 3, swaps at
+block 6 and delivers blocks 7 and 8. Lane 1 delivers blocks 5 to 18. BLOCK_COUNT
+is read during the last data block, and both lanes are reset inside the hold
+block.
 """
     write(root, "disabled_reset", lanes, events, params_for(lanes, hold + 1, swap + 1, [1800] * 4 + [500] * 4),
           readme, margins)
