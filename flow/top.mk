@@ -3,8 +3,8 @@
 
 # LANE VIEWS
 
-# The top reads the lane as an abstract and two timing models written from
-# the placed lane. They are estimates until the lane is routed.
+# The top reads the lane as an abstract and a timing model for each corner,
+# written from the placed lane. They are estimates until the lane is routed.
 VIEWS := build/lane_views
 VIEW_ENV = SETTINGS=$(SETTINGS_fde_lane) OUT=$(LANE) VIEWS=$(VIEWS) SDC="$(SDC_fde_lane)"
 
@@ -24,10 +24,14 @@ $(VIEWS)/fde_lane_placed.lef: $(LANE_VIEW_INPUTS)
 $(VIEWS)/fde_lane_placed_ss.lib: $(LANE_VIEW_INPUTS) $(SDC_fde_lane)
 	$(call run_view,slow)
 
+$(VIEWS)/fde_lane_placed_tt.lib: $(LANE_VIEW_INPUTS) $(SDC_fde_lane)
+	$(call run_view,typical)
+
 $(VIEWS)/fde_lane_placed_ff.lib: $(LANE_VIEW_INPUTS) $(SDC_fde_lane)
 	$(call run_view,fast)
 
-LANE_VIEWS := $(VIEWS)/fde_lane_placed.lef $(VIEWS)/fde_lane_placed_ss.lib $(VIEWS)/fde_lane_placed_ff.lib
+LANE_VIEWS := $(VIEWS)/fde_lane_placed.lef $(VIEWS)/fde_lane_placed_ss.lib $(VIEWS)/fde_lane_placed_tt.lib \
+              $(VIEWS)/fde_lane_placed_ff.lib
 
 lane-views: $(LANE_VIEWS)
 
@@ -69,7 +73,9 @@ $(TOP)/3_pdn.odb: build/%/3_pdn.odb: build/%/2_ports.odb flow/top/pdn_top.tcl fl
 $(TOP)/4_scan.odb: build/%/4_scan.odb: build/%/3_pdn.odb flow/scan.tcl $(TOP_COMMON)
 	$(call run_stage,4_scan,$(OPENROAD_RUN) flow/scan.tcl)
 
-$(TOP)/5_place.odb: build/%/5_place.odb: build/%/4_scan.odb $(SDC_fde_top) flow/top/place_top.tcl flow/stitch.tcl flow/top/buffer_port.tcl flow/top/load_top.tcl $(TOP_COMMON)
+# Placement reads the lanes' mean clock arrival from the slow view's report.
+$(TOP)/5_place.odb: build/%/5_place.odb: build/%/4_scan.odb $(SDC_fde_top) $(VIEWS)/fde_lane_placed_ss.lib flow/top/place_top.tcl \
+                    flow/stitch.tcl flow/top/scan_order.tcl flow/top/buffer_port.tcl flow/top/load_top.tcl $(TOP_COMMON)
 	$(call run_stage,5_place,$(OPENROAD_RUN) flow/top/place_top.tcl)
 
 # FLOORPLAN TARGETS

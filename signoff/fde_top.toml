@@ -23,7 +23,7 @@ sdc = ["constraints/fde_top.shift.sdc"]
 [[macro]]
 name = "fde_lane"
 lef = "build/lane_views/fde_lane_placed.lef"
-lib = { slow = "build/lane_views/fde_lane_placed_ss.lib", fast = "build/lane_views/fde_lane_placed_ff.lib" }
+lib = { slow = "build/lane_views/fde_lane_placed_ss.lib", typical = "build/lane_views/fde_lane_placed_tt.lib", fast = "build/lane_views/fde_lane_placed_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

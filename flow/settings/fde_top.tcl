@@ -14,6 +14,7 @@ set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_la
 set lane_lef build/lane_views/fde_lane_placed.lef
 set lane_libs [dict create \
   slow build/lane_views/fde_lane_placed_ss.lib \
+  typical build/lane_views/fde_lane_placed_tt.lib \
   fast build/lane_views/fde_lane_placed_ff.lib]
 
 # FLOORPLAN
@@ -128,6 +129,11 @@ set scan_enable_port scan_en
 set scan_in_ports {scan_in[48] scan_in[49] scan_in[50] scan_in[51]}
 set scan_out_ports {scan_out[48] scan_out[49] scan_out[50] scan_out[51]}
 set scan_chain_max 1500
+set scan_domains {
+  {name all source * chains {0 1 2 3}}
+}
+set scan_order_script top/scan_order.tcl   ;# chains leave from the west edge and return
+set scan_port_reach 100.0              ;# most a chain's first or last flop may sit from its port, in um
 
 # Both stages of the reset synchronizer stay off the chains.
 set scan_exclude {

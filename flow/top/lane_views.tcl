@@ -55,15 +55,29 @@ source $platform_dir/setRC.tcl
 # puts 8 ns of insertion on clk_core. A tree is built in this session only,
 # with the clock wire on M5, so that the model carries the insertion and
 # clock-to-output of a buffered tree. The lane database is not changed.
+# Threshold voltages that the lane keeps for timing repair stay out of the
+# tree, as in the lane's own flow.
 set_dont_use $dont_use
+if {[info exists repair_vt_list]} {
+  foreach vt $repair_vt_list {
+    set_dont_use [get_lib_cells *[cell_suffix $vt]]
+  }
+}
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -root_buf BUFx12f_ASAP7_75t_R -sink_clustering_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The top reads the mean arrival at the lane's registers from this report
+# and clocks its own registers that late before its tree is built.
 set tag [string tolower [dict get $corner_tag $view]]
-tee -file $views/${design}_placed_$tag.rpt -quiet {report_clock_latency}
+set report [open $views/${design}_placed_$tag.rpt w]
+foreach clock [all_clocks] {
+  puts $report [format "mean arrival %s %.2f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+}
+close $report
+tee -file $views/${design}_placed_$tag.rpt -append -quiet {report_clock_latency}
 tee -file $views/${design}_placed_$tag.rpt -append -quiet {report_worst_slack -max}
 tee -file $views/${design}_placed_$tag.rpt -append -quiet {report_worst_slack -min}
 write_timing_model -library_name ${design}_placed_$tag -cell_name $design $views/${design}_placed_$tag.lib

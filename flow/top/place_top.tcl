@@ -19,6 +19,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK MODEL
+
+# The lane views carry the lane's own clk_core insertion in every arc, while
+# an ideal clock reaches the top's registers at zero. Until the top has a
+# tree, clk_core reaches the top's registers, CE stores and port budgets as
+# late as the lanes' mean arrival in the slow view's report, and the lanes'
+# clock pins at zero, as the tree will balance them. The committed SDC
+# leaves this out, because sign-off times the built tree.
+set lane_report [file rootname [dict get $lane_libs slow]].rpt
+set lane_insertion ""
+set file [open $lane_report]
+foreach line [split [read $file] \n] {
+  regexp "^mean arrival $clock_pin (\\S+)\$" $line -> lane_insertion
+}
+close $file
+if {![string is double -strict $lane_insertion] || $lane_insertion <= 0} {
+  error "$lane_report gives no mean arrival for $clock_pin"
+}
+set_clock_latency $lane_insertion [get_clocks $clock_pin]
+foreach lane $lane_instances {
+  set_clock_latency 0 [get_pins $lane/$clock_pin]
+}
+
 # GLOBAL PLACEMENT
 
 global_placement -density $place_density
@@ -30,6 +53,58 @@ global_placement -density $place_density
 # its first use in the session (lockup latches and enable tree stayed
 # unbuffered).
 source $::env(FLOW_DIR)/stitch.tcl
+
+# Each chain must start and end by its ports on the west edge. The scan path
+# of the first and the last flop is timed in functional mode against the
+# port budget, and a flop across the die misses it.
+proc pin_distance {bterm inst} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  lassign [$inst getLocation] x y
+  return [microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
+}
+
+# The flop at a chain's end, past any buffer between it and the port
+proc chain_end {net direction} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set buffer [string match BUF* [[$inst getMaster] getName]]
+    if {$direction eq "in" && [$iterm isInputSignal]} {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {$buffer} {
+        return [chain_end [[$inst findITerm Y] getNet] in]
+      }
+    }
+    if {$direction eq "out" && [$iterm isOutputSignal]} {
+      return [expr {$buffer ? [chain_end [[$inst findITerm A] getNet] out] : $inst}]
+    }
+  }
+  return ""
+}
+
+set ends [open $out/5_place_chain_ends.rpt w]
+set far {}
+foreach in_port $scan_in_ports out_port $scan_out_ports {
+  set in_bterm [$block findBTerm $in_port]
+  set out_bterm [$block findBTerm $out_port]
+  set first [chain_end [$in_bterm getNet] in]
+  set last [chain_end [$out_bterm getNet] out]
+  if {$first eq "" || $last eq ""} {
+    error "the chain from $in_port to $out_port has no first or last flop"
+  }
+  set first_distance [pin_distance $in_bterm $first]
+  set last_distance [pin_distance $out_bterm $last]
+  puts $ends [format "%-12s %6.1f um to %-40s %-13s %6.1f um to %s" $in_port $first_distance [$first getName] \
+    $out_port $last_distance [$last getName]]
+  if {max($first_distance, $last_distance) > $scan_port_reach} {
+    lappend far "$in_port to $out_port"
+  }
+}
+close $ends
+if {[llength $far] > 0} {
+  error "chains start or end more than $scan_port_reach um from their ports: $far, see $out/5_place_chain_ends.rpt"
+}
 
 # The stitch hangs the enable tree's root on the port's own net. It moves
 # behind the port buffer, so that the port still meets one cell.
@@ -112,15 +187,59 @@ tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance 
 tee -file $out/5_place_paths.rpt -quiet {report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1}
 tee -file $out/5_place_paths.rpt -append -quiet {report_checks -path_delay min -group_path_count 5 -digits 1}
 
-# Paths between the top's own registers, apart from the lanes' estimate models
+# PATHS BY CLASS
+
+# The lanes' arcs are estimates from the placed lane, so paths that start or
+# end at a lane are kept apart from the top's own.
 set top_registers {}
 foreach register [all_registers] {
   if {[get_property $register ref_name] ne $lane_master} {
     lappend top_registers $register
   }
 }
-report_checks -path_delay max -from $top_registers -to $top_registers -group_path_count 5 -fields {slew cap fanout} \
-  -digits 1 > $out/5_place_paths_top.rpt
+set lanes [get_cells $lane_instances]
+set classes [list \
+  top-internal $top_registers $top_registers \
+  top-to-lane $top_registers $lanes \
+  lane-to-top $lanes $top_registers \
+  lane-to-lane $lanes $lanes \
+  input-to-top [all_inputs] $top_registers \
+  top-to-output $top_registers [all_outputs] \
+  input-to-lane [all_inputs] $lanes \
+  lane-to-output $lanes [all_outputs] \
+  input-to-output [all_inputs] [all_outputs]]
+set summary [open $out/5_place_classes.rpt w]
+puts $summary [format "%s mean arrival at the top's registers %.1f ps, at the lanes' pins 0" $clock_pin $lane_insertion]
+puts $summary [format "%-16s %9s %11s %9s %9s  %s" class endpoints "WNS (ps)" "TNS (ps)" failing "worst endpoint"]
+file delete $out/5_place_paths_classes.rpt
+foreach {class from to} $classes {
+  set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    puts $summary [format "%-16s %9d" $class 0]
+    continue
+  }
+  set worst ""
+  set total 0.0
+  set failing 0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < [get_property $worst slack]} {
+      set worst $path
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  puts $summary [format "%-16s %9d %11.1f %9.1f %9d  %s" $class [llength $paths] [get_property $worst slack] $total \
+    $failing [get_full_name [get_property $worst endpoint]]]
+  set paths_file [open $out/5_place_paths_classes.rpt a]
+  puts $paths_file "CLASS $class"
+  close $paths_file
+  tee -file $out/5_place_paths_classes.rpt -append -quiet \
+    [list report_checks -path_delay max -from $from -to $to -group_path_count 3 -fields {slew cap fanout} -digits 1]
+}
+close $summary
 
 # UTILIZATION
 
