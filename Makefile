@@ -60,7 +60,7 @@ build/%/3_pdn.odb: build/%/2_floorplan.odb flow/pdn.tcl flow/load.tcl $(COMMON)
 build/%/4_scan.odb: build/%/3_pdn.odb flow/scan.tcl flow/load.tcl $(COMMON)
 	$(call run_stage,4_scan,$(OPENROAD_RUN) flow/scan.tcl)
 
-build/%/5_place.odb: build/%/4_scan.odb $$(SDC_$$*) flow/place.tcl flow/stitch.tcl flow/load.tcl $(COMMON)
+build/%/5_place.odb: build/%/4_scan.odb $$(SDC_$$*) flow/place.tcl flow/pins.tcl flow/stitch.tcl flow/load.tcl $(COMMON)
 	$(call run_stage,5_place,$(OPENROAD_RUN) flow/place.tcl)
 
 # The picture needs the GUI, drawn offscreen.
@@ -96,6 +96,7 @@ cases:
 
 # The committed cases must equal a fresh run of their generator.
 check-cases:
+	mkdir -p build
 	rm -rf build/cases_check
 	python3 model/gen_cases.py --out build/cases_check > build/cases_check.log 2>&1 || { tail -n 20 build/cases_check.log; exit 1; }
 	for case in $$(ls build/cases_check); do diff -r tests/cases/$$case build/cases_check/$$case || exit 1; done

@@ -166,3 +166,14 @@ set_false_path -hold -to $count_running_sync ;# asynchronous, no hold relation
 # that the second stage keeps its fclk timing from the first.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $capture_reset_syncs
 set_false_path -hold -from [get_clocks clk_core] -to $capture_reset_syncs ;# asynchronous, no hold relation
+
+# Scan chain 0 holds the lane's fclk-domain flops, while its scan ports are budgeted
+# against clk_core with the other band ports. scan_en is 0 in this mode, so the
+# paths between those ports and the fclk flops' scan pins carry no data, and they are
+# bounded as crossings rather than timed against clk_core.
+set fclk_chain_in [get_ports {scan_in[0]}]
+set fclk_chain_out [get_ports {scan_out[0]}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $fclk_chain_in
+set_false_path -hold -from $fclk_chain_in ;# asynchronous, no hold relation
+set_max_delay $crossing_bound -ignore_clock_latency -to $fclk_chain_out
+set_false_path -hold -to $fclk_chain_out ;# asynchronous, no hold relation

@@ -105,3 +105,16 @@ set_input_delay -clock clk_core -min 0 [get_ports rst_n]
 set_input_delay -clock clk_core -max 470 [get_ports rst_n]
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n] ;# asynchronous, no hold relation
+
+# SCAN CHAINS OF THE FCLK DOMAIN
+
+# Chain 0 of each lane (ports 6k) holds that lane's fclk-domain flops, while the
+# port is budgeted against clk_core with the other test pins. scan_en is 0 in this
+# mode, so the paths between these ports and the fclk flops' scan pins carry no
+# data, and they are bounded as crossings rather than timed against clk_core.
+set fclk_chain_in [get_ports {scan_in[0] scan_in[6] scan_in[12] scan_in[18] scan_in[24] scan_in[30] scan_in[36] scan_in[42]}]
+set fclk_chain_out [get_ports {scan_out[0] scan_out[6] scan_out[12] scan_out[18] scan_out[24] scan_out[30] scan_out[36] scan_out[42]}]
+set_max_delay 941 -ignore_clock_latency -from $fclk_chain_in
+set_false_path -hold -from $fclk_chain_in ;# asynchronous, no hold relation
+set_max_delay 941 -ignore_clock_latency -to $fclk_chain_out
+set_false_path -hold -to $fclk_chain_out ;# asynchronous, no hold relation

@@ -115,7 +115,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # PINS
 
 source $::env(FLOW_DIR)/pins.tcl
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$pin_excludes
 
 # REPORT
 

@@ -6,6 +6,15 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 set_dont_use $dont_use
 
+# Threshold voltages that only the timing repair may use
+set repair_only_cells {}
+if {[info exists repair_vt_list]} {
+  foreach vt $repair_vt_list {
+    lappend repair_only_cells {*}[get_lib_cells -quiet *[cell_suffix $vt]]
+  }
+  set_dont_use $repair_only_cells
+}
+
 # GLOBAL PLACEMENT
 
 global_placement -skip_io -density $place_density
@@ -14,7 +23,8 @@ global_placement -skip_io -density $place_density
 set suffix [cell_suffix [lindex $vt_list 0]]
 repair_tie_fanout [get_full_name [get_lib_cells */TIEHIx1$suffix]]/H
 repair_tie_fanout [get_full_name [get_lib_cells */TIELOx1$suffix]]/L
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+source $::env(FLOW_DIR)/pins.tcl
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$pin_excludes
 global_placement -timing_driven -density $place_density
 
 # SCAN STITCHING
@@ -26,14 +36,26 @@ source $::env(FLOW_DIR)/stitch.tcl
 buffer_ports -buffer_cell $buffer_cell
 estimate_parasitics -placement
 repair_design
-global_connect
-check_supply_pins
+
+# SLVT joins for the setup repair only.
+if {[llength $repair_only_cells] > 0} {
+  unset_dont_use $repair_only_cells
+  set_dont_use $dont_use
+}
+repair_timing -setup -repair_tns 100
 
 # DETAILED PLACEMENT
 
+# Legalizing moves cells away from where the repair timed them, so the
+# repair runs once more on the legal placement.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
+check_supply_pins
 
 # CONSTRAINT CHECK
 

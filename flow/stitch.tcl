@@ -1,9 +1,49 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# FLOPS BY CLOCK BRANCH AND EDGE
+# FLOPS BY DOMAIN, CLOCK BRANCH AND EDGE
 
-set groups [dict create]
+# A domain is named by the driver of its flops' clock nets (an instance or a
+# port name pattern, first match wins) and owns a list of chains. Without
+# domains in the settings, every flop goes into one domain on all chains.
+set chain_count [llength $scan_in_ports]
+if {![info exists scan_domains]} {
+  set all_chains {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend all_chains $chain
+  }
+  set scan_domains [list [list name all source * chains $all_chains]]
+}
+
+proc clock_source {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  error "clock net [$net getName] has no driver"
+}
+
+set claimed {}
+foreach domain $scan_domains {
+  foreach chain [dict get $domain chains] {
+    if {$chain < 0 || $chain >= $chain_count || $chain in $claimed} {
+      error "scan domain [dict get $domain name]: chain $chain is out of range or taken twice"
+    }
+    lappend claimed $chain
+  }
+}
+if {[llength $claimed] != $chain_count} {
+  error "scan domains take [llength $claimed] of $chain_count chains"
+}
+
+set branches [dict create]
+set sources [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^SDF([HL])x} [[$inst getMaster] getName] -> edge]} {
     continue
@@ -12,14 +52,30 @@ foreach inst [$block getInsts] {
   if {$clock eq "NULL"} {
     error "scan flop [$inst getName] has no clock"
   }
-  dict lappend groups [list $edge [$clock getName]] $inst
+  if {![dict exists $sources [$clock getName]]} {
+    dict set sources [$clock getName] [clock_source $clock]
+  }
+  set source [dict get $sources [$clock getName]]
+  set domain ""
+  foreach entry $scan_domains {
+    if {[string match [dict get $entry source] $source]} {
+      set domain [dict get $entry name]
+      break
+    }
+  }
+  if {$domain eq ""} {
+    error "scan flop [$inst getName]: clock source $source is in no scan domain"
+  }
+  dict lappend branches [list $domain $edge [$clock getName]] $inst
 }
-if {[dict size $groups] == 0} {
+if {[dict size $branches] == 0} {
   error "no scan flops to stitch"
 }
 
-# Each group runs in bands of scan_band_height from south to north, west to
-# east in one band and back in the next.
+# ORDER
+
+# Flops run in bands of scan_band_height from south to north, west to east
+# in one band and back in the next.
 set band [dbu $scan_band_height]
 proc serpentine {insts band} {
   set keyed {}
@@ -38,47 +94,80 @@ proc serpentine {insts band} {
   return $ordered
 }
 
-# The largest group (the main core clock) runs north on the west half of the
-# lane and back south on the east half, so that the sequence starts and ends
-# near the scan ports on the south edge. The other groups follow at the end,
-# falling-edge groups first: a falling-edge flop ahead of a rising-edge one
-# is half a cycle apart and needs no lockup latch.
-set largest ""
-dict for {key insts} $groups {
-  if {$largest eq "" || [llength $insts] > [llength [dict get $groups $largest]]} {
-    set largest $key
-  }
-}
-set by_x {}
-foreach inst [dict get $groups $largest] {
-  lappend by_x [list [lindex [$inst getLocation] 0] $inst]
-}
-set by_x [lsort -integer -index 0 $by_x]
-set half [expr {[llength $by_x] / 2}]
-set west {}
-set east {}
-foreach entry [lrange $by_x 0 [expr {$half - 1}]] {
-  lappend west [lindex $entry 1]
-}
-foreach entry [lrange $by_x $half end] {
-  lappend east [lindex $entry 1]
-}
-set sequence [concat [serpentine $west $band] [lreverse [serpentine $east $band]]]
-
-set keyed {}
-dict for {key insts} $groups {
-  if {$key eq $largest} {
-    continue
-  }
-  set y_sum 0
+proc mean_y {insts} {
+  set sum 0
   foreach inst $insts {
-    incr y_sum [lindex [$inst getLocation] 1]
+    incr sum [lindex [$inst getLocation] 1]
   }
-  set rank [expr {[lindex $key 0] eq "L" ? 0 : 1}]
-  lappend keyed [list $rank [expr {-$y_sum / [llength $insts]}] $key]
+  return [expr {$sum / [llength $insts]}]
 }
-foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-  lappend sequence {*}[serpentine [dict get $groups [lindex $entry 2]] $band]
+
+# A level may give its own order in a script under the flow folder, which
+# fills chain_members from branches in the same way.
+if {[info exists scan_order_script]} {
+  source $::env(FLOW_DIR)/$scan_order_script
+} else {
+  # In each domain the largest branch is cut by x into one strip per chain,
+  # and each strip runs north on its west half and back south on its east
+  # half, so that every chain starts and ends near the scan ports on the south
+  # edge. The smaller branches go ahead of it in the domain's first chain,
+  # falling-edge branches first: a falling-edge flop ahead of a rising-edge
+  # one is half a cycle apart and needs no lockup latch. Any other change of
+  # clock net gets a lockup latch in the chain.
+  set chain_members [dict create]
+  foreach domain $scan_domains {
+    set name [dict get $domain name]
+    set chains [dict get $domain chains]
+    set largest ""
+    set total 0
+    dict for {key insts} $branches {
+      if {[lindex $key 0] ne $name} {
+        continue
+      }
+      incr total [llength $insts]
+      if {$largest eq "" || [llength $insts] > [llength [dict get $branches $largest]]} {
+        set largest $key
+      }
+    }
+    if {$total == 0} {
+      error "scan domain $name has no flops"
+    }
+
+    set keyed {}
+    dict for {key insts} $branches {
+      if {[lindex $key 0] eq $name && $key ne $largest} {
+        lappend keyed [list [expr {[lindex $key 1] eq "L" ? 0 : 1}] [mean_y $insts] $key]
+      }
+    }
+    set sequence {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend sequence {*}[serpentine [dict get $branches [lindex $entry 2]] $band]
+    }
+
+    set length [expr {($total + [llength $chains] - 1) / [llength $chains]}]
+    set by_x {}
+    foreach inst [dict get $branches $largest] {
+      lappend by_x [list [lindex [$inst getLocation] 0] $inst]
+    }
+    set by_x [lmap entry [lsort -integer -index 0 $by_x] {lindex $entry 1}]
+    set taken 0
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+      set room [expr {($index + 1) * $length - [llength $sequence]}]
+      set strip [lrange $by_x $taken [expr {$taken + $room - 1}]]
+      incr taken [llength $strip]
+      set half [expr {[llength $strip] / 2}]
+      lappend sequence {*}[serpentine [lrange $strip 0 [expr {$half - 1}]] $band]
+      lappend sequence {*}[lreverse [serpentine [lrange $strip $half end] $band]]
+    }
+
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+      set members [lrange $sequence [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
+      if {[llength $members] == 0} {
+        error "scan domain $name: chain [lindex $chains $index] gets no flops"
+      }
+      dict set chain_members [lindex $chains $index] [list $name $members]
+    }
+  }
 }
 
 # CHAINS
@@ -123,13 +212,12 @@ proc output_net {inst pin} {
   return $net
 }
 
-set chain_count [llength $scan_in_ports]
-set total [llength $sequence]
-set length [expr {($total + $chain_count - 1) / $chain_count}]
 set lockups 0
 set report [open $out/5_place_chains.rpt w]
+set table [open $out/5_place_chain_table.rpt w]
+puts $table [format "%-5s %-8s %-6s %6s %7s %6s %7s  %s" chain domain scan_in flops falling rising lockups "clock nets"]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set members [lrange $sequence [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  lassign [dict get $chain_members $chain] domain members
   set scan_in [$block findBTerm [lindex $scan_in_ports $chain]]
   set scan_out [$block findBTerm [lindex $scan_out_ports $chain]]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
@@ -138,11 +226,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   set net [$scan_in getNet]
   set previous {}
+  set chain_lockups 0
+  set edges [dict create H 0 L 0]
+  set clocks {}
   foreach flop $members {
+    set edge [string index [[$flop getMaster] getName] 3]
+    set clock [[$flop findITerm CLK] getNet]
+    dict incr edges $edge
+    if {[$clock getName] ni $clocks} {
+      lappend clocks [$clock getName]
+    }
     if {$previous ne ""} {
-      set edge [string index [[$flop getMaster] getName] 3]
       set previous_edge [string index [[$previous getMaster] getName] 3]
-      set clock [[$flop findITerm CLK] getNet]
       set previous_clock [[$previous findITerm CLK] getNet]
       if {$edge eq $previous_edge && $clock ne $previous_clock} {
         set latch_master [expr {$edge eq "H" ? $lockup_latch_rising : $lockup_latch_falling}]
@@ -154,6 +249,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         $latch setLocation {*}[$previous getLocation]
         $latch setPlacementStatus PLACED
         incr lockups
+        incr chain_lockups
         puts $report "chain $chain lockup [$latch getName] after [$previous getName]"
       }
     }
@@ -169,16 +265,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     remove_dangling $old
   }
   puts $report "chain $chain flops [llength $members] from [[lindex $members 0] getName] to [$previous getName]"
+  puts $table [format "%-5d %-8s %-6s %6d %7d %6d %7d  %s" $chain $domain [lindex $scan_in_ports $chain] \
+    [llength $members] [dict get $edges L] [dict get $edges H] $chain_lockups [join $clocks ", "]]
 }
 close $report
+close $table
 
 # SCAN ENABLE TREE
 
 # The functional constraints hold the scan enable by case analysis, so no
 # repair step buffers it. It gets a tree here, each buffer taking neighbours
-# in one serpentine over every scan flop.
+# in one serpentine over every scan flop. Buffers and their output nets take
+# different names, since a netlist may not give one name to both.
 set loads {}
-foreach flop [serpentine $sequence $band] {
+set all_flops {}
+dict for {chain entry} $chain_members {
+  lappend all_flops {*}[lindex $entry 1]
+}
+foreach flop [serpentine $all_flops $band] {
   lappend loads [$flop findITerm SE]
 }
 set enable_master [$db findMaster $scan_enable_buffer]
@@ -189,7 +293,7 @@ while {[llength $loads] > 1} {
   for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
     set group [lrange $loads $first [expr {$first + $fanout - 1}]]
     set name "scan_enable_${level}_[expr {$first / $fanout}]"
-    set buffer [odb::dbInst_create $block $enable_master $name]
+    set buffer [odb::dbInst_create $block $enable_master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     [$buffer findITerm Y] connect $net
     set x 0
@@ -214,7 +318,7 @@ while {[llength $loads] > 1} {
 # A feed buffer at the port drives the long wire to the root of the tree,
 # which the port buffer alone would drive too slowly.
 set enable_port [$block findBTerm $scan_enable_port]
-set feed [odb::dbInst_create $block [$db findMaster $scan_enable_trunk_buffer] scan_enable_feed]
+set feed [odb::dbInst_create $block [$db findMaster $scan_enable_trunk_buffer] scan_enable_feed_buffer]
 set net [odb::dbNet_create $block scan_enable_feed]
 [$feed findITerm Y] connect $net
 [lindex $loads 0] disconnect

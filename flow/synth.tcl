@@ -5,6 +5,11 @@ source $::env(SETTINGS)
 set out $::env(OUT)
 set primary_vt [lindex $vt_list 0]
 
+# A level may load more threshold voltages for repair than it maps to.
+if {![info exists synth_vt_list]} {
+  set synth_vt_list $vt_list
+}
+
 # LIBERTY
 
 # ABC reads neither gzip files nor the sequential library, so it gets plain
@@ -12,7 +17,7 @@ set primary_vt [lindex $vt_list 0]
 file mkdir $out/lib
 set abc_libs {}
 set seq_lib {}
-foreach lib [cell_libs $vt_list slow] {
+foreach lib [cell_libs $synth_vt_list slow] {
   set name [file rootname [file tail $lib]]
   if {[file extension $lib] ne ".gz"} {
     set name [file tail $lib]
@@ -72,7 +77,10 @@ foreach cell [selected_cells {t:$_*DFF*} {t:$_*DLATCH*}] {
 
 # GENERIC SYNTHESIS
 
-synth -top $design -flatten -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# No register is merged into a memory read port. memory_dff would fold a
+# ROM's address register into the ROM and put the table ahead of the
+# register, where it adds to the stage before.
+synth -top $design -flatten -booth -noabc -nordff -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
 # Rebuilt flops take their names back, unless a copy of the flop has taken

@@ -2,6 +2,8 @@
 
 # The specification's floorplan and scan targets for each level. Macro bands
 # are fractions of the core height that the macro's centre must fall in.
+# The starting utilization may miss its target by the tolerance either way
+# (2 points in the lane, about 340 um2 of cells).
 set targets {
   fde_lane {
     start_utilization_pct 52
@@ -10,7 +12,9 @@ set targets {
     scan_chains 6
     scan_chain_max 1500
     pin_sides {sym_* north * south}
-    pin_bundle {fclk adc_data*}
+    pin_bundle {fclk adc_data[15] adc_data[14] adc_data[13] adc_data[12] adc_data[11] adc_data[10] adc_data[9]
+                adc_data[8] adc_data[7] adc_data[6] adc_data[5] adc_data[4] adc_data[3] adc_data[2] adc_data[1]
+                adc_data[0]}
     macro_roles {
       fft    {edge west orient MY band {0.0 0.5} count 3}
       ifft   {edge west orient MY band {0.5 1.0} count 3}
@@ -59,7 +63,7 @@ proc run_item {item body} {
 }
 
 set placed_file $out/5_place.odb
-set start_file $out/4_scan.odb
+set start_file $out/2_floorplan.odb
 
 # ROUTING LAYERS
 
@@ -95,21 +99,29 @@ run_item "routing layers" {
 
 # UTILIZATION
 
+# Starting utilization is the synthesized cells and macros over the core,
+# before scan, taps and repair.
 if {[dict exists $target start_utilization_pct]} {
   run_item "start utilization" {
     set block [open_block $start_file]
     set core [$block getCoreArea]
     set core_area [expr {[microns $block [$core dx]] * [microns $block [$core dy]]}]
     set used 0.0
+    set counted 0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
+      if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} {
+        continue
+      }
       set used [expr {$used + [microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
+      incr counted
     }
     set pct [expr {100.0 * $used / $core_area}]
     set goal [dict get $target start_utilization_pct]
     set tolerance [dict get $target utilization_tolerance_pct]
-    result [expr {abs($pct - $goal) <= $tolerance}] "start utilization" \
-      [format "%.1f%% of the core after scan insertion, target %d%% +- %d" $pct $goal $tolerance]
+    result [expr {$counted > 0 && abs($pct - $goal) <= $tolerance}] "start utilization" \
+      [format "%.1f%% of the core (%.0f of %.0f um2, %d instances) before scan, target %d%% +- %d" \
+        $pct $used $core_area $counted $goal $tolerance]
   }
 }
 
@@ -151,8 +163,9 @@ run_item "pin sides" {
   result [expr {$count > 0 && [llength $wrong] == 0}] "pin sides" \
     [expr {[llength $wrong] ? "[llength $wrong] wrong, first: [lrange $wrong 0 4]" : "$count ports on their edges"}]
 
+  # The bundle must stand side by side in the target's order, west to east.
   if {[dict exists $target pin_bundle]} {
-    set bundle [dict get $target pin_bundle]
+    set bundle [lrange [dict get $target pin_bundle] 0 end]
     set south {}
     foreach bterm [$block getBTerms] {
       if {[pin_edge $block $bterm] eq "south"} {
@@ -161,19 +174,21 @@ run_item "pin sides" {
       }
     }
     set positions {}
+    set order {}
     set index 0
     foreach entry [lsort -integer -index 0 $south] {
-      foreach pattern $bundle {
-        if {[string match $pattern [lindex $entry 1]]} {
-          lappend positions $index
-          break
-        }
+      if {[lindex $entry 1] in $bundle} {
+        lappend positions $index
+        lappend order [lindex $entry 1]
       }
       incr index
     }
-    set together [expr {[llength $positions] > 0 &&
+    set together [expr {[llength $positions] == [llength $bundle] &&
       [lindex $positions end] - [lindex $positions 0] == [llength $positions] - 1}]
-    result $together "pin bundle" "[llength $positions] pins of $bundle side by side on the south edge"
+    set in_order [expr {$order eq $bundle}]
+    result [expr {$together && $in_order}] "pin bundle" [format "%d of %d pins %s, %s" \
+      [llength $positions] [llength $bundle] [expr {$together ? "side by side on the south edge" : "not together"}] \
+      [expr {$in_order ? "in order" : "out of order: [lrange $order 0 5]"}]]
   }
 }
 
@@ -281,6 +296,53 @@ proc chain_sinks {net depth} {
   return $found
 }
 
+# The driver of a clock net, through buffers and inverters: a port or an
+# instance name.
+proc clock_source {net depth} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {$depth > 0 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          return [clock_source [$input getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+    return [$inst getName]
+  }
+  return ""
+}
+
+# The domain that owns a chain, and the domain of a flop by its clock.
+proc chain_domain {chain} {
+  global scan_domains
+  foreach domain $scan_domains {
+    if {$chain in [dict get $domain chains]} {
+      return [dict get $domain name]
+    }
+  }
+  return ""
+}
+
+proc flop_domain {inst} {
+  global scan_domains
+  set source [clock_source [[$inst findITerm CLK] getNet] 64]
+  foreach domain $scan_domains {
+    if {[string match [dict get $domain source] $source]} {
+      return [dict get $domain name]
+    }
+  }
+  return "none ($source)"
+}
+
 run_item "scan chains" {
   set block [open_block $placed_file]
   set scan_flops 0
@@ -315,6 +377,8 @@ run_item "scan chains" {
     set last ""
     set end ""
     set fault ""
+    set domain [chain_domain $chain]
+    set after_latch 0
     while {$end eq "" && $fault eq ""} {
       set sinks [chain_sinks $net 64]
       if {$last ne ""} {
@@ -331,10 +395,27 @@ run_item "scan chains" {
         }
         latch {
           incr latches
+          set after_latch 1
           set net [[$object findITerm Q] getNet]
         }
         flop {
           incr flops
+          set flop_domain [flop_domain $object]
+          if {$flop_domain ne $domain} {
+            set fault "[$object getName] is in domain $flop_domain, not $domain"
+            break
+          }
+          # Between flops of one edge on different clock nets, a lockup latch.
+          if {$last ne "" && !$after_latch} {
+            set edge [string index [[$object getMaster] getName] 3]
+            set last_edge [string index [[$last getMaster] getName] 3]
+            if {[[$object findITerm CLK] getNet] ne [[$last findITerm CLK] getNet] &&
+                !($last_edge eq "L" && $edge eq "H")} {
+              set fault "[$last getName] to [$object getName] changes clock net without a lockup latch"
+              break
+            }
+          }
+          set after_latch 0
           set last $object
           set net [[$object findITerm QN] getNet]
           if {$net eq "NULL"} {
@@ -350,7 +431,7 @@ run_item "scan chains" {
     set expected [lindex $scan_out_ports $chain]
     set ok [expr {$fault eq "" && $end eq $expected && $flops > 0 && $flops <= $limit &&
                   ($last eq "" || ![is_excluded [$last getName]])}]
-    set detail [expr {$fault ne "" ? $fault : "$flops flops and $latches lockup latches from $port to $end"}]
+    set detail [expr {$fault ne "" ? $fault : "$flops flops of domain $domain and $latches lockup latches from $port to $end"}]
     result $ok "scan chain $chain" "$detail, at most $limit"
   }
   result [expr {$on_chains == $scan_flops}] "scan flops on chains" "$on_chains of $scan_flops"

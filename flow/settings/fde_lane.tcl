@@ -1,17 +1,31 @@
 # SYNTHESIS
 
 set design fde_lane
-set vt_list {RVT LVT}                  ;# the first one gives flops and clock buffers
+set vt_list {RVT LVT SLVT}             ;# the first one gives flops and clock buffers
+set synth_vt_list {RVT LVT}
+
+# SLVT is kept for the setup repair after placement, which takes it only on
+# failing paths. The specification allows it on up to 35% of the cells.
+set repair_vt_list {SLVT}
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64}
 set abc_delay_ps 800                   ;# 941 ps less room for wires and clock skew
 set slvt_max_pct 35
 
 # DFFHQx4 and DFFLQx4 have no scan twin, so flops must map to the QN types.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+# Flops and latches stay RVT through every repair.
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+  DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL DLL*_ASAP7_75t_L DLL*_ASAP7_75t_SL DHL*_ASAP7_75t_L DHL*_ASAP7_75t_SL
+}
 
 # FLOORPLAN
 
-set die {0 0 64 188}
+# 1,450 sites by 875 rows. Eight lanes with 12 um channels and 5 um side
+# margins make the die 720.4 um wide, and the lane with the 48 um band and
+# 2 um above and below it makes it 288.25 um high, which is 5:2. The core is
+# 73.98 x 231.93 um (17,158 um2), so the 8,886 um2 of cells and macros from
+# the W = 9 synthesis start at 52%.
+set die {0 0 78.30 236.25}
 set core_margin 2.16                   ;# 8 rows, and a whole number of M4 tracks
 set min_route_layer M2
 set max_route_layer M5
@@ -35,18 +49,23 @@ set macro_placement {
 }
 
 # Pins: every port on the south edge, except the symbol stream on the north.
-# The ADC bus and its clock stand together in bit order at the middle of the
-# south edge, where the top level brings the matched bundle in.
+# Both regions keep clear of the west macro column (x below 10.5 um).
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set pin_regions {
-  {pins sym_*            edge north from 12 to 62}
-  {pins *                edge south from 12 to 62}
+  {pins sym_*            edge north from 20 to 60}
+  {pins *                edge south from 12 to 74}
 }
-set pin_groups {
+
+# The ADC bus and its clock stand in bit order at the pitch of the top's ADC
+# pins (0.432 um, 9 M5 tracks), so that the top's pins and buffers sit right
+# under them. The row starts at x = 36 um because lane 4 stands over the
+# PLL keep-out, which ends 34 um into that lane, and every lane's bundle
+# then comes straight up from the die edge.
+set pin_rows {
   {pins {fclk adc_data[15] adc_data[14] adc_data[13] adc_data[12] adc_data[11] adc_data[10] adc_data[9] adc_data[8]
          adc_data[7] adc_data[6] adc_data[5] adc_data[4] adc_data[3] adc_data[2] adc_data[1] adc_data[0]}
-   edge south from 30 to 38}
+   edge south first 36.0 pitch 0.432}
 }
 
 # TAPS
@@ -77,6 +96,19 @@ set scan_enable_port scan_en
 set scan_in_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}
 set scan_out_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}
 set scan_chain_max 1500
+
+# Chains by clock domain, found by the driver of the flops' clock nets. The
+# scan flops time their scan input whatever scan_en is, so a chain that
+# crossed from clk_core to fclk would be a cross-clock path in functional
+# mode. The fclk flops behind the branch mux (capture, FIFO write side and
+# counters, about 390) take chain 0, and the clk_core flops chains 1 to 5.
+# The flops on the ungated clk_core (lane control and status, about 125)
+# lead chain 1, and a lockup latch follows them where the chain passes to
+# the gated branch.
+set scan_domains {
+  {name fclk source *u_fclk_mux* chains {0}}
+  {name core source *            chains {1 2 3 4 5}}
+}
 
 # Flops that stay off the chains: every reset synchronizer flop and the first
 # stage of every other synchronizer.
