@@ -302,6 +302,10 @@ derotator input (requirement item 10). A bubble makes the phasor wait, and never
 changes which phasor is applied, so the output does not depend on where the bubbles
 fall.
 
+The tracker registers its input outside the loop, where the input side of the
+derotation is prepared (the quarter turn and the multiplier's recoding), so that the
+loop's first stage holds only what depends on the phasor.
+
 For symbol ``k`` at position ``n`` of its block:
 
 .. list-table::
@@ -401,7 +405,7 @@ so everything else has 83.
      - 6
    * - IFFT pipeline registers outside the delay lines
      - 28
-   * - tracker to output register
+   * - tracker to output register (3 used, including its input register)
      - 5
    * - output FIFO and port register
      - 2

@@ -43,3 +43,14 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - not run
      - 9,701 (89% placed)
      - Lane placement on the planned outline
+   * - 3
+     - ad8d66c
+     - top
+     - placement, 720.4 x 288.2 um
+     - -1,599 (scan ports); -155 (top-internal)
+     - -32,023
+     - -186
+     - 0
+     - not run
+     - 3,457 in the band (12.9%)
+     - Top placement and the lanes' clock arrival

@@ -6,14 +6,12 @@ module derotator
   input  logic signed [W-1:0] in_re,             // symbol, a cycle ahead of its phasor
   input  logic signed [W-1:0] in_im,
   input  logic [1:0]          quarter,           // n mod 4 of that symbol
-  input  logic                cos_negative,      // phasor sign and magnitude bits, the
-  input  logic [10:0]         cos_magnitude,     // magnitude inverted for a negative sign
-  input  logic                sin_negative,
-  input  logic [10:0]         sin_magnitude,
+  input  logic [23:0]         phasor,            // {cos sign, cos magnitude, sin sign, sin magnitude},
+  input  logic [23:0]         phasor_negated,    // a magnitude inverted when its sign is set
   output logic [W-1:0]        out_re,            // rounded rail of v, sign and low bits
-  output logic                out_re_fits,       // within W bits, else saturates to its sign
+  output logic [2:0]          out_re_range,      // {top carry, fits with it, fits without it}
   output logic [W-1:0]        out_im,
-  output logic                out_im_fits
+  output logic [2:0]          out_im_range
 );
 
   // The symbol is turned by (-j)^n and recoded into radix-4 Booth digits a cycle
@@ -29,8 +27,8 @@ module derotator
   localparam int ROWS      = 2 * DIGITS + 2;
 
   // BOOTH DIGITS
-  // Each digit is one of +1, +2, -1 or -2 times the factor, one-hot, or zero.
-  // The fields are packed as {minus_two, minus_one, plus_two, plus_one}.
+  // Each digit is one of +1, +2, -1 or -2 times the factor, or zero. The real
+  // rail takes it one-hot, packed as {minus_two, minus_one, plus_two, plus_one}.
   function automatic logic [4*DIGITS-1:0] recode(input logic signed [W-1:0] value, input logic negate);
     logic [2*DIGITS:0]   extended;
     logic [2:0]          bits;
@@ -52,29 +50,60 @@ module derotator
     return result;
   endfunction
 
+  // The imaginary rail has its own digit registers, so that each register drives
+  // one tree. They hold a magnitude and a sign, packed as {negative, two, one},
+  // and this other form keeps synthesis from merging them with the real rail's.
+  function automatic logic [3*DIGITS-1:0] recode_signed(input logic signed [W-1:0] value, input logic negate);
+    logic [2*DIGITS:0]   extended;
+    logic [2:0]          bits;
+    logic [3*DIGITS-1:0] result;
+    extended = {{(2 * DIGITS - W){value[W-1]}}, value, 1'b0};
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      bits = extended[2*digit+:3];
+      result[digit] = bits[1] ^ bits[0];
+      result[DIGITS+digit] = (bits == 3'b100) || (bits == 3'b011);
+      result[2*DIGITS+digit] = bits[2] ^ negate;
+    end
+    return result;
+  endfunction
+
   // v_re comes from z_re for n mod 4 = 0 or 2, negated for 2 or 3.
   // v_im comes from z_im for n mod 4 = 0 or 2, negated for 1 or 2.
-  logic re_flip;
-  logic im_flip;
+  // The real rail sums z'_re pc + z'_im ps, and the imaginary rail
+  // (-z'_im) (-pc) + z'_re (-ps), with z' the turned symbol.
+  logic                re_flip;
+  logic                im_flip;
+  logic signed [W-1:0] re_source;
+  logic signed [W-1:0] im_source;
 
   assign re_flip = quarter[1];
   assign im_flip = quarter[0] ^ quarter[1];
+  assign re_source = quarter[0] ? in_im : in_re;
+  assign im_source = quarter[0] ? in_re : in_im;
 
-  logic [DIGITS-1:0] re_plus_one;
+  logic [DIGITS-1:0] re_plus_one;           // z'_re, real rail
   logic [DIGITS-1:0] re_plus_two;
   logic [DIGITS-1:0] re_minus_one;
   logic [DIGITS-1:0] re_minus_two;
-  logic              re_negated;
-  logic [DIGITS-1:0] im_plus_one;
+  logic [DIGITS-1:0] im_plus_one;           // z'_im, real rail
   logic [DIGITS-1:0] im_plus_two;
   logic [DIGITS-1:0] im_minus_one;
   logic [DIGITS-1:0] im_minus_two;
+  logic [DIGITS-1:0] cos_one;               // -z'_im, imaginary rail
+  logic [DIGITS-1:0] cos_two;
+  logic [DIGITS-1:0] cos_digit_negative;
+  logic [DIGITS-1:0] sin_one;               // z'_re, imaginary rail
+  logic [DIGITS-1:0] sin_two;
+  logic [DIGITS-1:0] sin_digit_negative;
+  logic              re_negated;
   logic              im_negated;
 
   always_ff @(posedge clk) begin
-    {re_minus_two, re_minus_one, re_plus_two, re_plus_one} <= recode(quarter[0] ? in_im : in_re, re_flip);
+    {re_minus_two, re_minus_one, re_plus_two, re_plus_one} <= recode(re_source, re_flip);
+    {im_minus_two, im_minus_one, im_plus_two, im_plus_one} <= recode(im_source, im_flip);
+    {cos_digit_negative, cos_two, cos_one} <= recode_signed(im_source, !im_flip);
+    {sin_digit_negative, sin_two, sin_one} <= recode_signed(re_source, re_flip);
     re_negated <= re_flip;
-    {im_minus_two, im_minus_one, im_plus_two, im_plus_one} <= recode(quarter[0] ? in_re : in_im, im_flip);
     im_negated <= im_flip;
   end
 
@@ -99,6 +128,16 @@ module derotator
     return {!row[MULTIPLE_WIDTH-1], row[MULTIPLE_WIDTH-2:0]};
   endfunction
 
+  // The same row from a magnitude and a sign. A zero digit with its sign set
+  // gives -1 here, which its correction of 1 cancels.
+  function automatic logic [MULTIPLE_WIDTH-1:0] signed_row(input logic one, input logic two, input logic negative,
+                                                           input logic sign, input logic [10:0] magnitude);
+    logic [MULTIPLE_WIDTH-1:0] row;
+    row = ({MULTIPLE_WIDTH{one}} & {sign, sign, magnitude}) | ({MULTIPLE_WIDTH{two}} & {sign, magnitude, sign});
+    row = row ^ {MULTIPLE_WIDTH{negative}};
+    return {!row[MULTIPLE_WIDTH-1], row[MULTIPLE_WIDTH-2:0]};
+  endfunction
+
   function automatic logic [SUM_WIDTH-1:0] sign_constant();
     logic [SUM_WIDTH-1:0] total;
     total = '0;
@@ -109,6 +148,20 @@ module derotator
 
   localparam logic [SUM_WIDTH-1:0] ROUND         = sign_constant() + SUM_WIDTH'(1 << (SHIFT - 1));
   localparam logic [SUM_WIDTH-1:0] ROUND_NEGATED = sign_constant() + SUM_WIDTH'((1 << (SHIFT - 1)) - 1);
+
+  // The real rail takes the phasor and the imaginary rail its negation, each
+  // from its own register.
+  logic        cos_negative;
+  logic [10:0] cos_magnitude;
+  logic        sin_negative;
+  logic [10:0] sin_magnitude;
+  logic        negated_cos_negative;
+  logic [10:0] negated_cos_magnitude;
+  logic        negated_sin_negative;
+  logic [10:0] negated_sin_magnitude;
+
+  assign {cos_negative, cos_magnitude, sin_negative, sin_magnitude} = phasor;
+  assign {negated_cos_negative, negated_cos_magnitude, negated_sin_negative, negated_sin_magnitude} = phasor_negated;
 
   logic [ROWS-1:0][SUM_WIDTH-1:0] re_rows;
   logic [ROWS-1:0][SUM_WIDTH-1:0] im_rows;
@@ -130,10 +183,9 @@ module derotator
   assign im_minus = im_minus_one | im_minus_two;
   assign re_cos_fix = (re_plus & {DIGITS{cos_negative}}) | (re_minus & {DIGITS{!cos_negative}});
   assign re_sin_fix = (im_plus & {DIGITS{sin_negative}}) | (im_minus & {DIGITS{!sin_negative}});
-  assign im_cos_fix = (im_plus & {DIGITS{cos_negative}}) | (im_minus & {DIGITS{!cos_negative}});
-  assign im_sin_fix = (re_minus & {DIGITS{sin_negative}}) | (re_plus & {DIGITS{!sin_negative}});
+  assign im_cos_fix = cos_digit_negative ^ ({DIGITS{negated_cos_negative}} & (cos_one | cos_two));
+  assign im_sin_fix = sin_digit_negative ^ ({DIGITS{negated_sin_negative}} & (sin_one | sin_two));
 
-  // v_re = z_re pc + z_im ps and v_im = z_im pc - z_re ps, for the turned z.
   always_comb begin
     re_correction = '0;
     im_correction = '0;
@@ -142,10 +194,10 @@ module derotator
                                                 re_minus_two[digit], cos_negative, cos_magnitude)) << (2 * digit);
       re_rows[2*digit+1] = SUM_WIDTH'(product_row(im_plus_one[digit], im_plus_two[digit], im_minus_one[digit],
                                                   im_minus_two[digit], sin_negative, sin_magnitude)) << (2 * digit);
-      im_rows[2*digit] = SUM_WIDTH'(product_row(im_plus_one[digit], im_plus_two[digit], im_minus_one[digit],
-                                                im_minus_two[digit], cos_negative, cos_magnitude)) << (2 * digit);
-      im_rows[2*digit+1] = SUM_WIDTH'(product_row(re_minus_one[digit], re_minus_two[digit], re_plus_one[digit],
-                                                  re_plus_two[digit], sin_negative, sin_magnitude)) << (2 * digit);
+      im_rows[2*digit] = SUM_WIDTH'(signed_row(cos_one[digit], cos_two[digit], cos_digit_negative[digit],
+                                               negated_cos_negative, negated_cos_magnitude)) << (2 * digit);
+      im_rows[2*digit+1] = SUM_WIDTH'(signed_row(sin_one[digit], sin_two[digit], sin_digit_negative[digit],
+                                                 negated_sin_negative, negated_sin_magnitude)) << (2 * digit);
       re_correction[2*digit+:2] = {re_cos_fix[digit] && re_sin_fix[digit], re_cos_fix[digit] ^ re_sin_fix[digit]};
       im_correction[2*digit+:2] = {im_cos_fix[digit] && im_sin_fix[digit], im_cos_fix[digit] ^ im_sin_fix[digit]};
     end
@@ -217,15 +269,15 @@ module derotator
 
   // ROUNDING
   // The sum below bit SHIFT + W - 1 goes through one carry tree, which gives the
-  // result bits under the top and the carry into it. The top bits are summed for
-  // both values of that carry, so that the range test waits only for the carry.
-  // The saturation itself is left to the next stage, after the register.
+  // result bits under the top and the carry into it. The top bits are summed and
+  // tested for both values of that carry, and the next stage selects the range
+  // flag by the carry and saturates, after the register.
   localparam int CARRY_WIDTH = SHIFT + W - 1;
   localparam int CARRY_LEVELS = $clog2(CARRY_WIDTH);
   localparam int TOP_WIDTH = SUM_WIDTH - CARRY_WIDTH;
 
   logic [1:0][W-1:0] rounded;
-  logic [1:0]        rounded_fits;
+  logic [1:0][2:0]   rounded_range;
 
   for (genvar rail = 0; rail < 2; rail++) begin : g_round
     logic [SUM_WIDTH-1:0] sum;
@@ -278,12 +330,12 @@ module derotator
     assign fits_plus = (top_plus == '0) || (top_plus == '1);
     assign negative = top_carry ? top_plus[TOP_WIDTH-1] : top[TOP_WIDTH-1];
     assign rounded[rail] = {negative, low};
-    assign rounded_fits[rail] = top_carry ? fits_plus : fits;
+    assign rounded_range[rail] = {top_carry, fits_plus, fits};
   end
 
   assign out_re = rounded[0];
-  assign out_re_fits = rounded_fits[0];
+  assign out_re_range = rounded_range[0];
   assign out_im = rounded[1];
-  assign out_im_fits = rounded_fits[1];
+  assign out_im_range = rounded_range[1];
 
 endmodule

@@ -8,9 +8,13 @@ module loop_filter
   input  logic [W+2:0]         proportional_mask,  // error bits that must equal its sign
   input  logic                 restart,            // training block start: theta and I from zero
   input  logic [15:0]          theta,
-  input  logic signed [23:0]   integral,
+  input  logic [23:0]          integral_sum,       // integral before saturation
+  input  logic                 integral_clamped,   // overflowed, towards the sign below
+  input  logic                 integral_negative,
   output logic [15:0]          theta_next,
-  output logic signed [23:0]   integral_next
+  output logic [23:0]          integral_sum_next,
+  output logic                 integral_clamped_next,
+  output logic                 integral_negative_next
 );
 
   localparam int SHIFTED_WIDTH = W + 3 + 15;
@@ -29,10 +33,14 @@ module loop_filter
   endfunction
 
   // STATE AT A TRAINING START
+  // The integral is held unsaturated with its overflow flags, and saturated here
+  // while the error is shifted, which keeps the saturation off the cycle's end.
   logic [15:0]        theta_base;
+  logic signed [23:0] integral;
   logic signed [23:0] integral_base;
 
   assign theta_base = restart ? '0 : theta;
+  assign integral = !integral_clamped ? integral_sum : (integral_negative ? MOST_NEGATIVE : MOST_POSITIVE);
   assign integral_base = restart ? '0 : integral;
 
   // PROPORTIONAL TERM
@@ -100,9 +108,6 @@ module loop_filter
   logic [HIGH_WIDTH-1:0]           high_with_carry;
   logic                            clamped_without_carry;
   logic                            clamped_with_carry;
-  logic                            integral_clamped;
-  logic                            integral_negative;
-  logic                            integral_sign;
 
   assign error_integral = SHIFTED_WIDTH'(error) <<< ki;
   assign addend_a[0] = {1'b0, integral_base[22:0]};
@@ -115,11 +120,10 @@ module loop_filter
   assign clamped_without_carry = (high_without_carry != '0) && (high_without_carry != '1);
   assign clamped_with_carry = (high_with_carry != '0) && (high_with_carry != '1);
 
-  assign integral_clamped = low_sum[23] ? clamped_with_carry : clamped_without_carry;
-  assign integral_negative = low_sum[23] ? high_with_carry[HIGH_WIDTH-1] : high_without_carry[HIGH_WIDTH-1];
-  assign integral_sign = low_sum[23] ? high_with_carry[0] : high_without_carry[0];
-  assign integral_next = !integral_clamped ? {integral_sign, low_sum[22:0]}
-                       : (integral_negative ? MOST_NEGATIVE : MOST_POSITIVE);
+  assign integral_clamped_next = low_sum[23] ? clamped_with_carry : clamped_without_carry;
+  assign integral_negative_next = low_sum[23] ? high_with_carry[HIGH_WIDTH-1] : high_without_carry[HIGH_WIDTH-1];
+  assign integral_sum_next[23] = low_sum[23] ? high_with_carry[0] : high_without_carry[0];
+  assign integral_sum_next[22:0] = low_sum[22:0];
 
   // PHASE ACCUMULATOR
   // theta + ((P + I) >> 8) is bits [23:8] of theta * 256 + P + I. The three
@@ -151,6 +155,6 @@ module loop_filter
   assign high_total = total[2][23:8];
   assign low_total = total[3][23:8];
 
-  assign theta_next = !integral_clamped ? free_total : (integral_negative ? low_total : high_total);
+  assign theta_next = !integral_clamped_next ? free_total : (integral_negative_next ? low_total : high_total);
 
 endmodule

@@ -3,9 +3,9 @@ module phase_detector
   import fde_pkg::*;
 (
   input  logic [W-1:0]          v_re_rounded,     // rounded rail of v, sign and low bits
-  input  logic                  v_re_fits,        // within W bits, else saturates to its sign
+  input  logic [2:0]            v_re_range,       // {carry, fits with it, fits without it}
   input  logic [W-1:0]          v_im_rounded,
-  input  logic                  v_im_fits,
+  input  logic [2:0]            v_im_range,
   input  logic [1:0]            quarter,          // n mod 4
   input  logic                  known,            // reference from the Golay sequence
   input  logic                  golay_negative,
@@ -20,8 +20,9 @@ module phase_detector
 );
 
   // SATURATION
-  // Index 0 is v_re and index 1 is v_im. A rail that the quarter turn negated
-  // saturates to -2^(W-1) + 1, as the negation of a saturated value does.
+  // Index 0 is v_re and index 1 is v_im. A rail fits W bits as its range flags
+  // say, or saturates to its sign. A rail that the quarter turn negated saturates
+  // to -2^(W-1) + 1, as the negation of a saturated value does.
   logic [W-1:0]        rounded [2];
   logic [1:0]          fits;
   logic [1:0]          negated;
@@ -31,7 +32,8 @@ module phase_detector
 
   assign rounded[0] = v_re_rounded;
   assign rounded[1] = v_im_rounded;
-  assign fits = {v_im_fits, v_re_fits};
+  assign fits[0] = v_re_range[2] ? v_re_range[1] : v_re_range[0];
+  assign fits[1] = v_im_range[2] ? v_im_range[1] : v_im_range[0];
   assign negated = {quarter[0] ^ quarter[1], quarter[1]};
 
   for (genvar rail = 0; rail < 2; rail++) begin : g_rail

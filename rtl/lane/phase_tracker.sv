@@ -213,33 +213,32 @@ module phase_tracker
 
   // STAGE 1: DEROTATION
   logic [23:0]         head;
+  logic [23:0]         head_complement;
   logic [W-1:0]        derotated_re;
-  logic                derotated_re_fits;
+  logic [2:0]          derotated_re_range;
   logic [W-1:0]        derotated_im;
-  logic                derotated_im_fits;
+  logic [2:0]          derotated_im_range;
 
   derotator u_derotator (
-    .clk           (clk),
-    .in_re         (in_re),
-    .in_im         (in_im),
-    .quarter       (in_pos[1:0]),
-    .cos_negative  (head[23]),
-    .cos_magnitude (head[22:12]),
-    .sin_negative  (head[11]),
-    .sin_magnitude (head[10:0]),
-    .out_re        (derotated_re),
-    .out_re_fits   (derotated_re_fits),
-    .out_im        (derotated_im),
-    .out_im_fits   (derotated_im_fits)
+    .clk            (clk),
+    .in_re          (in_re),
+    .in_im          (in_im),
+    .quarter        (in_pos[1:0]),
+    .phasor         (head),
+    .phasor_negated (head_complement),
+    .out_re         (derotated_re),
+    .out_re_range   (derotated_re_range),
+    .out_im         (derotated_im),
+    .out_im_range   (derotated_im_range)
   );
 
   // The loop registers take no flush. A symbol already in the loop finishes its
   // update, so that the phasor history stays whole across a capture restart.
   logic                first_valid;
   logic [W-1:0]        first_re;
-  logic                first_re_fits;
+  logic [2:0]          first_re_range;
   logic [W-1:0]        first_im;
-  logic                first_im_fits;
+  logic [2:0]          first_im_range;
   logic [1:0]          first_quarter;
   logic                first_known;
   logic                first_golay_negative;
@@ -257,9 +256,9 @@ module phase_tracker
 
   always_ff @(posedge clk) begin
     first_re <= derotated_re;
-    first_re_fits <= derotated_re_fits;
+    first_re_range <= derotated_re_range;
     first_im <= derotated_im;
-    first_im_fits <= derotated_im_fits;
+    first_im_range <= derotated_im_range;
     first_quarter <= entry_pos[1:0];
     first_known <= symbol_training || (symbol_data && entry_pos >= 9'd448);
     first_golay_negative <= GOLAY_NEGATIVE[entry_pos[5:0]];
@@ -276,9 +275,9 @@ module phase_tracker
 
   phase_detector u_detector (
     .v_re_rounded   (first_re),
-    .v_re_fits      (first_re_fits),
+    .v_re_range     (first_re_range),
     .v_im_rounded   (first_im),
-    .v_im_fits      (first_im_fits),
+    .v_im_range     (first_im_range),
     .quarter        (first_quarter),
     .known          (first_known),
     .golay_negative (first_golay_negative),
@@ -337,34 +336,46 @@ module phase_tracker
   endfunction
 
   // STAGE 3: LOOP FILTER AND PHASE ACCUMULATOR
-  logic [15:0]        theta;
-  logic signed [23:0] integral;
-  logic [15:0]        theta_next;
-  logic signed [23:0] integral_next;
-  logic               third_valid;
+  logic [15:0] theta;
+  logic [23:0] integral_sum;
+  logic        integral_clamped;
+  logic        integral_negative;
+  logic [15:0] theta_next;
+  logic [23:0] integral_sum_next;
+  logic        integral_clamped_next;
+  logic        integral_negative_next;
+  logic        third_valid;
 
   loop_filter u_filter (
-    .error             (second_error),
-    .kp                (kp_q),
-    .ki                (ki_q),
-    .proportional_mask (proportional_mask),
-    .restart           (second_restart),
-    .theta             (theta),
-    .integral          (integral),
-    .theta_next        (theta_next),
-    .integral_next     (integral_next)
+    .error                  (second_error),
+    .kp                     (kp_q),
+    .ki                     (ki_q),
+    .proportional_mask      (proportional_mask),
+    .restart                (second_restart),
+    .theta                  (theta),
+    .integral_sum           (integral_sum),
+    .integral_clamped       (integral_clamped),
+    .integral_negative      (integral_negative),
+    .theta_next             (theta_next),
+    .integral_sum_next      (integral_sum_next),
+    .integral_clamped_next  (integral_clamped_next),
+    .integral_negative_next (integral_negative_next)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       theta <= '0;
-      integral <= '0;
+      integral_sum <= '0;
+      integral_clamped <= 1'b0;
+      integral_negative <= 1'b0;
       third_valid <= 1'b0;
     end else begin
       third_valid <= second_valid;
       if (second_valid) begin
         theta <= theta_next;
-        integral <= integral_next;
+        integral_sum <= integral_sum_next;
+        integral_clamped <= integral_clamped_next;
+        integral_negative <= integral_negative_next;
       end
     end
   end
@@ -393,13 +404,14 @@ module phase_tracker
   assign inverted_sin = table_sin ^ {11{table_sin_negative}};
 
   phasor_queue u_phasors (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .push        (third_valid),
-    .push_phasor ({table_cos_negative, inverted_cos, table_sin_negative, inverted_sin}),
-    .pop         (accept),
-    .zero_phase  (zero_phase_next),
-    .head        (head)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .push            (third_valid),
+    .push_phasor     ({table_cos_negative, inverted_cos, table_sin_negative, inverted_sin}),
+    .pop             (accept),
+    .zero_phase      (zero_phase_next),
+    .head            (head),
+    .head_complement (head_complement)
   );
 
   // TAG AT EVERY BLOCK START

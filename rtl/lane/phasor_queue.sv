@@ -6,14 +6,15 @@ module phasor_queue (
   input  logic [23:0] push_phasor,
   input  logic        pop,
   input  logic        zero_phase,          // next symbol takes theta = 0
-  output logic [23:0] head
+  output logic [23:0] head,
+  output logic [23:0] head_complement      // complement of the head, in its own register
 );
 
   // Symbols in flight and queued phasors always add up to four, so the queue
   // holds at least one entry at the start of every cycle and never overflows.
   localparam int DEPTH = 4;
 
-  // Sign and magnitude of cos and sin for theta = 0.
+  // Phasor of theta = 0: cos 2047 and sin 0, both positive.
   localparam logic [23:0] ZERO_PHASOR = {1'b0, 11'd2047, 1'b0, 11'd0};
 
   logic [DEPTH-1:0][23:0] entry;
@@ -62,6 +63,18 @@ module phasor_queue (
   end
 
   assign head = entry[0];
+
+  // HEAD COMPLEMENT
+  // The derotator reads the complement as the negated phasor, which lets the head
+  // and this copy each drive half of its rows.
+  always_ff @(posedge clk) begin
+    if (zero_phase)
+      head_complement <= ~ZERO_PHASOR;
+    else if (push && (pop ? (count == 3'd1) : (count == 3'd0)))
+      head_complement <= ~push_phasor;
+    else if (pop)
+      head_complement <= ~entry[1];
+  end
 
   // QUEUE BOUNDS
   always_ff @(posedge clk) begin

@@ -194,7 +194,7 @@ module tracker_tb;
         $display("ERROR unknown symbol at cycle %0d", now);
         errors++;
       end
-      if (unknown(64'({dut.theta, dut.integral}))) begin
+      if (unknown(64'({dut.theta, dut.integral_sum, dut.integral_clamped, dut.integral_negative}))) begin
         $display("ERROR unknown loop state at cycle %0d", now);
         errors++;
       end
