@@ -499,7 +499,9 @@ Clocks, power and test
 - Grid: lanes carry M5 straps as power pins. The top adds M6 and M7 straps and joins
   the lanes' M5 in macro grids. Static IR drop is 1.0% in the lane and 2.0% at the
   top, 3% together, with 4 mW per 256x64 and 2.5 mW per two-port SRAM. The top is fed
-  over its M7 straps, which the chip grid joins from above.
+  over its M7 straps, which the chip grid joins from above. All lane current flows
+  through those straps, so the top's IR run loads each lane instance with the full
+  power of the lane's own run, SRAMs included (about 23 mW of SRAM per lane).
 - Vt: RVT and LVT first, SLVT at most 35% of cells in each level.
 - Scan: SDFH flops, six chains per lane and four at the top, each at most 1,500
   flops, stitched by location. The first synthesis gave 7,049 flops per lane at
