@@ -31,6 +31,11 @@ set_case_analysis 1 [get_ports test_mode]
 # clock gate open.
 set_case_analysis 1 [get_ports scan_en]
 
+# Every lane's fclk branch takes clk_core in this mode, so the forwarded clock pins
+# are idle. They are held high, as the ADCs park them, so that the lanes' views see
+# a constant rather than an unclocked clock pin.
+set_case_analysis 1 [get_ports adc*_fclk]
+
 # PORT DRIVERS AND LOADS
 
 # clk_core and the fclk pins are idle inputs in this mode and are budgeted like

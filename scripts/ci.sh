@@ -14,7 +14,7 @@ lane_job=$!
 make ci-place || status=1
 make check-floorplan check-floorplan-bad check-vt-lane check-vt-bad || status=1
 signoff run signoff/fde_lane.toml --early build/fde_lane/5_place.odb --out build/signoff/ci_lane_early || status=1
-make synth-top || status=1
+make lane-views synth-top || status=1
 signoff run signoff/fde_top.toml --early build/fde_top/1_synth.v --out build/signoff/ci_top_early || status=1
 
 wait $top_job || status=1
