@@ -54,3 +54,25 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - not run
      - 3,457 in the band (12.9%)
      - Top placement and the lanes' clock arrival
+   * - 4
+     - ba19d8d
+     - lane
+     - placement, 78.30 x 236.25 um
+     - 0 (worst +14.6)
+     - 0
+     - -19
+     - 0
+     - not run
+     - 9,911 (53% at the start, 58% placed)
+     - Lane placement on the final outline
+   * - 5
+     - ba19d8d
+     - top
+     - placement, 720.4 x 288.2 um
+     - -553 (scan ports); +85.5 (top-internal)
+     - -13,656
+     - -172
+     - 0
+     - not run
+     - band 12.9%
+     - Top placement with the pipelined engine
