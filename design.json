@@ -42,6 +42,7 @@
     "rtl/top/lane_registers.sv",
     "rtl/top/reciprocal.sv",
     "rtl/top/reset_control.sv",
+    "rtl/top/scan_pipe.sv",
     "rtl/top/seed_rom.sv",
     "rtl/top/weight_datapath.sv",
     "rtl/top/weight_engine.sv",

@@ -109,12 +109,15 @@ set_false_path -hold -from [get_ports rst_n] ;# asynchronous, no hold relation
 # SCAN CHAINS OF THE FCLK DOMAIN
 
 # Chain 0 of each lane (ports 6k) holds that lane's fclk-domain flops, while the
-# port is budgeted against clk_core with the other test pins. scan_en is 0 in this
-# mode, so the paths between these ports and the fclk flops' scan pins carry no
-# data, and they are bounded as crossings rather than timed against clk_core.
-set fclk_chain_in [get_ports {scan_in[0] scan_in[6] scan_in[12] scan_in[18] scan_in[24] scan_in[30] scan_in[36] scan_in[42]}]
-set fclk_chain_out [get_ports {scan_out[0] scan_out[6] scan_out[12] scan_out[18] scan_out[24] scan_out[30] scan_out[36] scan_out[42]}]
-set_max_delay 941 -ignore_clock_latency -from $fclk_chain_in
-set_false_path -hold -from $fclk_chain_in ;# asynchronous, no hold relation
-set_max_delay 941 -ignore_clock_latency -to $fclk_chain_out
-set_false_path -hold -to $fclk_chain_out ;# asynchronous, no hold relation
+# top's pipeline registers on that chain run on clk_core like the others. scan_en
+# is 0 in this mode, so the paths between those registers and the fclk flops' scan
+# pins carry no data, and they are bounded as crossings rather than timed against
+# clk_core. The ports themselves meet only the registers and keep their budgets.
+set fclk_chain_in [get_pins {u_lane0/scan_in[0] u_lane1/scan_in[0] u_lane2/scan_in[0] u_lane3/scan_in[0]
+                             u_lane4/scan_in[0] u_lane5/scan_in[0] u_lane6/scan_in[0] u_lane7/scan_in[0]}]
+set fclk_chain_out [get_pins {u_lane0/scan_out[0] u_lane1/scan_out[0] u_lane2/scan_out[0] u_lane3/scan_out[0]
+                              u_lane4/scan_out[0] u_lane5/scan_out[0] u_lane6/scan_out[0] u_lane7/scan_out[0]}]
+set_max_delay 941 -ignore_clock_latency -to $fclk_chain_in
+set_false_path -hold -to $fclk_chain_in ;# asynchronous, no hold relation
+set_max_delay 941 -ignore_clock_latency -through $fclk_chain_out
+set_false_path -hold -through $fclk_chain_out ;# asynchronous, no hold relation

@@ -142,8 +142,11 @@ foreach model [glob sim/models/*.v] {
 }
 
 # A top level also flushes its lanes' chains, lane k on ports 6k to 6k+5,
-# with the netlist and table of the lane's own run.
+# with the netlist and table of the lane's own run. Each of those chains
+# passes one pipeline register of the top on the way in and one on the way
+# out, so it shows every bit two cycles later than the lane alone.
 if {$level ne "fde_lane"} {
+  set lane_pipe_stages 2
   set lane_work build/ownchecks/scan_shift/fde_lane
   foreach file {netlist.v chains.txt} {
     if {![file exists $lane_work/$file]} {
@@ -158,7 +161,8 @@ if {$level ne "fde_lane"} {
   for {set lane 0} {$lane < 8} {incr lane} {
     foreach row $lane_table {
       lassign $row in out flops latency inverted
-      puts $stream [list [expr {6 * $lane + $in}] [expr {6 * $lane + $out}] $flops $latency $inverted]
+      puts $stream [list [expr {6 * $lane + $in}] [expr {6 * $lane + $out}] $flops [expr {$latency + $lane_pipe_stages}] \
+        $inverted]
     }
   }
   close $stream

@@ -21,12 +21,14 @@ foreach inst [$block getInsts] {
 
 # CLOCK MODEL
 
-# The lane views carry the lane's own clk_core insertion in every arc, while
-# an ideal clock reaches the top's registers at zero. Until the top has a
-# tree, clk_core reaches the top's registers, CE stores and port budgets as
-# late as the lanes' mean arrival in the slow view's report, and the lanes'
-# clock pins at zero, as the tree will balance them. The committed SDC
-# leaves this out, because sign-off times the built tree.
+# The lane views carry the lane's own clk_core insertion in every arc, and
+# OpenSTA takes the views' clock tree delay out of those arcs again while the
+# clock is ideal ("macro clock tree delay" in a path report). An ideal clock
+# therefore reaches a lane's registers at the latency of its clk_core pin.
+# Until the top has a tree, every clk_core sink, the lanes' pins included, gets
+# the lanes' mean arrival in the slow view's report, which is where the tree
+# will balance the top's registers, CE stores and port budgets. The committed
+# SDC leaves this out, because sign-off times the built tree.
 set lane_report [file rootname [dict get $lane_libs slow]].rpt
 set lane_insertion ""
 set file [open $lane_report]
@@ -38,8 +40,50 @@ if {![string is double -strict $lane_insertion] || $lane_insertion <= 0} {
   error "$lane_report gives no mean arrival for $clock_pin"
 }
 set_clock_latency $lane_insertion [get_clocks $clock_pin]
-foreach lane $lane_instances {
-  set_clock_latency 0 [get_pins $lane/$clock_pin]
+
+# SCAN PIPELINE
+
+# Both nets of a lane's scan pipeline register are as long wherever it sits
+# between its west-edge pin and its lane pin, so global placement leaves it
+# anywhere in the band. Each register is set on the line between the two pins,
+# scan_pipe_fraction of the way from the west edge, and is held there until
+# detailed placement. The west side gets the shorter part, because 470 ps of
+# the period lies outside the pin.
+set lane_chains [llength [lsearch -all -glob [lmap mterm [[[$block findInst [lindex $lane_instances 0]] getMaster] getMTerms] \
+  {$mterm getName}] {scan_in*}]]
+proc pin_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+index_rows
+set scan_pipe_registers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match u_scan_pipe* $name]} {
+    continue
+  }
+  if {![regexp {^u_scan_pipe(\d+)\.(lane_in|port_out)\\?\[(\d+)\\?\]_reg$} $name -> lane stage chain]} {
+    error "scan pipeline register $name is not a bit of lane_in or port_out"
+  }
+  set side [dict get {lane_in scan_in port_out scan_out} $stage]
+  set port [$block findBTerm "$side\[[expr {$lane_chains * $lane + $chain}]\]"]
+  set lane_pin [[$block findInst u_lane$lane] findITerm "$side\[$chain\]"]
+  if {$port eq "NULL" || $lane_pin eq "NULL"} {
+    error "scan pipeline register $name has no port or lane pin"
+  }
+  lassign [pin_centre [lindex [[lindex [$port getBPins] 0] getBoxes] 0]] port_x port_y
+  lassign [pin_centre [$lane_pin getBBox]] lane_x lane_y
+  set master [$inst getMaster]
+  set x [expr {round($port_x + $scan_pipe_fraction * ($lane_x - $port_x) - [$master getWidth] / 2)}]
+  set y [expr {round($port_y + $scan_pipe_fraction * ($lane_y - $port_y) - [$master getHeight] / 2)}]
+  lassign [free_site [$master getWidth] $x $y] site_x site_y orient
+  $inst setOrient $orient
+  $inst setLocation $site_x $site_y
+  $inst setPlacementStatus FIRM
+  dict lappend row_taken $site_y [list $site_x [expr {$site_x + [$master getWidth]}]]
+  lappend scan_pipe_registers $inst
+}
+if {[llength $scan_pipe_registers] != 2 * $lane_chains * [llength $lane_instances]} {
+  error "[llength $scan_pipe_registers] scan pipeline registers, not one each way on every lane chain"
 }
 
 # GLOBAL PLACEMENT
@@ -151,12 +195,16 @@ check_supply_pins
 
 # DETAILED PLACEMENT
 
-# Repair may have resized a port buffer into its neighbour, so every port
-# buffer but the ADC ones is legalized with the rest and may shift a little.
+# Repair may have resized a port buffer or a pipeline register into its
+# neighbour, so every port buffer but the ADC ones, and every pipeline
+# register, is legalized with the rest and may shift a little.
 foreach inst [$block getInsts] {
   if {[string match port_buffer_* [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setPlacementStatus PLACED
   }
+}
+foreach inst $scan_pipe_registers {
+  $inst setPlacementStatus PLACED
 }
 detailed_placement
 optimize_mirroring
@@ -209,7 +257,7 @@ set classes [list \
   lane-to-output $lanes [all_outputs] \
   input-to-output [all_inputs] [all_outputs]]
 set summary [open $out/5_place_classes.rpt w]
-puts $summary [format "%s mean arrival at the top's registers %.1f ps, at the lanes' pins 0" $clock_pin $lane_insertion]
+puts $summary [format "%s ideal latency %.1f ps at every sink, the lanes' pins included" $clock_pin $lane_insertion]
 puts $summary [format "%-16s %9s %11s %9s %9s  %s" class endpoints "WNS (ps)" "TNS (ps)" failing "worst endpoint"]
 file delete $out/5_place_paths_classes.rpt
 foreach {class from to} $classes {

@@ -168,6 +168,10 @@ module fde_top
   logic [63:0] engine_weight_data;
   logic [11:0] engine_status_out;
 
+  // LANE SCAN PIPELINE
+  logic [7:0][5:0] lane_scan_in;
+  logic [7:0][5:0] lane_scan_out;
+
   // CLOCK ROOT
   // In shift mode scan_clk drives the core clock trunk of the top and of every lane.
   clock_mux u_clock_mux (
@@ -1115,6 +1119,73 @@ module fde_top
     .status             (engine_status_out)
   );
 
+  // LANE SCAN PIPELINE
+  // Lane k's chains run on ports 6k to 6k+5 through one register each way, because
+  // the far lanes sit up to 650 um from the west-edge scan pins.
+  scan_pipe u_scan_pipe0 (
+    .clk      (core_clk),
+    .port_in  (scan_in[5:0]),
+    .lane_in  (lane_scan_in[0]),
+    .lane_out (lane_scan_out[0]),
+    .port_out (scan_out[5:0])
+  );
+
+  scan_pipe u_scan_pipe1 (
+    .clk      (core_clk),
+    .port_in  (scan_in[11:6]),
+    .lane_in  (lane_scan_in[1]),
+    .lane_out (lane_scan_out[1]),
+    .port_out (scan_out[11:6])
+  );
+
+  scan_pipe u_scan_pipe2 (
+    .clk      (core_clk),
+    .port_in  (scan_in[17:12]),
+    .lane_in  (lane_scan_in[2]),
+    .lane_out (lane_scan_out[2]),
+    .port_out (scan_out[17:12])
+  );
+
+  scan_pipe u_scan_pipe3 (
+    .clk      (core_clk),
+    .port_in  (scan_in[23:18]),
+    .lane_in  (lane_scan_in[3]),
+    .lane_out (lane_scan_out[3]),
+    .port_out (scan_out[23:18])
+  );
+
+  scan_pipe u_scan_pipe4 (
+    .clk      (core_clk),
+    .port_in  (scan_in[29:24]),
+    .lane_in  (lane_scan_in[4]),
+    .lane_out (lane_scan_out[4]),
+    .port_out (scan_out[29:24])
+  );
+
+  scan_pipe u_scan_pipe5 (
+    .clk      (core_clk),
+    .port_in  (scan_in[35:30]),
+    .lane_in  (lane_scan_in[5]),
+    .lane_out (lane_scan_out[5]),
+    .port_out (scan_out[35:30])
+  );
+
+  scan_pipe u_scan_pipe6 (
+    .clk      (core_clk),
+    .port_in  (scan_in[41:36]),
+    .lane_in  (lane_scan_in[6]),
+    .lane_out (lane_scan_out[6]),
+    .port_out (scan_out[41:36])
+  );
+
+  scan_pipe u_scan_pipe7 (
+    .clk      (core_clk),
+    .port_in  (scan_in[47:42]),
+    .lane_in  (lane_scan_in[7]),
+    .lane_out (lane_scan_out[7]),
+    .port_out (scan_out[47:42])
+  );
+
   // LANES
   fde_lane u_lane0 (
     .clk_core          (core_clk),
@@ -1123,8 +1194,8 @@ module fde_top
     .rst_n             (reset_chain[1]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[5:0]),
-    .scan_out          (scan_out[5:0]),
+    .scan_in           (lane_scan_in[0]),
+    .scan_out          (lane_scan_out[0]),
     .ctl_enable        (lane_enable[0]),
     .ctl_lane_reset    (lane_reset[0]),
     .ctl_restart       (lane_restart[0]),
@@ -1165,8 +1236,8 @@ module fde_top
     .rst_n             (reset_chain[2]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[11:6]),
-    .scan_out          (scan_out[11:6]),
+    .scan_in           (lane_scan_in[1]),
+    .scan_out          (lane_scan_out[1]),
     .ctl_enable        (lane_enable[1]),
     .ctl_lane_reset    (lane_reset[1]),
     .ctl_restart       (lane_restart[1]),
@@ -1207,8 +1278,8 @@ module fde_top
     .rst_n             (reset_chain[3]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[17:12]),
-    .scan_out          (scan_out[17:12]),
+    .scan_in           (lane_scan_in[2]),
+    .scan_out          (lane_scan_out[2]),
     .ctl_enable        (lane_enable[2]),
     .ctl_lane_reset    (lane_reset[2]),
     .ctl_restart       (lane_restart[2]),
@@ -1249,8 +1320,8 @@ module fde_top
     .rst_n             (reset_chain[4]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[23:18]),
-    .scan_out          (scan_out[23:18]),
+    .scan_in           (lane_scan_in[3]),
+    .scan_out          (lane_scan_out[3]),
     .ctl_enable        (lane_enable[3]),
     .ctl_lane_reset    (lane_reset[3]),
     .ctl_restart       (lane_restart[3]),
@@ -1291,8 +1362,8 @@ module fde_top
     .rst_n             (reset_chain[5]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[29:24]),
-    .scan_out          (scan_out[29:24]),
+    .scan_in           (lane_scan_in[4]),
+    .scan_out          (lane_scan_out[4]),
     .ctl_enable        (lane_enable[4]),
     .ctl_lane_reset    (lane_reset[4]),
     .ctl_restart       (lane_restart[4]),
@@ -1333,8 +1404,8 @@ module fde_top
     .rst_n             (reset_chain[6]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[35:30]),
-    .scan_out          (scan_out[35:30]),
+    .scan_in           (lane_scan_in[5]),
+    .scan_out          (lane_scan_out[5]),
     .ctl_enable        (lane_enable[5]),
     .ctl_lane_reset    (lane_reset[5]),
     .ctl_restart       (lane_restart[5]),
@@ -1375,8 +1446,8 @@ module fde_top
     .rst_n             (reset_chain[7]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[41:36]),
-    .scan_out          (scan_out[41:36]),
+    .scan_in           (lane_scan_in[6]),
+    .scan_out          (lane_scan_out[6]),
     .ctl_enable        (lane_enable[6]),
     .ctl_lane_reset    (lane_reset[6]),
     .ctl_restart       (lane_restart[6]),
@@ -1417,8 +1488,8 @@ module fde_top
     .rst_n             (reset_chain[8]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[47:42]),
-    .scan_out          (scan_out[47:42]),
+    .scan_in           (lane_scan_in[7]),
+    .scan_out          (lane_scan_out[7]),
     .ctl_enable        (lane_enable[7]),
     .ctl_lane_reset    (lane_reset[7]),
     .ctl_restart       (lane_restart[7]),
@@ -1453,7 +1524,7 @@ module fde_top
   );
 
   // TOP SCAN CHAINS
-  // Chains 32 to 35 are stitched through the top's flops after synthesis.
+  // Chains 48 to 51 are stitched through the top's flops after synthesis.
   assign scan_out[51:48] = 4'd0;
 
 endmodule
