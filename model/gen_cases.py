@@ -44,10 +44,10 @@ def settings_for(qam16):
 STRESS_RMS = 2 * ADC_RMS
 
 
-def stress_settings(qam16):
+def stress_settings(qam16, noise_var=100 >> (2 * SCALE), weight_shift=24):
     track = fm.TrackerConfig(qam16=qam16, kp=15, ki=15, unit=40 >> SCALE)
-    return ln.LaneSettings(fft_shift=0x000, ifft_shift=0x000, track=track, noise_var=100 >> (2 * SCALE),
-                           weight_shift=24)
+    return ln.LaneSettings(fft_shift=0x000, ifft_shift=0x000, track=track, noise_var=noise_var,
+                           weight_shift=weight_shift)
 
 
 def make_stream(seed, qam16, first_block, block_count, cfo=2e-5, phase_noise=0.002, snr_db=32.0, rms=ADC_RMS):
@@ -443,7 +443,8 @@ def case_ready_stall(root):
     stress = Lane(3, True, 1300, start + 20, 16, seed=320, settings=stress_settings(True), rms=STRESS_RMS)
     lossy = Lane(7, True, 1900, start + 40, 16, seed=310)
     stress_qpsk = Lane(0, False, 700, start + 60, 16, seed=330, settings=stress_settings(False), rms=STRESS_RMS)
-    stress_late = Lane(6, True, 1900, start + 80, 16, seed=340, settings=stress_settings(True), rms=STRESS_RMS)
+    stress_late = Lane(6, True, 1900, start + 80, 16, seed=340, settings=stress_settings(True, 0xFFFFFF, 31),
+                       rms=STRESS_RMS)
     lanes = [exact, stress, lossy, stress_qpsk, stress_late]
     stress_lanes = [stress, stress_qpsk, stress_late]
     swap = 7
@@ -489,11 +490,13 @@ Lane 1 (QPSK) gets sym_ready low for 16 cycles four times, mid-block and near a
 block's first symbol, and must lose nothing (CHECK exact). Lane 7 (16-QAM) gets
 17 and 100 cycles mid-block and near a first symbol, under CHECK subseq, and
 must report sym_drop. Lanes 0 (QPSK), 3 and 6 (16-QAM) are stress lanes with
-sym_ready high: ADC rms 64 LSB, no halving in the FFT or IFFT, WEIGHT_SHIFT 24, KP
-and KI 15. Their FFT, IFFT and tracker outputs reach full scale on both sides, so
-their symbols are compared exactly but carry no data and are left out of the
-symbol error rate. All five lanes capture block 0, swap at block 7 and deliver
-data blocks 8 to 12. BLOCK_COUNT is read while block 12 is at the tracker. All
+sym_ready high: ADC rms 64 LSB, no halving in the FFT or IFFT, KP and KI 15.
+Lanes 0 and 3 have WEIGHT_SHIFT 24. Lane 6 has NOISE_VAR 0xFFFFFF, so the
+engine's denominator saturates, and WEIGHT_SHIFT 31, so its weights saturate.
+The FFT, IFFT and tracker outputs of the stress lanes reach full scale on both
+sides, so their symbols are compared exactly but carry no data and are left out
+of the symbol error rate. All five lanes capture block 0, swap at block 7 and
+deliver data blocks 8 to 12. BLOCK_COUNT is read while block 12 is at the tracker. All
 lanes are reset inside the hold block and must then read no live status and
 block 0.
 """
@@ -1045,43 +1048,89 @@ block.
 # CAPTURE RESTART AND STOPPED FCLK
 
 def restart_lanes(offset):
-    start = first_start_count(3)
+    start = first_start_count(5)
     new_phase = Lane(0, False, 640, start, 40, seed=1000)
     lost = Lane(3, True, 1720, start, 40, seed=1010)
+    abandoned = Lane(4, False, 1720, start, 40, seed=1030)
     waiting = Lane(6, False, 1260, start + offset, 40, seed=1020)
-    return new_phase, lost, waiting
+    odd_count = start + offset + 1
+    odd_count += 1 - odd_count % 2
+    boundary = Lane(7, True, 1260, odd_count, 40, seed=1040)
+    return new_phase, lost, abandoned, waiting, boundary
+
+
+# With an odd S, sample 511 of a block is the even sample of a pair that ends in
+# the next block. A stop in the fclk cycle that carries it holds that pair back,
+# so the tracker starts a block before the weighting sees the next one.
+def boundary_block(lane, near):
+    block = 0
+    while lane.t_pin(block + 1, 511) < near:
+        block += 1
+    return block
+
+
+def boundary_stop_time(lane, block):
+    rising = lane.line(block, 511)
+    if rising % 2:
+        raise RuntimeError("restart: lane %d has sample 511 on a falling edge" % lane.lane)
+    return float(np.ceil(lane.run.t_line(rising) + lane.run.clock.half_ns / 4))
 
 
 def case_restart(root):
-    lost_samples = {0: 2613, 3: 1000}
+    lost_samples = {0: 2613, 3: 1000, 4: 1000}
     swap = 5
     ce_second = 7
     stop_block = 12
-    for offset in range(0, N, 16):
+    abandoned_block = stop_block - 1
+    boundary_ce = 6
+    for offset in range(first_start_count(5) % 2, N, 16):
         margins = sc.MarginLog("restart")
         events = sc.Events()
-        new_phase, lost, waiting = restart_lanes(offset)
-        lanes = [new_phase, lost, waiting]
-        restarted = [new_phase, lost]
-        standard_start(events, margins, lanes, swap)
-        check_load(margins, lanes, 0, swap)
-        arm_time = max(lane.t_fft(0, N) for lane in lanes) + 300
-        for lane in restarted:
+        new_phase, lost, abandoned, waiting, boundary = restart_lanes(offset)
+        lanes = [new_phase, lost, abandoned, waiting, boundary]
+        restarted = [new_phase, lost, abandoned]
+        reloaded = [new_phase, lost]
+        started = [new_phase, lost, waiting]
+
+        # lane 7 is first trained by the block that its tracker starts with one tag queued
+        stop_near = new_phase.t_pin(stop_block, 470)
+        boundary_stop_block = boundary_block(boundary, stop_near - 100)
+        boundary_swap = boundary_stop_block - 1
+        configure(events, 0, abandoned, abandoned.count_of(0), abandoned_block, 0)
+        configure(events, 0, boundary, boundary.count_of(0), boundary_ce, boundary_swap)
+        standard_start(events, margins, started, swap, mask=enable_mask(lanes))
+        check_load(margins, started, 0, swap)
+        arm_time = max(lane.t_fft(0, N) for lane in started) + 300
+        for lane in reloaded:
             arm_ce(events, margins, arm_time, lane, ce_second, after_block=0)
-        capture_end = max(lane.t_fft(ce_second, N) for lane in restarted) + sc.FFT_SLACK_NS
+        arm_ce(events, margins, arm_time, abandoned, abandoned_block, after_block=0)
+        arm_ce(events, margins, arm_time, boundary, boundary_ce)
+        arm_swap(events, margins, arm_time, boundary, boundary_swap)
+        check_load(margins, [boundary], boundary_ce, boundary_swap, sharing=1)
+        capture_end = max(lane.t_fft(ce_second, N) for lane in reloaded) + sc.FFT_SLACK_NS
         load_bound = capture_end + 2 * sc.ENGINE_SERVICE * CLK
 
-        # stop while the tracker is in the guard of block 10
-        stop_near = new_phase.t_pin(stop_block, 470)
+        # stop while the tracker is in the guard of block 10 and lane 4 captures block 11,
+        # and lane 6 at the same position of its own block
         margins.before(load_bound, stop_near, 300, "second load before stop: lanes 0 and 3")
-        last_lines = stop_lanes(events, lanes, stop_near)
+        wait_stop_block = min(range(stop_block - 2, stop_block + 3),
+                              key=lambda block: abs(waiting.t_pin(block, 470) - stop_near))
+        planned = [(fclk_stop_time(lane, stop_near), lane) for lane in restarted]
+        planned.append((fclk_stop_time(waiting, waiting.t_pin(wait_stop_block, 470)), waiting))
+        planned.append((boundary_stop_time(boundary, boundary_stop_block), boundary))
+        last_lines = {}
+        for when, lane in sorted(planned, key=lambda item: (item[0], item[1].lane)):
+            last_lines[lane.lane] = lane.stop(events.plain(max(when, events.last_time), "FSTOP %d" % lane.lane))
+        if last_lines[boundary.lane] != boundary.line(boundary_stop_block, 511) + 1:
+            raise RuntimeError("restart: lane 7 does not stop in the cycle of sample 511")
         for lane in restarted:
             position = last_lines[lane.lane] - lane.line(stop_block)
             if not 456 <= position <= 500:
                 raise ln.MarginError("restart: lane %d stops at position %d" % (lane.lane, position))
+        for lane in reloaded:
             events.plain(events.last_time, "CHECK %d count" % lane.lane)
         restart_time = events.last_time + 1000
-        events.write(restart_time, sc.CAPTURE_RESTART, 0x09)
+        events.write(restart_time, sc.CAPTURE_RESTART, enable_mask(restarted))
         start_time = restart_time + 1000
         for lane in lanes:
             lane.resume(last_lines[lane.lane], start_time, lost=lost_samples.get(lane.lane, 0),
@@ -1098,7 +1147,7 @@ def case_restart(root):
                     when = lane.t_pin(grid)
                 except ValueError:
                     continue
-                if lane.line(grid) > lane.zero_line and when > write_time + 300 + sc.MARGIN_NS:
+                if lane.line(grid) > lane.zero_line and when > write_time + 600 + sc.MARGIN_NS:
                     first_after = grid
                     break
             zero[lane.lane] = first_after
@@ -1106,17 +1155,29 @@ def case_restart(root):
         for lane in restarted:
             base = sc.lane_base(lane.lane)
             effects.append(events.write(write_time, base + sc.REG_START_COUNT, lane.count_of(zero[lane.lane]))[1])
-        for lane in restarted:
+        for lane in reloaded:
             base = sc.lane_base(lane.lane)
             events.write(write_time, base + sc.REG_SWAP_BLOCK, 2)
             effects.append(events.write(write_time, base + sc.REG_SWAP_ARM, 1)[1])
+
+        # the abandoned capture left no reservation, no load and no arming
+        events.read(write_time, status_addr(abandoned), 0,
+                    sc.STATUS_RESERVED | sc.STATUS_LOAD_COMPLETE | sc.STATUS_CE_ARMED)
+        base = sc.lane_base(abandoned.lane)
+        events.write(write_time, base + sc.REG_CE_BLOCK, 0)
+        effects.append(events.write(write_time, base + sc.REG_CE_ARM, 1)[1])
+        events.write(write_time, base + sc.REG_SWAP_BLOCK, 3)
+        effects.append(events.write(write_time, base + sc.REG_SWAP_ARM, 1)[1])
         for lane in restarted:
             margins.before(max(effects), lane.t_pin(zero[lane.lane]), sc.MARGIN_NS, "start count: lane %d" % lane.lane)
-        events.read(write_time + 300, status_addr(new_phase), 1 << 10, 1 << 10)
+        events.read(write_time + 300, status_addr(new_phase), sc.STATUS_RESERVED | sc.STATUS_LOAD_COMPLETE,
+                    sc.STATUS_RESERVED | sc.STATUS_LOAD_COMPLETE)
+        first = zero[abandoned.lane]
+        check_load(margins, [abandoned], first, first + 3, sharing=1)
 
         hold = {lane.lane: zero[lane.lane] + 5 for lane in restarted}
-        hold_time = write_time + 400
-        for lane in restarted:
+        hold_time = write_time + 600
+        for lane in reloaded:
             arm_ce(events, margins, hold_time, lane, hold[lane.lane], first=zero[lane.lane])
         holds = [(lane, hold[lane.lane]) for lane in restarted]
         try:
@@ -1126,64 +1187,88 @@ def case_restart(root):
         wait_hold = None
         for grid in range(stop_block, 40):
             try:
-                end_window(holds + [(waiting, grid)])
+                end_window(holds + [(waiting, grid), (boundary, grid)])
             except (ln.MarginError, ValueError):
                 continue
             wait_hold = grid
             break
         if wait_hold is None:
             continue
-        end_time = end_window(holds + [(waiting, wait_hold)])
+        holds += [(waiting, wait_hold), (boundary, wait_hold)]
+        end_time = end_window(holds)
         arm_ce(events, margins, hold_time, waiting, wait_hold, after_block=0)
+        arm_ce(events, margins, hold_time, boundary, wait_hold, after_block=boundary_ce)
+        arm_ce(events, margins, abandoned.t_fft(first, N) + sc.FFT_SLACK_NS + 600, abandoned, hold[abandoned.lane],
+               after_block=first, margin=600, first=first)
         exact_time = {}
-        for lane in restarted:
-            training = lane.t_tracker(zero[lane.lane] + 2, 256)
-            exact_time[lane.lane] = training
-        for lane in sorted(restarted, key=lambda item: exact_time[item.lane]):
+        for lane in reloaded:
+            exact_time[lane.lane] = lane.t_tracker(zero[lane.lane] + 2, 256)
+        for lane in sorted(reloaded, key=lambda item: exact_time[item.lane]):
             events.plain(exact_time[lane.lane], "CHECK %d exact" % lane.lane)
-        counts = [(lane, hold[lane.lane] - 1, zero[lane.lane]) for lane in restarted] + [(waiting, wait_hold - 1, 0)]
-        for lane, block, first in sorted(counts, key=lambda item: item[0].t_tracker(item[1])):
-            read_block_count(events, margins, lane, block, first)
-        end_time = end_checks(events, margins, holds + [(waiting, wait_hold)])
+        counts = [(lane, hold[lane.lane] - 1, zero[lane.lane]) for lane in restarted]
+        counts += [(waiting, wait_hold - 1, 0), (boundary, wait_hold - 1, 0)]
+        for lane, block, first_block in sorted(counts, key=lambda item: item[0].t_tracker(item[1])):
+            read_block_count(events, margins, lane, block, first_block)
+        end_time = end_checks(events, margins, holds)
         break
     else:
         raise ln.MarginError("restart: no offset of lane 6 gives a common END window")
 
-    for lane in lanes:
+    for lane in started:
         lane.stream.set_kind(lane.air(0), "ce")
         lane.stream.set_kind(lane.air(swap), "training")
-    for lane in restarted:
+    for lane in reloaded:
         lane.stream.set_kind(lane.air(ce_second), "ce")
         lane.stream.set_kind(lane.air(zero[lane.lane] + 2), "training")
+    abandoned.stream.set_kind(abandoned.air(abandoned_block), "ce")
+    abandoned.stream.set_kind(abandoned.air(first), "ce")
+    abandoned.stream.set_kind(abandoned.air(first + 3), "training")
+    boundary.stream.set_kind(boundary.air(boundary_ce), "ce")
+    boundary.stream.set_kind(boundary.air(boundary_swap), "training")
     for lane in lanes:
         lane.stream.render()
-    for lane in restarted:
+    for lane in reloaded:
         lane.process(0, stop_block - 2, ce=(0, ce_second), swap=(swap,),
                      check=[b for b in range(swap + 1, stop_block - 1) if b != ce_second])
         lane.run.core.restart()
-        first = zero[lane.lane]
-        lane.process(first, first + 5, ce=(first + 5,), swap=(first + 2,), check=(first + 3, first + 4))
+        restart_first = zero[lane.lane]
+        lane.process(restart_first, restart_first + 5, ce=(restart_first + 5,), swap=(restart_first + 2,),
+                     check=(restart_first + 3, restart_first + 4))
+    abandoned.process(0, stop_block - 2)
+    abandoned.run.core.restart()
+    abandoned.process(first, first + 5, ce=(first, first + 5), swap=(first + 3,), check=(first + 4,))
     waiting.process(0, wait_hold, ce=(0, wait_hold), swap=(swap,), check=range(swap + 1, wait_hold))
+    boundary.process(0, wait_hold, ce=(boundary_ce, wait_hold), swap=(boundary_swap,),
+                     check=range(boundary_swap + 1, wait_hold))
     finish_lines([lane.run for lane in lanes], end_time)
     ser_line("restart", [lane.run for lane in lanes])
-    print("  lane 6 start count offset %d, hold block %d" % (offset, wait_hold))
+    print("  lane 6 start count offset %d, lane 7 stop in block %d, hold block %d"
+          % (offset, boundary_stop_block, wait_hold))
     readme = """Generated by model/gen_cases.py (case restart), do not edit.
 
-All three lanes capture block 0 and swap at block 5. Lanes 0 and 3 also capture
-block 7, whose load completes before the stop. The fclks of lanes 0, 3 and 6 are
-stopped for 2 us while the tracker is in the guard of block 10 (every symbol of
-block 10 has been delivered). During the stop lanes 0 and 3 get a capture
-restart. On FSTART lane 0 resumes 2,613 samples later (a new block phase) and
-lane 3 1,000 samples later. Each gets a new START_COUNT, so the pair of the fifth
-line after FSTART has count 0 and the marks follow the new S. Blocks 0 and 1
-after the restart are delivered with the old weights under CHECK count, because
-the loop state at the restart depends on how many guard symbols of block 10 the
-tracker saw. The swap to the block 7 weights at block 2 resets the loop, and
-blocks 3 and 4 are compared exactly. Lane 6 gets no restart, so its blocks wait
-and every symbol is compared. BLOCK_COUNT is read during the last data block,
-which is block 4 after the restart on lanes 0 and 3, and all three lanes are reset
-inside the hold block.
-"""
+Lanes 0, 3 and 6 capture block 0 and swap at block 5. Lanes 0 and 3 also
+capture block 7, whose load completes before the stop. Lane 4 has no weights
+and is armed for block 11. The fclks of lanes 0, 3, 4 and 6 are stopped for 2 us
+while the tracker is in the guard of block 10 (every symbol of block 10 has been
+delivered), so lane 4 is in the middle of its capture of block 11. During the
+stop lanes 0, 3 and 4 get a capture restart. On FSTART lane 0 resumes 2,613
+samples later (a new block phase) and lanes 3 and 4 1,000 samples later. Each
+gets a new START_COUNT, so the pair of the fifth line after FSTART has count 0
+and the marks follow the new S. On lanes 0 and 3 blocks 0 and 1 after the
+restart are delivered with the old weights under CHECK count, because the loop
+state at the restart depends on how many guard symbols of block 10 the tracker
+saw. The swap to the block 7 weights at block 2 resets the loop, and blocks 3
+and 4 are compared exactly. Lane 4's abandoned capture must leave no
+reservation, load or arming, so lane 4 captures block 0 after the restart
+without a refusal, swaps at block 3 and delivers block 4. Lanes 6 and 7 get no
+restart, so their blocks wait and every symbol is compared. Lane 7 captures
+block %d and swaps at block %d, its first training block. Its S is odd, and its
+fclk stops earlier, in the cycle that carries sample 511 of block %d, so the
+pair of that sample is not written before FSTART. The tracker then starts the
+training block %d with only its own tag queued, before the weighting sees block
+%d. BLOCK_COUNT is read during the last data block, which is block 4 after the
+restart on lanes 0, 3 and 4, and all five lanes are reset inside the hold block.
+""" % (boundary_ce, boundary_swap, boundary_stop_block, boundary_swap, boundary_stop_block)
     write(root, "restart", lanes, events, params_for(lanes, 30, swap + 1, [640] * 3 + [1720] * 3 + [1260] * 2),
           readme, margins)
 
