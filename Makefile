@@ -4,6 +4,7 @@ endif
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
 YOSYS ?= yosys
+PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 FLOW_DIR := flow
 export FLOW_HOME PLATFORM_DIR THREADS FLOW_DIR
@@ -11,6 +12,7 @@ export FLOW_HOME PLATFORM_DIR THREADS FLOW_DIR
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .PHONY: synth-lane floorplan-lane pdn-lane scan-lane place-lane ci-place \
+        cts-lane grt-lane route-lane final-lane \
         check-floorplan check-floorplan-bad clean-lane
 
 # LEVELS
@@ -67,6 +69,40 @@ build/%/5_place.odb: build/%/4_scan.odb $$(SDC_$$*) flow/place.tcl flow/pins.tcl
 build/%/5_place.png: build/%/5_place.odb flow/image.tcl
 	$(call run_stage,5_place_image,QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/image.tcl)
 	@test -s $@ || { echo "no picture written"; exit 1; }
+
+build/%/6_1_cts.odb: build/%/5_place.odb $$(SDC_$$*) flow/cts.tcl flow/load.tcl $(COMMON)
+	$(call run_stage,6_1_cts,$(OPENROAD_RUN) flow/cts.tcl)
+
+build/%/6_2_grt.odb: build/%/6_1_cts.odb $$(SDC_$$*) flow/route.tcl flow/load.tcl $(COMMON)
+	$(call run_stage,6_2_grt,$(OPENROAD_RUN) flow/route.tcl)
+
+build/%/6_3_route.odb: build/%/6_2_grt.odb flow/droute.tcl flow/load.tcl $(COMMON)
+	$(call run_stage,6_3_route,$(OPENROAD_RUN) flow/droute.tcl)
+
+build/%/6_final.odb: build/%/6_3_route.odb $$(SDC_$$*) flow/final.tcl flow/load.tcl $(COMMON)
+	$(call run_stage,6_final,$(OPENROAD_RUN) flow/final.tcl)
+
+build/%/6_final.spef: build/%/6_final.odb
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+# GDS
+
+# The cells' layouts come from the kit. The fakeram and fakeregfile macros have
+# abstracts only, so their cells stay empty in the GDS.
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+           $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SRAM_MASTERS = fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
+SRAM_LEFS = $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+GDS_ENV_fde_lane = LEFS="$(KIT_LEFS) $(SRAM_LEFS)" GDS_FILES="$(KIT_GDS)"
+
+build/%/6_final.gds: build/%/6_final.odb flow/gds.py
+	$(call run_stage,6_final_gds,DESIGN=$* DEF=build/$*/6_final.def GDS=$@ ALLOW_EMPTY='^fake' $(GDS_ENV_$*) $(PYTHON_EXE) flow/gds.py)
+
+cts-lane: $(LANE)/6_1_cts.odb
+grt-lane: $(LANE)/6_2_grt.odb
+route-lane: $(LANE)/6_3_route.odb
+final-lane: $(LANE)/6_final.odb $(LANE)/6_final.gds
 
 # FLOORPLAN AND SCAN TARGETS
 
@@ -125,8 +161,11 @@ four-state-bad:
 	  cat $(OWN)/four_state_bad.log; echo "four_state_reset failed for another reason"; exit 1; \
 	fi
 
-scan-shift-lane: $(LANE)/5_place.odb
-	LEVEL=fde_lane $(OPENROAD) -exit -no_init scripts/scan_shift.tcl
+# CI runs these on the placed databases, and make signoff on the final ones.
+CHECK_STAGE ?= 5_place
+
+scan-shift-lane: $(LANE)/$(CHECK_STAGE).odb
+	LEVEL=fde_lane SCAN_STAGE=$(CHECK_STAGE) $(OPENROAD) -exit -no_init scripts/scan_shift.tcl
 
 # The first flops of chains 1 and 2 swap their scan inputs in the netlist,
 # so those two chains must fail and the others pass.
@@ -142,13 +181,13 @@ scan-shift-lane-bad: $(LANE)/5_place.odb
 	fi
 
 # The top's run reuses the lane's netlist and chain table.
-scan-shift-top: build/fde_top/5_place.odb scan-shift-lane
-	LEVEL=fde_top $(OPENROAD) -exit -no_init scripts/scan_shift.tcl
+scan-shift-top: build/fde_top/$(CHECK_STAGE).odb scan-shift-lane
+	LEVEL=fde_top SCAN_STAGE=$(CHECK_STAGE) $(OPENROAD) -exit -no_init scripts/scan_shift.tcl
 
-check-vt-lane: $(LANE)/5_place.odb
+check-vt-lane: $(LANE)/$(CHECK_STAGE).odb
 	VT_INPUT=$< $(OPENROAD) -exit -no_init scripts/check_vt.tcl
 
-check-vt-top: build/fde_top/5_place.odb
+check-vt-top: build/fde_top/$(CHECK_STAGE).odb
 	VT_INPUT=$< $(OPENROAD) -exit -no_init scripts/check_vt.tcl
 
 check-vt-bad:
@@ -162,6 +201,72 @@ check-vt-bad:
 	  cat $(OWN)/check_vt_bad.log; echo "check_vt failed for another reason"; exit 1; \
 	fi
 
+# FLAT TIMING AND CLOCK TABLE
+
+# Both scripts time the top with its eight lanes flat in sta, from the final
+# netlists and parasitics of both levels, and fail when one is missing. They
+# run the slow and the fast corner side by side, each in its own session with
+# half of THREADS. Until the top has a clock tree, FLAT_CLOCK_TREE_BUILT=0
+# keeps its clocks ideal in the checks.
+.PHONY: flat-timing flat-timing-bad clock-table clock-table-bad
+
+STA ?= sta
+STA_RUN = $(STA) -no_init -no_splash -exit
+FLAT_LANE_NETLIST ?= $(LANE)/6_final.v
+FLAT_LANE_SPEF ?= $(LANE)/6_final.spef
+FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP)/6_final.spef
+FLAT_CLOCK_TREE_BUILT ?= 1
+FLAT_INPUTS = LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(FLAT_LANE_SPEF) \
+              TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE_BUILT)
+
+# Setup and hold at both corners, in build/ownchecks/flat_timing/flat_timing.txt
+flat-timing:
+	$(FLAT_INPUTS) $(STA_RUN) scripts/flat_timing.tcl
+
+# The case sets 5 ns on the top's wire of one ADC bit of lane 5, so the check
+# must fail setup at the slow corner, and this target passes only when that
+# bit's flops are the worst setup endpoints there.
+FLAT_BAD := $(OWN)/flat_timing/bad
+
+flat-timing-bad:
+	@mkdir -p $(FLAT_BAD)
+	@if $(FLAT_INPUTS) FLAT_CASE=tests/cases/flat_timing_bad/adc5_bit9_late.tcl FLAT_WORK=$(FLAT_BAD) \
+	    $(STA_RUN) scripts/flat_timing.tcl > $(FLAT_BAD).log 2>&1; then \
+	  tail -n 30 $(FLAT_BAD).log; echo "flat_timing passed with 5 ns on an ADC wire of lane 5"; exit 1; \
+	elif endpoint=$$(sed -n 's/^case endpoint //p' $(FLAT_BAD)/slow.log) && [ -n "$$endpoint" ] && \
+	    grep -q "^FAIL flat_timing slow setup:" $(FLAT_BAD).log && \
+	    grep "^worst setup" $(FLAT_BAD)/slow.log | head -n 2 | grep -qF " to $$endpoint from "; then \
+	  grep "^case" $(FLAT_BAD)/slow.log; grep "^worst setup" $(FLAT_BAD)/slow.log | head -n 2; \
+	  grep "^FAIL" $(FLAT_BAD).log; echo "flat_timing failed as expected"; \
+	else \
+	  tail -n 30 $(FLAT_BAD).log; echo "flat_timing failed for another reason"; exit 1; \
+	fi
+
+# Items 4 and 5 of every lane at both corners, in
+# build/ownchecks/clock_table/clock_table.txt. The clk_core skew across
+# partitions is the spread of the mean latencies of the nine partitions (the
+# eight lanes and the top's own registers).
+clock-table:
+	$(FLAT_INPUTS) $(STA_RUN) scripts/clock_table.tcl
+
+# The case sets 60 ps on the top's wire of one ADC bit of lane 3, so the top
+# route's share of that lane's skew must fail at both corners, in that lane
+# alone.
+TABLE_BAD := $(OWN)/clock_table/bad
+
+clock-table-bad:
+	@mkdir -p $(TABLE_BAD)
+	@if $(FLAT_INPUTS) FLAT_CASE=tests/cases/clock_table_bad/adc3_bit5_late.tcl FLAT_WORK=$(TABLE_BAD) \
+	    $(STA_RUN) scripts/clock_table.tcl > $(TABLE_BAD).log 2>&1; then \
+	  tail -n 30 $(TABLE_BAD).log; echo "clock_table passed with 60 ps on an ADC wire of lane 3"; exit 1; \
+	elif grep -q "^FAIL clock_table slow top_route_skew: .* over the limit in: u_lane3$$" $(TABLE_BAD)/clock_table.txt && \
+	    grep -q "^FAIL clock_table fast top_route_skew: .* over the limit in: u_lane3$$" $(TABLE_BAD)/clock_table.txt; then \
+	  grep "u_lane3\|top_route_skew" $(TABLE_BAD)/clock_table.txt; echo "clock_table failed as expected"; \
+	else \
+	  tail -n 30 $(TABLE_BAD).log; echo "clock_table failed for another reason"; exit 1; \
+	fi
+
 # CONTINUOUS INTEGRATION
 
 .PHONY: ci
@@ -170,3 +275,12 @@ check-vt-bad:
 # while the lane is placed, then each level's constraints are judged early.
 ci:
 	scripts/ci.sh
+
+# SIGN-OFF
+
+# Both levels to GDS, then the sign-off command and the own checks. It takes
+# hours and runs outside CI.
+.PHONY: signoff
+signoff:
+	$(MAKE) final-lane lane-views-final final-top
+	CHECK_STAGE=6_final scripts/signoff.sh

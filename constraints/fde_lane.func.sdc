@@ -46,11 +46,13 @@ set band_outputs [get_ports {scan_out* stat_* ce_*}]
 set north_inputs [get_ports sym_ready]
 set north_outputs [get_ports {sym_valid sym_last sym_data*}]
 
-# The top drives clk_core and fclk from its own clock buffers. The lane's timing
-# views are written without that driving cell, which write_timing_model would count
-# into every arc, so the flow sets lane_view_export while it writes them.
+# The top drives clk_core from a BUFx8 leaf of its clock tree and fclk from the
+# BUFx4 pin buffer that the ADC data share. The lane's timing views are written
+# without these driving cells, which write_timing_model would count into every
+# arc, so the flow sets lane_view_export while it writes them.
 if {![info exists ::lane_view_export] || !$::lane_view_export} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk_core fclk}]
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk_core]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports fclk]
 }
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $adc_inputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $band_inputs $north_inputs]
@@ -171,9 +173,12 @@ set_false_path -hold -from [get_clocks clk_core] -to $capture_reset_syncs ;# asy
 # against clk_core with the other band ports. scan_en is 0 in this mode, so the
 # paths between those ports and the fclk flops' scan pins carry no data, and they are
 # bounded as crossings rather than timed against clk_core.
+# Their budgets count from the mean clk_core arrival at the registers, which
+# -ignore_clock_latency leaves in, so that arrival is added to the bound.
 set fclk_chain_in [get_ports {scan_in[0]}]
 set fclk_chain_out [get_ports {scan_out[0]}]
-set_max_delay $crossing_bound -ignore_clock_latency -from $fclk_chain_in
+set fclk_chain_bound [expr {$crossing_bound + [mean_clock_arrival clk_core]}]
+set_max_delay $fclk_chain_bound -ignore_clock_latency -from $fclk_chain_in
 set_false_path -hold -from $fclk_chain_in ;# asynchronous, no hold relation
-set_max_delay $crossing_bound -ignore_clock_latency -to $fclk_chain_out
+set_max_delay $fclk_chain_bound -ignore_clock_latency -to $fclk_chain_out
 set_false_path -hold -to $fclk_chain_out ;# asynchronous, no hold relation

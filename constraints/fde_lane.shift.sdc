@@ -40,10 +40,11 @@ set outputs [get_ports {scan_out* stat_* ce_* sym_valid sym_last sym_data*}]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
 
-# The top drives clk_core from its clock tree. The lane's timing views are written
-# without that driving cell, which write_timing_model would count into every arc.
+# The top drives clk_core from a BUFx8 leaf of its clock tree. The lane's timing
+# views are written without that driving cell, which write_timing_model would
+# count into every arc.
 if {![info exists ::lane_view_export] || !$::lane_view_export} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk_core]
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk_core]
 }
 set_load 4 $outputs
 

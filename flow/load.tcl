@@ -26,8 +26,8 @@ proc open_checkpoint {file} {
 
 # A constraint whose object query matches nothing stops the stage. The
 # timer would only warn and drop it.
-proc read_constraints {files} {
-  set ::clock_tree_built 0
+proc read_constraints {files {tree_built 0}} {
+  set ::clock_tree_built $tree_built
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename ::$query ::loose_$query

@@ -1,39 +1,54 @@
-.PHONY: lane-views synth-top floorplan-top ports-top pdn-top scan-top place-top \
+.PHONY: lane-views lane-views-final synth-top floorplan-top ports-top pdn-top scan-top place-top \
         check-floorplan-top check-floorplan-top-bad clean-top
 
 # LANE VIEWS
 
-# The top reads the lane as an abstract and a timing model for each corner,
-# written from the placed lane. They are estimates until the lane is routed.
+# The top reads the lane as an abstract and a timing model for each corner.
+# Synthesis and placement read the views of the placed lane, which are
+# estimates. The clock tree and every later stage read those of the routed
+# lane, from its final database and extracted parasitics. Each view is
+# written in a session of its own.
 VIEWS := build/lane_views
-VIEW_ENV = SETTINGS=$(SETTINGS_fde_lane) OUT=$(LANE) VIEWS=$(VIEWS) SDC="$(SDC_fde_lane)"
+PLACED_DIR := $(VIEWS)/placed
+FINAL_DIR := $(VIEWS)/final
+VIEW_ENV = SETTINGS=$(SETTINGS_fde_lane) OUT=$(LANE) SDC="$(SDC_fde_lane)"
 
+# view session, source and folder
 define run_view
-@mkdir -p $(VIEWS)
+@mkdir -p $(3)
 @start=$$(date +%s); \
-$(VIEW_ENV) VIEW=$(1) $(OPENROAD_RUN) flow/top/lane_views.tcl > $(VIEWS)/$(1).log 2>&1 || { tail -n 25 $(VIEWS)/$(1).log; echo "lane view $(1) failed"; exit 1; }; \
-test -s $@ || { echo "lane view $(1) wrote no $@"; exit 1; }; \
-echo "lane view $(1) $$(( $$(date +%s) - start )) s"
+$(VIEW_ENV) VIEW=$(1) VIEW_SOURCE=$(2) VIEWS=$(3) $(OPENROAD_RUN) flow/top/lane_views.tcl > $(3)/$(1).log 2>&1 || \
+  { tail -n 25 $(3)/$(1).log; echo "lane view $(2) $(1) failed"; exit 1; }; \
+test -s $@ || { echo "lane view $(2) $(1) wrote no $@"; exit 1; }; \
+echo "lane view $(2) $(1) $$(( $$(date +%s) - start )) s"
 endef
 
-LANE_VIEW_INPUTS = $(LANE)/5_place.odb flow/top/lane_views.tcl flow/load.tcl flow/platform.tcl $(SETTINGS_fde_lane)
+VIEW_SCRIPTS = flow/top/lane_views.tcl flow/load.tcl flow/platform.tcl $(SETTINGS_fde_lane)
+VIEW_INPUTS_placed = $(LANE)/5_place.odb $(VIEW_SCRIPTS)
+VIEW_INPUTS_final = $(LANE)/6_final.odb $(LANE)/6_final.spef $(VIEW_SCRIPTS)
 
-$(VIEWS)/fde_lane_placed.lef: $(LANE_VIEW_INPUTS)
-	$(call run_view,abstract)
+define view_rules
+$(VIEWS)/$(1)/fde_lane.lef: $$(VIEW_INPUTS_$(1))
+	$$(call run_view,abstract,$(1),$(VIEWS)/$(1))
 
-$(VIEWS)/fde_lane_placed_ss.lib: $(LANE_VIEW_INPUTS) $(SDC_fde_lane)
-	$(call run_view,slow)
+$(VIEWS)/$(1)/fde_lane_ss.lib: $$(VIEW_INPUTS_$(1)) $$(SDC_fde_lane)
+	$$(call run_view,slow,$(1),$(VIEWS)/$(1))
 
-$(VIEWS)/fde_lane_placed_tt.lib: $(LANE_VIEW_INPUTS) $(SDC_fde_lane)
-	$(call run_view,typical)
+$(VIEWS)/$(1)/fde_lane_tt.lib: $$(VIEW_INPUTS_$(1)) $$(SDC_fde_lane)
+	$$(call run_view,typical,$(1),$(VIEWS)/$(1))
 
-$(VIEWS)/fde_lane_placed_ff.lib: $(LANE_VIEW_INPUTS) $(SDC_fde_lane)
-	$(call run_view,fast)
+$(VIEWS)/$(1)/fde_lane_ff.lib: $$(VIEW_INPUTS_$(1)) $$(SDC_fde_lane)
+	$$(call run_view,fast,$(1),$(VIEWS)/$(1))
+endef
 
-LANE_VIEWS := $(VIEWS)/fde_lane_placed.lef $(VIEWS)/fde_lane_placed_ss.lib $(VIEWS)/fde_lane_placed_tt.lib \
-              $(VIEWS)/fde_lane_placed_ff.lib
+$(eval $(call view_rules,placed))
+$(eval $(call view_rules,final))
 
-lane-views: $(LANE_VIEWS)
+PLACED_VIEWS := $(foreach file,fde_lane.lef fde_lane_ss.lib fde_lane_tt.lib fde_lane_ff.lib,$(PLACED_DIR)/$(file))
+FINAL_VIEWS := $(foreach file,fde_lane.lef fde_lane_ss.lib fde_lane_tt.lib fde_lane_ff.lib,$(FINAL_DIR)/$(file))
+
+lane-views: $(PLACED_VIEWS)
+lane-views-final: $(FINAL_VIEWS)
 
 # TOP LEVEL
 
@@ -57,10 +72,10 @@ clean-top:
 
 # Static pattern rules, so that each stage keeps the stem for run_stage and
 # takes the place of the lane's pattern rule where the top needs its own script.
-$(TOP)/1_synth.v: build/%/1_synth.v: $(RTL_fde_top) $(VIEWS)/fde_lane_placed_ss.lib flow/top/synth_top.tcl flow/synth.tcl $(TOP_COMMON)
+$(TOP)/1_synth.v: build/%/1_synth.v: $(RTL_fde_top) $(PLACED_DIR)/fde_lane_ss.lib flow/top/synth_top.tcl flow/synth.tcl $(TOP_COMMON)
 	$(call run_stage,1_synth,$(YOSYS) -c flow/top/synth_top.tcl)
 
-$(TOP)/2_floorplan.odb: build/%/2_floorplan.odb: build/%/1_synth.v $(LANE_VIEWS) flow/top/floorplan_top.tcl flow/top/pins_top.tcl flow/top/load_top.tcl $(TOP_COMMON)
+$(TOP)/2_floorplan.odb: build/%/2_floorplan.odb: build/%/1_synth.v $(PLACED_VIEWS) flow/top/floorplan_top.tcl flow/top/pins_top.tcl flow/top/load_top.tcl $(TOP_COMMON)
 	$(call run_stage,2_floorplan,$(OPENROAD_RUN) flow/top/floorplan_top.tcl)
 
 $(TOP)/2_ports.odb: build/%/2_ports.odb: build/%/2_floorplan.odb flow/top/port_buffers.tcl flow/top/buffer_port.tcl flow/top/load_top.tcl $(TOP_COMMON)
@@ -74,7 +89,7 @@ $(TOP)/4_scan.odb: build/%/4_scan.odb: build/%/3_pdn.odb flow/scan.tcl $(TOP_COM
 	$(call run_stage,4_scan,$(OPENROAD_RUN) flow/scan.tcl)
 
 # Placement reads the lanes' mean clock arrival from the slow view's report.
-$(TOP)/5_place.odb: build/%/5_place.odb: build/%/4_scan.odb $(SDC_fde_top) $(VIEWS)/fde_lane_placed_ss.lib flow/top/place_top.tcl \
+$(TOP)/5_place.odb: build/%/5_place.odb: build/%/4_scan.odb $(SDC_fde_top) $(PLACED_DIR)/fde_lane_ss.lib flow/top/place_top.tcl \
                     flow/stitch.tcl flow/top/scan_order.tcl flow/top/buffer_port.tcl flow/top/load_top.tcl $(TOP_COMMON)
 	$(call run_stage,5_place,$(OPENROAD_RUN) flow/top/place_top.tcl)
 
@@ -103,3 +118,24 @@ check-floorplan-top-bad: $(TOP_BAD)/2_ports.odb flow/top/check_floorplan_top.tcl
 	else \
 	  cat $(TOP_BAD)/check.log; echo "check_floorplan_top failed for another reason"; exit 1; \
 	fi
+
+# CLOCK TREE, ROUTING AND GDS
+
+# The top's tree is its own script. Routing, fill and the GDS follow the
+# generic rules, which read the lane's views through the settings, from the
+# routed lane from here on.
+.PHONY: cts-top grt-top route-top final-top
+
+$(TOP)/6_1_cts.odb $(TOP)/6_2_grt.odb $(TOP)/6_3_route.odb $(TOP)/6_final.odb: export LANE_VIEW_SET = final
+
+$(TOP)/6_1_cts.odb: build/%/6_1_cts.odb: build/%/5_place.odb $(SDC_fde_top) $(FINAL_VIEWS) flow/top/cts_top.tcl \
+                    flow/top/load_top.tcl $(TOP_COMMON)
+	$(call run_stage,6_1_cts,$(OPENROAD_RUN) flow/top/cts_top.tcl)
+
+GDS_ENV_fde_top = LEFS="$(KIT_LEFS) $(SRAM_LEFS) $(FINAL_DIR)/fde_lane.lef" GDS_FILES="$(KIT_GDS) $(LANE)/6_final.gds"
+$(TOP)/6_final.gds: $(LANE)/6_final.gds $(FINAL_DIR)/fde_lane.lef
+
+cts-top: $(TOP)/6_1_cts.odb
+grt-top: $(TOP)/6_2_grt.odb
+route-top: $(TOP)/6_3_route.odb
+final-top: $(TOP)/6_final.odb $(TOP)/6_final.gds

@@ -20,12 +20,12 @@ set dont_use {
 
 # FLOORPLAN
 
-# 1,450 sites by 875 rows. Eight lanes with 12 um channels and 5 um side
-# margins make the die 720.4 um wide, and the lane with the 48 um band and
-# 2 um above and below it makes it 288.25 um high, which is 5:2. The core is
-# 73.98 x 231.93 um (17,158 um2), so the 8,886 um2 of cells and macros from
-# the W = 9 synthesis start at 52%.
-set die {0 0 78.30 236.25}
+# 1,478 sites by 875 rows. The core is 75.49 x 231.93 um (17,509 um2), so
+# the 9,104 um2 of cells and macros of the frozen RTL start at 52%. Eight
+# lanes with 12 um channels and 5 um side margins make the die 732.3 um wide,
+# and the lane with the 48 um band and 2 um above and below it makes it
+# 288.25 um high, about 5:2.
+set die {0 0 79.812 236.25}
 set core_margin 2.16                   ;# 8 rows, and a whole number of M4 tracks
 set min_route_layer M2
 set max_route_layer M5
@@ -129,3 +129,24 @@ set scan_enable_branch 6               ;# buffers on each buffer above the leave
 
 set place_density 0.62
 set buffer_cell BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+
+# SLVT buffers on M4 and M5 keep the insertion near the lane's 290 ps. Each
+# macro gets a leaf of its own (its two clock pins), because four SRAM clock
+# pins on one leaf gave 315 ps of slew.
+set clock_route_layers M4-M5
+set clock_estimate_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_cluster_size 30
+set clock_cluster_diameter 50
+set clock_macro_cluster_size 2
+set clock_macro_cluster_diameter 30
+set hold_margin 10                     ;# ps, for flat timing and the SRAMs' typical-only views
+
+# ROUTING
+
+set route_adjustment {M2 0.4 M3 0.3 M4 0.2 M5 0.2}
+set drt_end_iteration 64
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

@@ -7,15 +7,20 @@ set abc_delay_ps 800
 set slvt_max_pct 35
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
-# The lane is a hardened block. Until it is routed, the top reads the views
-# written from the placed lane, which are estimates.
+# The lane is a hardened block. Synthesis and placement read the views
+# written from the placed lane, which are estimates. The clock tree and every
+# later stage read those of the routed lane (LANE_VIEW_SET final).
 set lane_master fde_lane
 set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7}
-set lane_lef build/lane_views/fde_lane_placed.lef
+set lane_view_set placed
+if {[info exists ::env(LANE_VIEW_SET)]} {
+  set lane_view_set $::env(LANE_VIEW_SET)
+}
+set lane_lef build/lane_views/$lane_view_set/fde_lane.lef
 set lane_libs [dict create \
-  slow build/lane_views/fde_lane_placed_ss.lib \
-  typical build/lane_views/fde_lane_placed_tt.lib \
-  fast build/lane_views/fde_lane_placed_ff.lib]
+  slow build/lane_views/$lane_view_set/fde_lane_ss.lib \
+  typical build/lane_views/$lane_view_set/fde_lane_tt.lib \
+  fast build/lane_views/$lane_view_set/fde_lane_ff.lib]
 
 # FLOORPLAN
 
@@ -135,10 +140,13 @@ set scan_domains {
 set scan_order_script top/scan_order.tcl   ;# chains leave from the west edge and return
 set scan_port_reach 100.0              ;# most a chain's first or last flop may sit from its port, in um
 
-# Both stages of the reset synchronizer stay off the chains.
+# Both stages of the reset synchronizer stay off the chains. So do the lanes'
+# pipeline registers, which are already stages of the lanes' own chains.
 set scan_exclude {
   u_reset_control.u_reset_sync.*
+  u_scan_pipe*
 }
+set scan_pipe_fraction 0.3             ;# pipeline registers sit this far along from the west pin to the lane pin
 set lockup_latch_rising DLLx1_ASAP7_75t_R
 set lockup_latch_falling DHLx1_ASAP7_75t_R
 set scan_band_height 10.0
@@ -151,3 +159,34 @@ set scan_enable_branch 6
 
 set place_density 0.55
 set buffer_cell BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+
+# The trunk to the lanes is placed by the top's own script: a binary tree from
+# the scan mux over the lane row, one level on each of clock_trunk_y (um, in
+# the band), a repeater every clock_segment_max um and a leaf buffer under
+# each lane's clk_core pin. The top's registers and CE stores get a tree from
+# the tree builder, and delay buffers then bring the later of the two branches
+# within clock_balance_target of the lanes' mean arrival.
+set clock_root_instance u_clock_mux.u_mux
+set clock_root_output Y
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
+set clock_trunk_y {38.0 40.0 42.0 45.0}
+set clock_segment_max 200.0            ;# um between trunk repeaters
+set clock_route_layers M5-M7
+set clock_estimate_layer M6
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_delay_buffer BUFx4f_ASAP7_75t_R
+set clock_delay_step 22.0              ;# ps, first guess for one delay buffer
+set clock_balance_target 20.0          ;# ps, against 50 for R10, to leave room for routing
+set hold_margin 10                     ;# ps, for flat timing and the SRAMs' typical-only views
+
+# ROUTING
+
+set route_adjustment {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set drt_end_iteration 64
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

@@ -4,9 +4,11 @@ source $::env(FLOW_DIR)/load.tcl
 # several corners loaded, every model would get the slow clock-to-output.
 set view $::env(VIEW)
 set views $::env(VIEWS)
+set source $::env(VIEW_SOURCE)
 file mkdir $views
+set name fde_lane
 
-read_db $out/5_place.odb
+read_db $out/[dict get {placed 5_place final 6_final} $source].odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
@@ -26,9 +28,9 @@ if {$view eq "abstract"} {
     }
   }
 
-  # The lane is placed, not routed, so its signal layers are still empty. The
-  # top must keep off them all the same: every layer up to the lane's top
-  # routing layer is blocked over the whole outline.
+  # A placed lane's signal layers are still empty. The top must keep off them
+  # all the same: every layer up to the lane's top routing layer is blocked
+  # over the whole outline.
   set top_level [[[ord::get_db_tech] findLayer $max_route_layer] getRoutingLevel]
   foreach layer [[ord::get_db_tech] getLayers] {
     set level [$layer getRoutingLevel]
@@ -36,7 +38,7 @@ if {$view eq "abstract"} {
       odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
     }
   }
-  write_abstract_lef -bloat_occupied_layers $views/${design}_placed.lef
+  write_abstract_lef -bloat_occupied_layers $views/$name.lef
   exit
 }
 
@@ -48,7 +50,6 @@ set ::lane_view_export 1
 foreach lib [concat [cell_libs $vt_list $view] [macro_libs $macro_masters]] {
   read_liberty $lib
 }
-read_constraints $::env(SDC)
 source $platform_dir/setRC.tcl
 
 # The placed lane has no clock tree yet, and a model of its bare clock nets
@@ -57,27 +58,33 @@ source $platform_dir/setRC.tcl
 # clock-to-output of a buffered tree. The lane database is not changed.
 # Threshold voltages that the lane keeps for timing repair stay out of the
 # tree, as in the lane's own flow.
-set_dont_use $dont_use
-if {[info exists repair_vt_list]} {
-  foreach vt $repair_vt_list {
-    set_dont_use [get_lib_cells *[cell_suffix $vt]]
+if {$source eq "placed"} {
+  read_constraints $::env(SDC)
+  set_dont_use $dont_use
+  if {[info exists repair_vt_list]} {
+    foreach vt $repair_vt_list {
+      set_dont_use [get_lib_cells *[cell_suffix $vt]]
+    }
   }
+  set_wire_rc -clock -layer M5
+  clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+    -root_buf BUFx12f_ASAP7_75t_R -sink_clustering_enable
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+} else {
+  read_constraints $::env(SDC) 1
+  read_spef $out/6_final.spef
 }
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -root_buf BUFx12f_ASAP7_75t_R -sink_clustering_enable
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # The top reads the mean arrival at the lane's registers from this report
 # and clocks its own registers that late before its tree is built.
 set tag [string tolower [dict get $corner_tag $view]]
-set report [open $views/${design}_placed_$tag.rpt w]
+set report [open $views/${name}_$tag.rpt w]
 foreach clock [all_clocks] {
   puts $report [format "mean arrival %s %.2f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
 }
 close $report
-tee -file $views/${design}_placed_$tag.rpt -append -quiet {report_clock_latency}
-tee -file $views/${design}_placed_$tag.rpt -append -quiet {report_worst_slack -max}
-tee -file $views/${design}_placed_$tag.rpt -append -quiet {report_worst_slack -min}
-write_timing_model -library_name ${design}_placed_$tag -cell_name $design $views/${design}_placed_$tag.lib
+tee -file $views/${name}_$tag.rpt -append -quiet {report_clock_latency}
+tee -file $views/${name}_$tag.rpt -append -quiet {report_worst_slack -max}
+tee -file $views/${name}_$tag.rpt -append -quiet {report_worst_slack -min}
+write_timing_model -library_name ${name}_$tag -cell_name $design $views/${name}_$tag.lib

@@ -1,0 +1,54 @@
+source $::env(FLOW_DIR)/load.tcl
+
+# A level with hardened blocks reads their views too.
+if {[info exists lane_libs]} {
+  source $::env(FLOW_DIR)/top/load_top.tcl
+  open_top_checkpoint $out/6_1_cts.odb
+} else {
+  open_checkpoint $out/6_1_cts.odb
+}
+read_constraints $::env(SDC) 1
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_estimate_layer
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_route_layers
+set_dont_use $dont_use
+
+# GLOBAL ROUTE
+
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $out/6_2_grt_congestion.rpt
+
+# REPAIR
+
+# The repairs run on the routed wires' parasitics and then route their own
+# changes into the existing guides.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/6_2_grt_congestion_repair.rpt
+check_placement -verbose
+global_connect
+check_supply_pins
+
+write_guides $out/6_2_grt.guide
+write_db $out/6_2_grt.odb
+
+# REPORTS
+
+estimate_parasitics -global_routing
+set report $out/6_2_grt.rpt
+tee -file $report -quiet {report_design_area}
+tee -file $report -append -quiet {report_wns}
+tee -file $report -append -quiet {report_tns}
+tee -file $report -append -quiet {report_worst_slack -max}
+tee -file $report -append -quiet {report_worst_slack -min}
+tee -file $report -append -quiet {report_clock_skew}
+tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout}
+tee -file $out/6_2_grt_paths.rpt -quiet {report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1}
+tee -file $out/6_2_grt_paths.rpt -append -quiet {report_checks -path_delay min -group_path_count 10 -digits 1}
