@@ -174,10 +174,15 @@ set_false_path -hold -from [get_clocks clk_core] -to $capture_reset_syncs ;# asy
 # paths between those ports and the fclk flops' scan pins carry no data, and they are
 # bounded as crossings rather than timed against clk_core.
 # Their budgets count from the mean clk_core arrival at the registers, which
-# -ignore_clock_latency leaves in, so that arrival is added to the bound.
+# -ignore_clock_latency leaves in, so that arrival is added to the bound. A
+# session with both corners loaded (the flow from global routing on) takes
+# the slow corner's arrival.
 set fclk_chain_in [get_ports {scan_in[0]}]
 set fclk_chain_out [get_ports {scan_out[0]}]
-set fclk_chain_bound [expr {$crossing_bound + [mean_clock_arrival clk_core]}]
+if {[catch {mean_clock_arrival clk_core} core_arrival]} {
+    set core_arrival [mean_clock_arrival clk_core slow]
+}
+set fclk_chain_bound [expr {$crossing_bound + $core_arrival}]
 set_max_delay $fclk_chain_bound -ignore_clock_latency -from $fclk_chain_in
 set_false_path -hold -from $fclk_chain_in ;# asynchronous, no hold relation
 set_max_delay $fclk_chain_bound -ignore_clock_latency -to $fclk_chain_out

@@ -39,6 +39,7 @@ set inputs [get_ports {fclk adc_data* rst_n test_mode scan_en scan_in* ctl_* wt_
 set outputs [get_ports {scan_out* stat_* ce_* sym_valid sym_last sym_data*}]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports fclk] ;# the top's ADC pin buffer
 
 # The top drives clk_core from a BUFx8 leaf of its clock tree. The lane's timing
 # views are written without that driving cell, which write_timing_model would
@@ -61,3 +62,14 @@ set_input_delay {*}$shift_mean -min -40 $inputs
 set_input_delay {*}$shift_mean -max 4000 $inputs
 set_output_delay {*}$shift_mean -min -40 $outputs
 set_output_delay {*}$shift_mean -max 4000 $outputs
+
+# SHIFT-ONLY EXCEPTIONS
+
+# scan_en is held at 1, so every scan flop takes its scan input, and the
+# capture flops sample the ADC bus in no shift cycle.
+set_false_path -from [get_ports adc_data*]
+
+# The reset synchronizers stay off the chains. The chain flops that drive
+# their resets toggle with the scan data, and nothing on a chain reads the
+# synchronizers while scan_en is 1, so these resets are not timed here.
+set_false_path -to [get_pins {u_capture.u_chip_reset.stage*_reg/RESETN u_capture.u_lane_reset.stage*_reg/RESETN}]

@@ -7,11 +7,11 @@ protocols are in the interface note, and the budgets behind them in the plan.
 Outline and pins
 ----------------
 
-The block is a rectangle of 720.4 x 288.2 um (5:2). The ADC pins sit on the south
+The block is a rectangle of 732.3 x 288.3 um (211,105 um2, about 5:2), fixed at RTL freeze. The ADC pins sit on the south
 edge under each lane in lane order, lane 4's east of the PLL keep-out. ``clk_core``
 enters on the south edge west of the keep-out. The demapper streams leave on the
 north edge over their lanes, and the controller, reset and test pins are on the
-west edge. The keep-out is 40 x 30 um on the south edge, x 360.2 to 400.2 um, and
+west edge. The keep-out is 40 x 30 um on the south edge, x 366.2 to 406.2 um, and
 holds no cell and no wire of the block on any layer. Signals route up to M7.
 
 Every port has a buffer next to its pin. Each ADC pin, fclk included, has one

@@ -456,7 +456,9 @@ Floorplan
 Est. per lane: 30,000 cells at about 0.12 um2 with scan, 3,600 um2, plus 2,639 um2 of
 SRAM. At 52% that is a lane of about 12,000 um2, drawn as 64 x 188 um. The top holds
 16,000 cells (1,900 um2) and eight 256x64 macros (5,618 um2) in a south band of
-48 um. The first synthesis replaces these estimates (runs/).
+48 um. The first synthesis replaces these estimates (runs/). At RTL freeze the lane
+is 79.812 x 236.25 um, where the 9,104 um2 of cells and macros start at 52%, and the
+die is 732.3 x 288.3 um (211,105 um2, 2.54:1) with 12 um channels.
 
 .. list-table::
    :header-rows: 1

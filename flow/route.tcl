@@ -1,12 +1,10 @@
 source $::env(FLOW_DIR)/load.tcl
 
+source $::env(FLOW_DIR)/corners.tcl
+
 # A level with hardened blocks reads their views too.
-if {[info exists lane_libs]} {
-  source $::env(FLOW_DIR)/top/load_top.tcl
-  open_top_checkpoint $out/6_1_cts.odb
-} else {
-  open_checkpoint $out/6_1_cts.odb
-}
+read_db $out/6_1_cts.odb
+read_corner_views
 read_constraints $::env(SDC) 1
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_estimate_layer

@@ -91,6 +91,51 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; the RTL ties scan_out low"
 
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.count_gray[*]_reg", "u_capture.pair_count[22]_reg", "u_capture.count_running_reg",
+        "u_capture.restart_ack_reg", "u_capture.start_toggle_seen_reg", "u_control.restart_req_reg",
+        "u_control.start_toggle_reg", "u_fifo.read_gray[*]_reg", "u_fifo.write_gray[*]_reg"]
+reason = "Two-flop synchronizers: the Gray sample count (its top bit is merged with the binary count's by synthesis), the count-running flag, the restart request and acknowledge, the start toggle and its echo, and the FIFO's Gray pointers."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_control.capture_chip_rst_n_reg", "u_control.core_rst_n_reg"]
+modes = ["func"]
+reason = "The chip and lane resets of the fclk side, asserted asynchronously and released through the capture domain's two reset synchronizers."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.start_count[*]_reg"]
+to = ["u_capture.start_value[*]_reg"]
+reason = "START_COUNT is held in clk_core registers, and the fclk side loads it only on the start toggle after its synchronizer, which the clk_core side sends after the value is written."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.memory[*][*]_reg"]
+to = ["u_fifo.read_mark_reg", "u_fifo.read_sample[*]_reg"]
+reason = "FIFO words, read only at addresses below the write pointer after its synchronizer into clk_core."
+
+[[crossing]]
+scheme = "other"
+from = ["u_fifo.memory[*][*]_reg"]
+to = ["scan_out"]
+reason = "The last flop of the fclk chain drives scan_out[0], which carries data only in shift mode, where every flop runs on scan_clk. In functional mode scan_en is 0 and the SDC bounds the path as a crossing."
+
+# STRUCTURE
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches that the scan stitch puts where a chain passes to another clock branch. They are transparent while the launching clock is low, so the next flop on the chain takes the bit a half period late."
+
+[[allow]]
+what = "constant_output"
+names = ["stat_sample_count[0]"]
+reason = "The fclk counter counts DDR sample pairs, so the sample count is always even and its lowest bit is tied low."
+
 # COVERAGE
 
 [[coverage.exclude]]

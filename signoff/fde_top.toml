@@ -55,6 +55,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; the RTL ties scan_out low"
 
+# STRUCTURE
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches that the scan stitch puts where a chain passes to another clock branch. They are transparent while the launching clock is low, so the next flop on the chain takes the bit a half period late."
+
 # COVERAGE
 
 [[coverage.exclude]]

@@ -33,19 +33,22 @@ set max_route_layer M5
 # Each macro is found by master and instance pattern and stands flush with a
 # long core edge, pins towards the logic. y is its lower edge above the core's,
 # moved onto the M4 track grid (up from the south, down from the north) so
-# that its pins lie on tracks.
-# West column from the south: FFT stages 1 to 3 abutted (33.6 + 28 + 16.8 um).
+# that its pins lie on tracks. Stacked macros stand 0.192 um apart, because
+# the lowest signal pins of fakeram_256x64 and fakeregfile_128x64 lie 0.048 um
+# above their lower edge, and M4 needs 0.072 um from the obstruction of an
+# abutted macro (a spacing violation at the weight banks' joint).
+# West column from the south: FFT stages 1 to 3 (33.6, 28 and 16.8 um).
 # West column from the north: IFFT stages 9 to 7, the same heights.
-# East edge: the two weight banks (2 x 42 um) centred on the core's mid-height.
+# East edge: the two weight banks (2 x 42 um) about the core's mid-height.
 set macro_placement {
   {role fft    master fakeregfile_128x64 pattern *u_fft*stage1*  edge west orient MY y 0.0}
-  {role fft    master fakeregfile_64x64  pattern *u_fft*stage2*  edge west orient MY y 33.6}
-  {role fft    master fakeregfile_32x46  pattern *u_fft*stage3*  edge west orient MY y 61.6}
-  {role ifft   master fakeregfile_32x46  pattern *u_ifft*stage7* edge west orient MY y top-78.4}
-  {role ifft   master fakeregfile_64x64  pattern *u_ifft*stage8* edge west orient MY y top-61.6}
+  {role fft    master fakeregfile_64x64  pattern *u_fft*stage2*  edge west orient MY y 33.792}
+  {role fft    master fakeregfile_32x46  pattern *u_fft*stage3*  edge west orient MY y 61.984}
+  {role ifft   master fakeregfile_32x46  pattern *u_ifft*stage7* edge west orient MY y top-78.784}
+  {role ifft   master fakeregfile_64x64  pattern *u_ifft*stage8* edge west orient MY y top-61.792}
   {role ifft   master fakeregfile_128x64 pattern *u_ifft*stage9* edge west orient MY y top-33.6}
-  {role weight master fakeram_256x64     pattern *u_weight*bank0* edge east orient R0 y mid-42.0}
-  {role weight master fakeram_256x64     pattern *u_weight*bank1* edge east orient R0 y mid}
+  {role weight master fakeram_256x64     pattern *u_weight*bank0* edge east orient R0 y mid-42.096}
+  {role weight master fakeram_256x64     pattern *u_weight*bank1* edge east orient R0 y mid+0.096}
 }
 
 # Pins: every port on the south edge, except the symbol stream on the north.

@@ -173,7 +173,7 @@ set clock_root_output Y
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_leaf_buffer BUFx8_ASAP7_75t_L
 set clock_trunk_y {38.0 40.0 42.0 45.0}
-set clock_segment_max 200.0            ;# um between trunk repeaters
+set clock_segment_max 170.0            ;# um between trunk repeaters, below repair_design's 178 um wire limit
 set clock_route_layers M5-M7
 set clock_estimate_layer M6
 set clock_root_buffer BUFx12f_ASAP7_75t_L

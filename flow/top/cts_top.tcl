@@ -158,6 +158,13 @@ set trunk_pin [[$block findInst lane_trunk_buffer_0] findITerm A]
 detailed_placement
 global_connect
 
+# repair_design also buffers long clock wires and fixes clock slew, so it
+# runs before the branches are balanced.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+
 read_constraints $::env(SDC) 1
 estimate_parasitics -placement
 tee -file $out/6_1_cts_trunk.rpt -quiet "report_checks -to [lindex $lane_instances 0]/$clock_pin -format full_clock_expanded -unconstrained -fields {cap slew fanout} -digits 1"
@@ -188,7 +195,6 @@ if {abs($offset) > $clock_balance_target} {
 
 # REPAIR
 
-repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
