@@ -67,7 +67,11 @@ build/%/5_place.odb: build/%/4_scan.odb $$(SDC_$$*) flow/place.tcl flow/pins.tcl
 
 # The picture needs the GUI, drawn offscreen.
 build/%/5_place.png: build/%/5_place.odb flow/image.tcl
-	$(call run_stage,5_place_image,QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/image.tcl)
+	$(call run_stage,5_place_image,IMAGE_STAGE=5_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/image.tcl)
+	@test -s $@ || { echo "no picture written"; exit 1; }
+
+build/%/6_final.png: build/%/6_final.odb flow/image.tcl
+	$(call run_stage,6_final_image,IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/image.tcl)
 	@test -s $@ || { echo "no picture written"; exit 1; }
 
 build/%/6_1_cts.odb: build/%/5_place.odb $$(SDC_$$*) flow/cts.tcl flow/load.tcl $(COMMON)
@@ -102,7 +106,7 @@ build/%/6_final.gds: build/%/6_final.odb flow/gds.py
 cts-lane: $(LANE)/6_1_cts.odb
 grt-lane: $(LANE)/6_2_grt.odb
 route-lane: $(LANE)/6_3_route.odb
-final-lane: $(LANE)/6_final.odb $(LANE)/6_final.gds
+final-lane: $(LANE)/6_final.odb $(LANE)/6_final.gds $(LANE)/6_final.png
 
 # FLOORPLAN AND SCAN TARGETS
 

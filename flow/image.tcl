@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 
-read_db $out/5_place.odb
+set stage $::env(IMAGE_STAGE)
+read_db $out/$stage.odb
 
 # The offscreen window draws nothing until its events have run once.
 gui::pause 500
@@ -13,5 +14,5 @@ gui::set_display_controls "Misc/Detailed view" visible true
 # The die alone, about 1000 pixels high
 set die [[ord::get_db_block] getDieArea]
 set area [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
-save_image -area $area -resolution [expr {[microns [$die dy]] / 1000.0}] [file normalize $out/5_place.png]
+save_image -area $area -resolution [expr {[microns [$die dy]] / 1000.0}] [file normalize $out/$stage.png]
 exit

@@ -138,4 +138,4 @@ $(TOP)/6_final.gds: $(LANE)/6_final.gds $(FINAL_DIR)/fde_lane.lef
 cts-top: $(TOP)/6_1_cts.odb
 grt-top: $(TOP)/6_2_grt.odb
 route-top: $(TOP)/6_3_route.odb
-final-top: $(TOP)/6_final.odb $(TOP)/6_final.gds
+final-top: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.png

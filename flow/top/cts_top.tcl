@@ -16,6 +16,8 @@ proc add_buffer {name master x y} {
   return $inst
 }
 
+# A net never takes the name of an instance, since a SPEF reader would take
+# its nodes for that instance's pins.
 proc add_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -127,7 +129,7 @@ proc delay_ahead {iterm count} {
   $iterm disconnect
   for {set index 0} {$index < $count} {incr index} {
     set inst [add_buffer clock_delay_$delay_count $clock_delay_buffer [microns $x] [microns $y]]
-    set output [add_net clock_delay_$delay_count]
+    set output [add_net clock_delay_net_$delay_count]
     incr delay_count
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $output
@@ -146,7 +148,7 @@ foreach iterm [$root_net getITerms] {
 }
 lassign [$root_inst getLocation] x y
 set register_head [add_buffer clock_register_head $clock_trunk_buffer [microns $x] [microns $y]]
-set register_net [add_net clock_register_head]
+set register_net [add_net clock_register_head_net]
 [$register_head findITerm A] connect $root_net
 [$register_head findITerm Y] connect $register_net
 foreach iterm $register_loads {
