@@ -37,7 +37,13 @@ clean-lane:
 
 # STAGES
 
-STAGE_ENV = SETTINGS=$(SETTINGS_$*) OUT=build/$* RTL="$(RTL_$*)" SDC="$(SDC_$*)"
+# Placement and routing repeat exactly only at the same thread count, so each
+# level has its own, and detailed routing one of its own.
+THREADS_fde_lane ?= 8
+THREADS_fde_top ?= 4
+ROUTE_THREADS_fde_lane ?= 8
+ROUTE_THREADS_fde_top ?= 8
+STAGE_ENV = SETTINGS=$(SETTINGS_$*) OUT=build/$* RTL="$(RTL_$*)" SDC="$(SDC_$*)" THREADS=$(THREADS_$*)
 
 # Run one stage into its log, and show the end of the log when it fails.
 define run_stage
@@ -81,7 +87,7 @@ build/%/6_2_grt.odb: build/%/6_1_cts.odb $$(SDC_$$*) flow/route.tcl flow/corners
 	$(call run_stage,6_2_grt,$(OPENROAD_RUN) flow/route.tcl)
 
 build/%/6_3_route.odb: build/%/6_2_grt.odb flow/droute.tcl flow/load.tcl $(COMMON)
-	$(call run_stage,6_3_route,$(OPENROAD_RUN) flow/droute.tcl)
+	$(call run_stage,6_3_route,THREADS=$(ROUTE_THREADS_$*) $(OPENROAD_RUN) flow/droute.tcl)
 
 build/%/6_final.odb: build/%/6_3_route.odb $$(SDC_$$*) flow/final.tcl flow/load.tcl $(COMMON)
 	$(call run_stage,6_final,$(OPENROAD_RUN) flow/final.tcl)

@@ -76,3 +76,36 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - not run
      - band 12.9%
      - Top placement with the pipelined engine
+   * - 6
+     - ec84b68
+     - lane
+     - placement, 79.812 x 236.25 um
+     - 0 (worst +12.0)
+     - 0
+     - -19
+     - 0
+     - not run
+     - 9,919 (52% at the start, 57% placed)
+     - Lane placement on the frozen outline
+   * - 7
+     - ec84b68
+     - top
+     - placement, 732.3 x 288.3 um
+     - 0 (worst +26.7, every class)
+     - 0
+     - +13.8
+     - 0
+     - not run
+     - band 12.6%
+     - Top placement with the scan pipeline
+   * - 8
+     - ec84b68, fill from 85f52e3
+     - lane
+     - routed, final, sign-off
+     - 0 (worst +1.5)
+     - 0
+     - -19.4 (SS); sign-off -52 (FF)
+     - 0
+     - 1 (M4 spacing at the weight banks)
+     - 10,038 (57%)
+     - Lane first full pass

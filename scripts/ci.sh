@@ -6,9 +6,9 @@ status=0
 
 make check-cases || status=1
 
-signoff run signoff/fde_top.toml --only lock,design,bench,mutants -D lane_views=placed -j 6 --out build/signoff/ci_top > build/ci/top.log 2>&1 &
+signoff run signoff/fde_top.toml --only lock,design,bench,mutants,coverage -D lane_views=placed -j 6 --out build/signoff/ci_top > build/ci/top.log 2>&1 &
 top_job=$!
-signoff run signoff/fde_lane.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci_lane > build/ci/lane.log 2>&1 &
+signoff run signoff/fde_lane.toml --only lock,design,bench,mutants,coverage -j 3 --out build/signoff/ci_lane > build/ci/lane.log 2>&1 &
 lane_job=$!
 
 make ci-place || status=1
