@@ -65,11 +65,21 @@ set_output_delay {*}$shift_mean -max 4000 $outputs
 
 # SHIFT-ONLY EXCEPTIONS
 
-# scan_en is held at 1, so every scan flop takes its scan input, and the
-# capture flops sample the ADC bus in no shift cycle.
-set_false_path -from [get_ports adc_data*]
+# scan_en is held at 1, so every scan flop takes its scan input and no D pin
+# of a scan flop is sampled in this mode. The kit's scan flops check D
+# whatever SE is, so those checks are taken out here. The scan shift check
+# flushes every chain with every functional input unknown to assert this.
+set scan_data_pins [get_pins -of_objects [get_cells * -filter {ref_name =~ SDF*}] -filter {lib_pin_name == D}]
+set_false_path -to $scan_data_pins
 
 # The reset synchronizers stay off the chains. The chain flops that drive
 # their resets toggle with the scan data, and nothing on a chain reads the
-# synchronizers while scan_en is 1, so these resets are not timed here.
+# synchronizers while scan_en is 1 (asserted by the same flush), so these
+# resets are not timed here.
 set_false_path -to [get_pins {u_capture.u_chip_reset.stage*_reg/RESETN u_capture.u_lane_reset.stage*_reg/RESETN}]
+
+# The first stage of every synchronizer stays off the chains and feeds only
+# the D pin of its second stage, which takes its scan input while scan_en is
+# 1. The crossings check holds each synchronizer to that shape, so a first
+# stage's value is never shifted and its input is not timed here.
+set_false_path -to [get_pins {*_sync.stage1*_reg/D}]

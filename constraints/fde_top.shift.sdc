@@ -67,3 +67,12 @@ set_input_delay -clock scan_clk -min 0 [get_ports rst_n]
 set_input_delay -clock scan_clk -max 3000 [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n] ;# asynchronous, no hold relation
+
+# SHIFT-ONLY EXCEPTIONS
+
+# scan_en is held at 1, so every scan flop takes its scan input and no D pin
+# of a scan flop is sampled in this mode. The kit's scan flops check D
+# whatever SE is, so those checks are taken out here. The scan shift check
+# flushes every chain with every functional input unknown to assert this.
+set scan_data_pins [get_pins -of_objects [get_cells * -filter {ref_name =~ SDF*}] -filter {lib_pin_name == D}]
+set_false_path -to $scan_data_pins

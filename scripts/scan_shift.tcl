@@ -112,10 +112,16 @@ set clock [expr {[lsearch -index 2 $ports scan_clk] >= 0 ? "scan_clk" : "clk_cor
 set stream [open $work/ports.svh w]
 puts $stream "`define SHIFT_CLOCK $clock"
 set connections {}
+
+# Every functional input stays unknown through the flush. A chain that
+# passes then shows that none of them, the ADC bus and rst_n among them,
+# reaches a chain flop while scan_en is 1, which the shift SDC's false paths
+# rest on.
+set driven [list test_mode scan_en scan_in $clock]
 foreach port $ports {
   lassign $port direction range name
   if {$direction eq "input"} {
-    puts $stream "logic $range $name = '0;"
+    puts $stream "logic $range $name = '[expr {$name in $driven ? 0 : "x"}];"
   } else {
     puts $stream "wire $range $name;"
   }

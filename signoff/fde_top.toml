@@ -55,6 +55,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; the RTL ties scan_out low"
 
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_control.u_reset_sync.stage1_reg", "u_reset_control.u_reset_sync.stage2_reg"]
+modes = ["func"]
+reason = "The chip reset pin, asserted asynchronously and released through the top's two-flop reset synchronizer."
+
+[[crossing]]
+scheme = "other"
+from = ["u_lane*.scan_out"]
+to = ["u_scan_pipe*.port_out[*]_reg"]
+reason = "Chain 0 of each lane holds its fclk flops and leaves through a clk_core pipeline register. It carries data only in shift mode, where every flop runs on scan_clk, and the SDC bounds it as a crossing in functional mode."
+
+[[crossing]]
+scheme = "other"
+from = ["u_scan_pipe*.lane_in[*]_reg"]
+to = ["u_lane*.scan_in"]
+reason = "The pipeline register ahead of each lane's chain 0 feeds fclk flops. The path carries data only in shift mode, where every flop runs on scan_clk, and the SDC bounds it as a crossing in functional mode."
+
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.stat_sample_count"]
+to = ["u_registers*.access_data_out[*]_reg"]
+reason = "Only bit 0 of the lane's sample count crosses untimed, and the lane ties it low, because its counter counts sample pairs."
+
 # STRUCTURE
 
 [[allow]]
