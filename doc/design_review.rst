@@ -65,22 +65,22 @@ testbench runs (``+test=NAME``) or the project's own scripts.
      - Lane registers saw clk_core about 280 ps after the top's registers, against the 100 ps limit across partitions
      - high
      - 260 ps to each lane port and 290 ps in the lane, with the top's registers and CE stores balanced to the lanes' mean arrival within 50 ps
-     - flat timing and the item 5 table for all eight placements at SS and FF (after clock tree synthesis)
+     - ``make flat-timing`` and ``make clock-table`` (item 5 for all eight placements at SS and FF), the top's balance report; run 11
    * - R11
      - The 16.72 x 42 um CE SRAM did not fit the 40 um band and could not be rotated, and lane 4's slice was taken by the keep-out
      - high
      - 48 um band, CE stores upright with pins to the band logic, lane 4's east of the keep-out, outline about 606 x 240 um
-     - floorplan check in CI, top placement
+     - ``make check-floorplan-top`` in CI, top placement and global route; runs 7 and 11
    * - R12
      - ADC, clk_core and sym routes were bare wires, against the rule of a buffer at each switching port
      - medium
      - One buffer of the same cell at every ADC pin, fclk included, in a row, and buffers at every other port
-     - ``signoff run --only timing`` at the top, item 4 table (after routing)
+     - ``signoff run`` at the top (port budgets), ``make clock-table`` (item 4); run 11
    * - R13
      - The SRAMs draw 216 mW and the top carries all lane current, yet the drop was split 1.5% each
      - medium
      - Lane 1.0%, top 2.0%, the top fed over its M7 straps
-     - IR check at each level (after routing)
+     - ``signoff run`` IR check at each level, the top fed at its M7 straps; runs 10 and 11
    * - S1
      - The first data block after a swap was derotated with the phase tracked under the old weights, up to 180 degrees away with a 1 ppm carrier offset, and a new station starts from an unrelated phase
      - high

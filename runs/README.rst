@@ -109,3 +109,36 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 1 (M4 spacing at the weight banks)
      - 10,038 (57%)
      - Lane first full pass
+   * - 9
+     - ec84b68
+     - top
+     - clock tree, global and detailed route (stopped)
+     - -0.9 (global route)
+     - n/a
+     - +10.1
+     - 0
+     - 246 at iteration 9
+     - 160,136 with the lanes
+     - Top first clock tree and route
+   * - 10
+     - ecfdae8
+     - lane
+     - routed, final, sign-off
+     - -72.8 (final); sign-off -71.3
+     - -515
+     - +15.3 (SS); sign-off -9.3 (FF)
+     - 0
+     - 0
+     - 10,140 (58%)
+     - Lane second full pass
+   * - 11
+     - ecfdae8
+     - top
+     - routed, final, sign-off
+     - -31.0
+     - -59.5
+     - +20.7 (SS); sign-off -23.2 (FF)
+     - 0
+     - 246
+     - 160,274 with the lanes
+     - Top full pass

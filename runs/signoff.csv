@@ -1,0 +1,16 @@
+name,figure,value
+fde_lane,bench_latency_cycles,681.3
+fde_lane,bench_sustained_msps,880.28
+fde_lane,cell_area_um2,7427.2
+fde_lane,core_area_um2,17508.9
+fde_lane,die_area_um2,18855.6
+fde_lane,excepted_endpoints,7313
+fde_lane,exceptions,34
+fde_lane,hold_slack_ns,-0.009271
+fde_lane,max_delays_ns,2.1306
+fde_lane,period_ns,0.941
+fde_lane,power_mw,82.2968
+fde_lane,setup_slack_ns,-0.071285
+fde_lane,synth_cells,48648
+fde_lane,timed_endpoints,22525
+fde_lane,wire_length_um,218117
