@@ -74,5 +74,8 @@ set_false_path -hold -from [get_ports rst_n] ;# asynchronous, no hold relation
 # of a scan flop is sampled in this mode. The kit's scan flops check D
 # whatever SE is, so those checks are taken out here. The scan shift check
 # flushes every chain with every functional input unknown to assert this.
-set scan_data_pins [get_pins -of_objects [get_cells * -filter {ref_name =~ SDF*}] -filter {lib_pin_name == D}]
-set_false_path -to $scan_data_pins
+# A netlist from before scan insertion has no scan flops.
+set scan_data_pins [get_pins -quiet -of_objects [get_cells -quiet * -filter {ref_name =~ SDF*}] -filter {lib_pin_name == D}]
+if {[llength $scan_data_pins] > 0} {
+    set_false_path -to $scan_data_pins
+}
