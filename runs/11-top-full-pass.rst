@@ -54,8 +54,9 @@ on M5 into the lanes' south pins::
             srcs: net:start_count\[67\] net:VSS
             bbox = (238.6080, 49.9090) - (238.6320, 49.9200) on Layer M5
 
-Sign-off found these misses, each listed in ``signoff/pending``. Its DRC check
-was still running when this record was written:
+Sign-off gave ``SIGNOFF FAIL fde_top`` with 17 checks passed (among them
+equivalence, the bench, coverage, mutants, power at 723 mW and the SDC checks) and
+these misses, each listed in ``signoff/pending``. DRC took 6,336 s of the run:
 
 .. list-table::
    :header-rows: 1
@@ -87,9 +88,15 @@ was still running when this record was written:
    * - rtl
      - 21 registers of the reciprocal differ
      - recoded by synthesis, equivalence with the synthesized netlist passes
+   * - drc
+     - 36 bent M5 wires (M5.AUX.3) at y 49.91 um
+     - the router's jogs around the same strap ends
+   * - levels
+     - the lane's own run fails
+     - record 10
    * - crossings
      - 26 unlisted
-     - the reset pin, chain 0's pipeline registers and the constant count bit, now listed
+     - the reset pin, chain 0's pipeline registers and the constant count bit, now listed; a crossings run on the same database then passed
 
 The flat timing check gave -60.0 ps of setup at SS (scan paths inside lane 7) and
 -23.2 ps of hold at FF (the band bus). The clock table gave fclk insertion at most

@@ -14,3 +14,18 @@ fde_lane,setup_slack_ns,-0.071285
 fde_lane,synth_cells,48648
 fde_lane,timed_endpoints,22525
 fde_lane,wire_length_um,218117
+fde_top,bench_latency_cycles,681.3
+fde_top,bench_sustained_msps,880.28
+fde_top,cell_area_um2,3669.73
+fde_top,core_area_um2,209866
+fde_top,die_area_um2,211104
+fde_top,excepted_endpoints,4469
+fde_top,exceptions,14
+fde_top,hold_slack_ns,-0.02317
+fde_top,max_delays_ns,10.941
+fde_top,period_ns,0.941
+fde_top,power_mw,722.992
+fde_top,setup_slack_ns,-0.03096
+fde_top,synth_cells,19553
+fde_top,timed_endpoints,17933
+fde_top,wire_length_um,330971

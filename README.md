@@ -18,9 +18,9 @@ of `runs/`. The routed lane, with its SRAMs on the long edges, is in
 
 **Status: not signed off.** The first full pass has taken both levels to routed
 databases and GDS, and `signoff run` has judged each in both modes (runs 10 and 11).
-The lane's verdict is SIGNOFF FAIL (rtl, ir, slack). The top's run had finished every
-check but DRC, with the misses below, when this commit was made. Every miss is listed
-in `signoff/pending`. Closure is the next work. Figures below come from commit
+The verdicts are SIGNOFF FAIL at both levels: in the lane rtl, ir and slack fail, and
+at the top 12 checks fail, most from the band's straps under the lanes' pins, the
+clock tree and IR drop. Every miss is listed in `signoff/pending`. Closure is the next work. Figures below come from commit
 ecfdae8 unless a row names another run.
 
 ## RTL freeze
@@ -56,7 +56,7 @@ failing test.
 | item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 1.85% (VDD), 1.99% (VSS); top 8.49%, 7.99% (estimates, SRAM power as stated) | runs 10 and 11 |
 | flat timing | no violation at SS and FF | setup -60.0 ps at SS, hold -23.2 ps at FF | `make flat-timing`, run 11 |
 | four-state reset | no control output unknown after reset | passes, lane 7 disabled through reset | `make four-state` |
-| sign-off | SIGNOFF PASS at both levels, both modes | lane SIGNOFF FAIL (rtl, ir, slack); top: electrical, slack, clocks, routing, macros, gatesim, ir, rtl and lvs fail, DRC was still running | runs 10 and 11 |
+| sign-off | SIGNOFF PASS at both levels, both modes | lane SIGNOFF FAIL (rtl, ir, slack); top SIGNOFF FAIL, 17 passed (gatesim, rtl, crossings, macros, routing, ir, drc, lvs, slack, clocks, electrical and levels fail; crossings passed in a later run with the listed entries) | runs 10 and 11 |
 
 ## Open items
 
