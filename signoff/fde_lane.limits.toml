@@ -29,3 +29,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0               # 100 MHz, shift only
 uncertainty_ns = [0.008, 0.028]
+
+# OUTLINE
+
+[[goal]]
+figure = "die_area_um2"           # 79.812 x 236.25 um, 52% starting utilization of the frozen RTL
+max = 18860

@@ -85,3 +85,9 @@ min = 880
 [[goal]]
 figure = "bench_latency_cycles"   # last sample of a block at the pins to its first symbol out, most over blocks
 max = 700
+
+# OUTLINE
+
+[[goal]]
+figure = "die_area_um2"           # 732.3 x 288.3 um, fixed at RTL freeze from 52% starting utilization in the lanes
+max = 211110
