@@ -3,7 +3,7 @@ Pochard-FDE design review
 
 The plan was reviewed against the requirements before design work, by reviewers who
 had no part in it, each case worked through step by step. A second reading of the
-plan and the requirements added cases S1 to S6, and the first synthesis added S7. Every fault below was fixed in the
+plan and the requirements added cases S1 to S6, the first synthesis added S7, and the top's first gate-level run added S8. Every fault below was fixed in the
 plan without easing a requirement, and each has a test or run. Test names are the
 testbench runs (``+test=NAME``) or the project's own scripts.
 
@@ -116,3 +116,8 @@ testbench runs (``+test=NAME``) or the project's own scripts.
      - medium
      - Six chains per lane (scan ports 6k to 6k+5 at the top, 52 in all), about 1,175 flops each
      - floorplan and scan target check in CI (chain count and length), scan shift simulation
+   * - S8
+     - The tracker queue's bound assertions were enabled by ``rst_n`` alone. The top's gate-level reset chain powers up released, so every gate-level run of the top stopped at time 0 on a queue count that no reset had set
+     - low
+     - The assertions wait until the queue has seen ``rst_n`` low once. The flag is simulation-only, and the synthesized lane is unchanged
+     - gate-level bench of the top (sign-off gatesim); run 11

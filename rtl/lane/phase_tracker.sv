@@ -415,9 +415,17 @@ module phase_tracker
   );
 
   // TAG AT EVERY BLOCK START
-  always_ff @(posedge clk) begin
-    if (rst_n && entry_flush_n)
+  // The check waits for the first reset, because at gate level the top's reset
+  // chain powers up released and the tag queue starts from any state.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (rst_n && entry_flush_n && reset_seen)
       assert (!(block_start && !head_valid));
   end
+`endif
 
 endmodule

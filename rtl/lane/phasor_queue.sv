@@ -77,11 +77,19 @@ module phasor_queue (
   end
 
   // QUEUE BOUNDS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  // The bounds wait for the first reset, because at gate level the top's reset
+  // chain powers up released and the count starts from any value.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
       assert (!(pop && count == 3'd0));
       assert (!(push && !pop && count == 3'(DEPTH)));
     end
   end
+`endif
 
 endmodule

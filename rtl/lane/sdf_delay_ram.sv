@@ -93,10 +93,18 @@ module sdf_delay_ram #(
   assign out_data = odd ? pair_high : word[WIDTH-1:0];
 
   // ADDRESS CHECK
+  // The check waits for the first reset, because at gate level the top's reset
+  // chain powers up released and both addresses start from any value.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rd_en && wr_en)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (rst_n && reset_seen && rd_en && wr_en)
       assert (rd_addr != wr_addr);
   end
+`endif
 
   // MACRO
   if (DEPTH == 256) begin : g_words128

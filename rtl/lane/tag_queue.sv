@@ -72,9 +72,17 @@ module tag_queue (
   end
 
   // QUEUE BOUNDS
-  always_ff @(posedge clk) begin
-    if (rst_n && flush_n)
+  // The bound waits for the first reset, because at gate level the top's reset
+  // chain powers up released and the count starts from any value.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (rst_n && flush_n && reset_seen)
       assert (!(push && !pop && count == 3'(DEPTH)));
   end
+`endif
 
 endmodule
