@@ -46,8 +46,9 @@ set band_outputs [get_ports {scan_out* stat_* ce_*}]
 set north_inputs [get_ports sym_ready]
 set north_outputs [get_ports {sym_valid sym_last sym_data*}]
 
-# The top drives clk_core from a BUFx8 leaf of its clock tree and fclk from the
-# BUFx4 pin buffer that the ADC data share. The lane's timing views are written
+# The top drives clk_core from a trunk buffer of its clock tree, which is
+# stronger than the BUFx8 assumed here, and fclk from the BUFx4 pin buffer that
+# the ADC data share. The lane's timing views are written
 # without these driving cells, which write_timing_model would count into every
 # arc, so the flow sets lane_view_export while it writes them.
 if {![info exists ::lane_view_export] || !$::lane_view_export} {
@@ -77,9 +78,12 @@ set_input_delay -clock fclk -clock_fall -max 771 -add_delay $adc_inputs
 # These ports meet the top's band registers, whose clock is balanced to the lanes'
 # mean arrival within 50 ps. The top side takes 60% of the period (565 ps) for its
 # register, the band wire and that offset. The lane keeps 376 ps for one port
-# register and its route to the south edge. The least delay is the top's fastest
-# register or buffer (10 ps at FF) less the 50 ps offset.
-set_input_delay {*}$core_mean -min -40 $band_inputs
+# register and its route to the south edge. The least input delay is the top's
+# fastest launch, an SDFHx1 at FF (35 ps from clock to QN, 33 ps with the early
+# derate), less the 50 ps offset. The top's pin buffer and band wire add to it
+# and are not counted. The least output delay still allows for the top's
+# capture register at 10 ps and the same offset.
+set_input_delay {*}$core_mean -min -17 $band_inputs
 set_input_delay {*}$core_mean -max 565 $band_inputs
 set_output_delay {*}$core_mean -min -40 $band_outputs
 set_output_delay {*}$core_mean -max 565 $band_outputs
@@ -89,7 +93,7 @@ set_output_delay {*}$core_mean -max 565 $band_outputs
 # The top allows 330 ps outside its north pins. Its pin buffer and the short route
 # from the lane's north edge take up to 40 ps, and the lane's clock may sit 50 ps
 # from the top's mean arrival, so the lane sees 420 ps. The least delay is -40 ps,
-# as on the band.
+# the band's before its launch was counted.
 set_input_delay {*}$core_mean -min -40 $north_inputs
 set_input_delay {*}$core_mean -max 420 $north_inputs
 set_output_delay {*}$core_mean -min -40 $north_outputs

@@ -41,7 +41,7 @@ set outputs [get_ports {scan_out* stat_* ce_* sym_valid sym_last sym_data*}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports fclk] ;# the top's ADC pin buffer
 
-# The top drives clk_core from a BUFx8 leaf of its clock tree. The lane's timing
+# The top drives clk_core from a trunk buffer, stronger than this BUFx8. The lane's timing
 # views are written without that driving cell, which write_timing_model would
 # count into every arc.
 if {![info exists ::lane_view_export] || !$::lane_view_export} {

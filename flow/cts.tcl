@@ -12,6 +12,16 @@ set_wire_rc -clock -layer $clock_estimate_layer
 
 # CLOCK TREE
 
+# Named clock gates take a faster master ahead of the tree, since a gate at
+# the root of the lane's gated branch adds its own delay to every register
+# behind it.
+if {[info exists clock_gate_masters]} {
+  foreach {pattern master} $clock_gate_masters {
+    foreach inst [get_cells $pattern] {
+      replace_cell $inst $master
+    }
+  }
+}
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \

@@ -16,6 +16,13 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset
+
+# Denser pairs over the west macro column, so that every M4 rail of its
+# SRAMs meets several straps of each net. They run the full core height and
+# become pins like the rest.
+add_pdn_stripe -grid core -layer $strap_layer -width $column_strap_width -spacing $column_strap_spacing \
+  -pitch $column_strap_pitch -offset $column_strap_offset -number_of_straps $column_straps
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $strap_layer]
 
@@ -35,16 +42,20 @@ foreach net {VDD VSS} {
 }
 
 set report [open $out/3_pdn.rpt w]
+set core_width [microns [[[ord::get_db_block] getCoreArea] dx]]
 foreach net {VDD VSS} {
   set straps 0
+  set covered 0.0
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq $strap_layer} {
         incr straps
+        set covered [expr {$covered + [microns [$box getDX]]}]
       }
     }
   }
-  puts $report [format "%-4s %s straps %d, width %.3f um, pitch %.3f um" $net $strap_layer $straps $strap_width $strap_pitch]
+  puts $report [format "%-4s %s straps %d, %.2f um wide in all, %.1f%% of the core width" \
+    $net $strap_layer $straps $covered [expr {100.0 * $covered / $core_width}]]
 }
 close $report
 

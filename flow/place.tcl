@@ -25,6 +25,70 @@ repair_tie_fanout [get_full_name [get_lib_cells */TIEHIx1$suffix]]/H
 repair_tie_fanout [get_full_name [get_lib_cells */TIELOx1$suffix]]/L
 source $::env(FLOW_DIR)/pins.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$pin_excludes
+
+# PORT REGISTERS
+
+# A port that meets one register, or is driven by one (through at most an
+# inverter, since the scan flops have only QN), gets that register at its pin,
+# fixed before the timing-driven placement. The long wire to the logic then
+# lies on an internal path with a whole cycle, and the port path stays short.
+set core [$block getCoreArea]
+set port_cells {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$bterm getBPins]] == 0} {
+    continue
+  }
+  set cells {}
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [$net getITerms]
+    set load [lindex $loads 0]
+    if {[llength $loads] == 1 && [[[$load getInst] getMaster] isSequential] && [[$load getMTerm] getName] eq "D"} {
+      set cells [list [$load getInst]]
+    }
+  } else {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    if {[[$driver getMaster] isSequential]} {
+      set cells [list $driver]
+    } elseif {[llength [$driver getITerms]] <= 4 && [string match INV* [[$driver getMaster] getName]]} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          foreach source [[$iterm getNet] getITerms] {
+            if {[$source isOutputSignal] && [[[$source getInst] getMaster] isSequential]} {
+              set cells [list [$source getInst] $driver]
+            }
+          }
+        }
+      }
+    }
+  }
+  if {[llength $cells] == 0} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set north [expr {[$box yMin] > ([$core yMin] + [$core yMax]) / 2}]
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set y [expr {$north ? [$core yMax] - [$master getHeight] : [$core yMin]}]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    lappend port_cells $inst
+  }
+}
+detailed_placement
+foreach inst $port_cells {
+  $inst setPlacementStatus FIRM
+}
+puts "port registers fixed at their pins: [llength $port_cells] cells"
 global_placement -timing_driven -density $place_density
 
 # SCAN STITCHING
@@ -34,6 +98,26 @@ source $::env(FLOW_DIR)/stitch.tcl
 # REPAIR
 
 buffer_ports -buffer_cell $buffer_cell
+
+# buffer_ports leaves clock inputs alone. The ADC bundle's clock gets the data
+# bits' buffer at its pin all the same, so that every pin of the bundle puts
+# the same load on the top's matched route.
+foreach name $matched_clock_inputs {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set buffered [odb::dbNet_create $block ${name}_buffered]
+  $buffered setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] input_buffer_$name]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $buffered
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $inst setLocation [expr {([$box xMin] + [$box xMax] - [[$inst getMaster] getWidth]) / 2}] [$core yMin]
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 repair_design
 

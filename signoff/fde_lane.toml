@@ -21,7 +21,8 @@ sdc = ["constraints/fde_lane.shift.sdc"]
 # The lane's own budgets, derived from the top's in the lane SDC: 15 ps of top
 # route on the ADC bundle, 60% of the period for the top's band registers, 40 ps
 # of pin buffer and route on the north edge, and 50 ps of clock offset between the
-# top and the lanes.
+# top and the lanes. The band inputs' least delay counts the top's fastest launch
+# at FF (33 ps) against that offset.
 
 [[timing.port]]
 name = "adc_data*"
@@ -52,7 +53,7 @@ load_ff = 4
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.04, 0.565]
+input_ns = [-0.017, 0.565]
 output_ns = [-0.04, 0.565]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4

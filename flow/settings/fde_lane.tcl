@@ -80,18 +80,28 @@ set tap_halo 2.0                       ;# rows stop this far from a macro, which
 # POWER GRID
 
 # M1 and M2 follow the rails of the rows (0.27 um rows, so 0.54 um per net).
-# M5 straps become the lane's power pins. The pitch comes from the narrowest
-# macro (6.08 um): both nets must cross the M4 rails of every macro, so the
-# pitch plus one pair (0.12 + 0.072 + 0.12 = 0.312 um) stays below 6.08 um.
-# 5.376 um is 112 M5 tracks. The rail drop between straps is then about
-# 0.1 mV at 1 uA per um of row, far below the lane's 6.3 mV.
+# The M5 straps become the lane's power pins, where the top's M6 feeds them.
+# The top's analysis draws the lane's whole current (118 mA a net) where the
+# pins cross its mid-height, so the straps are wide and dense: a 0.216 um pair
+# every 2.688 um (56 M5 tracks), 26 pairs in all. The first pair stands just
+# east of the west macro column, and another just inside the rows' east end
+# beside the weight banks.
+# Five narrow pairs 1.344 um apart cover the west column, so that every M4
+# rail of the 6.08 um SRAMs meets five straps of each net.
+# The straps cover 16.5% of M5 and, with their spacing, block about 28% of
+# its tracks. The routed lane used 8.6% of the M5 routing resources.
 set rail_width 0.018
 set rail_pitch 0.54
 set strap_layer M5
-set strap_width 0.12
+set strap_width 0.216
 set strap_spacing 0.072
-set strap_pitch 5.376
-set strap_offset 1.5
+set strap_pitch 2.688
+set strap_offset 7.82                  ;# centre of the first strap, from the core's west edge
+set column_strap_width 0.12
+set column_strap_spacing 0.072
+set column_strap_pitch 1.344
+set column_strap_offset 0.288
+set column_straps 5
 
 # SCAN
 
@@ -132,6 +142,7 @@ set scan_enable_branch 6               ;# buffers on each buffer above the leave
 
 set place_density 0.62
 set buffer_cell BUFx2_ASAP7_75t_R
+set matched_clock_inputs {fclk}        ;# get the data inputs' buffer too
 
 # CLOCK TREE
 
@@ -146,6 +157,10 @@ set clock_cluster_size 30
 set clock_cluster_diameter 50
 set clock_macro_cluster_size 2
 set clock_macro_cluster_diameter 30
+
+# The lane's root gate: SLVT and a size up cut ICGx2_R's 52 ps at SS on its load to
+# about 30 ps.
+set clock_gate_masters {u_control.u_root_gate.u_icg ICGx3_ASAP7_75t_SL}
 set hold_margin 10                     ;# ps, for flat timing and the SRAMs' typical-only views
 
 # ROUTING
