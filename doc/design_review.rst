@@ -117,7 +117,7 @@ testbench runs (``+test=NAME``) or the project's own scripts.
      - Six chains per lane (scan ports 6k to 6k+5 at the top, 52 in all), about 1,175 flops each
      - floorplan and scan target check in CI (chain count and length), scan shift simulation
    * - S8
-     - The tracker queue's bound assertions were enabled by ``rst_n`` alone. The top's gate-level reset chain powers up released, so every gate-level run of the top stopped at time 0 on a queue count that no reset had set
+     - The tracker queue's bound assertions were enabled by ``rst_n`` alone. The top's gate-level reset chain powers up released, so every gate-level run of the top stopped at time 0 on a queue count that no reset had set. The tag queue's bound, the tracker's tag check at block start and the SDF delay RAM's address check had the same fault
      - low
-     - The assertions wait until the queue has seen ``rst_n`` low once. The flag is simulation-only, and the synthesized lane is unchanged
+     - The assertions wait until their unit has seen ``rst_n`` low once. The flag is simulation-only, and the synthesized lane is unchanged
      - gate-level bench of the top (sign-off gatesim); run 11
