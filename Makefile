@@ -132,6 +132,7 @@ check-floorplan-bad: $(LANE)/5_place.odb
 	fi
 
 include flow/top.mk
+include flow/handoff.mk
 
 # REFERENCE MODEL AND CASES
 
@@ -215,9 +216,9 @@ check-vt-bad:
 
 # Both scripts time the top with its eight lanes flat in sta, from the final
 # netlists and parasitics of both levels, and fail when one is missing. They
-# run the slow and the fast corner side by side, each in its own session with
-# half of THREADS. Until the top has a clock tree, FLAT_CLOCK_TREE_BUILT=0
-# keeps its clocks ideal in the checks.
+# run the slow and the fast corner side by side, each in its own session, and
+# share THREADS among their sessions. Until the top has a clock tree,
+# FLAT_CLOCK_TREE_BUILT=0 keeps its clocks ideal in the checks.
 .PHONY: flat-timing flat-timing-bad clock-table clock-table-bad
 
 STA ?= sta
@@ -230,24 +231,27 @@ FLAT_CLOCK_TREE_BUILT ?= 1
 FLAT_INPUTS = LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(FLAT_LANE_SPEF) \
               TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE_BUILT)
 
-# Setup and hold at both corners, in build/ownchecks/flat_timing/flat_timing.txt
+# Setup and hold at both corners in the functional and the shift mode, each
+# with the constraints of both levels for that mode, in
+# build/ownchecks/flat_timing/flat_timing.txt
 flat-timing:
 	$(FLAT_INPUTS) $(STA_RUN) scripts/flat_timing.tcl
 
 # The case sets 5 ns on the top's wire of one ADC bit of lane 5, so the check
 # must fail setup at the slow corner, and this target passes only when that
-# bit's flops are the worst setup endpoints there.
+# bit's flops are the worst setup endpoints there. The ADC data is sampled in
+# the functional mode only, so the shift mode is not run here.
 FLAT_BAD := $(OWN)/flat_timing/bad
 
 flat-timing-bad:
 	@mkdir -p $(FLAT_BAD)
-	@if $(FLAT_INPUTS) FLAT_CASE=tests/cases/flat_timing_bad/adc5_bit9_late.tcl FLAT_WORK=$(FLAT_BAD) \
+	@if $(FLAT_INPUTS) FLAT_MODES=func FLAT_CASE=tests/cases/flat_timing_bad/adc5_bit9_late.tcl FLAT_WORK=$(FLAT_BAD) \
 	    $(STA_RUN) scripts/flat_timing.tcl > $(FLAT_BAD).log 2>&1; then \
 	  tail -n 30 $(FLAT_BAD).log; echo "flat_timing passed with 5 ns on an ADC wire of lane 5"; exit 1; \
-	elif endpoint=$$(sed -n 's/^case endpoint //p' $(FLAT_BAD)/slow.log) && [ -n "$$endpoint" ] && \
-	    grep -q "^FAIL flat_timing slow setup:" $(FLAT_BAD).log && \
-	    grep "^worst setup" $(FLAT_BAD)/slow.log | head -n 2 | grep -qF " to $$endpoint from "; then \
-	  grep "^case" $(FLAT_BAD)/slow.log; grep "^worst setup" $(FLAT_BAD)/slow.log | head -n 2; \
+	elif endpoint=$$(sed -n 's/^case endpoint //p' $(FLAT_BAD)/func/slow.log) && [ -n "$$endpoint" ] && \
+	    grep -q "^FAIL flat_timing func slow setup:" $(FLAT_BAD).log && \
+	    grep "^worst setup" $(FLAT_BAD)/func/slow.log | head -n 2 | grep -qF " to $$endpoint from "; then \
+	  grep "^case" $(FLAT_BAD)/func/slow.log; grep "^worst setup" $(FLAT_BAD)/func/slow.log | head -n 2; \
 	  grep "^FAIL" $(FLAT_BAD).log; echo "flat_timing failed as expected"; \
 	else \
 	  tail -n 30 $(FLAT_BAD).log; echo "flat_timing failed for another reason"; exit 1; \

@@ -1,92 +1,462 @@
 Pochard-FDE integration notes
 =============================
 
-These notes are for the chip team that places ``fde_top``. Ports, registers and
-protocols are in the interface note, and the budgets behind them in the plan.
+``fde_top`` is a hard block of 732.324 x 288.266 um that the chip places as one
+macro. It holds eight placements of the hardened lane ``fde_lane`` in a row above a
+48 um south band, routes up to M7 and takes its supply on M7 straps. Ports, registers
+and protocols are in the interface note (Pochard-FDE interface) and the budgets behind
+them in the plan (Pochard-FDE plan).
+
+The block is not signed off. Every figure below names its run: run 10 is the lane's
+second full pass and run 11 the top's full pass, both recorded in ``runs/``. The
+read-back figures come from ``make handoff-readback`` on the final databases of those
+two runs. Three parts of the design are being reworked, so the sections that depend on
+them are marked and their figures will change: the power grid, the clock distribution
+and the port budgets.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 732.3 x 288.3 um (211,105 um2, about 5:2), fixed at RTL freeze. The ADC pins sit on the south
-edge under each lane in lane order, lane 4's east of the PLL keep-out. ``clk_core``
-enters on the south edge west of the keep-out. The demapper streams leave on the
-north edge over their lanes, and the controller, reset and test pins are on the
-west edge. The keep-out is 40 x 30 um on the south edge, x 366.2 to 406.2 um, and
-holds no cell and no wire of the block on any layer. Signals route up to M7.
+The outline is a rectangle with its origin at the lower left. Every signal pin is a
+0.024 x 0.084 um shape on the die edge, and the abstract holds each one as drawn.
 
-Every port has a buffer next to its pin. Each ADC pin, fclk included, has one
-buffer of the same cell in a row by the pins, and the 17 nets of a lane are placed
-and routed as a matched bundle. The chip-level route from the ADC pads to these pins
-must itself be matched within the data-valid window (380 ps either side of each fclk
-edge at the pins).
+.. list-table::
+   :header-rows: 1
 
-Clocks and modes
-----------------
+   * - edge
+     - pins
+     - layer
+     - place (um)
+   * - south
+     - ``adc<k>_fclk``, ``adc<k>_data[15:0]`` (17 per lane, 136 in all)
+     - M5
+     - lane ``k`` from x = 41.052 + 91.776k to 47.964 + 91.776k, 0.432 um apart, ``fclk`` first, then ``data[15]`` to ``data[0]`` from west to east
+   * - south
+     - ``clk_core``
+     - M5
+     - x = 364.140, 2.0 um west of the keep-out
+   * - north
+     - ``sym<k>_valid``, ``sym<k>_ready``, ``sym<k>_last``, ``sym<k>_data[19:0]`` (23 per lane, 184 in all)
+     - M5
+     - lane ``k`` from x = 59.148 + 91.776k to 68.652 + 91.776k, 0.432 um apart
+   * - west
+     - ``cfg_*`` (35), ``sts_*`` (35), ``rst_n``, ``test_mode``, ``scan_en``, ``scan_clk``, ``scan_in[51:0]``, ``scan_out[51:0]`` (178 in all)
+     - M4
+     - y = 1.98 to 44.46, 0.24 um apart, in that order from the south
+   * - over the outline
+     - ``VDD``, ``VSS``
+     - M7
+     - see Power
+
+The 499 signal pins match the netlist's ports and the timing models' pins one for
+one (read-back). The lanes stand at x = 5.040 + 91.776k, y = 50.016 um, with 11.964 um
+channels between them.
+
+The abstract blocks M1 to M7 and every implant layer over the whole outline except
+the keep-out. M8 and above are free for the chip.
+
+PLL keep-out
+------------
+
+The keep-out is x = 366.162 to 406.162 um and y = 0 to 30 um on the south edge,
+20 um east of the die centre. The block holds no cell, no wire and no supply strap in
+it on any layer, and the abstract leaves it open on every layer, so the chip can place
+the PLL there. The kit's technology has no overlap layer, so the chip's placer must be
+told that this part of the rectangle is free.
+
+The chip must keep out of the keep-out every route to the pins of the block other than
+the PLL output to ``clk_core``. No pin of the block needs it: ``clk_core``
+is 2.0 um west of it, lane 4's ADC pins start 2.0 um east of it, and lane 3's end at
+x = 323.292 um.
+
+Power
+-----
+
+*This section depends on the power grid, which is being reworked. Its figures are
+those of runs 10 and 11.*
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - shapes
+     - width and pitch
+     - extent
+   * - ``VDD``
+     - 67 straps on M7
+     - 0.544 um, 10.88 um
+     - y = 0.531 to 287.559 um, from y = 30.072 um over the keep-out
+   * - ``VSS``
+     - 68 straps on M7
+     - 0.544 um, 10.88 um
+     - as ``VDD``, each 0.704 um west of a ``VDD`` strap, and one more at x = 731.228 um
+
+The chip grid must join the M7 straps from above over the whole outline. Every lane's
+current flows through the top's M6 and M7 mesh to these straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - from
+   * - power at the workload's activity (zero-delay simulation)
+     - 723 mW in the block, with 82.3 mW in each lane (estimates)
+     - sign-off power, runs 11 and 10
+   * - current per rail at 0.7 V
+     - 1.03 A into ``VDD`` and out of ``VSS`` (118 mA per lane)
+     - derived from the power above
+   * - static drop budget
+     - 3% of the supply from the M7 pins to any cell: 2.0% in the top and 1.0% in each lane
+     - specification
+   * - static drop found
+     - top 8.49% (``VDD``) and 7.99% (``VSS``), worst in lane 4, and lane 1.85% and 1.99% (estimates)
+     - sign-off IR, runs 11 and 10
+
+The block's 3% counts from its own M7 pins, so none of the chip's drop is in it. The
+chip keeps for itself whatever its total budget leaves above those 3%. The drop found
+today is well over that share (see the open items of the README).
+
+Clocks
+------
+
+*This section depends on the clock distribution, which is being reworked. Its figures
+are those of run 11 (``make clock-table`` and sign-off) unless a row says read-back.*
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - port
+     - pin
      - period
-     - notes
+     - source and use
+     - insertion at SS / FF
+     - limit
    * - ``clk_core``
      - ``clk_core``
      - 941 ps
-     - from the PLL; insertion at most 590 ps to any register
+     - the PLL, functional mode
+     - 757.5 / 475.3 ps to the latest register, failing at SS, with 383 ps (SS) from the pin to the lane ports
+     - 590 ps (item 5), of which 260 ps to the lane ports
    * - ``fclk0`` to ``fclk7``
      - ``adc<k>_fclk``
-     - 2272 ps
-     - forwarded by each ADC, DDR, asynchronous to clk_core and to each other
+     - 2272 ps, DDR
+     - forwarded by each ADC, asynchronous to ``clk_core`` and to each other
+     - at most 211.0 / 120.4 ps to the capture flops
+     - 350 ps (item 4)
    * - ``scan_clk``
      - ``scan_clk``
      - 10 ns
-     - shift mode only
+     - the tester, shift mode only, through the mux at the clock root onto the ``clk_core`` trunk
+     - mean 910.7 / 488.5 ps (read-back)
+     - none
 
-Two modes are constrained: ``func`` (``constraints/fde_top.func.sdc``, with
-``test_mode`` and ``scan_en`` at 0) and ``shift`` (``constraints/fde_top.shift.sdc``,
-both at 1). In shift mode ``scan_clk`` drives every register of the block through
-the clock root's mux, and each lane's fclk branch takes its clk_core. Every
-asynchronous crossing inside the block has a written reason in the SDC. None of them
-reaches a port, so no chip-level exception is needed for the block's own crossings.
+In functional mode the mean ``clk_core`` arrival at the registers is 561.9 ps
+at SS and 322.3 ps at FF (read-back). The synchronous port budgets below count from
+that arrival, not from the pin. The skew across the nine partitions is 68.8 ps at SS
+against 100 ps, and the top's registers sit 61.1 ps before the lanes' mean against
+50 ps.
 
-Port budgets are those of the specification: ADC data valid 380 ps before and after
-each fclk edge at the pins (both edges, against the pin), 330 ps on ``sym*`` and
-470 ps on ``cfg*``, ``sts*`` and the other functional pins, counted from the mean
-clock arrival at the block's registers, and 3 ns each way in shift mode.
+The SDCs drive every clock pin from a BUFx2, but the timing models are written
+without it, because its delay would be counted into every arc. The chip times its own
+driver of ``clk_core`` and of each ``adc<k>_fclk``.
 
-Reset
------
+ADC bundles
+-----------
 
-``rst_n`` is asynchronous to assert and must stay low for at least 10 clk_core
-cycles. Each clock domain leaves reset on its own clock, and the fclk domain of a
-lane whose fclk is stopped enters reset at once and leaves it two fclk edges after
-fclk starts. The configuration port accepts a request from the first cycle after
-the release. Lanes come out of reset disabled, with their clocks gated.
+*This section depends on the clock distribution and the port budgets.*
 
-Power
------
+Item 4 of the specification is measured inside the block from its pins: at most 350 ps from
+``adc<k>_fclk`` to the capture flops, and at most 50 ps of clock-to-data skew at them,
+of which the top-level route from the pins to the lanes may take 15 ps. Run 11 gives
+45.0 ps of capture skew and 21.4 ps of top route at SS, so the top route still
+fails (20.0 ps and 8.2 ps at FF).
 
-The block carries VDD and VSS. The lanes have M5 straps, which the top joins with
-M6 and M7 straps over the whole die. The chip grid must join the top's M7 straps
-from above: the block's static IR-drop budget (2.0% at the top level and 1.0% inside
-each lane, 3% together) assumes it is fed over those straps. The SRAMs draw about
-216 mW (4 mW per 256x64, 2.5 mW per two-port macro), about 1.5 W/mm2 over the die.
+The block needs each lane's data valid 380 ps before and after each edge of that lane's
+fclk, both edges, measured at the pins. Each bit lasts half the fclk period,
+1136 ps, so the chip's route from the ADC's pads to the 17 pins of a lane must
+hold, together with the ADC's own output skew:
 
-Test
-----
+- at most 1136 - 2 x 380 = 376 ps of spread between the fclk edge and the earliest and
+  latest data bit at the pins,
+- the fclk duty cycle at the pin within the same 376 ps, because the falling edge is
+  timed at half the period,
+- data and fclk of one lane routed as one matched bundle (same layers, same length,
+  the same buffer cell on every net), in the pins' order, with no inverting or
+  re-timing stage,
+- a drive at the pins at least as strong as a BUFx4 on the data and a BUFx2 on fclk,
+  because the insertion and skew figures above are timed with those drivers.
 
-Each lane has six scan chains and the top four, 52 in all, on ``scan_in[51:0]`` and
-``scan_out[51:0]``. Lane ``k``'s chains are ports ``6k`` to ``6k+5`` and the top's are
-48 to 51. No chain is longer than 1,500 flops. Chains are stitched by location, with a
-lockup latch wherever a chain changes clock branch, and reset synchronizers and the
-first stage of every synchronizer stay off the chains. ``scan_en`` is also the test
-enable of every clock gate.
+Inside the block, the pin buffer and route to the lane ports are budgeted in the lane
+SDC as 15 ps either way.
+
+Port budgets
+------------
+
+*This section depends on the port budgets, which are being reworked. The figures are
+those of the two top-level SDCs.*
+
+Delays are outside the block, in ps. "Mean" is the mean arrival of the mode's clock at
+the registers (Clocks), which the SDC takes as the clock pin of the register
+nearest that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - functional mode (``clk_core``)
+     - shift mode (``scan_clk``)
+     - driver or load in the SDC
+   * - ``adc<k>_data``
+     - input 380 (min) to 756 (max) after each edge of ``fclk<k>`` at its pin
+     - 0 to 3000 from the mean
+     - BUFx4
+   * - ``sym<k>_ready`` in, ``sym<k>_valid``, ``sym<k>_last``, ``sym<k>_data`` out
+     - 0 to 330 from the mean
+     - 0 to 3000 from the mean
+     - BUFx2, 4 fF
+   * - ``cfg_valid``, ``cfg_last``, ``cfg_data``, ``sts_ready`` in, ``cfg_ready``, ``sts_valid``, ``sts_last``, ``sts_data`` out
+     - 0 to 470 from the mean
+     - 0 to 3000 from the mean
+     - BUFx4, 12 fF
+   * - ``test_mode``, ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - 0 to 470 from the mean
+     - 0 to 3000 from the mean
+     - BUFx2, 4 fF
+   * - ``scan_clk``
+     - an idle input, 0 to 470 from the mean
+     - clock
+     - BUFx2
+   * - ``clk_core``, ``adc<k>_fclk``
+     - clocks
+     - idle inputs, 0 to 3000 from the mean (``adc<k>_fclk`` held at 1)
+     - BUFx2
+   * - ``rst_n``
+     - at most 470 outside, bounded at 941 to the synchronizer, no hold check
+     - at most 3000 outside, bounded at 10,000, no hold check
+     - BUFx2
+
+In shift mode every input is driven by a BUFx2 and every output loads 4 fF.
+In OpenSTA the mean ``clk_core`` arrival comes out at 561.9 ps at SS, against 556.8 ps
+in the OpenROAD session that writes the models, so a budget moves by about 5 ps with
+the tool that reads the SDC.
+
+Reset and test mode
+-------------------
+
+``rst_n`` asserts asynchronously and must stay low for at least 10 ``clk_core``
+cycles with ``clk_core`` running. Each clock domain leaves reset on its own clock.
+``cfg_ready`` rises in the first cycle after the release, and the lanes come out of
+reset disabled with their clocks gated. A lane's fclk domain enters reset at once,
+with or without fclk, and leaves it two fclk edges after the release reaches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - functional mode
+     - shift mode
+   * - ``test_mode``
+     - 0, static
+     - 1, static. ``scan_clk`` drives the ``clk_core`` trunk and every lane's fclk branch
+   * - ``scan_en``
+     - 0
+     - 1. Every scan flop takes its scan input and every clock gate is open
+   * - ``adc<k>_fclk``
+     - running
+     - held at 1, as the ADCs park them
+   * - ``clk_core``
+     - running
+     - idle
+
+Only these two modes are constrained. Capture cycles at speed with ``test_mode`` at 1
+and ``scan_en`` at 0 are not timed.
+
+Scan chains
+-----------
+
+Lane ``k``'s six chains are on ports ``6k`` to ``6k+5``, and each passes one top
+register on the way in and one on the way out (``u_scan_pipe<k>``), placed 30% of the
+way from the west pins. The top's own chains are on ports 48 to 51. The lengths are
+those of runs 10 (lane) and 11 (top), and the pipeline registers are counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - flops between the pins
+     - order and notes
+   * - ``6k``
+     - 393
+     - lane ``k``'s fclk-domain flops (capture, FIFO write side, counters), 16 of them on the falling edge
+   * - ``6k+1``
+     - 1,347
+     - the lane's ungated control and status flops first, then one lockup latch and the gated core flops
+   * - ``6k+2`` to ``6k+4``
+     - 1,347 each
+     - lane core flops
+   * - ``6k+5``
+     - 1,343
+     - lane core flops
+   * - 48, 49, 50, 51
+     - 1,106, 1,107, 1,107, 1,116
+     - top flops, out from the west pins along the band and back, 18 lockup latches each
+
+Inside each level the chains are stitched by location in 10 um bands, with a lockup
+latch wherever a chain changes clock branch. Reset synchronizers and the first stage of
+every synchronizer stay off the chains. The exact order is in the netlist. All 52
+chains shift end to end in simulation (``make scan-shift-top``, runs 7 and 10). No
+chain exceeds the specification's 1,500 flops.
+
+Asynchronous exceptions
+-----------------------
+
+The forwarded clocks are asynchronous to ``clk_core`` and to each other. Every path
+between them lies inside a lane, so no path of the chip's meets one. Apart from
+``rst_n``, no exception reaches a pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC
+     - paths
+     - exception
+     - reason
+   * - top, functional mode
+     - from ``rst_n``
+     - at most 941 ps, no hold check
+     - asynchronous assertion into the reset synchronizer, which releases on ``clk_core``
+   * - top, functional mode
+     - into and out of each lane's chain 0 scan port
+     - at most 941 ps, no hold check
+     - the chain holds fclk flops and carries data only in shift mode, where every flop runs on ``scan_clk``
+   * - top, shift mode
+     - from ``rst_n``
+     - at most 10,000 ps, no hold check
+     - as in functional mode
+   * - top and lane, shift mode
+     - to the D pins of the scan flops
+     - not timed
+     - ``scan_en`` is 1, so no D pin is sampled. The scan shift check flushes every chain with every functional input unknown
+   * - lane, functional mode
+     - FIFO pointers, FIFO words, start count and its toggles, restart request and acknowledge, sample counter and its running flag
+     - at most 941 ps without clock latency, no hold check
+     - Gray-coded pointers and counters, four-phase handshakes and held data, each into a two-flop synchronizer
+   * - lane, functional mode
+     - ``clk_core`` to the fclk domain's reset synchronizers
+     - at most 941 ps, no hold check
+     - asynchronous assertion, release through the synchronizers
+   * - lane, functional mode
+     - the lane's ``scan_in[0]`` and ``scan_out[0]``
+     - one ``clk_core`` period plus the mean arrival, no hold check
+     - chain 0's fclk flops meet ports budgeted against ``clk_core``
+   * - lane, shift mode
+     - the reset pins of the fclk reset synchronizers, the D pins of every first synchronizer stage
+     - not timed
+     - off the chains and never read while ``scan_en`` is 1
 
 Hand-off views
 --------------
 
-The lane's abstract (LEF) and its timing models are written from its own database,
-one corner per session. The views in ``build/lane_views`` are written from the placed
-lane and are estimates until the lane is routed. GDS, LEF, Liberty, netlist, SPEF and
-SDC of the routed block are not produced yet (see the README's open items).
+We write the views of both levels from their final databases with ``make handoff``,
+into ``build/handoff/<level>/``, and read each of them once as the chip would with
+``make handoff-readback``. Nothing under ``build/`` is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - written by
+   * - layout
+     - ``<level>.gds``
+     - a copy of the final GDS
+   * - abstract
+     - ``<level>.lef``
+     - ``write_abstract_lef`` in a session of its own, with the blockages above
+   * - timing models
+     - ``<level>_ss.lib``, ``<level>_tt.lib``, ``<level>_ff.lib``
+     - ``write_timing_model`` in one session per corner, with that corner's cell views, the functional-mode SDC and the extracted parasitics. The top's models read the lane's model of the same corner
+   * - netlist
+     - ``<level>.v``
+     - a copy of the final netlist
+   * - parasitics
+     - ``<level>.spef``
+     - a copy of the final extraction
+   * - constraints
+     - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - copies of the level's two SDCs
+
+The read-back uses OpenROAD for the abstracts and models, OpenSTA for the models and
+for the netlist, parasitics and SDC of each mode at SS and FF, and KLayout for the
+GDS. It fails on a missing or empty view, on a pin that the abstract, the models and the
+netlist do not share, on an obstruction or pin in the keep-out, on a loaded net
+without parasitics, and on a GDS shape outside the outline. ``make
+handoff-readback-bad`` cuts one pin from a copy of the lane's abstract and passes only
+when the read-back fails on that pin. From the databases of runs 10 and 11, with the
+SDCs as committed after run 11::
+
+    fde_top abstract: CLASS BLOCK, 732.324 x 288.266 um, 499 signal pins on M4 M5, VSS on M7 (68 shapes), VDD on M7 (67 shapes)
+    fde_top abstract: keep-out 366.162 0 406.162 30.000 um open on every layer
+    fde_top model ss in OpenSTA: 238 inputs, 263 outputs, arcs: 263 Reg Clk to Q, 351 hold, 9 max clock tree path, 9 min clock tree path, 352 setup; checks against adc0_fclk adc1_fclk adc2_fclk adc3_fclk adc4_fclk adc5_fclk adc6_fclk adc7_fclk clk_core
+    fde_top gds: top cell fde_top, 156 cells, bounding box 0.000 0.000 732.324 288.266 um inside the outline 732.324 x 288.266 um
+    fde_top gds: 39 layers drawn, empty cells: fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - top, functional
+     - -31.0 ps (2 endpoints)
+     - +20.7 ps
+     - +235.8 ps
+     - -22.1 ps (18)
+   * - top, shift
+     - +4822.4 ps
+     - -0.3 ps (1)
+     - +4897.8 ps
+     - -7.2 ps (9)
+   * - lane, functional
+     - -71.5 ps (27)
+     - +15.2 ps
+     - +148.4 ps
+     - -8.8 ps (9)
+   * - lane, shift
+     - +878.0 ps
+     - -89.1 ps (52)
+     - +909.2 ps
+     - -98.2 ps (52)
+
+These slacks come from the handed-off views and are not the sign-off verdict. At the
+top they differ from sign-off's by a few ps (the README gives sign-off's). The lane's
+shift-mode hold misses lie on its outputs (``stat_block[6]`` first). The reference
+register of the lane's shift SDC sits on the fclk branch, which ``scan_clk`` reaches
+about 170 ps after the registers that drive those outputs. Sign-off passed the lane's
+shift mode in run 10, so we still have to bring the two readings of the lane's shift
+budgets together.
+
+The views have these gaps, and the chip must allow for them:
+
+- One parasitics file serves every corner. The kit's extraction rules hold a single
+  model, so no SS or FF parasitics exist, and the SS and FF figures use nominal wires.
+- The SDCs take the mean clock arrival from the sign-off command's SDC helper and need
+  ``clock_tree_built`` set to 1 before they are read. A chip flow without the helper
+  must replace those budgets with fixed delays from the figures above.
+- The timing models list ``VDD`` and ``VSS`` as plain input pins without arcs, and
+  they model the functional mode only.
+- The SRAM cells are empty in the GDS, because the kit's fakeram and fakeregfile macros
+  are abstracts only. The chip's GDS merge must supply their layouts.
+- The netlists keep the filler and decap cells, which have no timing views, so a
+  timer reads them as black boxes.
+
+Estimates
+---------
+
+The SRAMs have typical-only views, so every figure that rests on them is an estimate:
+every timing figure on a path through an SRAM, the power and current figures (SRAM
+power as the specification states it, 4 mW per 256x64 and 2.5 mW per two-port macro),
+and the static drop figures.

@@ -28,8 +28,6 @@ set lane_netlist [setting LANE_NETLIST build/fde_lane/6_final.v]
 set top_netlist [setting TOP_NETLIST build/fde_top/6_final.v]
 set lane_spef [setting LANE_SPEF build/fde_lane/6_final.spef]
 set top_spef [setting TOP_SPEF build/fde_top/6_final.spef]
-set sdc [setting TOP_SDC constraints/fde_top.func.sdc]
-set lane_sdc [setting LANE_SDC constraints/fde_lane.func.sdc]
 set case_scripts [setting FLAT_CASE ""]
 set check [expr {[info exists flat_check] ? $flat_check : "flat_timing"}]
 set main_script [expr {[info exists flat_main] ? $flat_main : [info script]}]
@@ -37,7 +35,23 @@ set work [setting FLAT_WORK build/ownchecks/$check]
 set ::env(OUT) $work
 file mkdir $work
 
-foreach file [concat $lane_settings $::env(SETTINGS) $lane_netlist $top_netlist $lane_spef $top_spef $sdc $lane_sdc \
+# The clock table is measured in the functional mode only.
+set modes [expr {$check eq "flat_timing" ? [setting FLAT_MODES {func shift}] : "func"}]
+set mode [setting FLAT_MODE func]
+set sdc constraints/fde_top.$mode.sdc
+set lane_sdc constraints/fde_lane.$mode.sdc
+set sdc_files {}
+foreach name [expr {$corner eq "" ? $modes : [list $mode]}] {
+  if {$name ni {func shift}} {
+    fail $check "mode $name is not func or shift"
+  }
+  lappend sdc_files constraints/fde_top.$name.sdc constraints/fde_lane.$name.sdc
+}
+if {[llength $sdc_files] == 0} {
+  fail $check "no mode to time"
+}
+
+foreach file [concat $lane_settings $::env(SETTINGS) $lane_netlist $top_netlist $lane_spef $top_spef $sdc_files \
               $case_scripts] {
   if {![file readable $file]} {
     fail $check "missing $file"
@@ -46,80 +60,96 @@ foreach file [concat $lane_settings $::env(SETTINGS) $lane_netlist $top_netlist 
 
 # CORNERS
 
-# Each corner gets a session of its own, since one corner is loaded at a
-# time. Without CORNER, this session starts both with half the threads each
-# and waits for them. A corner's old results are removed first, so that a
-# session that dies early leaves nothing behind to be read as its own.
-proc run_corners {check script work} {
-  set ::env(THREADS) [expr {max(1, $::env(THREADS) / 2)}]
+# Each mode and corner gets a session of its own, since one corner and one
+# set of constraints are loaded at a time. Without CORNER, this session
+# starts them all, shares the threads among them and waits for them. The
+# flat check keeps each mode's results in a folder of its own. A session's
+# old results are removed first, so that a session that dies early leaves
+# nothing behind to be read as its own.
+proc run_corners {check script work modes} {
+  set ::env(THREADS) [expr {max(1, $::env(THREADS) / (2 * [llength $modes]))}]
   set sessions {}
-  foreach corner {slow fast} {
-    file delete $work/$corner.log $work/$corner.rpt $work/$corner.rows
-    set ::env(CORNER) $corner
-    set log $work/$corner.log
-    lappend sessions $corner $log [open [list | [info nameofexecutable] -no_init -no_splash -exit $script >& $log] w]
+  foreach mode $modes {
+    set folder [expr {$check eq "flat_timing" ? "$work/$mode" : $work}]
+    file mkdir $folder
+    set ::env(FLAT_MODE) $mode
+    set ::env(FLAT_WORK) $folder
+    foreach corner {slow fast} {
+      file delete $folder/$corner.log $folder/$corner.rpt $folder/$corner.rows
+      set ::env(CORNER) $corner
+      set log $folder/$corner.log
+      set name [expr {$check eq "flat_timing" ? "$mode $corner" : $corner}]
+      lappend sessions $name $log [open [list | [info nameofexecutable] -no_init -no_splash -exit $script >& $log] w]
+    }
   }
   set failed {}
-  foreach {corner log session} $sessions {
+  foreach {name log session} $sessions {
     if {[catch {close $session}]} {
-      lappend failed $corner
+      lappend failed $name
     }
     set stream [open $log]
     set lines [split [read $stream] \n]
     close $stream
-    puts "$corner session, log $log"
+    puts "$name session, log $log"
     foreach line $lines {
       if {[regexp {^(PASS|FAIL) } $line]} {
         puts $line
-      } elseif {[regexp {^(DONE|NOTE|worst|row|links|parasitics) } $line]} {
+      } elseif {[regexp {^(DONE|NOTE|worst|row|links|parasitics|lane modes) } $line]} {
         puts "  $line"
       }
     }
-    if {[lsearch -regexp $lines "^(PASS|FAIL|DONE) $check"] < 0 && $corner ni $failed} {
-      lappend failed $corner
+    if {[lsearch -regexp $lines "^(PASS|FAIL|DONE) $check"] < 0 && $name ni $failed} {
+      lappend failed $name
     }
   }
   return $failed
 }
 
 if {$corner eq ""} {
-  set failed [run_corners $check $main_script $work]
+  set failed [run_corners $check $main_script $work $modes]
   if {$check ne "flat_timing"} {
     return
   }
 
-  # TABLE OF BOTH CORNERS
+  # TABLE OF MODES AND CORNERS
 
   set failures {}
   set lines [list "Flat timing of fde_top with its eight lanes, in ps." "" \
-    [format "%-6s %-6s %9s %11s  %s" corner check WNS TNS result]]
-  foreach corner_name {slow fast} {
-    set stream [open $work/$corner_name.log]
-    set log_lines [split [read $stream] \n]
-    close $stream
-    set items 0
-    foreach line $log_lines {
-      if {[regexp "^(PASS|FAIL) $check $corner_name (setup|hold): WNS (\\S+) ps, TNS (\\S+) ps" $line -> result kind wns tns]} {
-        incr items
-        lappend lines [format "%-6s %-6s %9.1f %11.1f  %s" $corner_name $kind $wns $tns $result]
-        if {$result eq "FAIL"} {
-          lappend failures "$kind at $corner_name"
+    [format "%-6s %-6s %-6s %9s %11s  %s" mode corner check WNS TNS result]]
+  foreach mode_name $modes {
+    foreach corner_name {slow fast} {
+      set log $work/$mode_name/$corner_name.log
+      set stream [open $log]
+      set log_lines [split [read $stream] \n]
+      close $stream
+      set items 0
+      set session_failures 0
+      foreach line $log_lines {
+        if {[regexp "^(PASS|FAIL) $check $mode_name $corner_name (setup|hold): WNS (\\S+) ps, TNS (\\S+) ps" $line \
+               -> result kind wns tns]} {
+          incr items
+          lappend lines [format "%-6s %-6s %-6s %9.1f %11.1f  %s" $mode_name $corner_name $kind $wns $tns $result]
+          if {$result eq "FAIL"} {
+            lappend failures "$kind at $corner_name in $mode_name"
+            incr session_failures
+          }
+        } elseif {[regexp "^FAIL $check\[ :\]" $line]} {
+          lappend failures "[string trimleft [string range $line [string length "FAIL $check"] end] { :}] ($mode_name $corner_name)"
+          incr session_failures
         }
-      } elseif {[regexp "^FAIL $check\[ :\]" $line]} {
-        lappend failures "[string trimleft [string range $line [string length "FAIL $check"] end] { :}] ($corner_name)"
       }
-    }
-    if {$items != 2} {
-      lappend failures "$corner_name session measured $items of its 2 items, see $work/$corner_name.log"
-    } elseif {$corner_name in $failed && [llength $failures] == 0} {
-      lappend failures "$corner_name session failed, see $work/$corner_name.log"
+      if {$items != 2} {
+        lappend failures "$mode_name $corner_name session measured $items of its 2 items, see $log"
+      } elseif {"$mode_name $corner_name" in $failed && $session_failures == 0} {
+        lappend failures "$mode_name $corner_name session failed, see $log"
+      }
     }
   }
   lappend lines ""
   if {[llength $failures] > 0} {
     lappend lines "FAIL $check: [join [lsort -unique $failures] {, }]"
   } else {
-    lappend lines "PASS $check: setup and hold met at the slow and the fast corner"
+    lappend lines "PASS $check: setup and hold met at the slow and the fast corner in [join $modes { and }] mode"
   }
   set stream [open $work/$check.txt w]
   puts $stream [join $lines \n]
@@ -413,18 +443,19 @@ elapsed "top constraints read"
 # LANE EXCEPTIONS
 
 # The top's SDC times the lane through its abstract and carries none of the
-# lane's clock crossings, nor the cut clk_core arc of its fclk mux. Without
-# them every crossing inside a lane is timed as a synchronous path. So the
-# lane's SDC is run once per lane, scoped to that instance, in an interpreter
-# that knows only the commands listed here. Its exceptions, disabled arcs and
-# macro derates are applied, with fclk taken as the lane's own fclkK. Its
-# clocks, port budgets, drivers, loads and modes are skipped, because the
-# top's SDC sets them at the top pins, and so is any exception that names a
-# lane port, since the top's SDC bounds the same paths at the lane's pins.
+# lane's own exceptions (clock crossings, the cut clk_core arc of its fclk
+# mux, the shift mode's scan D pins and synchronizers). So the lane's SDC of
+# the same mode is run once per lane, scoped to that instance, in an
+# interpreter that knows only the commands listed here. Its exceptions,
+# disabled arcs and macro derates are applied, with fclk taken as the lane's
+# own fclkK. Its clocks, port budgets, drivers and loads are skipped, because
+# the top's SDC sets them at the top pins, and so is any exception that names
+# a lane port, since the top's SDC bounds the same paths at the lane's pins.
+# Its clocks and its case analysis on ports are kept and checked below.
 # A command missing from these lists stops the session.
 set lane_applied {set_disable_timing set_max_delay set_min_delay set_false_path set_multicycle_path}
-set lane_skipped {create_clock set_clock_uncertainty set_propagated_clock set_case_analysis
-  set_driving_cell set_load set_input_delay set_output_delay}
+set lane_skipped {set_clock_uncertainty set_propagated_clock set_driving_cell set_load set_input_delay
+  set_output_delay}
 
 # OpenSTA reads the calling command of every frame as a list to find the SDC
 # line, and a command written with {*} is not one, so these procedures call
@@ -448,6 +479,36 @@ proc lane_clocks {lane names} {
 
 proc lane_ports {args} {
   return [list lane_port [lindex $args end]]
+}
+
+proc lane_all_clocks {lane} {
+  return [lane_clocks $lane [dict keys $::lane_clock_periods]]
+}
+
+proc lane_clock {lane args} {
+  set options [lrange $args 0 end-1]
+  lassign [lindex $args end] tag names
+  if {$tag ne "lane_port" || ![dict exists $options -name] || ![dict exists $options -period]} {
+    error "lane clock is not a named clock on a lane port: create_clock $args"
+  }
+  dict set ::lane_clock_periods [dict get $options -name] [dict get $options -period]
+  foreach name $names {
+    lappend ::lane_modes $lane clock $name [list [dict get $options -name] [dict get $options -period]]
+  }
+  dict incr ::lane_counts kept
+}
+
+proc lane_case {lane value objects} {
+  lassign $objects tag names
+  if {$tag ne "lane_port"} {
+    dict incr ::lane_counts applied
+    uplevel #0 [list set_case_analysis $value $objects]
+    return
+  }
+  foreach name $names {
+    lappend ::lane_modes $lane case $name $value
+  }
+  dict incr ::lane_counts kept
 }
 
 proc lane_skip {args} {
@@ -488,8 +549,10 @@ proc lane_source {file} {
 set stream [open $lane_sdc]
 set lane_text [read $stream]
 close $stream
+set lane_modes {}
 foreach lane $lane_instances {
-  set ::lane_counts [dict create applied 0 skipped 0]
+  set ::lane_counts [dict create applied 0 kept 0 skipped 0]
+  set ::lane_clock_periods [dict create]
   set scope [interp create -safe]
   foreach query {get_cells get_pins get_nets} {
     $scope alias $query lane_query $lane $query
@@ -497,7 +560,9 @@ foreach lane $lane_instances {
   $scope alias get_lib_cells get_lib_cells
   $scope alias get_clocks lane_clocks $lane
   $scope alias get_ports lane_ports
-  $scope alias all_clocks lane_clocks $lane {clk_core fclk}
+  $scope alias all_clocks lane_all_clocks $lane
+  $scope alias create_clock lane_clock $lane
+  $scope alias set_case_analysis lane_case $lane
   $scope alias source lane_source
   $scope alias set_timing_derate lane_derate
   $scope alias at_mean_arrival lane_mean_arrival
@@ -518,9 +583,66 @@ foreach lane $lane_instances {
   if {$failed} {
     fail $check "$lane_sdc in $lane: $message\n$::errorInfo"
   }
-  puts "lane constraints in $lane: [dict get $::lane_counts applied] applied, [dict get $::lane_counts skipped] skipped"
+  puts "lane constraints in $lane ($mode): [dict get $::lane_counts applied] applied,\
+ [dict get $::lane_counts kept] kept, [dict get $::lane_counts skipped] skipped"
 }
 elapsed "lane constraints read"
+
+# LANE MODES
+
+# The lane's clocks and case analysis are set on its ports, which are no
+# points of the flat design. They must arrive there from the top's SDC, so
+# each is checked at the leaf that drives the lane pin: the lane's clock
+# (fclk as fclkK) with the same period, and the lane's constant value.
+proc lane_pin_driver {pin} {
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set connected [[$net highest_connected_net] connected_pin_iterator]
+  set driver ""
+  while {$driver eq "" && [$connected has_next]} {
+    set other [$connected next]
+    if {[$other is_driver]} {
+      set driver $other
+    }
+  }
+  $connected finish
+  return $driver
+}
+
+set mode_misses {}
+set mode_items 0
+foreach {lane kind name expected} $lane_modes {
+  set pins [get_pins -quiet $lane/$name]
+  if {[llength $pins] == 0} {
+    lappend mode_misses "$lane/$name is no lane pin"
+  }
+  foreach pin $pins {
+    incr mode_items
+    set driver [lane_pin_driver $pin]
+    if {$driver eq ""} {
+      lappend mode_misses "[get_full_name $pin] has no driver"
+    } elseif {$kind eq "case"} {
+      set value [sta::pin_sim_logic_value $driver]
+      if {$value ne $expected} {
+        lappend mode_misses "[get_full_name $pin] is $value, not $expected"
+      }
+    } else {
+      lassign $expected clock_name period
+      set clock [lane_clocks $lane $clock_name]
+      set found [lmap item [get_property $driver clocks] {get_name $item}]
+      if {[get_name $clock] ni $found || abs([get_property $clock period] - $period) > 0.01} {
+        lappend mode_misses "[get_full_name $pin] carries [join $found {, }], not [get_name $clock] at $period ps"
+      }
+    }
+  }
+}
+puts "lane modes $mode_items clock and case pins checked, [llength $mode_misses] misses"
+if {[llength $mode_misses] > 0} {
+  fail $check "[llength $mode_misses] lane pins miss their $mode mode, first: [join [lrange $mode_misses 0 4] {, }]"
+}
+elapsed "lane modes checked"
 
 # CASE
 
@@ -555,7 +677,7 @@ foreach {side kind} {max setup min hold} {
   set wns [worst_slack -$side]
   set tns [total_negative_slack -$side]
   if {![string is double -strict $wns] || abs($wns) > 1e20} {
-    fail $check "$kind at $corner: no constrained path"
+    fail $check "$kind at $corner in $mode: no constrained path"
   }
   report_checks -path_delay $side -group_path_count 20 -format end >> $reports
   report_checks -path_delay $side -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $reports
@@ -573,7 +695,7 @@ foreach {side kind} {max setup min hold} {
   if {$wns < 0} {
     incr failures
   }
-  puts [format "%s %s %s %s: WNS %.1f ps, TNS %.1f ps, see %s" $result $check $corner $kind $wns $tns $reports]
+  puts [format "%s %s %s %s %s: WNS %.1f ps, TNS %.1f ps, see %s" $result $check $mode $corner $kind $wns $tns $reports]
 }
 elapsed "timing reported"
 
@@ -581,7 +703,7 @@ foreach line $dropped {
   puts "NOTE dropped constraint: $line"
 }
 if {[llength $dropped] > 0} {
-  fail $check "[llength $dropped] constraints dropped in the flat design at $corner, first: [lindex $dropped 0]"
+  fail $check "[llength $dropped] constraints dropped in the flat design at $corner in $mode, first: [lindex $dropped 0]"
 }
-puts "DONE $check $corner"
+puts "DONE $check $mode $corner"
 exit [expr {$failures > 0}]
