@@ -21,11 +21,18 @@ global_route -congestion_iterations 50 -verbose \
 
 # REPAIR
 
+# A level may keep slew and load under their limits by a margin, for the
+# detours that detailed routing adds to long nets.
+set repair_design_margins {}
+if {[info exists slew_margin]} {
+  set repair_design_margins [list -slew_margin $slew_margin -cap_margin $slew_margin]
+}
+
 # The repairs run on the routed wires' parasitics and then route their own
 # changes into the existing guides.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design {*}$repair_design_margins
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
