@@ -450,6 +450,18 @@ side of each fclk edge at the pins for ADC data, 330 ps on ``sym*`` and 470 ps o
 ``cfg*``, ``sts*`` and the other functional pins, against the mean clock arrival.
 Every port has a buffer at the pin. Every port has 3 ns each way in shift mode.
 
+The lane's band ports are budgeted against the lanes' mean clock arrival. The top
+takes 60% of the period (565 ps) for its band register, the band wire and up to
+50 ps of clock offset between its registers and the lanes (R10), which leaves the
+lane 376 ps for one port register and the wire to it. The least input delay is the
+top's fastest launch, an SDFHx1 at FF (35 ps from clock to QN, 33 ps with the 5%
+early derate), less the same 50 ps offset, so -17 ps. The top's pin buffer and
+band wire add to it and are not counted. Outputs keep -40 ps, which allows for the
+top's capture register at 10 ps and the offset. Each port register stands at its
+pin, fixed before timing-driven placement, so that the port path is one short wire
+at every corner and the wire to the logic behind it is an internal path with a
+whole cycle.
+
 Floorplan
 ---------
 
@@ -486,10 +498,11 @@ that no short row loses its taps.
 Clocks, power and test
 ----------------------
 
-- clk_core: insertion at most 590 ps, budgeted as 260 ps from the pin (buffer, scan
-  mux, trunk) to each lane's clk_core port and 290 ps in the lane, with 40 ps spare.
-  The top's registers and CE stores hang on local trees balanced to the lanes' mean
-  arrival within 50 ps, because skew across partitions must stay within 100 ps.
+- clk_core: insertion at most 590 ps, budgeted as 275 ps from the pin (buffer, scan
+  mux, trunk) to each lane's clk_core port and 290 ps in the lane to its latest
+  register, with 25 ps spare (see Clock distribution). The top's registers and CE
+  stores hang on trees from taps of the trunk, balanced to the lanes' mean arrival
+  within 50 ps, because skew across partitions must stay within 100 ps.
 - fclk: at most 350 ps pin to capture flop. The 32 capture flops hang on a shallow
   branch next to the lane's ports, and each data bit is delay-matched to it.
   Clock-to-data skew at each capture flop is within 50 ps, of which the top-level
@@ -500,7 +513,7 @@ Clocks, power and test
   gate is open while the lane enters and leaves reset (interface note, lane reset).
 - Grid: lanes carry M5 straps as power pins. The top adds M6 and M7 straps and joins
   the lanes' M5 in macro grids. Static IR drop is 1.0% in the lane and 2.0% at the
-  top, 3% together, with 4 mW per 256x64 and 2.5 mW per two-port SRAM. The top is fed
+  top, 3% together, with 4 mW per 256x64 and 7.8 mW per two-port SRAM (the SRAMs' typical-only power). The top is fed
   over its M7 straps, which the chip grid joins from above. All lane current flows
   through those straps, so the top's IR run loads each lane instance with the full
   power of the lane's own run, SRAMs included (about 23 mW of SRAM per lane).
@@ -511,6 +524,207 @@ Clocks, power and test
   (about 1,175 flops each, with room for pipelining) and the top 52 scan ports. Reset synchronizers and the first stage of every
   synchronizer stay off the chains, and a lockup latch sits where a chain changes
   clock branch.
+
+Clock distribution
+------------------
+
+``clk_core`` enters at the south edge just west of the PLL keep-out. Its pin buffer
+and the scan mux at the root feed a binary trunk over the lane row in the band, one
+level at each of y = 38, 40 and 42 um: a BUFx16f at the root, one at each quarter
+point and one under each pair of lanes. The pair buffer drives the two lanes'
+``clk_core`` pins directly. Beside each pair buffer a tap buffer on the same input
+roots a tree for the top's registers and CE stores nearest that pair, so that the
+top's registers share the trunk with the lanes up to the quarter points. Delay
+buffers ahead of each tap bring its registers to the lanes' mean arrival.
+
+Inside the lane the pin sits on the south edge. The ungated branch serves the port
+and control registers and the root clock gate, and the gated branch everything
+else. The root gate is an SLVT ICGx3, sized for the tree's root buffer.
+
+The budget at SS, with the figures of the first clock-tree run of the new trunk on
+the run-11 placement (estimates from placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget (ps)
+     - clock-tree stage (ps)
+   * - pin buffer (BUFx12f, LVT)
+     - 25
+     - 45 (BUFx4, before the change)
+   * - scan mux (AO22x2, LVT)
+     - 50
+     - 56
+   * - trunk to the lane pins (three BUFx16f and the pair wire)
+     - 200
+     - 230 to 240
+   * - lane, pin to registers (mean)
+     - 240
+     - 235
+   * - lane, spread above its mean
+     - 50
+     - 40 (routed lane, run 10)
+   * - total, at the latest register
+     - 565
+     - about 610
+
+The top's registers end within 20 ps of the lanes' mean (R10 allows 50 ps), which
+leaves 30 ps for routing and repair to move them. Only extraction after routing
+decides item 5, and the clock table reads it.
+
+Power grid
+----------
+
+Each level is fed from above. The lane takes its supply at its M5 straps,
+which are its power pins, and the top at its M7 straps, which the chip grid
+joins. The specification limits static IR drop to 1.0% of 0.7 V in the lane
+(7 mV) and 2.0% at the top (14 mV), on VDD and VSS alike. The top is analysed
+with every lane drawing its full power.
+
+We size the grid from the power of lane run 10 and top run 11. Both include
+the SRAMs, whose views are typical-only, so every current below is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power
+     - current per net
+   * - one lane (lane run 10)
+     - 82.3 mW
+     - 117.6 mA
+   * - one two-port SRAM in the lane
+     - 7.8 mW
+     - 11.2 mA, 0.93 mA per M4 rail of the 32x46 (12 rails)
+   * - eight lanes
+     - 658 mW
+     - 940 mA
+   * - whole top (top run 11)
+     - 723 mW
+     - 1.03 A
+
+Lane
+~~~~
+
+- M1 and M2 follow the rows. M5 straps run the full core height as pairs of
+  0.216 um every 2.688 um, 26 pairs. One pair stands just east of the west
+  macro column and one just inside the row ends beside the weight banks.
+- Five pairs of 0.12 um, 1.344 um apart, cover the west macro column. Every
+  M4 rail of the 6.08 um wide 32x46 SRAM then meets five straps of each net
+  instead of one, and its 0.93 mA spreads over five V4 arrays.
+- The lane has 31 M5 pins per net. They cover 16.5% of M5 and, with their
+  spacing, block about 28% of its tracks. The routed lane of run 10 used 8.6%
+  of the M5 routing resources.
+
+Top
+~~~
+
+- M1 and M2 follow the rows in the band and the north strip. M5 straps of
+  0.12 um run over the band every 5.376 um, and each CE SRAM has three pairs
+  of its own.
+- The band straps end 0.58 um below the lane row, which leaves the router
+  room to reach the lanes' south pins while the straps still meet the rail of
+  the last row. They keep 0.5 um from each lane's ADC bundle, which climbs
+  straight from the die edge on M5. Lane 4's ADC buffers sit between the PLL
+  keep-out and their bundle, so one more pair stands 0.2 um east of the
+  keep-out.
+- M6 crosses the band and the channels as 0.288 um straps every 5.44 um.
+  Each lane gets M6 straps of its own, 0.544 um every 2.72 um (40% of M6 over
+  the lane), placed from the lane's origin. Every lane power pin meets 85 of
+  them, each through a 24-cut V5 array (0.49 ohm).
+- M7 straps of 0.544 um every 5.44 um cover the die and are the top's power
+  pins, 14 to 15 per net over each lane. Arrays from M6 to M7 keep 80 nm
+  between cuts for the V6 spacing rule, which gives 49 cuts (0.17 ohm) at a
+  lane crossing.
+
+Drop budget
+~~~~~~~~~~~
+
+The top's analysis treats each lane as a black box and draws its current
+where the lane's M5 pins cross the lane's mid-height, 3.8 mA per pin. The
+pin carries it to the nearest M6 straps of its net, at most 1.36 um away.
+Only the top's first two rows below lie on one path, so their allowances add
+up. The expected drops follow from the sign-off sheet resistances (M4 0.487,
+M5 0.463, M6 0.38 ohm per square, 11.8 ohm per V4 and V5 cut, 8.2 ohm per V6
+cut).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - path
+     - expected
+     - allowed
+   * - lane
+     - SRAM M4 rail and V4 arrays (2 cuts)
+     - 3 mV
+     - 4 mV
+   * - lane
+     - M1 and M2 rails between straps
+     - under 1 mV
+     - 2 mV
+   * - top
+     - lane pin M5 (2.14 ohm/um) to the nearest M6 and its V5 array
+     - 6.4 mV at worst alignment
+     - 7 mV
+   * - top
+     - M6 between M7 straps and the V6 arrays
+     - 2.5 mV
+     - 4 mV
+   * - top
+     - band rails, straps and CE SRAMs, a path of their own
+     - 3.5 mV
+     - 7 mV
+
+Estimate
+~~~~~~~~
+
+We checked both grids with OpenROAD's static analysis on the placed lane of
+run 10 and the placed top of run 11, each with its old supply wiring removed
+and the grid rebuilt. The layer resistances are those above, the lane is fed
+at its M5 pins and the top at its M7 pins, and every instance draws its power
+from the run. Cells missing from the placed netlist
+(clock tree and hold buffers) have their power spread over the placed cells
+by area. For the top, the lane abstract of run 10 had its pins replaced by
+those of the new lane grid. This is the flow's design estimate, not the
+sign-off. pdngen, check_power_grid and the supply pin check were clean at
+both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and net
+     - old grid
+     - new grid
+     - worst point, new grid
+   * - lane VDD
+     - 12.9 mV (1.85%)
+     - 2.86 mV (0.41%)
+     - 32x46 SRAM (FFT stage 3)
+   * - lane VSS
+     - 13.9 mV (1.99%)
+     - 2.87 mV (0.41%)
+     - 32x46 SRAM (FFT stage 3)
+   * - top VDD
+     - 59.4 mV (8.49%)
+     - 5.11 mV (0.73%)
+     - lane 3
+   * - top VSS
+     - 55.9 mV (7.99%)
+     - 7.71 mV (1.10%)
+     - lane 0
+
+The old-grid figures match the sign-off of lane run 10 and top run 11. With
+the lanes' M6 straps moved by half a pitch, so that the lanes' mid-height
+falls midway between two of them, the top reads 8.57 mV (1.22%) on VDD and
+7.31 mV (1.04%) on VSS.
+
+Not yet run with the new grid: lane routing, the top's placement and routing,
+DRC, LVS and the sign-off. The M5 straps of the north strip still end just
+above the lanes' north edge, near the symbol-stream pins. Routing showed no
+violations there in top run 11.
 
 Resets
 ------

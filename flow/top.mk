@@ -4,10 +4,11 @@
 # LANE VIEWS
 
 # The top reads the lane as an abstract and a timing model for each corner.
-# Synthesis and placement read the views of the placed lane, which are
-# estimates. The clock tree and every later stage read those of the routed
-# lane, from its final database and extracted parasitics. Each view is
-# written in a session of its own.
+# Synthesis reads the views of the placed lane, which are estimates, so that
+# CI can synthesize the top without routing the lane. The floorplan and every
+# later stage read those of the routed lane, from its final database and
+# extracted parasitics, so the top's database holds the routed lane's master
+# from the start. Each view is written in a session of its own.
 VIEWS := build/lane_views
 PLACED_DIR := $(VIEWS)/placed
 FINAL_DIR := $(VIEWS)/final
@@ -75,7 +76,9 @@ clean-top:
 $(TOP)/1_synth.v: build/%/1_synth.v: $(RTL_fde_top) $(PLACED_DIR)/fde_lane_ss.lib flow/top/synth_top.tcl flow/synth.tcl $(TOP_COMMON)
 	$(call run_stage,1_synth,$(YOSYS) -c flow/top/synth_top.tcl)
 
-$(TOP)/2_floorplan.odb: build/%/2_floorplan.odb: build/%/1_synth.v $(PLACED_VIEWS) flow/top/floorplan_top.tcl flow/top/pins_top.tcl flow/top/load_top.tcl $(TOP_COMMON)
+$(TOP)/2_floorplan.odb $(TOP)/2_ports.odb $(TOP)/3_pdn.odb $(TOP)/4_scan.odb $(TOP)/5_place.odb: export LANE_VIEW_SET = final
+
+$(TOP)/2_floorplan.odb: build/%/2_floorplan.odb: build/%/1_synth.v $(FINAL_VIEWS) flow/top/floorplan_top.tcl flow/top/pins_top.tcl flow/top/load_top.tcl $(TOP_COMMON)
 	$(call run_stage,2_floorplan,$(OPENROAD_RUN) flow/top/floorplan_top.tcl)
 
 $(TOP)/2_ports.odb: build/%/2_ports.odb: build/%/2_floorplan.odb flow/top/port_buffers.tcl flow/top/buffer_port.tcl flow/top/load_top.tcl $(TOP_COMMON)
@@ -89,7 +92,7 @@ $(TOP)/4_scan.odb: build/%/4_scan.odb: build/%/3_pdn.odb flow/scan.tcl $(TOP_COM
 	$(call run_stage,4_scan,$(OPENROAD_RUN) flow/scan.tcl)
 
 # Placement reads the lanes' mean clock arrival from the slow view's report.
-$(TOP)/5_place.odb: build/%/5_place.odb: build/%/4_scan.odb $(SDC_fde_top) $(PLACED_DIR)/fde_lane_ss.lib flow/top/place_top.tcl \
+$(TOP)/5_place.odb: build/%/5_place.odb: build/%/4_scan.odb $(SDC_fde_top) $(FINAL_DIR)/fde_lane_ss.lib flow/top/place_top.tcl \
                     flow/stitch.tcl flow/top/scan_order.tcl flow/top/buffer_port.tcl flow/top/load_top.tcl $(TOP_COMMON)
 	$(call run_stage,5_place,$(OPENROAD_RUN) flow/top/place_top.tcl)
 

@@ -55,6 +55,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; the RTL ties scan_out low"
 
+# In the top's synthesis 21 bits of the reciprocal's two carry-save words came
+# out with next states other than the RTL's bits of the same name, and 7 had no
+# partner, while equivalence with the synthesized netlist passed (run 11).
+# Synthesized alone, the reciprocal keeps every bit, and the cause inside the
+# top's synthesis was not isolated. Only the sum of each pair of words is read.
+[[retimed]]
+registers = ["u_engine.u_datapath.u_reciprocal.newton_pair*", "u_engine.u_datapath.u_reciprocal.seed_pair*"]
+reason = "synthesis rebuilds bits of the reciprocal's carry-save words, of which only the sum is read"
+
 # CROSSINGS
 
 [[crossing]]

@@ -7,9 +7,9 @@ set abc_delay_ps 800
 set slvt_max_pct 35
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
-# The lane is a hardened block. Synthesis and placement read the views
-# written from the placed lane, which are estimates. The clock tree and every
-# later stage read those of the routed lane (LANE_VIEW_SET final).
+# The lane is a hardened block. Synthesis reads the views written from the
+# placed lane, which are estimates. The floorplan and every later stage read
+# those of the routed lane (LANE_VIEW_SET final).
 set lane_master fde_lane
 set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7}
 set lane_view_set placed
@@ -90,10 +90,11 @@ set west_pins {
 # PORT BUFFERS
 
 # One cell for all 17 pins of an ADC lane, fclk included, so the bundle stays
-# matched. The first matching pattern gives a port its cell.
+# matched. clk_core gets a strong LVT buffer as the first stage of its trunk.
+# The first matching pattern gives a port its cell.
 set port_buffer_cells {
   adc*     BUFx4_ASAP7_75t_R
-  clk_core BUFx4_ASAP7_75t_R
+  clk_core BUFx12f_ASAP7_75t_L
   *        BUFx2_ASAP7_75t_R
 }
 set port_buffer_reach 5.0              ;# most a buffer may sit from its pin, in um
@@ -101,13 +102,20 @@ set port_buffer_reach 5.0              ;# most a buffer may sit from its pin, in
 # POWER GRID
 
 # M1 and M2 follow the rows in the band and the north strip. M5 straps run
-# over the band at the lane's pitch. Each CE SRAM (16.72 um wide) gets three
-# pairs of its own, which meet its M4 rails. M6 and M7 cover the whole die. M6
-# crosses the lanes' M5 power pins, and M7 carries the feed from the chip
-# grid above and becomes the top's power pins. Vias from M6 to M7 keep 80 nm
-# between cuts, because the default arrays break the V6 spacing rule. The M6
-# offset keeps strap edges off the ends of the lanes' M5 pins, where a sliver
-# of overlap gets no via.
+# over the band every 5.376 um. They end lane_pin_access below the lane row,
+# which leaves the router room to reach the lanes' south pins while the
+# straps still meet the rail of the last row. They also keep
+# adc_bundle_clearance from each lane's ADC bundle, which climbs straight
+# from the die edge on M5, and one more pair stands on the keep-out's east
+# edge for lane 4's ADC buffers. Each CE SRAM (16.72 um wide) gets three
+# pairs of its own, which meet its M4 rails.
+# M7 covers the whole die and becomes the top's power pins, where the chip
+# grid feeds it. M6 crosses the band and the channels every 5.44 um. Each
+# lane draws 82 mW, so it gets M6 straps of its own, twice as wide and twice
+# as dense, that cross every one of its M5 power pins. Their offset, from the
+# lane's origin, keeps strap edges off the ends of those pins, where a sliver
+# of overlap gets no via. Vias from M6 to M7 keep 80 nm between cuts, because
+# the default arrays break the V6 spacing rule.
 set rail_width 0.018
 set rail_pitch 0.54
 set band_strap_layer M5
@@ -115,16 +123,23 @@ set band_strap_width 0.12
 set band_strap_spacing 0.072
 set band_strap_pitch 5.376
 set band_strap_offset 1.5
+set lane_pin_access 0.5                ;# the straps still meet the last row's rail
+set adc_bundle_clearance 0.5
+set keepout_strap_gap 0.2              ;# from the keep-out to that pair
 set ce_store_strap_offset 2.0
 set mesh_horizontal_layer M6
 set mesh_horizontal_width 0.288
 set mesh_horizontal_spacing 0.16
 set mesh_horizontal_pitch 5.44
 set mesh_horizontal_offset 0.5
+set lane_mesh_width 0.544
+set lane_mesh_spacing 0.16
+set lane_mesh_pitch 2.72
+set lane_mesh_offset 0.5
 set mesh_vertical_layer M7
 set mesh_vertical_width 0.544
 set mesh_vertical_spacing 0.16
-set mesh_vertical_pitch 10.88
+set mesh_vertical_pitch 5.44
 set mesh_vertical_offset 2.0
 set mesh_cut_pitch {0.08 0.08}
 
@@ -146,7 +161,11 @@ set scan_exclude {
   u_reset_control.u_reset_sync.*
   u_scan_pipe*
 }
-set scan_pipe_fraction 0.3             ;# pipeline registers sit this far along from the west pin to the lane pin
+# The lane side of a pipeline register has about 95 ps more of the period
+# than the west side, since a lane port needs 376 ps inside and a top pin
+# keeps 470 ps outside. Lane 7's paths in run 11 took 1.2 ps per um at SS, so
+# that is worth 80 um of wire.
+set scan_pipe_lead 80.0                ;# um
 set lockup_latch_rising DLLx1_ASAP7_75t_R
 set lockup_latch_falling DHLx1_ASAP7_75t_R
 set scan_band_height 10.0
@@ -160,28 +179,35 @@ set scan_enable_branch 6
 set place_density 0.55
 set buffer_cell BUFx2_ASAP7_75t_R
 
+# Long band nets left placement and global routing just within the 320 ps
+# slew limit and ended up to 407 ps once routed, so their repair keeps a
+# margin.
+set slew_margin 25                     ;# percent
+
 # CLOCK TREE
 
-# The trunk to the lanes is placed by the top's own script: a binary tree from
-# the scan mux over the lane row, one level on each of clock_trunk_y (um, in
-# the band), a repeater every clock_segment_max um and a leaf buffer under
-# each lane's clk_core pin. The top's registers and CE stores get a tree from
-# the tree builder, and delay buffers then bring the later of the two branches
-# within clock_balance_target of the lanes' mean arrival.
+# The trunk is placed by the top's own script: a binary tree from the scan mux
+# over the lane row, one level on each of clock_trunk_y (um, in the band) and
+# a repeater every clock_segment_max um. Its last level drives a pair of lane
+# pins directly. Beside each pair buffer a tap buffer on the same input roots
+# the tree of the top's registers and CE stores nearest that pair, and delay
+# buffers ahead of it bring them within clock_balance_target of the lanes'
+# mean arrival.
 set clock_root_instance u_clock_mux.u_mux
 set clock_root_output Y
+set clock_root_master AO22x2_ASAP7_75t_L
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
-set clock_leaf_buffer BUFx8_ASAP7_75t_L
-set clock_trunk_y {38.0 40.0 42.0 45.0}
-set clock_segment_max 170.0            ;# um between trunk repeaters, below repair_design's 178 um wire limit
+set clock_tap_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_y {38.0 40.0 42.0}
+set clock_segment_max 200.0            ;# um, so that the quarter points need no repeater
 set clock_route_layers M5-M7
 set clock_estimate_layer M6
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_cluster_size 24
-set clock_cluster_diameter 40
-set clock_delay_buffer BUFx4f_ASAP7_75t_R
-set clock_delay_step 22.0              ;# ps, first guess for one delay buffer
+set clock_cluster_size 16              ;# leaves within the 60 ps slew limit at TT
+set clock_cluster_diameter 30
+set clock_delay_buffer BUFx2_ASAP7_75t_R
+set clock_delay_step 35.0              ;# ps, above one buffer's delay, so that the first round falls short
 set clock_balance_target 20.0          ;# ps, against 50 for R10, to leave room for routing
 set hold_margin 10                     ;# ps, for flat timing and the SRAMs' typical-only views
 

@@ -24,13 +24,24 @@ proc add_net {name} {
   return $net
 }
 
-# LANE TRUNK
+# ROOT
 
-# The lanes' clock pins leave the root net, so that the tree builder sees
-# only the top's registers and CE stores. The trunk to the lanes is placed
-# here instead, as a binary tree over the lane row with a repeater every
-# clock_segment_max um.
-set root_net [[[$block findInst $clock_root_instance] findITerm $clock_root_output] getNet]
+# The scan mux and the pin buffer ahead of it drive only the trunk's first
+# buffer and are sized for that load.
+set root_inst [$block findInst $clock_root_instance]
+$root_inst swapMaster [[ord::get_db] findMaster $clock_root_master]
+set root_net [[$root_inst findITerm $clock_root_output] getNet]
+lassign [$root_inst getLocation] root_x root_y
+set root_x [microns $root_x]
+set root_y [microns $root_y]
+
+# TRUNK
+
+# Every clk_core sink leaves the root net. The trunk is a binary tree over the
+# lane row, one level on each of clock_trunk_y (um, in the band), with a
+# repeater every clock_segment_max um. Its last level drives a pair of lane
+# pins directly, and beside each pair buffer a tap buffer on the same input
+# drives a tree for the top's registers and CE stores nearest that pair.
 set lane_pins {}
 foreach lane $lane_instances {
   set iterm [[$block findInst $lane] findITerm $clock_pin]
@@ -39,17 +50,24 @@ foreach lane $lane_instances {
   lappend lane_pins [list [microns $x] [microns $y] $iterm]
 }
 set lane_pins [lsort -real -index 0 $lane_pins]
+set register_sinks {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend register_sinks $iterm
+    $iterm disconnect
+  }
+}
 
 set trunk_count 0
-proc drive {net x0 y0 x1 y1 master} {
+proc drive {net x0 y0 x1 y1 master prefix} {
   global trunk_count clock_segment_max
   set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set steps [expr {max(1, int(ceil($distance / $clock_segment_max)))}]
   for {set step 1} {$step <= $steps} {incr step} {
     set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
     set y [expr {$y0 + ($y1 - $y0) * $step / $steps}]
-    set inst [add_buffer lane_trunk_buffer_$trunk_count $master $x $y]
-    set next [add_net lane_trunk_$trunk_count]
+    set inst [add_buffer ${prefix}_buffer_$trunk_count $master $x $y]
+    set next [add_net ${prefix}_$trunk_count]
     incr trunk_count
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $next
@@ -58,46 +76,87 @@ proc drive {net x0 y0 x1 y1 master} {
   return $net
 }
 
+set taps {}
 proc branch {pins net x0 y0 level} {
-  global clock_trunk_y clock_trunk_buffer clock_leaf_buffer
-  set left [lindex $pins 0 0]
-  set right [lindex $pins end 0]
-  set x [expr {($left + $right) / 2}]
-  if {[llength $pins] == 1} {
-    lassign [lindex $pins 0] x y iterm
-    set leaf [drive $net $x0 $y0 $x [lindex $clock_trunk_y end] $clock_leaf_buffer]
-    $iterm connect $leaf
+  global clock_trunk_y clock_trunk_buffer clock_tap_buffer taps
+  set x [expr {([lindex $pins 0 0] + [lindex $pins end 0]) / 2}]
+  set y [lindex $clock_trunk_y $level]
+  if {[llength $pins] == 2} {
+    set pair [drive $net $x0 $y0 $x $y $clock_trunk_buffer lane_trunk]
+    foreach pin $pins {
+      [lindex $pin 2] connect $pair
+    }
+    set tap [drive $net $x0 $y0 $x [expr {$y - 1.0}] $clock_tap_buffer register_tap]
+    lappend taps [list $x $tap]
     return
   }
-  set net [drive $net $x0 $y0 $x [lindex $clock_trunk_y $level] $clock_trunk_buffer]
+  set net [drive $net $x0 $y0 $x $y $clock_trunk_buffer lane_trunk]
   set half [expr {[llength $pins] / 2}]
-  branch [lrange $pins 0 [expr {$half - 1}]] $net $x [lindex $clock_trunk_y $level] [expr {$level + 1}]
-  branch [lrange $pins $half end] $net $x [lindex $clock_trunk_y $level] [expr {$level + 1}]
+  branch [lrange $pins 0 [expr {$half - 1}]] $net $x $y [expr {$level + 1}]
+  branch [lrange $pins $half end] $net $x $y [expr {$level + 1}]
 }
+branch $lane_pins $root_net $root_x $root_y 0
 
-# The trunk is built after the register tree, from the root net that the
-# tree builder keeps.
+# Each register and CE store joins the tap nearest to it in x.
+set tap_nets {}
+foreach tap $taps {
+  lappend tap_nets [[lindex $tap 1] getName]
+}
+foreach iterm $register_sinks {
+  lassign [$iterm getAvgXY] found x y
+  set x [microns $x]
+  set nearest [lindex $taps 0 1]
+  set best inf
+  foreach tap $taps {
+    set distance [expr {abs($x - [lindex $tap 0])}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest [lindex $tap 1]
+    }
+  }
+  $iterm connect $nearest
+}
+detailed_placement
+global_connect
 
-# REGISTER TREE
+# REGISTER TREES
 
+# The tree builder sees only the tap nets and the clock gates' outputs behind
+# them, so the trunk keeps its buffers and every gated branch gets a tree.
+set tree_nets $tap_nets
+foreach iterm $register_sinks {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+  }
+}
 repair_clock_inverters
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter
+# The trunk's segments to the quarter points are longer than the repair's
+# default wire limit, which would split them again.
+repair_clock_nets -max_wire_length [expr {2 * $clock_segment_max}]
+detailed_placement
+global_connect
 
-set root_inst [$block findInst $clock_root_instance]
-lassign [$root_inst getLocation] root_x root_y
-branch $lane_pins $root_net [microns $root_x] [microns $root_y] 0
-repair_clock_nets
+# The trunk and the taps keep their cells and wires from here on.
+set_dont_touch [get_cells {lane_trunk_buffer_* register_tap_buffer_*}]
+set_dont_touch [get_nets lane_trunk_*]
+set_dont_touch [get_nets [$root_net getName]]
+
+# repair_design also fixes slew on the register trees, so it runs before the
+# taps are balanced.
+estimate_parasitics -placement
+repair_design
 detailed_placement
 global_connect
 
 # BALANCE
 
-# The lanes' views carry their own insertion in every arc. The top's registers
-# must see clk_core as late as the lanes' registers do, within 50 ps, so a
-# chain of buffers goes ahead of the later branch's root: the register tree's
-# or the lane trunk's.
+# The lanes' views carry their own insertion in every arc. The top's
+# registers must see clk_core as late as the lanes' registers do, within 50 ps
+# (R10), so each tap gets a chain of delay buffers ahead of it until the
+# registers behind it sit within clock_balance_target of the lanes' mean.
 set lane_report [file rootname [dict get $lane_libs slow]].rpt
 set lane_insertion ""
 set file [open $lane_report]
@@ -109,23 +168,75 @@ if {![string is double -strict $lane_insertion]} {
   error "$lane_report gives no mean arrival for $clock_pin"
 }
 
-proc arrivals {} {
-  global lane_instances clock_pin lane_insertion
-  estimate_parasitics -placement
-  report_worst_slack -max > /dev/null
-  set sum 0.0
-  foreach lane $lane_instances {
-    set sum [expr {$sum + [get_property [get_pins $lane/$clock_pin] arrival_max_rise]}]
-  }
-  set lanes [expr {$sum / [llength $lane_instances] + $lane_insertion}]
-  return [list $lanes [mean_clock_arrival $clock_pin]]
+read_constraints $::env(SDC) 1
+estimate_parasitics -placement
+report_worst_slack -max > /dev/null
+tee -file $out/6_1_cts_trunk.rpt -quiet "report_checks -to [lindex $lane_instances 0]/$clock_pin -format full_clock_expanded -unconstrained -fields {cap slew fanout} -digits 1"
+
+# Arrivals are taken midway between early and late, as the SDC's mean
+# clock arrival takes them.
+proc midway {pin} {
+  set pin [get_pins $pin]
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
 }
 
-# count buffers in a chain ahead of the pin
+proc lanes_mean {} {
+  global lane_instances clock_pin lane_insertion
+  set sum 0.0
+  foreach lane $lane_instances {
+    set sum [expr {$sum + [midway $lane/$clock_pin]}]
+  }
+  return [expr {$sum / [llength $lane_instances] + $lane_insertion}]
+}
+
+# registers and macros behind a clock net, through buffers, inverters and gates
+proc clock_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match ICG* [$master getName]]} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } elseif {[$master isSequential] || [$master getType] eq "BLOCK"} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc sinks_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [midway $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set delay_count 0
+
+# The tap buffer and the trunk net ahead of it are dont_touch, so the chain
+# goes in with that lifted for a moment.
 proc delay_ahead {iterm count} {
   global delay_count clock_delay_buffer
   set net [$iterm getNet]
-  lassign [[$iterm getInst] getLocation] x y
+  set tap [$iterm getInst]
+  $tap setDoNotTouch 0
+  $net setDoNotTouch 0
+  lassign [$tap getLocation] x y
   $iterm disconnect
   for {set index 0} {$index < $count} {incr index} {
     set inst [add_buffer clock_delay_$delay_count $clock_delay_buffer [microns $x] [microns $y]]
@@ -136,63 +247,61 @@ proc delay_ahead {iterm count} {
     set net $output
   }
   $iterm connect $net
+  $tap setDoNotTouch 1
 }
 
-# The register tree's roots get one head buffer, so that either branch can
-# be delayed at a single pin.
-set register_loads {}
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "lane_trunk_buffer_0"} {
-    lappend register_loads $iterm
-  }
+set tap_sinks [dict create]
+foreach tap_net $tap_nets {
+  dict set tap_sinks $tap_net [clock_sinks [$block findNet $tap_net]]
 }
-lassign [$root_inst getLocation] x y
-set register_head [add_buffer clock_register_head $clock_trunk_buffer [microns $x] [microns $y]]
-set register_net [add_net clock_register_head_net]
-[$register_head findITerm A] connect $root_net
-[$register_head findITerm Y] connect $register_net
-foreach iterm $register_loads {
-  $iterm disconnect
-  $iterm connect $register_net
-}
-set register_pin [$register_head findITerm A]
-set trunk_pin [[$block findInst lane_trunk_buffer_0] findITerm A]
-detailed_placement
-global_connect
-
-# repair_design also buffers long clock wires and fixes clock slew, so it
-# runs before the branches are balanced.
-estimate_parasitics -placement
-repair_design
-detailed_placement
-global_connect
-
-read_constraints $::env(SDC) 1
-estimate_parasitics -placement
-tee -file $out/6_1_cts_trunk.rpt -quiet "report_checks -to [lindex $lane_instances 0]/$clock_pin -format full_clock_expanded -unconstrained -fields {cap slew fanout} -digits 1"
-set delay_count 0
-set step $clock_delay_step
 set balance [open $out/6_1_cts_balance.rpt w]
-for {set round 0} {$round < 5} {incr round} {
-  lassign [arrivals] lanes registers
-  set offset [expr {$lanes - $registers}]
-  puts $balance [format "round %d lane pins %.1f lanes' registers %.1f top's registers %.1f offset %.1f" \
-    $round [expr {$lanes - $lane_insertion}] $lanes $registers $offset]
-  if {$round > 0 && $count > 0} {
-    set step [expr {max(5.0, abs($previous - $offset) / $count)}]
+foreach tap_net $tap_nets {
+  set tap_pin [[[[$block findNet $tap_net] getFirstOutput] getInst] findITerm A]
+  set pins [dict get $tap_sinks $tap_net]
+  set step $clock_delay_step
+  set count 0
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    report_worst_slack -max > /dev/null
+    set lanes [lanes_mean]
+    set registers [sinks_mean $pins]
+    set offset [expr {$lanes - $registers}]
+    set line [format "%s round %d: %d sinks at %.1f ps, lanes' registers at %.1f ps, offset %.1f ps" \
+      $tap_net $round [llength $pins] $registers $lanes $offset]
+    puts $balance $line
+    puts $line
+    if {$round > 0 && $count > 0} {
+      set step [expr {max(5.0, abs($previous - $offset) / $count)}]
+    }
+    if {$round == 0} {
+      set count [expr {int(floor($offset / $step))}]
+    } else {
+      set count [expr {int(round($offset / $step))}]
+    }
+    if {abs($offset) <= $clock_balance_target || $count <= 0} {
+      break
+    }
+    delay_ahead $tap_pin $count
+    set previous $offset
+    detailed_placement
+    global_connect
   }
-  set count [expr {int(round(abs($offset) / $step))}]
-  if {abs($offset) <= $clock_balance_target || $count == 0} {
-    break
+  if {abs($offset) > $clock_balance_target} {
+    close $balance
+    error "$tap_net: the top's registers are [format %.1f $offset] ps from the lanes' mean, see $out/6_1_cts_balance.rpt"
   }
-  delay_ahead [expr {$offset > 0 ? $register_pin : $trunk_pin}] $count
-  set previous $offset
-  detailed_placement
-  global_connect
 }
 close $balance
-if {abs($offset) > $clock_balance_target} {
-  error "clk_core at the top's registers is [format %.1f $offset] ps from the lanes' mean, see $out/6_1_cts_balance.rpt"
+
+# The delay chains keep their cells and wires through every later repair,
+# which would otherwise undo the balance.
+set_dont_touch [get_cells -quiet clock_delay_*]
+set_dont_touch [get_nets -quiet clock_delay_net_*]
+set_dont_touch [get_nets lane_trunk_*]
+foreach inst [get_cells {lane_trunk_buffer_* register_tap_buffer_*}] {
+  set db [sta::sta_to_db_inst $inst]
+  lassign [$db getLocation] x y
+  puts [format "%s %s at %.1f %.1f" [get_full_name $inst] [[$db getMaster] getName] [microns $x] [microns $y]]
 }
 
 # REPAIR
@@ -222,10 +331,12 @@ tee -file $report -append -quiet {report_worst_slack -min}
 tee -file $report -append -quiet {report_clock_skew}
 tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout}
 set file [open $report a]
-lassign [arrivals] lanes registers
-puts $file [format "clk_core mean arrival: lanes' registers %.1f ps, top's registers %.1f ps" $lanes $registers]
+puts $file [format "clk_core mean arrival: lanes' registers %.1f ps, top's registers %.1f ps" [lanes_mean] [mean_clock_arrival $clock_pin]]
 foreach lane $lane_instances {
-  puts $file [format "clk_core at %s/%s %.1f ps" $lane $clock_pin [get_property [get_pins $lane/$clock_pin] arrival_max_rise]]
+  puts $file [format "clk_core at %s/%s %.1f ps" $lane $clock_pin [midway $lane/$clock_pin]]
+}
+foreach tap_net $tap_nets {
+  puts $file [format "%s: %d sinks at %.1f ps" $tap_net [llength [dict get $tap_sinks $tap_net]] [sinks_mean [dict get $tap_sinks $tap_net]]]
 }
 close $file
 tee -file $out/6_1_cts_paths.rpt -quiet {report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1}

@@ -45,10 +45,11 @@ set_clock_latency $lane_insertion [get_clocks $clock_pin]
 
 # Both nets of a lane's scan pipeline register are as long wherever it sits
 # between its west-edge pin and its lane pin, so global placement leaves it
-# anywhere in the band. Each register is set on the line between the two pins,
-# scan_pipe_fraction of the way from the west edge, and is held there until
-# detailed placement. The west side gets the shorter part, because 470 ps of
-# the period lies outside the pin.
+# anywhere in the band. Each register is set on the line between the two pins
+# and held there until detailed placement. The lane side has scan_pipe_lead
+# more of the period than the west side, whose pin keeps 470 ps outside, so
+# the register sits where both sides keep the same slack, at half of the
+# distance less that lead from the west pin.
 set lane_chains [llength [lsearch -all -glob [lmap mterm [[[$block findInst [lindex $lane_instances 0]] getMaster] getMTerms] \
   {$mterm getName}] {scan_in*}]]
 proc pin_centre {box} {
@@ -73,8 +74,10 @@ foreach inst [$block getInsts] {
   lassign [pin_centre [lindex [[lindex [$port getBPins] 0] getBoxes] 0]] port_x port_y
   lassign [pin_centre [$lane_pin getBBox]] lane_x lane_y
   set master [$inst getMaster]
-  set x [expr {round($port_x + $scan_pipe_fraction * ($lane_x - $port_x) - [$master getWidth] / 2)}]
-  set y [expr {round($port_y + $scan_pipe_fraction * ($lane_y - $port_y) - [$master getHeight] / 2)}]
+  set distance [expr {abs($lane_x - $port_x) + abs($lane_y - $port_y)}]
+  set fraction [expr {max(0.0, ($distance - [dbu $scan_pipe_lead]) / (2.0 * $distance))}]
+  set x [expr {round($port_x + $fraction * ($lane_x - $port_x) - [$master getWidth] / 2)}]
+  set y [expr {round($port_y + $fraction * ($lane_y - $port_y) - [$master getHeight] / 2)}]
   lassign [free_site [$master getWidth] $x $y] site_x site_y orient
   $inst setOrient $orient
   $inst setLocation $site_x $site_y
@@ -188,7 +191,7 @@ global_placement -timing_driven -density $place_density
 set held_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $held_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 $held_ports
 global_connect
 check_supply_pins
