@@ -28,6 +28,109 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -macro_clustering_size $clock_macro_cluster_size -macro_clustering_max_diameter $clock_macro_cluster_diameter
 repair_clock_nets
+
+# PORT REGISTER BRANCH
+
+# An input port's register takes the clock port_clock_levels buffer stages
+# above its leaf, through a leaf buffer of its own, so that it is clocked
+# ahead of the lane's mean. The port path's hold then needs less padding at
+# FF, which costs three to four times as much delay at SS.
+set block [ord::get_db_block]
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set loads [[[$buffer findITerm Y] getNet] getITerms]
+  set register ""
+  foreach iterm $loads {
+    if {[$iterm isInputSignal]} {
+      if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D" && [llength $loads] == 2} {
+        set register [$iterm getInst]
+      }
+    }
+  }
+  if {$register ne ""} {
+    lappend port_registers $register
+  }
+}
+
+proc driver_input {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return [[$inst findITerm A] getNet]
+}
+
+set groups [dict create]
+foreach register $port_registers {
+  set clock [$register findITerm CLK]
+  set net [$clock getNet]
+  for {set level 0} {$level < $port_clock_levels && $net ne ""} {incr level} {
+    set net [driver_input $net]
+  }
+  if {$net eq ""} {
+    continue
+  }
+  dict lappend groups [$net getName] $clock
+}
+set port_leaves 0
+set emptied [dict create]
+dict for {name clocks} $groups {
+  set source [$block findNet $name]
+  set clocks [lsort -command {apply {{a b} {
+    expr {[lindex [$a getAvgXY] 1] < [lindex [$b getAvgXY] 1] ? -1 : 1}
+  }}} $clocks]
+  for {set first 0} {$first < [llength $clocks]} {incr first $port_clock_fanout} {
+    set part [lrange $clocks $first [expr {$first + $port_clock_fanout - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach clock $part {
+      lassign [$clock getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $port_clock_buffer] port_clock_buffer_$port_leaves]
+    $leaf setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+    $leaf setPlacementStatus PLACED
+    set output [odb::dbNet_create $block port_clock_$port_leaves]
+    $output setSigType CLOCK
+    [$leaf findITerm A] connect $source
+    [$leaf findITerm Y] connect $output
+    foreach clock $part {
+      set old_leaf [[[$clock getNet] getFirstOutput] getInst]
+      $clock disconnect
+      $clock connect $output
+      dict set emptied [$old_leaf getName] 1
+    }
+    incr port_leaves
+  }
+}
+
+# Leaf buffers that have lost every register go.
+foreach name [dict keys $emptied] {
+  set leaf [$block findInst $name]
+  set net [[$leaf findITerm Y] getNet]
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+  }
+}
+puts "port registers on their own leaves: [llength $port_registers] registers, $port_leaves leaf buffers"
 detailed_placement
 
 # The constraints are read again with propagated clocks, so that the port

@@ -161,6 +161,14 @@ set clock_macro_cluster_diameter 30
 # The lane's root gate: SLVT and a size up cut ICGx2_R's 52 ps at SS on its load to
 # about 30 ps.
 set clock_gate_masters {u_control.u_root_gate.u_icg ICGx3_ASAP7_75t_SL}
+
+# Input port registers hang on leaves of their own, port_clock_levels buffer
+# stages above their leaves in the built tree, about 25 ps ahead of the
+# lane's mean at SS. The band's least input delay then needs a few hold
+# buffers at FF instead of eight, which had taken 260 ps and more at SS.
+set port_clock_levels 2
+set port_clock_fanout 16
+set port_clock_buffer BUFx8_ASAP7_75t_SL
 set hold_margin 10                     ;# ps, for flat timing and the SRAMs' typical-only views
 
 # ROUTING
