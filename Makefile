@@ -132,6 +132,7 @@ check-floorplan-bad: $(LANE)/5_place.odb
 	fi
 
 include flow/top.mk
+include flow/eco.mk
 include flow/handoff.mk
 
 # REFERENCE MODEL AND CASES

@@ -1,0 +1,295 @@
+source $::env(FLOW_DIR)/load.tcl
+
+source $::env(FLOW_DIR)/corners.tcl
+
+# A level with hardened blocks reads their views too, for both corners.
+read_db $out/6_final.odb
+read_corner_views
+
+# Sign-off extracts once with the kit's single rule set and times every corner
+# on that SPEF, so the final one is read for each corner here. The SPEF comes
+# ahead of the SDC because the port budgets take the mean clock arrival.
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/6_final.spef
+}
+read_constraints $::env(SDC) 1
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_estimate_layer
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_route_layers
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+
+proc slack_summary {} {
+  set summary {}
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      dict set summary $corner $side [format %.1f [sta::worst_slack -$side -scene $corner]]
+    }
+  }
+  foreach side {max min} {
+    dict set summary count $side [sta::endpoint_violation_count $side]
+  }
+  return $summary
+}
+
+proc signal_net {net} {
+  return [expr {[$net getSigType] ni {POWER GROUND}}]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set before [slack_summary]
+puts "before: $before"
+
+# FILL REMOVAL
+
+remove_fillers
+
+# The snapshot of every cell and net, to tell the changes afterwards.
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+set old_nets [dict create]
+foreach net [$block getNets] {
+  if {[signal_net $net]} {
+    dict set old_nets [$net getName] [net_pins $net]
+  }
+}
+
+# REPAIR
+
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# Cells that kept their master are locked, so that only new and resized
+# cells move in legalisation. Each gets its own status back afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_cells $name] && [lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGE LIST
+
+set changes {}
+set touched_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set location [$inst getLocation]
+  set place "([microns [lindex $location 0]], [microns [lindex $location 1]]) [$inst getOrient]"
+  if {![dict exists $old_cells $name]} {
+    lappend changes "added    $name $master at $place"
+    lappend touched_cells $inst
+    continue
+  }
+  lassign [dict get $old_cells $name] old_master old_location old_orient
+  if {$old_master ne $master} {
+    lappend changes "resized  $name $old_master to $master"
+    lappend touched_cells $inst
+  }
+  if {$old_location ne $location || $old_orient ne [$inst getOrient]} {
+    set old_place "([microns [lindex $old_location 0]], [microns [lindex $old_location 1]]) $old_orient"
+    lappend changes "moved    $name from $old_place to $place"
+    lappend touched_cells $inst
+  }
+}
+foreach name [dict keys $old_cells] {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend changes "removed  $name [lindex [dict get $old_cells $name] 0]"
+  }
+}
+
+# Every net whose pins changed, or sit on a new, resized or moved cell.
+set reroute [dict create]
+foreach net [$block getNets] {
+  if {[signal_net $net]} {
+    set name [$net getName]
+    if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [net_pins $net]} {
+      dict set reroute $name 1
+    }
+  }
+}
+foreach inst $touched_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [signal_net $net]} {
+      dict set reroute [$net getName] 1
+    }
+  }
+}
+
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+destroy_wires [dict keys $reroute]
+puts "[llength $changes] cell changes, [dict size $reroute] nets to reroute"
+
+# ROUTING
+
+global_route -end_incremental -congestion_report_file $out/7_eco_congestion.rpt
+
+if {[info exists ::env(ROUTE_THREADS)]} {
+  set_thread_count $::env(ROUTE_THREADS)
+}
+
+# The nets named in DRT-1231 messages (a pin without access point).
+proc access_failures {log} {
+  set block [ord::get_db_block]
+  set nets {}
+  set channel [open $log]
+  foreach line [split [read $channel] \n] {
+    if {![string match *DRT-1231* $line]} {
+      continue
+    }
+    foreach token [regexp -all -inline {[^\s()]+} $line] {
+      set token [string trimright $token .,:]
+      set net NULL
+      set slash [string last / $token]
+      if {$slash > 0} {
+        set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
+        if {$inst ne "NULL"} {
+          set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
+          if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+          }
+        }
+      }
+      if {$net eq "NULL"} {
+        set net [$block findNet $token]
+      }
+      if {$net ne "NULL" && [signal_net $net]} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  close $channel
+  return [lsort -unique $nets]
+}
+
+# An ECO route on a routed block can stop on DRT-1231 at nets it was not
+# given. Their wires are destroyed too and the route runs again.
+set route_round 1
+set access_nets {}
+while {1} {
+  set route_log $out/7_eco_route_$route_round.log
+  set failed [catch {
+    tee -file $route_log [list detailed_route -droute_end_iter $drt_end_iteration -save_guide_updates -verbose 1 \
+      -output_drc $out/7_eco_drc.rpt -output_maze $out/7_eco_maze.log]
+  } message]
+  if {!$failed} {
+    break
+  }
+  set nets [access_failures $route_log]
+  if {![string match *DRT-1231* $message] || [llength $nets] == 0 || $route_round >= 3} {
+    error "detailed route failed in round $route_round: $message"
+  }
+  puts "round $route_round stopped on DRT-1231, rerouting [llength $nets] more nets: [lrange $nets 0 9]"
+  destroy_wires $nets
+  lappend access_nets {*}$nets
+  incr route_round
+}
+set_thread_count $::env(THREADS)
+
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  puts "detailed route left $violations violations, see $out/7_eco_drc.rpt"
+}
+
+# FILL
+
+set fillers {}
+foreach vt $vt_list {
+  foreach cell $fill_cells {
+    lappend fillers [regsub {_ASAP7_75t_R$} $cell [cell_suffix $vt]]
+  }
+}
+filler_placement $fillers
+global_connect
+check_supply_pins
+check_placement -verbose
+
+# HAND-OFF
+
+write_db $out/7_eco.odb
+write_def $out/7_eco.def
+write_verilog $out/7_eco.v
+write_verilog -include_pwr_gnd $out/7_eco_pg.v
+write_sdc -no_timestamp $out/7_eco.sdc
+
+# PARASITICS
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/7_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/7_eco.spef
+}
+set after [slack_summary]
+puts "after: $after"
+
+# REPORT
+
+tee -variable area -quiet {report_design_area}
+set report [open $out/7_eco.rpt w]
+puts $report [string trim $area]
+puts $report ""
+puts $report "Worst slack (ps) and failing endpoints, from 6_final.spef and 7_eco.spef at both corners."
+puts $report "Paths through the SRAMs rest on their typical-only views and are estimates."
+puts $report ""
+puts $report [format "%-14s %10s %10s" "" "6_final" "7_eco"]
+foreach corner {slow fast} label {SS FF} {
+  puts $report [format "%-14s %10s %10s" "setup $label" [dict get $before $corner max] [dict get $after $corner max]]
+  puts $report [format "%-14s %10s %10s" "hold $label" [dict get $before $corner min] [dict get $after $corner min]]
+}
+puts $report [format "%-14s %10s %10s" "setup misses" [dict get $before count max] [dict get $after count max]]
+puts $report [format "%-14s %10s %10s" "hold misses" [dict get $before count min] [dict get $after count min]]
+puts $report ""
+puts $report "Routing violations: $violations"
+puts $report "Route rounds: $route_round"
+puts $report "Cell changes: [llength $changes]"
+puts $report "Nets rerouted: [expr {[dict size $reroute] + [llength $access_nets]}]"
+puts $report ""
+foreach change $changes {
+  puts $report $change
+}
+foreach name [lsort [dict keys $reroute]] {
+  puts $report "rerouted $name"
+}
+foreach name $access_nets {
+  puts $report "rerouted $name (DRT-1231)"
+}
+close $report
+
+tee -file $out/7_eco_paths.rpt -quiet {report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1}
+tee -file $out/7_eco_paths.rpt -append -quiet {report_checks -path_delay min -group_path_count 10 -digits 1}
