@@ -27,13 +27,16 @@ set repair_design_margins {}
 if {[info exists slew_margin]} {
   set repair_design_margins [list -slew_margin $slew_margin -cap_margin $slew_margin]
 }
+if {![info exists repair_setup_options]} {
+  set repair_setup_options {}
+}
 
 # The repairs run on the routed wires' parasitics and then route their own
 # changes into the existing guides.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design {*}$repair_design_margins
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}$repair_setup_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/6_2_grt_congestion_repair.rpt

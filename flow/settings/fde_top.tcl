@@ -184,15 +184,19 @@ set buffer_cell BUFx2_ASAP7_75t_R
 # margin.
 set slew_margin 25                     ;# percent
 
+# Setup repair keeps the buffers that placement put on long wires.
+set repair_setup_options {-skip_buffer_removal}
+
 # CLOCK TREE
 
 # The trunk is placed by the top's own script: a binary tree from the scan mux
 # over the lane row, one level on each of clock_trunk_y (um, in the band) and
 # a repeater every clock_segment_max um. Its last level drives a pair of lane
 # pins directly. Beside each pair buffer a tap buffer on the same input roots
-# the tree of the top's registers and CE stores nearest that pair, and delay
-# buffers ahead of it bring them within clock_balance_target of the lanes'
-# mean arrival.
+# the tree of the top's registers and CE stores nearest that pair, and a gate
+# buffer feeds its clock gates. Delay buffers ahead of each tap and each gate
+# bring every group of registers within half of clock_balance_target of the
+# lanes' mean arrival.
 set clock_root_instance u_clock_mux.u_mux
 set clock_root_output Y
 set clock_root_master AO22x2_ASAP7_75t_L

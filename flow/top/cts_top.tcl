@@ -40,8 +40,9 @@ set root_y [microns $root_y]
 # Every clk_core sink leaves the root net. The trunk is a binary tree over the
 # lane row, one level on each of clock_trunk_y (um, in the band), with a
 # repeater every clock_segment_max um. Its last level drives a pair of lane
-# pins directly, and beside each pair buffer a tap buffer on the same input
-# drives a tree for the top's registers and CE stores nearest that pair.
+# pins directly. Beside each pair buffer, two more on the same input feed the
+# top's sinks nearest that pair: a tap buffer for the tree of its registers
+# and CE stores, and a gate buffer for its clock gates.
 set lane_pins {}
 foreach lane $lane_instances {
   set iterm [[$block findInst $lane] findITerm $clock_pin]
@@ -87,7 +88,8 @@ proc branch {pins net x0 y0 level} {
       [lindex $pin 2] connect $pair
     }
     set tap [drive $net $x0 $y0 $x [expr {$y - 1.0}] $clock_tap_buffer register_tap]
-    lappend taps [list $x $tap]
+    set gate [drive $net $x0 $y0 $x [expr {$y - 2.0}] $clock_tap_buffer gate_tap]
+    lappend taps [list $x $tap $gate]
     return
   }
   set net [drive $net $x0 $y0 $x $y $clock_trunk_buffer lane_trunk]
@@ -97,7 +99,11 @@ proc branch {pins net x0 y0 level} {
 }
 branch $lane_pins $root_net $root_x $root_y 0
 
-# Each register and CE store joins the tap nearest to it in x.
+# Each register joins the tap nearest to it in x, and each clock gate that
+# tap's gate net, so that no gate waits behind the register tree. The CE
+# stores wait for the tree, since the tree builder would give them a branch of
+# their own, 60 to 75 ps ahead of the registers.
+set held_stores {}
 set tap_nets {}
 foreach tap $taps {
   lappend tap_nets [[lindex $tap 1] getName]
@@ -113,6 +119,12 @@ foreach iterm $register_sinks {
       set best $distance
       set nearest [lindex $tap 1]
     }
+  }
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set nearest [lindex $taps [lsearch -index 1 $taps $nearest] 2]
+  } elseif {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+    lappend held_stores [list $iterm $nearest]
+    continue
   }
   $iterm connect $nearest
 }
@@ -133,14 +145,66 @@ repair_clock_inverters
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter
+
 # The trunk's segments to the quarter points are longer than the repair's
 # default wire limit, which would split them again.
 repair_clock_nets -max_wire_length [expr {2 * $clock_segment_max}]
 detailed_placement
 global_connect
 
+# Each CE store hangs on the leaf of its tap's tree nearest to its clock pin.
+proc tree_leaves {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential]} {
+        incr registers
+      } elseif {[string match BUF* [$master getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend queue $next
+        }
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+foreach store $held_stores {
+  lassign $store iterm tap_net
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  set best inf
+  foreach leaf [tree_leaves $tap_net] {
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  if {$nearest eq ""} {
+    error "[[$iterm getInst] getName]: the tree of [$tap_net getName] has no leaf"
+  }
+  $iterm connect $nearest
+}
+
 # The trunk and the taps keep their cells and wires from here on.
-set_dont_touch [get_cells {lane_trunk_buffer_* register_tap_buffer_*}]
+set_dont_touch [get_cells {lane_trunk_buffer_* register_tap_buffer_* gate_tap_buffer_*}]
 set_dont_touch [get_nets lane_trunk_*]
 set_dont_touch [get_nets [$root_net getName]]
 
@@ -189,35 +253,6 @@ proc lanes_mean {} {
   return [expr {$sum / [llength $lane_instances] + $lane_insertion}]
 }
 
-# registers and macros behind a clock net, through buffers, inverters and gates
-proc clock_sinks {net} {
-  set sinks {}
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[string match ICG* [$master getName]]} {
-        lappend queue [[$inst findITerm GCLK] getNet]
-      } elseif {[$master isSequential] || [$master getType] eq "BLOCK"} {
-        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-      } else {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $sinks
-}
-
 proc sinks_mean {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -228,70 +263,137 @@ proc sinks_mean {pins} {
 
 set delay_count 0
 
-# The tap buffer and the trunk net ahead of it are dont_touch, so the chain
-# goes in with that lifted for a moment.
+# An entry pin's cell and the net ahead of it may be dont_touch, so the
+# chain goes in with that lifted for a moment.
 proc delay_ahead {iterm count} {
   global delay_count clock_delay_buffer
   set net [$iterm getNet]
-  set tap [$iterm getInst]
-  $tap setDoNotTouch 0
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $net setDoNotTouch 0
-  lassign [$tap getLocation] x y
+  lassign [$inst getLocation] x y
   $iterm disconnect
   for {set index 0} {$index < $count} {incr index} {
-    set inst [add_buffer clock_delay_$delay_count $clock_delay_buffer [microns $x] [microns $y]]
+    set buffer [add_buffer clock_delay_$delay_count $clock_delay_buffer [microns $x] [microns $y]]
     set output [add_net clock_delay_net_$delay_count]
     incr delay_count
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
     set net $output
   }
   $iterm connect $net
-  $tap setDoNotTouch 1
+  $inst setDoNotTouch $held
 }
 
-set tap_sinks [dict create]
-foreach tap_net $tap_nets {
-  dict set tap_sinks $tap_net [clock_sinks [$block findNet $tap_net]]
+# Sinks behind a clock net, through buffers and inverters: the registers and
+# CE stores on the net's own tree, or the registers behind a clock gate. Each
+# group has one pin where a delay chain can go in.
+proc clock_groups {net entry} {
+  set groups [dict create]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$master isSequential] || [$master getType] eq "BLOCK"} {
+        dict update groups registers group {
+          if {![info exists group]} {
+            set group [list $entry {}]
+          }
+          lset group 1 end+1 $pin
+        }
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $groups
 }
+
+set groups [dict create]
+foreach tap $taps {
+  set tap_net [lindex $tap 1]
+  set tap_pin [[[$tap_net getFirstOutput] getInst] findITerm A]
+  dict for {name group} [clock_groups $tap_net $tap_pin] {
+    dict set groups "[$tap_net getName] $name" $group
+  }
+  foreach iterm [[lindex $tap 2] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set gate [$iterm getInst]
+      dict for {name group} [clock_groups [[$gate findITerm GCLK] getNet] $iterm] {
+        dict set groups "[$gate getName] $name" $group
+      }
+    }
+  }
+}
+
+# Every group is brought to the lanes' mean, or, where one group is later
+# than that, to its arrival less the target, by delay chains at the groups'
+# entries. All groups move at once in each round.
 set balance [open $out/6_1_cts_balance.rpt w]
-foreach tap_net $tap_nets {
-  set tap_pin [[[[$block findNet $tap_net] getFirstOutput] getInst] findITerm A]
-  set pins [dict get $tap_sinks $tap_net]
-  set step $clock_delay_step
-  set count 0
-  for {set round 0} {$round < 6} {incr round} {
-    estimate_parasitics -placement
-    report_worst_slack -max > /dev/null
-    set lanes [lanes_mean]
-    set registers [sinks_mean $pins]
-    set offset [expr {$lanes - $registers}]
-    set line [format "%s round %d: %d sinks at %.1f ps, lanes' registers at %.1f ps, offset %.1f ps" \
-      $tap_net $round [llength $pins] $registers $lanes $offset]
-    puts $balance $line
-    puts $line
-    if {$round > 0 && $count > 0} {
-      set step [expr {max(5.0, abs($previous - $offset) / $count)}]
+estimate_parasitics -placement
+report_worst_slack -max > /dev/null
+set lanes [lanes_mean]
+set latest 0.0
+dict for {name group} $groups {
+  set latest [expr {max($latest, [sinks_mean [lindex $group 1]])}]
+}
+set target [expr {max($lanes, $latest - $clock_balance_target)}]
+puts $balance [format "lanes' registers at %.1f ps, latest group at %.1f ps, target %.1f ps" $lanes $latest $target]
+
+set counts [dict create]
+set previous [dict create]
+for {set round 0} {$round < 5} {incr round} {
+  estimate_parasitics -placement
+  report_worst_slack -max > /dev/null
+  set changed 0
+  dict for {name group} $groups {
+    lassign $group entry pins
+    set offset [expr {$target - [sinks_mean $pins]}]
+    puts $balance [format "round %d %-50s %5d sinks, offset %.1f ps" $round $name [llength $pins] $offset]
+    set step $clock_delay_step
+    if {[dict exists $counts $name] && [dict get $counts $name] > 0} {
+      set step [expr {max(5.0, ([dict get $previous $name] - $offset) / [dict get $counts $name])}]
     }
-    if {$round == 0} {
-      set count [expr {int(floor($offset / $step))}]
-    } else {
-      set count [expr {int(round($offset / $step))}]
+    set count [expr {$round == 0 ? int(floor($offset / $step)) : int(round($offset / $step))}]
+    dict set counts $name [expr {max(0, $count)}]
+    dict set previous $name $offset
+    if {abs($offset) <= $clock_balance_target / 2.0 || $count <= 0} {
+      continue
     }
-    if {abs($offset) <= $clock_balance_target || $count <= 0} {
-      break
-    }
-    delay_ahead $tap_pin $count
-    set previous $offset
-    detailed_placement
-    global_connect
+    delay_ahead $entry $count
+    set changed 1
   }
-  if {abs($offset) > $clock_balance_target} {
-    close $balance
-    error "$tap_net: the top's registers are [format %.1f $offset] ps from the lanes' mean, see $out/6_1_cts_balance.rpt"
+  if {!$changed} {
+    break
   }
+  detailed_placement
+  global_connect
+}
+estimate_parasitics -placement
+report_worst_slack -max > /dev/null
+set worst 0.0
+dict for {name group} $groups {
+  set offset [expr {[lanes_mean] - [sinks_mean [lindex $group 1]]}]
+  set worst [expr {max($worst, abs($offset))}]
+  puts $balance [format "final %-50s %5d sinks, %.1f ps from the lanes' mean" $name [llength [lindex $group 1]] $offset]
 }
 close $balance
+set offset [expr {[lanes_mean] - [mean_clock_arrival $clock_pin]}]
+if {abs($offset) > $clock_balance_target} {
+  error "the top's registers are [format %.1f $offset] ps from the lanes' mean, see $out/6_1_cts_balance.rpt"
+}
 
 # The delay chains keep their cells and wires through every later repair,
 # which would otherwise undo the balance.
@@ -306,11 +408,14 @@ foreach inst [get_cells {lane_trunk_buffer_* register_tap_buffer_*}] {
 
 # REPAIR
 
-repair_timing -setup -repair_tns 100
+# The placement's buffers on long band wires stay: the repair took them out
+# on the scan inputs to lane 7's pipeline registers, whose wires then ran
+# 300 um unbuffered at 575 ps of slew.
+repair_timing -setup -repair_tns 100 {*}$repair_setup_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}$repair_setup_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -334,9 +439,6 @@ set file [open $report a]
 puts $file [format "clk_core mean arrival: lanes' registers %.1f ps, top's registers %.1f ps" [lanes_mean] [mean_clock_arrival $clock_pin]]
 foreach lane $lane_instances {
   puts $file [format "clk_core at %s/%s %.1f ps" $lane $clock_pin [midway $lane/$clock_pin]]
-}
-foreach tap_net $tap_nets {
-  puts $file [format "%s: %d sinks at %.1f ps" $tap_net [llength [dict get $tap_sinks $tap_net]] [sinks_mean [dict get $tap_sinks $tap_net]]]
 }
 close $file
 tee -file $out/6_1_cts_paths.rpt -quiet {report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1}
