@@ -142,3 +142,25 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 246
      - 160,274 with the lanes
      - Top full pass
+   * - 12
+     - d8e18a9, 554b1b1
+     - lane
+     - routed, final, sign-off
+     - -3.4 (final); sign-off -4.3
+     - -7.4
+     - +27.6 (SS); sign-off -25.1 (FF), -34.5 (shift, FF)
+     - 0
+     - 0
+     - 10,110 (58%)
+     - Lane port branch and grid
+   * - 13
+     - 4436fce, 4e392cb
+     - top
+     - routed, final, sign-off
+     - -21.8 (final); sign-off -26.1
+     - -27.3
+     - +16.1 (SS); sign-off -5.6 (FF), -16.1 (shift, FF)
+     - 0
+     - 1 (M5 spacing at the keep-out)
+     - 160,229 with the lanes
+     - Top trunk, taps and mesh

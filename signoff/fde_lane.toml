@@ -1,10 +1,15 @@
 include = "signoff/fde_lane.limits.toml"
 design = "designs/fde_lane.json"
 
+# The database that sign-off reads: "7_eco" after the ECO stage, or
+# "6_final" straight from routing.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/fde_lane/1_synth.v"
-odb = "build/fde_lane/6_final.odb"
-gds = "build/fde_lane/6_final.gds"
+odb = "build/fde_lane/$stage.odb"
+gds = "build/fde_lane/$stage.gds"
 
 # MODES
 

@@ -1,15 +1,18 @@
 include = "signoff/fde_top.limits.toml"
 design = "design.json"
 
-# The lane's views: "final" from the routed lane, "placed" from the placed
-# lane for the early checks in CI, which routes nothing.
+# The lane's views are "final", from the routed lane, or "placed", from the
+# placed lane for the early checks in CI, which routes nothing. The database
+# that sign-off reads is "7_eco", after the ECO stage, or "6_final", straight
+# from routing.
 [vars]
 lane_views = "final"
+stage = "6_final"
 
 [files]
 synth = "build/fde_top/1_synth.v"
-odb = "build/fde_top/6_final.odb"
-gds = "build/fde_top/6_final.gds"
+odb = "build/fde_top/$stage.odb"
+gds = "build/fde_top/$stage.gds"
 
 # MODES
 
@@ -54,15 +57,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; the RTL ties scan_out low"
-
-# In the top's synthesis 21 bits of the reciprocal's two carry-save words came
-# out with next states other than the RTL's bits of the same name, and 7 had no
-# partner, while equivalence with the synthesized netlist passed (run 11).
-# Synthesized alone, the reciprocal keeps every bit, and the cause inside the
-# top's synthesis was not isolated. Only the sum of each pair of words is read.
-[[retimed]]
-registers = ["u_engine.u_datapath.u_reciprocal.newton_pair*", "u_engine.u_datapath.u_reciprocal.seed_pair*"]
-reason = "synthesis rebuilds bits of the reciprocal's carry-save words, of which only the sum is read"
 
 # CROSSINGS
 
