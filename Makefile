@@ -95,6 +95,18 @@ build/%/6_final.odb: build/%/6_3_route.odb $$(SDC_$$*) flow/final.tcl flow/load.
 build/%/6_final.spef: build/%/6_final.odb
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
+build/%/6_final.v: build/%/6_final.odb
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+# The final database of each level, which the top's lane views and GDS, the
+# hand-off, sign-off and the own checks in make signoff all read. The ECO
+# result (FINAL_STAGE=7_eco) did not converge in detailed routing on the lane
+# of run 12, so the routed database stays the default.
+FINAL_STAGE ?= 6_final
+ifeq ($(filter 6_final 7_eco,$(FINAL_STAGE)),)
+$(error FINAL_STAGE must be 6_final or 7_eco, not "$(FINAL_STAGE)")
+endif
+
 # GDS
 
 # The cells' layouts come from the kit. The fakeram and fakeregfile macros have
@@ -224,10 +236,10 @@ check-vt-bad:
 
 STA ?= sta
 STA_RUN = $(STA) -no_init -no_splash -exit
-FLAT_LANE_NETLIST ?= $(LANE)/6_final.v
-FLAT_LANE_SPEF ?= $(LANE)/6_final.spef
-FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP)/6_final.spef
+FLAT_LANE_NETLIST ?= $(LANE)/$(FINAL_STAGE).v
+FLAT_LANE_SPEF ?= $(LANE)/$(FINAL_STAGE).spef
+FLAT_TOP_NETLIST ?= $(TOP)/$(FINAL_STAGE).v
+FLAT_TOP_SPEF ?= $(TOP)/$(FINAL_STAGE).spef
 FLAT_CLOCK_TREE_BUILT ?= 1
 FLAT_INPUTS = LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(FLAT_LANE_SPEF) \
               TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE_BUILT)
@@ -292,9 +304,14 @@ ci:
 
 # SIGN-OFF
 
-# Both levels to GDS, then the sign-off command and the own checks. It takes
-# hours and runs outside CI.
+# Both levels to GDS through the ECO, then the sign-off command and the own
+# checks on the final databases, then the hand-off views and their read-back.
+# It takes hours and runs outside CI.
+SIGNOFF_BUILD_6_final = final-lane lane-views-final final-top
+SIGNOFF_BUILD_7_eco = final-lane eco-lane lane-views-final final-top eco-top
+
 .PHONY: signoff
 signoff:
-	$(MAKE) final-lane lane-views-final final-top
-	CHECK_STAGE=6_final scripts/signoff.sh
+	$(MAKE) $(SIGNOFF_BUILD_$(FINAL_STAGE))
+	FINAL_STAGE=$(FINAL_STAGE) scripts/signoff.sh
+	$(MAKE) handoff handoff-readback

@@ -2,10 +2,11 @@
 
 # HAND-OFF VIEWS
 
-# Each level's views are written from its final database into
-# build/handoff/<level>. The GDS, netlist and parasitics are copies. The
-# abstract and each corner's timing model take an OpenROAD session of their
-# own. The top's models read the lane's models of the same corner.
+# Each level's views are written from the database of its final stage
+# (FINAL_STAGE) into build/handoff/<level>. The GDS, netlist and parasitics
+# are copies. The abstract and each corner's timing model take an OpenROAD
+# session of their own. The top's models read the lane's models of the same
+# corner.
 HANDOFF ?= build/handoff
 HANDOFF_LEVELS := fde_lane fde_top
 HANDOFF_INPUT_fde_lane ?= $(LANE)
@@ -29,7 +30,7 @@ define handoff_view
 @mkdir -p $(HANDOFF)/$(1)
 @start=$$(date +%s); \
 SETTINGS=$(SETTINGS_$(1)) OUT=$(HANDOFF_INPUT_$(1)) SDC=constraints/$(1).func.sdc THREADS=$(HANDOFF_THREADS) \
-VIEW=$(2) HANDOFF_DIR=$(HANDOFF)/$(1) LANE_HANDOFF=$(HANDOFF)/fde_lane \
+FINAL_STAGE=$(FINAL_STAGE) VIEW=$(2) HANDOFF_DIR=$(HANDOFF)/$(1) LANE_HANDOFF=$(HANDOFF)/fde_lane \
   $(OPENROAD_RUN) flow/handoff.tcl > $(HANDOFF)/$(1)/$(2).log 2>&1 || \
   { tail -n 25 $(HANDOFF)/$(1)/$(2).log; echo "hand-off $(1) $(2) failed"; exit 1; }; \
 test -s $@ || { echo "hand-off $(1) $(2) wrote no $@"; exit 1; }; \
@@ -37,19 +38,19 @@ echo "hand-off $(1) $(2) $$(( $$(date +%s) - start )) s"
 endef
 
 define handoff_rules
-$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_INPUT_$(1))/6_final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_INPUT_$(1))/$(FINAL_STAGE).gds
 	$$(handoff_copy)
 
-$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_INPUT_$(1))/6_final.v
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_INPUT_$(1))/$(FINAL_STAGE).v
 	$$(handoff_copy)
 
-$(HANDOFF)/$(1)/$(1).spef: $(HANDOFF_INPUT_$(1))/6_final.spef
+$(HANDOFF)/$(1)/$(1).spef: $(HANDOFF_INPUT_$(1))/$(FINAL_STAGE).spef
 	$$(handoff_copy)
 
 $(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
 	$$(handoff_copy)
 
-$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_INPUT_$(1))/6_final.odb $(HANDOFF_SCRIPTS) $(SETTINGS_$(1))
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_INPUT_$(1))/$(FINAL_STAGE).odb $(HANDOFF_SCRIPTS) $(SETTINGS_$(1))
 	$$(call handoff_view,$(1),abstract)
 
 HANDOFF_VIEWS_$(1) := $(foreach file,$(1).gds $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc $(1).lef,$(HANDOFF)/$(1)/$(file)) \
@@ -58,7 +59,7 @@ endef
 
 # level, corner
 define handoff_model_rule
-$(HANDOFF)/$(1)/$(1)_$(HANDOFF_TAG_$(2)).lib: $(HANDOFF_INPUT_$(1))/6_final.odb $(HANDOFF_INPUT_$(1))/6_final.spef \
+$(HANDOFF)/$(1)/$(1)_$(HANDOFF_TAG_$(2)).lib: $(HANDOFF_INPUT_$(1))/$(FINAL_STAGE).odb $(HANDOFF_INPUT_$(1))/$(FINAL_STAGE).spef \
     constraints/$(1).func.sdc $(HANDOFF_SCRIPTS) $(SETTINGS_$(1)) $(if $(filter fde_top,$(1)),$(HANDOFF)/fde_lane/fde_lane_$(HANDOFF_TAG_$(2)).lib)
 	$$(call handoff_view,$(1),$(2))
 endef

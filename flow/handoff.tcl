@@ -1,18 +1,19 @@
 source $::env(FLOW_DIR)/load.tcl
 
-# One view per session, from the routed database. A timing model reads the
-# views of its own corner alone, since with several corners loaded every
-# model would get the slow clock-to-output.
+# One view per session, from the database of the final stage. A timing model
+# reads the views of its own corner alone, since with several corners loaded
+# every model would get the slow clock-to-output.
 set view $::env(VIEW)
 set views $::env(HANDOFF_DIR)
+set stage $::env(FINAL_STAGE)
 file mkdir $views
 
-foreach file [list $out/6_final.odb $out/6_final.spef] {
+foreach file [list $out/$stage.odb $out/$stage.spef] {
   if {![file isfile $file] || [file size $file] == 0} {
     error "$file is missing or empty"
   }
 }
-read_db $out/6_final.odb
+read_db $out/$stage.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
@@ -70,7 +71,7 @@ if {[info exists lane_master]} {
 foreach lib $libs {
   read_liberty $lib
 }
-read_spef $out/6_final.spef
+read_spef $out/$stage.spef
 
 # Clock ports get no driving cell here, because write_timing_model would
 # count its delay into every arc. The chip's own driver takes its place.

@@ -6,13 +6,13 @@
 # The top reads the lane as an abstract and a timing model for each corner.
 # Synthesis reads the views of the placed lane, which are estimates, so that
 # CI can synthesize the top without routing the lane. The floorplan and every
-# later stage read those of the routed lane, from its final database and
-# extracted parasitics, so the top's database holds the routed lane's master
-# from the start. Each view is written in a session of its own.
+# later stage read those of the routed lane, from the database and extracted
+# parasitics of its final stage, so the top's database holds the routed lane's
+# master from the start. Each view is written in a session of its own.
 VIEWS := build/lane_views
 PLACED_DIR := $(VIEWS)/placed
 FINAL_DIR := $(VIEWS)/final
-VIEW_ENV = SETTINGS=$(SETTINGS_fde_lane) OUT=$(LANE) SDC="$(SDC_fde_lane)"
+VIEW_ENV = SETTINGS=$(SETTINGS_fde_lane) OUT=$(LANE) SDC="$(SDC_fde_lane)" FINAL_STAGE=$(FINAL_STAGE)
 
 # view session, source and folder
 define run_view
@@ -26,7 +26,7 @@ endef
 
 VIEW_SCRIPTS = flow/top/lane_views.tcl flow/load.tcl flow/platform.tcl $(SETTINGS_fde_lane)
 VIEW_INPUTS_placed = $(LANE)/5_place.odb $(VIEW_SCRIPTS)
-VIEW_INPUTS_final = $(LANE)/6_final.odb $(LANE)/6_final.spef $(VIEW_SCRIPTS)
+VIEW_INPUTS_final = $(LANE)/$(FINAL_STAGE).odb $(LANE)/$(FINAL_STAGE).spef $(VIEW_SCRIPTS)
 
 define view_rules
 $(VIEWS)/$(1)/fde_lane.lef: $$(VIEW_INPUTS_$(1))
@@ -135,8 +135,8 @@ $(TOP)/6_1_cts.odb: build/%/6_1_cts.odb: build/%/5_place.odb $(SDC_fde_top) $(FI
                     flow/top/load_top.tcl $(TOP_COMMON)
 	$(call run_stage,6_1_cts,$(OPENROAD_RUN) flow/top/cts_top.tcl)
 
-GDS_ENV_fde_top = LEFS="$(KIT_LEFS) $(SRAM_LEFS) $(FINAL_DIR)/fde_lane.lef" GDS_FILES="$(KIT_GDS) $(LANE)/6_final.gds"
-$(TOP)/6_final.gds: $(LANE)/6_final.gds $(FINAL_DIR)/fde_lane.lef
+GDS_ENV_fde_top = LEFS="$(KIT_LEFS) $(SRAM_LEFS) $(FINAL_DIR)/fde_lane.lef" GDS_FILES="$(KIT_GDS) $(LANE)/$(FINAL_STAGE).gds"
+$(TOP)/6_final.gds: $(LANE)/$(FINAL_STAGE).gds $(FINAL_DIR)/fde_lane.lef
 
 cts-top: $(TOP)/6_1_cts.odb
 grt-top: $(TOP)/6_2_grt.odb

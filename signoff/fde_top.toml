@@ -31,7 +31,7 @@ sdc = ["constraints/fde_top.shift.sdc"]
 [[macro]]
 name = "fde_lane"
 lef = "build/lane_views/$lane_views/fde_lane.lef"
-gds = "build/fde_lane/6_final.gds"
+gds = "build/fde_lane/$stage.gds"
 lib = { slow = "build/lane_views/$lane_views/fde_lane_ss.lib", typical = "build/lane_views/$lane_views/fde_lane_tt.lib", fast = "build/lane_views/$lane_views/fde_lane_ff.lib" }
 
 [[macro]]

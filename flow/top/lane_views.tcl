@@ -8,7 +8,9 @@ set source $::env(VIEW_SOURCE)
 file mkdir $views
 set name fde_lane
 
-read_db $out/[dict get {placed 5_place final 6_final} $source].odb
+# Placed or final database
+set stage [expr {$source eq "placed" ? "5_place" : $::env(FINAL_STAGE)}]
+read_db $out/$stage.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
@@ -73,7 +75,7 @@ if {$source eq "placed"} {
   estimate_parasitics -placement
 } else {
   read_constraints $::env(SDC) 1
-  read_spef $out/6_final.spef
+  read_spef $out/$stage.spef
 }
 
 # The top reads the mean arrival at the lane's registers from this report

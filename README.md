@@ -12,16 +12,16 @@ placed eight times in the top level (`fde_top`), with 72 SRAMs in all.
 ![fde_top after routing](doc/images/fde_top_final.png)
 
 The picture is the routed top level (eight lanes over the south band with the CE
-stores and the engine beside the PLL keep-out), drawn by `flow/image.tcl` in run 11
-of `runs/`. The routed lane, with its SRAMs on the long edges, is in
+stores and the engine beside the PLL keep-out), drawn by `flow/image.tcl` in run 13
+of `runs/`. The routed lane of run 12, with its SRAMs on the long edges, is in
 `doc/images/fde_lane_final.png`.
 
-**Status: not signed off.** The first full pass has taken both levels to routed
-databases and GDS, and `signoff run` has judged each in both modes (runs 10 and 11).
-The verdicts are SIGNOFF FAIL at both levels: in the lane rtl, ir and slack fail, and
-at the top 12 checks fail, most from the band's straps under the lanes' pins, the
-clock tree and IR drop. Every miss is listed in `signoff/pending`. Closure is the next work. Figures below come from commit
-ecfdae8 unless a row names another run.
+**Status: not signed off.** The closure runs 12 (lane) and 13 (top) rebuilt both
+levels with a new clock distribution, power grid, port scheme and strap ends. The
+lane's sign-off now fails slack only, by a few picoseconds of setup and 25 ps of FF
+hold on band inputs. The top's sign-off of run 13 is recorded in `runs/` and below.
+Every miss is listed in `signoff/pending`. Figures below come from commits d8e18a9
+to 4e392cb (runs 12 and 13) unless a row names another run.
 
 ## RTL freeze
 
@@ -36,53 +36,54 @@ failing test.
 
 | item | target | result | from |
 |---|---|---|---|
-| clk_core | 941 ps at SS, 5% OCV, 28 ps uncertainty | lane: setup -71.3 ps on 27 port inputs, hold -9.3 ps at FF on 23; top: setup -31.0 ps on 2 endpoints, hold -23.2 ps at FF on 12 | runs 10 and 11, `signoff run` |
+| clk_core | 941 ps at SS, 5% OCV, 28 ps uncertainty | lane: setup -3.4 ps on 3 internal paths and -4.3 ps on one output, hold -25.1 ps at FF on 137 band inputs, -12.5 ps at TT on 16, shift hold -34.5 ps at FF on 5; top: setup -26.1 ps on 2 scan inputs of lane 7's pipeline, hold -5.6 ps at FF on 5, shift hold -16.1 ps at FF on 15 | runs 12 and 13, `signoff run` |
 | throughput (goal) | at least 880 Msym/s per lane | 880.28 Msym/s | testbench, workload |
 | latency, item 10 | at most 700 cycles | 681.3 cycles | testbench, workload |
 | decision loop, item 10 | at most 6 cycles | 6 cycles (symbol k uses the phasor of k-4) | tracker unit bench |
 | word width W | 9 to 11, nearest 30,000 cells per lane | W = 9 | run 1 |
-| lane cells | 30,000 planned, 60,000 ceiling | 48,648 after synthesis | run 10 |
-| top cells | 16,000 planned, 32,000 ceiling | 19,569 after synthesis | run 11 |
-| outline, item 7 | about 5:2, 52% start in the lanes, channels at most 12 um | 732.3 x 288.3 um (211,105 um2, 2.54:1), 52.0% start, 58% routed, 11.96 um channels | runs 10 and 11, floorplan checks |
+| lane cells | 30,000 planned, 60,000 ceiling | 48,475 after synthesis | run 12 |
+| top cells | 16,000 planned, 32,000 ceiling | 19,553 after synthesis | run 11 |
+| outline, item 7 | about 5:2, 52% start in the lanes, channels at most 12 um | 732.3 x 288.3 um (211,105 um2, 2.54:1), 52.0% start, 58% routed, 11.96 um channels; die-area goals pass at both levels | runs 12 and 13, floorplan checks |
 | keep-out, item 7 | 40 x 30 um, 20 um right of centre, no cell or wire | clear | `make check-floorplan-top` |
 | routing layers, item 7 | lanes to M5, top to M7 | nothing above M5 in the lane, above M7 at the top | floorplan checks |
-| SLVT, item 8 | at most 35% of cells | 0.7% in the lane, 0.0% at the top | `make check-vt-lane check-vt-top CHECK_STAGE=6_final` |
-| scan | chains of at most 1,500 flops | lane 6 chains of at most 1,345, top 4 of at most 1,116; all 52 chains shift | runs 7 and 10, `make scan-shift-top` |
-| mutants | 26 of 30, 14 of 20 | top 26 of 30 and 18 of 20, lane 29 of 30 and 20 of 20 | `signoff run --only mutants` |
-| coverage | 90% of lines and branches | 100% at both levels, with three reasoned exclusions | `signoff run --only coverage` |
-| item 4 (fclk) | insertion at most 350 ps, capture skew 50 ps, top route 15 ps | 211.0 ps, 45.0 ps, 21.4 ps at SS (fails); 120.4, 20.0, 8.2 ps at FF | `make clock-table`, run 11 |
-| item 5 (clk_core) | insertion at most 590 ps, skew 100 ps across partitions | 757.5 ps (fails), 68.8 ps at SS; 475.3 ps, 69.2 ps at FF | `make clock-table`, run 11 |
-| R10 (balance) | top's registers within 50 ps of the lanes' mean | 61.1 ps (fails) | run 11 |
-| item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 1.85% (VDD), 1.99% (VSS); top 8.49%, 7.99% (estimates, SRAM power as stated) | runs 10 and 11 |
-| flat timing | no violation at SS and FF | setup -60.0 ps at SS, hold -23.2 ps at FF | `make flat-timing`, run 11 |
+| SLVT, item 8 | at most 35% of cells | 0.7% in the lane, 0.0% at the top | `make check-vt-lane check-vt-top CHECK_STAGE=6_final`, runs 12 and 13 |
+| scan | chains of at most 1,500 flops | lane 6 chains of at most 1,345, top 4 of at most 1,116; all 52 chains shift | `make scan-shift-lane scan-shift-top`, runs 12 and 13 |
+| mutants | 26 of 30, 14 of 20 | pass at both levels; the two surviving top control mutants are argued in `tb/README.rst` | `signoff run`, runs 12 and 13 |
+| coverage | 90% of lines and branches | 100% at both levels, with three reasoned exclusions | `signoff run`, runs 12 and 13 |
+| item 4 (fclk) | insertion at most 350 ps, capture skew 50 ps, top route 15 ps | 239.0 ps, 52.3 ps (fails, lanes 4 and 7), 21.5 ps (fails) at SS; 129.3, 23.1, 7.9 ps at FF | `make clock-table`, run 13 |
+| item 5 (clk_core) | insertion at most 590 ps, skew 100 ps across partitions | 685.8 ps (fails; 757.5 ps in run 11), 27.0 ps at SS; 482.2 ps, 45.1 ps at FF | `make clock-table`, run 13 |
+| R10 (balance) | top's registers within 50 ps of the lanes' mean | 11.1 ps at SS (flat), 9.7 ps at the clock tree | run 13, `make clock-table` |
+| item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 0.41% on both nets; top 0.73% (VDD), 1.10% (VSS) with every lane at its full power (estimates, SRAM power as stated) | runs 12 and 13, `signoff run` |
+| flat timing | no violation at SS and FF | functional mode: setup -17.3 ps at SS (the top's lane 7 scan inputs), hold -5.6 ps at FF (the engine); the lane 7 scan paths of run 11 pass | `make flat-timing`, run 13 |
 | four-state reset | no control output unknown after reset | passes, lane 7 disabled through reset | `make four-state` |
-| sign-off | SIGNOFF PASS at both levels, both modes | lane SIGNOFF FAIL (rtl, ir, slack); top SIGNOFF FAIL, 17 passed (gatesim, rtl, crossings, macros, routing, ir, drc, lvs, slack, clocks, electrical and levels fail; crossings passed in a later run with the listed entries) | runs 10 and 11 |
+| sign-off | SIGNOFF PASS at both levels, both modes | lane: SIGNOFF FAIL with 26 passed, slack failing (the IR and rtl rows it also named are now removed); top: SIGNOFF FAIL with 18 passed, DRC run apart. Slack fails, and rtl stopped with an error on the reciprocal's retimed listing, now withdrawn; gatesim, routing and levels are open. IR, LVS, clocks, electrical and macros now pass, once their rows of run 11 are removed | runs 12 and 13 |
 
 ## Open items
 
 Every sign-off miss and own-check miss stands in `signoff/pending` with its figure and
 cause. In short:
 
-- Port timing in the lane. The FF hold repair pads the inputs with BUFx2 chains that
-  the SS budget cannot carry (setup -71.3 ps). Delay cells that scale less between
-  corners, or port flops on an earlier clock branch, are the next step.
-- Clock insertion (item 5). The top's trunk reaches the lane pins at 383 ps against
-  260 ps, and the lane's tree adds 235 to 342 ps against 290 ps. The top's registers
-  end 61 ps before the lanes' mean (R10), because repair moves the balance buffers.
-- Top routing. 246 violations remain where the band's M5 straps end just below the
-  lanes' south pins. The straps must stop short of the lane row.
-- IR drop. The lane's west SRAM column is crossed by one strap pair of each net, and
-  the top's M6 and M7 mesh over the lanes is too thin for the lanes' 660 mW.
-- Top sign-off also misses band hold at FF, shift-mode hold, 26 slew limits, clock
-  port skew and one clock leaf's slew, the SLVT obstructions of the lane master, and
-  the RTL comparison of 21 recoded reciprocal registers. The gate-level bench stops at
-  time 0 on a lane assertion that does not wait for the first reset.
-- ADC bundles are not yet routed to matched lengths (top-route skew 21.4 ps at SS).
-- The lane's rtl check failed once in a full run and passed twice alone on the same
-  database. It is listed as a fault of the command.
-- `make signoff` has not run end to end in one command. Its stages ran by the same
-  make rules in several calls, in a second checkout whose stage outputs were touched
-  once after copied files changed their dates but not their content.
+- Clock insertion (item 5). The trunk now has register taps beside its pair buffers
+  and reaches the lane pins at 284 to 290 ps at the clock-tree stage, but the routed
+  clock comes out about 85 ps later than that estimate: 685.8 ps at the latest lane
+  register against 590 ps. Wider trunk wires (the M6 and M7 width tables allow
+  0.16 um), an estimate that matches the routed trunk, or the lane's clock entry
+  moved to its centre are the next steps.
+- Lane hold at FF on band inputs whose registers have an enable or mux in front
+  (-25.1 ps on 137). The ECO stage, run on the lane of run 12, did not converge in
+  detailed routing (1,428 violations after ten iterations) and was stopped, so the
+  lane's figures are those of its routed database.
+- ADC bundles (item 4): top-route skew 21.5 ps and capture skew 52.3 ps at SS. The
+  bundles' nets are not yet routed to matched lengths by script.
+- Top timing: two scan inputs of lane 7's pipeline registers (-26.1 ps), five short
+  engine paths at FF and shift-mode hold on scan inputs, which the flow repairs in
+  functional mode only.
+- The top's gate-level bench fails 7 of 12 tests on its final netlist from one of
+  its four starts (lane 2's output from its first symbol); the cause is not found.
+- One routing violation at the PLL keep-out's edge; the top's DRC ran apart from its
+  other checks (see `runs/`).
+- `make signoff` has not run end to end in one command, and the ECO stage is not yet
+  part of it (`FINAL_STAGE=6_final` is the default).
 - Weaknesses found and left: the engine's zero-denominator flag is redundant (a zero
   denominator already gives a zero weight), the aligner's position counter is used
   only for its first start, and a `START_COUNT` write before the lane's fclk has ever
@@ -104,7 +105,9 @@ and Python 3 with NumPy.
 | `tb/run_bench.sh +test=NAME` | one testbench run under Verilator |
 | `make place-lane`, `make place-top` | the flow to placement, one database per stage in `build/` |
 | `make final-lane`, `make final-top` | the flow to the routed database, GDS and picture, with the lane's final views for the top |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at both levels and every own check |
+| `make eco-lane`, `make eco-top` | the ECO stage on the routed database (`7_eco`), with its change list in `7_eco.rpt`; `FINAL_STAGE=7_eco` makes it the final database everywhere |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at both levels, every own check, and the hand-off views |
+| `make handoff`, `make handoff-readback` | the hand-off views of both levels in `build/handoff/`, and each read back once as the chip would read it |
 | `make check-floorplan`, `make check-floorplan-top` | floorplan and scan targets |
 | `make four-state`, `make scan-shift-lane`, `make scan-shift-top` | four-state reset and scan shift through every chain |
 | `make check-vt-lane`, `make check-vt-top` | SLVT share (`CHECK_STAGE=6_final` for the routed databases) |
