@@ -7,12 +7,12 @@ macro. It holds eight placements of the hardened lane ``fde_lane`` in a row abov
 and protocols are in the interface note (Pochard-FDE interface) and the budgets behind
 them in the plan (Pochard-FDE plan).
 
-The block is not signed off. Every figure below names its run: run 10 is the lane's
-second full pass and run 11 the top's full pass, both recorded in ``runs/``. The
-read-back figures come from ``make handoff-readback`` on the final databases of those
-two runs. Three parts of the design are being reworked, so the sections that depend on
-them are marked and their figures will change: the power grid, the clock distribution
-and the port budgets.
+The block is not signed off. Every figure below names its run: run 12 is the lane's
+closure pass and run 13 the top's, both recorded in ``runs/``, and runs 10 and 11
+their first full passes. The read-back figures come from ``make handoff-readback`` on
+the final databases of runs 12 and 13 (record 14). The clock distribution and the port
+budgets are still being closed, so the sections that depend on them are marked and
+their figures will change.
 
 Outline and pins
 ----------------
@@ -101,8 +101,8 @@ current flows through the top's M6 and M7 mesh to these straps.
      - value
      - from
    * - power at the workload's activity (zero-delay simulation)
-     - 723 mW in the block, with 82.3 mW in each lane (estimates)
-     - sign-off power, runs 11 and 10
+     - 724 mW in the block, with 82.5 mW in each lane (estimates)
+     - sign-off power, runs 13 and 12
    * - current per rail at 0.7 V
      - 1.03 A into ``VDD`` and out of ``VSS`` (118 mA per lane)
      - derived from the power above
@@ -110,18 +110,19 @@ current flows through the top's M6 and M7 mesh to these straps.
      - 3% of the supply from the M7 pins to any cell: 2.0% in the top and 1.0% in each lane
      - specification
    * - static drop found
-     - top 8.49% (``VDD``) and 7.99% (``VSS``), worst in lane 4, and lane 1.85% and 1.99% (estimates)
-     - sign-off IR, runs 11 and 10
+     - top 0.73% (``VDD``) and 1.10% (``VSS``), worst in lanes 3 and 7, and lane 0.41% on both (estimates)
+     - sign-off IR, runs 13 and 12
 
 The block's 3% counts from its own M7 pins, so none of the chip's drop is in it. The
 chip keeps for itself whatever its total budget leaves above those 3%. The drop found
-today is well over that share (see the open items of the README).
+in runs 12 and 13 is within the block's share.
 
 Clocks
 ------
 
-*This section depends on the clock distribution, which is being reworked. Its figures
-are those of run 11 (``make clock-table`` and sign-off) unless a row says read-back.*
+*This section depends on the clock distribution, which is still being closed. Its
+figures are those of run 13 (``make clock-table`` and sign-off) unless a row says
+read-back.*
 
 .. list-table::
    :header-rows: 1
@@ -136,25 +137,25 @@ are those of run 11 (``make clock-table`` and sign-off) unless a row says read-b
      - ``clk_core``
      - 941 ps
      - the PLL, functional mode
-     - 757.5 / 475.3 ps to the latest register, failing at SS, with 383 ps (SS) from the pin to the lane ports
-     - 590 ps (item 5), of which 260 ps to the lane ports
+     - 685.8 / 482.2 ps to the latest register, failing at SS, with 284 to 290 ps (SS, clock-tree stage) from the pin to the lane ports
+     - 590 ps (item 5), of which 275 ps to the lane ports
    * - ``fclk0`` to ``fclk7``
      - ``adc<k>_fclk``
      - 2272 ps, DDR
      - forwarded by each ADC, asynchronous to ``clk_core`` and to each other
-     - at most 211.0 / 120.4 ps to the capture flops
+     - at most 239.0 / 129.3 ps to the capture flops
      - 350 ps (item 4)
    * - ``scan_clk``
      - ``scan_clk``
      - 10 ns
      - the tester, shift mode only, through the mux at the clock root onto the ``clk_core`` trunk
-     - mean 910.7 / 488.5 ps (read-back)
+     - mean 857.4 / 478.1 ps (read-back)
      - none
 
-In functional mode the mean ``clk_core`` arrival at the registers is 561.9 ps
-at SS and 322.3 ps at FF (read-back). The synchronous port budgets below count from
-that arrival, not from the pin. The skew across the nine partitions is 68.8 ps at SS
-against 100 ps, and the top's registers sit 61.1 ps before the lanes' mean against
+In functional mode the mean ``clk_core`` arrival at the registers is 553.7 ps
+at SS and 336.0 ps at FF (read-back). The synchronous port budgets below count from
+that arrival, not from the pin. The skew across the nine partitions is 27.0 ps at SS
+against 100 ps, and the top's registers sit 11.1 ps from the lanes' mean against
 50 ps.
 
 The SDCs drive every clock pin from a BUFx2, but the timing models are written
@@ -393,13 +394,13 @@ GDS. It fails on a missing or empty view, on a pin that the abstract, the models
 netlist do not share, on an obstruction or pin in the keep-out, on a loaded net
 without parasitics, and on a GDS shape outside the outline. ``make
 handoff-readback-bad`` cuts one pin from a copy of the lane's abstract and passes only
-when the read-back fails on that pin. From the databases of runs 10 and 11, with the
-SDCs as committed after run 11::
+when the read-back fails on that pin. From the databases of runs 12 and 13
+(record 14)::
 
-    fde_top abstract: CLASS BLOCK, 732.324 x 288.266 um, 499 signal pins on M4 M5, VSS on M7 (68 shapes), VDD on M7 (67 shapes)
+    fde_top abstract: CLASS BLOCK, 732.324 x 288.266 um, 499 signal pins on M4 M5, VSS on M7 (135 shapes), VDD on M7 (135 shapes)
     fde_top abstract: keep-out 366.162 0 406.162 30.000 um open on every layer
     fde_top model ss in OpenSTA: 238 inputs, 263 outputs, arcs: 263 Reg Clk to Q, 351 hold, 9 max clock tree path, 9 min clock tree path, 352 setup; checks against adc0_fclk adc1_fclk adc2_fclk adc3_fclk adc4_fclk adc5_fclk adc6_fclk adc7_fclk clk_core
-    fde_top gds: top cell fde_top, 156 cells, bounding box 0.000 0.000 732.324 288.266 um inside the outline 732.324 x 288.266 um
+    fde_top gds: top cell fde_top, 174 cells, bounding box 0.000 0.000 732.324 288.266 um inside the outline 732.324 x 288.266 um
     fde_top gds: 39 layers drawn, empty cells: fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64
 
 .. list-table::
@@ -411,33 +412,33 @@ SDCs as committed after run 11::
      - setup FF
      - hold FF
    * - top, functional
-     - -31.0 ps (2 endpoints)
-     - +20.7 ps
-     - +235.8 ps
-     - -22.1 ps (18)
+     - -25.8 ps (2 endpoints)
+     - +16.1 ps
+     - +199.4 ps
+     - -7.9 ps (4)
    * - top, shift
-     - +4822.4 ps
-     - -0.3 ps (1)
-     - +4897.8 ps
-     - -7.2 ps (9)
+     - +4858.1 ps
+     - -16.7 ps (3)
+     - +4925.5 ps
+     - -22.4 ps (31)
    * - lane, functional
-     - -71.5 ps (27)
-     - +15.2 ps
-     - +148.4 ps
-     - -8.8 ps (9)
+     - -4.1 ps (4)
+     - +0.5 ps
+     - +174.9 ps
+     - -17.6 ps (140)
    * - lane, shift
-     - +878.0 ps
-     - -89.1 ps (52)
-     - +909.2 ps
-     - -98.2 ps (52)
+     - +872.6 ps
+     - -52.6 ps (49)
+     - +906.4 ps
+     - -78.5 ps (52)
 
 These slacks come from the handed-off views and are not the sign-off verdict. At the
 top they differ from sign-off's by a few ps (the README gives sign-off's). The lane's
-shift-mode hold misses lie on its outputs (``stat_block[6]`` first). The reference
-register of the lane's shift SDC sits on the fclk branch, which ``scan_clk`` reaches
-about 170 ps after the registers that drive those outputs. Sign-off passed the lane's
-shift mode in run 10, so we still have to bring the two readings of the lane's shift
-budgets together.
+shift-mode hold misses lie on its outputs (``stat_sample_count[10]`` first). The
+reference register of the lane's shift SDC, as the read-back picks it, sits on the
+fclk branch, which ``scan_clk`` reaches about 170 ps after the registers that drive
+those outputs. Sign-off finds no output hold miss in the lane's shift mode, so the
+two readings of the lane's shift budgets still have to be brought together.
 
 The views have these gaps, and the chip must allow for them:
 
