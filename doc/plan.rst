@@ -571,7 +571,10 @@ the run-11 placement (estimates from placement parasitics):
 
 The top's registers end within 20 ps of the lanes' mean (R10 allows 50 ps), which
 leaves 30 ps for routing and repair to move them. Only extraction after routing
-decides item 5, and the clock table reads it.
+decides item 5, and the clock table reads it. In run 13 the routed clock came out
+about 85 ps later than the clock-tree stage's estimate (685.8 ps at the latest lane
+register, 11.1 ps between the top's registers and the lanes' mean), so the trunk's
+routed wires, not its buffers, now set the budget's largest error.
 
 Power grid
 ----------
