@@ -121,3 +121,49 @@ testbench runs (``+test=NAME``) or the project's own scripts.
      - low
      - The assertions wait until their unit has seen ``rst_n`` low once. The flag is simulation-only, and the synthesized lane is unchanged
      - gate-level bench of the top (sign-off gatesim); run 11
+
+The changed clock distribution, port budgets and power grid of runs 12 and 13 were
+reviewed against the requirements by a reviewer who had no part in the change and
+saw only the requirements and the changed sections of the plan. The review added
+cases C1 to C6. C6 was fixed in the plan, C4 is answered by a part of the plan that
+the reviewer did not see, and C1, C2, C3 and C5 are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - The latest lane register reaches about 610 ps at the clock-tree stage and 685.8 ps routed, against 590 ps, and the budget keeps 25 ps for a routing error already seen at 85 ps
+     - high
+     - Open: budget the trunk from routed extraction, and shorten it with wide upper-metal wires or fewer levels
+     - clock table, item 5 at SS and FF, run 13 (fails)
+   * - C2
+     - The taps' delay chains (BUFx2) stand in for lane paths of other cells and Vt, balanced at SS alone, so their offset to the lanes' mean may drift at FF
+     - high
+     - Open: balance against the lane's latency at each corner, or build the chains from the lane path's cell types
+     - clock table at FF: skew across partitions 45.1 ps against 27.0 ps at SS, run 13
+   * - C3
+     - The least input delay of -17 ps counts the launch's clock-to-Q and the 50 ps offset but not OCV on the branches after the pair buffer, and the least output delay of -40 ps takes the offset with the sign that helps
+     - medium
+     - Open: derive both least delays with the OCV of the uncommon branches, then check the top against them
+     - flat hold at FF across the band ports (passes in run 13 at -5.6 ps worst, inside the engine)
+   * - C4
+     - The fclk-domain flops are on scan chains but only clk_core has a scan mux, so chains through them would not shift on scan_clk
+     - medium
+     - Not a fault: each lane's fclk branch mux puts clk_core, and with it scan_clk, on the fclk flops in test mode, and chain 0 holds them alone
+     - scan shift through all 52 chains with every functional input unknown, runs 12 and 13
+   * - C5
+     - The top's drop rests on the black-box model, which draws each lane's current at its pins' mid-height, so the figure depends on where M6 crosses that point, and the five narrow pins over the west SRAM column carry more per micron
+     - medium
+     - Open: run the top's analysis with lanes expanded, or with per-pin currents from the lane's own run
+     - sign-off IR, run 13 (0.73% and 1.10% on the black-box model)
+   * - C6
+     - The grid was sized with the SRAM views' 7.8 mW per two-port SRAM while item 9 counts 2.5 mW, and the plan's 23 mW of SRAM per lane matched only the latter
+     - low
+     - The plan states item 9's counting and that the analysis draws the views' higher power, so its drop is an upper bound
+     - plan, grid and power grid sections

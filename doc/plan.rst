@@ -513,10 +513,13 @@ Clocks, power and test
   gate is open while the lane enters and leaves reset (interface note, lane reset).
 - Grid: lanes carry M5 straps as power pins. The top adds M6 and M7 straps and joins
   the lanes' M5 in macro grids. Static IR drop is 1.0% in the lane and 2.0% at the
-  top, 3% together, with 4 mW per 256x64 and 7.8 mW per two-port SRAM (the SRAMs' typical-only power). The top is fed
+  top, 3% together, with 4 mW per 256x64 and 2.5 mW per two-port SRAM as item 9 counts them. The
+  analysis draws the SRAM views' own power instead (about 6.7 and 7.8 mW), which is
+  higher, so its drop is an upper bound for item 9. The top is fed
   over its M7 straps, which the chip grid joins from above. All lane current flows
   through those straps, so the top's IR run loads each lane instance with the full
-  power of the lane's own run, SRAMs included (about 23 mW of SRAM per lane).
+  power of the lane's own run, SRAMs included (23 mW of SRAM per lane as item 9
+  counts, about 60 mW as the views give).
 - Vt: RVT and LVT first, SLVT at most 35% of cells in each level.
 - Scan: SDFH flops, six chains per lane and four at the top, each at most 1,500
   flops, stitched by location. The first synthesis gave 7,049 flops per lane at
