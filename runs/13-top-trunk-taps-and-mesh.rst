@@ -119,8 +119,10 @@ The one violation left is an M5 spacing of a signal net to the PLL keep-out's
 obstruction at (372.43, 30.00) um. The 246 violations of record 11 under the lane
 row are gone.
 
-Sign-off (every check but DRC, which ran apart and is reported below) gave these
-results against record 11:
+Sign-off (every check but DRC) gave ``SIGNOFF FAIL fde_top`` with 18 checks passed,
+and these results against record 11. DRC ran apart, in a run of its own with
+``--only drc``, and was stopped unfinished after an hour, when its windows and a CI
+trial shared the machine; it is not judged for this run.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +160,34 @@ results against record 11:
    * - gatesim
      - every run stopped at time 0
      - the final netlist fails 7 of 12 tests from one random start (seed2) on lane 2's output, the synthesized netlist and the other starts pass
+   * - rtl
+     - 21 reciprocal registers recoded
+     - the check stopped with an error on the retimed listing (nothing behind it moved in the random cycles); the listing is withdrawn and the row of record 11 stands
+
+Items 4 and 5 from the clock table, at SS (FF in brackets)::
+
+    slow   u_lane0      238.2      49.4      16.5     685.8     597.1      6752  FAIL top_route_skew,core_insertion
+    slow   u_lane4      234.9      52.3      18.6     662.2     577.4      6752  FAIL capture_skew,top_route_skew,core_insertion
+    slow   top              -         -         -     664.4     595.2      4606  FAIL core_insertion
+    slow   all      clk_core skew across partitions 27.0  PASS
+
+clk_core insertion fell from 757.5 to 685.8 ps (482.2 ps at FF, passing), the skew
+across partitions from 68.8 to 27.0 ps, and the top's registers now sit 11.1 ps from
+the lanes' mean. At the clock-tree stage the lane pins were reached at 284 to
+290 ps and the lanes' mean at 501.6 ps; routed, the lanes' mean is 570 to 597 ps. So
+about 85 ps of the miss is the routed trunk being slower than its placement
+estimate, and item 5 still fails in every partition. The ADC bundles are not better:
+top-route skew 21.5 ps and capture skew 52.3 ps against 15 and 50 ps.
+
+The flat check in functional mode gave -17.3 ps of setup at SS (the same scan inputs
+of lane 7) and -5.6 ps of hold at FF (the same engine paths); lane 7's internal scan
+paths of record 11 pass. Scan shift passed through all 52 chains with every
+functional input unknown, SLVT is 0.0%, and the floorplan and scan targets pass.
+
+The gate-level failure is new. With the final netlist and the bench's second random
+start, lane 2's output differs from its first symbol in 7 of 12 tests (about 1,800
+errors each); the synthesized netlist and the final one from the other starts pass.
+Its cause was not looked into in this run.
+
+Every figure that involves an SRAM rests on its typical-only view and is an
+estimate.

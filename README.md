@@ -80,8 +80,8 @@ cause. In short:
   functional mode only.
 - The top's gate-level bench fails 7 of 12 tests on its final netlist from one of
   its four starts (lane 2's output from its first symbol); the cause is not found.
-- One routing violation at the PLL keep-out's edge; the top's DRC ran apart from its
-  other checks (see `runs/`).
+- One routing violation at the PLL keep-out's edge. The top's DRC of run 13, run apart
+  from its other checks, was stopped unfinished after an hour and is not judged.
 - `make signoff` has not run end to end in one command, and the ECO stage is not yet
   part of it (`FINAL_STAGE=6_final` is the default).
 - Weaknesses found and left: the engine's zero-denominator flag is redundant (a zero
