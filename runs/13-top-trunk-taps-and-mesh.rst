@@ -164,7 +164,7 @@ trial shared the machine; it is not judged for this run.
      - 21 reciprocal registers recoded
      - the check stopped with an error on the retimed listing (nothing behind it moved in the random cycles); the listing is withdrawn and the row of record 11 stands
 
-Items 4 and 5 from the clock table, at SS (FF in brackets)::
+Items 4 and 5 from the clock table, at SS::
 
     slow   u_lane0      238.2      49.4      16.5     685.8     597.1      6752  FAIL top_route_skew,core_insertion
     slow   u_lane4      234.9      52.3      18.6     662.2     577.4      6752  FAIL capture_skew,top_route_skew,core_insertion
