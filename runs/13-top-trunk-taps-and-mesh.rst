@@ -181,7 +181,8 @@ top-route skew 21.5 ps and capture skew 52.3 ps against 15 and 50 ps.
 
 The flat check in functional mode gave -17.3 ps of setup at SS (the same scan inputs
 of lane 7) and -5.6 ps of hold at FF (the same engine paths); lane 7's internal scan
-paths of record 11 pass. Scan shift passed through all 52 chains with every
+paths of record 11 pass. In shift mode it gave -10.3 ps of hold at FF, on the scan
+outputs of lane 0's pipeline registers to the top's pins. Scan shift passed through all 52 chains with every
 functional input unknown, SLVT is 0.0%, and the floorplan and scan targets pass.
 
 The gate-level failure is new. With the final netlist and the bench's second random

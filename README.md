@@ -54,7 +54,7 @@ failing test.
 | item 5 (clk_core) | insertion at most 590 ps, skew 100 ps across partitions | 685.8 ps (fails; 757.5 ps in run 11), 27.0 ps at SS; 482.2 ps, 45.1 ps at FF | `make clock-table`, run 13 |
 | R10 (balance) | top's registers within 50 ps of the lanes' mean | 11.1 ps at SS (flat), 9.7 ps at the clock tree | run 13, `make clock-table` |
 | item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 0.41% on both nets; top 0.73% (VDD), 1.10% (VSS) with every lane at its full power (estimates, SRAM power as stated) | runs 12 and 13, `signoff run` |
-| flat timing | no violation at SS and FF | functional mode: setup -17.3 ps at SS (the top's lane 7 scan inputs), hold -5.6 ps at FF (the engine); the lane 7 scan paths of run 11 pass | `make flat-timing`, run 13 |
+| flat timing | no violation at SS and FF | functional mode: setup -17.3 ps at SS (the top's lane 7 scan inputs), hold -5.6 ps at FF (the engine); shift mode: hold -10.3 ps at FF (scan outputs of lane 0's pipeline); the lane 7 scan paths of run 11 pass | `make flat-timing`, run 13 |
 | four-state reset | no control output unknown after reset | passes, lane 7 disabled through reset | `make four-state` |
 | sign-off | SIGNOFF PASS at both levels, both modes | lane: SIGNOFF FAIL with 26 passed, slack failing (the IR and rtl rows it also named are now removed); top: SIGNOFF FAIL with 18 passed, DRC run apart. Slack fails, and rtl stopped with an error on the reciprocal's retimed listing, now withdrawn; gatesim, routing and levels are open. IR, LVS, clocks, electrical and macros now pass, once their rows of run 11 are removed | runs 12 and 13 |
 
