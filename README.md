@@ -82,6 +82,9 @@ cause. In short:
   its four starts (lane 2's output from its first symbol); the cause is not found.
 - One routing violation at the PLL keep-out's edge. The top's DRC of run 13, run apart
   from its other checks, was stopped unfinished after an hour and is not judged.
+- The review of the changed clock and power plan left cases C1, C2, C3 and C5 open
+  (the item 5 budget, the taps' delay chains at FF, OCV in the least port delays, and
+  the black-box model behind the top's drop); see the design review.
 - `make signoff` has not run end to end in one command, and the ECO stage is not yet
   part of it (`FINAL_STAGE=6_final` is the default).
 - Weaknesses found and left: the engine's zero-denominator flag is redundant (a zero
