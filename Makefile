@@ -20,6 +20,7 @@ export FLOW_HOME PLATFORM_DIR THREADS FLOW_DIR
 SETTINGS_fde_lane ?= flow/settings/fde_lane.tcl
 RTL_fde_lane ?= $(shell jq -r '.files[]' designs/fde_lane.json)
 SDC_fde_lane ?= constraints/fde_lane.func.sdc
+SHIFT_SDC_fde_lane ?= constraints/fde_lane.shift.sdc
 
 LANE := build/fde_lane
 
@@ -86,7 +87,12 @@ build/%/6_1_cts.odb: build/%/5_place.odb $$(SDC_$$*) flow/cts.tcl flow/load.tcl 
 build/%/6_2_grt.odb: build/%/6_1_cts.odb $$(SDC_$$*) flow/route.tcl flow/corners.tcl flow/load.tcl $(COMMON)
 	$(call run_stage,6_2_grt,$(OPENROAD_RUN) flow/route.tcl)
 
-build/%/6_3_route.odb: build/%/6_2_grt.odb flow/droute.tcl flow/load.tcl $(COMMON)
+# The functional repairs leave shift-mode hold misses, which a session of its
+# own with the shift SDC repairs before detailed routing.
+build/%/6_2_shift.odb: build/%/6_2_grt.odb $$(SHIFT_SDC_$$*) flow/hold_shift.tcl flow/load.tcl $(COMMON)
+	$(call run_stage,6_2_shift,SHIFT_SDC="$(SHIFT_SDC_$*)" $(OPENROAD_RUN) flow/hold_shift.tcl)
+
+build/%/6_3_route.odb: build/%/6_2_shift.odb flow/droute.tcl flow/load.tcl $(COMMON)
 	$(call run_stage,6_3_route,THREADS=$(ROUTE_THREADS_$*) $(OPENROAD_RUN) flow/droute.tcl)
 
 build/%/6_final.odb: build/%/6_3_route.odb $$(SDC_$$*) flow/final.tcl flow/load.tcl $(COMMON)
@@ -304,14 +310,29 @@ ci:
 
 # SIGN-OFF
 
-# Both levels to GDS through the ECO, then the sign-off command and the own
-# checks on the final databases, then the hand-off views and their read-back.
-# It takes hours and runs outside CI.
-SIGNOFF_BUILD_6_final = final-lane lane-views-final final-top
-SIGNOFF_BUILD_7_eco = final-lane eco-lane lane-views-final final-top eco-top
+# Both levels to GDS (through the ECO with FINAL_STAGE=7_eco), then the
+# sign-off command and the own checks on the final databases, then the
+# hand-off views and their read-back. The lane's sign-off runs while the top
+# builds. The sign-off verdict does not stop the hand-off, which is built from
+# the final databases either way; make signoff then fails if either level is
+# not signed off. It takes hours and runs outside CI, and each stage's time
+# is in make's output.
+SIGNOFF_LANE_6_final = final-lane
+SIGNOFF_LANE_7_eco = final-lane eco-lane
+SIGNOFF_TOP_6_final = lane-views-final final-top
+SIGNOFF_TOP_7_eco = lane-views-final final-top eco-top
 
-.PHONY: signoff
+.PHONY: signoff signoff-lane-run signoff-top-build
+signoff-lane-run:
+	FINAL_STAGE=$(FINAL_STAGE) scripts/signoff.sh lane
+
+signoff-top-build:
+	$(MAKE) $(SIGNOFF_TOP_$(FINAL_STAGE))
+
 signoff:
-	$(MAKE) $(SIGNOFF_BUILD_$(FINAL_STAGE))
-	FINAL_STAGE=$(FINAL_STAGE) scripts/signoff.sh
-	$(MAKE) handoff handoff-readback
+	@date -u +"make signoff started %F %T UTC"
+	$(MAKE) $(SIGNOFF_LANE_$(FINAL_STAGE))
+	$(MAKE) -j 2 signoff-lane-run signoff-top-build
+	FINAL_STAGE=$(FINAL_STAGE) SIGNOFF_JOBS=14 scripts/signoff.sh top; status=$$?; \
+	$(MAKE) handoff handoff-readback || status=1; \
+	date -u +"make signoff ended %F %T UTC"; exit $$status

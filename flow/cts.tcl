@@ -50,19 +50,40 @@ foreach bterm [$block getBTerms] {
   if {![string match BUF* [[$buffer getMaster] getName]]} {
     continue
   }
+  # A register behind one gate of its own (the enable's or a mode's mux, whose
+  # output drives that register's D pin alone) is a port register too, since
+  # its hold at FF rests on the same short path from the pin.
   set loads [[[$buffer findITerm Y] getNet] getITerms]
-  set register ""
   foreach iterm $loads {
-    if {[$iterm isInputSignal]} {
-      if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D" && [llength $loads] == 2} {
-        set register [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      if {[[$iterm getMTerm] getName] eq "D" && [llength $loads] == 2} {
+        lappend port_registers $inst
       }
+      continue
+    }
+    set outputs [lsearch -all -inline -not [lmap term [$inst getITerms] {
+      expr {[$term isOutputSignal] ? [$term getNet] : "NULL"}
+    }] NULL]
+    if {[llength $outputs] != 1} {
+      continue
+    }
+    set gate_loads [lsearch -all -inline -not [lmap term [[lindex $outputs 0] getITerms] {
+      expr {[$term isInputSignal] ? $term : "NULL"}
+    }] NULL]
+    if {[llength $gate_loads] != 1} {
+      continue
+    }
+    set load [lindex $gate_loads 0]
+    if {[[[$load getInst] getMaster] isSequential] && [[$load getMTerm] getName] eq "D"} {
+      lappend port_registers [$load getInst]
     }
   }
-  if {$register ne ""} {
-    lappend port_registers $register
-  }
 }
+set port_registers [lsort -unique $port_registers]
 
 proc driver_input {net} {
   set driver [$net getFirstOutput]

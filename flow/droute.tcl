@@ -3,9 +3,9 @@ source $::env(FLOW_DIR)/load.tcl
 # A level with hardened blocks reads their views too.
 if {[info exists lane_libs]} {
   source $::env(FLOW_DIR)/top/load_top.tcl
-  open_top_checkpoint $out/6_2_grt.odb
+  open_top_checkpoint $out/6_2_shift.odb
 } else {
-  open_checkpoint $out/6_2_grt.odb
+  open_checkpoint $out/6_2_shift.odb
 }
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_route_layers
 

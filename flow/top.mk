@@ -57,6 +57,7 @@ lane-views-final: $(FINAL_VIEWS)
 SETTINGS_fde_top ?= flow/settings/fde_top.tcl
 RTL_fde_top ?= $(filter-out rtl/lane/%,$(shell jq -r '.files[]' design.json))
 SDC_fde_top ?= constraints/fde_top.func.sdc
+SHIFT_SDC_fde_top ?= constraints/fde_top.shift.sdc
 
 TOP := build/fde_top
 TOP_COMMON = flow/platform.tcl flow/load.tcl $(SETTINGS_fde_top)
@@ -129,7 +130,7 @@ check-floorplan-top-bad: $(TOP_BAD)/2_ports.odb flow/top/check_floorplan_top.tcl
 # routed lane from here on.
 .PHONY: cts-top grt-top route-top final-top
 
-$(TOP)/6_1_cts.odb $(TOP)/6_2_grt.odb $(TOP)/6_3_route.odb $(TOP)/6_final.odb: export LANE_VIEW_SET = final
+$(TOP)/6_1_cts.odb $(TOP)/6_2_shift.odb $(TOP)/6_2_grt.odb $(TOP)/6_3_route.odb $(TOP)/6_final.odb: export LANE_VIEW_SET = final
 
 $(TOP)/6_1_cts.odb: build/%/6_1_cts.odb: build/%/5_place.odb $(SDC_fde_top) $(FINAL_VIEWS) flow/top/cts_top.tcl \
                     flow/top/load_top.tcl $(TOP_COMMON)

@@ -1,26 +1,49 @@
 #!/bin/sh
 set -u
 
-# The lane runs first, since the top's level check reads the lane's verdict.
-# Each run writes its own folder under build/signoff, named after its
-# configuration, and ends with its verdict line. Sign-off and the own checks
-# read the databases of FINAL_STAGE at both levels.
+# make signoff calls this twice: "lane" runs the lane's sign-off, while the
+# top builds; "top" then runs the top's, every own check and the summary. The
+# top's level check reads the lane's verdict, so the lane goes first. Each run
+# writes its own folder under build/signoff, named after its configuration,
+# and ends with its verdict line; --record writes its figures to
+# runs/signoff.csv. Sign-off and the own checks read the databases of
+# FINAL_STAGE at both levels, and each run takes SIGNOFF_JOBS cores.
 mkdir -p build/signoff
 status=0
 stage=${FINAL_STAGE:-6_final}
+jobs=${SIGNOFF_JOBS:-8}
+part=${1:-}
 
-signoff run signoff/fde_lane.toml -D stage=$stage -j 8 > build/signoff/fde_lane.log 2>&1 || status=1
-tail -n 1 build/signoff/fde_lane.log
-signoff run signoff/fde_top.toml -D stage=$stage -j 8 > build/signoff/fde_top.log 2>&1 || status=1
+case "$part" in
+lane)
+    start=$(date +%s)
+    signoff run signoff/fde_lane.toml -D stage=$stage -j $jobs --record > build/signoff/fde_lane.log 2>&1
+    tail -n 1 build/signoff/fde_lane.log
+    echo "signoff fde_lane $(( $(date +%s) - start )) s"
+    # The verdict is judged in the top part, after the top's run.
+    exit 0
+    ;;
+top)
+    ;;
+*)
+    echo "usage: scripts/signoff.sh lane|top"
+    exit 2
+    ;;
+esac
+
+start=$(date +%s)
+signoff run signoff/fde_top.toml -D stage=$stage -j $jobs --record > build/signoff/fde_top.log 2>&1 || status=1
 tail -n 1 build/signoff/fde_top.log
+echo "signoff fde_top $(( $(date +%s) - start )) s"
 
 # OWN CHECKS
 
 for target in four-state four-state-bad scan-shift-lane scan-shift-lane-bad scan-shift-top \
               check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad \
               check-vt-lane check-vt-top check-vt-bad flat-timing clock-table; do
+    start=$(date +%s)
     if make --no-print-directory FINAL_STAGE=$stage CHECK_STAGE=$stage $target > build/signoff/$target.log 2>&1; then
-        echo "PASS $target"
+        echo "PASS $target, $(( $(date +%s) - start )) s"
     else
         echo "FAIL $target, see build/signoff/$target.log"
         status=1
@@ -28,6 +51,10 @@ for target in four-state four-state-bad scan-shift-lane scan-shift-lane-bad scan
 done
 
 for level in fde_lane fde_top; do
+    if [ ! -s build/signoff/$level.log ]; then
+        echo "no sign-off log for $level"
+        status=1
+    fi
     grep -q "^SIGNOFF PASS" build/signoff/$level.log || status=1
 done
 if [ "$status" -ne 0 ]; then

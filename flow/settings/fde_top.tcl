@@ -164,8 +164,14 @@ set scan_exclude {
 # The lane side of a pipeline register has about 95 ps more of the period
 # than the west side, since a lane port needs 376 ps inside and a top pin
 # keeps 470 ps outside. Lane 7's paths in run 11 took 1.2 ps per um at SS, so
-# that is worth 80 um of wire.
-set scan_pipe_lead 80.0                ;# um
+# that is worth 80 um of wire. On the way in (lane_in), the registers are
+# clocked up to 93 ps ahead of the top's mean arrival in run 13, which the
+# west side loses and the lane side gains: lane 7's west side kept -26.1 ps
+# and its lane side +192.7 ps at SS. The lead on that way is 200 um, which
+# moves lane 7's registers 60 um west, worth about 70 ps. The way out
+# (port_out) kept +30 ps west and +129 ps on the lane side, but its west side
+# sets the scan outputs' hold, so it keeps 80 um.
+set scan_pipe_lead {lane_in 200.0 port_out 80.0} ;# um
 set lockup_latch_rising DLLx1_ASAP7_75t_R
 set lockup_latch_falling DHLx1_ASAP7_75t_R
 set scan_band_height 10.0

@@ -46,10 +46,11 @@ set_clock_latency $lane_insertion [get_clocks $clock_pin]
 # Both nets of a lane's scan pipeline register are as long wherever it sits
 # between its west-edge pin and its lane pin, so global placement leaves it
 # anywhere in the band. Each register is set on the line between the two pins
-# and held there until detailed placement. The lane side has scan_pipe_lead
-# more of the period than the west side, whose pin keeps 470 ps outside, so
-# the register sits where both sides keep the same slack, at half of the
-# distance less that lead from the west pin.
+# and held there until detailed placement. The lane side has more of the
+# period than the west side, whose pin keeps 470 ps outside, by the lead that
+# scan_pipe_lead gives for each way (lane_in, port_out) in um of wire, so the
+# register sits where both sides keep the same slack, at half of the distance
+# less that lead from the west pin.
 set lane_chains [llength [lsearch -all -glob [lmap mterm [[[$block findInst [lindex $lane_instances 0]] getMaster] getMTerms] \
   {$mterm getName}] {scan_in*}]]
 proc pin_centre {box} {
@@ -75,7 +76,7 @@ foreach inst [$block getInsts] {
   lassign [pin_centre [$lane_pin getBBox]] lane_x lane_y
   set master [$inst getMaster]
   set distance [expr {abs($lane_x - $port_x) + abs($lane_y - $port_y)}]
-  set fraction [expr {max(0.0, ($distance - [dbu $scan_pipe_lead]) / (2.0 * $distance))}]
+  set fraction [expr {max(0.0, ($distance - [dbu [dict get $scan_pipe_lead $stage]]) / (2.0 * $distance))}]
   set x [expr {round($port_x + $fraction * ($lane_x - $port_x) - [$master getWidth] / 2)}]
   set y [expr {round($port_y + $fraction * ($lane_y - $port_y) - [$master getHeight] / 2)}]
   lassign [free_site [$master getWidth] $x $y] site_x site_y orient
