@@ -1,7 +1,8 @@
 module fde_tb;
   import fde_tb_pkg::*;
 
-  localparam int RESET_CYCLES = 32;
+  localparam int POWER_UP_CYCLES = 16;   // rst_n high before the first reset
+  localparam int RESET_CYCLES = 16;
   localparam int START_DELAY = 128;      // clk_core cycles from reset release to time 0
   localparam int CFG_TIMEOUT = 10000;    // clk_core cycles
   localparam real LATENCY_LIMIT = 700.0;
@@ -10,7 +11,7 @@ module fde_tb;
   // DUT PORTS
 
   logic        clk_core = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   wire         scan_clk;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
@@ -139,7 +140,7 @@ module fde_tb;
     sts_stall = $test$plusargs("sts_stall") || test == "config";
     figures = $test$plusargs("figures") || test == "workload" || test == "phases";
     drive_delay = core_period_ns / 4.0;
-    time_zero = (RESET_CYCLES + START_DELAY) * core_period_ns;
+    time_zero = (POWER_UP_CYCLES + RESET_CYCLES + START_DELAY) * core_period_ns;
     for (int index = 0; index <= LANES; index++)
       random_state[index] = 32'h9e3779b9 ^ (seed * 8 + index + 1);
   endtask
@@ -771,6 +772,14 @@ module fde_tb;
       $display("BENCH FAIL: the case does not load");
       $finish;
     end
+
+    // Hold rst_n high until the reset pipeline holds ones, so that its fall reaches
+    // every fclk reset synchronizer as an edge. A two-state run that starts low
+    // never clears them, where the silicon clears them by level.
+    repeat (POWER_UP_CYCLES)
+      @(posedge clk_core);
+    #drive_delay;
+    rst_n = 1'b0;
 
     repeat (RESET_CYCLES)
       @(posedge clk_core);
