@@ -460,7 +460,14 @@ band wire add to it and are not counted. Outputs keep -40 ps, which allows for t
 top's capture register at 10 ps and the offset. Each port register stands at its
 pin, fixed before timing-driven placement, so that the port path is one short wire
 at every corner and the wire to the logic behind it is an internal path with a
-whole cycle.
+whole cycle. Input port registers, including those behind one enable or mode mux of
+their own, hang on leaves taken two buffer stages above the tree's leaves, about
+25 ps ahead of the lane's mean at SS, so that the least input delay needs few hold
+buffers at FF.
+
+The functional SDC holds ``scan_en`` low, so the repairs at global routing never see
+a shift path. The flow therefore repairs the hold misses of shift mode in a stage of
+its own after the functional repairs, at FF, before detailed routing.
 
 Floorplan
 ---------
