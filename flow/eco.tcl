@@ -76,12 +76,38 @@ global_route -start_incremental
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
-# Cells that kept their master are locked, so that only new and resized
+# A swap of threshold voltage changes only the implant layer, so the cell
+# keeps its place and its wires.
+proc routing_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getType] in {ROUTING CUT}} {
+      lappend shapes OBS [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  return $shapes
+}
+
+proc same_footprint {old_name master} {
+  if {$old_name eq [$master getName]} {
+    return 1
+  }
+  return [expr {[routing_shapes [[ord::get_db] findMaster $old_name]] eq [routing_shapes $master]}]
+}
+
+# Cells that kept their footprint are locked, so that only new and resized
 # cells move in legalisation. Each gets its own status back afterwards.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $old_cells $name] && [lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $old_cells $name] && [same_footprint [lindex [dict get $old_cells $name] 0] [$inst getMaster]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -110,7 +136,9 @@ foreach inst [$block getInsts] {
   lassign [dict get $old_cells $name] old_master old_location old_orient
   if {$old_master ne $master} {
     lappend changes "resized  $name $old_master to $master"
-    lappend touched_cells $inst
+    if {![same_footprint $old_master [$inst getMaster]]} {
+      lappend touched_cells $inst
+    }
   }
   if {$old_location ne $location || $old_orient ne [$inst getOrient]} {
     set old_place "([microns [lindex $old_location 0]], [microns [lindex $old_location 1]]) $old_orient"
