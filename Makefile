@@ -12,7 +12,7 @@ export FLOW_HOME PLATFORM_DIR THREADS FLOW_DIR
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .PHONY: synth-lane floorplan-lane pdn-lane scan-lane place-lane ci-place \
-        cts-lane grt-lane route-lane final-lane \
+        cts-lane grt-lane shift-lane route-lane final-lane \
         check-floorplan check-floorplan-bad clean-lane
 
 # LEVELS
@@ -129,6 +129,7 @@ build/%/6_final.gds: build/%/6_final.odb flow/gds.py
 
 cts-lane: $(LANE)/6_1_cts.odb
 grt-lane: $(LANE)/6_2_grt.odb
+shift-lane: $(LANE)/6_2_shift.odb
 route-lane: $(LANE)/6_3_route.odb
 final-lane: $(LANE)/6_final.odb $(LANE)/6_final.gds $(LANE)/6_final.png
 

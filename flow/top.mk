@@ -128,7 +128,7 @@ check-floorplan-top-bad: $(TOP_BAD)/2_ports.odb flow/top/check_floorplan_top.tcl
 # The top's tree is its own script. Routing, fill and the GDS follow the
 # generic rules, which read the lane's views through the settings, from the
 # routed lane from here on.
-.PHONY: cts-top grt-top route-top final-top
+.PHONY: cts-top grt-top shift-top route-top final-top
 
 $(TOP)/6_1_cts.odb $(TOP)/6_2_shift.odb $(TOP)/6_2_grt.odb $(TOP)/6_3_route.odb $(TOP)/6_final.odb: export LANE_VIEW_SET = final
 
@@ -141,5 +141,6 @@ $(TOP)/6_final.gds: $(LANE)/$(FINAL_STAGE).gds $(FINAL_DIR)/fde_lane.lef
 
 cts-top: $(TOP)/6_1_cts.odb
 grt-top: $(TOP)/6_2_grt.odb
+shift-top: $(TOP)/6_2_shift.odb
 route-top: $(TOP)/6_3_route.odb
 final-top: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.png
