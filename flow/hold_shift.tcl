@@ -40,6 +40,33 @@ read_constraints $::env(SHIFT_SDC) 1
 rename ::set_case_analysis {}
 rename ::flow_set_case_analysis ::set_case_analysis
 
+# Only the scan paths are repaired here. A functional port or lane pin keeps
+# the padding of the functional repair alone: in run 16 this stage put two hold
+# buffers on each sym_ready input, timed in shift mode against lane views that
+# model functional mode, and the functional setup on them fell to -78.6 ps.
+set functional_inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {![string match scan_in* $name] && [lsearch -exact {clk_core scan_clk} $name] < 0 && ![string match *fclk $name]} {
+    lappend functional_inputs $port
+  }
+}
+set functional_outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] {get_full_name $port}] scan_out*]
+set functional_lane_pins {}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet * -filter "ref_name == fde_lane"]] {
+  if {[get_property $pin direction] eq "input" && ![string match scan_in* [get_property $pin lib_pin_name]]} {
+    lappend functional_lane_pins $pin
+  }
+}
+set_false_path -hold -from $functional_inputs ;# functional ports, repaired in functional mode
+if {[llength $functional_outputs] > 0} {
+  set_false_path -hold -to [get_ports $functional_outputs] ;# functional ports, repaired in functional mode
+}
+if {[llength $functional_lane_pins] > 0} {
+  set_false_path -hold -to $functional_lane_pins ;# the lanes' functional inputs, repaired in functional mode
+}
+puts "shift-mode repair left out [llength $functional_inputs] inputs, [llength $functional_outputs] outputs, [llength $functional_lane_pins] lane pins"
+
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_estimate_layer
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_route_layers
