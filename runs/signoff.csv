@@ -1,31 +1,31 @@
 name,figure,value
 fde_lane,bench_latency_cycles,681.3
 fde_lane,bench_sustained_msps,880.28
-fde_lane,cell_area_um2,7396.59
+fde_lane,cell_area_um2,7397.34
 fde_lane,core_area_um2,17508.9
 fde_lane,die_area_um2,18855.6
 fde_lane,excepted_endpoints,7313
 fde_lane,exceptions,34
-fde_lane,hold_slack_ns,-0.034458
-fde_lane,max_delays_ns,2.11224
+fde_lane,hold_slack_ns,-0.03081
+fde_lane,max_delays_ns,2.11504
 fde_lane,period_ns,0.941
-fde_lane,power_mw,82.5041
-fde_lane,setup_slack_ns,-0.004288
+fde_lane,power_mw,82.5272
+fde_lane,setup_slack_ns,-0.013945
 fde_lane,synth_cells,48475
 fde_lane,timed_endpoints,22525
-fde_lane,wire_length_um,222691
+fde_lane,wire_length_um,222889
 fde_top,bench_latency_cycles,681.3
 fde_top,bench_sustained_msps,880.28
-fde_top,cell_area_um2,3624.66
+fde_top,cell_area_um2,3647.61
 fde_top,core_area_um2,209866
 fde_top,die_area_um2,211104
 fde_top,excepted_endpoints,4469
 fde_top,exceptions,14
-fde_top,hold_slack_ns,-0.016065
+fde_top,hold_slack_ns,-0.008129
 fde_top,max_delays_ns,10.941
 fde_top,period_ns,0.941
-fde_top,power_mw,724.132
-fde_top,setup_slack_ns,-0.026085
+fde_top,power_mw,724.296
+fde_top,setup_slack_ns,-0.02895
 fde_top,synth_cells,19553
 fde_top,timed_endpoints,17933
-fde_top,wire_length_um,322283
+fde_top,wire_length_um,324519
