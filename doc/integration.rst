@@ -7,12 +7,12 @@ macro. It holds eight placements of the hardened lane ``fde_lane`` in a row abov
 and protocols are in the interface note (Pochard-FDE interface) and the budgets behind
 them in the plan (Pochard-FDE plan).
 
-The block is not signed off. Every figure below names its run: run 12 is the lane's
-closure pass and run 13 the top's, both recorded in ``runs/``, and runs 10 and 11
-their first full passes. The read-back figures come from ``make handoff-readback`` on
-the final databases of runs 12 and 13 (record 14). The clock distribution and the port
-budgets are still being closed, so the sections that depend on them are marked and
-their figures will change.
+The block is not signed off. Release 1.0 is commit 4e45b8a, built by one
+``make signoff`` from a clean checkout: run 15 is its lane and run 16 its top (record
+15 in ``runs/``). Figures below come from those runs and their hand-off read-back
+unless a row names an earlier run (runs 12 and 13, record 14 for the earlier
+read-back). The clock distribution and the port budgets are still being closed, so
+the sections that depend on them are marked and their figures will change.
 
 Outline and pins
 ----------------
@@ -72,9 +72,6 @@ x = 323.292 um.
 Power
 -----
 
-*This section depends on the power grid, which is being reworked. Its figures are
-those of runs 10 and 11.*
-
 .. list-table::
    :header-rows: 1
 
@@ -102,7 +99,7 @@ current flows through the top's M6 and M7 mesh to these straps.
      - from
    * - power at the workload's activity (zero-delay simulation)
      - 724 mW in the block, with 82.5 mW in each lane (estimates)
-     - sign-off power, runs 13 and 12
+     - sign-off power, runs 16 and 15
    * - current per rail at 0.7 V
      - 1.03 A into ``VDD`` and out of ``VSS`` (118 mA per lane)
      - derived from the power above
@@ -110,18 +107,18 @@ current flows through the top's M6 and M7 mesh to these straps.
      - 3% of the supply from the M7 pins to any cell: 2.0% in the top and 1.0% in each lane
      - specification
    * - static drop found
-     - top 0.73% (``VDD``) and 1.10% (``VSS``), worst in lanes 3 and 7, and lane 0.41% on both (estimates)
-     - sign-off IR, runs 13 and 12
+     - top 0.73% (``VDD``) and 1.10% (``VSS``), and lane 0.41% on both (estimates)
+     - sign-off IR, runs 16 and 15
 
 The block's 3% counts from its own M7 pins, so none of the chip's drop is in it. The
 chip keeps for itself whatever its total budget leaves above those 3%. The drop found
-in runs 12 and 13 is within the block's share.
+in runs 15 and 16 is within the block's share.
 
 Clocks
 ------
 
 *This section depends on the clock distribution, which is still being closed. Its
-figures are those of run 13 (``make clock-table`` and sign-off) unless a row says
+figures are those of run 16 (``make clock-table`` and sign-off) unless a row says
 read-back.*
 
 .. list-table::
@@ -137,26 +134,26 @@ read-back.*
      - ``clk_core``
      - 941 ps
      - the PLL, functional mode
-     - 685.8 / 482.2 ps to the latest register, failing at SS, with 284 to 290 ps (SS, clock-tree stage) from the pin to the lane ports
+     - 650.6 / 448.0 ps to the latest register, failing at SS
      - 590 ps (item 5), of which 275 ps to the lane ports
    * - ``fclk0`` to ``fclk7``
      - ``adc<k>_fclk``
      - 2272 ps, DDR
      - forwarded by each ADC, asynchronous to ``clk_core`` and to each other
-     - at most 239.0 / 129.3 ps to the capture flops
+     - at most 240.8 / 130.1 ps to the capture flops
      - 350 ps (item 4)
    * - ``scan_clk``
      - ``scan_clk``
      - 10 ns
      - the tester, shift mode only, through the mux at the clock root onto the ``clk_core`` trunk
-     - mean 857.4 / 478.1 ps (read-back)
+     - mean 808.3 / 439.5 ps (read-back)
      - none
 
-In functional mode the mean ``clk_core`` arrival at the registers is 553.7 ps
-at SS and 336.0 ps at FF (read-back). The synchronous port budgets below count from
-that arrival, not from the pin. The skew across the nine partitions is 27.0 ps at SS
-against 100 ps, and the top's registers sit 11.1 ps from the lanes' mean against
-50 ps.
+In functional mode the mean ``clk_core`` arrival at the registers is 522.5 ps
+at SS and 309.8 ps at FF (read-back). The synchronous port budgets below count from
+that arrival, not from the pin. The skew across the nine partitions is 47.3 ps at SS
+against 100 ps, and the top's registers sit 7.5 ps from the lanes' mean at SS and
+37.0 ps at FF against 50 ps.
 
 The SDCs drive every clock pin from a BUFx2, but the timing models are written
 without it, because its delay would be counted into every arc. The chip times its own
@@ -169,9 +166,9 @@ ADC bundles
 
 Item 4 of the specification is measured inside the block from its pins: at most 350 ps from
 ``adc<k>_fclk`` to the capture flops, and at most 50 ps of clock-to-data skew at them,
-of which the top-level route from the pins to the lanes may take 15 ps. Run 11 gives
-45.0 ps of capture skew and 21.4 ps of top route at SS, so the top route still
-fails (20.0 ps and 8.2 ps at FF).
+of which the top-level route from the pins to the lanes may take 15 ps. Run 16 gives
+54.4 ps of capture skew and 21.2 ps of top route at SS, so both still fail there
+(25.7 ps and 7.5 ps at FF).
 
 The block needs each lane's data valid 380 ps before and after each edge of that lane's
 fclk, both edges, measured at the pins. Each bit lasts half the fclk period,
@@ -394,13 +391,13 @@ GDS. It fails on a missing or empty view, on a pin that the abstract, the models
 netlist do not share, on an obstruction or pin in the keep-out, on a loaded net
 without parasitics, and on a GDS shape outside the outline. ``make
 handoff-readback-bad`` cuts one pin from a copy of the lane's abstract and passes only
-when the read-back fails on that pin. From the databases of runs 12 and 13
-(record 14)::
+when the read-back fails on that pin. From the databases of runs 15 and 16
+(record 15)::
 
     fde_top abstract: CLASS BLOCK, 732.324 x 288.266 um, 499 signal pins on M4 M5, VSS on M7 (135 shapes), VDD on M7 (135 shapes)
     fde_top abstract: keep-out 366.162 0 406.162 30.000 um open on every layer
     fde_top model ss in OpenSTA: 238 inputs, 263 outputs, arcs: 263 Reg Clk to Q, 351 hold, 9 max clock tree path, 9 min clock tree path, 352 setup; checks against adc0_fclk adc1_fclk adc2_fclk adc3_fclk adc4_fclk adc5_fclk adc6_fclk adc7_fclk clk_core
-    fde_top gds: top cell fde_top, 174 cells, bounding box 0.000 0.000 732.324 288.266 um inside the outline 732.324 x 288.266 um
+    fde_top gds: top cell fde_top, 170 cells, bounding box 0.000 0.000 732.324 288.266 um inside the outline 732.324 x 288.266 um
     fde_top gds: 39 layers drawn, empty cells: fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64
 
 .. list-table::
@@ -412,33 +409,38 @@ when the read-back fails on that pin. From the databases of runs 12 and 13
      - setup FF
      - hold FF
    * - top, functional
-     - -25.8 ps (2 endpoints)
-     - +16.1 ps
-     - +199.4 ps
-     - -7.9 ps (4)
+     - -28.5 ps (7 endpoints)
+     - +22.6 ps
+     - +224.4 ps
+     - -8.9 ps (5)
    * - top, shift
-     - +4858.1 ps
-     - -16.7 ps (3)
-     - +4925.5 ps
-     - -22.4 ps (31)
+     - +4874.4 ps
+     - -1.6 ps (1)
+     - +4933.8 ps
+     - -8.7 ps (8)
    * - lane, functional
-     - -4.1 ps (4)
-     - +0.5 ps
-     - +174.9 ps
-     - -17.6 ps (140)
+     - -13.9 ps (3)
+     - -1.3 ps (5)
+     - +174.2 ps
+     - -29.4 ps (172)
    * - lane, shift
      - +872.6 ps
-     - -52.6 ps (49)
-     - +906.4 ps
-     - -78.5 ps (52)
+     - -49.1 ps (48)
+     - +907.0 ps
+     - -76.4 ps (52)
 
 These slacks come from the handed-off views and are not the sign-off verdict. At the
 top they differ from sign-off's by a few ps (the README gives sign-off's). The lane's
-shift-mode hold misses lie on its outputs (``stat_sample_count[10]`` first). The
+shift-mode hold misses lie on its outputs (``stat_block[12]`` first). The
 reference register of the lane's shift SDC, as the read-back picks it, sits on the
 fclk branch, which ``scan_clk`` reaches about 170 ps after the registers that drive
-those outputs. Sign-off finds no output hold miss in the lane's shift mode, so the
-two readings of the lane's shift budgets still have to be brought together.
+those outputs. Sign-off finds no output hold miss in the lane's shift mode. The
+cause is OpenSTA's clock gate model: with ``scan_en`` held at 1 at its port, no rising
+edge passes the lane's root gate, so about 6,600 of the lane's 7,153 registers are
+untimed in shift mode and left out of the mean arrival, which sign-off counts. The
+flow's shift-mode hold stage holds ``scan_en`` at the scan enable pins instead and
+then finds sign-off's mean (record 15); a chip flow that reads the shift SDC in plain
+OpenSTA must do the same.
 
 The views have these gaps, and the chip must allow for them:
 

@@ -164,3 +164,25 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 1 (M5 spacing at the keep-out)
      - 160,229 with the lanes
      - Top trunk, taps and mesh
+   * - 15
+     - 4e45b8a
+     - lane
+     - routed, final, sign-off (make signoff)
+     - -13.9 (final); sign-off -13.9
+     - -21.2
+     - +26.4 (SS); sign-off -30.8 (FF), -3.3 (shift, FF)
+     - 0
+     - 0
+     - 10,110 (58%)
+     - make signoff from a clean checkout (runs 15 and 16)
+   * - 16
+     - 4e45b8a
+     - top
+     - routed, final, sign-off (make signoff)
+     - -78.6 (final, lane pins); sign-off -29.0
+     - -461.5
+     - +22.6 (SS); sign-off -8.1 (FF), -3.9 (shift, FF)
+     - 0
+     - 0
+     - 160,252 with the lanes
+     - make signoff from a clean checkout (runs 15 and 16)
