@@ -89,6 +89,44 @@ foreach inst $port_cells {
   $inst setPlacementStatus FIRM
 }
 puts "port registers fixed at their pins: [llength $port_cells] cells"
+
+# A port register's internal loads get a buffer of their own, which the placer
+# puts between the register and the logic: an input port register's QN (the
+# scan flops have no Q) would otherwise drive a wire far up the lane, and an
+# output port register that synthesis merged with an internal one would drive
+# the logic 50 um away besides its pin. In record 15 such QN nets broke the slew
+# limit after routing (up to 383 ps at SS against 320 ps).
+set split_registers 0
+foreach inst $port_cells {
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set internal {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $port_cells [$iterm getInst]] < 0} {
+        lappend internal $iterm
+      }
+    }
+    if {[llength $internal] == 0} {
+      continue
+    }
+    set buffered [odb::dbNet_create $block split_net_$split_registers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] split_buffer_$split_registers]
+    foreach iterm $internal {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    incr split_registers
+  }
+}
+puts "port registers whose internal loads got a buffer: $split_registers"
 global_placement -timing_driven -density $place_density
 
 # SCAN STITCHING
