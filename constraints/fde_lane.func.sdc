@@ -47,15 +47,15 @@ set north_inputs [get_ports sym_ready]
 set north_outputs [get_ports {sym_valid sym_last sym_data*}]
 
 # The top drives clk_core from a trunk buffer of its clock tree, which is
-# stronger than the BUFx8 assumed here, and fclk from the BUFx4 pin buffer that
+# stronger than the BUFx8 assumed here, and fclk from the BUFx4f pin buffer that
 # the ADC data share. The lane's timing views are written
 # without these driving cells, which write_timing_model would count into every
 # arc, so the flow sets lane_view_export while it writes them.
 if {![info exists ::lane_view_export] || !$::lane_view_export} {
     set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk_core]
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports fclk]
+    set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [get_ports fclk]
 }
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $adc_inputs
+set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y $adc_inputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $band_inputs $north_inputs]
 set_load 4 [concat $band_outputs $north_outputs]
 

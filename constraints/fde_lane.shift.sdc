@@ -39,7 +39,7 @@ set inputs [get_ports {fclk adc_data* rst_n test_mode scan_en scan_in* ctl_* wt_
 set outputs [get_ports {scan_out* stat_* ce_* sym_valid sym_last sym_data*}]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports fclk] ;# the top's ADC pin buffer
+set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [get_ports fclk] ;# the top's ADC pin buffer
 
 # The top drives clk_core from a trunk buffer, stronger than this BUFx8. The lane's timing
 # views are written without that driving cell, which write_timing_model would

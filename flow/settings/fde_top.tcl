@@ -90,10 +90,14 @@ set west_pins {
 # PORT BUFFERS
 
 # One cell for all 17 pins of an ADC lane, fclk included, so the bundle stays
-# matched. clk_core gets a strong LVT buffer as the first stage of its trunk.
-# The first matching pattern gives a port its cell.
+# matched. Its rising and falling delays differ, and since the lane captures on
+# both edges of fclk, that difference enters the bundle's skew twice: on run
+# 16's lane 7 at SS, BUFx4_R gave a top-route share of 21.2 ps, BUFx4f_L 9.2 ps,
+# with the routes unchanged (record 16). clk_core gets a strong LVT buffer as
+# the first stage of its trunk. The first matching pattern gives a port its
+# cell.
 set port_buffer_cells {
-  adc*     BUFx4_ASAP7_75t_R
+  adc*     BUFx4f_ASAP7_75t_L
   clk_core BUFx12f_ASAP7_75t_L
   *        BUFx2_ASAP7_75t_R
 }
@@ -216,6 +220,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 16              ;# leaves within the 60 ps slew limit at TT
 set clock_cluster_diameter 30
+set clock_leaf_span 50                 ;# um, half perimeter of a leaf with its buffer
 set clock_delay_buffer BUFx2_ASAP7_75t_R
 set clock_delay_step 35.0              ;# ps, above one buffer's delay, so that the first round falls short
 set clock_balance_target 20.0          ;# ps, against 50 for R10, to leave room for routing

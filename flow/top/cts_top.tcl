@@ -149,6 +149,82 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list
 # The trunk's segments to the quarter points are longer than the repair's
 # default wire limit, which would split them again.
 repair_clock_nets -max_wire_length [expr {2 * $clock_segment_max}]
+
+# The tree builder's clusters reach past their diameter: in run 16 a leaf of 16
+# engine registers spanned 84 um, and its slew at TT was 74 ps against 60 ps.
+# A leaf whose registers span more than clock_leaf_span (half perimeter, with
+# its buffer) is split in two along its longer side, the second half on a copy
+# of its buffer on the same input; each buffer stands at its half's centre.
+# Only the tree builder's leaves (clkbuf_*) whose loads are registers are
+# split: the trunk, its taps and the clock gates' nets stay as built.
+proc span {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+       [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]
+}
+set split_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [$master getType] eq "BLOCK" || [string match ICG* [$master getName]]} {
+      set leaf 0
+      break
+    }
+    lappend loads $iterm
+  }
+  if {!$leaf || [llength $loads] < 4} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set points [lmap iterm [concat $loads [list $driver]] {lrange [$iterm getAvgXY] 1 2}]
+  lassign [span $points] width height
+  if {[microns [expr {$width + $height}]] <= $clock_leaf_span} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set loads [lsort -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] < [lindex [$b getAvgXY] $axis] ? -1 : 1}
+  }} $axis] $loads]
+  set half [expr {[llength $loads] / 2}]
+  set first [lrange $loads 0 [expr {$half - 1}]]
+  set second [lrange $loads $half end]
+  set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_split_$split_leaves]
+  set copy_net [add_net clknet_split_$split_leaves]
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $second {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation {*}[centre $second]
+  $copy setPlacementStatus PLACED
+  $buffer setLocation {*}[centre $first]
+  incr split_leaves
+}
+puts "clock leaves split: $split_leaves"
 detailed_placement
 global_connect
 
