@@ -79,3 +79,11 @@ set scan_data_pins [get_pins -quiet -of_objects [get_cells -quiet * -filter {ref
 if {[llength $scan_data_pins] > 0} {
     set_false_path -to $scan_data_pins
 }
+
+# The lanes' timing views model functional mode. Inside each lane its sym_ready
+# pin reaches only D pins of scan flops (35 SDFHx1 D pins in the routed lane of
+# run 15), which take their scan inputs here for the same reason, and the
+# lane's shift SDC takes those checks out as this one does. The views' checks
+# at that pin are therefore taken out in this mode too; the scan shift check
+# flushes every chain with sym_ready unknown.
+set_false_path -to [get_pins u_lane*/sym_ready]
