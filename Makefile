@@ -300,6 +300,35 @@ clock-table-bad:
 	  tail -n 30 $(TABLE_BAD).log; echo "clock_table failed for another reason"; exit 1; \
 	fi
 
+# DRC AT THE LANES' SRAM PINS
+
+# Stand-in for the top's DRC, whose sign-off takes the kit's SRAMs as their LEF
+# pins only where the top places them, not inside the lanes: every marker of
+# a failing rule must lie on a pin of an SRAM inside a lane. It reads the
+# sign-off's own report of the top and fails without it.
+.PHONY: drc-black-boxes drc-black-boxes-bad
+DRC_REPORT_DIR ?= build/signoff/fde_top
+DRC_CHECK = TOP_ODB=build/fde_top/$(FINAL_STAGE).odb LANE_ODB=$(LANE)/$(FINAL_STAGE).odb \
+	$(OPENROAD) -python -exit scripts/check_drc_black_boxes.py
+
+drc-black-boxes:
+	@mkdir -p build
+	@DRC_REPORT=$(DRC_REPORT_DIR)/report.json VIOLATIONS=$(DRC_REPORT_DIR)/drc/violations.txt \
+	  $(DRC_CHECK) > build/drc-black-boxes.log 2>&1; \
+	grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^Components\|^swig" build/drc-black-boxes.log; \
+	grep -q "^PASS drc-black-boxes" build/drc-black-boxes.log
+
+drc-black-boxes-bad:
+	@mkdir -p build
+	@if DRC_REPORT=tests/cases/drc_black_boxes_bad/report.json VIOLATIONS=tests/cases/drc_black_boxes_bad/violations.txt \
+	    $(DRC_CHECK) > build/drc-black-boxes-bad.log 2>&1 && grep -q "^PASS drc-black-boxes" build/drc-black-boxes-bad.log; then \
+	  cat build/drc-black-boxes-bad.log; echo "drc-black-boxes passed with a marker away from every SRAM"; exit 1; \
+	elif grep -q "^FAIL drc-black-boxes: 1 of 1 markers lie away" build/drc-black-boxes-bad.log; then \
+	  grep "away\|FAIL" build/drc-black-boxes-bad.log; echo "drc-black-boxes failed as expected"; \
+	else \
+	  tail -n 20 build/drc-black-boxes-bad.log; echo "drc-black-boxes failed for another reason"; exit 1; \
+	fi
+
 # CONTINUOUS INTEGRATION
 
 .PHONY: ci

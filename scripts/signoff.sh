@@ -40,7 +40,8 @@ echo "signoff fde_top $(( $(date +%s) - start )) s"
 
 for target in four-state four-state-bad scan-shift-lane scan-shift-lane-bad scan-shift-top \
               check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad \
-              check-vt-lane check-vt-top check-vt-bad flat-timing clock-table; do
+              check-vt-lane check-vt-top check-vt-bad flat-timing clock-table \
+              drc-black-boxes drc-black-boxes-bad; do
     start=$(date +%s)
     if make --no-print-directory FINAL_STAGE=$stage CHECK_STAGE=$stage $target > build/signoff/$target.log 2>&1; then
         echo "PASS $target, $(( $(date +%s) - start )) s"
