@@ -74,8 +74,10 @@ clean-top:
 
 # Static pattern rules, so that each stage keeps the stem for run_stage and
 # takes the place of the lane's pattern rule where the top needs its own script.
+# LANE_VIEW_SET is named here, since the later stages' export of "final"
+# reaches this prerequisite too, and the final views may not exist yet.
 $(TOP)/1_synth.v: build/%/1_synth.v: $(RTL_fde_top) $(PLACED_DIR)/fde_lane_ss.lib flow/top/synth_top.tcl flow/synth.tcl $(TOP_COMMON)
-	$(call run_stage,1_synth,$(YOSYS) -c flow/top/synth_top.tcl)
+	$(call run_stage,1_synth,LANE_VIEW_SET=placed $(YOSYS) -c flow/top/synth_top.tcl)
 
 $(TOP)/2_floorplan.odb $(TOP)/2_ports.odb $(TOP)/3_pdn.odb $(TOP)/4_scan.odb $(TOP)/5_place.odb: export LANE_VIEW_SET = final
 
