@@ -85,116 +85,61 @@ foreach bterm [$block getBTerms] {
 }
 set port_registers [lsort -unique $port_registers]
 
-# The nets that can feed a register's early leaf: its own leaf net and every
-# tree net above it, up to the first one that no buffer drives (a clock gate's
-# output). The net from the clock port is left out, so that the lane's clock
-# pin keeps the load of the built tree.
-proc clock_sources {net} {
-  set chain {}
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    lappend chain $net
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      break
-    }
-    set net [[$inst findITerm A] getNet]
+proc driver_input {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
   }
-  return $chain
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return [[$inst findITerm A] getNet]
 }
 
-# Mean clock arrival over a list of register clock pins, in ps at the session's
-# corner.
-proc pins_arrival {iterms} {
-  set sum 0.0
-  foreach iterm $iterms {
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set vertex [lindex [[sta::find_pin $name] vertices] 0]
-    set times [dict get [::clock_arrival::at_vertex $vertex rise] $::port_clock]
-    set sum [expr {$sum + [lindex [dict values $times] 0]}]
-  }
-  return [expr {$sum / [llength $iterms] * 1e12}]
-}
-
-# Registers are grouped by the root of their branch (the clock gate's output or
-# the tree's top net), and each group of port_clock_fanout neighbours along the
-# edge gets a leaf buffer at its centre.
-set die [$block getDieArea]
-set ::lane_middle [expr {([$die yMin] + [$die yMax]) / 2}]
-set groups {}
-set by_root [dict create]
+set groups [dict create]
 foreach register $port_registers {
-  set chain [clock_sources [[$register findITerm CLK] getNet]]
-  if {[llength $chain] < 2} {
+  set clock [$register findITerm CLK]
+  set net [$clock getNet]
+  for {set level 0} {$level < $port_clock_levels && $net ne ""} {incr level} {
+    set net [driver_input $net]
+  }
+  if {$net eq ""} {
     continue
   }
-  dict lappend by_root [[lindex $chain end] getName] $register
+  dict lappend groups [$net getName] $clock
 }
-dict for {root registers} $by_root {
-  set registers [lsort -command {apply {{a b} {
-    lassign [$a getLocation] ax ay
-    lassign [$b getLocation] bx by
-    set a_north [expr {$ay > $::lane_middle}]
-    set b_north [expr {$by > $::lane_middle}]
-    if {$a_north != $b_north} {
-      return [expr {$a_north - $b_north}]
-    }
-    expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : 0)}
-  }}} $registers]
-  for {set first 0} {$first < [llength $registers]} {incr first $port_clock_fanout} {
-    lappend groups [lrange $registers $first [expr {$first + $port_clock_fanout - 1}]]
-  }
-}
-
-# Each group's candidate sources are the tree nets above the register nearest
-# its centre; the leaf is fed through a spine buffer placed at the source's
-# driver, so that the long wire to the edge hangs on a driver of its own and
-# not on the tree buffer's other loads.
 set port_leaves 0
 set emptied [dict create]
-set group_leaves {}
-set group_chains {}
-set group_clocks {}
-foreach part $groups {
-  set sum_x 0
-  set sum_y 0
-  set clocks {}
-  foreach register $part {
-    set clock [$register findITerm CLK]
-    lappend clocks $clock
-    lassign [$clock getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+dict for {name clocks} $groups {
+  set source [$block findNet $name]
+  set clocks [lsort -command {apply {{a b} {
+    expr {[lindex [$a getAvgXY] 1] < [lindex [$b getAvgXY] 1] ? -1 : 1}
+  }}} $clocks]
+  for {set first 0} {$first < [llength $clocks]} {incr first $port_clock_fanout} {
+    set part [lrange $clocks $first [expr {$first + $port_clock_fanout - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach clock $part {
+      lassign [$clock getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $port_clock_buffer] port_clock_buffer_$port_leaves]
+    $leaf setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+    $leaf setPlacementStatus PLACED
+    set output [odb::dbNet_create $block port_clock_$port_leaves]
+    $output setSigType CLOCK
+    [$leaf findITerm A] connect $source
+    [$leaf findITerm Y] connect $output
+    foreach clock $part {
+      set old_leaf [[[$clock getNet] getFirstOutput] getInst]
+      $clock disconnect
+      $clock connect $output
+      dict set emptied [$old_leaf getName] 1
+    }
+    incr port_leaves
   }
-  set cx [expr {$sum_x / [llength $part]}]
-  set cy [expr {$sum_y / [llength $part]}]
-  set nearest [lindex [lsort -real -index 0 [lmap clock $clocks {
-    lassign [$clock getAvgXY] found x y
-    list [expr {abs($x - $cx) + abs($y - $cy)}] $clock
-  }]] 0 1]
-  set chain [lrange [clock_sources [$nearest getNet]] 1 end]
-  if {[llength $chain] == 0} {
-    error "port register [[$nearest getInst] getName] has no tree net above its leaf"
-  }
-  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $port_clock_buffer] port_clock_buffer_$port_leaves]
-  $leaf setLocation [expr {round($cx)}] [expr {round($cy)}]
-  $leaf setPlacementStatus PLACED
-  set output [odb::dbNet_create $block port_clock_$port_leaves]
-  $output setSigType CLOCK
-  [$leaf findITerm Y] connect $output
-  foreach clock $clocks {
-    set old_leaf [[[$clock getNet] getFirstOutput] getInst]
-    $clock disconnect
-    $clock connect $output
-    dict set emptied [$old_leaf getName] 1
-  }
-  lappend group_leaves $leaf
-  lappend group_chains $chain
-  lappend group_clocks $clocks
-  incr port_leaves
 }
 
 # Leaf buffers that have lost every register go.
@@ -206,93 +151,6 @@ foreach name [dict keys $emptied] {
     odb::dbNet_destroy $net
   }
 }
-# One spine buffer for each source net, created when first used.
-set spines [dict create]
-proc spine_for {net} {
-  global spines block port_spine_buffer
-  set name [$net getName]
-  if {![dict exists $spines $name]} {
-    set index [dict size $spines]
-    set spine [odb::dbInst_create $block [[ord::get_db] findMaster $port_spine_buffer] port_clock_spine_$index]
-    set driver [[$net getFirstOutput] getInst]
-    lassign [$driver getLocation] x y
-    $spine setLocation $x $y
-    $spine setPlacementStatus PLACED
-    set spine_net [odb::dbNet_create $block port_clock_spine_$index]
-    $spine_net setSigType CLOCK
-    [$spine findITerm Y] connect $spine_net
-    dict set spines $name [list $spine $spine_net]
-  }
-  return [dict get $spines $name]
-}
-
-proc feed_leaves {levels} {
-  global group_leaves group_chains
-  foreach leaf $group_leaves chain $group_chains level $levels {
-    lassign [spine_for [lindex $chain [expr {min($level, [llength $chain] - 1)}]]] spine spine_net
-    [$leaf findITerm A] disconnect
-    [$leaf findITerm A] connect $spine_net
-  }
-  # A spine that feeds no leaf is cut from its source.
-  dict for {name pair} $::spines {
-    lassign $pair spine spine_net
-    [$spine findITerm A] disconnect
-    if {[llength [$spine_net getITerms]] > 1} {
-      [$spine findITerm A] connect [$::block findNet $name]
-    }
-  }
-}
-
-# Each level is tried for every group in turn, the arrivals are measured on the
-# estimated wires, and each group keeps the latest level that is still
-# port_clock_lead ahead of the lane's mean arrival at this corner. Where none is,
-# the group keeps its earliest.
-set ::port_clock $port_clock_name
-set depth [tcl::mathfunc::max {*}[lmap chain $group_chains {llength $chain}]]
-set measured [dict create]
-read_constraints $::env(SDC) 1
-for {set level 0} {$level < $depth} {incr level} {
-  feed_leaves [lrepeat [llength $group_leaves] $level]
-  estimate_parasitics -placement
-  set mean [mean_clock_arrival $::port_clock]
-  set index 0
-  foreach clocks $group_clocks chain $group_chains {
-    if {$level < [llength $chain]} {
-      dict set measured $index $level [expr {[pins_arrival $clocks] - $mean}]
-    }
-    incr index
-  }
-  puts [format "port leaves, level %d: mean %.1f ps, offsets %s" $level $mean \
-    [lmap index [dict keys $measured] {
-      expr {[dict exists $measured $index $level] ? round([dict get $measured $index $level]) : "-"}
-    }]]
-}
-set chosen {}
-set index 0
-foreach chain $group_chains {
-  set best ""
-  set earliest ""
-  dict for {level offset} [dict get $measured $index] {
-    if {$offset <= -$port_clock_lead && ($best eq "" || $offset > [dict get $measured $index $best])} {
-      set best $level
-    }
-    if {$earliest eq "" || $offset < [dict get $measured $index $earliest]} {
-      set earliest $level
-    }
-  }
-  lappend chosen [expr {$best eq "" ? $earliest : $best}]
-  incr index
-}
-feed_leaves $chosen
-dict for {name pair} $spines {
-  lassign $pair spine spine_net
-  if {[llength [$spine_net getITerms]] == 1} {
-    odb::dbInst_destroy $spine
-    odb::dbNet_destroy $spine_net
-  }
-}
-puts "port leaf levels chosen: $chosen"
-
 puts "port registers on their own leaves: [llength $port_registers] registers, $port_leaves leaf buffers"
 detailed_placement
 

@@ -162,19 +162,15 @@ set clock_macro_cluster_diameter 30
 # about 30 ps.
 set clock_gate_masters {u_control.u_root_gate.u_icg ICGx3_ASAP7_75t_SL}
 
-# Input port registers hang on leaves of their own, one for each
-# port_clock_fanout neighbours, fed through a spine buffer from the tree net
-# above them whose arrival, measured on the estimated wires at SS, is the latest
-# still port_clock_lead ahead of the lane's mean. The band's least input delay
-# then needs few hold buffers at FF, which would cost three to four times their
-# delay at SS. The lead holds against the clock tree estimate, which read the
-# routed port leaves 31 ps later against the mean at FF in record 15, and leaves
-# the band inputs about 30 ps of their 60 ps of setup slack at SS.
-set port_clock_name clk_core
-set port_clock_lead 30                 ;# ps at SS
+# Input port registers hang on leaves of their own, port_clock_levels buffer
+# stages above their leaves in the built tree, about 25 ps ahead of the
+# lane's mean at SS. The band's least input delay then needs a few hold
+# buffers at FF instead of eight, which had taken 260 ps and more at SS.
+# Choosing the level by arrival measured on the estimated wires (run 17)
+# clocked them 100 ps early once routed (record 16).
+set port_clock_levels 2
 set port_clock_fanout 16
 set port_clock_buffer BUFx8_ASAP7_75t_SL
-set port_spine_buffer BUFx12f_ASAP7_75t_SL
 # Nets that leave global routing just within the 320 ps slew limit ended up to
 # 383 ps once routed (record 15), so the repair there keeps a margin.
 set slew_margin 20                     ;# percent
