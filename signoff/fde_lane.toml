@@ -27,7 +27,8 @@ sdc = ["constraints/fde_lane.shift.sdc"]
 # route on the ADC bundle, 60% of the period for the top's band registers, 40 ps
 # of pin buffer and route on the north edge, and 50 ps of clock offset between the
 # top and the lanes. The band inputs' least delay counts the top's fastest launch
-# at FF (33 ps) against that offset.
+# at FF (33 ps) against that offset. The ADC bundle's driver is the top's pin
+# buffer, a BUFx4f_L (record 16).
 
 [[timing.port]]
 name = "adc_data*"
@@ -35,7 +36,7 @@ modes = ["func"]
 input_ns = [0.365, 0.771]
 both_edges = true
 against = "pin"
-driver = "BUFx4_ASAP7_75t_R"
+driver = "BUFx4f_ASAP7_75t_L"
 
 [[timing.port]]
 name = "clk_core"
@@ -45,7 +46,7 @@ driver = "BUFx8_ASAP7_75t_R"
 [[timing.port]]
 name = "fclk"
 modes = ["func", "shift"]
-driver = "BUFx4_ASAP7_75t_R"
+driver = "BUFx4f_ASAP7_75t_L"
 
 [[timing.port]]
 name = "sym*"
