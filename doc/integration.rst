@@ -186,7 +186,10 @@ hold, together with the ADC's own output skew:
   because the insertion and skew figures above are timed with those drivers.
 
 Inside the block, the pin buffer and route to the lane ports are budgeted in the lane
-SDC as 15 ps either way.
+SDC as 15 ps either way. The block's 17 pin buffers of a lane are one cell,
+BUFx4f (LVT), whose rising and falling delays lie closer than a BUFx4's: the lane
+captures on both edges, so that difference counts twice in the bundle's skew (21.2 ps
+with BUFx4 against 9.2 ps with BUFx4f on the same routes of run 16, record 16).
 
 Port budgets
 ------------

@@ -186,3 +186,36 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 0
      - 160,252 with the lanes
      - make signoff from a clean checkout (runs 15 and 16)
+   * - 17
+     - 01901d8
+     - lane
+     - routed, final, sign-off (timing and electrical only)
+     - -101.0 (final); sign-off -91.2
+     - -4,046.1
+     - -35.2 (SS); sign-off -60.2 (FF), -43.4 (shift, FF)
+     - 0
+     - 0
+     - 10,117 (58%)
+     - Port clock by arrival, ADC pin buffers, clock leaves and the DRC stand-in
+   * - 18
+     - fddf573
+     - top
+     - run 16 from its global route: shift stage, routed, final, sign-off (timing, electrical, routing), ECO
+     - -38.0 (final, lane pins); sign-off +11.2
+     - -104.5
+     - +22.9 (SS); sign-off -8.4 (FF), -13.4 (shift, FF); ECO +8.5 (FF, flow's SPEF) with 88 route violations
+     - 0
+     - 0
+     - 160,243 with the lanes
+     - Port clock by arrival, ADC pin buffers, clock leaves and the DRC stand-in
+   * - 19
+     - 1878806 (synthesis fix 8b16a49)
+     - top
+     - routed, final, sign-off (timing, electrical, clocks, routing, power, macros), on run 15's lane
+     - -25.2 (final); sign-off met, output setup -6.6
+     - -25.2
+     - -11.0 (SS); sign-off -14.3 (FF), -4.9 (TT); shift met
+     - 0
+     - 0
+     - 160,254 with the lanes
+     - Port clock by arrival, ADC pin buffers, clock leaves and the DRC stand-in

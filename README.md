@@ -11,21 +11,23 @@ placed eight times in the top level (`fde_top`), with 72 SRAMs in all.
 
 ![fde_top after routing](doc/images/fde_top_final.png)
 
-The picture is the routed top level of run 16 (eight lanes over the south band with
+The picture is the routed top level of run 19 (eight lanes over the south band with
 the CE stores and the engine beside the PLL keep-out), drawn by `flow/image.tcl`. The
 routed lane of run 15, with its SRAMs on the long edges, is in
 `doc/images/fde_lane_final.png`.
 
 **Status: not signed off.** Release 1.0 rests on one `make signoff` run from a clean
-checkout of commit 4e45b8a (runs 15 and 16, record 15 in `runs/`). It built both
-levels to GDS, ran `signoff run` at both levels, every own check and the hand-off
-views. The verdicts are `SIGNOFF FAIL` at both levels: the lane misses slack and slew
-by a few tens of picoseconds, the top misses slack, clock slew at TT, DRC at the
-lanes' SRAM pins, the reciprocal's register comparison and its level check, and
-items 4 and 5 of the clock table fail. Every miss is listed in
-`signoff/pending` and below. Figures come from runs 15 and 16 (commit 4e45b8a)
-unless a row names another run. Later commits change the shift-mode hold stage and
-the testbench's power-up reset; they have not been through a full run yet.
+checkout of commit 4e45b8a (runs 15 and 16, record 15 in `runs/`). Its verdicts are
+`SIGNOFF FAIL` at both levels. Since then record 16 holds three more runs: run 17
+(the lane, port clock leaves chosen by estimated arrival) came out worse and was not
+taken; run 18 (run 16's top rerouted with the scan-only shift stage) met functional
+setup; run 19 (the top from synthesis at commit 8b16a49, on run 15's lane) meets
+item 4 for all eight lanes and the top's setup and shift hold, and misses hold on
+the controller inputs and slew on one engine net. The lane figures below come from
+run 15 (commit 4e45b8a) and the top's from run 19 unless a row names another run.
+The lane flow at the head of `main` (commit d3456a6) is run 15's with the port
+registers' internal-load buffers and a slew margin, taken from run 17; it has not
+been through a full run as a whole. Every miss stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -39,7 +41,7 @@ a limit. Later RTL changes need a reason from a report, a review or a failing te
 
 | item | target | result | from |
 |---|---|---|---|
-| clk_core | 941 ps at SS, 5% OCV, 28 ps uncertainty | lane: setup -13.9 ps on 3 internal paths, hold -30.8 ps at FF on 167 band inputs, -15.0 ps at TT on 76, -1.0 ps at SS on 4, shift hold -3.3 ps at FF on 1; top: setup -29.0 ps on 7 `sym_ready` inputs, hold -8.1 ps at FF on 4, shift hold -3.9 ps at FF on 4 | runs 15 and 16, `signoff run` |
+| clk_core | 941 ps at SS, 5% OCV, 28 ps uncertainty | lane: setup -13.9 ps on 3 internal paths, hold -30.8 ps at FF on 167 band inputs, -15.0 ps at TT on 76, -1.0 ps at SS on 4, shift hold -3.3 ps at FF on 1 (run 15); top: setup met, output setup -6.6 ps on one scan output, hold -14.3 ps at FF on 31 controller inputs and -4.9 ps at TT on 12, shift hold met (run 19); run 18: setup +11.2 ps, hold -8.4 ps at FF on 7 | runs 15, 18 and 19, `signoff run` |
 | throughput (goal) | at least 880 Msym/s per lane | 880.28 Msym/s | testbench, workload |
 | latency, item 10 | at most 700 cycles | 681.3 cycles | testbench, workload |
 | decision loop, item 10 | at most 6 cycles | 6 cycles (symbol k uses the phasor of k-4) | tracker unit bench |
@@ -53,13 +55,13 @@ a limit. Later RTL changes need a reason from a report, a review or a failing te
 | scan | chains of at most 1,500 flops | lane 6 chains of at most 1,345 flops, top 4 of at most 1,116; all 52 chains shift on the final netlists | `make scan-shift-lane scan-shift-top`, runs 15 and 16 |
 | mutants | 26 of 30, 14 of 20 | pass at both levels; the two surviving top control mutants are argued in `tb/README.rst` | `signoff run`, runs 15 and 16 |
 | coverage | 90% of lines and branches | 100% at both levels, with three reasoned exclusions | `signoff run`, runs 15 and 16 |
-| item 4 (fclk) | insertion at most 350 ps, capture skew 50 ps, top route 15 ps | 240.8 ps, 54.4 ps (fails, lanes 4 and 7), 21.2 ps (fails, six lanes) at SS; 130.1, 25.7, 7.5 ps at FF | `make clock-table`, run 16 |
-| item 5 (clk_core) | insertion at most 590 ps, skew 100 ps across partitions | 650.6 ps (fails in every partition; 685.8 ps in run 13), 47.3 ps at SS; 448.0 ps, 52.8 ps at FF | `make clock-table`, run 16 |
-| R10 (balance) | top's registers within 50 ps of the lanes' mean | 7.5 ps at SS and 37.0 ps at FF, from the partitions' mean latencies | `make clock-table`, run 16 |
+| item 4 (fclk) | insertion at most 350 ps, capture skew 50 ps, top route 15 ps | 214.0 ps, 47.0 ps, 9.7 ps at SS; 120.5, 28.3, 7.0 ps at FF; all eight lanes pass (run 16: 54.4 and 21.2 ps failed at SS) | `make clock-table`, run 19 |
+| item 5 (clk_core) | insertion at most 590 ps, skew 100 ps across partitions | 670.3 ps (fails in every partition; 650.6 ps in run 16, 685.8 ps in run 13), 25.3 ps at SS; 455.6 ps, 42.2 ps at FF | `make clock-table`, run 19 |
+| R10 (balance) | top's registers within 50 ps of the lanes' mean | 16.3 ps at SS and 29.9 ps at FF, from the partitions' mean latencies | `make clock-table`, run 19 |
 | item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 0.41% on both nets; top 0.73% (VDD), 1.10% (VSS) with every lane at its full power (estimates, SRAM power as stated) | runs 15 and 16, `signoff run` |
-| flat timing | no violation at SS and FF | functional mode: setup -38.3 ps at SS (the `sym_ready` inputs), hold -8.1 ps at FF (a band path); shift mode: hold -18.8 ps at FF (scan outputs of lane 0's pipeline) | `make flat-timing`, run 16 |
+| flat timing | no violation at SS and FF | functional mode: setup -29.3 ps at SS (a scan input of lane 6 timed in functional mode), hold -6.6 ps at SS and -3.5 ps at FF (controller inputs; band to lane 7); shift mode: hold -15.5 ps at FF | `make flat-timing`, run 19 |
 | four-state reset | no control output unknown after reset | passes on the final netlists, lane 7 disabled through reset | `make four-state` |
-| sign-off | SIGNOFF PASS at both levels, both modes | lane: SIGNOFF FAIL with 25 passed, slack and electrical failing; top: SIGNOFF FAIL with 21 passed, slack, clocks, drc, rtl and levels failing (its gatesim and routing fail only on pending rows that no longer fail, now removed) | runs 15 and 16 |
+| sign-off | SIGNOFF PASS at both levels, both modes | lane: SIGNOFF FAIL with 25 passed, slack and electrical failing (run 15); top: SIGNOFF FAIL with 21 passed in run 16 (slack, clocks, DRC, rtl, levels); run 19's partial run fails slack and electrical, clocks open, routing, power and macros pass | runs 15, 16 and 19 |
 
 ## Power
 
@@ -82,37 +84,40 @@ the lane's own total.
 Every sign-off miss and own-check miss stands in `signoff/pending` with its figure and
 cause. In short:
 
-- Clock insertion (item 5): 650.6 ps at SS against 590 ps in every partition (685.8 ps in run 13, 757.5 ps in run 11). The routed trunk comes out later than the
-  clock-tree estimate. Wider trunk wires (the M6 and M7 width tables allow 0.16 um),
-  an estimate that matches the routed trunk, or the lane's clock entry moved to its
-  centre are the next attempts; runs 11 and 13 were the first two.
-- Lane band input hold at FF (-30.8 ps on 167). The early leaves of the port
-  registers are taken two tree levels up, which here is a buffer in the middle of the
-  lane, 72.7 ps of wire away at FF, so the registers are clocked 40 ps late instead
-  of early. They need a driver near the pins, chosen by arrival.
-- Lane slew (6 pins up to 383 ps against 320 ps) on port registers' QN nets, which
-  the repair does not buffer, and the lane's internal setup (-13.9 ps).
-- Top setup on the `sym_ready` inputs (-29.0 ps): the shift-mode hold stage of this run
-  padded functional ports. From commit 929a491 it repairs scan paths only.
-- Top clock slew at TT on one engine leaf (74.4 ps against 60 ps) and FF hold on four
-  short band paths (-8.1 ps).
-- Top DRC: 3,602 M4.W.3 and 72 M4.S.2 markers in the 430 windows drawn. The first
-  lies at the M4 pins of a lane's weight-bank SRAM, whose cell is empty in the lane's
-  GDS; whether all do was not checked.
-  The lane's own DRC takes their LEF pins and passes; the top's takes LEF pins only
-  for its own black boxes. The M5 markers of run 11 at the lane row are gone.
-- ADC bundles (item 4): top-route skew 21.2 ps in six lanes and capture skew 54.4 ps in lanes 4 and 7 at SS. The bundles' nets are not yet routed to
-  matched lengths by script.
-- The ECO stage does not converge in detailed routing on the lane of run 12: about
-  4,000 violations after the first iteration, against 64 when the same route runs
-  with no change, so they come from the 729 changed nets. That they lie on the 160
-  south-edge port nets among them, rerouted from their M5 pins past the straps' via
-  stacks, is inferred from the layers (M4, M5, V4) and not yet seen in a violation
-  map (record 15). `FINAL_STAGE=6_final` stays the default.
-- `signoff run --release` at the lane also fails its rtl check (2 outputs and 555
-  registers unmatched), where the normal run passes on the same database with 436
-  points resting on random cycles. The cause is not confirmed (record 15). The top's
-  `--release` run was not made.
+- Clock insertion (item 5): 670.3 ps at SS against 590 ps in every partition (run 19;
+  650.6 ps in run 16, 685.8 ps in run 13, 757.5 ps in run 11). The routed trunk comes
+  out later than the clock-tree estimate. Wider trunk wires (the M6 and M7 width
+  tables allow 0.16 um), an estimate that matches the routed trunk, or the lane's
+  clock entry moved to its centre are the next attempts; runs 11 and 13 were the
+  first two.
+- Lane band input hold at FF (-30.8 ps on 167, run 15). The early leaves of the port
+  registers hang two tree levels up, a buffer in the middle of the lane, so the
+  registers are clocked 28 ps after the lane's mean instead of ahead of it. Choosing
+  the level by arrival on the clock-tree estimate (run 17) put them 100 ps ahead once
+  routed, since the estimate read the long leaf wire 87 ps slow where extraction
+  gives 23.5 ps; that run is not taken. A branch that stays at the south edge (a
+  clock gate of their own fed from the ungated branch's delay chain there) is the
+  next attempt. The lane's internal setup (-13.9 ps) and 6 slew misses of run 15
+  stand; run 17's internal-load buffers cut the slew misses to 3 (333 ps).
+- Top hold on the controller inputs (-14.3 ps at FF on 31, -4.9 ps at TT; run 19),
+  output setup on one scan output (-6.6 ps) and slew on one engine net (16 pins up to
+  342 ps). In run 19 the repairs at global routing stopped early (hold after 6
+  buffers, RSZ-0064, where run 16 inserted 1,756); not diagnosed.
+- Top DRC: a 'tool:' row. Sign-off takes the kit's SRAMs as their LEF pins only where
+  the top places them, not inside the lanes, whose GDS holds those cells empty; all
+  3,674 markers of run 16 lie on the lanes' SRAM pins, which `make drc-black-boxes`
+  checks in its stead. The top's DRC was not run on run 19.
+- The reciprocal's 21 recoded registers at the top (rtl), and the top's level check,
+  which follows the lane's verdict.
+- The ECO stage does not converge in detailed routing on either level: run 12's lane
+  (about 4,000 violations after the first iteration, from the 729 changed nets) and
+  run 18's top (hold fixed with 132 buffers, -8.4 to +8.5 ps at FF, but 88 violations
+  left at the clock gates' output pins, on nets the ECO did not change).
+  `FINAL_STAGE=6_final` stays the default.
+- `signoff run --release` at the lane fails its rtl check (2 outputs and 556
+  registers unmatched, 1,020 RTL registers without a partner) where the normal run
+  passes on the same database; seen twice on the same inputs (records 15 and 16),
+  cause not found, so it is not listed as a 'tool:' row.
 - The review of the changed clock and power plan left cases C1, C2, C3 and C5 open
   (the item 5 budget, the taps' delay chains at FF, OCV in the least port delays, and
   the black-box model behind the top's drop); see the design review.
@@ -134,8 +139,8 @@ signed off. The release verdicts:
 
 | level | `signoff run` (make signoff) | `signoff run --release` |
 |---|---|---|
-| `fde_lane` | SIGNOFF FAIL, 25 passed; slack and electrical fail | SIGNOFF FAIL; rtl, slack and electrical fail, record passes (17 of 17 figures within 2%) |
-| `fde_top` | SIGNOFF FAIL, 21 passed; slack, clocks, DRC, rtl and levels fail | not run |
+| `fde_lane` | SIGNOFF FAIL, 25 passed; slack and electrical fail | SIGNOFF FAIL; rtl, slack and electrical fail, record passes (17 of 17 figures within 2%); the same again on the same inputs (record 16) |
+| `fde_top` | SIGNOFF FAIL, 21 passed; slack, clocks, DRC, rtl and levels fail | no verdict: the run was stopped during DRC to free the machine (record 16); before that slack, clocks and rtl failed, and routing and gatesim failed only on pending rows that the release commit still held |
 
 The hand-off views of both levels were built from these databases and read back
 once (record 15); `make handoff handoff-readback` was started in the same clone
@@ -164,6 +169,7 @@ and Python 3 with NumPy.
 | `make four-state`, `make scan-shift-lane`, `make scan-shift-top` | four-state reset and scan shift through every chain |
 | `make check-vt-lane`, `make check-vt-top` | SLVT share (`CHECK_STAGE=6_final` for the routed databases) |
 | `make flat-timing`, `make clock-table` | flat timing of the whole chip in sta, and the table of items 4 and 5 |
+| `make drc-black-boxes` | stand-in for the top's DRC at the lanes' SRAM pins (a 'tool:' row): every marker of a failing rule in sign-off's DRC report must lie on a pin of an SRAM inside a lane; `make drc-black-boxes-bad` shows it failing |
 
 Each own check has a `-bad` target that runs it on a bad input from `tests/cases/`
 and passes only when the check fails there for the intended reason.
