@@ -22,8 +22,11 @@ checkout of commit 4e45b8a (runs 15 and 16, record 15 in `runs/`). Its verdicts 
 (the lane, port clock leaves chosen by estimated arrival) came out worse and was not
 taken; run 18 (run 16's top rerouted with the scan-only shift stage) met functional
 setup; run 19 (the top from synthesis at commit 8b16a49, on run 15's lane) meets
-item 4 for all eight lanes and the top's setup and shift hold, and misses hold on
-the controller inputs and slew on one engine net. The lane figures below come from
+item 4 for all eight lanes, setup on every path but one scan output (-6.6 ps) and
+shift-mode hold, and misses hold on the controller inputs and slew on one engine
+net. The top's DRC misses lie at the lanes' SRAM pins, which sign-off does not take
+as black-box pins inside a hardened block; that row is a 'tool:' row, and `make
+drc-black-boxes` stands in for it. The lane figures below come from
 run 15 (commit 4e45b8a) and the top's from run 19 unless a row names another run.
 The lane flow at the head of `main` (commit d3456a6) is run 15's with the port
 registers' internal-load buffers and a slew margin, taken from run 17; it has not
