@@ -257,9 +257,15 @@ early in this run; why they did was not found. The port clock skew passes (25.5 
 against 47.1 ps at SS). DRC, LVS, IR, the RTL checks, the benches and the level
 check were not run on run 19.
 
-Own checks on run 19: the clock table (``make clock-table``) and flat timing
-(``make flat-timing``) ran; the floorplan and SLVT checks were stopped with the
-route above, and the scan shift and four-state checks were not run::
+Own checks on run 19, each run once the route above was stopped (with ``make -o``
+on the lane's shift-stage database, so that nothing of the lane was rebuilt)::
+
+    PASS check_vt: SLVT 0.0% of cells in build/fde_top/6_final.odb, at most 35%
+    check_floorplan_top: all items passed (ADC buffer cell: 136 ADC pins on BUFx4f_ASAP7_75t_L)
+    PASS four_state_reset (simulation 618 s)
+    PASS scan_shift: 52 chains (simulation 1186 s)
+
+The clock table (``make clock-table``)::
 
     corner part      fclk_ins capt_skew top_route  core_ins core_mean core_regs  result
     slow   u_lane0      211.8      37.3       4.9     648.2     570.8      6752  FAIL core_insertion

@@ -55,7 +55,7 @@ a limit. Later RTL changes need a reason from a report, a review or a failing te
 | keep-out, item 7 | 40 x 30 um, 20 um right of centre, no cell or wire | clear on the final database | `make check-floorplan-top` |
 | routing layers, item 7 | lanes to M5, top to M7 | nothing above M5 in the lane, above M7 at the top | floorplan checks |
 | SLVT, item 8 | at most 35% of cells | 0.7% in the lane, 0.0% at the top | `make check-vt-lane check-vt-top`, runs 15 and 16 |
-| scan | chains of at most 1,500 flops | lane 6 chains of at most 1,345 flops, top 4 of at most 1,116; all 52 chains shift on the final netlists | `make scan-shift-lane scan-shift-top`, runs 15 and 16 |
+| scan | chains of at most 1,500 flops | lane 6 chains of at most 1,345 flops, top 4 of at most 1,116; all 52 chains shift on the final netlists (runs 15 and 16, and again on run 19) | `make scan-shift-lane scan-shift-top`, runs 15, 16 and 19 |
 | mutants | 26 of 30, 14 of 20 | pass at both levels; the two surviving top control mutants are argued in `tb/README.rst` | `signoff run`, runs 15 and 16 |
 | coverage | 90% of lines and branches | 100% at both levels, with three reasoned exclusions | `signoff run`, runs 15 and 16 |
 | item 4 (fclk) | insertion at most 350 ps, capture skew 50 ps, top route 15 ps | 214.0 ps, 47.0 ps, 9.7 ps at SS; 120.5, 28.3, 7.0 ps at FF; all eight lanes pass (run 16: 54.4 and 21.2 ps failed at SS) | `make clock-table`, run 19 |
@@ -63,7 +63,7 @@ a limit. Later RTL changes need a reason from a report, a review or a failing te
 | R10 (balance) | top's registers within 50 ps of the lanes' mean | 16.3 ps at SS and 29.9 ps at FF, from the partitions' mean latencies | `make clock-table`, run 19 |
 | item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 0.41% on both nets; top 0.73% (VDD), 1.10% (VSS) with every lane at its full power (estimates, SRAM power as stated) | runs 15 and 16, `signoff run` |
 | flat timing | no violation at SS and FF | functional mode: setup -29.3 ps at SS (a scan input of lane 6 timed in functional mode), hold -6.6 ps at SS and -3.5 ps at FF (controller inputs; band to lane 7); shift mode: hold -15.5 ps at FF | `make flat-timing`, run 19 |
-| four-state reset | no control output unknown after reset | passes on the final netlists, lane 7 disabled through reset | `make four-state` |
+| four-state reset | no control output unknown after reset | passes on the final netlists, lane 7 disabled through reset | `make four-state`, runs 15, 16 and 19 |
 | sign-off | SIGNOFF PASS at both levels, both modes | lane: SIGNOFF FAIL with 25 passed, slack and electrical failing (run 15); top: SIGNOFF FAIL with 21 passed in run 16 (slack, clocks, DRC, rtl, levels); run 19's partial run fails slack and electrical, clocks open, routing, power and macros pass | runs 15, 16 and 19 |
 
 ## Power
