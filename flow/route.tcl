@@ -38,6 +38,22 @@ global_route -start_incremental
 repair_design {*}$repair_design_margins
 repair_timing -setup -repair_tns 100 {*}$repair_setup_options
 repair_timing -hold -hold_margin $hold_margin
+# The hold repair can stop on an endpoint that it cannot mend (RSZ-0064) and
+# leave the rest: in run 19 it stopped after 6 buffers with 639 endpoints
+# short. A level may give it more passes (hold_repair_passes); a pass with
+# nothing left to mend changes nothing.
+if {[info exists hold_repair_passes]} {
+  for {set pass 1} {$pass < $hold_repair_passes} {incr pass} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+}
+# The timing repairs move and resize cells after repair_design: in run 19 the
+# global-route estimate left 33 slew misses after them (up to 408 ps on one
+# engine net of 16 loads, 90 um from its driver), none after repair_design. A
+# level may run repair_design once more here (repair_design_last).
+if {[info exists repair_design_last] && $repair_design_last} {
+  repair_design {*}$repair_design_margins
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/6_2_grt_congestion_repair.rpt
 check_placement -verbose

@@ -173,9 +173,11 @@ set scan_exclude {
 # west side loses and the lane side gains: lane 7's west side kept -26.1 ps
 # and its lane side +192.7 ps at SS. The lead on that way is 200 um, which
 # moves lane 7's registers 60 um west, worth about 70 ps. The way out
-# (port_out) kept +30 ps west and +129 ps on the lane side, but its west side
-# sets the scan outputs' hold, so it keeps 80 um.
-set scan_pipe_lead {lane_in 200.0 port_out 80.0} ;# um
+# (port_out) kept +30 ps west and +129 ps on the lane side in run 13, and its
+# west side sets the scan outputs' hold, so it kept 80 um; in run 19 lane 7's
+# scan_out[46] missed setup by 6.6 ps at SS with 80 um, so it takes 95 um,
+# about 7.5 um nearer the pin and 9 ps at SS.
+set scan_pipe_lead {lane_in 200.0 port_out 95.0} ;# um
 set lockup_latch_rising DLLx1_ASAP7_75t_R
 set lockup_latch_falling DHLx1_ASAP7_75t_R
 set scan_band_height 10.0
@@ -193,6 +195,7 @@ set buffer_cell BUFx2_ASAP7_75t_R
 # slew limit and ended up to 407 ps once routed, so their repair keeps a
 # margin.
 set slew_margin 25                     ;# percent
+set repair_design_last 1               ;# again after the timing repairs at global routing
 
 # Setup repair keeps the buffers that placement put on long wires.
 set repair_setup_options {-skip_buffer_removal}
@@ -224,7 +227,15 @@ set clock_leaf_span 50                 ;# um, half perimeter of a leaf with its 
 set clock_delay_buffer BUFx2_ASAP7_75t_R
 set clock_delay_step 35.0              ;# ps, above one buffer's delay, so that the first round falls short
 set clock_balance_target 20.0          ;# ps, against 50 for R10, to leave room for routing
-set hold_margin 10                     ;# ps, for flat timing and the SRAMs' typical-only views
+# Hold is repaired to 20 ps: 10 ps for flat timing and the SRAMs' typical-only
+# views, and 10 ps for the global-route estimate, which in run 19 put the
+# controller inputs' registers 32 ps after the reference register at FF where
+# extraction gives 47 ps (the estimate makes the long trunk wires, which most
+# registers sit behind, slower than extraction does). Two passes, since the
+# first stopped early in run 19 (RSZ-0064 after 6 buffers), and a second from
+# its result reached the margin with 78 more.
+set hold_margin 20                     ;# ps
+set hold_repair_passes 2
 
 # ROUTING
 

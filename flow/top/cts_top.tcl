@@ -228,7 +228,11 @@ puts "clock leaves split: $split_leaves"
 detailed_placement
 global_connect
 
-# Each CE store hangs on the leaf of its tap's tree nearest to its clock pin.
+# Each CE store takes a leaf buffer of its own beside its clock pin, on the
+# input of the leaf of its tap's tree whose buffer stands nearest, so that it
+# is clocked with that leaf's registers. Hung on that leaf itself (run 19),
+# CE store 7 stood 45 um from the leaf's registers after the split, and the
+# leaf's slew at TT was 67.3 ps against 60 ps.
 proc tree_leaves {net} {
   set leaves {}
   set queue [list $net]
@@ -256,6 +260,7 @@ proc tree_leaves {net} {
   }
   return $leaves
 }
+set store_leaves {}
 foreach store $held_stores {
   lassign $store iterm tap_net
   lassign [$iterm getAvgXY] found x y
@@ -276,8 +281,18 @@ foreach store $held_stores {
   if {$nearest eq ""} {
     error "[[$iterm getInst] getName]: the tree of [$tap_net getName] has no leaf"
   }
-  $iterm connect $nearest
+  set leaf_buffer [[$nearest getFirstOutput] getInst]
+  set store_net [add_net ce_store_clock_[llength $store_leaves]]
+  set store_buffer [add_buffer ce_store_clock_buffer_[llength $store_leaves] [[$leaf_buffer getMaster] getName] \
+    [microns $x] [microns $y]]
+  [$store_buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$store_buffer findITerm Y] connect $store_net
+  $iterm connect $store_net
+  lappend store_leaves $store_buffer
 }
+puts "CE stores on leaf buffers of their own: [llength $store_leaves]"
+detailed_placement
+global_connect
 
 # The trunk and the taps keep their cells and wires from here on.
 set_dont_touch [get_cells {lane_trunk_buffer_* register_tap_buffer_* gate_tap_buffer_*}]
