@@ -97,15 +97,79 @@ proc driver_input {net} {
   return [[$inst findITerm A] getNet]
 }
 
+# With port_clock_chain, the port registers behind the root gate that stand
+# in the south half take their clock from a chain of buffers of their own on
+# the gate's output, which root_gate_at_pin keeps at the south edge. The chain
+# is all cells and short wires, so its delay holds from estimate to
+# extraction, where a leaf two levels up ran a 2.3 kOhm wire from the middle
+# of the lane to the edge (record 17). Its length sets how far ahead of the
+# lane's mean these registers are clocked.
+proc gate_behind {net gate} {
+  while {$net ne ""} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[$driver getInst] eq $gate} {
+      return 1
+    }
+    set net [driver_input $net]
+  }
+  return 0
+}
+
+set chain_registers {}
+set chain_net ""
+if {[info exists port_clock_chain]} {
+  lassign $port_clock_chain chain_master chain_length chain_pitch
+  set gate [$block findInst [lindex $root_gate_at_pin 0]]
+  if {$gate eq "NULL"} {
+    error "port_clock_chain: no root gate [lindex $root_gate_at_pin 0]"
+  }
+  set half [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+  foreach register $port_registers {
+    set clock [$register findITerm CLK]
+    if {[lindex [$clock getAvgXY] 2] < $half && [gate_behind [$clock getNet] $gate]} {
+      lappend chain_registers $register
+    }
+  }
+  set chain_net [[$gate findITerm GCLK] getNet]
+  lassign [$gate getLocation] gate_x gate_y
+  # A net never takes an instance's name, since the netlist readers of
+  # sign-off would take the two for one.
+  for {set stage 0} {$stage < $chain_length} {incr stage} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $chain_master] port_clock_chain_$stage]
+    $buffer setLocation [expr {$gate_x + [dbu [expr {($stage + 1) * $chain_pitch}]]}] $gate_y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block port_clock_chain_net_$stage]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm Y] connect $output
+    set chain_net $output
+  }
+  puts "port clock chain: [llength $chain_registers] registers behind $chain_length $chain_master on [[[$gate findITerm GCLK] getNet] getName]"
+}
+
 set groups [dict create]
 foreach register $port_registers {
   set clock [$register findITerm CLK]
-  set net [$clock getNet]
-  for {set level 0} {$level < $port_clock_levels && $net ne ""} {incr level} {
-    set net [driver_input $net]
-  }
-  if {$net eq ""} {
+  if {[lsearch -exact $chain_registers $register] >= 0} {
+    dict lappend groups [$chain_net getName] $clock
     continue
+  }
+  set net [$clock getNet]
+  # Registers on the ungated clock hang on its delay chain, which the tree
+  # builder puts at the clock pin, port_clock_levels_ungated stages up.
+  set levels $port_clock_levels
+  if {$chain_net ne "" && [info exists port_clock_levels_ungated] && ![gate_behind $net $gate]} {
+    set levels $port_clock_levels_ungated
+  }
+  for {set level 0} {$level < $levels} {incr level} {
+    set up [driver_input $net]
+    if {$up eq ""} {
+      break
+    }
+    set net $up
   }
   dict lappend groups [$net getName] $clock
 }

@@ -73,11 +73,13 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_route
 set_dont_use $dont_use
 
 # The database keeps route.tcl's guides but not its routing graph, which the
-# incremental route needs, so the design is routed globally again first.
+# incremental route needs, so the design is routed globally again first. That
+# route may keep a few overflowing edges, as route.tcl's incremental route
+# does, since detailed routing clears them: run 22's lane stopped here on 2.
 foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -verbose
+global_route -congestion_iterations 50 -verbose -allow_congestion
 estimate_parasitics -global_routing
 
 set report $out/6_2_shift.rpt

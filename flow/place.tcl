@@ -84,8 +84,37 @@ foreach bterm [$block getBTerms] {
     lappend port_cells $inst
   }
 }
+
+# A level may fix a clock gate next to its clock pin (root_gate_at_pin), one row
+# above the port registers, so that the gated tree and a short branch of its
+# own for the port registers both start at the edge where those registers sit.
+set fixed_gates {}
+if {[info exists root_gate_at_pin]} {
+  lassign $root_gate_at_pin gate_name pin_name
+  set gate [$block findInst $gate_name]
+  set bterm [$block findBTerm $pin_name]
+  if {$gate eq "NULL" || $bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+    error "root_gate_at_pin: no instance $gate_name or no placed pin $pin_name"
+  }
+  # The gate takes its master from clock_gate_masters here already, since
+  # the clock-tree stage must not move it again.
+  if {[info exists clock_gate_masters]} {
+    foreach {pattern master} $clock_gate_masters {
+      if {[string match $pattern $gate_name]} {
+        replace_cell [get_cells $gate_name] $master
+      }
+    }
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set master [$gate getMaster]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  $gate setLocation [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}] [expr {[$core yMin] + $row_height}]
+  $gate setPlacementStatus PLACED
+  lappend fixed_gates $gate
+  puts "clock gate $gate_name fixed at pin $pin_name"
+}
 detailed_placement
-foreach inst $port_cells {
+foreach inst [concat $port_cells $fixed_gates] {
   $inst setPlacementStatus FIRM
 }
 puts "port registers fixed at their pins: [llength $port_cells] cells"

@@ -171,10 +171,45 @@ set clock_gate_masters {u_control.u_root_gate.u_icg ICGx3_ASAP7_75t_SL}
 set port_clock_levels 2
 set port_clock_fanout 16
 set port_clock_buffer BUFx8_ASAP7_75t_SL
+
+# In run 15 the gated port registers (167 band inputs) hung on a leaf two
+# levels up, a tree buffer 45 um up the lane whose net reaches them over
+# 2.3 kOhm of wire: 72.7 ps at FF once extracted, so they were clocked 40 ps
+# after the lane's mean, where the global-route estimate had 9 ps. The root
+# gate now stands at the clk_core pin, and those registers take a chain of
+# their own on its output, along the south edge: seven BUFx12f_SL, then their
+# BUFx8_SL leaves. From the pin (11 ps at FF), the gate (about 17 ps), seven
+# stages of about 9.5 ps, the spread to the leaves (5 ps) and a leaf (13 ps),
+# they are clocked about 115 ps after the pin at FF, against the lane's mean
+# of 144 ps in run 15: about 30 ps ahead, and about 40 ps ahead at SS, where
+# the chain's cells slow more than the tree's wires. The ungated port
+# registers (lane control, 30 of them) hang on the ungated branch's delay
+# chain, which the tree builder puts at the south edge. Two levels up, as in
+# run 15, they were clocked 35 ps after the mean at SS and missed hold at FF
+# by up to 15.8 ps. Six levels up (run 20) still left chip_rst_n_reg 4.7 ps
+# ahead of the reference register at FF and 10.7 ps short of hold, since the
+# tree builder lengthened that chain to 16 buffers; eight levels take two more
+# buffers of about 10 ps at FF.
+set root_gate_at_pin {u_control.u_root_gate.u_icg clk_core}
+set port_clock_chain {BUFx12f_ASAP7_75t_SL 7 1.0} ;# master, stages, pitch in um
+set port_clock_levels_ungated 8
 # Nets that leave global routing just within the 320 ps slew limit ended up to
 # 383 ps once routed (record 15), so the repair there keeps a margin.
 set slew_margin 20                     ;# percent
-set hold_margin 10                     ;# ps, for flat timing and the SRAMs' typical-only views
+# The global-route estimate puts the gated tree, with its long wires, later
+# than extraction does, and the ungated branch (a chain of cells) where
+# extraction puts it. In run 20 the gate's 113 um wire to the tree's root
+# buffer read 49 ps at FF on the estimate and 36 ps extracted, and paths from
+# the gated tree into registers of the ungated one missed hold by up to 4.5 ps
+# at FF. Hold is therefore repaired to 20 ps (10 ps for flat timing and the
+# SRAMs' typical-only views, 10 ps for the estimate), in two passes, since the
+# first can stop early (RSZ-0064). For the same reason the output ports, timed
+# from the reference register on the gated tree, came out 26 ps worse than the
+# estimate (ce_data[25], -11.3 ps at SS in run 20), so the setup repair there
+# keeps 30 ps in hand.
+set hold_margin 20                     ;# ps
+set hold_repair_passes 2
+set repair_setup_options {-setup_margin 30}
 
 # ROUTING
 
