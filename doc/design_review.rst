@@ -167,3 +167,49 @@ the reviewer did not see, and C1, C2, C3 and C5 are open.
      - low
      - The plan states item 9's counting and that the analysis draws the views' higher power, so its drop is an upper bound
      - plan, grid and power grid sections
+
+The lane's changed clock plan of run 20 (root gate at the clk_core pin, a branch of
+its own for the gated port registers, the ungated ones higher up the delay chain)
+was reviewed in the same way, against the requirements and the changed Ports and
+Clock distribution sections only. The review added cases C7 to C12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C7
+     - Item 5 insertion fails on the plan's own figures, and the lane's rows of the budget were measured before the gate moved
+     - high
+     - Open, as C1: budget each segment from extraction and measure the lane again after the change
+     - clock table, item 5 at SS and FF
+   * - C8
+     - The gate at the edge drives the gated tree's first wire to the root buffer at mid-lane without a buffer. That wire's extracted delay moves the lane's mean while the port branch keeps its estimate, so the registers' lead changes after routing
+     - high
+     - Open: judge the lead on the routed lane and put repeaters on that wire if it drifts
+     - lane sign-off, hold at FF and setup at SS on the band inputs
+   * - C9
+     - The deliberate lead adds to the spread inside a lane, which item 5's skew across partitions and sign-off's skew at the port registers both see
+     - medium
+     - Open: keep the lead to what hold needs, and report it per placement
+     - clock table at SS and FF, sign-off clocks
+   * - C10
+     - Input setup at SS loses the lead, which is larger at SS than at FF because the branch is all cells
+     - medium
+     - Open: charge the lead at SS against the lane's 376 ps
+     - lane sign-off, setup at SS on the band inputs
+   * - C11
+     - The early port registers launch into logic clocked at the mean, so their hold moves to internal paths, some ending on SRAM pins with typical-only views
+     - medium
+     - The hold repair covers these paths at SS and FF with its 10 ps margin, which also stands for the views
+     - lane sign-off, hold at FF and TT
+   * - C12
+     - Shift hold through the early port registers is repaired before routing only, and the plan sections did not say that the root gate's test enable follows scan_en
+     - medium
+     - The test enable follows scan_en (Clocks, power and test). Shift hold after routing is judged by sign-off
+     - lane sign-off, shift hold at FF; scan shift simulation
+

@@ -461,9 +461,14 @@ top's capture register at 10 ps and the offset. Each port register stands at its
 pin, fixed before timing-driven placement, so that the port path is one short wire
 at every corner and the wire to the logic behind it is an internal path with a
 whole cycle. Input port registers, including those behind one enable or mode mux of
-their own, hang on leaves taken two buffer stages above the tree's leaves, about
-25 ps ahead of the lane's mean at SS, so that the least input delay needs few hold
-buffers at FF.
+their own, are clocked ahead of the lane's mean, so that the least input delay needs
+few hold buffers at FF. The gated ones (about 145, the band's weight and CE inputs)
+take a branch of their own from the root gate's output: seven BUFx12f (SLVT) along
+the south edge, then a BUFx8 leaf for every 16 registers. The ungated ones (about
+30, lane control) hang on the ungated branch's delay chain six buffer stages above
+their leaves. The branch is made of cells and short wires, so its delay holds from
+the clock-tree estimate to extraction. At the clock-tree stage of run 20 the band's
+port registers sit 35 ps ahead of the reference register at FF.
 
 The functional SDC holds ``scan_en`` low, so the repairs at global routing never see
 a shift path. The flow therefore repairs the hold misses of shift mode in a stage of
@@ -547,9 +552,15 @@ roots a tree for the top's registers and CE stores nearest that pair, so that th
 top's registers share the trunk with the lanes up to the quarter points. Delay
 buffers ahead of each tap bring its registers to the lanes' mean arrival.
 
-Inside the lane the pin sits on the south edge. The ungated branch serves the port
-and control registers and the root clock gate, and the gated branch everything
-else. The root gate is an SLVT ICGx3, sized for the tree's root buffer.
+Inside the lane the pin sits on the south edge. The ungated branch serves the lane
+control registers and the root clock gate, and the gated branch everything else.
+The root gate is an SLVT ICGx3, sized for the tree's root buffer, and is fixed next
+to the pin, one row above the port registers, before placement. The gated tree
+starts there, and its first wire runs to the tree's root buffer at mid-lane, where
+the ungated trunk ran before run 20. The gated port registers branch off at the
+gate's output (see Ports). In run 15 they hung two levels up the gated tree, on a
+buffer 45 um up the lane whose wire to the edge took 72.7 ps at FF once extracted,
+and were clocked 40 ps after the lane's mean.
 
 The budget at SS, with the figures of the first clock-tree run of the new trunk on
 the run-11 placement (estimates from placement parasitics):
