@@ -219,3 +219,36 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 0
      - 160,254 with the lanes
      - Port clock by arrival, ADC pin buffers, clock leaves and the DRC stand-in
+   * - 20
+     - 9accc5c
+     - lane
+     - synthesis to routed, final, sign-off (stopped after slack, electrical, parasitics)
+     - -3.6 (final); sign-off output setup -11.3
+     - -3.6
+     - +5.1 (SS); sign-off -10.7 (FF), -8.0 (TT), -1.2 (SS)
+     - 0
+     - 0
+     - 10,144 (58%)
+     - Lane port branch, and the top's hold against the estimate
+   * - 21
+     - 9eb3c4c
+     - top
+     - synthesis to routed, final, full sign-off, on run 15's lane
+     - -3.6 (final); sign-off +1.6
+     - -3.6
+     - +34.9 (SS); sign-off +2.1
+     - 0
+     - 1
+     - 160,326 with the lanes
+     - Lane port branch, and the top's hold against the estimate
+   * - 22
+     - 4191aeb
+     - lane
+     - run 20 from the clock tree; stopped in detailed routing
+     - -49.2 (global route, port nets)
+     - -123.9
+     - +8.0 (SS)
+     - 2 (shift stage)
+     - n/a
+     - n/a
+     - Lane port branch, and the top's hold against the estimate

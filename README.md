@@ -11,26 +11,26 @@ placed eight times in the top level (`fde_top`), with 72 SRAMs in all.
 
 ![fde_top after routing](doc/images/fde_top_final.png)
 
-The picture is the routed top level of run 19 (eight lanes over the south band with
+The picture is the routed top level of run 21 (eight lanes over the south band with
 the CE stores and the engine beside the PLL keep-out), drawn by `flow/image.tcl`. The
 routed lane of run 15, with its SRAMs on the long edges, is in
 `doc/images/fde_lane_final.png`.
 
 **Status: not signed off.** Release 1.0 rests on one `make signoff` run from a clean
 checkout of commit 4e45b8a (runs 15 and 16, record 15 in `runs/`). Its verdicts are
-`SIGNOFF FAIL` at both levels. Since then record 16 holds three more runs: run 17
-(the lane, port clock leaves chosen by estimated arrival) came out worse and was not
-taken; run 18 (run 16's top rerouted with the scan-only shift stage) met functional
-setup; run 19 (the top from synthesis at commit 8b16a49, on run 15's lane) meets
-item 4 for all eight lanes, setup on every path but one scan output (-6.6 ps) and
-shift-mode hold, and misses hold on the controller inputs and slew on one engine
-net. The top's DRC misses lie at the lanes' SRAM pins, which sign-off does not take
-as black-box pins inside a hardened block; that row is a 'tool:' row, and `make
-drc-black-boxes` stands in for it. The lane figures below come from
-run 15 (commit 4e45b8a) and the top's from run 19 unless a row names another run.
-The lane flow at the head of `main` (commit d3456a6) is run 15's with the port
-registers' internal-load buffers and a slew margin, taken from run 17; it has not
-been through a full run as a whole. Every miss stands in `signoff/pending`.
+`SIGNOFF FAIL` at both levels. Records 16 and 17 hold runs 17 to 22. The top of
+run 21 (commit 9eb3c4c, on run 15's lane) meets setup, hold, slew and the clock
+checks at sign-off in both modes and all corners, and passes LVS, IR, power and gate
+simulation; its verdict is still `SIGNOFF FAIL`, on one router violation at the
+keep-out's edge, with the DRC 'tool:' row, the reciprocal's recoded registers and
+the lane's verdict open. In the lane, run 20 (root clock gate at the clk_core pin,
+the band's port registers on a branch of their own) met the band inputs' hold,
+internal setup, shift hold and slew, and missed hold on three ungated port
+registers and two status registers and one output's setup; run 22, which takes
+those on, was stopped in detailed routing with every other run. The lane of record
+stays run 15. The lane flow at the head of `main` (commit 4191aeb) has not run as a
+whole. The lane figures below come from run 15 and the top's from run 21 unless a
+row names another run. Every miss stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -44,7 +44,7 @@ a limit. Later RTL changes need a reason from a report, a review or a failing te
 
 | item | target | result | from |
 |---|---|---|---|
-| clk_core | 941 ps at SS, 5% OCV, 28 ps uncertainty | lane: setup -13.9 ps on 3 internal paths, hold -30.8 ps at FF on 167 band inputs, -15.0 ps at TT on 76, -1.0 ps at SS on 4, shift hold -3.3 ps at FF on 1 (run 15); top: setup met, output setup -6.6 ps on one scan output, hold -14.3 ps at FF on 31 controller inputs and -4.9 ps at TT on 12, shift hold met (run 19); run 18: setup +11.2 ps, hold -8.4 ps at FF on 7 | runs 15, 18 and 19, `signoff run` |
+| clk_core | 941 ps at SS, 5% OCV, 28 ps uncertainty | lane: setup -13.9 ps on 3 internal paths, hold -30.8 ps at FF on 167 band inputs, -15.0 ps at TT on 76, -1.0 ps at SS on 4, shift hold -3.3 ps at FF on 1 (run 15); top: setup +1.6 ps, hold +2.1 ps, both modes and all corners met (run 21); lane run 20: band inputs' hold +13.3 ps at FF, misses as in record 17 | runs 15, 20 and 21, `signoff run` |
 | throughput (goal) | at least 880 Msym/s per lane | 880.28 Msym/s | testbench, workload |
 | latency, item 10 | at most 700 cycles | 681.3 cycles | testbench, workload |
 | decision loop, item 10 | at most 6 cycles | 6 cycles (symbol k uses the phasor of k-4) | tracker unit bench |
@@ -58,13 +58,13 @@ a limit. Later RTL changes need a reason from a report, a review or a failing te
 | scan | chains of at most 1,500 flops | lane 6 chains of at most 1,345 flops, top 4 of at most 1,116; all 52 chains shift on the final netlists (runs 15 and 16, and again on run 19) | `make scan-shift-lane scan-shift-top`, runs 15, 16 and 19 |
 | mutants | 26 of 30, 14 of 20 | pass at both levels; the two surviving top control mutants are argued in `tb/README.rst` | `signoff run`, runs 15 and 16 |
 | coverage | 90% of lines and branches | 100% at both levels, with three reasoned exclusions | `signoff run`, runs 15 and 16 |
-| item 4 (fclk) | insertion at most 350 ps, capture skew 50 ps, top route 15 ps | 214.0 ps, 47.0 ps, 9.7 ps at SS; 120.5, 28.3, 7.0 ps at FF; all eight lanes pass (run 16: 54.4 and 21.2 ps failed at SS) | `make clock-table`, run 19 |
-| item 5 (clk_core) | insertion at most 590 ps, skew 100 ps across partitions | 670.3 ps (fails in every partition; 650.6 ps in run 16, 685.8 ps in run 13), 25.3 ps at SS; 455.6 ps, 42.2 ps at FF | `make clock-table`, run 19 |
+| item 4 (fclk) | insertion at most 350 ps, capture skew 50 ps, top route 15 ps | 213.7 ps, 43.2 ps, 10.0 ps at SS; 120.1, 22.1, 7.0 ps at FF; all eight lanes pass | `make clock-table`, run 21 |
+| item 5 (clk_core) | insertion at most 590 ps, skew 100 ps across partitions | 666.9 ps (fails in every partition; 670.3 ps in run 19), 34.0 ps at SS; 463.7 ps, 44.5 ps at FF | `make clock-table`, run 21 |
 | R10 (balance) | top's registers within 50 ps of the lanes' mean | 16.3 ps at SS and 29.9 ps at FF, from the partitions' mean latencies | `make clock-table`, run 19 |
 | item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 0.41% on both nets; top 0.73% (VDD), 1.10% (VSS) with every lane at its full power (estimates, SRAM power as stated) | runs 15 and 16, `signoff run` |
-| flat timing | no violation at SS and FF | functional mode: setup -29.3 ps at SS (a scan input of lane 6 timed in functional mode), hold -6.6 ps at SS and -3.5 ps at FF (controller inputs; band to lane 7); shift mode: hold -15.5 ps at FF | `make flat-timing`, run 19 |
+| flat timing | no violation at SS and FF | functional mode: setup -37.0 ps at SS (a scan input of lane 7 timed in functional mode), hold -6.2 ps at FF; shift mode: hold -15.5 ps at FF | `make flat-timing`, run 21 on run 15's lane |
 | four-state reset | no control output unknown after reset | passes on the final netlists, lane 7 disabled through reset | `make four-state`, runs 15, 16 and 19 |
-| sign-off | SIGNOFF PASS at both levels, both modes | lane: SIGNOFF FAIL with 25 passed, slack and electrical failing (run 15); top: SIGNOFF FAIL with 21 passed in run 16 (slack, clocks, DRC, rtl, levels); run 19's partial run fails slack and electrical, clocks open, routing, power and macros pass | runs 15, 16 and 19 |
+| sign-off | SIGNOFF PASS at both levels, both modes | lane: SIGNOFF FAIL with 25 passed, slack and electrical failing (run 15); top: SIGNOFF FAIL with 21 passed in run 21 (routing, one violation; DRC, rtl and levels open; slack, electrical and clocks failed only on pending rows that run made stale, since removed) | runs 15 and 21 |
 
 ## Power
 
@@ -87,29 +87,26 @@ the lane's own total.
 Every sign-off miss and own-check miss stands in `signoff/pending` with its figure and
 cause. In short:
 
-- Clock insertion (item 5): 670.3 ps at SS against 590 ps in every partition (run 19;
-  650.6 ps in run 16, 685.8 ps in run 13, 757.5 ps in run 11). The routed trunk comes
-  out later than the clock-tree estimate. Wider trunk wires (the M6 and M7 width
-  tables allow 0.16 um), an estimate that matches the routed trunk, or the lane's
-  clock entry moved to its centre are the next attempts; runs 11 and 13 were the
-  first two.
-- Lane band input hold at FF (-30.8 ps on 167, run 15). The early leaves of the port
-  registers hang two tree levels up, a buffer in the middle of the lane, so the
-  registers are clocked 28 ps after the lane's mean instead of ahead of it. Choosing
-  the level by arrival on the clock-tree estimate (run 17) put them 100 ps ahead once
-  routed, since the estimate read the long leaf wire 87 ps slow where extraction
-  gives 23.5 ps; that run is not taken. A branch that stays at the south edge (a
-  clock gate of their own fed from the ungated branch's delay chain there) is the
-  next attempt. The lane's internal setup (-13.9 ps) and 6 slew misses of run 15
-  stand; run 17's internal-load buffers cut the slew misses to 3 (333 ps).
-- Top hold on the controller inputs (-14.3 ps at FF on 31, -4.9 ps at TT; run 19),
-  output setup on one scan output (-6.6 ps) and slew on one engine net (16 pins up to
-  342 ps). In run 19 the repairs at global routing stopped early (hold after 6
-  buffers, RSZ-0064, where run 16 inserted 1,756); not diagnosed.
+- Clock insertion (item 5): 666.9 ps at SS against 590 ps in every partition (run
+  21; 670.3 ps in run 19, 685.8 ps in run 13, 757.5 ps in run 11). The routed trunk
+  comes out later than the clock-tree estimate. Wider trunk wires, an estimate that
+  matches the routed trunk, or the lane's clock entry moved to its centre are the
+  next attempts.
+- Lane: run 15 misses band input hold at FF (-30.8 ps on 167). Run 20 fixed that
+  with the root gate at the clk_core pin and a branch of its own for the gated port
+  registers (+13.3 ps at FF, 24 ps ahead of the reference), and met internal setup,
+  shift hold and slew; it missed hold on three ungated port registers (-10.7 ps at
+  FF) and two status registers, and setup on ce_data[25] (-11.3 ps at SS), and its
+  chain shared names between buffers and nets, which stopped sign-off's netlist
+  readers. Run 22 takes these on and did not finish. The plan's change was reviewed
+  again (cases C7 to C12, open).
+- Top routing: one M5 spacing violation at the keep-out's edge in run 21; the ECO
+  stage does not reroute nets named in the router's report yet.
 - Top DRC: a 'tool:' row. Sign-off takes the kit's SRAMs as their LEF pins only where
   the top places them, not inside the lanes, whose GDS holds those cells empty; all
   3,674 markers of run 16 lie on the lanes' SRAM pins, which `make drc-black-boxes`
-  checks in its stead. The top's DRC was not run on run 19.
+  checks in its stead. Tried again with signoff 1.6d: the same markers (record 17).
+  `make drc-black-boxes` was not run on run 21.
 - The reciprocal's 21 recoded registers at the top (rtl), and the top's level check,
   which follows the lane's verdict.
 - The ECO stage does not converge in detailed routing on either level: run 12's lane
