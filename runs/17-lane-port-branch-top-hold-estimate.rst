@@ -4,15 +4,16 @@ Lane port branch, and the top's hold against the estimate (runs 20 to 22)
 This record follows record 16. It holds three runs:
 
 - run 20, the lane from synthesis with its root clock gate fixed at the clk_core
-  pin and the gated port registers on a branch of their own (commit 9accc5c; 8
+  pin and the gated port registers on a branch of their own (commit ab3cb8e
+  without the changes that run 22 adds; 8
   threads);
 - run 21, the top from synthesis with a second hold-repair pass, a hold margin of
   20 ps, a last repair_design at global routing, CE stores on leaf buffers of their
-  own and a scan output lead of 95 um (commit 9eb3c4c), on run 15's lane and its
+  own and a scan output lead of 95 um (commit 32cb674), on run 15's lane and its
   final views (6 threads, detailed routing at 8);
 - run 22, run 20 again from its clock-tree stage, with the chain's nets renamed,
   the ungated port registers two stages higher, and the lane's hold and setup
-  margins widened (commit 4191aeb).
+  margins widened (commit ab3cb8e).
 
 Lane: where the band inputs' hold went (run 15)
 -----------------------------------------------
@@ -92,7 +93,7 @@ Lane: run 22
 
 Run 22 took run 20's placement into the clock-tree stage again with the chain's
 nets renamed, the ungated port registers eight stages up, hold repaired to 20 ps in
-two passes and setup to 30 ps (commit 4191aeb). Global routing took 29 minutes (13.5
+two passes and setup to 30 ps (commit ab3cb8e). Global routing took 29 minutes (13.5
 in run 20), and its estimate ended at -49.2 ps on three band inputs, whose port
 nets read 15 to 17 fF there as in runs 15, 17 and 20 (run 20's -18.5 ps on the same
 inputs passed at sign-off). The shift stage stopped on 2 overflowing edges in its
@@ -197,11 +198,11 @@ Not done
 --------
 
 - Run 22 (the lane) did not finish, so no lane result of this record is signed
-  off, the top was not built on the new lane, and the lane's flow at commit 4191aeb
+  off, the top was not built on the new lane, and the lane's flow at commit ab3cb8e
   has not run as a whole.
 - Run 21's routing violation has no fix: the ECO stage reroutes only the nets it
   changes.
-- CI (.ci/run on a clean clone of 4191aeb with an empty HOME) failed once, on the
+- CI (.ci/run on a clean clone of ab3cb8e with an empty HOME) failed once, on the
   top's mutant score in the early run (25 of 30 caught, 85% needed); its equivalence
   proofs timed out after 15 minutes on a machine that was running two flows and a
   sign-off beside it. The RTL, benches and sign-off settings it reads are those of

@@ -220,7 +220,7 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 160,254 with the lanes
      - Port clock by arrival, ADC pin buffers, clock leaves and the DRC stand-in
    * - 20
-     - 9accc5c
+     - ab3cb8e, part
      - lane
      - synthesis to routed, final, sign-off (stopped after slack, electrical, parasitics)
      - -3.6 (final); sign-off output setup -11.3
@@ -231,7 +231,7 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 10,144 (58%)
      - Lane port branch, and the top's hold against the estimate
    * - 21
-     - 9eb3c4c
+     - 32cb674
      - top
      - synthesis to routed, final, full sign-off, on run 15's lane
      - -3.6 (final); sign-off +1.6
@@ -242,7 +242,7 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 160,326 with the lanes
      - Lane port branch, and the top's hold against the estimate
    * - 22
-     - 4191aeb
+     - ab3cb8e
      - lane
      - run 20 from the clock tree; stopped in detailed routing
      - -49.2 (global route, port nets)

@@ -19,7 +19,7 @@ routed lane of run 15, with its SRAMs on the long edges, is in
 **Status: not signed off.** Release 1.0 rests on one `make signoff` run from a clean
 checkout of commit 4e45b8a (runs 15 and 16, record 15 in `runs/`). Its verdicts are
 `SIGNOFF FAIL` at both levels. Records 16 and 17 hold runs 17 to 22. The top of
-run 21 (commit 9eb3c4c, on run 15's lane) meets setup, hold, slew and the clock
+run 21 (commit 32cb674, on run 15's lane) meets setup, hold, slew and the clock
 checks at sign-off in both modes and all corners, and passes LVS, IR, power and gate
 simulation; its verdict is still `SIGNOFF FAIL`, on one router violation at the
 keep-out's edge, with the DRC 'tool:' row, the reciprocal's recoded registers and
@@ -28,7 +28,7 @@ the band's port registers on a branch of their own) met the band inputs' hold,
 internal setup, shift hold and slew, and missed hold on three ungated port
 registers and two status registers and one output's setup; run 22, which takes
 those on, was stopped in detailed routing with every other run. The lane of record
-stays run 15. The lane flow at the head of `main` (commit 4191aeb) has not run as a
+stays run 15. The lane flow at the head of `main` (commit ab3cb8e) has not run as a
 whole. The lane figures below come from run 15 and the top's from run 21 unless a
 row names another run. Every miss stands in `signoff/pending`.
 
