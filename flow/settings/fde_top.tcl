@@ -43,6 +43,7 @@ set max_route_layer M7
 set keepout_width 40.0
 set keepout_height 30.0
 set keepout_offset 20.0
+set keepout_row_halo 0.54              ;# um, two rows clear of the keep-out's obstruction
 
 # Each lane's CE SRAM stands under one end of its lane, flush with the core's
 # south edge, with its pins (west edge of the master, M4) facing the slice

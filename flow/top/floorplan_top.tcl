@@ -80,7 +80,11 @@ set keepout_x1 [expr {$die_width / 2.0 + $keepout_offset - $keepout_width / 2.0}
 set keepout_x2 [expr {$keepout_x1 + $keepout_width}]
 set keepout [list $keepout_x1 0 $keepout_x2 $keepout_height]
 create_blockage -region $keepout
-cut_rows_at [dbu $keepout_x1] 0 [dbu $keepout_x2] [dbu $keepout_height]
+# Rows stop keepout_row_halo short of the keep-out, since a cell pin beside
+# its routing obstruction leaves a via stack no room (run 21's one M5 spacing
+# violation lay 0.07 um above the obstruction's upper edge).
+cut_rows_at [dbu [expr {$keepout_x1 - $keepout_row_halo}]] 0 [dbu [expr {$keepout_x2 + $keepout_row_halo}]] \
+  [dbu [expr {$keepout_height + $keepout_row_halo}]]
 foreach layer [$tech getLayers] {
   if {[$layer getType] in {ROUTING CUT}} {
     odb::dbObstruction_create $block $layer [dbu $keepout_x1] 0 [dbu $keepout_x2] [dbu $keepout_height]
