@@ -252,3 +252,14 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - n/a
      - n/a
      - Lane port branch, and the top's hold against the estimate
+   * - 23
+     - 98b1dc7
+     - lane
+     - synthesis to detailed routing; final stage and sign-off not run
+     - -74.9 (global route, port nets)
+     - -254.4
+     - +14.5
+     - 1 (first global route)
+     - 1 (router, iteration 53)
+     - 10,231 (58%)
+     - Lane flow of record 17 from synthesis

@@ -18,7 +18,7 @@ routed lane of run 15, with its SRAMs on the long edges, is in
 
 **Status: not signed off.** Release 1.0 rests on one `make signoff` run from a clean
 checkout of commit 4e45b8a (runs 15 and 16, record 15 in `runs/`). Its verdicts are
-`SIGNOFF FAIL` at both levels. Records 16 and 17 hold runs 17 to 22. The top of
+`SIGNOFF FAIL` at both levels. Records 16 to 18 hold runs 17 to 23. The top of
 run 21 (commit 32cb674, on run 15's lane) meets setup, hold, slew and the clock
 checks at sign-off in both modes and all corners, and passes LVS, IR, power and gate
 simulation; its verdict is still `SIGNOFF FAIL`, on one router violation at the
@@ -27,9 +27,11 @@ the lane's verdict open. In the lane, run 20 (root clock gate at the clk_core pi
 the band's port registers on a branch of their own) met the band inputs' hold,
 internal setup, shift hold and slew, and missed hold on three ungated port
 registers and two status registers and one output's setup; run 22, which takes
-those on, was stopped in detailed routing with every other run. The lane of record
-stays run 15. The lane flow at the head of `main` (commit ab3cb8e) has not run as a
-whole. The lane figures below come from run 15 and the top's from run 21 unless a
+those on, was stopped in detailed routing with every other run. Run 23 (commit
+98b1dc7) built that lane flow from synthesis: its global-route estimate misses setup
+on the weight bus inputs (-74.9 ps), and detailed routing held one violation from
+its 17th to past its 53rd iteration, so it has no final stage, views or verdict yet
+(record 18). The lane of record stays run 15. The lane figures below come from run 15 and the top's from run 21 unless a
 row names another run. Every miss stands in `signoff/pending`.
 
 ## RTL freeze
@@ -98,10 +100,13 @@ cause. In short:
   shift hold and slew; it missed hold on three ungated port registers (-10.7 ps at
   FF) and two status registers, and setup on ce_data[25] (-11.3 ps at SS), and its
   chain shared names between buffers and nets, which stopped sign-off's netlist
-  readers. Run 22 takes these on and did not finish. The plan's change was reviewed
+  readers. Run 22 takes these on and did not finish. Run 23 took the same flow from
+  synthesis through detailed routing, which kept one violation, and has no
+  extracted timing yet (record 18). The plan's change was reviewed
   again (cases C7 to C12, open).
-- Top routing: one M5 spacing violation at the keep-out's edge in run 21; the ECO
-  stage does not reroute nets named in the router's report yet.
+- Top routing: one M5 spacing violation at the keep-out's edge in run 21, where
+  cells stood against the keep-out's obstruction. Rows now stop 0.54 um short of it
+  (commit 98b1dc7), which no top run has tried yet.
 - Top DRC: a 'tool:' row. Sign-off takes the kit's SRAMs as their LEF pins only where
   the top places them, not inside the lanes, whose GDS holds those cells empty; all
   3,674 markers of run 16 lie on the lanes' SRAM pins, which `make drc-black-boxes`
