@@ -63,7 +63,9 @@ tree's long wires later than extraction does (record 17), so part of that lead i
 the estimate's. Only an extracted run can say how much, and this one has none yet.
 
 Detailed routing came down to one violation in its 17th iteration and kept it
-through the 53rd, at about 4.5 minutes an iteration (the limit is 64).
+into the 53rd, at about 4.5 minutes an iteration until then. The 53rd had run
+for over 40 minutes without ending when the run was stopped (the limit is 64), so
+the router no longer converges on that violation.
 
 Not done
 --------
