@@ -130,7 +130,13 @@ cause. In short:
   of `sym_ready` low when 16 symbols arrive back to back, since its drop rule counts
   the entries in use before that cycle's transfer (a probe in a shifted random-ready
   run, in RTL as well); the design review's case R4 promises 16 lossless cycles, and
-  its `ready_stall` test does not reach this input pattern. The engine's
+  its `ready_stall` test does not reach this input pattern. A probe outside the
+  bench showed more: one 16-cycle stall of lane 1's `sym_ready` at the normal
+  880 Msym/s rate, lined up with the read side's word pattern, loses a symbol in a
+  full-chip run (data block 11, position 378, `sym_drop` set), because the reserved
+  entry and the count taken before the transfer leave 14 free entries where 16 are
+  promised. The interface note's promise of 16 lossless cycles and its drop rule
+  disagree. The probe is not in the bench, and the RTL stays frozen. The engine's
   zero-denominator flag is redundant, the aligner's position counter is used only
   for its first start, and a `START_COUNT` write before the lane's fclk has ever run
   depends on the power-up state of the fclk side. Some mutants survive for these
