@@ -197,19 +197,19 @@ set port_clock_levels_ungated 8
 # 383 ps once routed (record 15), so the repair there keeps a margin.
 set slew_margin 20                     ;# percent
 # The global-route estimate puts the gated tree, with its long wires, later
-# than extraction does, and the ungated branch (a chain of cells) where
-# extraction puts it. In run 20 the gate's 113 um wire to the tree's root
-# buffer read 49 ps at FF on the estimate and 36 ps extracted, and paths from
-# the gated tree into registers of the ungated one missed hold by up to 4.5 ps
-# at FF. Hold is therefore repaired to 20 ps (10 ps for flat timing and the
-# SRAMs' typical-only views, 10 ps for the estimate), in two passes, since the
-# first can stop early (RSZ-0064). For the same reason the output ports, timed
-# from the reference register on the gated tree, came out 26 ps worse than the
-# estimate (ce_data[25], -11.3 ps at SS in run 20), so the setup repair there
-# keeps 30 ps in hand.
-set hold_margin 20                     ;# ps
-set hold_repair_passes 2
-set repair_setup_options {-setup_margin 30}
+# than extraction does (the gate's 113 um wire to the tree's root buffer read
+# 49 ps at FF on the estimate and 36 ps extracted in run 20), so it sees the
+# port registers on the chain well ahead of the registers they feed, and
+# most hold buffers go onto those paths, in the south-east corner behind the
+# control and weight ports (230 to 243 of them in runs 24 and 25). Hold
+# repaired to 20 ps in two passes (405 buffers in run 24, against 279 at
+# 10 ps in one pass in run 25) made that corner's rows overflow in global
+# routing (runs 23 and 24), and a setup margin of 30 ps chased port nets that
+# the estimate reads at 18 to 21 fF. Hold is repaired to 10 ps in one pass,
+# for flat timing and the SRAMs' typical-only views, and what extraction
+# leaves goes to the ECO stage.
+set hold_margin 10                     ;# ps
+set hold_repair_passes 1
 
 # ROUTING
 
