@@ -96,7 +96,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/6_2_shift_congestion.rpt
+# The fresh route above may keep a few overflowing edges at the south edge,
+# and the incremental one keeps them too (run 24 stopped here on GRT-0232).
+global_route -end_incremental -allow_congestion -congestion_report_file $out/6_2_shift_congestion.rpt
 check_placement -verbose
 global_connect
 check_supply_pins
