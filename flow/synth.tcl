@@ -75,6 +75,20 @@ foreach cell [selected_cells {t:$_*DFF*} {t:$_*DLATCH*}] {
   rtlil::set_attr -string $design $cell flop_name $cell
 }
 
+# KEPT REGISTERS
+
+# Flops that a level lists in keep_registers are mapped to library flops here,
+# before generic synthesis, whose opt passes would otherwise drop a flop with
+# a constant input, merge equal ones and remove those nobody reads. The
+# registers after them then match the RTL from any start state.
+if {[info exists keep_registers]} {
+  foreach pattern $keep_registers {
+    set kept [list $design/c:$pattern $design/t:\$_*DFF* %i]
+    setattr -set keep 1 {*}$kept
+    dfflibmap -liberty $seq_lib {*}$dont_use_args {*}$kept
+  }
+}
+
 # GENERIC SYNTHESIS
 
 # No register is merged into a memory read port. memory_dff would fold a

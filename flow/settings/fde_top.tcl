@@ -7,6 +7,12 @@ set abc_delay_ps 800
 set slvt_max_pct 35
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
+# The reciprocal's flops are mapped ahead of generic synthesis, which would
+# drop 17 of them (bit 15 of r0 is always 1, and others are merged or unread).
+# The newton_pair and seed_pair rows after them then differ from the RTL's
+# next states until the pipeline fills.
+set keep_registers {u_engine.u_datapath.u_reciprocal.*}
+
 # The lane is a hardened block. Synthesis reads the views written from the
 # placed lane, which are estimates. The floorplan and every later stage read
 # those of the routed lane (LANE_VIEW_SET final).
