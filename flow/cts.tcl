@@ -118,10 +118,36 @@ proc gate_behind {net gate} {
   return 0
 }
 
+# A net never takes an instance's name, since the netlist readers of
+# sign-off would take the two for one.
+proc build_chain {block spec source x y name} {
+  lassign $spec master length pitch
+  set net $source
+  for {set stage 0} {$stage < $length} {incr stage} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$stage]
+    $buffer setLocation [expr {$x + [dbu [expr {($stage + 1) * $pitch}]]}] $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net_$stage]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set net $output
+  }
+  puts "$name: $length $master on [$source getName]"
+  return $net
+}
+
+# With port_clock_chain_ungated, the south-half port registers on the ungated
+# clock take a chain of their own on the gate's input, one stage longer for
+# the gate, two rows above the gated one. The tree builder's
+# delay chain on the ungated branch extracted 50 ps later than the gated
+# tree at SS in run 25, and eight levels up it left those registers 65 ps
+# ahead of the lane's mean, outside the port skew window.
 set chain_registers {}
+set ungated_registers {}
 set chain_net ""
+set ungated_net ""
 if {[info exists port_clock_chain]} {
-  lassign $port_clock_chain chain_master chain_length chain_pitch
   set gate [$block findInst [lindex $root_gate_at_pin 0]]
   if {$gate eq "NULL"} {
     error "port_clock_chain: no root gate [lindex $root_gate_at_pin 0]"
@@ -129,25 +155,22 @@ if {[info exists port_clock_chain]} {
   set half [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
   foreach register $port_registers {
     set clock [$register findITerm CLK]
-    if {[lindex [$clock getAvgXY] 2] < $half && [gate_behind [$clock getNet] $gate]} {
+    if {[lindex [$clock getAvgXY] 2] >= $half} {
+      continue
+    }
+    if {[gate_behind [$clock getNet] $gate]} {
       lappend chain_registers $register
+    } elseif {[info exists port_clock_chain_ungated]} {
+      lappend ungated_registers $register
     }
   }
-  set chain_net [[$gate findITerm GCLK] getNet]
   lassign [$gate getLocation] gate_x gate_y
-  # A net never takes an instance's name, since the netlist readers of
-  # sign-off would take the two for one.
-  for {set stage 0} {$stage < $chain_length} {incr stage} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $chain_master] port_clock_chain_$stage]
-    $buffer setLocation [expr {$gate_x + [dbu [expr {($stage + 1) * $chain_pitch}]]}] $gate_y
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block port_clock_chain_net_$stage]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $chain_net
-    [$buffer findITerm Y] connect $output
-    set chain_net $output
+  set chain_net [build_chain $block $port_clock_chain [[$gate findITerm GCLK] getNet] $gate_x $gate_y port_clock_chain]
+  puts "port clock chain: [llength $chain_registers] registers"
+  if {[info exists port_clock_chain_ungated]} {
+    set ungated_net [build_chain $block $port_clock_chain_ungated [[$gate findITerm CLK] getNet] $gate_x [expr {$gate_y + [dbu 0.54]}] port_clock_ungated]
+    puts "ungated port clock chain: [llength $ungated_registers] registers"
   }
-  puts "port clock chain: [llength $chain_registers] registers behind $chain_length $chain_master on [[[$gate findITerm GCLK] getNet] getName]"
 }
 
 set groups [dict create]
@@ -155,6 +178,10 @@ foreach register $port_registers {
   set clock [$register findITerm CLK]
   if {[lsearch -exact $chain_registers $register] >= 0} {
     dict lappend groups [$chain_net getName] $clock
+    continue
+  }
+  if {[lsearch -exact $ungated_registers $register] >= 0} {
+    dict lappend groups [$ungated_net getName] $clock
     continue
   }
   set net [$clock getNet]

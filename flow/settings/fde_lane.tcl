@@ -193,6 +193,12 @@ set port_clock_buffer BUFx8_ASAP7_75t_SL
 set root_gate_at_pin {u_control.u_root_gate.u_icg clk_core}
 set port_clock_chain {BUFx12f_ASAP7_75t_SL 7 1.0} ;# master, stages, pitch in um
 set port_clock_levels_ungated 8
+# Eight levels up put them 65 ps ahead of the lane's mean at SS in run 25
+# (start_count and sample_count, 48 of the 77 registers outside the port skew
+# window), since that branch's delay chain extracted 50 ps later than the
+# gated tree. The south-half ones now take a chain like the gated ones, one
+# BUFx12f longer in place of the gate.
+set port_clock_chain_ungated {BUFx12f_ASAP7_75t_SL 8 1.0}
 # Nets that leave global routing just within the 320 ps slew limit ended up to
 # 383 ps once routed (record 15), so the repair there keeps a margin.
 set slew_margin 20                     ;# percent
