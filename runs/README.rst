@@ -263,3 +263,25 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 1 (router, iteration 53)
      - 10,231 (58%)
      - Lane flow of record 17 from synthesis
+   * - 24
+     - 2e1d7f9
+     - lane
+     - synthesis to the shift stage (GRT-0232), then from global route into detailed routing, stopped
+     - -75.6 (global route, port nets)
+     - -284.2
+     - +9.5
+     - 41 (first global route); 5 (shift stage)
+     - n/a
+     - 10,212 (58%)
+     - Lane hold repair against the estimate
+   * - 25
+     - cefabbb
+     - lane
+     - synthesis to routed, final, full sign-off
+     - -30.5 (sign-off, output ce_data[25])
+     - -31.2
+     - -11.5 (FF)
+     - 0
+     - 0
+     - 10,140 (58%)
+     - Lane hold repair against the estimate

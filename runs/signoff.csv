@@ -1,19 +1,19 @@
 name,figure,value
 fde_lane,bench_latency_cycles,681.3
 fde_lane,bench_sustained_msps,880.28
-fde_lane,cell_area_um2,7397.34
+fde_lane,cell_area_um2,7426.56
 fde_lane,core_area_um2,17508.9
 fde_lane,die_area_um2,18855.6
 fde_lane,excepted_endpoints,7313
 fde_lane,exceptions,34
-fde_lane,hold_slack_ns,-0.03081
-fde_lane,max_delays_ns,2.11504
+fde_lane,hold_slack_ns,-0.011451
+fde_lane,max_delays_ns,2.13457
 fde_lane,period_ns,0.941
-fde_lane,power_mw,82.5272
-fde_lane,setup_slack_ns,-0.013945
+fde_lane,power_mw,82.6179
+fde_lane,setup_slack_ns,-0.030521
 fde_lane,synth_cells,48475
 fde_lane,timed_endpoints,22525
-fde_lane,wire_length_um,222889
+fde_lane,wire_length_um,224924
 fde_top,bench_latency_cycles,681.3
 fde_top,bench_sustained_msps,880.28
 fde_top,cell_area_um2,3647.61
