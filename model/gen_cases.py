@@ -435,20 +435,78 @@ def write(root, name, lanes, events, params, readme, margins):
 
 # READY STALL
 
+# A stall's outcome depends on where it starts within the read side's pattern of
+# pairs, which repeats every FCLK_PERIOD_PS / CLK_CORE_NS cycles per pair. The
+# densest alignment lies in a phase interval about 0.04 of a pair wide. The stalls
+# are spread over that phase until no gap between them exceeds SWEEP_GAP, so one of
+# them meets it wherever the pattern lies in the run.
+SWEEP_GAP = 0.028
+SWEEP_SPACING = 125        # cycles from one stall's start to the next
+SWEEP_CHOICES = 60         # start cycles offered to each stall
+
+
+def ready_cycle(time_ns):
+    return int(np.ceil(time_ns / CLK - 0.75))
+
+
+def ready_time(cycle):
+    time = int(np.floor((cycle + 0.75) * CLK))
+    offset = time / CLK - 0.75
+    if ready_cycle(time) != cycle or abs(offset - round(offset)) < 0.05:
+        return None
+    return time
+
+
+def phase_gaps(phases):
+    ordered = sorted(phases)
+    gaps = [b - a for a, b in zip(ordered, ordered[1:])] + [ordered[0] + 1.0 - ordered[-1]]
+    index = int(np.argmax(gaps))
+    return gaps[index], (ordered[index] + gaps[index] / 2) % 1.0
+
+
+def sweep_stalls(lane, blocks, cycles):
+    pair = ln.FCLK_PERIOD_PS / 1000.0 / CLK
+    windows = [(lane.t_tracker(block) + sc.TRACKER_SLACK_NS, lane.t_tracker(block, ch.DATA) - (cycles + 2) * CLK)
+               for block in blocks]
+    stalls = []
+    phases = []
+    cycle = ready_cycle(windows[0][0])
+    while not phases or phase_gaps(phases)[0] > SWEEP_GAP:
+        target = phase_gaps(phases)[1] if phases else 0.0
+        choices = []
+        while len(choices) < SWEEP_CHOICES:
+            time = ready_time(cycle)
+            if time is None:
+                pass
+            elif time > windows[-1][1]:
+                raise ln.MarginError("lane %d: stall phases cover the pair with a gap of %.3f"
+                                     % (lane.lane, phase_gaps(phases)[0]))
+            elif any(start <= time <= end for start, end in windows):
+                choices.append((abs((cycle / pair - target + 0.5) % 1.0 - 0.5), cycle, time))
+            cycle += 1
+        _, chosen, time = min(choices)
+        stalls.append((time, lane.lane, cycles))
+        phases.append((chosen / pair) % 1.0)
+        cycle = chosen + SWEEP_SPACING
+    return stalls, phase_gaps(phases)[0]
+
+
 def case_ready_stall(root):
     margins = sc.MarginLog("ready_stall")
     events = sc.Events()
     start = first_start_count(5)
-    exact = Lane(1, False, 700, start, 16, seed=300)
-    stress = Lane(3, True, 1300, start + 20, 16, seed=320, settings=stress_settings(True), rms=STRESS_RMS)
-    lossy = Lane(7, True, 1900, start + 40, 16, seed=310)
-    stress_qpsk = Lane(0, False, 700, start + 60, 16, seed=330, settings=stress_settings(False), rms=STRESS_RMS)
-    stress_late = Lane(6, True, 1900, start + 80, 16, seed=340, settings=stress_settings(True, 0xFFFFFF, 31),
+    swap = 7
+    sweep_first = 12
+    hold = 32
+    blocks = hold + 3
+    exact = Lane(1, False, 700, start, blocks, seed=300)
+    stress = Lane(3, True, 1300, start + 20, blocks, seed=320, settings=stress_settings(True), rms=STRESS_RMS)
+    lossy = Lane(7, True, 1900, start + 40, blocks, seed=310)
+    stress_qpsk = Lane(0, False, 700, start + 60, blocks, seed=330, settings=stress_settings(False), rms=STRESS_RMS)
+    stress_late = Lane(6, True, 1900, start + 80, blocks, seed=340, settings=stress_settings(True, 0xFFFFFF, 31),
                        rms=STRESS_RMS)
     lanes = [exact, stress, lossy, stress_qpsk, stress_late]
     stress_lanes = [stress, stress_qpsk, stress_late]
-    swap = 7
-    hold = 13
     standard_start(events, margins, lanes, swap)
     check_load(margins, lanes, 0, swap)
     events.plain(events.cfg_done + 10, "CHECK %d subseq" % lossy.lane)
@@ -464,6 +522,13 @@ def case_ready_stall(root):
     stalls.append((lossy.t_tracker(10, 200), lossy.lane, 100))
     stalls.append((lossy.t_tracker(11) - 10, lossy.lane, 100))
     stalls.append((exact.t_tracker(11) - 10, exact.lane, 16))
+
+    # phase sweep
+    exact_sweep, exact_gap = sweep_stalls(exact, range(sweep_first, hold - 1), 16)
+    lossy_sweep, lossy_gap = sweep_stalls(lossy, range(sweep_first, hold - 1), 17)
+    stalls += exact_sweep + lossy_sweep
+    print("  ready_stall sweep: lane %d %d of 16 cycles (largest phase gap %.3f), lane %d %d of 17 cycles (%.3f)"
+          % (exact.lane, len(exact_sweep), exact_gap, lossy.lane, len(lossy_sweep), lossy_gap))
     for when, k, cycles in sorted(stalls):
         events.plain(when, "RDY %d %d" % (k, cycles))
 
@@ -489,17 +554,27 @@ def case_ready_stall(root):
 Lane 1 (QPSK) gets sym_ready low for 16 cycles four times, mid-block and near a
 block's first symbol, and must lose nothing (CHECK exact). Lane 7 (16-QAM) gets
 17 and 100 cycles mid-block and near a first symbol, under CHECK subseq, and
-must report sym_drop. Lanes 0 (QPSK), 3 and 6 (16-QAM) are stress lanes with
-sym_ready high: ADC rms 64 LSB, no halving in the FFT or IFFT, KP and KI 15.
-Lanes 0 and 3 have WEIGHT_SHIFT 24. Lane 6 has NOISE_VAR 0xFFFFFF, so the
-engine's denominator saturates, and WEIGHT_SHIFT 31, so its weights saturate.
-The FFT, IFFT and tracker outputs of the stress lanes reach full scale on both
-sides, so their symbols are compared exactly but carry no data and are left out
-of the symbol error rate. All five lanes capture block 0, swap at block 7 and
-deliver data blocks 8 to 12. BLOCK_COUNT is read while block 12 is at the tracker. All
-lanes are reset inside the hold block and must then read no live status and
-block 0.
-"""
+must report sym_drop. These stalls fall in data blocks 8 to 11.
+
+From block %d on, lane 1 gets %d more stalls of 16 cycles and lane 7 %d more of
+17 cycles. They start mid-block, at least %d cycles apart, and their start
+cycles step through the phase of the read side's pair pattern (%d ps fclk
+against %.3f ns clk_core) with no gap above %.3f of a pair. Each lane thus meets
+the densest burst of symbols, 16 in 18 cycles, wherever the pattern lies.
+
+Lanes 0 (QPSK), 3 and 6 (16-QAM) are stress lanes with sym_ready high: ADC rms
+64 LSB, no halving in the FFT or IFFT, KP and KI 15. Lanes 0 and 3 have
+WEIGHT_SHIFT 24. Lane 6 has NOISE_VAR 0xFFFFFF, so the engine's denominator
+saturates, and WEIGHT_SHIFT 31, so its weights saturate. The FFT, IFFT and
+tracker outputs of the stress lanes reach full scale on both sides, so their
+symbols are compared exactly but carry no data and are left out of the symbol
+error rate.
+
+All five lanes capture block 0, swap at block 7 and deliver data blocks 8 to
+%d. BLOCK_COUNT is read while block %d is at the tracker. All lanes are reset
+inside the hold block and must then read no live status and block 0.
+""" % (sweep_first, len(exact_sweep), len(lossy_sweep), SWEEP_SPACING, ln.FCLK_PERIOD_PS, CLK, SWEEP_GAP,
+       hold - 1, hold - 1)
     write(root, "ready_stall", lanes, events,
           params_for(lanes, hold + 1, swap + 1, [700] * 3 + [1300] * 3 + [1900] * 2), readme, margins)
 

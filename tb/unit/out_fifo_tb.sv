@@ -168,7 +168,26 @@ module out_fifo_tb;
     sym_ready = 1'b1;
   endtask
 
+  // Four stalls in one block, each followed by enough ready cycles to drain the
+  // FIFO. The first starts at the given offset from the block's first cycle.
+  int stalls_dropped = 0;
+
+  task automatic stall_sweep(input int cycles, input int offset);
+    int drops_at_start;
+    drops_at_start = drops;
+    ready_low(cycles, offset);
+    repeat (3) begin
+      repeat (2) @(posedge clk);
+      stalls_dropped += (drops != drops_at_start);
+      drops_at_start = drops;
+      ready_low(cycles, 118);
+    end
+    repeat (2) @(posedge clk);
+    stalls_dropped += (drops != drops_at_start);
+  endtask
+
   int cuts_before;
+  int drops_before;
 
   initial begin
     repeat (5) @(posedge clk);
@@ -202,8 +221,27 @@ module out_fifo_tb;
       fail("drops with ready low for 16 cycles");
     $display("ready low for 16 cycles: no drop, %0d transfers", transfers);
 
+    // ready low for 16 cycles at every offset of the pair pattern
+    for (int offset = 0; offset < 60; offset++)
+      fork
+        send_block(64);
+        stall_sweep(16, offset);
+      join
+    $display("ready low for 16 cycles, 240 stalls: %0d drops, %0d stalls with a drop", drops, stalls_dropped);
+
     // ready low for 17 and 100 cycles
     lossless = 0;
+    drops_before = drops;
+    stalls_dropped = 0;
+    for (int offset = 0; offset < 60; offset++)
+      fork
+        send_block(64);
+        stall_sweep(17, offset);
+      join
+    $display("ready low for 17 cycles, 240 stalls: %0d drops, %0d stalls with a drop", drops - drops_before,
+             stalls_dropped);
+    if (stalls_dropped == 0)
+      fail("no drop with ready low for 17 cycles at any offset");
     fork
       send_block(64);
       ready_low(17, 1);
