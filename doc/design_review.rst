@@ -35,7 +35,7 @@ testbench runs (``+test=NAME``) or the project's own scripts.
      - ``sym_ready`` low for 20 cycles overflowed the 16-entry output FIFO with no defined outcome
      - high
      - Up to 16 low cycles are lossless, later symbols are dropped with a sticky bit, and a reserved entry keeps ``sym_last`` on every delivered block
-     - ``ready_stall``: 16, 17 and 100 cycles, at a block's first symbol and mid-block
+     - ``ready_stall`` with 16, 17 and 100 cycles at a block's first symbol and mid-block and with 16 and 17 cycles at every phase of the read side's pair pattern, and the output FIFO's unit bench
    * - R5
      - A word read one sample ahead was lost when a bubble followed the read, because the register after the macro loaded only on valid
      - high

@@ -130,13 +130,36 @@ Training blocks and blocks captured as channel estimate are not delivered.
 
 The demapper may hold ``sym<k>_ready`` low for up to 16 consecutive cycles without
 loss. The output FIFO holds 16 symbols (15 entries and the output register) and keeps
-its last entry for a block's last symbol. Entries in use are counted before a transfer
-on the same edge. A symbol that is not a block's last and finds 15 or more entries in
-use is dropped, and so is a last symbol that finds 16. A block is open from its first
-transfer until the transfer of its last symbol. A drop sets ``sym_drop`` in the
-lane's status. If any symbol of a block is delivered, its last symbol is delivered,
-so a delivered block always ends with ``sym<k>_last``, possibly short. A block of
-which no symbol is accepted is absent from the stream.
+its last entry for a block's last symbol. The entries in use include the output
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arriving symbol
+     - accepted while
+   * - not a block's last
+     - fewer than 15 entries are in use after the transfer on the same edge
+   * - a block's last
+     - fewer than 16 entries are in use before the transfer on the same edge
+
+Every other symbol is dropped. A drop sets ``sym_drop`` in the lane's status.
+
+The read side delivers symbols in pairs, with 2 or 3 cycles from the start of one
+pair to the next (2,272 ps of fclk against 941 ps of ``clk_core``). At most 15
+symbols arrive in any 17 consecutive cycles, and at most 16 in any 18. A stall of
+``n`` cycles meets the symbols of the cycle before it, of its own ``n`` cycles and
+of the first cycle with ``sym<k>_ready`` high. Within 16 low cycles an arriving
+symbol finds at most 14 entries in use. After them at most 15 are in use, and the
+first high cycle transfers one as the next symbol arrives, so nothing is lost
+wherever the stall starts. A stall of 17 cycles drops a symbol when it starts
+at the densest burst, 16 symbols in 18 cycles, and longer stalls drop more. Symbols
+that arrive back to back allow 14 lossless cycles.
+
+A block is open from its first transfer until the transfer of its last symbol. If
+any symbol of a block is delivered, its last symbol is delivered, so a delivered
+block always ends with ``sym<k>_last``, possibly short. A block of which no symbol
+is accepted is absent from the stream.
 
 A lane reset, a disable or a capture restart ends a block early. The symbols already
 in the output FIFO are discarded, ``sym<k>_valid`` falls in the next cycle, the cut

@@ -20,7 +20,10 @@ module out_fifo (
   logic [4:0]  used;            // output register included
   logic [3:0]  write_index;
   logic [3:0]  read_index;
+  logic        below_reserve;
+  logic        below_full;
   logic        accept;
+  logic        write;
   logic        transfer;
   logic        load_output;
   logic        memory_empty;
@@ -31,9 +34,15 @@ module out_fifo (
   logic        block_open_next;
 
   // DROP RULE
-  // Entries in use are counted before this cycle's transfer at the port.
-  assign accept = in_valid && ((used < 5'd15) || (in_last && (used < 5'd16)));
+  // A symbol that is not a block's last may take the entry that this edge's
+  // transfer frees, so a stall of 16 cycles at the densest burst of the pair
+  // pattern (16 symbols in 18 cycles) loses nothing. Both comparisons use the
+  // registered count, so sym_ready only passes the final gates.
+  assign below_reserve = (used < 5'd15);
+  assign below_full = (used < 5'd16);
+  assign accept = in_valid && (below_reserve || (below_full && (in_last || transfer)));
   assign drop_event = in_valid && !accept;
+  assign write = in_valid && below_full;
 
   // PORT HANDSHAKE
   assign transfer = sym_valid && sym_ready;
@@ -68,11 +77,12 @@ module out_fifo (
   end
 
   // STORAGE
-  // Every accepted symbol is written, also when it bypasses to the port, so
-  // that the write enables do not depend on sym_ready. The index only moves
-  // on a push, so a bypassed symbol leaves the entry free.
+  // Every symbol that arrives below a full count is written, also when it
+  // bypasses to the port or is dropped, so that the write enables do not
+  // depend on sym_ready. The index only moves on a push, so such a write
+  // leaves the entry free.
   always_ff @(posedge clk) begin
-    if (accept)
+    if (write)
       memory[write_index] <= {in_last, in_data};
     if (pop)
       sym_data <= memory[read_index][19:0];

@@ -44,7 +44,8 @@ module out_fifo_tb;
   endtask
 
   // REFERENCE QUEUE
-  // Entries in use are the queue size before the transfer of the same edge.
+  // A symbol that is not a block's last counts the entries in use after the
+  // transfer of the same edge, a last symbol counts them before it.
   logic [20:0] queue [$];
   int drops = 0;
   int drop_events = 0;
@@ -71,7 +72,7 @@ module out_fifo_tb;
     end else begin
       accept = 1'b0;
       if (in_valid) begin
-        accept = (queue.size() < 15) || (in_last && queue.size() < 16);
+        accept = (queue.size() - int'(transfer) < 15) || (in_last && queue.size() < 16);
         if (!accept) begin
           drops++;
           if (lossless)

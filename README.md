@@ -126,17 +126,11 @@ cause. In short:
 - The review of the changed clock and power plan left cases C1, C2, C3 and C5 open
   (the item 5 budget, the taps' delay chains at FF, OCV in the least port delays, and
   the black-box model behind the top's drop); see the design review.
-- Weaknesses found and left: the output FIFO drops a symbol after exactly 16 cycles
-  of `sym_ready` low when 16 symbols arrive back to back, since its drop rule counts
-  the entries in use before that cycle's transfer (a probe in a shifted random-ready
-  run, in RTL as well); the design review's case R4 promises 16 lossless cycles, and
-  its `ready_stall` test does not reach this input pattern. A probe outside the
-  bench showed more: one 16-cycle stall of lane 1's `sym_ready` at the normal
-  880 Msym/s rate, lined up with the read side's word pattern, loses a symbol in a
-  full-chip run (data block 11, position 378, `sym_drop` set), because the reserved
-  entry and the count taken before the transfer leave 14 free entries where 16 are
-  promised. The interface note's promise of 16 lossless cycles and its drop rule
-  disagree. The probe is not in the bench, and the RTL stays frozen. The engine's
+- Weaknesses found and left: symbols that arrive back to back (seen in a probe in a
+  shifted random-ready run) leave the output FIFO 14 lossless cycles of `sym_ready`
+  low, not 16. At the read side's pair pattern 16 cycles are lossless from any start
+  cycle (`ready_stall`). The output FIFO's drop rule changed after the RTL freeze,
+  for the failing `ready_stall` run, so the layout runs above predate it. The engine's
   zero-denominator flag is redundant, the aligner's position counter is used only
   for its first start, and a `START_COUNT` write before the lane's fclk has ever run
   depends on the power-up state of the fclk side. Some mutants survive for these
