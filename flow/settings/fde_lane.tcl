@@ -196,9 +196,12 @@ set port_clock_levels_ungated 8
 # Eight levels up put them 65 ps ahead of the lane's mean at SS in run 25
 # (start_count and sample_count, 48 of the 77 registers outside the port skew
 # window), since that branch's delay chain extracted 50 ps later than the
-# gated tree. The south-half ones now take a chain like the gated ones, one
-# BUFx12f longer in place of the gate.
-set port_clock_chain_ungated {BUFx12f_ASAP7_75t_SL 8 1.0}
+# gated tree. The south-half ones now take a chain like the gated ones. With
+# eight BUFx12f it clocked them at 182 ps at SS in run 26, against 214 ps on
+# the gated chain and a window from 205.5 ps, since it starts at the gate's
+# input and the gate is slower than a buffer. Two more stages of about 14 ps
+# at SS put them with the gated ones.
+set port_clock_chain_ungated {BUFx12f_ASAP7_75t_SL 10 1.0}
 # Nets that leave global routing just within the 320 ps slew limit ended up to
 # 383 ps once routed (record 15), so the repair there keeps a margin.
 set slew_margin 20                     ;# percent
