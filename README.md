@@ -11,28 +11,32 @@ placed eight times in the top level (`fde_top`), with 72 SRAMs in all.
 
 ![fde_top after routing](doc/images/fde_top_final.png)
 
-The picture is the routed top level of run 21 (eight lanes over the south band with
-the CE stores and the engine beside the PLL keep-out), drawn by `flow/image.tcl`. The
-routed lane of run 15, with its SRAMs on the long edges, is in
-`doc/images/fde_lane_final.png`.
+The picture is the routed top level of run 27 (eight lanes over the south band with
+the CE stores and the engine beside the PLL keep-out), drawn by `flow/image.tcl` and
+scaled to 1,270 pixels with ImageMagick. The routed lane of run 25, with its SRAMs on
+the long edges, is in `doc/images/fde_lane_final.png`, scaled the same way.
 
 **Status: not signed off.** Release 1.0 rests on one `make signoff` run from a clean
-checkout of commit 4e45b8a (runs 15 and 16, record 15 in `runs/`). Its verdicts are
-`SIGNOFF FAIL` at both levels. Records 16 to 18 hold runs 17 to 23. The top of
-run 21 (commit 32cb674, on run 15's lane) meets setup, hold, slew and the clock
-checks at sign-off in both modes and all corners, and passes LVS, IR, power and gate
-simulation; its verdict is still `SIGNOFF FAIL`, on one router violation at the
-keep-out's edge, with the DRC 'tool:' row, the reciprocal's recoded registers and
-the lane's verdict open. In the lane, run 20 (root clock gate at the clk_core pin,
-the band's port registers on a branch of their own) met the band inputs' hold,
-internal setup, shift hold and slew, and missed hold on three ungated port
-registers and two status registers and one output's setup; run 22, which takes
-those on, was stopped in detailed routing with every other run. Run 23 (commit
-98b1dc7) built that lane flow from synthesis: its global-route estimate misses setup
-on the weight bus inputs (-74.9 ps), and detailed routing held one violation from
-its 17th to past its 53rd iteration, so it has no final stage, views or verdict yet
-(record 18). The lane of record stays run 15. The lane figures below come from run 15 and the top's from run 21 unless a
-row names another run. Every miss stands in `signoff/pending`.
+checkout of commit 4e45b8a (runs 15 and 16, record 15 in `runs/`), with `SIGNOFF
+FAIL` at both levels. The lane of record is now run 25 (commit cefabbb, record 19)
+and the top of record run 27 (commit a759406, on run 25's lane, record 20). Both
+were built from the frozen RTL of 4b10d76, before the output FIFO's drop rule
+changed (commit f65d0d5), and neither comes from `make signoff`.
+
+- Lane (run 25): `SIGNOFF FAIL` on slack (output setup -30.5 ps on ce_data[25],
+  internal setup -3.2 ps, hold -8.5, -8.2 and -11.5 ps at SS, TT and FF) and clocks
+  (port skew 64.7 ps against 47.05 ps at SS). The band inputs, slew, shift-mode hold,
+  IR, DRC, LVS and rtl pass. Run 26 put the ungated port registers on a chain of their
+  own and cut the port skew misses from 77 to 33 registers; run 29 lengthens that
+  chain.
+- Top (run 27): hold, routing (no router violation), rtl (the reciprocal's registers
+  kept), LVS, IR, gate simulation, bench, coverage and power pass. It misses setup by
+  3.6 ps and output setup by 11.5 ps on lane 7's scan paths, slew on 3 pins (331.5 ps
+  against 320 ps) and clock pin slew at TT on 2 pins (62.8 ps against 60 ps). The DRC
+  'tool:' row and the level check, which follows the lane's verdict, stay open.
+
+The figures below come from runs 25 and 27 unless a row names another run. Every
+miss stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -46,26 +50,26 @@ a limit. Later RTL changes need a reason from a report, a review or a failing te
 
 | item | target | result | from |
 |---|---|---|---|
-| clk_core | 941 ps at SS, 5% OCV, 28 ps uncertainty | lane: setup -13.9 ps on 3 internal paths, hold -30.8 ps at FF on 167 band inputs, -15.0 ps at TT on 76, -1.0 ps at SS on 4, shift hold -3.3 ps at FF on 1 (run 15); top: setup +1.6 ps, hold +2.1 ps, both modes and all corners met (run 21); lane run 20: band inputs' hold +13.3 ps at FF, misses as in record 17 | runs 15, 20 and 21, `signoff run` |
+| clk_core | 941 ps at SS, 5% OCV, 28 ps uncertainty | lane: setup -3.2 ps on 1 internal path, output setup -30.5 ps on ce_data[25], hold -8.5, -8.2 and -11.5 ps at SS, TT and FF (run 25); top: setup -3.6 ps and output setup -11.5 ps on lane 7's scan paths, hold met in both modes at every corner (run 27) | runs 25 and 27, `signoff run` |
 | throughput (goal) | at least 880 Msym/s per lane | 880.28 Msym/s | testbench, workload |
 | latency, item 10 | at most 700 cycles | 681.3 cycles | testbench, workload |
 | decision loop, item 10 | at most 6 cycles | 6 cycles (symbol k uses the phasor of k-4) | tracker unit bench |
 | word width W | 9 to 11, nearest 30,000 cells per lane | W = 9 | run 1 |
 | lane cells | 30,000 planned, 60,000 ceiling | 48,475 after synthesis | run 15 |
-| top cells | 16,000 planned, 32,000 ceiling | 19,553 after synthesis | run 16 |
+| top cells | 16,000 planned, 32,000 ceiling | 19,682 after synthesis | run 27 |
 | outline, item 7 | about 5:2, 52% start in the lanes, channels at most 12 um | 732.3 x 288.3 um (211,105 um2, 2.54:1), 52.0% start, 58% routed, 11.96 um channels; die-area goals pass at both levels | runs 15 and 16, floorplan checks |
 | keep-out, item 7 | 40 x 30 um, 20 um right of centre, no cell or wire | clear on the final database | `make check-floorplan-top` |
 | routing layers, item 7 | lanes to M5, top to M7 | nothing above M5 in the lane, above M7 at the top | floorplan checks |
-| SLVT, item 8 | at most 35% of cells | 0.7% in the lane, 0.0% at the top | `make check-vt-lane check-vt-top`, runs 15 and 16 |
-| scan | chains of at most 1,500 flops | lane 6 chains of at most 1,345 flops, top 4 of at most 1,116; all 52 chains shift on the final netlists (runs 15 and 16, and again on run 19) | `make scan-shift-lane scan-shift-top`, runs 15, 16 and 19 |
+| SLVT, item 8 | at most 35% of cells | 0.7% in the lane, 0.0% at the top | `make check-vt-lane check-vt-top`, runs 25 and 27 |
+| scan | chains of at most 1,500 flops | lane 6 chains of at most 1,345 flops, top 4 of at most 1,116; all 52 chains shift on the final netlists | `make scan-shift-lane scan-shift-top`, run 27 on run 25's lane |
 | mutants | 26 of 30, 14 of 20 | pass at both levels; the two surviving top control mutants are argued in `tb/README.rst` | `signoff run`, runs 15 and 16 |
 | coverage | 90% of lines and branches | 100% at both levels, with three reasoned exclusions | `signoff run`, runs 15 and 16 |
 | item 4 (fclk) | insertion at most 350 ps, capture skew 50 ps, top route 15 ps | 213.7 ps, 43.2 ps, 10.0 ps at SS; 120.1, 22.1, 7.0 ps at FF; all eight lanes pass | `make clock-table`, run 21 |
 | item 5 (clk_core) | insertion at most 590 ps, skew 100 ps across partitions | 666.9 ps (fails in every partition; 670.3 ps in run 19), 34.0 ps at SS; 463.7 ps, 44.5 ps at FF | `make clock-table`, run 21 |
 | R10 (balance) | top's registers within 50 ps of the lanes' mean | 16.3 ps at SS and 29.9 ps at FF, from the partitions' mean latencies | `make clock-table`, run 19 |
-| item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 0.41% on both nets; top 0.73% (VDD), 1.10% (VSS) with every lane at its full power (estimates, SRAM power as stated) | runs 15 and 16, `signoff run` |
+| item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 0.41% on both nets; top 0.73% (VDD), 1.11% (VSS) with every lane at its full power (estimates, SRAM power as stated) | runs 25 and 27, `signoff run` |
 | flat timing | no violation at SS and FF | functional mode: setup -37.0 ps at SS (a scan input of lane 7 timed in functional mode), hold -6.2 ps at FF; shift mode: hold -15.5 ps at FF | `make flat-timing`, run 21 on run 15's lane |
-| four-state reset | no control output unknown after reset | passes on the final netlists, lane 7 disabled through reset | `make four-state`, runs 15, 16 and 19 |
+| four-state reset | no control output unknown after reset | passes, lane 7 disabled through reset | `make four-state`, run 27 |
 | sign-off | SIGNOFF PASS at both levels, both modes | lane: SIGNOFF FAIL with 25 passed, slack and electrical failing (run 15); top: SIGNOFF FAIL with 21 passed in run 21 (routing, one violation; DRC, rtl and levels open; slack, electrical and clocks failed only on pending rows that run made stale, since removed) | runs 15 and 21 |
 
 ## Power
@@ -94,35 +98,34 @@ cause. In short:
   comes out later than the clock-tree estimate. Wider trunk wires, an estimate that
   matches the routed trunk, or the lane's clock entry moved to its centre are the
   next attempts.
-- Lane: run 15 misses band input hold at FF (-30.8 ps on 167). Run 20 fixed that
-  with the root gate at the clk_core pin and a branch of its own for the gated port
-  registers (+13.3 ps at FF, 24 ps ahead of the reference), and met internal setup,
-  shift hold and slew; it missed hold on three ungated port registers (-10.7 ps at
-  FF) and two status registers, and setup on ce_data[25] (-11.3 ps at SS), and its
-  chain shared names between buffers and nets, which stopped sign-off's netlist
-  readers. Run 22 takes these on and did not finish. Run 23 took the same flow from
-  synthesis through detailed routing, which kept one violation, and has no
-  extracted timing yet (record 18). The plan's change was reviewed
+- Lane timing and clocks (run 25): the gated port chain met the band inputs' hold,
+  but the ungated branch, balanced by the tree builder against the estimate, ends
+  about 50 ps after the gated tree at SS, which leaves its port registers (eight
+  levels up) 65 ps ahead of the mean and its stat registers 52 ps behind it (port
+  skew, and hold at FF into the stat registers). The output ce_data[25] misses setup
+  by 30.5 ps through two BUFx2 and 28.5 fF of wire, with 24 ps of output hold at FF,
+  so it needs sizing rather than an earlier clock. Runs 26 and 29 put the ungated
+  port registers on a chain of their own (record 20). The plan's change was reviewed
   again (cases C7 to C12, open).
-- Top routing: one M5 spacing violation at the keep-out's edge in run 21, where
-  cells stood against the keep-out's obstruction. Rows now stop 0.54 um short of it
-  (commit 98b1dc7), which no top run has tried yet.
+- Top timing (run 27): lane 7's scan input and outputs miss setup by 3.6 and 11.5 ps
+  in functional mode, 3 pins exceed the slew limit by up to 11.5 ps and 2 clock pins
+  of the engine exceed 60 ps at TT by 2.8 ps. The top's ECO was not run on it.
 - Top DRC: a 'tool:' row. Sign-off takes the kit's SRAMs as their LEF pins only where
   the top places them, not inside the lanes, whose GDS holds those cells empty; all
   3,674 markers of run 16 lie on the lanes' SRAM pins, which `make drc-black-boxes`
   checks in its stead. Tried again with signoff 1.6d: the same markers (record 17).
   `make drc-black-boxes` was not run on run 21.
-- The reciprocal's 21 recoded registers at the top (rtl), and the top's level check,
-  which follows the lane's verdict.
+- The top's level check, which follows the lane's verdict.
 - The ECO stage does not converge in detailed routing on either level: run 12's lane
   (about 4,000 violations after the first iteration, from the 729 changed nets) and
   run 18's top (hold fixed with 132 buffers, -8.4 to +8.5 ps at FF, but 88 violations
-  left at the clock gates' output pins, on nets the ECO did not change).
-  `FINAL_STAGE=6_final` stays the default.
-- `signoff run --release` at the lane fails its rtl check (2 outputs and 556
-  registers unmatched, 1,020 RTL registers without a partner) where the normal run
-  passes on the same database; seen twice on the same inputs (records 15 and 16),
-  cause not found, so it is not listed as a 'tool:' row.
+  left at the clock gates' output pins, on nets the ECO did not change). On run 25's
+  lane (run 28) the repair needed only 3 threshold swaps and 2 hold buffers, but
+  legalization moved 173 cells, and the route of 344 nets was stopped at 1,267
+  violations to free memory. `FINAL_STAGE=6_final` stays the default.
+- `signoff run --release` at the lane failed its rtl check on release 1.0's lane
+  where the normal run passed on the same database, twice (records 15 and 16), cause
+  not found. The normal full run passes rtl on run 25; --release was not run again.
 - The review of the changed clock and power plan left cases C1, C2, C3 and C5 open
   (the item 5 budget, the taps' delay chains at FF, OCV in the least port delays, and
   the black-box model behind the top's drop); see the design review.
