@@ -96,9 +96,26 @@ machine's memory for the top's detailed routing and run 26. Why legalization mov
 173 cells for 5 changes was not found; it is the first thing to read before the
 next ECO.
 
+Own checks on run 27
+--------------------
+
+Four-state reset, scan shift through all 6 lane chains and all 52 top chains, the
+floorplan checks, the SLVT checks (0.7% in the lane, 0.0% at the top) and their bad
+cases pass. Two fail:
+
+- The clock table: item 4 holds for all eight lanes at SS and FF (fclk insertion at
+  most 220.3 ps, capture skew 37.3 ps, top route share 9.3 ps at SS), but the
+  clk_core insertion reaches 696.6 ps at SS in u_lane0 against 590 ps (657 to 697 ps
+  in every partition; 475.5 ps at FF passes). Run 21 on run 15's lane had 666.9 ps.
+- Flat timing: setup -70.3 ps at SS in functional mode on scan paths into lane 7
+  (u_scan_pipe7.lane_in[3]_reg to u_lane7/fft_shift_q[3]_reg/SI) and lane 6, hold
+  -15.2 ps at FF in functional mode on the lanes' stat registers (the lane's own
+  miss), and hold -29.4 ps at FF in shift mode on the top's scan outputs
+  (u_scan_pipe0.port_out[1]_reg to scan_out[1]), which the top's own sign-off passes.
+  Why the flat check and the top's sign-off disagree on those outputs was not read.
+
 Not done
 --------
 
 - The top's ECO was not run; its misses (two scan paths of lane 7, three slews,
   two clock pins at TT) are the kind that the ECO stage is for.
-- The top's DRC, drc-black-boxes, flat timing and the clock table: see below.

@@ -279,9 +279,42 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - lane
      - synthesis to routed, final, full sign-off
      - -30.5 (sign-off, output ce_data[25])
-     - -31.2
+     - -34.4
      - -11.5 (FF)
      - 0
      - 0
      - 10,140 (58%)
      - Lane hold repair against the estimate
+   * - 26
+     - 04d4fd7
+     - lane
+     - run 25's placement to routed, final, full sign-off
+     - -38.4 (sign-off, output ce_data[25])
+     - -102.9
+     - -11.5 (SS)
+     - 0
+     - 0
+     - 10,142 (58%)
+     - Top on run 25's lane, and the ungated port chain
+   * - 27
+     - a759406
+     - top
+     - synthesis to routed, final, full sign-off, on run 25's lane
+     - -11.5 (sign-off, output scan_out[47])
+     - -33.2
+     - met
+     - 0
+     - 0
+     - 160,325 with the lanes
+     - Top on run 25's lane, and the ungated port chain
+   * - 28
+     - cefabbb
+     - lane
+     - ECO on run 25's routed lane; stopped in detailed routing
+     - +5.8 (repair's estimate on extraction)
+     - n/a
+     - +10.0 (FF)
+     - n/a
+     - 1,267 (router, iteration 3)
+     - n/a
+     - Top on run 25's lane, and the ungated port chain

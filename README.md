@@ -64,11 +64,11 @@ a limit. Later RTL changes need a reason from a report, a review or a failing te
 | scan | chains of at most 1,500 flops | lane 6 chains of at most 1,345 flops, top 4 of at most 1,116; all 52 chains shift on the final netlists | `make scan-shift-lane scan-shift-top`, run 27 on run 25's lane |
 | mutants | 26 of 30, 14 of 20 | pass at both levels; the two surviving top control mutants are argued in `tb/README.rst` | `signoff run`, runs 15 and 16 |
 | coverage | 90% of lines and branches | 100% at both levels, with three reasoned exclusions | `signoff run`, runs 15 and 16 |
-| item 4 (fclk) | insertion at most 350 ps, capture skew 50 ps, top route 15 ps | 213.7 ps, 43.2 ps, 10.0 ps at SS; 120.1, 22.1, 7.0 ps at FF; all eight lanes pass | `make clock-table`, run 21 |
-| item 5 (clk_core) | insertion at most 590 ps, skew 100 ps across partitions | 666.9 ps (fails in every partition; 670.3 ps in run 19), 34.0 ps at SS; 463.7 ps, 44.5 ps at FF | `make clock-table`, run 21 |
+| item 4 (fclk) | insertion at most 350 ps, capture skew 50 ps, top route 15 ps | 220.3 ps, 37.3 ps, 9.3 ps at SS; 124.7, 19.6, 6.1 ps at FF; all eight lanes pass | `make clock-table`, run 27 |
+| item 5 (clk_core) | insertion at most 590 ps, skew 100 ps across partitions | 696.6 ps (fails in every partition; 666.9 ps in run 21), 34.5 ps at SS; 475.5 ps, 54.5 ps at FF | `make clock-table`, run 27 |
 | R10 (balance) | top's registers within 50 ps of the lanes' mean | 16.3 ps at SS and 29.9 ps at FF, from the partitions' mean latencies | `make clock-table`, run 19 |
 | item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 0.41% on both nets; top 0.73% (VDD), 1.11% (VSS) with every lane at its full power (estimates, SRAM power as stated) | runs 25 and 27, `signoff run` |
-| flat timing | no violation at SS and FF | functional mode: setup -37.0 ps at SS (a scan input of lane 7 timed in functional mode), hold -6.2 ps at FF; shift mode: hold -15.5 ps at FF | `make flat-timing`, run 21 on run 15's lane |
+| flat timing | no violation at SS and FF | functional mode: setup -70.3 ps at SS (scan inputs of lanes 7 and 6 timed in functional mode), hold -15.2 ps at FF (the lanes' stat registers); shift mode: hold -29.4 ps at FF (the top's scan outputs) | `make flat-timing`, run 27 on run 25's lane |
 | four-state reset | no control output unknown after reset | passes, lane 7 disabled through reset | `make four-state`, run 27 |
 | sign-off | SIGNOFF PASS at both levels, both modes | lane: SIGNOFF FAIL with 25 passed, slack and electrical failing (run 15); top: SIGNOFF FAIL with 21 passed in run 21 (routing, one violation; DRC, rtl and levels open; slack, electrical and clocks failed only on pending rows that run made stale, since removed) | runs 15 and 21 |
 
@@ -93,8 +93,8 @@ the lane's own total.
 Every sign-off miss and own-check miss stands in `signoff/pending` with its figure and
 cause. In short:
 
-- Clock insertion (item 5): 666.9 ps at SS against 590 ps in every partition (run
-  21; 670.3 ps in run 19, 685.8 ps in run 13, 757.5 ps in run 11). The routed trunk
+- Clock insertion (item 5): 696.6 ps at SS against 590 ps in every partition (run
+  27; 666.9 ps in run 21, 670.3 ps in run 19, 685.8 ps in run 13, 757.5 ps in run 11). The routed trunk
   comes out later than the clock-tree estimate. Wider trunk wires, an estimate that
   matches the routed trunk, or the lane's clock entry moved to its centre are the
   next attempts.
