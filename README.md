@@ -66,7 +66,7 @@ a limit. Later RTL changes need a reason from a report, a review or a failing te
 | coverage | 90% of lines and branches | 100% at both levels, with three reasoned exclusions | `signoff run`, runs 15 and 16 |
 | item 4 (fclk) | insertion at most 350 ps, capture skew 50 ps, top route 15 ps | 220.3 ps, 37.3 ps, 9.3 ps at SS; 124.7, 19.6, 6.1 ps at FF; all eight lanes pass | `make clock-table`, run 27 |
 | item 5 (clk_core) | insertion at most 590 ps, skew 100 ps across partitions | 696.6 ps (fails in every partition; 666.9 ps in run 21), 34.5 ps at SS; 475.5 ps, 54.5 ps at FF | `make clock-table`, run 27 |
-| R10 (balance) | top's registers within 50 ps of the lanes' mean | 16.3 ps at SS and 29.9 ps at FF, from the partitions' mean latencies | `make clock-table`, run 19 |
+| R10 (balance) | top's registers within 50 ps of the lanes' mean | 4.2 ps at SS and 39.3 ps at FF, from the partitions' mean latencies | `make clock-table`, run 27 |
 | item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 0.41% on both nets; top 0.73% (VDD), 1.11% (VSS) with every lane at its full power (estimates, SRAM power as stated) | runs 25 and 27, `signoff run` |
 | flat timing | no violation at SS and FF | functional mode: setup -70.3 ps at SS (scan inputs of lanes 7 and 6 timed in functional mode), hold -15.2 ps at FF (the lanes' stat registers); shift mode: hold -29.4 ps at FF (the top's scan outputs) | `make flat-timing`, run 27 on run 25's lane |
 | four-state reset | no control output unknown after reset | passes, lane 7 disabled through reset | `make four-state`, run 27 |
