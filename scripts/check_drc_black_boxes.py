@@ -51,8 +51,9 @@ def failing_rules(report_path):
     drc = report.get("checks", {}).get("drc")
     if drc is None:
         fail(f"{report_path} has no drc check")
-    if drc.get("status") not in ("pass", "fail"):
-        fail(f"the drc check has status '{drc.get('status')}', not pass or fail")
+    # "open" is a failure that a pending row lists, as the 'tool:' row does.
+    if drc.get("status") not in ("pass", "fail", "open"):
+        fail(f"the drc check has status '{drc.get('status')}', not pass, fail or open")
     rules = set()
     for item in drc.get("items", []):
         name = item.get("name", "")
@@ -126,7 +127,7 @@ def main():
     lane_db, lane = read_block(need("LANE_ODB"))
     status, rules = failing_rules(need("DRC_REPORT"))
     markers = read_markers(need("VIOLATIONS"), rules)
-    if status == "fail" and not rules:
+    if status in ("fail", "open") and not rules:
         fail("the drc check fails on no rule, so its failure is not at a rule's markers")
     if rules and not markers:
         fail(f"the failing rules {sorted(rules)} have no marker in the marker list")
