@@ -41,6 +41,16 @@ Sign-off (signoff 1.6d, 6 jobs)::
     FAIL  routing      5 of 6 items passed
           fail pending/rules/Metal_Spacing/M5: nothing fails under the pending row fde_top:routing:rules/Metal_Spacing/M5: remove the row
 
+DRC took 72 minutes and stays open under its 'tool:' row (64 M4.S.2 and 3,498
+M4.W.3 markers), and the level check follows the lane's verdict::
+
+    SIGNOFF FAIL fde_top (not signed off): 21 passed; failed: rtl, routing, slack, clocks, electrical; open: drc, levels
+
+``make drc-black-boxes`` stopped at first on the drc check's status, which signoff
+1.6d now gives as "open" where a pending row lists every failing rule. With that
+status taken like "fail" (commit 7efef6d), it passes: all 3,562
+markers lie on the lanes' SRAM pins, and its bad case still fails.
+
 Hold passes in both modes at every corner. The rtl check passes with the reciprocal
 kept, and the top routes without a violation now that the rows stop 0.54 um short
 of the keep-out, so both rows are removed.

@@ -70,7 +70,7 @@ a limit. Later RTL changes need a reason from a report, a review or a failing te
 | item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 0.41% on both nets; top 0.73% (VDD), 1.11% (VSS) with every lane at its full power (estimates, SRAM power as stated) | runs 25 and 27, `signoff run` |
 | flat timing | no violation at SS and FF | functional mode: setup -70.3 ps at SS (scan inputs of lanes 7 and 6 timed in functional mode), hold -15.2 ps at FF (the lanes' stat registers); shift mode: hold -29.4 ps at FF (the top's scan outputs) | `make flat-timing`, run 27 on run 25's lane |
 | four-state reset | no control output unknown after reset | passes, lane 7 disabled through reset | `make four-state`, run 27 |
-| sign-off | SIGNOFF PASS at both levels, both modes | lane: SIGNOFF FAIL with 25 passed, slack and electrical failing (run 15); top: SIGNOFF FAIL with 21 passed in run 21 (routing, one violation; DRC, rtl and levels open; slack, electrical and clocks failed only on pending rows that run made stale, since removed) | runs 15 and 21 |
+| sign-off | SIGNOFF PASS at both levels, both modes | lane: SIGNOFF FAIL with 24 passed, slack and clocks failing (run 25); top: SIGNOFF FAIL with 21 passed, slack, clocks and electrical failing, DRC and levels open (run 27; rtl and routing failed only on pending rows that run made stale, since removed) | runs 25 and 27 |
 
 ## Power
 
@@ -113,8 +113,9 @@ cause. In short:
 - Top DRC: a 'tool:' row. Sign-off takes the kit's SRAMs as their LEF pins only where
   the top places them, not inside the lanes, whose GDS holds those cells empty; all
   3,674 markers of run 16 lie on the lanes' SRAM pins, which `make drc-black-boxes`
-  checks in its stead. Tried again with signoff 1.6d: the same markers (record 17).
-  `make drc-black-boxes` was not run on run 21.
+  checks in its stead. Tried again with signoff 1.6d: the same markers (records 17
+  and 20). On run 27 `make drc-black-boxes` passes: all 3,562 markers lie on the
+  lanes' SRAM pins.
 - The top's level check, which follows the lane's verdict.
 - The ECO stage does not converge in detailed routing on either level: run 12's lane
   (about 4,000 violations after the first iteration, from the 729 changed nets) and
