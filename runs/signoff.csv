@@ -16,16 +16,16 @@ fde_lane,timed_endpoints,22525
 fde_lane,wire_length_um,224924
 fde_top,bench_latency_cycles,681.3
 fde_top,bench_sustained_msps,880.28
-fde_top,cell_area_um2,3647.61
+fde_top,cell_area_um2,3720.47
 fde_top,core_area_um2,209866
 fde_top,die_area_um2,211104
-fde_top,excepted_endpoints,4469
-fde_top,exceptions,14
-fde_top,hold_slack_ns,-0.008129
+fde_top,excepted_endpoints,4485
+fde_top,exceptions,15
+fde_top,hold_slack_ns,0.001491
 fde_top,max_delays_ns,10.941
 fde_top,period_ns,0.941
-fde_top,power_mw,724.296
-fde_top,setup_slack_ns,-0.02895
-fde_top,synth_cells,19553
-fde_top,timed_endpoints,17933
-fde_top,wire_length_um,324519
+fde_top,power_mw,725.123
+fde_top,setup_slack_ns,-0.011519
+fde_top,synth_cells,19682
+fde_top,timed_endpoints,17967
+fde_top,wire_length_um,325437

@@ -70,7 +70,7 @@ a limit. Later RTL changes need a reason from a report, a review or a failing te
 | item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 0.41% on both nets; top 0.73% (VDD), 1.11% (VSS) with every lane at its full power (estimates, SRAM power as stated) | runs 25 and 27, `signoff run` |
 | flat timing | no violation at SS and FF | functional mode: setup -70.3 ps at SS (scan inputs of lanes 7 and 6 timed in functional mode), hold -15.2 ps at FF (the lanes' stat registers); shift mode: hold -29.4 ps at FF (the top's scan outputs) | `make flat-timing`, run 27 on run 25's lane |
 | four-state reset | no control output unknown after reset | passes, lane 7 disabled through reset | `make four-state`, run 27 |
-| sign-off | SIGNOFF PASS at both levels, both modes | lane: SIGNOFF FAIL with 24 passed, slack and clocks failing (run 25); top: SIGNOFF FAIL with 21 passed, slack, clocks and electrical failing, DRC and levels open (run 27; rtl and routing failed only on pending rows that run made stale, since removed) | runs 25 and 27 |
+| sign-off | SIGNOFF PASS at both levels, both modes | lane: SIGNOFF FAIL with 24 passed, slack and clocks failing, electrical only on a pending row that run made stale (run 25); top: SIGNOFF FAIL with 21 passed, slack, clocks and electrical failing, DRC and levels open (run 27; rtl and routing failed only on pending rows that run made stale, since removed) | runs 25 and 27 |
 
 ## Power
 
