@@ -73,7 +73,14 @@ foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
+# Slew is repaired on the extracted wires first, since a few nets that left
+# global routing within the limit exceed it once routed (run 27's top, a 70 um
+# net from an SDFHx1 at 331.5 ps).
+repair_design
+
+# No buffer is removed, since that rewires routed nets, and the move crashed
+# OpenROAD (signal 11 in UnbufferMove) on run 29's lane.
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 # A swap of threshold voltage changes only the implant layer, so the cell
