@@ -318,3 +318,25 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 1,267 (router, iteration 3)
      - n/a
      - Top on run 25's lane, and the ungated port chain
+   * - 29
+     - 6cab3e6
+     - lane
+     - run 25's placement to routed, final, full sign-off
+     - -11.7 (sign-off, output ce_data[25])
+     - -27.6
+     - -10.0 (SS)
+     - 0
+     - 0
+     - 10,143 (58%)
+     - Lane port skew met, and the ECO stage on both levels
+   * - 30
+     - a759406
+     - top
+     - ECO on run 27's routed top, sign-off of slack, electrical, clocks and routing
+     - +2.8 (sign-off)
+     - 0
+     - +18.8
+     - n/a
+     - 0
+     - n/a
+     - Lane port skew met, and the ECO stage on both levels

@@ -1,0 +1,61 @@
+Lane port skew met, and the ECO stage on both levels (runs 29 to 31)
+=====================================================================
+
+This record follows record 20. It holds three runs:
+
+- run 29, run 26 again from run 25's placement with ten BUFx12f on the ungated
+  port chain (commit 6cab3e6, the flow of 1134aaa on the RTL of 4b10d76);
+- run 30, the ECO stage on run 27's routed top (commit a759406);
+- run 31, the ECO stage on run 29's routed lane (commit 6cab3e6).
+
+Lane (run 29)
+-------------
+
+Run 29 routed clean in 11 iterations (37 minutes). The two more stages moved the
+ungated port registers from 182 ps to 208 ps at SS, with the gated chain's at 215
+to 220 ps, and the port skew check passes at every corner. The margins are thin,
+though: at SS the window runs from 207.3 to 301.4 ps about the lane's mean of
+254.3 ps, and the earliest port register (u_control.start_count[16]_reg) sits 0.9
+ps inside it.
+
+==============================  =======================  =======================
+registers (SS)                  run 25                   run 29
+==============================  =======================  =======================
+gated chain (wt_*, ce_*)        212.5 to 216.3 ps        214.6 to 220.0 ps
+u_control (ungated)             187.9 to 303.2 ps        208.2 to 302.2 ps
+stat_* (ungated outputs)        302.8 to 306.0 ps        294.9 to 298.6 ps
+lane mean                       252.6 ps                 254.3 ps
+port registers outside window   77                       0
+==============================  =======================  =======================
+
+Sign-off gives 25 checks passed, with slack open under its pending rows and clocks
+failing only on the port skew row, which run 29 made stale::
+
+    OPEN  slack        34 of 39 items passed
+          fail output_setup/func/SS: -0.011712 ns (at least 0), ce_data[25]_reg/QN to ce_data[25]; 1 of 126 endpoints miss
+          fail setup/func/SS: -0.007562 ns (at least 0), u_weighting.u_control.next_block[0]_reg/QN to u_weighting.bank_address[11]_reg/D; 3 of 14705 endpoints miss
+          fail hold/func/SS: -0.010023 ns (at least 0), ctl_fft_shift[0] to fft_shift_q[0]_reg/D; 20 of 14668 endpoints miss
+          fail hold/func/TT: -0.009532 ns (at least 0), ctl_fft_shift[0] to fft_shift_q[0]_reg/D; 23 of 14668 endpoints miss
+          fail hold/func/FF: -0.008337 ns (at least 0), ctl_fft_shift[0] to fft_shift_q[0]_reg/D; 27 of 14668 endpoints miss
+    FAIL  clocks       13 of 14 items passed
+          fail pending/port_skew/*: nothing fails under the pending row fde_lane:clocks:port_skew/*: remove the row
+    SIGNOFF FAIL fde_lane (not signed off): 25 passed; failed: clocks; open: slack
+
+Electrical, IR, DRC, LVS, rtl, equivalence, gate simulation, mutants and coverage
+pass. The hold into the stat registers at FF, which run 25 missed by 11.5 ps, now
+passes, since those registers came 6 ps earlier. The port skew row is removed and
+the slack rows carry run 29's figures.
+
+Top ECO (run 30)
+----------------
+
+The ECO stage on run 27's routed top took 17 minutes. On the extracted database::
+
+    before: slow {max -9.3 min 39.0} fast {max 186.5 min 1.5} count {max 5 min 0}
+    [INFO RSZ-0051] Resized 5 instances: 0 up, 0 up match, 0 down, 5 VT
+    [INFO RSZ-0032] Inserted 129 hold buffers.
+    216 cell changes, 422 nets to reroute
+    after: slow {max 4.1 min 40.2} fast {max 192.4 min 19.6} count {max 0 min 0}
+
+Detailed routing of the 422 nets ended with no violation, the first ECO route of
+the top that converged. SIGNOFF_ECO_TOP

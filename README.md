@@ -26,14 +26,17 @@ changed (commit f65d0d5), and neither comes from `make signoff`.
 - Lane (run 25): `SIGNOFF FAIL` on slack (output setup -30.5 ps on ce_data[25],
   internal setup -3.2 ps, hold -8.5, -8.2 and -11.5 ps at SS, TT and FF) and clocks
   (port skew 64.7 ps against 47.05 ps at SS). The band inputs, slew, shift-mode hold,
-  IR, DRC, LVS and rtl pass. Run 26 put the ungated port registers on a chain of their
-  own and cut the port skew misses from 77 to 33 registers; run 29 lengthens that
-  chain.
+  IR, DRC, LVS and rtl pass. Run 29 (commit 6cab3e6, record 21), with the ungated
+  port registers on ten buffers of their own, meets port skew at every corner and
+  fails only slack, by -11.7 ps (ce_data[25]), -7.6 ps (internal) and up to -10.0 ps
+  of hold on control inputs. The top has not been built on run 29's lane yet.
 - Top (run 27): hold, routing (no router violation), rtl (the reciprocal's registers
   kept), LVS, IR, gate simulation, bench, coverage and power pass. It misses setup by
   3.6 ps and output setup by 11.5 ps on lane 7's scan paths, slew on 3 pins (331.5 ps
   against 320 ps) and clock pin slew at TT on 2 pins (62.8 ps against 60 ps). The DRC
-  'tool:' row and the level check, which follows the lane's verdict, stay open.
+  'tool:' row and the level check, which follows the lane's verdict, stay open. The
+  ECO stage on it (run 30) meets setup and hold at sign-off (+2.8 and +18.8 ps) and
+  routes clean; the slews stay.
 
 The figures below come from runs 25 and 27 unless a row names another run. Every
 miss stands in `signoff/pending`.
