@@ -58,4 +58,24 @@ The ECO stage on run 27's routed top took 17 minutes. On the extracted database:
     after: slow {max 4.1 min 40.2} fast {max 192.4 min 19.6} count {max 0 min 0}
 
 Detailed routing of the 422 nets ended with no violation, the first ECO route of
-the top that converged. SIGNOFF_ECO_TOP
+the top that converged. Sign-off on the ECO database, run for these checks only::
+
+    PASS  slack        42 of 42 items passed
+    FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 3 pins over; worst _29412_/B 0.3315 ns (at most 0.32), u_band2.status_out[5]_reg/SI 0.3277 ns (at most 0.32)
+    FAIL  clocks       8 of 10 items passed
+          fail slew/func/TT: 62.799 ps (at most 60), u_engine.u_datapath.carry_im[45]_reg/CLK; 2 of 4623 pins over
+    FAIL  routing      5 of 6 items passed
+          fail pending/rules/Metal_Spacing/M5: nothing fails under the pending row fde_top:routing:rules/Metal_Spacing/M5: remove the row
+    figures: setup_slack_ns=0.00281 hold_slack_ns=0.01879
+
+Setup and hold are met in both modes at every corner. The stage repaired no slew,
+so the same 3 pins stay over the limit, and the clock pins at TT are the clock
+tree's. The ECO stage now runs repair_design first (commit 5c22adc).
+
+Not done
+--------
+
+- The other checks of sign-off (DRC, LVS, equivalence, gate simulation and the
+  rest) did not run on run 30's database, so it is not the top of record.
+- The top has not been built on run 29's lane.
