@@ -464,11 +464,15 @@ whole cycle. Input port registers, including those behind one enable or mode mux
 their own, are clocked ahead of the lane's mean, so that the least input delay needs
 few hold buffers at FF. The gated ones (about 145, the band's weight and CE inputs)
 take a branch of their own from the root gate's output: seven BUFx12f (SLVT) along
-the south edge, then a BUFx8 leaf for every 16 registers. The ungated ones (about
-30, lane control) hang on the ungated branch's delay chain six buffer stages above
-their leaves. The branch is made of cells and short wires, so its delay holds from
-the clock-tree estimate to extraction. At the clock-tree stage of run 20 the band's
-port registers sit 35 ps ahead of the reference register at FF.
+the south edge, then a BUFx8 leaf for every 16 registers. The ungated ones (29,
+lane control) take a branch of the same kind from the gate's input, two rows above
+it: ten BUFx12f, two more than the gate and its seven, because the gate is slower
+than a buffer. Both branches are made of cells and short wires, so their delay
+holds from the clock-tree estimate to extraction. The port skew limit (5% of the
+period about the lane's mean, 47 ps) bounds how far ahead they may be: in run 29
+the gated ones come 35 to 40 ps and the ungated ones up to 46 ps ahead of the mean
+at SS. The tree builder's own delay chain on the ungated branch is no place for
+them, since it is balanced against the estimate and extracted 50 ps late in run 25.
 
 The functional SDC holds ``scan_en`` low, so the repairs at global routing never see
 a shift path. The flow therefore repairs the hold misses of shift mode in a stage of

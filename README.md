@@ -101,15 +101,13 @@ cause. In short:
   comes out later than the clock-tree estimate. Wider trunk wires, an estimate that
   matches the routed trunk, or the lane's clock entry moved to its centre are the
   next attempts.
-- Lane timing and clocks (run 25): the gated port chain met the band inputs' hold,
-  but the ungated branch, balanced by the tree builder against the estimate, ends
-  about 50 ps after the gated tree at SS, which leaves its port registers (eight
-  levels up) 65 ps ahead of the mean and its stat registers 52 ps behind it (port
-  skew, and hold at FF into the stat registers). The output ce_data[25] misses setup
-  by 30.5 ps through two BUFx2 and 28.5 fF of wire, with 24 ps of output hold at FF,
-  so it needs sizing rather than an earlier clock. Runs 26 and 29 put the ungated
-  port registers on a chain of their own (record 20). The plan's change was reviewed
-  again (cases C7 to C12, open).
+- Lane timing (run 29): the port skew is met, with under 1 ps of margin at the
+  earliest port register at SS. Slack misses stay: ce_data[25] (-11.7 ps) runs from
+  a register that also feeds internal loads through two BUFx2 and a long wire, with
+  about 24 ps of output hold at FF, so it needs sizing rather than an earlier clock;
+  one internal path misses by 7.6 ps and the ctl_fft_shift inputs miss hold by up
+  to 10.0 ps. The plan's change was reviewed again (cases C7 to C12, open); the
+  ungated port chain of runs 26 and 29 has had no review yet.
 - Top timing (run 27): lane 7's scan input and outputs miss setup by 3.6 and 11.5 ps
   in functional mode, 3 pins exceed the slew limit by up to 11.5 ps and 2 clock pins
   of the engine exceed 60 ps at TT by 2.8 ps. The top's ECO was not run on it.
