@@ -1,4 +1,4 @@
-Lane port skew met, and the ECO stage on both levels (runs 29 to 31)
+Lane port skew met, and the ECO stage on both levels (runs 29 to 32)
 =====================================================================
 
 This record follows record 20. It holds three runs:
@@ -6,7 +6,10 @@ This record follows record 20. It holds three runs:
 - run 29, run 26 again from run 25's placement with ten BUFx12f on the ungated
   port chain (commit 6cab3e6, the flow of 1134aaa on the RTL of 4b10d76);
 - run 30, the ECO stage on run 27's routed top (commit a759406);
-- run 31, the ECO stage on run 29's routed lane (commit 6cab3e6).
+- run 31, the ECO stage on run 29's routed lane (commit b6ab388: repair_design
+  first, no buffer removal);
+- run 32, the ECO stage on run 27's top again, with repair_design first (commit
+  06cb510).
 
 Lane (run 29)
 -------------
@@ -46,6 +49,34 @@ pass. The hold into the stat registers at FF, which run 25 missed by 11.5 ps, no
 passes, since those registers came 6 ps earlier. The port skew row is removed and
 the slack rows carry run 29's figures.
 
+Lane ECO (run 31)
+-----------------
+
+The ECO stage on run 29's lane first crashed in its setup repair (commit 6cab3e6's
+script)::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver u_weighting.u_control.next_block\[0\]_reg/QN
+    Signal 11 received
+     5# rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
+     7# rsz::UnbufferMove::doMove(sta::Path const*, float)
+
+An ECO on a routed block has no use for buffer removal, which rewires routed nets,
+so the setup repair now skips it (commit 5c22adc on main). Run 31 then took 28
+minutes: 3 threshold swaps and 2 hold buffers, legalization again moved 168 cells,
+and the route of 334 nets went 1,440, 450, 480, 192, 62, 31, 21, 1, 1, then 0
+violations. Sign-off on its database, for these checks only::
+
+    FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 3 pins over; worst hold6997/A 0.3346 ns (at most 0.32), place4683/A 0.3342 ns (at most 0.32)
+    FAIL  slack        37 of 42 items passed
+          fail output_setup/func/SS: -0.001393 ns (at least 0), stat_block[13]_reg/QN to stat_block[13]; 1 of 126 endpoints miss
+          fail setup/func/SS: -0.004021 ns (at least 0), u_weighting.u_control.next_block[0]_reg/QN to u_weighting.bank_address[11]_reg/D; 2 of 14705 endpoints miss
+
+Hold is met at every corner (the three hold rows went stale), ce_data[25] passes,
+and port skew, equivalence, LVS and rtl pass. Setup misses by 4.0 and 1.4 ps, and
+three pins, two of them on cells that legalization moved, end 14 ps over the slew
+limit.
+
 Top ECO (run 30)
 ----------------
 
@@ -73,9 +104,42 @@ Setup and hold are met in both modes at every corner. The stage repaired no slew
 so the same 3 pins stay over the limit, and the clock pins at TT are the clock
 tree's. The ECO stage now runs repair_design first (commit 5c22adc).
 
+Top ECO with repair_design (run 32)
+-----------------------------------
+
+Run 32 repeats run 30 with repair_design first. It buffered the one net over the
+limit and repaired the rest as before::
+
+    [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+    [INFO RSZ-0051] Resized 5 instances: 0 up, 0 up match, 0 down, 5 VT
+    [INFO RSZ-0032] Inserted 221 hold buffers.
+    227 cell changes, 436 nets to reroute
+    after: slow {max 4.1 min 40.2} fast {max 192.4 min 20.0} count {max 0 min 0}
+
+Detailed routing went 289, ..., 89, 88, 5, 2, 2, 0 violations (the stage took 18
+minutes). Sign-off on its database::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    FAIL  clocks       8 of 10 items passed
+          fail slew/func/TT: 62.799 ps (at most 60), u_engine.u_datapath.carry_im[45]_reg/CLK; 2 of 4623 pins over
+    FAIL  routing      5 of 6 items passed
+          fail pending/rules/Metal_Spacing/M5: nothing fails under the pending row fde_top:routing:rules/Metal_Spacing/M5: remove the row
+
+So on run 25's lane the top meets every timing and electrical limit after the ECO,
+and misses only the clock pin slew at TT on two pins of one engine leaf.
+Of the other checks, placement, size, structure, design, grid, equivalence,
+crossings, macros, rtl, gate simulation, constraints, exceptions and sdc pass on
+run 32's database. Power, IR, LVS and the level check stopped at once, since the
+configuration takes one stage for both levels and looked for the lane's GDS of the
+ECO stage, which run 25 has not got::
+
+    ERROR lvs          0 of 1 items passed
+            error run: macro fde_lane: there is no file build/fde_lane/7_eco.gds
+
 Not done
 --------
 
-- The other checks of sign-off (DRC, LVS, equivalence, gate simulation and the
-  rest) did not run on run 30's database, so it is not the top of record.
+- DRC did not run on run 32's database (72 minutes on run 27), nor the checks that
+  read only the RTL (bench, coverage, mutants), so run 32 is not the top of record.
 - The top has not been built on run 29's lane.

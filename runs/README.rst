@@ -340,3 +340,25 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 0
      - n/a
      - Lane port skew met, and the ECO stage on both levels
+   * - 31
+     - b6ab388
+     - lane
+     - ECO on run 29's routed lane, sign-off of timing, electrical, clocks, routing, equivalence, LVS and rtl
+     - -4.0 (sign-off)
+     - -7.8
+     - met
+     - n/a
+     - 0
+     - n/a
+     - Lane port skew met, and the ECO stage on both levels
+   * - 32
+     - 06cb510
+     - top
+     - ECO on run 27's routed top, with repair_design; sign-off without DRC
+     - met (sign-off)
+     - 0
+     - met
+     - n/a
+     - 0
+     - n/a
+     - Lane port skew met, and the ECO stage on both levels
