@@ -74,8 +74,8 @@ violations. Sign-off on its database, for these checks only::
 
 Hold is met at every corner (the three hold rows went stale), ce_data[25] passes,
 and port skew, equivalence, LVS and rtl pass. Setup misses by 4.0 and 1.4 ps, and
-three pins, two of them on cells that legalization moved, end 14 ps over the slew
-limit.
+three pins end up to 14.6 ps over the slew limit, although the stage now runs
+repair_design first. Those nets were not read.
 
 Top ECO (run 30)
 ----------------

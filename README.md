@@ -35,8 +35,8 @@ changed (commit f65d0d5), and neither comes from `make signoff`.
   3.6 ps and output setup by 11.5 ps on lane 7's scan paths, slew on 3 pins (331.5 ps
   against 320 ps) and clock pin slew at TT on 2 pins (62.8 ps against 60 ps). The DRC
   'tool:' row and the level check, which follows the lane's verdict, stay open. The
-  ECO stage on it (run 30) meets setup and hold at sign-off (+2.8 and +18.8 ps) and
-  routes clean; the slews stay.
+  ECO stage on it (run 32, record 21) meets setup, hold and slew at sign-off and
+  routes clean, leaving the two clock pins at TT.
 
 The figures below come from runs 25 and 27 unless a row names another run. Every
 miss stands in `signoff/pending`.
@@ -118,13 +118,14 @@ cause. In short:
   and 20). On run 27 `make drc-black-boxes` passes: all 3,562 markers lie on the
   lanes' SRAM pins.
 - The top's level check, which follows the lane's verdict.
-- The ECO stage does not converge in detailed routing on either level: run 12's lane
-  (about 4,000 violations after the first iteration, from the 729 changed nets) and
-  run 18's top (hold fixed with 132 buffers, -8.4 to +8.5 ps at FF, but 88 violations
-  left at the clock gates' output pins, on nets the ECO did not change). On run 25's
-  lane (run 28) the repair needed only 3 threshold swaps and 2 hold buffers, but
-  legalization moved 173 cells, and the route of 344 nets was stopped at 1,267
-  violations to free memory. `FINAL_STAGE=6_final` stays the default.
+- The ECO stage (record 21) now converges at both levels. On run 27's top (run 32)
+  it meets setup, hold and slew at sign-off and leaves two clock pins of one engine
+  leaf at 62.8 ps at TT against 60 ps; DRC was not run on it, and power, IR, LVS and
+  the level check stopped because the configuration looks for the lane's ECO GDS. On
+  run 29's lane (run 31) it meets hold and leaves setup at -4.0 ps and three pins up
+  to 334.6 ps of slew. Legalization there still moves about 170 cells for five
+  changes, which was not explained. `FINAL_STAGE=6_final` stays the default, and
+  `make signoff` has not been run with `FINAL_STAGE=7_eco`.
 - `signoff run --release` at the lane failed its rtl check on release 1.0's lane
   where the normal run passed on the same database, twice (records 15 and 16), cause
   not found. The normal full run passes rtl on run 25; --release was not run again.
