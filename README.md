@@ -39,7 +39,8 @@ changed (commit f65d0d5), and neither comes from `make signoff`.
   routes clean, leaving the two clock pins at TT.
 
 The figures below come from runs 25 and 27 unless a row names another run. Every
-miss stands in `signoff/pending`.
+miss stands in `signoff/pending`, the lane's with run 29's figures, since that is
+the lane flow on main, and the top's with run 27's.
 
 ## RTL freeze
 
@@ -48,6 +49,8 @@ cells per lane and 9,104 um2 of cells and macros, which start at 52% in a lane o
 79.812 x 236.25 um (core 17,509 um2). With eight lanes, 12 um channels and 5 um side
 margins, the die is 732.3 x 288.3 um, 211,105 um2 (2.54:1). This outline is fixed as
 a limit. Later RTL changes need a reason from a report, a review or a failing test.
+The one change since is the output FIFO's drop rule (commit f65d0d5), for the
+failing `ready_stall` run of review case R4.
 
 ## Targets and results
 
