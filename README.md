@@ -144,6 +144,8 @@ cause. In short:
   for its first start, and a `START_COUNT` write before the lane's fclk has ever run
   depends on the power-up state of the fclk side. Some mutants survive for these
   reasons. Paths through an SRAM rest on its typical-only view and are estimates.
+  `tb/run_bench.sh` exits with 0 on `BENCH FAIL`, so a run by hand must be judged by
+  its printed verdict; sign-off and CI judge the verdict line.
 
 ## Release 1.0
 
