@@ -106,9 +106,9 @@ build/%/6_final.v: build/%/6_final.odb
 
 # The final database of each level, which the top's lane views and GDS, the
 # hand-off, sign-off and the own checks in make signoff all read. The ECO
-# result (FINAL_STAGE=7_eco) did not converge in detailed routing on the lane
-# of run 12, so the routed database stays the default.
-FINAL_STAGE ?= 6_final
+# stage's route converged at both levels in runs 31 and 32 (record 21), so its
+# result is the default; FINAL_STAGE=6_final takes the routed database.
+FINAL_STAGE ?= 7_eco
 ifeq ($(filter 6_final 7_eco,$(FINAL_STAGE)),)
 $(error FINAL_STAGE must be 6_final or 7_eco, not "$(FINAL_STAGE)")
 endif
@@ -363,6 +363,6 @@ signoff:
 	@date -u +"make signoff started %F %T UTC"
 	$(MAKE) $(SIGNOFF_LANE_$(FINAL_STAGE))
 	$(MAKE) -j 2 signoff-lane-run signoff-top-build
-	FINAL_STAGE=$(FINAL_STAGE) SIGNOFF_JOBS=14 scripts/signoff.sh top; status=$$?; \
+	FINAL_STAGE=$(FINAL_STAGE) SIGNOFF_JOBS=13 scripts/signoff.sh top; status=$$?; \
 	$(MAKE) handoff handoff-readback || status=1; \
 	date -u +"make signoff ended %F %T UTC"; exit $$status

@@ -1,10 +1,10 @@
 include = "signoff/fde_lane.limits.toml"
 design = "designs/fde_lane.json"
 
-# The database that sign-off reads: "7_eco" after the ECO stage, or
+# The database that sign-off reads: "7_eco" after the ECO stage (the default), or
 # "6_final" straight from routing.
 [vars]
-stage = "6_final"
+stage = "7_eco"
 
 [files]
 synth = "build/fde_lane/1_synth.v"

@@ -3,11 +3,11 @@ design = "design.json"
 
 # The lane's views are "final", from the routed lane, or "placed", from the
 # placed lane for the early checks in CI, which routes nothing. The database
-# that sign-off reads is "7_eco", after the ECO stage, or "6_final", straight
+# that sign-off reads is "7_eco", after the ECO stage (the default), or "6_final", straight
 # from routing.
 [vars]
 lane_views = "final"
-stage = "6_final"
+stage = "7_eco"
 
 [files]
 synth = "build/fde_top/1_synth.v"
