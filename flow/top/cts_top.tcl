@@ -156,7 +156,10 @@ repair_clock_nets -max_wire_length [expr {2 * $clock_segment_max}]
 # its buffer) is split in two along its longer side, the second half on a copy
 # of its buffer on the same input; each buffer stands at its half's centre.
 # Only the tree builder's leaves (clkbuf_*) whose loads are registers are
-# split: the trunk, its taps and the clock gates' nets stay as built.
+# split: the trunk, its taps and the clock gates' nets stay as built. The tree
+# builder's dummy loads (clkload*) stay on the first buffer and do not count:
+# in run 27 a leaf of 16 engine registers with one dummy load spanned 81 um,
+# was passed over for its dummy, and its slew at TT was 62.8 ps.
 proc span {points} {
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
@@ -189,6 +192,9 @@ foreach net [$block getNets] {
       continue
     }
     set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] && [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
     if {![$master isSequential] || [$master getType] eq "BLOCK" || [string match ICG* [$master getName]]} {
       set leaf 0
       break
