@@ -425,6 +425,31 @@ foreach command $exceptions {
     uplevel 1 [linsert $args 0 through_lane_pins ::flat_COMMAND]
   }]
 }
+
+# The top's port budgets count from the mean clock arrival at its registers,
+# which its SDC takes as a reference pin. The top's own sessions see each
+# lane and SRAM as a block, which the mean skips. Flat, the lanes' registers
+# outnumber the top's and would move the reference pin into a lane, about
+# 90 ps after the top's mean at FF in shift mode. So while the top's SDC is
+# read, the register query behind the mean returns the top's own registers.
+set block_masters [concat fde_lane $macro_masters $lane_macros]
+set lane_prefix "^([join $lane_instances |])/"
+rename ::sta::all_registers ::sta::flat_all_registers
+proc ::sta::all_registers {args} {
+  set found [uplevel 1 [linsert $args 0 ::sta::flat_all_registers]]
+  if {[uplevel 1 {namespace current}] ne "::clock_arrival"} {
+    return $found
+  }
+  set own {}
+  foreach pin $found {
+    set instance [$pin instance]
+    if {![regexp $::lane_prefix [get_full_name $instance]] && [[$instance cell] name] ni $::block_masters} {
+      lappend own $pin
+    }
+  }
+  return $own
+}
+
 sta::redirect_string_begin
 set failed [catch {read_constraints [list $sdc] $tree_built} message]
 set output [sta::redirect_string_end]
@@ -432,7 +457,13 @@ foreach command $exceptions {
   rename ::$command {}
   rename ::flat_$command ::$command
 }
+rename ::sta::all_registers {}
+rename ::sta::flat_all_registers ::sta::all_registers
 puts -nonewline $output
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  regexp {^([^,]+),(.*)$} $key -> clock_name pin_name
+  puts "reference pin of $clock_name: $pin_name"
+}
 if {$failed} {
   fail $check "$sdc: $message"
 }
