@@ -213,3 +213,32 @@ Clock distribution sections only. The review added cases C7 to C12.
      - The test enable follows scan_en (Clocks, power and test). Shift hold after routing is judged by sign-off
      - lane sign-off, shift hold at FF; scan shift simulation
 
+The ungated port registers' own buffer chain of runs 26 and 29 (ten BUFx12f from the
+root gate's input for the 29 lane control registers) was reviewed in the same way,
+against the requirements and the changed Ports and Clock distribution sections only.
+The review added cases C13 to C15. None of them is fixed in the plan yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C13
+     - The ungated port registers come up to 46 ps ahead of the lane's mean at SS, which leaves 1 ps of the 47 ps port skew limit. Their chain leaves the clock at the gate's input, so it does not see the gate's delay. The mean and the gated branch both do, and that delay grows with the extracted load of the gate's unbuffered wire to mid-lane. The chain was sized to match the gated branch but runs 6 to 11 ps ahead of it, and the plan does not say whether the 46 ps is a routed figure with OCV
+     - high
+     - Open: bring the ungated lead down to the gated ones' 35 to 40 ps, which already serve the same least input delay (one BUFx12f fewer, or a copy of the root gate in place of the three buffers that stand for it). Then state the margin to 47 ps on the routed lane with 5% OCV
+     - lane sign-off, skew at port registers at SS and FF after routing
+   * - C14
+     - The Clock distribution section still has the tree builder's ungated branch serving the lane control registers and the root gate, while the Ports section moves the 29 control registers to their own chain. An ungated register that is not a port register (a reset synchronizer, or state of S3's disable sequence) stays on the builder's chain, which extracted 50 ps late in run 25. A path to it from the ungated port registers then sees about 96 ps on hold at SS before OCV, and the hold repair at global routing sees only the 46 ps of the estimate
+     - medium
+     - Name every ungated sink in the Clock distribution section and put each one on the new chain, so that the builder's ungated branch drives the gate's clock pin alone
+     - lane sign-off, hold at SS and FF after routing on paths from the ungated port registers; ``disabled_reset`` and ``lane_reset`` on the lane netlist
+   * - C15
+     - Only the root gate is fixed before placement. The ten buffers and two BUFx8 leaves of the ungated branch, like the seven of the gated one, are neither fixed nor kept from the tree builder and the clock-net repair. These can move the cells, rebuffer their nets or balance their registers back to the mean, and the branch delay then no longer holds from the estimate to extraction
+     - medium
+     - Place both branches by script beside the gate and the port registers, fix them, and keep their nets from the tree builder and the repairs. The placed-design check holds the cells to those places
+     - ``make check-floorplan`` on the placed lane in CI, lane sign-off skew at port registers after routing
