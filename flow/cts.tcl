@@ -173,7 +173,58 @@ if {[info exists port_clock_chain]} {
   }
 }
 
+# With port_clock_chain_outputs, the output registers on the ungated clk_core
+# in the south half (the stat registers) take a few more stages after the
+# ungated chain, which bring them to the lane's mean. On the tree builder's
+# ungated branch they came 49.4 ps after the mean at SS in run 33, outside
+# the port skew window.
+proc ungated_core {net gate} {
+  set target [[$gate findITerm CLK] getNet]
+  while {$net ne ""} {
+    if {$net eq $target} {
+      return 1
+    }
+    set net [driver_input $net]
+  }
+  return 0
+}
+set output_registers {}
+set output_net ""
+if {[info exists port_clock_chain_outputs] && $ungated_net ne ""} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set inst [[$net getFirstOutput] getInst]
+    if {![[$inst getMaster] isSequential]} {
+      set inputs [lsearch -all -inline -not [lmap term [$inst getITerms] {
+        expr {[$term isInputSignal] ? $term : "NULL"}
+      }] NULL]
+      if {[llength $inputs] != 1 || [[[lindex $inputs 0] getNet] getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set inst [[[[lindex $inputs 0] getNet] getFirstOutput] getInst]
+    }
+    set clock [$inst findITerm CLK]
+    if {![[$inst getMaster] isSequential] || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    if {[lindex [$clock getAvgXY] 2] < $half && [ungated_core [$clock getNet] $gate]} {
+      lappend output_registers $inst
+    }
+  }
+  set output_registers [lsort -unique $output_registers]
+  lassign $port_clock_chain_ungated master length pitch
+  set output_net [build_chain $block $port_clock_chain_outputs $ungated_net \
+    [expr {$gate_x + [dbu [expr {$length * $pitch}]]}] [expr {$gate_y + [dbu 0.54]}] port_clock_outputs]
+  puts "ungated output clock chain: [llength $output_registers] registers"
+}
+
 set groups [dict create]
+foreach register $output_registers {
+  dict lappend groups [$output_net getName] [$register findITerm CLK]
+}
 foreach register $port_registers {
   set clock [$register findITerm CLK]
   if {[lsearch -exact $chain_registers $register] >= 0} {
@@ -242,7 +293,7 @@ foreach name [dict keys $emptied] {
     odb::dbNet_destroy $net
   }
 }
-puts "port registers on their own leaves: [llength $port_registers] registers, $port_leaves leaf buffers"
+puts "port registers on their own leaves: [expr {[llength $port_registers] + [llength $output_registers]}] registers, $port_leaves leaf buffers"
 detailed_placement
 
 # The constraints are read again with propagated clocks, so that the port
