@@ -178,15 +178,14 @@ if {[info exists port_clock_chain]} {
 # ungated chain, which bring them to the lane's mean. On the tree builder's
 # ungated branch they came 49.4 ps after the mean at SS in run 33, outside
 # the port skew window.
-proc ungated_core {net gate} {
-  set target [[$gate findITerm CLK] getNet]
-  while {$net ne ""} {
-    if {$net eq $target} {
-      return 1
-    }
-    set net [driver_input $net]
+proc clock_root {net} {
+  while {[set up [driver_input $net]] ne ""} {
+    set net $up
   }
-  return 0
+  return $net
+}
+proc ungated_core {net gate} {
+  expr {![gate_behind $net $gate] && [clock_root $net] eq [clock_root [[$gate findITerm CLK] getNet]]}
 }
 set output_registers {}
 set output_net ""
@@ -196,13 +195,14 @@ if {[info exists port_clock_chain_outputs] && $ungated_net ne ""} {
     if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
       continue
     }
+    # Through the output buffer and the inverter of a QN output
     set inst [[$net getFirstOutput] getInst]
-    if {![[$inst getMaster] isSequential]} {
+    for {set level 0} {$level < 2 && ![[$inst getMaster] isSequential]} {incr level} {
       set inputs [lsearch -all -inline -not [lmap term [$inst getITerms] {
         expr {[$term isInputSignal] ? $term : "NULL"}
       }] NULL]
       if {[llength $inputs] != 1 || [[[lindex $inputs 0] getNet] getFirstOutput] eq "NULL"} {
-        continue
+        break
       }
       set inst [[[[lindex $inputs 0] getNet] getFirstOutput] getInst]
     }
