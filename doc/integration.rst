@@ -7,12 +7,21 @@ macro. It holds eight placements of the hardened lane ``fde_lane`` in a row abov
 and protocols are in the interface note (Pochard-FDE interface) and the budgets behind
 them in the plan (Pochard-FDE plan).
 
-The block is not signed off. Release 1.0 is commit 4e45b8a, built by one
-``make signoff`` from a clean checkout: run 15 is its lane and run 16 its top (record
-15 in ``runs/``). Figures below come from those runs and their hand-off read-back
-unless a row names an earlier run (runs 12 and 13, record 14 for the earlier
-read-back). The clock distribution and the port budgets are still being closed, so
-the sections that depend on them are marked and their figures will change.
+The block is not signed off. The figures below come from one ``make signoff`` on a
+clean checkout of commit 378b93a, in which the ECO stage (``7_eco``) is the final
+stage of both levels, so the release databases and the hand-off views are those of
+the ECO stage. Run 33 is its lane and run 34 its top (record 22 in ``runs/``).
+Figures come from those runs and their hand-off read-back unless a row names another
+run. Release 1.0 (commit 4e45b8a, runs 15 and 16) is no longer quoted here.
+
+Both levels end in ``SIGNOFF FAIL``. Apart from pending rows under which nothing
+fails any more, the lane misses only port skew at SS, where 15 of its stat output
+registers are clocked up to 49.4 ps after the lane's mean against 47.05 ps. The top
+leaves open its DRC item, which stands on a 'tool:' row whose stand-in (``make
+drc-black-boxes``) passes, and the level check, which follows the lane's verdict. Of
+the project's own checks, flat timing and the clock table fail. The ``clk_core``
+distribution and the port budgets are still being closed, so the sections that
+depend on them are marked and their figures will change.
 
 Outline and pins
 ----------------
@@ -49,8 +58,8 @@ The outline is a rectangle with its origin at the lower left. Every signal pin i
      - see Power
 
 The 499 signal pins match the netlist's ports and the timing models' pins one for
-one (read-back). The lanes stand at x = 5.040 + 91.776k, y = 50.016 um, with 11.964 um
-channels between them.
+one (read-back of run 34). The lanes stand at x = 5.040 + 91.776k, y = 50.016 um,
+with 11.964 um channels between them.
 
 The abstract blocks M1 to M7 and every implant layer over the whole outline except
 the keep-out. M8 and above are free for the chip.
@@ -98,28 +107,28 @@ current flows through the top's M6 and M7 mesh to these straps.
      - value
      - from
    * - power at the workload's activity (zero-delay simulation)
-     - 724 mW in the block, with 82.5 mW in each lane (estimates)
-     - sign-off power, runs 16 and 15
+     - 725.8 mW in the block, with 82.7 mW in each lane (estimates)
+     - sign-off power, runs 34 and 33
    * - current per rail at 0.7 V
-     - 1.03 A into ``VDD`` and out of ``VSS`` (118 mA per lane)
+     - 1.04 A into ``VDD`` and out of ``VSS`` (118 mA per lane)
      - derived from the power above
    * - static drop budget
      - 3% of the supply from the M7 pins to any cell: 2.0% in the top and 1.0% in each lane
      - specification
    * - static drop found
-     - top 0.73% (``VDD``) and 1.10% (``VSS``), and lane 0.41% on both (estimates)
-     - sign-off IR, runs 16 and 15
+     - top 0.73% (``VDD``) and 1.11% (``VSS``), and lane 0.41% on both (estimates)
+     - sign-off IR, runs 34 and 33
 
 The block's 3% counts from its own M7 pins, so none of the chip's drop is in it. The
 chip keeps for itself whatever its total budget leaves above those 3%. The drop found
-in runs 15 and 16 is within the block's share.
+in runs 33 and 34 is within the block's share.
 
 Clocks
 ------
 
-*This section depends on the clock distribution, which is still being closed. Its
-figures are those of run 16 (``make clock-table`` and sign-off) unless a row says
-read-back.*
+*This section depends on the clock distribution, which is still being closed (item 5
+still fails at SS). Its figures are those of run 34 (``make clock-table`` and
+sign-off) unless a row says read-back.*
 
 .. list-table::
    :header-rows: 1
@@ -134,41 +143,252 @@ read-back.*
      - ``clk_core``
      - 941 ps
      - the PLL, functional mode
-     - 650.6 / 448.0 ps to the latest register, failing at SS
+     - 695.9 / 473.3 ps to the latest register, failing at SS
      - 590 ps (item 5), of which 275 ps to the lane ports
    * - ``fclk0`` to ``fclk7``
      - ``adc<k>_fclk``
      - 2272 ps, DDR
      - forwarded by each ADC, asynchronous to ``clk_core`` and to each other
-     - at most 240.8 / 130.1 ps to the capture flops
+     - at most 208.8 / 117.9 ps to the capture flops
      - 350 ps (item 4)
    * - ``scan_clk``
      - ``scan_clk``
      - 10 ns
      - the tester, shift mode only, through the mux at the clock root onto the ``clk_core`` trunk
-     - mean 808.3 / 439.5 ps (read-back)
+     - mean 833.9 / 457.5 ps (read-back)
      - none
 
-In functional mode the mean ``clk_core`` arrival at the registers is 522.5 ps
-at SS and 309.8 ps at FF (read-back). The synchronous port budgets below count from
-that arrival, not from the pin. The skew across the nine partitions is 47.3 ps at SS
-against 100 ps, and the top's registers sit 7.5 ps from the lanes' mean at SS and
-37.0 ps at FF against 50 ps.
+In functional mode the mean ``clk_core`` arrival at the registers is 548.4 ps
+at SS and 326.8 ps at FF (read-back). The synchronous port budgets below count from
+that arrival, not from the pin. The skew across the nine partitions is 24.1 ps at SS
+and 59.1 ps at FF against 100 ps. The top's registers sit 4.6 ps ahead of the lanes'
+mean at SS and 46.0 ps ahead at FF against 50 ps, so only 4.0 ps of that limit is
+left at FF (derived from the clock table below).
 
 The SDCs drive every clock pin from a BUFx2, but the timing models are written
 without it, because its delay would be counted into every arc. The chip times its own
 driver of ``clk_core`` and of each ``adc<k>_fclk``.
 
+Clock table
+~~~~~~~~~~~
+
+The table gives items 4 and 5 for each lane placement and for the top's own registers,
+in ps. The fclk insertion is the latest fclk arrival at a lane's 32 capture flops,
+the capture skew is the spread of clock-to-data offsets at those flops, and the top
+route is that skew's share from the pins to the lane. The ``clk_core`` insertion and
+mean are the latest and the mean latency over a partition's registers, and each
+corner's last row gives the spread of the nine means. The table is generated by
+``make clock-table`` (``scripts/clock_table.tcl``) from run 34's databases. An SS
+figure that rests on a path through an SRAM would be an estimate (Estimates), but
+none here does, because item 5 leaves the macros out and item 4 ends at the capture
+flops. Only the SRAM clock pins' load on the tree comes from their typical views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - part
+     - fclk insertion
+     - capture skew
+     - top route
+     - ``clk_core`` insertion
+     - ``clk_core`` mean
+     - registers
+     - result
+   * - SS
+     - ``u_lane0``
+     - 208.8
+     - 30.5
+     - 4.4
+     - 672.2
+     - 587.1
+     - 6752
+     - FAIL core_insertion
+   * - SS
+     - ``u_lane1``
+     - 207.3
+     - 28.7
+     - 5.7
+     - 669.6
+     - 584.7
+     - 6752
+     - FAIL core_insertion
+   * - SS
+     - ``u_lane2``
+     - 206.0
+     - 36.3
+     - 8.3
+     - 676.6
+     - 591.0
+     - 6752
+     - FAIL core_insertion
+   * - SS
+     - ``u_lane3``
+     - 205.1
+     - 28.6
+     - 6.9
+     - 672.3
+     - 587.2
+     - 6752
+     - FAIL core_insertion
+   * - SS
+     - ``u_lane4``
+     - 206.4
+     - 34.4
+     - 7.4
+     - 684.8
+     - 598.3
+     - 6752
+     - FAIL core_insertion
+   * - SS
+     - ``u_lane5``
+     - 208.3
+     - 30.0
+     - 4.9
+     - 684.3
+     - 597.9
+     - 6752
+     - FAIL core_insertion
+   * - SS
+     - ``u_lane6``
+     - 207.9
+     - 28.4
+     - 5.3
+     - 695.9
+     - 608.8
+     - 6752
+     - FAIL core_insertion
+   * - SS
+     - ``u_lane7``
+     - 208.8
+     - 37.1
+     - 10.1
+     - 683.0
+     - 597.5
+     - 6752
+     - FAIL core_insertion
+   * - SS
+     - top
+     - \-
+     - \-
+     - \-
+     - 656.7
+     - 589.5
+     - 4623
+     - FAIL core_insertion
+   * - SS
+     - all
+     - \-
+     - \-
+     - \-
+     - \-
+     - spread 24.1
+     - \-
+     - PASS
+   * - FF
+     - ``u_lane0``
+     - 117.9
+     - 14.0
+     - 2.0
+     - 451.2
+     - 399.2
+     - 6752
+     - PASS
+   * - FF
+     - ``u_lane1``
+     - 116.5
+     - 12.7
+     - 3.3
+     - 448.7
+     - 397.1
+     - 6752
+     - PASS
+   * - FF
+     - ``u_lane2``
+     - 115.5
+     - 18.6
+     - 5.6
+     - 455.3
+     - 402.7
+     - 6752
+     - PASS
+   * - FF
+     - ``u_lane3``
+     - 113.9
+     - 15.0
+     - 4.3
+     - 451.2
+     - 399.3
+     - 6752
+     - PASS
+   * - FF
+     - ``u_lane4``
+     - 114.8
+     - 17.1
+     - 5.0
+     - 462.5
+     - 408.5
+     - 6752
+     - PASS
+   * - FF
+     - ``u_lane5``
+     - 117.0
+     - 12.9
+     - 2.6
+     - 462.0
+     - 408.1
+     - 6752
+     - PASS
+   * - FF
+     - ``u_lane6``
+     - 116.5
+     - 12.8
+     - 2.9
+     - 473.3
+     - 418.0
+     - 6752
+     - PASS
+   * - FF
+     - ``u_lane7``
+     - 117.0
+     - 19.3
+     - 6.9
+     - 460.3
+     - 407.0
+     - 6752
+     - PASS
+   * - FF
+     - top
+     - \-
+     - \-
+     - \-
+     - 391.9
+     - 358.9
+     - 4623
+     - PASS
+   * - FF
+     - all
+     - \-
+     - \-
+     - \-
+     - \-
+     - spread 59.1
+     - \-
+     - PASS
+
+Item 4 passes in every lane at both corners. Item 5 fails at SS in all nine
+partitions, worst in lane 6, and passes at FF.
+
 ADC bundles
 -----------
 
-*This section depends on the clock distribution and the port budgets.*
+*This section depends on the port budgets.*
 
 Item 4 of the specification is measured inside the block from its pins: at most 350 ps from
 ``adc<k>_fclk`` to the capture flops, and at most 50 ps of clock-to-data skew at them,
-of which the top-level route from the pins to the lanes may take 15 ps. Run 16 gives
-54.4 ps of capture skew and 21.2 ps of top route at SS, so both still fail there
-(25.7 ps and 7.5 ps at FF).
+of which the top-level route from the pins to the lanes may take 15 ps. Run 34 meets
+it in all eight lanes at SS and FF. The worst lane is lane 7, with 37.1 ps of capture
+skew and 10.1 ps of top route at SS (Clock table).
 
 The block needs each lane's data valid 380 ps before and after each edge of that lane's
 fclk, both edges, measured at the pins. Each bit lasts half the fclk period,
@@ -238,9 +458,10 @@ nearest that mean.
      - BUFx2
 
 In shift mode every input is driven by a BUFx2 and every output loads 4 fF.
-In OpenSTA the mean ``clk_core`` arrival comes out at 561.9 ps at SS, against 556.8 ps
-in the OpenROAD session that writes the models, so a budget moves by about 5 ps with
-the tool that reads the SDC.
+In the OpenSTA read-back of run 34 the mean ``clk_core`` arrival comes out at 548.4 ps
+at SS and 326.8 ps at FF, against 535.1 and 328.9 ps in the OpenROAD sessions that
+write the models, which read the SDC without the clock pins' driving cells. A budget
+can therefore move by about 13 ps with the session that reads the SDC.
 
 Reset and test mode
 -------------------
@@ -279,7 +500,8 @@ Scan chains
 Lane ``k``'s six chains are on ports ``6k`` to ``6k+5``, and each passes one top
 register on the way in and one on the way out (``u_scan_pipe<k>``), placed 30% of the
 way from the west pins. The top's own chains are on ports 48 to 51. The lengths are
-those of runs 10 (lane) and 11 (top), and the pipeline registers are counted.
+those of runs 33 (lane) and 34 (top) in the scan shift checks, and the pipeline
+registers are counted.
 
 .. list-table::
    :header-rows: 1
@@ -300,14 +522,14 @@ those of runs 10 (lane) and 11 (top), and the pipeline registers are counted.
      - 1,343
      - lane core flops
    * - 48, 49, 50, 51
-     - 1,106, 1,107, 1,107, 1,116
+     - 1,110, 1,111, 1,111, 1,121
      - top flops, out from the west pins along the band and back, 18 lockup latches each
 
 Inside each level the chains are stitched by location in 10 um bands, with a lockup
 latch wherever a chain changes clock branch. Reset synchronizers and the first stage of
 every synchronizer stay off the chains. The exact order is in the netlist. All 52
-chains shift end to end in simulation (``make scan-shift-top``, runs 7 and 10). No
-chain exceeds the specification's 1,500 flops.
+chains shift end to end in simulation (``make scan-shift-lane`` and ``make
+scan-shift-top`` on runs 33 and 34). No chain exceeds the specification's 1,500 flops.
 
 Asynchronous exceptions
 -----------------------
@@ -361,7 +583,8 @@ Hand-off views
 
 We write the views of both levels from their final databases with ``make handoff``,
 into ``build/handoff/<level>/``, and read each of them once as the chip would with
-``make handoff-readback``. Nothing under ``build/`` is committed.
+``make handoff-readback``. In runs 33 and 34 the final databases are those of the
+ECO stage (``7_eco``) at both levels. Nothing under ``build/`` is committed.
 
 .. list-table::
    :header-rows: 1
@@ -394,56 +617,113 @@ GDS. It fails on a missing or empty view, on a pin that the abstract, the models
 netlist do not share, on an obstruction or pin in the keep-out, on a loaded net
 without parasitics, and on a GDS shape outside the outline. ``make
 handoff-readback-bad`` cuts one pin from a copy of the lane's abstract and passes only
-when the read-back fails on that pin. From the databases of runs 15 and 16
-(record 15)::
+when the read-back fails on that pin. From the ECO databases of runs 33 and 34
+(record 22)::
 
     fde_top abstract: CLASS BLOCK, 732.324 x 288.266 um, 499 signal pins on M4 M5, VSS on M7 (135 shapes), VDD on M7 (135 shapes)
     fde_top abstract: keep-out 366.162 0 406.162 30.000 um open on every layer
     fde_top model ss in OpenSTA: 238 inputs, 263 outputs, arcs: 263 Reg Clk to Q, 351 hold, 9 max clock tree path, 9 min clock tree path, 352 setup; checks against adc0_fclk adc1_fclk adc2_fclk adc3_fclk adc4_fclk adc5_fclk adc6_fclk adc7_fclk clk_core
-    fde_top gds: top cell fde_top, 170 cells, bounding box 0.000 0.000 732.324 288.266 um inside the outline 732.324 x 288.266 um
+    fde_top gds: top cell fde_top, 176 cells, bounding box 0.000 0.000 732.324 288.266 um inside the outline 732.324 x 288.266 um
     fde_top gds: 39 layers drawn, empty cells: fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64
+
+The read-back's STA sessions give these worst slacks, beside sign-off's on the same
+databases. Sign-off's figure is the worse of its setup and output setup items (hold
+and output hold for the hold columns). A miss is followed by its number of failing
+endpoints in parentheses.
 
 .. list-table::
    :header-rows: 1
 
    * - level and mode
+     - from
      - setup SS
      - hold SS
      - setup FF
      - hold FF
    * - top, functional
-     - -28.5 ps (7 endpoints)
-     - +22.6 ps
-     - +224.4 ps
-     - -8.9 ps (5)
+     - read-back, run 34
+     - +1.5 ps
+     - +38.3 ps
+     - +208.8 ps
+     - +16.7 ps
+   * - top, functional
+     - sign-off, run 34
+     - +3.6 ps
+     - +38.3 ps
+     - +206.7 ps
+     - +19.8 ps
    * - top, shift
-     - +4874.4 ps
-     - -1.6 ps (1)
-     - +4933.8 ps
-     - -8.7 ps (8)
+     - read-back, run 34
+     - +4896.8 ps
+     - +35.3 ps
+     - +4946.6 ps
+     - +8.0 ps
+   * - top, shift
+     - sign-off, run 34
+     - +4697.9 ps
+     - +38.5 ps
+     - +4820.0 ps
+     - +12.8 ps
    * - lane, functional
-     - -13.9 ps (3)
-     - -1.3 ps (5)
-     - +174.2 ps
-     - -29.4 ps (172)
+     - read-back, run 33
+     - +0.8 ps
+     - +16.9 ps
+     - +169.5 ps
+     - +4.1 ps
+   * - lane, functional
+     - sign-off, run 33
+     - +0.8 ps
+     - +16.7 ps
+     - +167.9 ps
+     - +9.5 ps
    * - lane, shift
-     - +872.6 ps
-     - -49.1 ps (48)
-     - +907.0 ps
-     - -76.4 ps (52)
+     - read-back, run 33
+     - +874.4 ps
+     - -55.9 ps (47)
+     - +903.7 ps
+     - -71.5 ps (52)
+   * - lane, shift
+     - sign-off, run 33
+     - +1070.4 ps
+     - +42.8 ps
+     - +1023.6 ps
+     - +10.1 ps
 
-These slacks come from the handed-off views and are not the sign-off verdict. At the
-top they differ from sign-off's by a few ps (the README gives sign-off's). The lane's
-shift-mode hold misses lie on its outputs (``stat_block[12]`` first). The
-reference register of the lane's shift SDC, as the read-back picks it, sits on the
-fclk branch, which ``scan_clk`` reaches about 170 ps after the registers that drive
-those outputs. Sign-off finds no output hold miss in the lane's shift mode. The
-cause is OpenSTA's clock gate model: with ``scan_en`` held at 1 at its port, no rising
-edge passes the lane's root gate, so about 6,600 of the lane's 7,153 registers are
-untimed in shift mode and left out of the mean arrival, which sign-off counts. The
-flow's shift-mode hold stage holds ``scan_en`` at the scan enable pins instead and
-then finds sign-off's mean (record 15); a chip flow that reads the shift SDC in plain
+These slacks come from the handed-off views and are not the sign-off verdict. In
+functional mode the read-back lies within 2.1 ps of sign-off in setup and within
+5.4 ps in hold at both levels, and the top's shift-mode hold within 4.8 ps. The top's
+shift-mode setup differs by up to 199 ps, at other endpoints (a scan lockup latch in
+the read-back) and on slacks above 4.6 ns, which was not read further.
+
+The lane's shift-mode hold misses lie on its outputs (``stat_sample_count[1]``
+first). Sign-off finds no output hold miss in the lane's shift mode (+85.2 ps at SS
+and +18.9 ps at FF on the worst output). For release 1.0 such a difference was put
+down to OpenSTA's clock gate model. With ``scan_en`` held at 1 at its port, no rising
+edge passes the lane's root gate, so about 6,600 of the lane's 7,153 registers were
+untimed in shift mode and left out of the mean arrival, which sign-off counts, and
+the reference register of the shift SDC sat on the fclk branch. The flow's
+shift-mode hold stage holds ``scan_en`` at the scan enable pins instead and then
+finds sign-off's mean (record 15). A chip flow that reads the shift SDC in plain
 OpenSTA must do the same.
+
+That explanation was not confirmed for runs 33 and 34. The figures point the same
+way but do not fit it exactly:
+
+- The read-back takes the lane's ``scan_clk`` mean at 409.4 ps at SS and 255.5 ps at
+  FF, against 267.2 and 180.2 ps in sign-off, so its reference is 142.2 ps and
+  75.3 ps later. A later reference lowers output hold slack by the same amount.
+- At SS that shift accounts for the miss. It leaves every output at -57.0 ps or
+  better (85.2 - 142.2), and the read-back gives -55.9 ps.
+- At FF it does not. The shift leaves every output at -56.4 ps or better (18.9 -
+  75.3), yet the read-back gives -71.5 ps, so at least 15.1 ps is unexplained. Note that the
+  functional-mode lane means at FF also differ, 163.9 ps in the read-back against
+  173.2 ps in sign-off, and that difference was not explained either.
+- The shift-mode setup at ``u_capture.fall_data[12]_reg/SI``, the worst endpoint in
+  both, is 196.0 ps lower at SS and 119.9 ps lower at FF in the read-back, more than
+  the later reference alone would take.
+- The read-back reports neither how many registers its mean counts nor which
+  reference register it takes, so the count of untimed registers and the branch of
+  the reference were not checked on this run.
 
 The views have these gaps, and the chip must allow for them:
 
