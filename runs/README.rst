@@ -362,3 +362,25 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 0
      - n/a
      - Lane port skew met, and the ECO stage on both levels
+   * - 33
+     - 378b93a
+     - lane
+     - make signoff, routed and ECO stage; SIGNOFF FAIL on port skew alone (49.4 ps against 47.05 ps)
+     - +0.8 (sign-off)
+     - 0
+     - +9.5 (FF)
+     - n/a
+     - 0
+     - 7,431
+     - make signoff through the ECO stage
+   * - 34
+     - 378b93a
+     - top
+     - make signoff, routed and ECO stage on run 33's lane; DRC and levels open, nothing else fails
+     - +3.6 (sign-off)
+     - 0
+     - +12.8
+     - n/a
+     - 109 in the ECO route (none in sign-off)
+     - 3,719
+     - make signoff through the ECO stage
