@@ -173,58 +173,7 @@ if {[info exists port_clock_chain]} {
   }
 }
 
-# With port_clock_chain_outputs, the output registers on the ungated clk_core
-# in the south half (the stat registers) take a few more stages after the
-# ungated chain, which bring them to the lane's mean. On the tree builder's
-# ungated branch they came 49.4 ps after the mean at SS in run 33, outside
-# the port skew window.
-proc clock_root {net} {
-  while {[set up [driver_input $net]] ne ""} {
-    set net $up
-  }
-  return $net
-}
-proc ungated_core {net gate} {
-  expr {![gate_behind $net $gate] && [clock_root $net] eq [clock_root [[$gate findITerm CLK] getNet]]}
-}
-set output_registers {}
-set output_net ""
-if {[info exists port_clock_chain_outputs] && $ungated_net ne ""} {
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-      continue
-    }
-    # Through the output buffer and the inverter of a QN output
-    set inst [[$net getFirstOutput] getInst]
-    for {set level 0} {$level < 2 && ![[$inst getMaster] isSequential]} {incr level} {
-      set inputs [lsearch -all -inline -not [lmap term [$inst getITerms] {
-        expr {[$term isInputSignal] ? $term : "NULL"}
-      }] NULL]
-      if {[llength $inputs] != 1 || [[[lindex $inputs 0] getNet] getFirstOutput] eq "NULL"} {
-        break
-      }
-      set inst [[[[lindex $inputs 0] getNet] getFirstOutput] getInst]
-    }
-    set clock [$inst findITerm CLK]
-    if {![[$inst getMaster] isSequential] || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
-      continue
-    }
-    if {[lindex [$clock getAvgXY] 2] < $half && [ungated_core [$clock getNet] $gate]} {
-      lappend output_registers $inst
-    }
-  }
-  set output_registers [lsort -unique $output_registers]
-  lassign $port_clock_chain_ungated master length pitch
-  set output_net [build_chain $block $port_clock_chain_outputs $ungated_net \
-    [expr {$gate_x + [dbu [expr {$length * $pitch}]]}] [expr {$gate_y + [dbu 0.54]}] port_clock_outputs]
-  puts "ungated output clock chain: [llength $output_registers] registers"
-}
-
 set groups [dict create]
-foreach register $output_registers {
-  dict lappend groups [$output_net getName] [$register findITerm CLK]
-}
 foreach register $port_registers {
   set clock [$register findITerm CLK]
   if {[lsearch -exact $chain_registers $register] >= 0} {
@@ -293,7 +242,7 @@ foreach name [dict keys $emptied] {
     odb::dbNet_destroy $net
   }
 }
-puts "port registers on their own leaves: [expr {[llength $port_registers] + [llength $output_registers]}] registers, $port_leaves leaf buffers"
+puts "port registers on their own leaves: [llength $port_registers] registers, $port_leaves leaf buffers"
 detailed_placement
 
 # The constraints are read again with propagated clocks, so that the port

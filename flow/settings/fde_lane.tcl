@@ -202,11 +202,6 @@ set port_clock_levels_ungated 8
 # input and the gate is slower than a buffer. Two more stages of about 14 ps
 # at SS put them with the gated ones.
 set port_clock_chain_ungated {BUFx12f_ASAP7_75t_SL 10 1.0}
-# The stat registers drive outputs from the ungated clock. On the tree
-# builder's branch they sat 49.4 ps after the lane's mean at SS in run 33, and
-# the ungated chain's end 46 ps before it, so four more stages of about 11.5 ps
-# bring them to the mean.
-set port_clock_chain_outputs {BUFx12f_ASAP7_75t_SL 4 1.0}
 # Nets that leave global routing just within the 320 ps slew limit ended up to
 # 383 ps once routed (record 15), so the repair there keeps a margin.
 set slew_margin 20                     ;# percent
