@@ -278,3 +278,37 @@ Release verdicts
 
   Under --release an open item fails. The two that fail are exactly the top's two
   pending rows, and every other check passes.
+
+Lane trial with the stat registers on a chain (run 35)
+------------------------------------------------------
+
+The lane's one miss points at design review case C14: the stat registers, output
+registers on the ungated clk_core, hang on the tree builder's ungated branch. Run 35
+(commits 93dab24 and 1706c22) started from run 33's placement and gave every
+ungated output register in the south half four more BUFx12f after the ungated port
+chain, from whose end the ungated port registers sit about 46 ps ahead of the mean::
+
+    port_clock_outputs: 4 BUFx12f_ASAP7_75t_SL on port_clock_ungated_net_9
+    ungated output clock chain: 52 registers
+
+The 52 are the 29 stat registers and 23 other ungated output registers, found
+through the output buffer and the QN inverter. Global routing gave -75.1 ps on
+``wt_data[36]`` and -45.3 ps on ``ce_data[13]`` (run 33: -32.0 ps). Detailed routing
+went 13,883, 2,263, 1,584, 306, 219, 180, 176, 123, 116, 49, 13, 12, 12, 2, 2, 2 and
+then 1 violation for 31 iterations, the later ones at about 4 minutes each, where
+run 33 reached 0 in 22. The run was stopped in its 48th iteration, so its port skew
+after routing was not measured. The two commits are reverted (c1fffa0), and the flow
+on main is again the flow of the release databases, save the flat check's fix. Which
+of the new cells the stuck violation sits at was not read, since the router wrote no
+report before it was stopped.
+
+Not done
+--------
+
+- No SIGNOFF PASS at either level: the lane's port skew at SS and, through it, the
+  top's level check; the top's DRC stays on its 'tool:' row.
+- Item 5 and flat timing fail (above); no new clock distribution attempt was made.
+- The lane's --release ran with the pending list of 378b93a, before its five stale
+  slack rows were removed, so its slack check failed on those rows too.
+- The top ECO's 109 router violations were not read one by one, and the fresh-session
+  route after DRT-1231 was written but not tried.

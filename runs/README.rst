@@ -384,3 +384,14 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 109 in the ECO route (none in sign-off)
      - 3,719
      - make signoff through the ECO stage
+   * - 35
+     - 1706c22
+     - lane
+     - trial from run 33's placement, stat registers on an output chain; stopped in detailed routing at 1 violation
+     - -75.1 (global route)
+     - n/a
+     - n/a
+     - n/a
+     - 1 after 47 iterations
+     - n/a
+     - make signoff through the ECO stage

@@ -102,8 +102,9 @@ cause. In short:
 
 - Lane port skew at SS (run 33): 49.4 ps against 47.05 ps on the 15 stat output
   registers, which the tree builder's ungated branch clocks late (design review case
-  C14). The lane's only sign-off miss. Run 35 (commits 93dab24 and 1706c22, record 22) tries
-  them on four more BUFx12f after the ungated port chain.
+  C14). The lane's only sign-off miss. Run 35 put them on four more BUFx12f after the ungated port
+  chain, but its detailed route stuck at one violation and was stopped, and the change
+  is reverted (record 22).
 - Clock insertion (item 5): 695.9 ps at SS against 590 ps in every partition (run
   34; 696.6 ps in run 27, 666.9 ps in run 21, 685.8 ps in run 13, 757.5 ps in run
   11). The routed trunk comes out later than the clock-tree estimate. Wider trunk
@@ -147,9 +148,9 @@ an empty `build/`, started 2026-12-22 23:54:38 UTC and ended 2026-12-23 03:03:49
 (3 h 9 min, stage times in record 22): both levels to GDS through the ECO stage, the
 lane's sign-off beside the top's build, the top's sign-off with the own checks beside
 it, and the hand-off views with their read-back. The release commit is the one that
-lands record 22; after 378b93a it changes the pending list, the documents, the flat
-check's reference pin (68d26f2) and the lane's clock-tree script for the next run
-(93dab24, 1706c22), which the release databases do not use. The design is not signed
+lands record 22. After 378b93a it changes the pending list, the documents and the flat
+check's reference pin (68d26f2), and a lane clock-tree trial of run 35 that was
+reverted, so its flow is that of the release databases. The design is not signed
 off. The verdicts:
 
 | level | `signoff run` (make signoff) | `signoff run --release` |
