@@ -310,5 +310,5 @@ Not done
 - Item 5 and flat timing fail (above); no new clock distribution attempt was made.
 - The lane's --release ran with the pending list of 378b93a, before its five stale
   slack rows were removed, so its slack check failed on those rows too.
-- The top ECO's 109 router violations were not read one by one, and the fresh-session
-  route after DRT-1231 was written but not tried.
+- The top ECO's 109 router violations were not read one by one, and a route in a
+  fresh session after DRT-1231 was not tried.
