@@ -72,7 +72,7 @@ failing `ready_stall` run of review case R4.
 | item 5 (clk_core) | insertion at most 590 ps, skew 100 ps across partitions | 695.9 ps (fails in every partition; 696.6 ps in run 27), 24.1 ps at SS; 473.3 ps, 59.1 ps at FF | `make clock-table`, run 34 |
 | R10 (balance) | top's registers within 50 ps of the lanes' mean | 4.6 ps at SS and 46.1 ps at FF, from the partitions' mean latencies | `make clock-table`, run 34 |
 | item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 0.41% on both nets; top 0.73% (VDD), 1.11% (VSS) with every lane at its full power (estimates, SRAM power as stated) | runs 33 and 34, `signoff run` |
-| flat timing | no violation at SS and FF | functional mode: setup -70.3 ps at SS (scan inputs of lanes 7 and 6 timed in functional mode), hold -15.2 ps at FF (the lanes' stat registers); shift mode: hold -29.4 ps at FF (the top's scan outputs) | `make flat-timing`, run 27 on run 25's lane |
+| flat timing | no violation at SS and FF | functional mode: setup -34.9 ps at SS (a scan input of lane 7 timed in functional mode) and -6.1 ps (sym0_ready into lane 0), hold met; shift mode met | `make flat-timing` with commit 68d26f2's script, run 34 on run 33's lane |
 | four-state reset | no control output unknown after reset | passes, lane 7 disabled through reset | `make four-state`, run 34 |
 | sign-off | SIGNOFF PASS at both levels, both modes | lane: SIGNOFF FAIL with 25 passed, port skew at SS failing (run 33); top: SIGNOFF FAIL with 23 passed, DRC and levels open; in both runs every other failure was a pending row that the run made stale, since removed (run 34) | runs 33 and 34 |
 
