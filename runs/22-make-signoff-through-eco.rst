@@ -265,7 +265,17 @@ Release verdicts
       SIGNOFF FAIL fde_lane (not signed off): 26 passed; failed: slack, clocks
 
   The slack items are the five stale pending rows. The rtl check, which failed under
-  --release on release 1.0's earlier lane (records 15 and 16), passes.
+  --release on release 1.0's earlier lane (records 15 and 16), passes. Run again with
+  those rows removed (1,198 s)::
+
+      FAIL  clocks       12 of 14 items passed
+            fail port_skew/func/SS/clk_core: 0.049446 ns (at most 0.04705), stat_events[3]_reg/CLK at 0.3053, mean 0.2559; 15 of 309 port registers over
+            fail pending/port_skew/func/SS: nothing fails under the pending row fde_lane:clocks:port_skew/func/SS: remove the row
+      SIGNOFF FAIL fde_lane (not signed off): 27 passed; failed: clocks
+
+  The new row's key lacked the clock name. With the key corrected to
+  ``port_skew/func/SS/clk_core``, ``--only clocks`` gives ``OPEN clocks`` with the
+  row's text, so the lane's only failing check is its one open item.
 - fde_top (3,905 s at 6 jobs, with the pending list of the release commit)::
 
       FAIL  drc          3 of 5 items passed
@@ -308,7 +318,7 @@ Not done
 - No SIGNOFF PASS at either level: the lane's port skew at SS and, through it, the
   top's level check; the top's DRC stays on its 'tool:' row.
 - Item 5 and flat timing fail (above); no new clock distribution attempt was made.
-- The lane's --release ran with the pending list of 378b93a, before its five stale
-  slack rows were removed, so its slack check failed on those rows too.
+- The lane's full run was not repeated after the port skew row's key was corrected;
+  only its clocks check was.
 - The top ECO's 109 router violations were not read one by one, and a route in a
   fresh session after DRT-1231 was not tried.

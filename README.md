@@ -155,7 +155,7 @@ off. The verdicts:
 
 | level | `signoff run` (make signoff) | `signoff run --release` |
 |---|---|---|
-| `fde_lane` | SIGNOFF FAIL, 25 passed; port skew at SS fails, and five pending slack rows the run made stale | SIGNOFF FAIL, 26 passed; the same two checks fail, record passes (17 of 17 figures) |
+| `fde_lane` | SIGNOFF FAIL, 25 passed; port skew at SS fails, and five pending slack rows the run made stale | SIGNOFF FAIL, 27 passed once the stale rows were gone; only clocks fails, on the port skew at SS, record passes (17 of 17 figures) |
 | `fde_top` | SIGNOFF FAIL, 23 passed; DRC ('tool:' row) and levels open, and four pending rows the run made stale | SIGNOFF FAIL, 27 passed; only DRC and levels fail, the two items on pending rows, since --release takes an open item as failed; record passes |
 
 The hand-off views of both levels were built from these databases and read back once
