@@ -566,6 +566,18 @@ gate's output (see Ports). In run 15 they hung two levels up the gated tree, on 
 buffer 45 um up the lane whose wire to the edge took 72.7 ps at FF once extracted,
 and were clocked 40 ps after the lane's mean.
 
+The lane's output port registers that are not on either port branch (the 29 stat
+registers among them) stay on the tree builder's ungated branch, which the builder
+balances on its own estimate. In run 33 that branch extracted late, and the stat
+registers ended 49.4 ps after the lane's mean at SS, against the 47.05 ps port skew
+limit. The ECO stage therefore reads the routed lane's arrivals before its repairs.
+Every leaf buffer that clocks a port register more than 32 ps after the mean at SS
+takes its input from one level up the tree, the input net of the buffer that fed it,
+as long as every register on that leaf then stays at least 32 ps inside the window's
+early side at SS and FF. The 15 ps below the limit allow for the rerouted wires. The
+stage's report lists each move with the arrivals it rests on. One level on the
+ungated branch is one BUFx12f, about 22 ps at SS and 12 ps at FF.
+
 The budget at SS, with the figures of the first clock-tree run of the new trunk on
 the run-11 placement (estimates from placement parasitics):
 

@@ -67,6 +67,129 @@ foreach net [$block getNets] {
   }
 }
 
+# PORT REGISTER CLOCK
+
+# Sign-off holds every register on a port path within 5% of the period of
+# the mean clock arrival, at every corner. The tree builder places its
+# branches on its own wire estimate, and one branch can extract later than
+# that: the lane's stat output registers hang on the ungated branch and
+# extracted 49.4 ps after the mean at SS in run 33, against 47.05 ps. Here,
+# on the routed wires, each leaf buffer that clocks a port register later
+# than eco_port_clock_late after the mean takes its input from one level up
+# the tree, the input net of the buffer that drove it, when the arrival
+# that this saves keeps every one of its registers at least as far inside
+# the window on the early side, at both corners. The repairs below then see
+# the new clock.
+proc port_clock_registers {} {
+  set registers [dict create]
+  foreach inst [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
+    dict set registers [get_full_name $inst] 1
+  }
+  foreach inst [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat] {
+    dict set registers [get_full_name $inst] 1
+  }
+  return $registers
+}
+
+proc pin_arrival {pins pin corner} {
+  return [expr {[dict get $pins $pin $corner] * 1e12}]
+}
+
+set clock_moves {}
+if {[info exists eco_port_clock_late]} {
+  lassign $eco_port_clock_late clock_name late
+  lassign [::clock_arrival::measure $clock_name] name pins means
+  set mean [dict create]
+  foreach corner {slow fast} {
+    dict set mean $corner [expr {[dict get $means $corner] * 1e12}]
+  }
+  set by_name [dict create]
+  dict for {pin corners} $pins {
+    dict set by_name [get_full_name $pin] $pin
+  }
+  set registers [port_clock_registers]
+  # The late port registers, by their leaf buffer.
+  set leaves [dict create]
+  dict for {register one} $registers {
+    set clock_pin_name ""
+    foreach candidate [list $register/CLK $register/CLKN] {
+      if {[dict exists $by_name $candidate]} {
+        set clock_pin_name $candidate
+      }
+    }
+    if {$clock_pin_name eq ""} {
+      continue
+    }
+    set pin [dict get $by_name $clock_pin_name]
+    set offset [expr {[pin_arrival $pins $pin slow] - [dict get $mean slow]}]
+    if {$offset <= $late} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    dict lappend leaves [[$driver getInst] getName] [list $clock_pin_name $offset]
+  }
+  dict for {leaf_name late_registers} $leaves {
+    set leaf [$block findInst $leaf_name]
+    set input [$leaf findITerm A]
+    if {![string match BUF* [[$leaf getMaster] getName]] || $input eq "NULL"} {
+      lappend clock_moves "kept     $leaf_name: [[$leaf getMaster] getName] is no buffer"
+      continue
+    }
+    set parent_output [[$input getNet] getFirstOutput]
+    if {$parent_output eq "NULL" || ![string match BUF* [[[$parent_output getInst] getMaster] getName]]} {
+      lappend clock_moves "kept     $leaf_name: its driver is no buffer"
+      continue
+    }
+    set parent [$parent_output getInst]
+    set parent_in [get_pins [$parent getName]/A]
+    set parent_out [get_pins [$parent getName]/Y]
+    # The parent's own delay, at each corner, from its rising input to its
+    # rising output, midway between early and late as the mean is taken.
+    set saved [dict create]
+    foreach corner {slow fast} {
+      set times {}
+      foreach pin [list $parent_in $parent_out] {
+        set rise [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        lappend times [expr {[dict get $rise $clock_name $corner] * 1e12}]
+      }
+      dict set saved $corner [expr {[lindex $times 1] - [lindex $times 0]}]
+    }
+    # Every register on the leaf, not only the late ones, must stay inside.
+    set earliest [dict create slow 1e9 fast 1e9]
+    foreach sink [[[$leaf findITerm Y] getNet] getITerms] {
+      # The database escapes the brackets that the timer's names leave bare.
+      set name [string map {\\ ""} [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+      if {![dict exists $by_name $name]} {
+        continue
+      }
+      foreach corner {slow fast} {
+        set offset [expr {[pin_arrival $pins [dict get $by_name $name] $corner] - [dict get $mean $corner]}]
+        dict set earliest $corner [expr {min([dict get $earliest $corner], $offset - [dict get $saved $corner])}]
+      }
+    }
+    if {[dict get $earliest slow] > 1e8} {
+      error "port clock: no register found on the leaf $leaf_name"
+    }
+    set worst [tcl::mathfunc::max {*}[lmap entry $late_registers {lindex $entry 1}]]
+    set text [format "%s: %d port registers up to %.1f ps after the mean at SS, %.1f ps earlier at SS and %.1f at FF one level up, earliest then %.1f and %.1f ps" \
+      $leaf_name [llength $late_registers] $worst [dict get $saved slow] [dict get $saved fast] [dict get $earliest slow] [dict get $earliest fast]]
+    if {[dict get $earliest slow] < -$late || [dict get $earliest fast] < -$late} {
+      lappend clock_moves "kept     $text"
+      continue
+    }
+    $input disconnect
+    $input connect [[$parent findITerm A] getNet]
+    lappend clock_moves "moved up $text, now on [[[$parent findITerm A] getNet] getName]"
+  }
+}
+foreach move $clock_moves {
+  puts "port clock: $move"
+}
+
 # REPAIR
 
 foreach {layer adjustment} $route_adjustment {
@@ -314,6 +437,10 @@ puts $report "Routing violations: $violations"
 puts $report "Route rounds: $route_round"
 puts $report "Cell changes: [llength $changes]"
 puts $report "Nets rerouted: [expr {[dict size $reroute] + [llength $access_nets]}]"
+puts $report "Port register clock leaves (eco_port_clock_late):"
+foreach move $clock_moves {
+  puts $report "  $move"
+}
 puts $report ""
 foreach change $changes {
   puts $report $change

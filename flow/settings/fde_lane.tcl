@@ -218,6 +218,14 @@ set slew_margin 20                     ;# percent
 # for flat timing and the SRAMs' typical-only views, and what extraction
 # leaves goes to the ECO stage.
 set hold_margin 10                     ;# ps
+# The ECO stage moves a clock leaf one level up the tree where it clocks a
+# port register more than this after the lane's mean at SS (ps), on the
+# routed wires. Sign-off's window is 5% of the 941 ps period, 47.05 ps; the
+# stat output registers on the ungated branch extracted at 49.4 ps in run 33.
+# The 15 ps left below the window cover the change from the routed wires to
+# the rerouted ones, and the move is kept only if the leaf's registers stay
+# as far inside the window's early side.
+set eco_port_clock_late {clk_core 32}
 set hold_repair_passes 1
 
 # ROUTING
