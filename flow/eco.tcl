@@ -416,6 +416,25 @@ foreach corner {slow fast} {
 set after [slack_summary]
 puts "after: $after"
 
+# Port registers' offsets from the mean, on the rerouted wires
+set port_window {}
+if {[info exists eco_port_clock_late]} {
+  lassign [::clock_arrival::measure $clock_name] name pins means
+  foreach corner {slow fast} label {SS FF} {
+    set early 1e9
+    set latest -1e9
+    dict for {pin corners} $pins {
+      if {[dict exists $registers [get_full_name [$pin instance]]]} {
+        set offset [expr {([dict get $corners $corner] - [dict get $means $corner]) * 1e12}]
+        set early [expr {min($early, $offset)}]
+        set latest [expr {max($latest, $offset)}]
+      }
+    }
+    lappend port_window [format "%s %.1f to %.1f ps" $label $early $latest]
+  }
+  puts "port registers about the mean: [join $port_window {, }]"
+}
+
 # REPORT
 
 tee -variable area -quiet {report_design_area}
@@ -437,9 +456,12 @@ puts $report "Routing violations: $violations"
 puts $report "Route rounds: $route_round"
 puts $report "Cell changes: [llength $changes]"
 puts $report "Nets rerouted: [expr {[dict size $reroute] + [llength $access_nets]}]"
-puts $report "Port register clock leaves (eco_port_clock_late):"
-foreach move $clock_moves {
-  puts $report "  $move"
+if {[info exists eco_port_clock_late]} {
+  puts $report "Port registers about the mean after the reroute: [join $port_window {, }]"
+  puts $report "Port register clock leaves moved before the repairs:"
+  foreach move $clock_moves {
+    puts $report "  $move"
+  }
 }
 puts $report ""
 foreach change $changes {
