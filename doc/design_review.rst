@@ -242,3 +242,48 @@ The review added cases C13 to C15. None of them is fixed in the plan yet.
      - medium
      - Place both branches by script beside the gate and the port registers, fix them, and keep their nets from the tree builder and the repairs. The placed-design check holds the cells to those places
      - ``make check-floorplan`` on the placed lane in CI, lane sign-off skew at port registers after routing
+
+The ECO stage's clock leaf move (Clock distribution section) was reviewed in the same
+way, against the requirements and the changed section only. The review added cases
+C16 to C21. The fix column says what the flow does, and the results are those of run
+36, the ECO stage on run 33's routed lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C16
+     - The moves are chosen on the arrivals before the move. The rerouted wire to the new driver can cost more than the buffer it skips, and nothing measures the arrivals again
+     - high
+     - The stage reports the port registers' spread about the mean on its own extraction after the reroute. In run 36 that was -46.8 to +21.8 ps at SS and -41.1 to +14.5 ps at FF, and a move is not undone automatically. The early side at SS (start_count, on the ungated port chain of C13) keeps 0.2 ps of the window in sign-off
+     - lane sign-off, port skew at SS, TT and FF after the ECO; the ECO report
+   * - C17
+     - Shift-mode hold is not repaired after the move, because the ECO's repairs use the functional constraints and the shift-mode repair runs before detailed routing
+     - high
+     - Open in the flow. Sign-off judges shift hold on the ECO database (run 36: +42.7, +24.1 and +10.1 ps at SS, TT and FF), and the scan shift simulation runs on the final netlist
+     - lane sign-off, shift hold at FF; ``make scan-shift-lane``
+   * - C18
+     - The registers on a moved leaf that are not port registers lose about 22 ps of setup at SS into them and about 12 ps of hold at FF out of them, and the plan does not say what happens to a late leaf whose move is refused
+     - medium
+     - The functional setup and hold repairs run after the move. A refused move is listed as kept in the ECO report, and its registers stay a sign-off miss
+     - lane sign-off, setup at SS and hold at FF (run 36: +1.0 ps and +9.6 ps)
+   * - C19
+     - The added load on the net one level up slows that net's other branches and moves the lane's mean
+     - medium
+     - That net is the tree builder's ungated branch, which otherwise drove one buffer. The ungated port registers take their own chain from the gate's input and are not on it. Sign-off's slew, capacitance and port skew checks read the result
+     - lane sign-off, electrical and clocks checks
+   * - C20
+     - A move one level up from a leaf fed by the root gate would take its registers off the gated clock
+     - medium
+     - A move needs a buffer at both levels, so it never crosses a gate
+     - lane sign-off, equiv and gatesim
+   * - C21
+     - The top can time the lane on views that do not hold the moved leaves
+     - medium
+     - The top's views are written from the lane's final stage, which is the ECO stage's database
+     - top sign-off and flat timing in ``make signoff``
