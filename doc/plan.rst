@@ -578,6 +578,16 @@ early side at SS and FF. The 15 ps below the limit allow for the rerouted wires.
 stage's report lists each move with the arrivals it rests on. One level on the
 ungated branch is one BUFx12f, about 22 ps at SS and 12 ps at FF.
 
+The early side gets the mirror step. A leaf that clocks a port register more than
+46 ps ahead of the mean at SS takes one more buffer of its driver's master ahead of
+it, as long as its registers then stay within the 32 ps late threshold. Those
+registers are clocked early on purpose, for their hold at FF, and their branches are
+cells and short wires that the reroute leaves alone, so 1 ps of margin is enough. In
+the first ``make signoff`` with the late step (run 37), the ungated port chain's
+start_count registers stood 48.2 ps ahead of the mean on the routed lane.
+The ECO's hold repair keeps 10 ps of setup margin, because the hold buffers are
+placed on estimated wires and, in that run, took setup at SS to -4.7 ps once routed.
+
 The budget at SS, with the figures of the first clock-tree run of the new trunk on
 the run-11 placement (estimates from placement parasitics):
 

@@ -70,16 +70,13 @@ foreach net [$block getNets] {
 # PORT REGISTER CLOCK
 
 # Sign-off holds every register on a port path within 5% of the period of
-# the mean clock arrival, at every corner. The tree builder places its
-# branches on its own wire estimate, and one branch can extract later than
-# that: the lane's stat output registers hang on the ungated branch and
-# extracted 49.4 ps after the mean at SS in run 33, against 47.05 ps. Here,
-# on the routed wires, each leaf buffer that clocks a port register later
-# than eco_port_clock_late after the mean takes its input from one level up
-# the tree, the input net of the buffer that drove it, when the arrival
-# that this saves keeps every one of its registers at least as far inside
-# the window on the early side, at both corners. The repairs below then see
-# the new clock.
+# the mean clock arrival, at every corner. The tree builder balances its
+# branches on its own wire estimate, and the lane's ungated branch extracted
+# late (the stat output registers at 49.4 ps at SS in run 33, against 47.05).
+# So, on the routed wires and before the repairs, a leaf buffer that clocks a
+# port register later than the window's late threshold takes its input from
+# one level up the tree, if its registers then stay inside the early
+# threshold at both corners.
 proc port_clock_registers {} {
   set registers [dict create]
   foreach inst [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
@@ -96,8 +93,8 @@ proc pin_arrival {pins pin corner} {
 }
 
 set clock_moves {}
-if {[info exists eco_port_clock_late]} {
-  lassign $eco_port_clock_late clock_name late
+if {[info exists eco_port_clock]} {
+  lassign $eco_port_clock clock_name late early_limit
   lassign [::clock_arrival::measure $clock_name] name pins means
   set mean [dict create]
   foreach corner {slow fast} {
@@ -108,8 +105,9 @@ if {[info exists eco_port_clock_late]} {
     dict set by_name [get_full_name $pin] $pin
   }
   set registers [port_clock_registers]
-  # The late port registers, by their leaf buffer.
+  # The late and the early port registers, by their leaf buffer.
   set leaves [dict create]
+  set early_leaves [dict create]
   dict for {register one} $registers {
     set clock_pin_name ""
     foreach candidate [list $register/CLK $register/CLKN] {
@@ -122,7 +120,7 @@ if {[info exists eco_port_clock_late]} {
     }
     set pin [dict get $by_name $clock_pin_name]
     set offset [expr {[pin_arrival $pins $pin slow] - [dict get $mean slow]}]
-    if {$offset <= $late} {
+    if {$offset <= $late && $offset >= -$early_limit} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
@@ -130,7 +128,11 @@ if {[info exists eco_port_clock_late]} {
     if {$driver eq "NULL"} {
       continue
     }
-    dict lappend leaves [[$driver getInst] getName] [list $clock_pin_name $offset]
+    if {$offset > $late} {
+      dict lappend leaves [[$driver getInst] getName] [list $clock_pin_name $offset]
+    } else {
+      dict lappend early_leaves [[$driver getInst] getName] [list $clock_pin_name $offset]
+    }
   }
   dict for {leaf_name late_registers} $leaves {
     set leaf [$block findInst $leaf_name]
@@ -186,6 +188,69 @@ if {[info exists eco_port_clock_late]} {
     lappend clock_moves "moved up $text, now on [[[$parent findITerm A] getNet] getName]"
   }
 }
+
+# A leaf that clocks a port register more than early_limit ahead of the mean
+# gets one buffer of its driver's master ahead of it, when its registers then
+# stay within the late threshold at both corners.
+if {[info exists eco_port_clock]} {
+  set delay_count 0
+  dict for {leaf_name early_registers} $early_leaves {
+    set leaf [$block findInst $leaf_name]
+    set input [$leaf findITerm A]
+    if {![string match BUF* [[$leaf getMaster] getName]] || $input eq "NULL"} {
+      lappend clock_moves "kept     $leaf_name: [[$leaf getMaster] getName] is no buffer"
+      continue
+    }
+    set parent_output [[$input getNet] getFirstOutput]
+    if {$parent_output eq "NULL" || ![string match BUF* [[[$parent_output getInst] getMaster] getName]]} {
+      lappend clock_moves "kept     $leaf_name: its driver is no buffer"
+      continue
+    }
+    set parent [$parent_output getInst]
+    set added [dict create]
+    foreach corner {slow fast} {
+      set times {}
+      foreach pin [list [get_pins [$parent getName]/A] [get_pins [$parent getName]/Y]] {
+        set rise [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        lappend times [expr {[dict get $rise $clock_name $corner] * 1e12}]
+      }
+      dict set added $corner [expr {[lindex $times 1] - [lindex $times 0]}]
+    }
+    set latest [dict create slow -1e9 fast -1e9]
+    foreach sink [[[$leaf findITerm Y] getNet] getITerms] {
+      set name [string map {\\ ""} [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+      if {![dict exists $by_name $name]} {
+        continue
+      }
+      foreach corner {slow fast} {
+        set offset [expr {[pin_arrival $pins [dict get $by_name $name] $corner] - [dict get $mean $corner]}]
+        dict set latest $corner [expr {max([dict get $latest $corner], $offset + [dict get $added $corner])}]
+      }
+    }
+    if {[dict get $latest slow] < -1e8} {
+      error "port clock: no register found on the leaf $leaf_name"
+    }
+    set worst [tcl::mathfunc::min {*}[lmap entry $early_registers {lindex $entry 1}]]
+    set text [format "%s: %d port registers up to %.1f ps ahead of the mean at SS, %.1f ps later at SS and %.1f at FF behind one more %s, latest then %.1f and %.1f ps" \
+      $leaf_name [llength $early_registers] [expr {-$worst}] [dict get $added slow] [dict get $added fast] [[$parent getMaster] getName] [dict get $latest slow] [dict get $latest fast]]
+    if {[dict get $latest slow] > $late || [dict get $latest fast] > $late} {
+      lappend clock_moves "kept     $text"
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$parent getMaster] port_clock_delay_$delay_count]
+    set output [odb::dbNet_create $block port_clock_delay_net_$delay_count]
+    $output setSigType CLOCK
+    lassign [$leaf getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $output
+    [$buffer findITerm Y] connect $output
+    incr delay_count
+    lappend clock_moves "delayed  $text"
+  }
+}
 foreach move $clock_moves {
   puts "port clock: $move"
 }
@@ -204,7 +269,11 @@ repair_design
 # No buffer is removed, since that rewires routed nets, and the move crashed
 # OpenROAD (signal 11 in UnbufferMove) on run 29's lane.
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+# The hold buffers are placed on estimated wires, and in run 37's lane the
+# ones on sym_ready took setup at SS to -4.7 ps once routed, so the hold
+# repair keeps a setup margin.
+set hold_setup_margin [expr {[info exists eco_hold_setup_margin] ? $eco_hold_setup_margin : 0}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 
 # A swap of threshold voltage changes only the implant layer, so the cell
 # keeps its place and its wires.
@@ -418,7 +487,7 @@ puts "after: $after"
 
 # Port registers' offsets from the mean, on the rerouted wires
 set port_window {}
-if {[info exists eco_port_clock_late]} {
+if {[info exists eco_port_clock]} {
   lassign [::clock_arrival::measure $clock_name] name pins means
   foreach corner {slow fast} label {SS FF} {
     set early 1e9
@@ -456,9 +525,9 @@ puts $report "Routing violations: $violations"
 puts $report "Route rounds: $route_round"
 puts $report "Cell changes: [llength $changes]"
 puts $report "Nets rerouted: [expr {[dict size $reroute] + [llength $access_nets]}]"
-if {[info exists eco_port_clock_late]} {
+if {[info exists eco_port_clock]} {
   puts $report "Port registers about the mean after the reroute: [join $port_window {, }]"
-  puts $report "Port register clock leaves moved before the repairs:"
+  puts $report "Port register clock leaves changed before the repairs:"
   foreach move $clock_moves {
     puts $report "  $move"
   }

@@ -218,14 +218,19 @@ set slew_margin 20                     ;# percent
 # for flat timing and the SRAMs' typical-only views, and what extraction
 # leaves goes to the ECO stage.
 set hold_margin 10                     ;# ps
-# The ECO stage moves a clock leaf one level up the tree where it clocks a
-# port register more than this after the lane's mean at SS (ps), on the
-# routed wires. Sign-off's window is 5% of the 941 ps period, 47.05 ps; the
-# stat output registers on the ungated branch extracted at 49.4 ps in run 33.
-# The 15 ps left below the window cover the change from the routed wires to
-# the rerouted ones, and the move is kept only if the leaf's registers stay
-# as far inside the window's early side.
-set eco_port_clock_late {clk_core 32}
+# The ECO stage's port register window: clock, late and early threshold (ps)
+# at SS on the routed wires. Sign-off allows 5% of the 941 ps period, 47.05 ps.
+# A leaf that clocks a port register later than 32 ps after the mean moves one
+# level up the tree. The stat output registers on the ungated branch extracted
+# at 49.4 ps in run 33, and the 15 ps cover the change to the rerouted wires.
+# A leaf whose port registers come more than 46 ps ahead of the mean gets one
+# more buffer. The ungated port chain's registers stood 46.8 ps ahead in run 36
+# and 48.2 ps on run 37's routed lane. They are clocked ahead on purpose, for
+# their hold at FF, and their branches are cells and short wires that the
+# reroute leaves alone, so the margin is small.
+set eco_port_clock {clk_core 32 46}
+# Setup margin kept by the ECO's hold repair (ps)
+set eco_hold_setup_margin 10
 set hold_repair_passes 1
 
 # ROUTING
