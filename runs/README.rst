@@ -395,3 +395,47 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 1 after 47 iterations
      - n/a
      - make signoff through the ECO stage
+   * - 36
+     - 07b3dab
+     - lane
+     - ECO stage on run 33's routed lane with the port clock leaf move; SIGNOFF PASS, 28 passed
+     - +1.0 (sign-off)
+     - 0
+     - +9.6 (FF)
+     - n/a
+     - 0
+     - 7,430
+     - Lane port skew by the ECO stage, and make signoff
+   * - 37
+     - d8b4cf0
+     - lane
+     - make signoff, routed and ECO stage; SIGNOFF FAIL on setup at SS and port skew at SS (early side)
+     - -4.4 (sign-off)
+     - -5.2
+     - +9.6 (FF)
+     - n/a
+     - 0
+     - 7,424
+     - Lane port skew by the ECO stage, and make signoff
+   * - 39
+     - 3482793 and a trial view script, not committed
+     - top
+     - trial to global route on run 34's lane with a max_transition on the lane views' data inputs
+     - +1.8 (global route)
+     - 0
+     - +15.1
+     - 0
+     - not run
+     - n/a
+     - Lane port skew by the ECO stage, and make signoff
+   * - 40
+     - fa75401
+     - lane
+     - ECO stage with the early side on run 37's routed lane; slack, clocks and electrical only
+     - -1.2 (sign-off)
+     - -1.2
+     - -0.6 (FF)
+     - n/a
+     - 0
+     - n/a
+     - Lane port skew by the ECO stage, and make signoff
