@@ -1,4 +1,4 @@
-Lane port skew by the ECO stage, and make signoff (runs 36 to 38)
+Lane port skew by the ECO stage, and make signoff (runs 36 to 40)
 =================================================================
 
 The lane's one sign-off miss of record 22 was port skew at SS: the 15 stat output
@@ -19,6 +19,9 @@ Commits since record 22:
   extraction after the reroute.
 - 79f12cf: design review cases C16 to C21 on the move.
 - d8b4cf0: the lane's port skew row and the top's level row leave the pending list.
+  ``make signoff`` ran on this commit.
+- fa75401, after that run: the window's early side and a setup margin in the ECO's
+  hold repair (run 40).
 
 ECO leaf move on run 33's lane (run 36)
 ---------------------------------------
@@ -110,6 +113,77 @@ where run 36 had them 0.2 ps inside (review case C13). And the ECO's hold buffer
 ``sym_ready`` (``hold7242`` and ``hold7243``), placed on estimated wires, took setup
 at SS to -4.4 ps once routed. Every other check passes. Both misses are pending
 rows, checked OPEN with ``--only slack,clocks``.
+
+The top (run 38) was built on run 37's lane. Its detailed route converged in five
+iterations (6,743, 660, 397, 2, 0). The ECO stage routed clean in one round, with no
+DRT-1231 stop and no violation left in the router's own check (run 34 had 109)::
+
+    before: slow {max -15.9 min 41.8} fast {max 186.3 min -3.0} count {max 3 min 2}
+    [INFO RSZ-0046] Found 252 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 325 hold buffers.
+    329 cell changes, 619 nets to reroute
+    after: slow {max 3.5 min 41.5} fast {max 188.8 min 14.8} count {max 0 min 0}
+
+Here RSZ-0032's count agrees with the change list (325 hold buffers and one slew
+buffer), where run 34's gave 4 against 322. Sign-off (1,679 s)::
+
+    FAIL  electrical   7 of 13 items passed
+          fail slew/func/SS: 10 pins over; worst u_engine.u_datapath.carry_im[76]_reg/SE 0.3842 ns (at most 0.32)
+    OPEN  drc          3 of 5 items passed (64 M4.S.2 and 3,472 M4.W.3 markers, the 'tool:' row)
+    FAIL  levels       (the lane's own run is SIGNOFF FAIL)
+    SIGNOFF FAIL fde_top (not signed off): 25 passed; failed: electrical, levels; open: drc
+
+Slack passes in both modes at every corner (setup +3.5 ps at SS on ``sym5_ready``,
+hold +4.6 ps in shift mode at FF, +14.8 ps in functional mode), and so do clocks,
+routing, LVS, IR (0.73% and 1.11%), rtl, gatesim and power (725.7 mW, an estimate).
+The new miss is slew on one scan enable net, ``scan_enable_0_60``, whose ten SE pins
+on the engine's ``carry_im`` registers see 384.2 ps at SS. The routed top already had
+392.1 ps there (``6_final.rpt``). The ECO's ``repair_design`` found one slew violation
+and buffered another net (``wire7674``). The functional constraints hold ``scan_en``
+at 0, and a repair that skips constant nets would explain why this one was passed
+over; that was not confirmed. Run 34 met slew on the same flow. The level row failed
+rather than stood open, because d8b4cf0 had removed it. Both are pending rows now.
+``make drc-black-boxes`` passes on all 3,536 markers.
+
+Own checks
+~~~~~~~~~~
+
+Beside the top's sign-off, on the ECO databases::
+
+    PASS four-state, scan-shift-lane, scan-shift-top (52 chains), check-floorplan,
+         check-floorplan-top, check-vt-lane, check-vt-top, drc-black-boxes, and every -bad case
+    FAIL flat-timing, FAIL clock-table
+
+The clock table meets item 4 in all eight lanes (fclk insertion 212.5 ps, capture
+skew 38.6 ps, top route 10.0 ps at SS) and fails item 5: 704.2 ps at SS in lane 0,
+every partition over 590 ps. The skew across partitions is 60.9 ps at SS (24.1 ps in
+run 34), because lanes 0 to 3 now sit about 45 ps later than lanes 4 to 7 (mean
+latencies 602.6 to 612.1 ps against 551.2 to 566.7 ps). R10 holds: the top's
+registers end 6.1 ps from the lanes' mean at SS and 38.6 ps at FF.
+
+Flat timing (the script of 68d26f2, run by ``make signoff`` this time) fails setup at
+SS by -59.5 ps on ``u_scan_pipe6.lane_in[3]_reg`` to ``u_lane6/fft_shift_q[3]_reg/SI``
+(10 endpoints, lane 6 and 7 scan inputs and ``sym_ready`` into lanes 4 to 7), and
+hold at FF by -7.2 ps on ``sym0_ready`` into lane 0 (10 endpoints, lanes 0 to 2).
+Shift mode passes. The cause is the one taken apart below: the views carry neither
+the lane's derates nor the slew at its pins.
+
+Hand-off read-back, functional mode, against sign-off: lane setup -4.4 ps and hold
++3.6 ps at FF (an SRAM pin), top setup +3.9 ps and hold +11.6 ps at FF. The lane's
+shift-mode read-back again shows hold misses on its stat outputs (-75.6 ps at SS,
+-82.3 ps at FF), where sign-off passes; record 22 had -55.9 and -71.5 ps there and
+explained only the SS figure, and the growth was not looked into.
+
+Stage times
+~~~~~~~~~~~
+
+``make signoff`` ended 2026-12-23 09:44:00 UTC, after 2 h 51 min. From ``make``'s
+output: lane synthesis 59 s, floorplan to scan 65 s, placement 215 s, clock tree 82 s,
+global route 249 s, shift-mode hold 129 s, detailed route 1,988 s, final 49 s, ECO
+stage 1,620 s, sign-off 1,107 s beside the top's build. Top synthesis 14 s after 131 s
+of lane views, floorplan to scan 88 s, placement 207 s, clock tree 88 s, global route
+729 s, shift-mode hold 61 s, detailed route 1,160 s, final 41 s, ECO stage 1,010 s,
+sign-off 1,679 s with the own checks beside it (1,857 s in all), then the hand-off.
 
 ECO with an early side (run 40)
 -------------------------------
@@ -227,3 +301,18 @@ derate part (23 ps and 31 ps with the clock) stays outside the views, and that p
 alone fails ``sym_ready``. It is not in the flow of this record's ``make signoff``
 and was not committed. The next attempt is the SS limit at every corner and the
 lane's derate added to the views' setup arcs, judged by flat timing on a routed top.
+
+Open after this record
+----------------------
+
+- The lane of ``make signoff`` (run 37) fails setup at SS by 4.4 ps and port skew at
+  SS by 0.4 ps; run 36 showed the lane passing on run 33's layout, and run 40 the
+  flow of fa75401 passing port skew on run 37's layout with misses of 1.2 ps (setup)
+  and 0.6 ps (hold at FF). The ECO session times edited nets without parasitics
+  (review cases C16 and C18 in part), and that is the next fix. fa75401 has not been
+  through ``make signoff``.
+- The top (run 38) fails slew on one scan enable net, and its level check follows the
+  lane. DRC stays on its 'tool:' row.
+- Item 5 (704.2 ps at SS) and flat timing (-59.5 ps setup, -7.2 ps hold) fail.
+- A clean checkout does not always repeat the lane's synthesis netlist order, so
+  ``make signoff`` need not repeat a lane run that came before it.

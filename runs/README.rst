@@ -417,6 +417,17 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 0
      - 7,424
      - Lane port skew by the ECO stage, and make signoff
+   * - 38
+     - d8b4cf0
+     - top
+     - make signoff, routed and ECO stage on run 37's lane; slew (one scan enable net) and levels fail, DRC open
+     - +3.5 (sign-off)
+     - 0
+     - +4.6 (shift, FF)
+     - n/a
+     - 0 in the ECO route
+     - 3,746
+     - Lane port skew by the ECO stage, and make signoff
    * - 39
      - 3482793 and a trial view script, not committed
      - top
