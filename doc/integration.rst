@@ -8,20 +8,30 @@ and protocols are in the interface note (Pochard-FDE interface) and the budgets 
 them in the plan (Pochard-FDE plan).
 
 The block is not signed off. The figures below come from one ``make signoff`` on a
-clean checkout of commit 378b93a, in which the ECO stage (``7_eco``) is the final
+clean checkout of commit d8b4cf0, in which the ECO stage (``7_eco``) is the final
 stage of both levels, so the release databases and the hand-off views are those of
-the ECO stage. Run 33 is its lane and run 34 its top (record 22 in ``runs/``).
+the ECO stage. Run 37 is its lane and run 38 its top (record 23 in ``runs/``).
 Figures come from those runs and their hand-off read-back unless a row names another
 run. Release 1.0 (commit 4e45b8a, runs 15 and 16) is no longer quoted here.
 
-Both levels end in ``SIGNOFF FAIL``. Apart from pending rows under which nothing
-fails any more, the lane misses only port skew at SS, where 15 of its stat output
-registers are clocked up to 49.4 ps after the lane's mean against 47.05 ps. The top
-leaves open its DRC item, which stands on a 'tool:' row whose stand-in (``make
-drc-black-boxes``) passes, and the level check, which follows the lane's verdict. Of
-the project's own checks, flat timing and the clock table fail. The ``clk_core``
-distribution and the port budgets are still being closed, so the sections that
-depend on them are marked and their figures will change.
+Both levels end in ``SIGNOFF FAIL``. The lane misses two items, both at SS:
+
+- setup, by 4.4 ps on 2 of 14,705 endpoints, from ``sym_ready`` to
+  ``u_out_fifo.used[4]_reg/D``,
+- port skew on ``clk_core``, 47.4 ps against 47.05 ps on the early side. Six of the
+  309 port registers are over, and the worst is ``u_control.start_count[13]_reg``,
+  clocked at 211.0 ps against the lane's mean of 258.4 ps.
+
+The top fails its electrical check on slew. The scan enable pins of 10
+``u_engine.u_datapath.carry_im`` registers see up to 384.2 ps at SS against 320 ps,
+and the same 10 pins are over at TT and FF in both modes. The top also fails the level
+check, which follows the lane's verdict, and leaves open its DRC item, which stays on
+its 'tool:' row. The 3,536 markers of that item (3,472 M4.W.3 and 64 M4.S.2, in 430
+of 2,146 windows) all lie on the lanes' SRAM pins, so its stand-in (``make
+drc-black-boxes``) passes. Every other sign-off check that applies passes at both
+levels, the top's slack included. Of the project's own checks, flat timing and the
+clock table fail. The ``clk_core`` distribution and the port budgets are still being
+closed, so the sections that depend on them are marked and their figures will change.
 
 Outline and pins
 ----------------
@@ -58,7 +68,7 @@ The outline is a rectangle with its origin at the lower left. Every signal pin i
      - see Power
 
 The 499 signal pins match the netlist's ports and the timing models' pins one for
-one (read-back of run 34). The lanes stand at x = 5.040 + 91.776k, y = 50.016 um,
+one (read-back of run 38). The lanes stand at x = 5.040 + 91.776k, y = 50.016 um,
 with 11.964 um channels between them.
 
 The abstract blocks M1 to M7 and every implant layer over the whole outline except
@@ -107,8 +117,8 @@ current flows through the top's M6 and M7 mesh to these straps.
      - value
      - from
    * - power at the workload's activity (zero-delay simulation)
-     - 725.8 mW in the block, with 82.7 mW in each lane (estimates)
-     - sign-off power, runs 34 and 33
+     - 725.7 mW in the block, with 82.7 mW in each lane (estimates)
+     - sign-off power, runs 38 and 37
    * - current per rail at 0.7 V
      - 1.04 A into ``VDD`` and out of ``VSS`` (118 mA per lane)
      - derived from the power above
@@ -116,19 +126,19 @@ current flows through the top's M6 and M7 mesh to these straps.
      - 3% of the supply from the M7 pins to any cell: 2.0% in the top and 1.0% in each lane
      - specification
    * - static drop found
-     - top 0.73% (``VDD``) and 1.11% (``VSS``), and lane 0.41% on both (estimates)
-     - sign-off IR, runs 34 and 33
+     - top 0.73% (``VDD``) and 1.11% (``VSS``), and lane 0.41% (``VDD``) and 0.42% (``VSS``) (estimates)
+     - sign-off IR, runs 38 and 37
 
 The block's 3% counts from its own M7 pins, so none of the chip's drop is in it. The
 chip keeps for itself whatever its total budget leaves above those 3%. The drop found
-in runs 33 and 34 is within the block's share.
+in runs 37 and 38 is within the block's share.
 
 Clocks
 ------
 
 *This section depends on the clock distribution, which is still being closed (item 5
-still fails at SS). Its figures are those of run 34 (``make clock-table`` and
-sign-off) unless a row says read-back.*
+still fails at SS). Its figures are those of runs 37 and 38 (``make clock-table``
+and sign-off) unless a row says read-back.*
 
 .. list-table::
    :header-rows: 1
@@ -143,26 +153,26 @@ sign-off) unless a row says read-back.*
      - ``clk_core``
      - 941 ps
      - the PLL, functional mode
-     - 695.9 / 473.3 ps to the latest register, failing at SS
+     - 704.2 / 481.6 ps to the latest register, failing at SS
      - 590 ps (item 5), of which 275 ps to the lane ports
    * - ``fclk0`` to ``fclk7``
      - ``adc<k>_fclk``
      - 2272 ps, DDR
      - forwarded by each ADC, asynchronous to ``clk_core`` and to each other
-     - at most 208.8 / 117.9 ps to the capture flops
+     - at most 212.5 / 119.4 ps to the capture flops
      - 350 ps (item 4)
    * - ``scan_clk``
      - ``scan_clk``
      - 10 ns
      - the tester, shift mode only, through the mux at the clock root onto the ``clk_core`` trunk
-     - mean 833.9 / 457.5 ps (read-back)
+     - mean 878.5 / 477.5 ps (read-back)
      - none
 
-In functional mode the mean ``clk_core`` arrival at the registers is 548.4 ps
-at SS and 326.8 ps at FF (read-back). The synchronous port budgets below count from
-that arrival, not from the pin. The skew across the nine partitions is 24.1 ps at SS
-and 59.1 ps at FF against 100 ps. The top's registers sit 4.6 ps ahead of the lanes'
-mean at SS and 46.0 ps ahead at FF against 50 ps, so only 4.0 ps of that limit is
+In functional mode the mean ``clk_core`` arrival at the registers is 549.0 ps
+at SS and 327.1 ps at FF (read-back). The synchronous port budgets below count from
+that arrival, not from the pin. The skew across the nine partitions is 60.9 ps at SS
+and 63.8 ps at FF against 100 ps. The top's registers sit 6.1 ps after the lanes'
+mean at SS and 38.6 ps ahead of it at FF against 50 ps, so 11.4 ps of that limit is
 left at FF (derived from the clock table below).
 
 The SDCs drive every clock pin from a BUFx2, but the timing models are written
@@ -178,10 +188,11 @@ the capture skew is the spread of clock-to-data offsets at those flops, and the 
 route is that skew's share from the pins to the lane. The ``clk_core`` insertion and
 mean are the latest and the mean latency over a partition's registers, and each
 corner's last row gives the spread of the nine means. The table is generated by
-``make clock-table`` (``scripts/clock_table.tcl``) from run 34's databases. An SS
-figure that rests on a path through an SRAM would be an estimate (Estimates), but
-none here does, because item 5 leaves the macros out and item 4 ends at the capture
-flops. Only the SRAM clock pins' load on the tree comes from their typical views.
+``make clock-table`` (``scripts/clock_table.tcl``) from the ECO databases of runs 37
+(lane) and 38 (top). An SS figure that rests on a path through an SRAM would be an
+estimate (Estimates), but none here does, because item 5 leaves the macros out and
+item 4 ends at the capture flops. Only the SRAM clock pins' load on the tree comes
+from their typical views.
 
 .. list-table::
    :header-rows: 1
@@ -197,74 +208,74 @@ flops. Only the SRAM clock pins' load on the tree comes from their typical views
      - result
    * - SS
      - ``u_lane0``
-     - 208.8
-     - 30.5
-     - 4.4
-     - 672.2
-     - 587.1
+     - 206.0
+     - 37.3
+     - 9.5
+     - 704.2
+     - 612.1
      - 6752
      - FAIL core_insertion
    * - SS
      - ``u_lane1``
-     - 207.3
-     - 28.7
-     - 5.7
-     - 669.6
-     - 584.7
+     - 208.0
+     - 28.0
+     - 5.5
+     - 700.8
+     - 609.0
      - 6752
      - FAIL core_insertion
    * - SS
      - ``u_lane2``
-     - 206.0
-     - 36.3
-     - 8.3
-     - 676.6
-     - 591.0
+     - 207.5
+     - 28.4
+     - 4.3
+     - 699.3
+     - 608.1
      - 6752
      - FAIL core_insertion
    * - SS
      - ``u_lane3``
-     - 205.1
-     - 28.6
-     - 6.9
-     - 672.3
-     - 587.2
+     - 212.5
+     - 29.0
+     - 6.8
+     - 693.1
+     - 602.6
      - 6752
      - FAIL core_insertion
    * - SS
      - ``u_lane4``
-     - 206.4
-     - 34.4
-     - 7.4
-     - 684.8
-     - 598.3
+     - 209.5
+     - 38.6
+     - 7.1
+     - 649.0
+     - 562.6
      - 6752
      - FAIL core_insertion
    * - SS
      - ``u_lane5``
-     - 208.3
-     - 30.0
-     - 4.9
-     - 684.3
-     - 597.9
+     - 209.3
+     - 37.6
+     - 10.0
+     - 636.1
+     - 551.2
      - 6752
      - FAIL core_insertion
    * - SS
      - ``u_lane6``
-     - 207.9
-     - 28.4
-     - 5.3
-     - 695.9
-     - 608.8
+     - 209.2
+     - 31.9
+     - 4.8
+     - 653.7
+     - 566.7
      - 6752
      - FAIL core_insertion
    * - SS
      - ``u_lane7``
-     - 208.8
-     - 37.1
-     - 10.1
-     - 683.0
-     - 597.5
+     - 212.4
+     - 38.6
+     - 9.6
+     - 651.3
+     - 564.5
      - 6752
      - FAIL core_insertion
    * - SS
@@ -272,8 +283,8 @@ flops. Only the SRAM clock pins' load on the tree comes from their typical views
      - \-
      - \-
      - \-
-     - 656.7
-     - 589.5
+     - 673.7
+     - 590.7
      - 4623
      - FAIL core_insertion
    * - SS
@@ -282,79 +293,79 @@ flops. Only the SRAM clock pins' load on the tree comes from their typical views
      - \-
      - \-
      - \-
-     - spread 24.1
+     - spread 60.9
      - \-
      - PASS
    * - FF
      - ``u_lane0``
-     - 117.9
-     - 14.0
-     - 2.0
-     - 451.2
-     - 399.2
+     - 114.5
+     - 20.5
+     - 6.2
+     - 481.6
+     - 423.4
      - 6752
      - PASS
    * - FF
      - ``u_lane1``
-     - 116.5
-     - 12.7
-     - 3.3
-     - 448.7
-     - 397.1
+     - 116.0
+     - 13.9
+     - 3.2
+     - 478.3
+     - 420.6
      - 6752
      - PASS
    * - FF
      - ``u_lane2``
-     - 115.5
-     - 18.6
-     - 5.6
-     - 455.3
-     - 402.7
+     - 115.7
+     - 12.8
+     - 2.2
+     - 475.7
+     - 418.5
      - 6752
      - PASS
    * - FF
      - ``u_lane3``
-     - 113.9
-     - 15.0
-     - 4.3
-     - 451.2
-     - 399.3
+     - 119.4
+     - 14.1
+     - 4.9
+     - 469.2
+     - 413.0
      - 6752
      - PASS
    * - FF
      - ``u_lane4``
-     - 114.8
-     - 17.1
-     - 5.0
-     - 462.5
-     - 408.5
+     - 116.0
+     - 19.5
+     - 4.8
+     - 429.2
+     - 378.8
      - 6752
      - PASS
    * - FF
      - ``u_lane5``
-     - 117.0
-     - 12.9
-     - 2.6
-     - 462.0
-     - 408.1
+     - 116.5
+     - 20.8
+     - 6.9
+     - 416.2
+     - 367.9
      - 6752
      - PASS
    * - FF
      - ``u_lane6``
-     - 116.5
-     - 12.8
-     - 2.9
-     - 473.3
-     - 418.0
+     - 116.1
+     - 15.7
+     - 2.3
+     - 433.8
+     - 382.7
      - 6752
      - PASS
    * - FF
      - ``u_lane7``
-     - 117.0
-     - 19.3
-     - 6.9
-     - 460.3
-     - 407.0
+     - 118.6
+     - 22.8
+     - 6.5
+     - 431.5
+     - 380.8
      - 6752
      - PASS
    * - FF
@@ -362,8 +373,8 @@ flops. Only the SRAM clock pins' load on the tree comes from their typical views
      - \-
      - \-
      - \-
-     - 391.9
-     - 358.9
+     - 434.7
+     - 359.6
      - 4623
      - PASS
    * - FF
@@ -372,12 +383,12 @@ flops. Only the SRAM clock pins' load on the tree comes from their typical views
      - \-
      - \-
      - \-
-     - spread 59.1
+     - spread 63.8
      - \-
      - PASS
 
 Item 4 passes in every lane at both corners. Item 5 fails at SS in all nine
-partitions, worst in lane 6, and passes at FF.
+partitions, worst in lane 0, and passes at FF.
 
 ADC bundles
 -----------
@@ -386,9 +397,9 @@ ADC bundles
 
 Item 4 of the specification is measured inside the block from its pins: at most 350 ps from
 ``adc<k>_fclk`` to the capture flops, and at most 50 ps of clock-to-data skew at them,
-of which the top-level route from the pins to the lanes may take 15 ps. Run 34 meets
-it in all eight lanes at SS and FF. The worst lane is lane 7, with 37.1 ps of capture
-skew and 10.1 ps of top route at SS (Clock table).
+of which the top-level route from the pins to the lanes may take 15 ps. Run 38 meets
+it in all eight lanes at SS and FF. The worst capture skew is lane 7's, 38.6 ps at SS,
+and the largest top route share is lane 5's, 10.0 ps at SS (Clock table).
 
 The block needs each lane's data valid 380 ps before and after each edge of that lane's
 fclk, both edges, measured at the pins. Each bit lasts half the fclk period,
@@ -458,8 +469,8 @@ nearest that mean.
      - BUFx2
 
 In shift mode every input is driven by a BUFx2 and every output loads 4 fF.
-In the OpenSTA read-back of run 34 the mean ``clk_core`` arrival comes out at 548.4 ps
-at SS and 326.8 ps at FF, against 535.1 and 328.9 ps in the OpenROAD sessions that
+In the OpenSTA read-back of run 38 the mean ``clk_core`` arrival comes out at 549.0 ps
+at SS and 327.1 ps at FF, against 535.8 and 329.4 ps in the OpenROAD sessions that
 write the models, which read the SDC without the clock pins' driving cells. A budget
 can therefore move by about 13 ps with the session that reads the SDC.
 
@@ -500,7 +511,7 @@ Scan chains
 Lane ``k``'s six chains are on ports ``6k`` to ``6k+5``, and each passes one top
 register on the way in and one on the way out (``u_scan_pipe<k>``), placed 30% of the
 way from the west pins. The top's own chains are on ports 48 to 51. The lengths are
-those of runs 33 (lane) and 34 (top) in the scan shift checks, and the pipeline
+those of runs 37 (lane) and 38 (top) in the scan shift checks, and the pipeline
 registers are counted.
 
 .. list-table::
@@ -529,7 +540,7 @@ Inside each level the chains are stitched by location in 10 um bands, with a loc
 latch wherever a chain changes clock branch. Reset synchronizers and the first stage of
 every synchronizer stay off the chains. The exact order is in the netlist. All 52
 chains shift end to end in simulation (``make scan-shift-lane`` and ``make
-scan-shift-top`` on runs 33 and 34). No chain exceeds the specification's 1,500 flops.
+scan-shift-top`` on runs 37 and 38). No chain exceeds the specification's 1,500 flops.
 
 Asynchronous exceptions
 -----------------------
@@ -583,7 +594,7 @@ Hand-off views
 
 We write the views of both levels from their final databases with ``make handoff``,
 into ``build/handoff/<level>/``, and read each of them once as the chip would with
-``make handoff-readback``. In runs 33 and 34 the final databases are those of the
+``make handoff-readback``. In runs 37 and 38 the final databases are those of the
 ECO stage (``7_eco``) at both levels. Nothing under ``build/`` is committed.
 
 .. list-table::
@@ -617,13 +628,13 @@ GDS. It fails on a missing or empty view, on a pin that the abstract, the models
 netlist do not share, on an obstruction or pin in the keep-out, on a loaded net
 without parasitics, and on a GDS shape outside the outline. ``make
 handoff-readback-bad`` cuts one pin from a copy of the lane's abstract and passes only
-when the read-back fails on that pin. From the ECO databases of runs 33 and 34
-(record 22)::
+when the read-back fails on that pin. From the ECO databases of runs 37 and 38
+(record 23)::
 
     fde_top abstract: CLASS BLOCK, 732.324 x 288.266 um, 499 signal pins on M4 M5, VSS on M7 (135 shapes), VDD on M7 (135 shapes)
     fde_top abstract: keep-out 366.162 0 406.162 30.000 um open on every layer
     fde_top model ss in OpenSTA: 238 inputs, 263 outputs, arcs: 263 Reg Clk to Q, 351 hold, 9 max clock tree path, 9 min clock tree path, 352 setup; checks against adc0_fclk adc1_fclk adc2_fclk adc3_fclk adc4_fclk adc5_fclk adc6_fclk adc7_fclk clk_core
-    fde_top gds: top cell fde_top, 176 cells, bounding box 0.000 0.000 732.324 288.266 um inside the outline 732.324 x 288.266 um
+    fde_top gds: top cell fde_top, 180 cells, bounding box 0.000 0.000 732.324 288.266 um inside the outline 732.324 x 288.266 um
     fde_top gds: 39 layers drawn, empty cells: fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64
 
 The read-back's STA sessions give these worst slacks, beside sign-off's on the same
@@ -641,85 +652,91 @@ endpoints in parentheses.
      - setup FF
      - hold FF
    * - top, functional
-     - read-back, run 34
-     - +1.5 ps
-     - +38.3 ps
-     - +208.8 ps
-     - +16.7 ps
+     - read-back, run 38
+     - +3.9 ps
+     - +41.5 ps
+     - +192.8 ps
+     - +11.6 ps
    * - top, functional
-     - sign-off, run 34
+     - sign-off, run 38
+     - +3.5 ps
+     - +41.5 ps
+     - +188.8 ps
+     - +14.8 ps
+   * - top, shift
+     - read-back, run 38
+     - +4878.8 ps
+     - +41.9 ps
+     - +4937.5 ps
+     - +2.5 ps
+   * - top, shift
+     - sign-off, run 38
+     - +4745.5 ps
+     - +42.1 ps
+     - +4824.1 ps
+     - +4.6 ps
+   * - lane, functional
+     - read-back, run 37
+     - -4.4 ps (2)
+     - +15.9 ps
+     - +156.3 ps
      - +3.6 ps
-     - +38.3 ps
-     - +206.7 ps
-     - +19.8 ps
-   * - top, shift
-     - read-back, run 34
-     - +4896.8 ps
-     - +35.3 ps
-     - +4946.6 ps
-     - +8.0 ps
-   * - top, shift
-     - sign-off, run 34
-     - +4697.9 ps
-     - +38.5 ps
-     - +4820.0 ps
-     - +12.8 ps
    * - lane, functional
-     - read-back, run 33
-     - +0.8 ps
-     - +16.9 ps
-     - +169.5 ps
-     - +4.1 ps
-   * - lane, functional
-     - sign-off, run 33
-     - +0.8 ps
-     - +16.7 ps
-     - +167.9 ps
-     - +9.5 ps
+     - sign-off, run 37
+     - -4.4 ps (2)
+     - +15.9 ps
+     - +152.3 ps
+     - +9.6 ps
    * - lane, shift
-     - read-back, run 33
-     - +874.4 ps
-     - -55.9 ps (47)
-     - +903.7 ps
-     - -71.5 ps (52)
+     - read-back, run 37
+     - +874.2 ps
+     - -75.6 ps (50)
+     - +903.5 ps
+     - -82.3 ps (52)
    * - lane, shift
-     - sign-off, run 33
-     - +1070.4 ps
-     - +42.8 ps
-     - +1023.6 ps
-     - +10.1 ps
+     - sign-off, run 37
+     - +1068.6 ps
+     - +45.0 ps
+     - +1022.2 ps
+     - +10.0 ps
 
 These slacks come from the handed-off views and are not the sign-off verdict. In
-functional mode the read-back lies within 2.1 ps of sign-off in setup and within
-5.4 ps in hold at both levels, and the top's shift-mode hold within 4.8 ps. The top's
-shift-mode setup differs by up to 199 ps, at other endpoints (a scan lockup latch in
-the read-back) and on slacks above 4.6 ns, which was not read further.
+functional mode the read-back lies within 4.0 ps of sign-off in setup and within
+6.0 ps in hold at both levels, and the top's shift-mode hold within 2.1 ps. Both
+find the lane's setup miss at SS, on two endpoints with the worst at
+``u_out_fifo.used[4]_reg/D``. The top's shift-mode setup differs by up to 133 ps, at
+other endpoints (``scan_lockup_0`` in the read-back, ``scan_lockup_9`` at SS and
+``u_engine.input_data[18]_reg/SI`` at FF in sign-off) and on slacks above 4.7 ns,
+which was not read further.
 
-The lane's shift-mode hold misses lie on its outputs (``stat_sample_count[1]``
-first). Sign-off finds no output hold miss in the lane's shift mode (+85.2 ps at SS
-and +18.9 ps at FF on the worst output). For release 1.0 such a difference was put
-down to OpenSTA's clock gate model. With ``scan_en`` held at 1 at its port, no rising
-edge passes the lane's root gate, so about 6,600 of the lane's 7,153 registers were
-untimed in shift mode and left out of the mean arrival, which sign-off counts, and
-the reference register of the shift SDC sat on the fclk branch. The flow's
+The lane's worst shift-mode hold miss lies on an output at both corners
+(``stat_sample_count[2]`` at SS, ``stat_sample_count[23]`` at FF). The read-back
+names only the worst endpoint, so the other misses were not listed. Sign-off finds no
+output hold miss in the lane's shift mode (+79.0 ps at SS and +13.1 ps at FF on the
+worst output). For release 1.0 such a difference was put down to OpenSTA's clock
+gate model. With ``scan_en`` held at 1 at its port, no rising edge passes the lane's
+root gate, so about 6,600 of the lane's 7,153 registers were untimed in shift mode
+and left out of the mean arrival, which sign-off counts, and the reference register
+of the shift SDC sat on the fclk branch. The flow's
 shift-mode hold stage holds ``scan_en`` at the scan enable pins instead and then
 finds sign-off's mean (record 15). A chip flow that reads the shift SDC in plain
 OpenSTA must do the same.
 
-That explanation was not confirmed for runs 33 and 34. The figures point the same
-way but do not fit it exactly:
+That explanation was not confirmed for runs 37 and 38. The figures point the same
+way but do not fit it:
 
-- The read-back takes the lane's ``scan_clk`` mean at 409.4 ps at SS and 255.5 ps at
-  FF, against 267.2 and 180.2 ps in sign-off, so its reference is 142.2 ps and
-  75.3 ps later. A later reference lowers output hold slack by the same amount.
-- At SS that shift accounts for the miss. It leaves every output at -57.0 ps or
-  better (85.2 - 142.2), and the read-back gives -55.9 ps.
-- At FF it does not. The shift leaves every output at -56.4 ps or better (18.9 -
-  75.3), yet the read-back gives -71.5 ps, so at least 15.1 ps is unexplained. Note that the
-  functional-mode lane means at FF also differ, 163.9 ps in the read-back against
-  173.2 ps in sign-off, and that difference was not explained either.
-- The shift-mode setup at ``u_capture.fall_data[12]_reg/SI``, the worst endpoint in
-  both, is 196.0 ps lower at SS and 119.9 ps lower at FF in the read-back, more than
+- The read-back takes the lane's ``scan_clk`` mean at 407.6 ps at SS and 253.7 ps at
+  FF, against 269.6 and 182.0 ps in sign-off, so its reference is 138.0 ps and
+  71.7 ps later. A later reference lowers output hold slack by the same amount.
+- That shift does not account for the miss at either corner. At SS it leaves every
+  output at -59.0 ps or better (79.0 - 138.0), yet the read-back gives -75.6 ps, so
+  at least 16.6 ps is unexplained.
+- At FF the shift leaves every output at -58.6 ps or better (13.1 - 71.7), yet the
+  read-back gives -82.3 ps, so at least 23.7 ps is unexplained. Note that the
+  functional-mode lane means at FF also differ, 165.5 ps in the read-back against
+  175.2 ps in sign-off, and that difference was not explained either.
+- The shift-mode setup at ``u_capture.fall_data[10]_reg/SI``, the worst endpoint in
+  both, is 194.4 ps lower at SS and 118.7 ps lower at FF in the read-back, more than
   the later reference alone would take.
 - The read-back reports neither how many registers its mean counts nor which
   reference register it takes, so the count of untimed registers and the branch of
