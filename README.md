@@ -75,7 +75,7 @@ failing `ready_stall` run of review case R4.
 | item 4 (fclk) | insertion at most 350 ps, capture skew 50 ps, top route 15 ps | 212.5 ps, 38.6 ps, 10.0 ps at SS; 119.4, 22.8, 6.9 ps at FF; all eight lanes pass | `make clock-table`, run 38 |
 | item 5 (clk_core) | insertion at most 590 ps, skew 100 ps across partitions | 704.2 ps (fails in every partition; 695.9 ps in run 34), 60.9 ps at SS; 481.6 ps, 63.8 ps at FF | `make clock-table`, run 38 |
 | R10 (balance) | top's registers within 50 ps of the lanes' mean | 6.1 ps at SS and 38.6 ps at FF, from the partitions' mean latencies | `make clock-table`, run 38 |
-| item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 0.42% on both nets; top 0.73% (VDD), 1.11% (VSS) with every lane at its full power (estimates, SRAM power as stated) | runs 37 and 38, `signoff run` |
+| item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 0.41% (VDD) and 0.42% (VSS); top 0.73% (VDD), 1.11% (VSS) with every lane at its full power (estimates, SRAM power as stated) | runs 37 and 38, `signoff run` |
 | flat timing | no violation at SS and FF | functional mode: setup -59.5 ps at SS (a scan input of lane 6 timed in functional mode; `sym_ready` into lanes 4 to 7 down to -19.2 ps), hold -7.2 ps at FF (`sym_ready` into lanes 0 to 2); shift mode met | `make flat-timing`, run 38 on run 37's lane |
 | four-state reset | no control output unknown after reset | passes, lane 7 disabled through reset | `make four-state`, run 38 |
 | sign-off | SIGNOFF PASS at both levels, both modes | lane: SIGNOFF PASS with 28 passed on run 33's layout (run 36); SIGNOFF FAIL with 25 passed in `make signoff`, setup and port skew at SS failing (run 37); top: SIGNOFF FAIL with 25 passed, slew and levels failing, DRC open (run 38) | runs 36 to 38 |
@@ -105,7 +105,7 @@ cause. In short:
 - Lane timing and port skew in `make signoff` (run 37): setup -4.4 ps at SS on
   `sym_ready` into the output FIFO, where the ECO's hold buffers, placed on estimated
   wires, cost setup once routed, and port skew 47.4 ps at SS against 47.05 ps on the
-  early side (the ungated port chain's `start_count` registers, design review case
+  early side (registers on the ungated port chain, `start_count[13]` the worst, design review case
   C13). The late side, the lane's only miss in run 33, is fixed by the ECO's clock
   leaf move (run 36, `SIGNOFF PASS`). The flow at the head adds the window's early
   side (run 40: port skew met, setup -1.2 ps, hold -0.6 ps at FF). The ECO session
