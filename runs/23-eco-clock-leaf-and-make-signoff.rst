@@ -1,4 +1,4 @@
-Lane port skew by the ECO stage, and make signoff (runs 36 to 40)
+Lane port skew by the ECO stage, and make signoff (runs 36 to 41)
 =================================================================
 
 The lane's one sign-off miss of record 22 was port skew at SS: the 15 stat output
@@ -216,8 +216,14 @@ is on the delayed start_count registers: the hold repair found no need for a buf
 there, because a net whose pins change loses its extracted parasitics in the
 session, so the timer saw the new delay buffer's input net as an ideal wire and the
 registers' clock earlier than it extracts. The same holds for the nets that the late
-step rewires. Timing the edited clock nets on estimated wires before the repairs,
-or routing and extracting them first, is the next step. The first attempt with
+step rewires. Run 41 tried the first remedy on the same layout: the four edited clock nets took
+placement estimates from a session of their own (``estimate_parasitics -placement``
+in this session made the later ``repair_design`` stop with EST-0104, inconsistent
+parasitics state, once the SPEF was read after it). The hold repair then found 353
+endpoints below its margin and inserted 586 hold buffers, against 67 and 79 without
+the estimates, for 1,126 cell changes. The cause of that jump was not found, and the
+run was stopped before its route; the change is not in the flow. Routing and
+extracting the edited clock nets before the repairs is the next attempt. The first attempt with
 an early threshold of 44 ps delayed four leaves, two of them on the gated port chain
 (up to 44.2 ps ahead), and was stopped before its repairs in favour of 46 ps.
 

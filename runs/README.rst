@@ -450,3 +450,14 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 0
      - n/a
      - Lane port skew by the ECO stage, and make signoff
+   * - 41
+     - fa75401 and a trial ECO script, not committed
+     - lane
+     - ECO stage on run 37's routed lane with the edited clock nets on placement estimates; stopped before its route (586 hold buffers)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - Lane port skew by the ECO stage, and make signoff

@@ -110,7 +110,8 @@ cause. In short:
   leaf move (run 36, `SIGNOFF PASS`). The flow at the head adds the window's early
   side (run 40: port skew met, setup -1.2 ps, hold -0.6 ps at FF). The ECO session
   times every net it edits without parasitics, which explains the hold miss of run
-  40 and is the next fix.
+  40. Placement estimates for those nets (run 41) made the hold repair insert 586
+  buffers and were dropped; routing and extracting them first is the next fix.
 - Top slew (run 38): 384.2 ps on the ten SE pins of one scan enable net in the
   engine, which the ECO's slew repair passed over. Run 34 met slew.
 - Clock insertion (item 5): 704.2 ps at SS against 590 ps in every partition (run
