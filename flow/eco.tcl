@@ -92,6 +92,53 @@ proc pin_arrival {pins pin corner} {
   return [expr {[dict get $pins $pin $corner] * 1e12}]
 }
 
+# The buffer that drives a leaf buffer, or why the leaf is kept
+proc leaf_parent {leaf} {
+  set input [$leaf findITerm A]
+  if {![string match BUF* [[$leaf getMaster] getName]] || $input eq "NULL"} {
+    return "kept     [$leaf getName]: [[$leaf getMaster] getName] is no buffer"
+  }
+  set parent_output [[$input getNet] getFirstOutput]
+  if {$parent_output eq "NULL" || ![string match BUF* [[[$parent_output getInst] getMaster] getName]]} {
+    return "kept     [$leaf getName]: its driver is no buffer"
+  }
+  return [$parent_output getInst]
+}
+
+# A buffer's delay from its rising input to its rising output at each corner,
+# midway between early and late as the mean is taken
+proc buffer_delay {buffer clock_name} {
+  set delay [dict create]
+  foreach corner {slow fast} {
+    set times {}
+    foreach pin [list [get_pins [$buffer getName]/A] [get_pins [$buffer getName]/Y]] {
+      set rise [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      lappend times [expr {[dict get $rise $clock_name $corner] * 1e12}]
+    }
+    dict set delay $corner [expr {[lindex $times 1] - [lindex $times 0]}]
+  }
+  return $delay
+}
+
+# Every register's offset from the mean on a leaf, at each corner. The
+# database escapes the brackets that the timer's names leave bare.
+proc leaf_offsets {leaf pins by_name mean} {
+  set offsets [dict create slow {} fast {}]
+  foreach sink [[[$leaf findITerm Y] getNet] getITerms] {
+    set name [string map {\\ ""} [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+    if {![dict exists $by_name $name]} {
+      continue
+    }
+    foreach corner {slow fast} {
+      dict lappend offsets $corner [expr {[pin_arrival $pins [dict get $by_name $name] $corner] - [dict get $mean $corner]}]
+    }
+  }
+  if {[llength [dict get $offsets slow]] == 0} {
+    error "port clock: no register found on the leaf [$leaf getName]"
+  }
+  return $offsets
+}
+
 set clock_moves {}
 if {[info exists eco_port_clock]} {
   lassign $eco_port_clock clock_name late early_limit
@@ -136,45 +183,15 @@ if {[info exists eco_port_clock]} {
   }
   dict for {leaf_name late_registers} $leaves {
     set leaf [$block findInst $leaf_name]
-    set input [$leaf findITerm A]
-    if {![string match BUF* [[$leaf getMaster] getName]] || $input eq "NULL"} {
-      lappend clock_moves "kept     $leaf_name: [[$leaf getMaster] getName] is no buffer"
+    set parent [leaf_parent $leaf]
+    if {[string match kept* $parent]} {
+      lappend clock_moves $parent
       continue
     }
-    set parent_output [[$input getNet] getFirstOutput]
-    if {$parent_output eq "NULL" || ![string match BUF* [[[$parent_output getInst] getMaster] getName]]} {
-      lappend clock_moves "kept     $leaf_name: its driver is no buffer"
-      continue
-    }
-    set parent [$parent_output getInst]
-    set parent_in [get_pins [$parent getName]/A]
-    set parent_out [get_pins [$parent getName]/Y]
-    # The parent's own delay, at each corner, from its rising input to its
-    # rising output, midway between early and late as the mean is taken.
-    set saved [dict create]
-    foreach corner {slow fast} {
-      set times {}
-      foreach pin [list $parent_in $parent_out] {
-        set rise [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-        lappend times [expr {[dict get $rise $clock_name $corner] * 1e12}]
-      }
-      dict set saved $corner [expr {[lindex $times 1] - [lindex $times 0]}]
-    }
-    # Every register on the leaf, not only the late ones, must stay inside.
-    set earliest [dict create slow 1e9 fast 1e9]
-    foreach sink [[[$leaf findITerm Y] getNet] getITerms] {
-      # The database escapes the brackets that the timer's names leave bare.
-      set name [string map {\\ ""} [[$sink getInst] getName]/[[$sink getMTerm] getName]]
-      if {![dict exists $by_name $name]} {
-        continue
-      }
-      foreach corner {slow fast} {
-        set offset [expr {[pin_arrival $pins [dict get $by_name $name] $corner] - [dict get $mean $corner]}]
-        dict set earliest $corner [expr {min([dict get $earliest $corner], $offset - [dict get $saved $corner])}]
-      }
-    }
-    if {[dict get $earliest slow] > 1e8} {
-      error "port clock: no register found on the leaf $leaf_name"
+    set saved [buffer_delay $parent $clock_name]
+    set earliest [dict create]
+    dict for {corner offsets} [leaf_offsets $leaf $pins $by_name $mean] {
+      dict set earliest $corner [expr {[tcl::mathfunc::min {*}$offsets] - [dict get $saved $corner]}]
     }
     set worst [tcl::mathfunc::max {*}[lmap entry $late_registers {lindex $entry 1}]]
     set text [format "%s: %d port registers up to %.1f ps after the mean at SS, %.1f ps earlier at SS and %.1f at FF one level up, earliest then %.1f and %.1f ps" \
@@ -183,6 +200,7 @@ if {[info exists eco_port_clock]} {
       lappend clock_moves "kept     $text"
       continue
     }
+    set input [$leaf findITerm A]
     $input disconnect
     $input connect [[$parent findITerm A] getNet]
     lappend clock_moves "moved up $text, now on [[[$parent findITerm A] getNet] getName]"
@@ -196,39 +214,15 @@ if {[info exists eco_port_clock]} {
   set delay_count 0
   dict for {leaf_name early_registers} $early_leaves {
     set leaf [$block findInst $leaf_name]
-    set input [$leaf findITerm A]
-    if {![string match BUF* [[$leaf getMaster] getName]] || $input eq "NULL"} {
-      lappend clock_moves "kept     $leaf_name: [[$leaf getMaster] getName] is no buffer"
+    set parent [leaf_parent $leaf]
+    if {[string match kept* $parent]} {
+      lappend clock_moves $parent
       continue
     }
-    set parent_output [[$input getNet] getFirstOutput]
-    if {$parent_output eq "NULL" || ![string match BUF* [[[$parent_output getInst] getMaster] getName]]} {
-      lappend clock_moves "kept     $leaf_name: its driver is no buffer"
-      continue
-    }
-    set parent [$parent_output getInst]
-    set added [dict create]
-    foreach corner {slow fast} {
-      set times {}
-      foreach pin [list [get_pins [$parent getName]/A] [get_pins [$parent getName]/Y]] {
-        set rise [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-        lappend times [expr {[dict get $rise $clock_name $corner] * 1e12}]
-      }
-      dict set added $corner [expr {[lindex $times 1] - [lindex $times 0]}]
-    }
-    set latest [dict create slow -1e9 fast -1e9]
-    foreach sink [[[$leaf findITerm Y] getNet] getITerms] {
-      set name [string map {\\ ""} [[$sink getInst] getName]/[[$sink getMTerm] getName]]
-      if {![dict exists $by_name $name]} {
-        continue
-      }
-      foreach corner {slow fast} {
-        set offset [expr {[pin_arrival $pins [dict get $by_name $name] $corner] - [dict get $mean $corner]}]
-        dict set latest $corner [expr {max([dict get $latest $corner], $offset + [dict get $added $corner])}]
-      }
-    }
-    if {[dict get $latest slow] < -1e8} {
-      error "port clock: no register found on the leaf $leaf_name"
+    set added [buffer_delay $parent $clock_name]
+    set latest [dict create]
+    dict for {corner offsets} [leaf_offsets $leaf $pins $by_name $mean] {
+      dict set latest $corner [expr {[tcl::mathfunc::max {*}$offsets] + [dict get $added $corner]}]
     }
     set worst [tcl::mathfunc::min {*}[lmap entry $early_registers {lindex $entry 1}]]
     set text [format "%s: %d port registers up to %.1f ps ahead of the mean at SS, %.1f ps later at SS and %.1f at FF behind one more %s, latest then %.1f and %.1f ps" \
@@ -237,6 +231,7 @@ if {[info exists eco_port_clock]} {
       lappend clock_moves "kept     $text"
       continue
     }
+    set input [$leaf findITerm A]
     set buffer [odb::dbInst_create $block [$parent getMaster] port_clock_delay_$delay_count]
     set output [odb::dbNet_create $block port_clock_delay_net_$delay_count]
     $output setSigType CLOCK
