@@ -22,6 +22,8 @@ Commits since record 22:
   ``make signoff`` ran on this commit.
 - fa75401, after that run: the window's early side and a setup margin in the ECO's
   hold repair (run 40).
+- beb7fc4: the clock step's late and early parts share their procs. Run alone on run
+  37's routed lane, the step gives run 40's eight leaf changes line for line.
 
 ECO leaf move on run 33's lane (run 36)
 ---------------------------------------

@@ -29,7 +29,7 @@ run of commit 378b93a.
   its sign-off fails on two items: setup at SS by 4.4 ps (ECO hold buffers on
   `sym_ready`) and port skew at SS by 0.4 ps on the early side (the ungated port
   chain). Every other check passes.
-- The flow at the head of `main` (fa75401) adds an early side to the ECO's window
+- The flow at the head of `main` (fa75401, with its clock step reorganised in beb7fc4 without a change of result) adds an early side to the ECO's window
   and a setup margin to its hold repair. On run 37's routed lane (run 40) port skew
   then passes, and setup at SS (-1.2 ps) and hold at FF (-0.6 ps) miss narrowly. It
   has not been through `make signoff`.
