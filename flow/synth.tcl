@@ -130,6 +130,12 @@ foreach lib $abc_libs {
 }
 abc -D $abc_delay_ps {*}$abc_args {*}$dont_use_args
 splitnets
+
+# Wires are sorted by name before the clean that rebuilds the connections,
+# because their order here follows heap addresses and insbuf numbers its
+# buffers in connection order. Unsorted, the same inputs could give the
+# buffers other names in another checkout or environment.
+sort
 opt_clean -purge
 
 set suffix [cell_suffix $primary_vt]
