@@ -588,6 +588,14 @@ start_count registers stood 48.2 ps ahead of the mean on the routed lane.
 The ECO's hold repair keeps 10 ps of setup margin, because the hold buffers are
 placed on estimated wires and, in that run, took setup at SS to -4.7 ps once routed.
 
+A net whose pins change loses its extracted parasitics in the ECO session, and the
+timer then takes it as an ideal wire. In run 40 the hold repair therefore saw no
+need for a buffer behind a delayed leaf, and its registers missed hold at FF by
+0.6 ps once routed. When a leaf has been moved or delayed, the stage now legalises,
+routes and extracts the changed clock nets first (the clock pass), and the repairs
+run on that extraction (the repair pass). Each pass ends in its own incremental
+detailed route, so the stage takes one more route on the lane.
+
 The budget at SS, with the figures of the first clock-tree run of the new trunk on
 the run-11 placement (estimates from placement parasitics):
 

@@ -56,16 +56,26 @@ puts "before: $before"
 remove_fillers
 
 # The snapshot of every cell and net, to tell the changes afterwards.
-set old_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-}
-set old_nets [dict create]
-foreach net [$block getNets] {
-  if {[signal_net $net]} {
-    dict set old_nets [$net getName] [net_pins $net]
+proc snapshot_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
   }
+  return $cells
 }
+
+proc snapshot_nets {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[signal_net $net]} {
+      dict set nets [$net getName] [net_pins $net]
+    }
+  }
+  return $nets
+}
+
+set old_cells [snapshot_cells]
+set old_nets [snapshot_nets]
 
 # PORT REGISTER CLOCK
 
@@ -250,25 +260,7 @@ foreach move $clock_moves {
   puts "port clock: $move"
 }
 
-# REPAIR
-
-foreach {layer adjustment} $route_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-# Slew is repaired on the extracted wires first, since a few nets that left
-# global routing within the limit exceed it once routed (run 27's top, a 70 um
-# net from an SDFHx1 at 331.5 ps).
-repair_design
-
-# No buffer is removed, since that rewires routed nets, and the move crashed
-# OpenROAD (signal 11 in UnbufferMove) on run 29's lane.
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
-# The hold buffers are placed on estimated wires, and in run 37's lane the
-# ones on sym_ready took setup at SS to -4.7 ps once routed, so the hold
-# repair keeps a setup margin.
-set hold_setup_margin [expr {[info exists eco_hold_setup_margin] ? $eco_hold_setup_margin : 0}]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+# PASSES
 
 # A swap of threshold voltage changes only the implant layer, so the cell
 # keeps its place and its wires.
@@ -296,73 +288,78 @@ proc same_footprint {old_name master} {
   return [expr {[routing_shapes [[ord::get_db] findMaster $old_name]] eq [routing_shapes $master]}]
 }
 
-# Cells that kept their footprint are locked, so that only new and resized
-# cells move in legalisation. Each gets its own status back afterwards.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_cells $name] && [same_footprint [lindex [dict get $old_cells $name] 0] [$inst getMaster]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Cells that kept their footprint since the snapshot are locked, so that only
+# new and resized cells move in legalisation. Each gets its own status back
+# afterwards.
+proc legalize {old_cells} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name] && [same_footprint [lindex [dict get $old_cells $name] 0] [$inst getMaster]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# CHANGE LIST
-
-set changes {}
-set touched_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  set location [$inst getLocation]
-  set place "([microns [lindex $location 0]], [microns [lindex $location 1]]) [$inst getOrient]"
-  if {![dict exists $old_cells $name]} {
-    lappend changes "added    $name $master at $place"
-    lappend touched_cells $inst
-    continue
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  lassign [dict get $old_cells $name] old_master old_location old_orient
-  if {$old_master ne $master} {
-    lappend changes "resized  $name $old_master to $master"
-    if {![same_footprint $old_master [$inst getMaster]]} {
+  check_placement -verbose
+}
+
+# The changes since a snapshot: the change list, and every net whose pins
+# changed or sit on a new, resized or moved cell.
+proc changes_since {old_cells old_nets} {
+  set block [ord::get_db_block]
+  set changes {}
+  set touched_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set location [$inst getLocation]
+    set place "([microns [lindex $location 0]], [microns [lindex $location 1]]) [$inst getOrient]"
+    if {![dict exists $old_cells $name]} {
+      lappend changes "added    $name $master at $place"
+      lappend touched_cells $inst
+      continue
+    }
+    lassign [dict get $old_cells $name] old_master old_location old_orient
+    if {$old_master ne $master} {
+      lappend changes "resized  $name $old_master to $master"
+      if {![same_footprint $old_master [$inst getMaster]]} {
+        lappend touched_cells $inst
+      }
+    }
+    if {$old_location ne $location || $old_orient ne [$inst getOrient]} {
+      set old_place "([microns [lindex $old_location 0]], [microns [lindex $old_location 1]]) $old_orient"
+      lappend changes "moved    $name from $old_place to $place"
       lappend touched_cells $inst
     }
   }
-  if {$old_location ne $location || $old_orient ne [$inst getOrient]} {
-    set old_place "([microns [lindex $old_location 0]], [microns [lindex $old_location 1]]) $old_orient"
-    lappend changes "moved    $name from $old_place to $place"
-    lappend touched_cells $inst
-  }
-}
-foreach name [dict keys $old_cells] {
-  if {[$block findInst $name] eq "NULL"} {
-    lappend changes "removed  $name [lindex [dict get $old_cells $name] 0]"
-  }
-}
-
-# Every net whose pins changed, or sit on a new, resized or moved cell.
-set reroute [dict create]
-foreach net [$block getNets] {
-  if {[signal_net $net]} {
-    set name [$net getName]
-    if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [net_pins $net]} {
-      dict set reroute $name 1
+  foreach name [dict keys $old_cells] {
+    if {[$block findInst $name] eq "NULL"} {
+      lappend changes "removed  $name [lindex [dict get $old_cells $name] 0]"
     }
   }
-}
-foreach inst $touched_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [signal_net $net]} {
-      dict set reroute [$net getName] 1
+  set reroute [dict create]
+  foreach net [$block getNets] {
+    if {[signal_net $net]} {
+      set name [$net getName]
+      if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [net_pins $net]} {
+        dict set reroute $name 1
+      }
     }
   }
+  foreach inst $touched_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [signal_net $net]} {
+        dict set reroute [$net getName] 1
+      }
+    }
+  }
+  return [list $changes [lsort [dict keys $reroute]]]
 }
 
 proc destroy_wires {names} {
@@ -373,16 +370,6 @@ proc destroy_wires {names} {
       odb::dbWire_destroy $wire
     }
   }
-}
-destroy_wires [dict keys $reroute]
-puts "[llength $changes] cell changes, [dict size $reroute] nets to reroute"
-
-# ROUTING
-
-global_route -end_incremental -congestion_report_file $out/7_eco_congestion.rpt
-
-if {[info exists ::env(ROUTE_THREADS)]} {
-  set_thread_count $::env(ROUTE_THREADS)
 }
 
 # The nets named in DRT-1231 messages (a pin without access point).
@@ -419,34 +406,131 @@ proc access_failures {log} {
   return [lsort -unique $nets]
 }
 
-# An ECO route on a routed block can stop on DRT-1231 at nets it was not
-# given. Their wires are destroyed too and the route runs again.
-set route_round 1
-set access_nets {}
-while {1} {
-  set route_log $out/7_eco_route_$route_round.log
-  set failed [catch {
-    tee -file $route_log [list detailed_route -droute_end_iter $drt_end_iteration -save_guide_updates -verbose 1 \
-      -output_drc $out/7_eco_drc.rpt -output_maze $out/7_eco_maze.log]
-  } message]
-  if {!$failed} {
-    break
+# The nets to reroute lose their wires, and the incremental global route
+# opened before the changes ends. An ECO route on a routed block can stop on
+# DRT-1231 at nets it was not given; their wires are destroyed too and the
+# route runs again. Returns the violations left, the rounds and those nets.
+proc route_pass {pass reroute} {
+  global out drt_end_iteration
+  destroy_wires $reroute
+  global_route -end_incremental -congestion_report_file $out/7_eco_congestion_$pass.rpt
+  if {[info exists ::env(ROUTE_THREADS)]} {
+    set_thread_count $::env(ROUTE_THREADS)
   }
-  set nets [access_failures $route_log]
-  if {![string match *DRT-1231* $message] || [llength $nets] == 0 || $route_round >= 3} {
-    error "detailed route failed in round $route_round: $message"
+  set round 1
+  set access_nets {}
+  while {1} {
+    set route_log $out/7_eco_route_${pass}_$round.log
+    set failed [catch {
+      tee -file $route_log [list detailed_route -droute_end_iter $drt_end_iteration -save_guide_updates -verbose 1 \
+        -output_drc $out/7_eco_drc_$pass.rpt -output_maze $out/7_eco_maze.log]
+    } message]
+    if {!$failed} {
+      break
+    }
+    set nets [access_failures $route_log]
+    if {![string match *DRT-1231* $message] || [llength $nets] == 0 || $round >= 3} {
+      error "detailed route of pass $pass failed in round $round: $message"
+    }
+    puts "pass $pass: round $round stopped on DRT-1231, rerouting [llength $nets] more nets: [lrange $nets 0 9]"
+    destroy_wires $nets
+    lappend access_nets {*}$nets
+    incr round
   }
-  puts "round $route_round stopped on DRT-1231, rerouting [llength $nets] more nets: [lrange $nets 0 9]"
-  destroy_wires $nets
-  lappend access_nets {*}$nets
-  incr route_round
+  set_thread_count $::env(THREADS)
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    puts "pass $pass: detailed route left $violations violations, see $out/7_eco_drc_$pass.rpt"
+  }
+  return [list $violations $round $access_nets]
 }
-set_thread_count $::env(THREADS)
 
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-  puts "detailed route left $violations violations, see $out/7_eco_drc.rpt"
+# Extraction with the kit's rule set, read for both corners as sign-off does
+set process_corner_defined 0
+proc extract_to {spef} {
+  global platform_dir process_corner_defined
+  if {!$process_corner_defined} {
+    define_process_corner -ext_model_index 0 X
+    set process_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
+
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# CLOCK PASS
+
+# A net whose pins change loses its extracted parasitics in the session, and
+# the timer then takes it as an ideal wire. On run 37's lane the hold repair
+# so saw no need for a buffer behind the delayed start_count leaf, which then
+# missed hold at FF by 0.6 ps once routed (run 40). So when a clock leaf was
+# changed, its nets are legalised, routed and extracted before any repair.
+set clock_edits [llength [lsearch -all -not -glob $clock_moves kept*]]
+set route_passes {}
+if {$clock_edits > 0} {
+  global_route -start_incremental
+  legalize $old_cells
+  lassign [changes_since $old_cells $old_nets] changes reroute
+  puts "clock pass: [llength $changes] cell changes, [llength $reroute] nets to reroute"
+  lappend route_passes clock [route_pass clock $reroute] $reroute
+  extract_to $out/7_eco_clock.spef
+  puts "after the clock pass: [slack_summary]"
+  set pass_old_cells [snapshot_cells]
+  set pass_old_nets [snapshot_nets]
+} else {
+  set pass_old_cells $old_cells
+  set pass_old_nets $old_nets
+}
+
+# REPAIR
+
+global_route -start_incremental
+# Slew is repaired on the extracted wires first, since a few nets that left
+# global routing within the limit exceed it once routed (run 27's top, a 70 um
+# net from an SDFHx1 at 331.5 ps).
+repair_design
+
+# No buffer is removed, since that rewires routed nets, and the move crashed
+# OpenROAD (signal 11 in UnbufferMove) on run 29's lane.
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+# The hold buffers are placed on estimated wires, and in run 37's lane the
+# ones on sym_ready took setup at SS to -4.7 ps once routed, so the hold
+# repair keeps a setup margin.
+set hold_setup_margin [expr {[info exists eco_hold_setup_margin] ? $eco_hold_setup_margin : 0}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+
+legalize $pass_old_cells
+
+# CHANGE LIST
+
+# The report lists every change since 6_final; the repair pass reroutes what
+# changed since the clock pass.
+lassign [changes_since $old_cells $old_nets] changes all_reroute
+lassign [changes_since $pass_old_cells $pass_old_nets] repair_changes reroute
+puts "[llength $changes] cell changes, [llength $repair_changes] in the repair pass, [llength $reroute] nets to reroute"
+
+# ROUTING
+
+lappend route_passes repair [route_pass repair $reroute] $reroute
+# The count of violations that stands is the last route's, since each
+# detailed route works on every violation in the block.
+set violations [lindex $route_passes end-1 0]
+set route_round {}
+set access_nets {}
+set rerouted {}
+foreach {pass result nets} $route_passes {
+  lappend route_round "$pass [lindex $result 1]"
+  lappend access_nets {*}[lindex $result 2]
+  lappend rerouted {*}$nets
+}
+set rerouted [lsort -unique $rerouted]
+set access_nets [lsort -unique $access_nets]
 
 # FILL
 
@@ -471,12 +555,7 @@ write_sdc -no_timestamp $out/7_eco.sdc
 
 # PARASITICS
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/7_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/7_eco.spef
-}
+extract_to $out/7_eco.spef
 set after [slack_summary]
 puts "after: $after"
 
@@ -501,9 +580,13 @@ if {[info exists eco_port_clock]} {
 
 # REPORT
 
-tee -variable area -quiet {report_design_area}
+# The area line is formed here as report_design_area forms it. Its capture by
+# tee -variable failed on run 42's lane after two routes in the session (can't
+# read "rt_design_area"), where a fresh session on the same database read it.
+set design_area [format "Design area %.0f um^2 %.0f%% utilization." \
+  [expr {[rsz::design_area] * 1e12}] [expr {[rsz::utilization] * 100}]]
 set report [open $out/7_eco.rpt w]
-puts $report [string trim $area]
+puts $report $design_area
 puts $report ""
 puts $report "Worst slack (ps) and failing endpoints, from 6_final.spef and 7_eco.spef at both corners."
 puts $report "Paths through the SRAMs rest on their typical-only views and are estimates."
@@ -519,7 +602,7 @@ puts $report ""
 puts $report "Routing violations: $violations"
 puts $report "Route rounds: $route_round"
 puts $report "Cell changes: [llength $changes]"
-puts $report "Nets rerouted: [expr {[dict size $reroute] + [llength $access_nets]}]"
+puts $report "Nets rerouted: [expr {[llength $rerouted] + [llength $access_nets]}]"
 if {[info exists eco_port_clock]} {
   puts $report "Port registers about the mean after the reroute: [join $port_window {, }]"
   puts $report "Port register clock leaves changed before the repairs:"
@@ -531,7 +614,7 @@ puts $report ""
 foreach change $changes {
   puts $report $change
 }
-foreach name [lsort [dict keys $reroute]] {
+foreach name $rerouted {
   puts $report "rerouted $name"
 }
 foreach name $access_nets {
