@@ -478,6 +478,12 @@ The functional SDC holds ``scan_en`` low, so the repairs at global routing never
 a shift path. The flow therefore repairs the hold misses of shift mode in a stage of
 its own after the functional repairs, at FF, before detailed routing.
 
+The same constant hides the scan enable nets from slew repair, since repair_design
+passes over a net held at a constant. Run 38's top left the ten SE pins of one
+engine scan enable net at 384.2 ps at SS, which sign-off reports. The ECO stage
+therefore lifts the functional SDC's port constants while its repair_design runs.
+The earlier stages still repair with the constants in place.
+
 Floorplan
 ---------
 

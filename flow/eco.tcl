@@ -493,8 +493,8 @@ if {$clock_edits > 0} {
 global_route -start_incremental
 # Slew is repaired on the extracted wires first, since a few nets that left
 # global routing within the limit exceed it once routed (run 27's top, a 70 um
-# net from an SDFHx1 at 331.5 ps).
-repair_design
+# net from an SDFHx1 at 331.5 ps). It sees the scan enable nets too.
+repair_design_every_mode $::env(SDC)
 
 # No buffer is removed, since that rewires routed nets, and the move crashed
 # OpenROAD (signal 11 in UnbufferMove) on run 29's lane.

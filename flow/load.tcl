@@ -53,6 +53,42 @@ proc read_constraints {files {tree_built 0}} {
   }
 }
 
+# The ports that an SDC holds at a constant, by set_case_analysis on
+# get_ports, with their values. A line of set_case_analysis in another form
+# stops the stage, since its constant would be missed.
+proc sdc_port_constants {file} {
+  set constants [dict create]
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*set_case_analysis\M} $line]} {
+      continue
+    }
+    if {![regexp {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+(\S+)\]\s*(;.*)?$} $line -> value port]} {
+      close $channel
+      error "unparsed set_case_analysis in $file: $line"
+    }
+    dict set constants $port $value
+  }
+  close $channel
+  return $constants
+}
+
+# repair_design passes over a net that the mode holds at a constant, so in
+# functional mode no scan enable net is ever repaired, while sign-off checks
+# their slew: run 38's top left ten SE pins at 384.2 ps at SS. The SDC's
+# port constants are lifted while it runs and set again afterwards.
+proc repair_design_every_mode {sdc args} {
+  set constants [sdc_port_constants $sdc]
+  dict for {port value} $constants {
+    unset_case_analysis [get_ports $port]
+  }
+  puts "repair_design with the constants on [join [dict keys $constants] {, }] lifted"
+  repair_design {*}$args
+  dict for {port value} $constants {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
 # Every supply pin of every instance must sit on a supply net.
 proc check_supply_pins {} {
   set open {}
