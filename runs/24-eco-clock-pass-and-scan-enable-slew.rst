@@ -1,0 +1,140 @@
+ECO clock pass, scan enable slew and make signoff (runs 42 to 46)
+================================================================
+
+Record 23 left two misses at the lane and one at the top. At the lane, the ECO
+stage timed the clock nets it had edited without parasitics, so its hold repair
+missed the delayed leaf by 0.6 ps at FF (run 40). At the top, one engine scan
+enable net kept 384.2 ps of slew at SS through every repair (run 38). This record
+fixes both in the ECO stage, makes the lane's synthesis repeat, and runs ``make
+signoff`` on the result.
+
+Commits since record 23:
+
+- 1fd72f5: lane synthesis sorts the wires after ``splitnets``, so the netlist is the
+  same in every run.
+- b2b3a09: the ECO stage routes and extracts its edited clock nets before the
+  repairs (the clock pass).
+- 016f78f: the ECO's ``repair_design`` runs with the functional SDC's port constants
+  lifted, so it sees the scan enable nets.
+- c9781e8: the lane's setup and port skew rows and the top's level row leave the
+  pending list. ``make signoff`` ran on this commit.
+
+Synthesis order
+---------------
+
+Run 37's lane netlist held run 33's cells in another order, from the same inputs.
+Both netlists hold the same lines, sorted, and differ only in the block of 598 BUFx2
+that ``insbuf`` adds, whose names and order follow the order of the module's
+connections. The clean after ``splitnets`` rebuilds those connections in wire order,
+and that order follows heap addresses. The synthesis was repeated under each
+condition below, and only Yosys's ``-M`` option, which randomizes heap addresses,
+changed the netlist:
+
+==================================================  ==============================
+condition                                           netlist
+==================================================  ==============================
+two checkout paths of different length              same as run 33's
+run 37's settings file, ``env -i``, empty HOME      same as run 33's
+THREADS=1, LANG=C, ASLR off, long environment       same as run 33's
+``yosys -M``, twice                                 two new orders
+with 1fd72f5, the four cases above and ``-M`` x 4   one netlist in every run
+==================================================  ==============================
+
+What shifted the heap in run 37 was not found. With the wires sorted by name
+(1fd72f5) the netlist no longer depends on it. It differs from both earlier netlists
+in the buffers' names and order only, so ``make signoff`` on c9781e8 places a new
+lane. The top sources the same script and was not compared before this run.
+
+Clock pass at the lane (run 42)
+-------------------------------
+
+A net whose pins change loses its extracted parasitics in the ECO session, and the
+timer takes it as an ideal wire. In run 40 the hold repair so found no need for a
+buffer behind the delayed ``start_count`` leaf, which missed hold at FF by 0.6 ps
+once routed. With b2b3a09, when a leaf is moved or delayed, the stage legalises the
+new cells, routes the changed nets, extracts and reads the new SPEF, and only then
+repairs. Run 42 is that stage (the script of b2b3a09, before 016f78f) on run 37's
+routed lane, 8 threads::
+
+    port clock: moved up clkbuf_4_8_0_clk_core_regs ... (seven leaves, as in run 40)
+    port clock: delayed  port_clock_buffer_9: 16 port registers up to 48.2 ps ahead of the mean at SS
+    clock pass: 1 cell changes, 4 nets to reroute
+    after the clock pass: slow {max -115.7 min -7.1} fast {max 130.4 min -6.7} count {max 7 min 20}
+    [INFO RSZ-0051] Resized 29 instances: 7 up, 0 up match, 0 down, 22 VT
+    [INFO RSZ-0032] Inserted 73 hold buffers.
+    130 cell changes, 129 in the repair pass, 221 nets to reroute
+    after: slow {max 0.8 min 13.6} fast {max 153.1 min 8.1} count {max 0 min 0}
+    port registers about the mean: SS -44.3 to 24.8 ps, FF -43.4 to 17.3 ps
+
+The seven moved leaves hang on ``clk_core_regs`` and the delay buffer behind
+``clknet_0_clk_core_regs``, so four nets were rerouted. Setup at SS fell to -115.7 ps
+after the clock pass (``sample_count[23]``, on a moved leaf, review case C18), and
+the setup repair took it to +1.1 ps by sizing alone. Each detailed route took about
+21 minutes (clock pass 180, 120, 128, 30, 2, 1, 0 violations; repair pass 2,308, 263,
+255, 30, 4, 4, 0), so the stage took 52 minutes against run 37's 27. The stage then
+stopped on its report, at ``tee -variable`` (can't read "rt_design_area"), after
+writing its database and SPEF. A new session on the same database read the same
+line, and the cause was not found. b2b3a09 forms the area line without ``tee``.
+Sign-off of run 42, ``--only slack,clocks,electrical``::
+
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        39 of 40 items passed
+          fail pending/setup/func/SS: nothing fails under the pending row fde_lane:slack:setup/func/SS: remove the row
+    FAIL  clocks       13 of 14 items passed
+          fail pending/port_skew/func/SS/clk_core: nothing fails under the pending row ...: remove the row
+    figures: period_ns=0.941 setup_slack_ns=0.00097 hold_slack_ns=0.007801
+
+Both of the lane's pending rows hold no miss, so c9781e8 removes them.
+
+==========================  ===============  ===============  ===============
+lane, sign-off on run 37    run 37 (ECO of   run 40 (ECO of   run 42 (ECO of
+layout                      d8b4cf0)         fa75401)         b2b3a09)
+==========================  ===============  ===============  ===============
+setup at SS                 -4.4 ps          -1.2 ps          +0.97 ps
+hold (worst corner)         met              -0.6 ps (FF)     +7.8 ps
+port skew at SS             47.4 ps (early)  met              met
+ECO hold buffers            85               79               73
+ECO stage                   27 min           not timed        52 min
+==========================  ===============  ===============  ===============
+
+Scan enable slew at the top (run 43)
+------------------------------------
+
+A session on run 38's ECO database, loaded with the functional SDC, reported the ten SE
+pins at up to 384.25 ps against 320 ps, and ``repair_design`` found nothing to do.
+With the case analysis on ``scan_en`` removed, the same command found one slew
+violation and inserted one buffer, and the SE pins then reported no violation. So
+``repair_design`` passes over nets that the mode holds at a constant, and the
+functional SDC holds ``scan_en`` and ``test_mode`` at 0 in every stage. With
+016f78f the ECO stage lifts the SDC's port constants while ``repair_design`` runs and
+sets them again afterwards. A ``set_case_analysis`` line that the stage cannot read
+stops it, and the parser was seen to stop on a line on ``get_pins``.
+
+Run 43 is that ECO stage on run 38's routed top (``6_final.odb``, its SPEF extracted
+again since ``make`` had removed it, with the same ``before`` figures as run 38)::
+
+    repair_design with the constants on test_mode, scan_en lifted
+    [INFO RSZ-0034] Found 2 slew violations.
+    [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
+    [INFO RSZ-0032] Inserted 325 hold buffers.
+    330 cell changes, 330 in the repair pass, 621 nets to reroute
+    after: slow {max 2.1 min 42.7} fast {max 190.1 min 12.4} count {max 0 min 0}
+
+Sign-off of run 43, ``--only electrical,slack``::
+
+    FAIL  electrical   13 of 14 items passed
+          fail pending/slew/*: nothing fails under the pending row fde_top:electrical:slew/*: remove the row
+    PASS  slack        42 of 42 items passed
+    figures: period_ns=0.941 setup_slack_ns=0.001843 hold_slack_ns=0.006047
+
+Slew passes, so 016f78f removes the row. The earlier stages still repair with the
+constants in place, and the ECO stage is the only one that sees those nets.
+
+Open after this record
+----------------------
+
+- The ECO's clock pass costs one more detailed route on the lane (about 21 minutes),
+  which lies on the critical path of ``make signoff``.
+- The ``tee -variable`` failure after two routes in one session was not explained.
+- The repair pass still places its hold buffers on estimated wires, and only the
+  10 ps setup margin covers them.
