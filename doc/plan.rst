@@ -602,12 +602,6 @@ routes and extracts the changed clock nets first (the clock pass), and the repai
 run on that extraction (the repair pass). Each pass ends in its own incremental
 detailed route, so the stage takes one more route on the lane.
 
-The repair pass's own cells are still placed on estimated wires. After the final
-extraction the stage therefore runs one more setup repair, limited to threshold
-voltage swaps, which keep every cell's footprint and so every wire. On make
-signoff's lane of run 45 that took setup at SS from -2.6 ps to +4.5 ps with three
-swaps (run 47).
-
 The budget at SS, with the figures of the first clock-tree run of the new trunk on
 the run-11 placement (estimates from placement parasitics):
 

@@ -545,45 +545,6 @@ global_connect
 check_supply_pins
 check_placement -verbose
 
-# PARASITICS
-
-extract_to $out/7_eco.spef
-set routed [slack_summary]
-puts "routed: $routed"
-
-# THRESHOLD VOLTAGE SWAP
-
-# The repair pass's cells sit on estimated wires until they are routed, and
-# on run 45's lane setup at SS fell from +0.8 to -2.6 ps once they were. A
-# setup repair that only swaps threshold voltage then runs on the extracted
-# wires, since such a swap keeps every wire (run 47: three swaps, +4.5 ps).
-# The incremental global route only takes the swaps' callbacks; nothing is
-# routed again.
-set swapped {}
-if {[dict get $routed count max] > 0} {
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  global_route -start_incremental
-  repair_timing -setup -sequence vt_swap -skip_buffer_removal
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-      error "threshold voltage swap added $name"
-    }
-    set old_master [dict get $masters $name]
-    if {$old_master ne [[$inst getMaster] getName]} {
-      if {![same_footprint $old_master [$inst getMaster]]} {
-        error "threshold voltage swap changed the footprint of $name ($old_master to [[$inst getMaster] getName])"
-      }
-      lappend swapped "$name $old_master to [[$inst getMaster] getName]"
-    }
-  }
-  puts "threshold voltage swaps on the routed wires: [llength $swapped]"
-  lassign [changes_since $old_cells $old_nets] changes all_reroute
-}
-
 # HAND-OFF
 
 write_db $out/7_eco.odb
@@ -592,6 +553,9 @@ write_verilog $out/7_eco.v
 write_verilog -include_pwr_gnd $out/7_eco_pg.v
 write_sdc -no_timestamp $out/7_eco.sdc
 
+# PARASITICS
+
+extract_to $out/7_eco.spef
 set after [slack_summary]
 puts "after: $after"
 
@@ -636,7 +600,6 @@ puts $report [format "%-14s %10s %10s" "setup misses" [dict get $before count ma
 puts $report [format "%-14s %10s %10s" "hold misses" [dict get $before count min] [dict get $after count min]]
 puts $report ""
 puts $report "Routing violations: $violations"
-puts $report "Threshold voltage swaps on the routed wires: [llength $swapped]"
 puts $report "Route rounds: $route_round"
 puts $report "Cell changes: [llength $changes]"
 puts $report "Nets rerouted: [expr {[llength $rerouted] + [llength $access_nets]}]"
