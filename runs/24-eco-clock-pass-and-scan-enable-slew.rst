@@ -86,6 +86,10 @@ Sign-off of run 42, ``--only slack,clocks,electrical``::
 
 Both of the lane's pending rows hold no miss, so c9781e8 removes them.
 
+Run 44 was the stage of c9781e8, with the scan enable repair too, on the same layout at
+4 threads. It was stopped in its clock pass, when free memory fell to 9 GB beside
+run 45's detailed route, and has no result.
+
 ==========================  ===============  ===============  ===============
 lane, sign-off on run 37    run 37 (ECO of   run 40 (ECO of   run 42 (ECO of
 layout                      d8b4cf0)         fa75401)         b2b3a09)
@@ -129,6 +133,65 @@ Sign-off of run 43, ``--only electrical,slack``::
 
 Slew passes, so 016f78f removes the row. The earlier stages still repair with the
 constants in place, and the ECO stage is the only one that sees those nets.
+
+make signoff on c9781e8 (runs 45 and 46)
+----------------------------------------
+
+``make signoff`` ran from a clean clone of c9781e8 with an empty ``build/``, started
+2026-12-23 13:48:30 UTC. Run 45 is its lane and run 46 its top. The lane's synthesis
+netlist is the one of 1fd72f5's trials (md5 4f7a6d08), so the new ordering held in a
+clean checkout.
+
+The lane routed clean (6_3_route 1,884 s). Its ECO stage moved six leaves up and
+delayed the ungated port chain's leaf, as in run 42::
+
+    before: slow {max -86.5 min -6.8} fast {max 142.7 min -14.4} count {max 12 min 34}
+    clock pass: 1 cell changes, 4 nets to reroute
+    after the clock pass: slow {max -85.6 min -7.5} fast {max 143.2 min -13.6} count {max 10 min 31}
+    repair_design with the constants on test_mode, scan_en lifted
+    [INFO RSZ-0051] Resized 12 instances: 3 up, 0 up match, 0 down, 9 VT
+    [INFO RSZ-0032] Inserted 146 hold buffers.
+    156 cell changes, 155 in the repair pass, 293 nets to reroute
+    after: slow {max -2.6 min 18.7} fast {max 159.0 min 7.6} count {max 3 min 0}
+    port registers about the mean: SS -39.9 to 21.9 ps, FF -38.7 to 15.9 ps
+
+The clock pass's route stopped twice on DRT-1231 at scan enable pins it had not been
+given (``u_out_fifo.sym_data[10]_reg/SE``, then a delay line register's SE), and the
+stage rerouted those nets as designed. Its third round then stayed at 283 violations
+from about the tenth iteration to the 64th, and the repair pass's route ended at the
+same 283 (41 shorts, 205 spacing, most of them between the edited clock nets
+``clk_core_regs``, ``clknet_0_clk_core_regs`` and ``port_clock_ungated_net_9`` and
+their neighbours). Sign-off's own routing, DRC and LVS checks read none of them on
+the written database (0 rule violations, 0 shorts, 0 opens, 258 DRC rules clean), and
+why the router keeps them was not found. The 64 iterations made the ECO stage take
+4,004 s, against 1,620 s in run 37.
+
+Lane sign-off (963 s, beside the top's build)::
+
+    FAIL  slack        38 of 39 items passed
+          fail setup/func/SS: -0.002568 ns (at least 0), ce_data[33]_reg/QN to u_weighting.product_im_sum[13]_reg/D; 3 of 14705 endpoints miss
+    PASS  clocks       13 of 13 items passed
+          port_skew/func/SS/clk_core: 0.039864 ns (at most 0.04705), wt_data_q[0]_reg/CLK
+    SIGNOFF FAIL fde_lane (not signed off): 26 passed; failed: slack
+
+Port skew now passes with 7.2 ps to spare, and hold passes at every corner (+7.6 ps
+at FF). The one miss is setup at SS by 2.6 ps on three internal paths into the
+weighting's product sums. The setup repair had met them at +0.8 ps on estimated
+wires, and the repair pass's route took that back (the open part of review case C16).
+
+Threshold voltage swap on the routed wires (runs 47 and 48)
+-----------------------------------------------------------
+
+Run 47 read run 45's ECO database and SPEF and ran ``repair_timing -setup -sequence
+vt_swap`` alone. It swapped three cells (``_66528_`` AND2x2 L, ``place4728`` BUFx2
+R and ``place3750`` BUFx3 R, all to SL, with the same LEF and GDS shapes on M1) and
+gave setup +4.5 ps at SS with hold unchanged. Sign-off's LVS on the result found 7
+nets open: the swap had dropped the wires of every net on the swapped cells in the
+session (``u_weighting.read_bank`` is written with no route at all). The same swap
+followed by a reroute of those seven nets in the ECO session (run 48) ended with
+connectivity errors on thousands of nets in the detailed route and signal 11. The
+step was committed (f41c827) before run 48 and taken out again (342a768), so the
+flow at the end of this record is that of c9781e8.
 
 Open after this record
 ----------------------

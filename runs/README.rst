@@ -461,3 +461,47 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - not run
      - n/a
      - Lane port skew by the ECO stage, and make signoff
+   * - 42
+     - b2b3a09
+     - lane
+     - ECO stage with the clock pass on run 37's routed lane; slack, clocks and electrical only, all pass
+     - +1.0 (sign-off)
+     - 0
+     - +7.8 (FF)
+     - n/a
+     - 0
+     - n/a
+     - ECO clock pass, scan enable slew and make signoff
+   * - 43
+     - 016f78f
+     - top
+     - ECO stage with the port constants lifted in repair_design on run 38's routed top; electrical and slack only, both pass
+     - +1.8 (sign-off)
+     - 0
+     - +6.0
+     - n/a
+     - 0
+     - n/a
+     - ECO clock pass, scan enable slew and make signoff
+   * - 44
+     - c9781e8
+     - lane
+     - ECO stage on run 37's routed lane at 4 threads, stopped in its clock pass to keep memory for run 45
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - ECO clock pass, scan enable slew and make signoff
+   * - 45
+     - c9781e8
+     - lane
+     - make signoff, routed and ECO stage; SIGNOFF FAIL on setup at SS only, 26 passed
+     - -2.6 (sign-off)
+     - -5.2
+     - +7.6 (FF)
+     - n/a
+     - 283 in the router's ECO check, 0 in sign-off
+     - 7,429
+     - ECO clock pass, scan enable slew and make signoff
