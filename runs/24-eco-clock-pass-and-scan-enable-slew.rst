@@ -179,6 +179,77 @@ at FF). The one miss is setup at SS by 2.6 ps on three internal paths into the
 weighting's product sums. The setup repair had met them at +0.8 ps on estimated
 wires, and the repair pass's route took that back (the open part of review case C16).
 
+The top (run 46) was built on run 45's lane. Its detailed route took 1,312 s. The
+ECO stage lifted the port constants and found no slew violation on the routed top,
+and its route kept 96 violations in the router's own check after two rounds, which
+sign-off's routing, DRC and LVS checks do not see either::
+
+    before: slow {max -17.9 min 11.4} fast {max 219.6 min -10.0} count {max 5 min 1}
+    repair_design with the constants on test_mode, scan_en lifted
+    [INFO RSZ-0051] Resized 15 instances: 4 up, 0 up match, 0 down, 11 VT
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+    268 cell changes, 268 in the repair pass, 513 nets to reroute
+    after: slow {max 1.5 min 52.0} fast {max 222.3 min 19.8} count {max 0 min 0}
+
+RSZ-0032 again counts fewer hold buffers than the change list holds. Sign-off
+(1,643 s)::
+
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        41 of 42 items passed
+          fail setup/func/SS: -0.000425 ns (at least 0), sym0_ready to u_lane0/sym_ready; 1 of 11013 endpoints miss
+    OPEN  drc          3 of 5 items passed (64 M4.S.2 and 3,498 M4.W.3 markers, the 'tool:' row)
+    FAIL  levels       (the lane's own run is SIGNOFF FAIL)
+    SIGNOFF FAIL fde_top (not signed off): 25 passed; failed: slack, levels; open: drc
+
+Slew passes, so the scan enable repair held in a full run. Setup at SS misses by
+0.4 ps on ``sym0_ready`` into lane 0, through ``hold7345``, a hold buffer the ECO
+added. The ECO session timed that path at +1.5 ps with the buffer on an estimated
+wire. The lane's hold repair keeps 10 ps of setup margin, and the top's keeps none.
+Hold passes at every corner in both modes, and so do clocks, routing, LVS, IR, rtl,
+gatesim, mutants and power. ``make drc-black-boxes`` passes on all markers.
+
+Own checks, beside the top's sign-off (1,764 s)::
+
+    PASS four-state, scan-shift-lane, scan-shift-top, check-floorplan, check-floorplan-top,
+         check-vt-lane, check-vt-top, drc-black-boxes, and every -bad case
+    FAIL flat-timing, FAIL clock-table
+
+==============================  ===================  ===================
+own check                       run 38               run 46
+==============================  ===================  ===================
+flat setup at SS (func)         -59.5 ps             -31.0 ps
+flat hold at FF (func)          -7.2 ps              +5.2 ps
+item 5, insertion at SS         704.2 ps             701.3 ps (lane 4)
+skew across partitions, SS      60.9 ps              26.0 ps
+R10 at SS and FF                6.1 and 38.6 ps      4.6 and 45.8 ps
+item 4 (fclk) at SS             212.5, 38.6, 10.0    210.8, 42.1, 9.0 ps
+==============================  ===================  ===================
+
+Flat timing now meets hold. Its setup miss is on lane 7's scan inputs timed in
+functional mode (``u_scan_pipe7.lane_in[5]_reg`` to ``u_lane7/ce_data[15]_reg/SI``)
+and on ``sym_ready`` into lanes 0 to 3 (down to -19.8 ps), the view gap of record 23,
+on which nothing was changed. R10 is computed from the table's partition means (the
+top's registers against the mean of the eight lanes).
+
+The hand-off read-back gives the lane's functional setup at SS as -2.6 ps, as
+sign-off does, and its shift-mode hold on the stat outputs at -79.4 ps at SS and
+-84.3 ps at FF where sign-off passes (record 23 left that open). The top's read-back
+passes at every corner in both modes, with setup at SS +1.5 ps on ``u_lane0/sym_ready``
+where sign-off gives -0.4 ps.
+
+Stage times
+~~~~~~~~~~~
+
+``make signoff`` ended 2026-12-23 17:27:09 UTC, after 3 h 39 min. From ``make``'s
+output: lane synthesis 42 s, floorplan to scan 46 s, placement 167 s, clock tree 55 s,
+global route 241 s, shift-mode hold 63 s, detailed route 1,884 s, final 45 s, ECO
+stage 4,004 s, sign-off 963 s beside the top's build. Top synthesis 17 s after the
+lane's views, floorplan to scan 90 s, placement 164 s, clock tree 59 s, global route
+742 s, shift-mode hold 53 s, detailed route 1,312 s, final 30 s, ECO stage 1,809 s,
+sign-off 1,643 s with the own checks beside it (1,764 s), then the hand-off. Against
+record 23 the ECO stages took 53 minutes longer in all, most of it in the lane's
+stuck clock-pass route.
+
 Threshold voltage swap on the routed wires (runs 47 and 48)
 -----------------------------------------------------------
 
@@ -196,8 +267,12 @@ flow at the end of this record is that of c9781e8.
 Open after this record
 ----------------------
 
-- The ECO's clock pass costs one more detailed route on the lane (about 21 minutes),
-  which lies on the critical path of ``make signoff``.
+- Setup at SS misses by 2.6 ps at the lane and 0.4 ps at the top, both on paths
+  through cells that the ECO's repair pass placed on estimated wires. The top's hold
+  repair has no setup margin. A setup repair after the final route must not drop the
+  wires of the cells it changes (runs 47 and 48).
+- The lane's ECO route keeps 283 violations in the router's own check around the
+  edited clock nets, which sign-off does not see, and spends 64 iterations on them.
+- Item 5 (701.3 ps at SS) and flat setup (-31.0 ps) fail, with no new attempt in this
+  record. DRC stays on its 'tool:' row.
 - The ``tee -variable`` failure after two routes in one session was not explained.
-- The repair pass still places its hold buffers on estimated wires, and only the
-  10 ps setup margin covers them.

@@ -505,3 +505,36 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 283 in the router's ECO check, 0 in sign-off
      - 7,429
      - ECO clock pass, scan enable slew and make signoff
+   * - 46
+     - c9781e8
+     - top
+     - make signoff, routed and ECO stage on run 45's lane; slew met, setup at SS and levels fail, DRC open
+     - -0.4 (sign-off)
+     - -0.4
+     - +19.8 (sign-off figure)
+     - n/a
+     - 96 in the router's ECO check, 0 in sign-off
+     - 3,749
+     - ECO clock pass, scan enable slew and make signoff
+   * - 47
+     - c9781e8 and a trial script
+     - lane
+     - threshold voltage swap alone on run 45's ECO database; setup met, LVS finds 7 open nets
+     - +4.5 (ECO session)
+     - 0
+     - +7.8 (FF)
+     - n/a
+     - LVS fails
+     - n/a
+     - ECO clock pass, scan enable slew and make signoff
+   * - 48
+     - f41c827 with a reroute of the swapped cells' nets
+     - lane
+     - the ECO's last steps on run 45's ECO database; the detailed route of the swap stopped on signal 11
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - ECO clock pass, scan enable slew and make signoff
