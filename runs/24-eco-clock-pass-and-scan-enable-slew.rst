@@ -1,5 +1,5 @@
-ECO clock pass, scan enable slew and make signoff (runs 42 to 46)
-================================================================
+ECO clock pass, scan enable slew and make signoff (runs 42 to 48)
+=================================================================
 
 Record 23 left two misses at the lane and one at the top. At the lane, the ECO
 stage timed the clock nets it had edited without parasitics, so its hold repair
@@ -18,6 +18,9 @@ Commits since record 23:
   lifted, so it sees the scan enable nets.
 - c9781e8: the lane's setup and port skew rows and the top's level row leave the
   pending list. ``make signoff`` ran on this commit.
+- f41c827 and 76f45cd, after that run: a setup repair by threshold voltage swap on
+  the final extraction, taken out again by 342a768 (runs 47 and 48). The flow at the
+  end of this record is that of c9781e8.
 
 Synthesis order
 ---------------
