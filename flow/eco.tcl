@@ -498,7 +498,13 @@ repair_design_every_mode $::env(SDC)
 
 # No buffer is removed, since that rewires routed nets, and the move crashed
 # OpenROAD (signal 11 in UnbufferMove) on run 29's lane.
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+# The repair keeps a setup margin. A net whose pins change has no extracted
+# wire here, and the timer takes it without one (EST-0027, wire load models),
+# so a repaired path loses slack once routed: on run 45's lane the repair
+# reached +0.8 ps on u_weighting.product_im_sum[13]_reg/D, and the route
+# took it to -2.6 ps.
+set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 # The hold buffers are placed on estimated wires, and in run 37's lane the
 # ones on sym_ready took setup at SS to -4.7 ps once routed, so the hold
 # repair keeps a setup margin.

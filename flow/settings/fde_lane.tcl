@@ -229,6 +229,9 @@ set hold_margin 10                     ;# ps
 # their hold at FF, and their branches are cells and short wires that the
 # reroute leaves alone, so the margin is small.
 set eco_port_clock {clk_core 32 46}
+# Setup margin of the ECO's setup repair (ps). The route took 3.4 ps from
+# the repaired path of run 45's lane; the margin is that twice, and more.
+set eco_setup_margin 8
 # Setup margin kept by the ECO's hold repair (ps)
 set eco_hold_setup_margin 10
 set hold_repair_passes 1

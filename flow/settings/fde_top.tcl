@@ -243,6 +243,11 @@ set clock_balance_target 20.0          ;# ps, against 50 for R10, to leave room 
 # its result reached the margin with 78 more.
 set hold_margin 20                     ;# ps
 set hold_repair_passes 2
+# Setup margins of the ECO's setup and hold repairs (ps), as at the lane. In
+# run 46 the hold repair kept none, and its buffer on sym0_ready took setup
+# at SS to -0.4 ps once routed.
+set eco_setup_margin 8
+set eco_hold_setup_margin 10
 
 # ROUTING
 
