@@ -593,6 +593,10 @@ the first ``make signoff`` with the late step (run 37), the ungated port chain's
 start_count registers stood 48.2 ps ahead of the mean on the routed lane.
 The ECO's hold repair keeps 10 ps of setup margin, because the hold buffers are
 placed on estimated wires and, in that run, took setup at SS to -4.7 ps once routed.
+The top's hold repair keeps the same 10 ps since run 46, where a hold buffer on
+sym0_ready took setup at SS to -0.4 ps once routed. The ECO's setup repair works to
+an 8 ps margin at both levels. In run 45 it stopped at +0.8 ps on the lane's worst
+path, and the rerouted nets took 3.4 ps from it.
 
 A net whose pins change loses its extracted parasitics in the ECO session, and the
 timer then takes it as an ideal wire. In run 40 the hold repair therefore saw no
