@@ -241,3 +241,7 @@ set hold_repair_passes 1
 set route_adjustment {M2 0.4 M3 0.3 M4 0.2 M5 0.2}
 set drt_end_iteration 64
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
+# TIMING VIEWS
+
+set view_pin_max_transition 320        ;# ps, the kit's limit, which the top is held to

@@ -199,6 +199,15 @@ if {[llength $unmatched] > 0} {
 
 # VIEW
 
+# The arcs hold for the sharp edge of the lane SDC's driving cell, and the
+# model gives the input pins no slew limit, so none would be checked in the
+# top. Every input pin gets view_pin_max_transition.
+set supplies {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    lappend supplies [$bterm getName]
+  }
+}
 set model [open $views/${name}_$tag.model.lib]
 set view [open $views/${name}_$tag.lib w]
 set pin ""
@@ -207,6 +216,8 @@ foreach line [split [string trimright [read $model] \n] \n] {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set type ""
     set edge ""
+  } elseif {[regexp {^\s*bus\(} $line]} {
+    set pin ""
   } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
   } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
   } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge] ||
@@ -231,6 +242,9 @@ foreach line [split [string trimright [read $model] \n] \n] {
     incr rewritten
   }
   puts $view $line
+  if {$pin ni [concat {""} $supplies] && [regexp {^(\s*)direction\s*:\s*input;} $line -> indent]} {
+    puts $view "${indent}max_transition : $view_pin_max_transition;"
+  }
 }
 close $model
 close $view
