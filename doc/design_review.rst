@@ -260,7 +260,7 @@ C16 to C21. The fix column says what the flow does, and the results are those of
    * - C16
      - The moves are chosen on the arrivals before the move. The rerouted wire to the new driver can cost more than the buffer it skips, and nothing measures the arrivals again
      - high
-     - The stage reports the port registers' spread about the mean on its own extraction after the reroute. In run 36 that was -46.8 to +21.8 ps at SS and -41.1 to +14.5 ps at FF, and a move is not undone automatically. The early side at SS (start_count, on the ungated port chain of C13) keeps 0.2 ps of the window in sign-off, and was 0.4 ps outside it in run 37, so the stage now has an early side too (fa75401). The session used to time every edited net without parasitics, and run 40's hold miss of 0.6 ps at FF on a delayed leaf came from that. The stage now routes and extracts the edited clock nets before its repairs (b2b3a09), and on the same layout run 42 met hold at FF by 7.8 ps. The repair pass's own buffers are still placed on estimated wires, with only the hold repair's 10 ps setup margin to cover them
+     - The stage reports the port registers' spread about the mean on its own extraction after the reroute. In run 36 that was -46.8 to +21.8 ps at SS and -41.1 to +14.5 ps at FF, and a move is not undone automatically. The early side at SS (start_count, on the ungated port chain of C13) keeps 0.2 ps of the window in sign-off, and was 0.4 ps outside it in run 37, so the stage now has an early side too (fa75401). The session used to time every edited net without parasitics, and run 40's hold miss of 0.6 ps at FF on a delayed leaf came from that. The stage now routes and extracts the edited clock nets before its repairs (b2b3a09), and on the same layout run 42 met hold at FF by 7.8 ps. The repair pass's own cells are still placed on estimated wires. Its setup repair works to an 8 ps margin and its hold repair keeps 10 ps of setup at both levels (59576ab), after run 45's repaired path lost 3.4 ps once routed; run 49 met setup at the top by 6.8 ps with it, and run 52 met it at the lane by 5.3 ps
      - lane sign-off, port skew at SS, TT and FF after the ECO; the ECO report
    * - C17
      - Shift-mode hold is not repaired after the move, because the ECO's repairs use the functional constraints and the shift-mode repair runs before detailed routing

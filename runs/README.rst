@@ -538,3 +538,58 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - not run
      - n/a
      - ECO clock pass, scan enable slew and make signoff
+   * - 49
+     - 59576ab
+     - top
+     - ECO stage on run 46's routed top at 6 route threads; sign-off slack and electrical pass
+     - +6.8 (sign-off)
+     - 0
+     - +19.8 (sign-off figure)
+     - n/a
+     - 97 in the router's ECO check; DRC not run
+     - not read
+     - ECO setup margins and derated lane views
+   * - 50
+     - 59576ab
+     - lane
+     - make signoff, stopped in the detailed route (1 violation from the 14th iteration, then one iteration silent for 26 minutes); placement differs from run 45 in two flops' mirroring
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1 in the router's check, not run
+     - n/a
+     - ECO setup margins and derated lane views
+   * - 51
+     - 59576ab
+     - lane
+     - make signoff, second start; placement as run 45's, clock tree not; routed clean in 2,532 s, stopped 4 minutes into the ECO stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in the router's check
+     - n/a
+     - ECO setup margins and derated lane views
+   * - 52
+     - 59576ab
+     - lane
+     - ECO stage on run 51's routed lane by make in the same clone; SIGNOFF PASS with 28 passed once the stale setup row was out
+     - +5.3 (sign-off)
+     - 0
+     - +8.5 (sign-off figure)
+     - n/a
+     - 0 in the router's ECO check, 0 in sign-off
+     - 7,431
+     - ECO setup margins and derated lane views
+   * - 53
+     - 688e2c8 and 36930d0 (on a508ea2)
+     - top
+     - floorplan to ECO with the derated lane views on run 45's lane; sign-off slack and electrical pass, flat setup -5.7 and flat hold -2.3 at FF
+     - +8.8 (sign-off)
+     - 0
+     - +4.2 (shift, FF, sign-off figure)
+     - n/a
+     - 0 in the router's ECO check; DRC not run
+     - not read
+     - ECO setup margins and derated lane views

@@ -17,29 +17,47 @@ the south band with the CE stores and the engine beside the PLL keep-out), drawn
 routed lane of run 45, with its SRAMs on the long edges, is in
 `doc/images/fde_lane_final.png`.
 
-**Status: not signed off.** The latest `make signoff` ran from a clean checkout of
-commit c9781e8 with an empty `build/` (runs 45 and 46, record 24 in `runs/`), in
-3 h 39 min through the ECO stage at both levels. Release 1.0 (below) stays on the
-run of commit 378b93a. The flow at the head of `main` is that of c9781e8.
+**Status: not signed off.** The latest `make signoff` that ran to its end is that of
+commit c9781e8, from a clean checkout with an empty `build/` (runs 45 and 46, record
+24 in `runs/`), in 3 h 39 min through the ECO stage at both levels. Release 1.0
+(below) stays on the run of commit 378b93a. The flow at the head of `main` differs
+from c9781e8 in three commits, each judged on single levels in record 25 and none yet
+in a full `make signoff`:
+
+- 59576ab: the ECO's setup repair works to an 8 ps margin at both levels, and the
+  top's hold repair keeps 10 ps of setup. On run 46's routed top (run 49) sign-off's
+  slack and electrical items pass (setup +6.8 ps at SS, where run 46 missed by
+  0.4 ps). On run 51's routed lane (run 52) the lane's ECO met setup by 5.3 ps and
+  hold by 8.5 ps, and a full lane sign-off gave SIGNOFF PASS with 28 passed, on a lane
+  that is not part of a full run.
+- 688e2c8 and 36930d0: the lane's timing views carry the lane's derates on every
+  check and clock-to-output arc, and a 320 ps slew limit on every input pin. The top
+  built on them (run 53) passes sign-off's slack and electrical items (setup +8.8 ps
+  at SS), and flat setup improves from -31.0 ps to -5.7 ps, while flat hold at FF
+  now misses by 2.3 ps.
+
+Two starts of `make signoff` on 59576ab were stopped (runs 50 and 51). The first
+stalled in the lane's detailed route, and the second was stopped in the lane's ECO
+stage. Between the runs the lane's placement and clock tree did not repeat exactly,
+so the lane's flow does not repeat from placement on.
+
+The last full run gave:
 
 - Lane (run 45): SIGNOFF FAIL with 26 passed. The one miss is setup at SS by 2.6 ps
   on three internal paths into the weighting's product sums, through cells that the
   ECO's repairs placed on estimated wires. Port skew passes (39.9 ps against
-  47.05 ps), and so do hold at every corner and every other check. The same flow on
-  run 37's routed lane (run 42) passed slack, clocks and electrical.
+  47.05 ps), and so do hold at every corner and every other check.
 - Top (run 46): SIGNOFF FAIL with 25 passed. Setup at SS misses by 0.4 ps on
   `sym0_ready` into lane 0, through a hold buffer that the top's ECO added without
-  setup margin. Slew now passes, since the ECO repairs the scan enable nets (016f78f).
-  The level check follows the lane, and DRC stays on its 'tool:' row, whose stand-in
-  `make drc-black-boxes` passes.
+  setup margin. The level check follows the lane, and DRC stays on its 'tool:' row,
+  whose stand-in `make drc-black-boxes` passes.
 - Own checks: four-state reset, scan shift through all 52 chains, floorplan, scan
   and Vt targets pass. The clock table meets item 4 in all eight lanes and R10, and
   fails item 5 (701.3 ps at SS against 590 ps). Flat timing meets hold and fails
   setup at SS by 31.0 ps (see Open items).
-- The lane's synthesis now gives the same netlist in every run (1fd72f5).
 
 The figures below come from runs 45 and 46 unless a row names another run. Every
-miss stands in `signoff/pending` with its figure and cause.
+miss of the last full run stands in `signoff/pending` with its figure and cause.
 
 ## RTL freeze
 
@@ -73,7 +91,7 @@ failing `ready_stall` run of review case R4.
 | item 5 (clk_core) | insertion at most 590 ps, skew 100 ps across partitions | 701.3 ps (fails in every partition; 704.2 ps in run 38), 26.0 ps at SS; 481.0 ps, 58.7 ps at FF | `make clock-table`, run 46 |
 | R10 (balance) | top's registers within 50 ps of the lanes' mean | 4.6 ps at SS and 45.8 ps at FF, from the partitions' mean latencies | `make clock-table`, run 46 |
 | item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 0.41% (VDD) and 0.42% (VSS); top 0.73% (VDD), 1.11% (VSS) with every lane at its full power (estimates, SRAM power as stated) | runs 45 and 46, `signoff run` |
-| flat timing | no violation at SS and FF | functional mode: setup -31.0 ps at SS (a scan input of lane 7 timed in functional mode; `sym_ready` into lanes 0 to 3 down to -19.8 ps), hold met (+5.2 ps at FF); shift mode met | `make flat-timing`, run 46 on run 45's lane |
+| flat timing | no violation at SS and FF | functional mode: setup -31.0 ps at SS (a scan input of lane 7 timed in functional mode; `sym_ready` into lanes 0 to 3 down to -19.8 ps), hold met (+5.2 ps at FF); shift mode met. With the derated views of 688e2c8 and 36930d0 (run 53, top only): setup -5.7 ps at SS, hold -2.3 ps at FF, shift hold -1.9 ps at FF | `make flat-timing`, runs 46 and 53 on run 45's lane |
 | four-state reset | no control output unknown after reset | passes, lane 7 disabled through reset | `make four-state`, run 46 |
 | sign-off | SIGNOFF PASS at both levels, both modes | lane: SIGNOFF FAIL with 26 passed, setup at SS failing (run 45; run 36 passed on run 33's layout); top: SIGNOFF FAIL with 25 passed, setup at SS and levels failing, DRC open (run 46) | runs 36, 45 and 46 |
 
@@ -102,28 +120,33 @@ cause. In short:
 - Setup at SS in `make signoff` (runs 45 and 46): the lane misses by 2.6 ps on
   `ce_data[33]` into the weighting's product sums and the top by 0.4 ps on
   `sym0_ready` into lane 0. Both paths run through cells that the ECO's repair pass
-  placed on estimated wires, which cost setup once routed (the open part of design
-  review case C16). The lane's hold repair keeps 10 ps of setup margin and the top's
-  none. A threshold voltage swap alone on the routed lane met setup (+4.5 ps, run 47)
-  but dropped the swapped cells' wires, and rerouting them in the same session
-  crashed (run 48), so it is not in the flow. The ECO's clock pass (b2b3a09), which
-  routes and extracts the edited clock nets before the repairs, fixed the lane's port
-  skew and hold misses of record 23.
-- The lane's ECO route keeps 283 violations in the router's own check around the
-  edited clock nets and runs all 64 iterations on them (the stage took 67 minutes);
-  sign-off's routing, DRC and LVS find none on the written database. The top's ECO
-  route keeps 96 in the same way.
+  placed on estimated wires, which cost setup once routed (design review case C16).
+  The ECO's setup margin of 59576ab met the top's on run 46's layout (run 49).
+  The same margin gave the lane SIGNOFF PASS on run 51's routed lane (run 52). A threshold voltage swap alone on the routed lane met setup (+4.5 ps,
+  run 47) but dropped the swapped cells' wires, so it is not in the flow.
+- The lane's flow does not repeat exactly from placement on: two flops were mirrored
+  apart after `optimize_mirroring` in run 50, and the clock tree stage of run 51 differs
+  from run 45's on the same placement. Run 50's detailed route then stalled at one
+  violation. The cause was not found.
+- The lane's ECO route kept 283 violations in the router's own check around the
+  edited clock nets in run 45 and ran all 64 iterations on them (the stage took 67
+  minutes); sign-off's routing, DRC and LVS find none on the written database. The
+  top's ECO route kept 96 in the same way in run 46 and none in run 53.
 - Clock insertion (item 5): 701.3 ps at SS against 590 ps in every partition (run
   46; 704.2 ps in run 38, 695.9 ps in run 34, 696.6 ps in run 27, 666.9 ps in run 21,
   685.8 ps in run 13, 757.5 ps in run 11). The routed trunk comes out later than the
-  clock-tree estimate. No new attempt was made in records 23 and 24.
-- Flat timing (run 46): setup -31.0 ps at SS on a scan input of lane 7 timed in
-  functional mode and down to -19.8 ps on `sym_ready` into lanes 0 to 3. Hold now
-  passes (+5.2 ps at FF). Each level meets its own budget. The lane's views are
-  written by `write_timing_model`, which ignores the lane's derates and writes scalar
-  check arcs at its driving cells' slew, so the top is optimistic across the boundary
-  (on run 34's worst path, 54 ps of slew and 23 ps of derate, record 23). A slew
-  limit on the views' inputs was tried to global routing (run 39) and not committed.
+  clock-tree estimate. No new attempt was made in records 23 to 25.
+- Flat timing: setup -31.0 ps at SS in run 46, on lane 7's scan inputs timed in
+  functional mode and on `sym_ready` into lanes 0 to 3. The gap to the levels was
+  traced path by path (record 25): the lane's views left out the lane's derates
+  (25 to 31 ps a path) and any slew limit at the lane's pins (a 579 ps edge on lane
+  7's `scan_in[4]` cost 94 ps inside the lane). With both in the views (run 53, not
+  yet a full run), flat setup is -5.7 ps, from edges under the limit that the scalar
+  arcs do not see, and flat hold at FF misses by 2.3 ps on `sym0_ready`, since the
+  views still take a sharp `clk_core` edge; shift-mode hold misses by 1.9 ps at the
+  top's own `scan_in[18]` register, which the ECO does not repair in that mode. The
+  new view writer's two guards were not seen to fail on a bad input, and the
+  hand-off views still lack the derates.
 - Top DRC: a 'tool:' row. Sign-off takes the kit's SRAMs as their LEF pins only where
   the top places them, not inside the lanes, whose GDS holds those cells empty. All
   markers lie on the lanes' SRAM pins, which `make drc-black-boxes` checks in its
