@@ -24,7 +24,7 @@ test -s $@ || { echo "lane view $(2) $(1) wrote no $@"; exit 1; }; \
 echo "lane view $(2) $(1) $$(( $$(date +%s) - start )) s"
 endef
 
-VIEW_SCRIPTS = flow/top/lane_views.tcl flow/load.tcl flow/platform.tcl $(SETTINGS_fde_lane)
+VIEW_SCRIPTS = flow/top/lane_views.tcl flow/model_derate.tcl flow/load.tcl flow/platform.tcl $(SETTINGS_fde_lane)
 VIEW_INPUTS_placed = $(LANE)/5_place.odb $(VIEW_SCRIPTS)
 VIEW_INPUTS_final = $(LANE)/$(FINAL_STAGE).odb $(LANE)/$(FINAL_STAGE).spef $(VIEW_SCRIPTS)
 
