@@ -329,6 +329,42 @@ drc-black-boxes-bad:
 	  tail -n 20 build/drc-black-boxes-bad.log; echo "drc-black-boxes failed for another reason"; exit 1; \
 	fi
 
+# DERATED TIMING VIEWS
+
+# The lane's views for the top derive their derates with flow/model_derate.tcl.
+# Its test writes the view of a block of eight kit cells at FF, which must
+# give the numbers in expected.txt, and then two bad cases, each of which must
+# stop on its own guard: a port without an input delay, whose arcs have no
+# path, and a second clock on the clock port, whose arcs come twice.
+.PHONY: view-derate-bad
+VIEW_DERATE := $(OWN)/view_derate
+VIEW_DERATE_CASES := tests/cases/view_derate
+VIEW_DERATE_RUN = $(OPENROAD) -exit -no_init $(VIEW_DERATE_CASES)/view_derate.tcl
+
+# case, expected FAIL line, what was passed
+define view_derate_case
+@if VIEW_DERATE_CASE=$(VIEW_DERATE_CASES)/$(1).tcl VIEW_DERATE_WORK=$(VIEW_DERATE)/$(1) \
+    $(VIEW_DERATE_RUN) > $(VIEW_DERATE)/$(1).log 2>&1; then \
+  tail -n 20 $(VIEW_DERATE)/$(1).log; echo "model_derate passed $(3)"; exit 1; \
+elif grep -q "^FAIL view_derate: $(2)" $(VIEW_DERATE)/$(1).log; then \
+  grep "^FAIL" $(VIEW_DERATE)/$(1).log; echo "model_derate failed as expected on $(1)"; \
+else \
+  tail -n 20 $(VIEW_DERATE)/$(1).log; echo "model_derate failed for another reason on $(1)"; exit 1; \
+fi
+endef
+
+view-derate-bad:
+	@rm -rf $(VIEW_DERATE)
+	@mkdir -p $(VIEW_DERATE)
+	@if VIEW_DERATE_WORK=$(VIEW_DERATE)/good $(VIEW_DERATE_RUN) > $(VIEW_DERATE)/good.log 2>&1 && \
+	    grep -q "^PASS view_derate" $(VIEW_DERATE)/good.log; then \
+	  grep " model .* view \|^PASS" $(VIEW_DERATE)/good.log; \
+	else \
+	  tail -n 20 $(VIEW_DERATE)/good.log; echo "model_derate failed on the good case"; exit 1; \
+	fi
+	$(call view_derate_case,en_without_input_delay,4 model arcs have no path to time,a port without an input delay)
+	$(call view_derate_case,second_clock_on_clk,32 value lines rewritten for 16 model arcs,two clocks on one port)
+
 # CONTINUOUS INTEGRATION
 
 .PHONY: ci

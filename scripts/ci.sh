@@ -5,6 +5,7 @@ mkdir -p build/ci
 status=0
 
 make check-cases || status=1
+make view-derate-bad || status=1
 
 signoff run signoff/fde_top.toml --only lock,design,bench,mutants,coverage -D lane_views=placed -j 6 --out build/signoff/ci_top > build/ci/top.log 2>&1 &
 top_job=$!

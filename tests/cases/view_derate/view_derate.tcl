@@ -1,0 +1,75 @@
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/model_derate.tcl
+set_thread_count 1
+suppress_message STA 1212
+set case_dir tests/cases/view_derate
+set work $::env(VIEW_DERATE_WORK)
+file mkdir $work
+
+proc fail {message} {
+  puts "FAIL view_derate: $message"
+  exit 1
+}
+
+# BLOCK AT FF
+
+read_lef $tech_lef
+read_lef [cell_lefs RVT]
+foreach lib [cell_libs RVT fast] {
+  read_liberty $lib
+}
+read_verilog $case_dir/view_block.v
+link_design view_block
+read_sdc $case_dir/view_block.sdc
+if {[info exists ::env(VIEW_DERATE_CASE)]} {
+  source $::env(VIEW_DERATE_CASE)
+}
+
+# VIEW
+
+set model $work/view_block_ff.model.lib
+set view $work/view_block_ff.lib
+write_timing_model -library_name view_block_ff -cell_name view_block $model
+if {[catch {
+  set derates [model_derates $model $work/view_block_ff.rpt]
+  write_view $model $view $derates "view_derate.tcl" 320 {}
+} message]} {
+  fail $message
+}
+
+# EXPECTED NUMBERS
+
+# Each arc's first value in the model and in the view, against the table.
+set model_values [model_arcs $model]
+set view_values [model_arcs $view]
+set channel [open $case_dir/expected.txt]
+set expected [dict create]
+foreach line [split [string trim [read $channel]] \n] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  lassign $line pin related type edge model_value view_value
+  dict set expected [list $pin $related $type $edge] [list $model_value $view_value]
+}
+close $channel
+if {[lsort [dict keys $expected]] ne [lsort [dict keys $view_values]]} {
+  fail "arcs of the view differ from the table: [lsort [dict keys $view_values]]"
+}
+dict for {arc values} $expected {
+  lassign $values model_value view_value
+  set got_model [dict get $model_values $arc]
+  set got_view [dict get $view_values $arc]
+  puts [format "%-8s %-4s %-12s %-5s model %8.3f view %8.3f added %7.3f" {*}$arc $got_model $got_view [expr {$got_view - $got_model}]]
+  if {abs($got_model - $model_value) > 0.01 || abs($got_view - $view_value) > 0.01} {
+    fail "$arc: model $got_model view $got_view, expected $model_value and $view_value"
+  }
+}
+
+# Every input pin but the bus group carries the limit.
+set channel [open $view]
+set limits [regexp -all {max_transition : 320;} [read $channel]]
+close $channel
+if {$limits != 4} {
+  fail "$limits input pins with max_transition 320, expected 4"
+}
+puts "PASS view_derate: [dict size $expected] arcs as expected, 4 input pins limited"
