@@ -363,7 +363,7 @@ view-derate-bad:
 	  tail -n 20 $(VIEW_DERATE)/good.log; echo "model_derate failed on the good case"; exit 1; \
 	fi
 	$(call view_derate_case,en_without_input_delay,4 model arcs have no path to time,a port without an input delay)
-	$(call view_derate_case,second_clock_on_clk,32 value lines rewritten for 16 model arcs,two clocks on one port)
+	$(call view_derate_case,second_clock_on_clk,24 value lines rewritten for 12 model arcs,two clocks on one port)
 
 # CONTINUOUS INTEGRATION
 

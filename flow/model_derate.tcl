@@ -1,12 +1,14 @@
 # MODEL ARCS
 
-# write_timing_model leaves out the SDC's timing derates, which the top does
-# not apply inside the lane either. Each check and clock-to-output arc gets
-# the difference between its value on the worst paths of its port and edges
-# timed with the derates and timed without them: the late side for setup and
-# clock to output, the early side for hold. A clock-to-output table is scaled
-# by the ratio of the two instead, since it is timed at the SDC's load only
-# and the derate scales the delay at every load.
+# write_timing_model leaves out the SDC's timing derates. A session that reads
+# the model, as the top does, derates its clock-to-output arcs with its own
+# cell delay derate, as it does every cell's, and leaves its check arcs alone
+# (the top's SDC derates the checks of the SRAMs only). Each check arc gets
+# the difference between its value on the worst paths of its port and edge
+# timed with the derates and timed without them: the late side for setup, the
+# early side for hold. Clock-to-output arcs stay as written, because a table
+# scaled here would be derated twice on the late side (1.05 x 1.05) and lose
+# the early derate (1.05 x 0.95) in that session.
 proc model_arcs {file} {
   set arcs [dict create]
   set edge ""
@@ -20,11 +22,8 @@ proc model_arcs {file} {
       set edge ""
     } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
     } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
-    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge] ||
-              [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
-    } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
-      set edge ""
-    } elseif {$edge ne "" && [regexp {^(setup|hold|rising_edge|falling_edge)} $type] &&
+    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
+    } elseif {$edge ne "" && [regexp {^(setup|hold)_} $type] &&
               [regexp {^\s*values\("([^"]*)"\);$} $line -> value]} {
       dict set arcs [list $pin $related $type $edge] [lindex [split $value ,] 0]
       set edge ""
@@ -49,26 +48,17 @@ proc clock_of_pin {pin} {
 # has none. The SDC's port budgets count from a register's clock pin, whose
 # derated latency is no part of a lane path in the top, so the value is taken
 # from the path's own parts: from the input pin to the register, less the
-# capturing clock's latency, plus the check, or from the clock pin to the
-# output pin.
+# capturing clock's latency, plus the check.
 proc arc_value {arc} {
   lassign $arc pin related type edge
-  set clock [clock_of_pin $related]
-  if {[regexp {^(setup|hold)_(rising|falling)$} $type -> check clock_edge]} {
-    set clock_edge [expr {$clock_edge eq "rising" ? "rise" : "fall"}]
-    set ends [find_timing_paths -${edge}_from [get_ports $pin] -${clock_edge}_to $clock \
-      -path_delay [expr {$check eq "setup" ? "max" : "min"}] -group_path_count 10 -endpoint_path_count 1]
-  } else {
-    set clock_edge [expr {$type eq "rising_edge" ? "rise" : "fall"}]
-    set ends [find_timing_paths -${clock_edge}_from $clock -${edge}_to [get_ports $pin] \
-      -path_delay max -group_path_count 10 -endpoint_path_count 1]
-  }
+  regexp {^(setup|hold)_(rising|falling)$} $type -> check clock_edge
+  set clock_edge [expr {$clock_edge eq "rising" ? "rise" : "fall"}]
+  set ends [find_timing_paths -${edge}_from [get_ports $pin] -${clock_edge}_to [clock_of_pin $related] \
+    -path_delay [expr {$check eq "setup" ? "max" : "min"}] -group_path_count 10 -endpoint_path_count 1]
   set worst ""
   foreach end $ends {
     set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
-    if {$type in {rising_edge falling_edge}} {
-      set value [$end data_arrival_time]
-    } elseif {$check eq "setup"} {
+    if {$check eq "setup"} {
       set value [expr {$data - [$end target_clk_delay] + [$end margin]}]
     } else {
       set value [expr {[$end target_clk_delay] - $data + [$end margin]}]
@@ -82,9 +72,9 @@ proc arc_value {arc} {
 
 # DERATES
 
-# Every arc of the model timed with the session's derates and again without
-# them, as a dictionary of arc to the added ps and the ratio. The derates stay
-# unset on return, so the session times nothing further.
+# Every check arc of the model timed with the session's derates and again
+# without them, as a dictionary of arc to the added ps. The derates stay unset
+# on return, so the session times nothing further.
 proc model_derates {model report_file} {
   suppress_message STA 1010
   set arcs [model_arcs $model]
@@ -97,7 +87,7 @@ proc model_derates {model report_file} {
   set derates [dict create]
   set unmatched {}
   set report [open $report_file a]
-  puts $report "\nderate added to the model's arcs (ps), with the model's value (at the least load for clock to output) and the one timed here without derates"
+  puts $report "\nderate added to the model's check arcs (ps), with the model's value and the one timed here without derates"
   dict for {arc model_value} $arcs {
     set plain [arc_value $arc]
     if {$plain eq "" || [dict get $derated $arc] eq ""} {
@@ -105,7 +95,7 @@ proc model_derates {model report_file} {
       continue
     }
     set delta [expr {[dict get $derated $arc] - $plain}]
-    dict set derates $arc [list $delta [expr {[dict get $derated $arc] / $plain}]]
+    dict set derates $arc $delta
     puts $report [format "%-24s %-10s %-14s %-5s %7.2f %10s %10.2f" {*}$arc $delta $model_value $plain]
   }
   close $report
@@ -117,10 +107,10 @@ proc model_derates {model report_file} {
 
 # VIEW
 
-# The model with the derates written into its check and clock-to-output
-# tables. The arcs hold for the sharp edge of the SDC's driving cell, and the
-# model gives the input pins no slew limit, so none would be checked by its
-# reader. Every input pin other than a supply gets max_transition.
+# The model with the derates added to its check tables. The arcs hold for the
+# sharp edge of the SDC's driving cell, and the model gives the input pins no
+# slew limit, so none would be checked where it is read. Every input pin other
+# than a supply gets max_transition.
 proc write_view {model view derates comment max_transition supplies} {
   set input [open $model]
   set output [open $view w]
@@ -139,23 +129,15 @@ proc write_view {model view derates comment max_transition supplies} {
       set edge ""
     } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
     } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
-    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge] ||
-              [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
-    } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
-      set edge ""
+    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
     } elseif {[regexp {^(\s*)comment\s*:} $line -> indent]} {
       set line "${indent}comment                        : \"$comment\";"
     } elseif {[regexp {^(\s*)values\("([^"]*)"\);$} $line -> indent numbers] && $edge ne "" &&
               [dict exists $derates [list $pin $related $type $edge]]} {
-      lassign [dict get $derates [list $pin $related $type $edge]] delta scale
+      set delta [dict get $derates [list $pin $related $type $edge]]
       set shifted {}
       foreach number [split $numbers ,] {
-        if {$type in {rising_edge falling_edge}} {
-          set number [expr {[string trim $number] * $scale}]
-        } else {
-          set number [expr {[string trim $number] + $delta}]
-        }
-        lappend shifted [format %.5f $number]
+        lappend shifted [format %.5f [expr {[string trim $number] + $delta}]]
       }
       set line "${indent}values(\"[join $shifted ,]\");"
       incr rewritten

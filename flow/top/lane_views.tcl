@@ -105,5 +105,5 @@ foreach bterm [$block getBTerms] {
   }
 }
 write_view $views/${name}_$tag.model.lib $views/${name}_$tag.lib $derates \
-  "lane_views.tcl: write_timing_model with the lane SDC's derates added to check and clock-to-output arcs" \
+  "lane_views.tcl: write_timing_model with the lane SDC's derates added to its check arcs" \
   $view_pin_max_transition $supplies

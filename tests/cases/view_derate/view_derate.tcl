@@ -65,11 +65,29 @@ dict for {arc values} $expected {
   }
 }
 
-# Every input pin but the bus group carries the limit.
-set channel [open $view]
-set limits [regexp -all {max_transition : 320;} [read $channel]]
+# Every input pin but the bus group carries the limit, and apart from the
+# comment and the check values, the view is the model line for line.
+set channel [open $model]
+set model_lines [split [read $channel] \n]
 close $channel
-if {$limits != 4} {
-  fail "$limits input pins with max_transition 320, expected 4"
+set channel [open $view]
+set view_lines [split [read $channel] \n]
+close $channel
+set limits [lsearch -all -regexp $view_lines {^\s*max_transition : 320;$}]
+if {[llength $limits] != 4} {
+  fail "[llength $limits] input pins with max_transition 320, expected 4"
 }
-puts "PASS view_derate: [dict size $expected] arcs as expected, 4 input pins limited"
+set view_lines [lsearch -all -inline -not -regexp $view_lines {^\s*max_transition : 320;$}]
+if {[llength $view_lines] != [llength $model_lines]} {
+  fail "the view has [llength $view_lines] lines besides the limits, the model [llength $model_lines]"
+}
+set changed 0
+foreach model_line $model_lines view_line $view_lines {
+  if {$model_line ne $view_line} {
+    incr changed
+  }
+}
+if {$changed != [dict size $expected] + 1} {
+  fail "$changed lines of the view differ from the model, expected the comment and [dict size $expected] check values"
+}
+puts "PASS view_derate: [dict size $expected] check arcs as expected, clock to output as written, 4 input pins limited"
