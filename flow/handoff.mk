@@ -16,7 +16,7 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_TAG_slow := ss
 HANDOFF_TAG_typical := tt
 HANDOFF_TAG_fast := ff
-HANDOFF_SCRIPTS = flow/handoff.tcl flow/load.tcl flow/platform.tcl
+HANDOFF_SCRIPTS = flow/handoff.tcl flow/model_derate.tcl flow/load.tcl flow/platform.tcl
 
 # Copy one file of the final database, failing when it is missing or empty.
 define handoff_copy

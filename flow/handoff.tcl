@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/model_derate.tcl
 
 # One view per session, from the database of the final stage. A timing model
 # reads the views of its own corner alone, since with several corners loaded
@@ -109,4 +110,26 @@ foreach clock [all_clocks] {
 }
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name ${design}_$tag -cell_name $design $views/${design}_$tag.lib
+
+# The plain model and the table of added derates stay in model/, beside the view.
+set model $views/model/${design}_$tag.lib
+set table $views/model/${design}_$tag.rpt
+file mkdir $views/model
+file delete $table
+write_timing_model -library_name ${design}_$tag -cell_name $design $model
+
+# OCV IN THE MODEL
+
+set derates [model_derates $model $table]
+
+# VIEW
+
+set supplies {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    lappend supplies [$bterm getName]
+  }
+}
+write_view $model $views/${design}_$tag.lib $derates \
+  "handoff.tcl: write_timing_model with the SDC's derates added to its check arcs" \
+  $view_pin_max_transition $supplies

@@ -145,8 +145,10 @@ cause. In short:
   arcs do not see, and flat hold at FF misses by 2.3 ps on `sym0_ready`, since the
   views still take a sharp `clk_core` edge; shift-mode hold misses by 1.9 ps at the
   top's own `scan_in[18]` register, which the ECO does not repair in that mode. The
-  new view writer's two guards were not seen to fail on a bad input, and the
-  hand-off views still lack the derates.
+  view writer's two guards fail on their bad cases in `make view-derate-bad`. From
+  251baf5 the views leave the clock-to-output arcs as written, since the top's SDC
+  derates them as it does every cell's, and the hand-off models carry the same check
+  derates. Neither has been through a full run.
 - Top DRC: a 'tool:' row. Sign-off takes the kit's SRAMs as their LEF pins only where
   the top places them, not inside the lanes, whose GDS holds those cells empty. All
   markers lie on the lanes' SRAM pins, which `make drc-black-boxes` checks in its
