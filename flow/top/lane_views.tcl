@@ -49,6 +49,7 @@ if {$view eq "abstract"} {
 
 # The lane's SDC leaves clk_core and fclk without a driving cell while
 # lane_view_export is set, since the model would count it into every arc.
+# They get the top's slew instead, once the constraints are read.
 set ::lane_view_export 1
 foreach lib [concat [cell_libs $vt_list $view] [macro_libs $macro_masters]] {
   read_liberty $lib
@@ -77,6 +78,10 @@ if {$source eq "placed"} {
 } else {
   read_constraints $::env(SDC) 1
   read_spef $out/$stage.spef
+}
+
+foreach {port slews} $view_clock_slew {
+  set_input_transition [dict get $slews $view] [get_ports $port]
 }
 
 # The top reads the mean arrival at the lane's registers from this report
