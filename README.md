@@ -146,7 +146,7 @@ cause. In short:
   views still take a sharp `clk_core` edge; shift-mode hold misses by 1.9 ps at the
   top's own `scan_in[18]` register, which the ECO does not repair in that mode. The
   view writer's two guards fail on their bad cases in `make view-derate-bad`. From
-  251baf5 the views leave the clock-to-output arcs as written, since the top's SDC
+  4ccac3b the views leave the clock-to-output arcs as written, since the top's SDC
   derates them as it does every cell's, and the hand-off models carry the same check
   derates. Neither has been through a full run.
 - Top DRC: a 'tool:' row. Sign-off takes the kit's SRAMs as their LEF pins only where
