@@ -406,12 +406,36 @@ proc access_failures {log} {
   return [lsort -unique $nets]
 }
 
+# The nets named as sources of the router's violations in its report.
+proc violation_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [signal_net $net]} {
+        lappend nets $name
+      }
+    }
+  }
+  close $channel
+  return [lsort -unique $nets]
+}
+
 # The nets to reroute lose their wires, and the incremental global route
 # opened before the changes ends. An ECO route on a routed block can stop on
 # DRT-1231 at nets it was not given; their wires are destroyed too and the
-# route runs again. Returns the violations left, the rounds and those nets.
+# route runs again. The route also stops at eco_drt_end_iteration, and the
+# nets of the violations it leaves are routed again from their guides, since
+# a few violations that the router keeps through its late iterations can stall
+# one of them for longer than the whole pass. Returns the violations left, the
+# rounds and the nets routed again.
 proc route_pass {pass reroute} {
-  global out drt_end_iteration
+  global out eco_drt_end_iteration
   destroy_wires $reroute
   global_route -end_incremental -congestion_report_file $out/7_eco_congestion_$pass.rpt
   if {[info exists ::env(ROUTE_THREADS)]} {
@@ -421,26 +445,35 @@ proc route_pass {pass reroute} {
   set access_nets {}
   while {1} {
     set route_log $out/7_eco_route_${pass}_$round.log
+    set drc_report $out/7_eco_drc_${pass}_$round.rpt
     set failed [catch {
-      tee -file $route_log [list detailed_route -droute_end_iter $drt_end_iteration -save_guide_updates -verbose 1 \
-        -output_drc $out/7_eco_drc_$pass.rpt -output_maze $out/7_eco_maze.log]
+      tee -file $route_log [list detailed_route -droute_end_iter $eco_drt_end_iteration -save_guide_updates -verbose 1 \
+        -output_drc $drc_report -output_maze $out/7_eco_maze.log]
     } message]
-    if {!$failed} {
-      break
+    if {$failed} {
+      set nets [access_failures $route_log]
+      if {![string match *DRT-1231* $message] || [llength $nets] == 0 || $round >= 3} {
+        error "detailed route of pass $pass failed in round $round: $message"
+      }
+      puts "pass $pass: round $round stopped on DRT-1231, rerouting [llength $nets] more nets: [lrange $nets 0 9]"
+    } else {
+      set violations [detailed_route_num_drvs]
+      if {$violations == 0 || $round >= 3} {
+        break
+      }
+      set nets [violation_nets $drc_report]
+      if {[llength $nets] == 0} {
+        error "pass $pass: round $round left $violations violations on no signal net, see $drc_report"
+      }
+      puts "pass $pass: round $round left $violations violations, rerouting their [llength $nets] nets: [lrange $nets 0 9]"
     }
-    set nets [access_failures $route_log]
-    if {![string match *DRT-1231* $message] || [llength $nets] == 0 || $round >= 3} {
-      error "detailed route of pass $pass failed in round $round: $message"
-    }
-    puts "pass $pass: round $round stopped on DRT-1231, rerouting [llength $nets] more nets: [lrange $nets 0 9]"
     destroy_wires $nets
     lappend access_nets {*}$nets
     incr round
   }
   set_thread_count $::env(THREADS)
-  set violations [detailed_route_num_drvs]
   if {$violations > 0} {
-    puts "pass $pass: detailed route left $violations violations, see $out/7_eco_drc_$pass.rpt"
+    puts "pass $pass: detailed route left $violations violations, see $drc_report"
   }
   return [list $violations $round $access_nets]
 }
@@ -624,7 +657,7 @@ foreach name $rerouted {
   puts $report "rerouted $name"
 }
 foreach name $access_nets {
-  puts $report "rerouted $name (DRT-1231)"
+  puts $report "rerouted $name (further round)"
 }
 close $report
 
