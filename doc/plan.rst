@@ -564,17 +564,14 @@ buffers ahead of each tap bring its registers to the lanes' mean arrival.
 
 The top times each lane through timing models of the routed lane, one per
 corner. Their setup and hold arcs are scalars that already contain the lane's clock
-insertion at the edge that the view session puts on the lane's clock pins, so the
-top cannot add what its own slower edge costs inside the lane. The views are
-therefore written with the edge that the top delivers (``view_clock_slew`` in the
-lane's settings). Each pair buffer (BUFx16f, LVT) drives two ``clk_core`` pins of
-7.7 fF (SS) to 8.6 fF (FF) over about 100 um of wire, 92 um between the pins and
-8 um up from the trunk at y = 42 um. Each fclk pin buffer (BUFx4f, LVT) drives
-one 0.8 fF pin over about 48 um of M5. With the kit's layer resistance and
-capacitance (M6 along the band, M5 up to the lanes), this gives the following
-slews at the lane pins, in ps. They are estimates from the floorplan. An edge in
-the extracted top that is slower than these still costs hold at the lane's inputs,
-and a faster one costs setup there, which only flat timing shows:
+insertion at the sharp edge of the view session, so the top cannot add what its own
+slower edge at the lane pins costs inside the lane. A slower edge delays the lane's
+clock, which costs hold at the lane's inputs and gives setup there. The hold arcs
+are therefore timed again with the slowest edge at the lane pins
+(``view_clock_slew`` in the lane's settings), while the setup arcs and the
+clock-to-output arcs stay at the sharp edge. The view then bounds both checks for
+any edge up to that value. The values are the top's global-route estimate of run
+56, the slowest of the eight lanes, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -583,20 +580,20 @@ and a faster one costs setup there, which only flat timing shows:
      - ``clk_core``
      - ``fclk``
    * - SS
-     - 22
-     - 36
+     - 102
+     - 40
    * - TT
-     - 17
-     - 26
+     - 99
+     - 31
    * - FF
-     - 13
-     - 21
+     - 100
+     - 27
 
-Every ``clk_core`` path of the lane starts at the same root buffer, so the edge
-moves all of its arcs alike. It adds 1.9 ps to every hold arc at FF and 4.6 ps at
-SS, takes 1.8 and 4.3 ps from every setup arc, and adds 1.9 to 5.0 ps to the
-clock-to-output arcs. The fclk capture branch is more sensitive, and its arcs move
-by 5.7 to 7.1 ps at FF and 12.0 to 13.6 ps at SS.
+The ``clk_core`` edge is nearly the same at every corner, so the wire sets it. At
+global route the last trunk buffer ahead of each lane pair receives an edge of 172
+to 187 ps, and lane 1's pin sees 55 to 62 ps where the others see 96 to 102 ps. An
+edge this slow adds to the insertion of item 5. Every ``clk_core`` path of the lane
+starts at the same root buffer, so the edge moves all of its hold arcs alike.
 
 Inside the lane the pin sits on the south edge. The ungated branch serves the lane
 control registers and the root clock gate, and the gated branch everything else.

@@ -249,12 +249,9 @@ set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DEC
 # TIMING VIEWS
 
 set view_pin_max_transition 320        ;# ps, the kit's limit, which the top is held to
-# Slew (ps) that the top delivers at the lane's clock pins, by corner. The
-# views are written with it on clk_core and fclk in place of the SDC's driving
-# cells, whose delay write_timing_model would count into every arc. The model's
-# check arcs are scalars, so the top cannot add the insertion that a real edge
-# costs inside the lane.
+# Slowest edge (ps) at the lane's clock pins in the top, by corner, from the
+# top's global route in run 56. The views' hold arcs are timed with it.
 set view_clock_slew {
-  clk_core {slow 22 typical 17 fast 13}
-  fclk     {slow 36 typical 26 fast 21}
+  clk_core {slow 102 typical 99 fast 100}
+  fclk     {slow 40 typical 31 fast 27}
 }

@@ -49,7 +49,6 @@ if {$view eq "abstract"} {
 
 # The lane's SDC leaves clk_core and fclk without a driving cell while
 # lane_view_export is set, since the model would count it into every arc.
-# They get the top's slew instead, once the constraints are read.
 set ::lane_view_export 1
 foreach lib [concat [cell_libs $vt_list $view] [macro_libs $macro_masters]] {
   read_liberty $lib
@@ -80,10 +79,6 @@ if {$source eq "placed"} {
   read_spef $out/$stage.spef
 }
 
-foreach {port slews} $view_clock_slew {
-  set_input_transition [dict get $slews $view] [get_ports $port]
-}
-
 # The top reads the mean arrival at the lane's registers from this report
 # and clocks its own registers that late before its tree is built.
 set tag [string tolower [dict get $corner_tag $view]]
@@ -97,9 +92,44 @@ tee -file $views/${name}_$tag.rpt -append -quiet {report_worst_slack -max}
 tee -file $views/${name}_$tag.rpt -append -quiet {report_worst_slack -min}
 write_timing_model -library_name ${name}_$tag -cell_name $design $views/${name}_$tag.model.lib
 
+# CLOCK EDGE AT THE LANE PINS
+
+# The model's check arcs are scalars that hold the lane's clock insertion at
+# the session's sharp clock edge. The top's edge at the lane pins is slower,
+# which delays the lane's clock, so each hold arc also gets what that edge
+# adds, timed with the derates at view_clock_slew. Setup arcs and clock to
+# output stay at the sharp edge, which bounds setup at the lane's inputs from
+# the other side.
+suppress_message STA 1010
+set hold_edge [dict create]
+set hold_arcs [dict filter [model_arcs $views/${name}_$tag.model.lib] key {* * hold_* *}]
+dict for {arc model_value} $hold_arcs {
+  dict set hold_edge $arc [arc_value $arc]
+}
+foreach {port slews} $view_clock_slew {
+  set_input_transition [dict get $slews $view] [get_ports $port]
+}
+set report [open $views/${name}_$tag.rpt a]
+puts $report "\nhold added for the clock edge at the lane pins (ps)"
+dict for {arc sharp} $hold_edge {
+  set slow [arc_value $arc]
+  if {$sharp eq "" || $slow eq ""} {
+    error "hold arc $arc has no path to time at the clock pins' edge"
+  }
+  dict set hold_edge $arc [expr {max(0.0, $slow - $sharp)}]
+  puts $report [format "%-24s %-10s %-14s %-5s %7.2f" {*}$arc [dict get $hold_edge $arc]]
+}
+close $report
+foreach {port slews} $view_clock_slew {
+  set_input_transition 0 [get_ports $port]
+}
+
 # OCV IN THE MODEL
 
 set derates [model_derates $views/${name}_$tag.model.lib $views/${name}_$tag.rpt]
+dict for {arc edge} $hold_edge {
+  dict set derates $arc [expr {[dict get $derates $arc] + $edge}]
+}
 
 # VIEW
 
