@@ -611,7 +611,7 @@ ECO stage (``7_eco``) at both levels. Nothing under ``build/`` is committed.
      - ``write_abstract_lef`` in a session of its own, with the blockages above
    * - timing models
      - ``<level>_ss.lib``, ``<level>_tt.lib``, ``<level>_ff.lib``
-     - ``write_timing_model`` in one session per corner, with that corner's cell views, the functional-mode SDC and the extracted parasitics. The top's models read the lane's model of the same corner. Each check arc then gains the level's derates, the difference between its worst paths timed with them and without them, and every input pin gets a 320 ps ``max_transition``. The clock-to-output arcs are left as written, so the chip's SDC must derate the block's cell delays as it does any cell's (the top's SDC does so for the lanes). The plain model and the table of added derates are kept in ``model/``
+     - ``write_timing_model`` in one session per corner, with that corner's cell views, the functional-mode SDC and the extracted parasitics. The top's models read the lane's model of the same corner. Each check arc then gains the level's derates, the difference between its worst paths timed with them and without them, and every input pin gets a 320 ps ``max_transition``. The clock-to-output arcs are left as written, so the chip's SDC must derate the block's cell delays as it does any cell's (the top's SDC does so for the lanes). The plain model and the table of added derates are kept in ``model/``. The check arcs are scalars timed at a sharp edge on the clock ports, so a slower edge from the chip delays the block's clock beyond them, which costs hold at the block's inputs (6.6 ps for a 100 ps edge at FF on the lane of run 54)
    * - netlist
      - ``<level>.v``
      - a copy of the final netlist

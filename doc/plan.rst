@@ -570,8 +570,8 @@ clock, which costs hold at the lane's inputs and gives setup there. The hold arc
 are therefore timed again with the slowest edge at the lane pins
 (``view_clock_slew`` in the lane's settings), while the setup arcs and the
 clock-to-output arcs stay at the sharp edge. The view then bounds both checks for
-any edge up to that value. The values are the top's global-route estimate of run
-56, the slowest of the eight lanes, in ps:
+any edge up to that value. The values are the slowest of the eight lanes in the
+extracted top of run 57, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -580,20 +580,22 @@ any edge up to that value. The values are the top's global-route estimate of run
      - ``clk_core``
      - ``fclk``
    * - SS
-     - 102
-     - 40
+     - 73
+     - 29
    * - TT
-     - 99
-     - 31
+     - 69
+     - 23
    * - FF
-     - 100
-     - 27
+     - 69
+     - 20
 
-The ``clk_core`` edge is nearly the same at every corner, so the wire sets it. At
-global route the last trunk buffer ahead of each lane pair receives an edge of 172
-to 187 ps, and lane 1's pin sees 55 to 62 ps where the others see 96 to 102 ps. An
-edge this slow adds to the insertion of item 5. Every ``clk_core`` path of the lane
-starts at the same root buffer, so the edge moves all of its hold arcs alike.
+The ``clk_core`` edge hardly changes with the corner, so the wire sets it. The
+trunk buffer ahead of each lane pair receives an edge of 162 to 259 ps. Lanes 1
+and 7 see 42 to 51 ps at their pins, and the other lanes 59 to 73 ps.
+An edge this slow adds to the insertion of item 5. Global routing gave about
+100 ps at the lane pins (run 56), so the views must take the extracted figure. Every
+``clk_core`` path of the lane starts at the same root buffer, so the edge moves all
+of its hold arcs alike.
 
 Inside the lane the pin sits on the south edge. The ungated branch serves the lane
 control registers and the root clock gate, and the gated branch everything else.
@@ -638,6 +640,12 @@ need for a buffer behind a delayed leaf, and its registers missed hold at FF by
 routes and extracts the changed clock nets first (the clock pass), and the repairs
 run on that extraction (the repair pass). Each pass ends in its own incremental
 detailed route, so the stage takes one more route on the lane.
+
+Each incremental route stops at 30 iterations at the lane and 10 at the top. In run
+54 the lane's repair route kept 3 violations from its 28th iteration on, and a late
+iteration ran over 20 minutes. When violations remain, the nets named in the
+router's report lose their wires and are routed again from their guides, in up to
+three rounds.
 
 The budget at SS, with the figures of the first clock-tree run of the new trunk on
 the run-11 placement (estimates from placement parasitics):

@@ -593,3 +593,47 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 0 in the router's ECO check; DRC not run
      - not read
      - ECO setup margins and derated lane views
+   * - 54
+     - 19c079b
+     - lane
+     - make signoff from a clean clone; routed clean in 2,232 s, stopped in the ECO stage's repair route (3 violations from the 28th iteration on, the 53rd over 20 minutes)
+     - -85.2 (6_final report)
+     - -283.2
+     - -10.2 (6_final report)
+     - n/a
+     - 0 in the router's check of 6_final
+     - not read
+     - ECO route rounds and the clock edge in the lane views
+   * - 55
+     - 007f82e
+     - lane
+     - ECO stage with route rounds on run 54's routed lane
+     - +3.9 (ECO session)
+     - n/a
+     - +7.8 (FF, ECO session)
+     - n/a
+     - 9 in the router's check after three rounds, on the same three nets against VDD and VSS; sign-off not run
+     - not read
+     - ECO route rounds and the clock edge in the lane views
+   * - 56
+     - 007f82e
+     - top
+     - floorplan to global route on run 54's routed lane, to read the clock edge at the lane pins (about 100 ps on clk_core at every corner)
+     - 0.0 (global route report)
+     - 0
+     - -10.0 (global route report)
+     - 0
+     - n/a
+     - not read
+     - ECO route rounds and the clock edge in the lane views
+   * - 57
+     - 9ec0481
+     - top
+     - floorplan to routed database on run 54's routed lane, to read the extracted clock edge at the lane pins (42 to 73 ps on clk_core) and flat timing at the lane boundary
+     - -11.3 (6_final report)
+     - -19.0
+     - -25.9 at FF after the hold repair at global route (sym0_ready)
+     - 0
+     - 0 in the router's check
+     - not read
+     - ECO route rounds and the clock edge in the lane views

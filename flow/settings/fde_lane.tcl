@@ -250,8 +250,8 @@ set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DEC
 
 set view_pin_max_transition 320        ;# ps, the kit's limit, which the top is held to
 # Slowest edge (ps) at the lane's clock pins in the top, by corner, from the
-# top's global route in run 56. The views' hold arcs are timed with it.
+# extracted top of run 57. The views' hold arcs are timed with it.
 set view_clock_slew {
-  clk_core {slow 102 typical 99 fast 100}
-  fclk     {slow 40 typical 31 fast 27}
+  clk_core {slow 73 typical 69 fast 69}
+  fclk     {slow 29 typical 23 fast 20}
 }

@@ -21,8 +21,8 @@ routed lane of run 45, with its SRAMs on the long edges, is in
 commit c9781e8, from a clean checkout with an empty `build/` (runs 45 and 46, record
 24 in `runs/`), in 3 h 39 min through the ECO stage at both levels. Release 1.0
 (below) stays on the run of commit 378b93a. The flow at the head of `main` differs
-from c9781e8 in three commits, each judged on single levels in record 25 and none yet
-in a full `make signoff`:
+from c9781e8 in these commits, judged on single levels in records 25 and 26 and none
+yet in a full `make signoff`:
 
 - 59576ab: the ECO's setup repair works to an 8 ps margin at both levels, and the
   top's hold repair keeps 10 ps of setup. On run 46's routed top (run 49) sign-off's
@@ -31,15 +31,26 @@ in a full `make signoff`:
   hold by 8.5 ps, and a full lane sign-off gave SIGNOFF PASS with 28 passed, on a lane
   that is not part of a full run.
 - 688e2c8 and 36930d0: the lane's timing views carry the lane's derates on every
-  check and clock-to-output arc, and a 320 ps slew limit on every input pin. The top
-  built on them (run 53) passes sign-off's slack and electrical items (setup +8.8 ps
-  at SS), and flat setup improves from -31.0 ps to -5.7 ps, while flat hold at FF
-  now misses by 2.3 ps.
+  check arc, and a 320 ps slew limit on every input pin. The top built on them (run
+  53) passes sign-off's slack and electrical items (setup +8.8 ps at SS), and flat
+  setup improves from -31.0 ps to -5.7 ps, while flat hold at FF misses by 2.3 ps.
+- 4ccac3b, 9ec0481 and record 26's commit: the views leave the clock-to-output arcs
+  as written, since the top's SDC derates the lanes' cell delays too, and their hold
+  arcs are timed again at the slowest clock edge at the lane pins of the extracted
+  top of run 57 (73 ps on `clk_core` at SS, 69 ps at FF), which adds 5.8 to 6.8 ps at
+  FF. In run 57, a top to its routed database on views of that kind, flat hold at the
+  lane inputs is met (+3.6 ps) and `sym7_ready` misses flat setup by 3.3 ps.
+- 007f82e: the ECO route stops at 30 iterations at the lane (10 at the top) and
+  routes the nets of any violations left again, in up to three rounds. In run 55 the
+  rounds did not clear the three violations that the lane's route kept against the
+  supplies on M3, so the lane's ECO is not clean on this flow.
 
-Two starts of `make signoff` on 59576ab were stopped (runs 50 and 51). The first
-stalled in the lane's detailed route, and the second was stopped in the lane's ECO
-stage. Between the runs the lane's placement and clock tree did not repeat exactly,
-so the lane's flow does not repeat from placement on.
+Three starts of `make signoff` were stopped. Runs 50 and 51 (59576ab) stalled in the
+lane's detailed route and were stopped in the lane's ECO stage. Run 54 (19c079b)
+routed the lane clean in 37 minutes, but its ECO route kept 3 violations from its
+28th iteration on and one late iteration ran over 20 minutes. Between the runs the
+lane's placement and clock tree did not repeat exactly, so the lane's flow does not
+repeat from placement on.
 
 The last full run gave:
 
@@ -131,7 +142,10 @@ cause. In short:
 - The lane's ECO route kept 283 violations in the router's own check around the
   edited clock nets in run 45 and ran all 64 iterations on them (the stage took 67
   minutes); sign-off's routing, DRC and LVS find none on the written database. The
-  top's ECO route kept 96 in the same way in run 46 and none in run 53.
+  top's ECO route kept 96 in the same way in run 46 and none in run 53. In run 54 it
+  kept 3 from its 28th iteration on, and one late iteration ran over 20 minutes. From
+  007f82e the route stops at 30 iterations and routes the nets of what is left again,
+  which in run 55 left the same three nets at 9 violations against VDD and VSS.
 - Clock insertion (item 5): 701.3 ps at SS against 590 ps in every partition (run
   46; 704.2 ps in run 38, 695.9 ps in run 34, 696.6 ps in run 27, 666.9 ps in run 21,
   685.8 ps in run 13, 757.5 ps in run 11). The routed trunk comes out later than the
@@ -143,12 +157,16 @@ cause. In short:
   7's `scan_in[4]` cost 94 ps inside the lane). With both in the views (run 53, not
   yet a full run), flat setup is -5.7 ps, from edges under the limit that the scalar
   arcs do not see, and flat hold at FF misses by 2.3 ps on `sym0_ready`, since the
-  views still take a sharp `clk_core` edge; shift-mode hold misses by 1.9 ps at the
+  views took a sharp `clk_core` edge; shift-mode hold misses by 1.9 ps at the
   top's own `scan_in[18]` register, which the ECO does not repair in that mode. The
   view writer's two guards fail on their bad cases in `make view-derate-bad`. From
-  4ccac3b the views leave the clock-to-output arcs as written, since the top's SDC
-  derates them as it does every cell's, and the hand-off models carry the same check
-  derates. Neither has been through a full run.
+  4ccac3b the views leave the clock-to-output arcs as written, and the hand-off
+  models carry the same check derates. The views' hold arcs hold the top's slowest
+  clock edge at the lane pins, from run 57's extracted top. None of these has been
+  through a full run.
+- The top's `clk_core` edge is slow: in run 57's extracted top the trunk buffer
+  ahead of each lane pair receives 162 to 174 ps and the lane pins 42 to 73 ps, at
+  every corner, which adds to item 5's insertion.
 - Top DRC: a 'tool:' row. Sign-off takes the kit's SRAMs as their LEF pins only where
   the top places them, not inside the lanes, whose GDS holds those cells empty. All
   markers lie on the lanes' SRAM pins, which `make drc-black-boxes` checks in its
