@@ -30,13 +30,29 @@ if ! iverilog -g2012 -s four_state_reset_tb -o "$work/four_state.vvp" $sources s
   echo "FAIL four_state_reset: the bench does not build"
   exit 1
 fi
+
+# The run with every fclk stopped goes alongside on a second core.
 start=$SECONDS
+timeout "${FOUR_STATE_TIMEOUT:-3600}" vvp -n "$work/four_state.vvp" > "$work/run.log" 2>&1 &
+running=$!
+timeout "${FOUR_STATE_TIMEOUT:-3600}" vvp -n "$work/four_state.vvp" +fclk_stopped > "$work/stopped.log" 2>&1 &
+stopped=$!
 status=0
-timeout "${FOUR_STATE_TIMEOUT:-3600}" vvp -n "$work/four_state.vvp" > "$work/run.log" 2>&1 || status=$?
+wait "$running" || status=$?
+stopped_status=0
+wait "$stopped" || stopped_status=$?
+
 cat "$work/run.log"
+echo "with every fclk stopped:"
+cat "$work/stopped.log"
 echo "simulation $((SECONDS - start)) s"
 if [ "$status" != 0 ]; then
   echo "FAIL four_state_reset: vvp ended with status $status"
   exit 1
 fi
+if [ "$stopped_status" != 0 ]; then
+  echo "FAIL four_state_reset: vvp with the fclks stopped ended with status $stopped_status"
+  exit 1
+fi
 grep -q '^PASS four_state_reset$' "$work/run.log"
+grep -q '^PASS four_state_reset$' "$work/stopped.log"

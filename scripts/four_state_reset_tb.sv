@@ -13,15 +13,18 @@ module four_state_reset_tb;
   localparam logic [23:0] START = 24'd1024;  // start count of every lane
   localparam int TRAFFIC_LANE = 0;
   localparam int IDLE_LANE = 7;              // disabled through reset
+  localparam int STOPPED_WAIT = 100;         // cycles between steps with the fclks stopped
 
   // REGISTERS
   localparam logic [15:0] ID = 16'h0000;
   localparam logic [15:0] LANE_ENABLE = 16'h0001;
+  localparam logic [15:0] CAPTURE_RESTART = 16'h0003;
   localparam logic [15:0] START_COUNT = 16'h0;
   localparam logic [15:0] CE_ARM = 16'h7;
   localparam logic [15:0] SWAP_BLOCK = 16'h8;
   localparam logic [15:0] SWAP_ARM = 16'h9;
   localparam logic [15:0] STATUS = 16'hA;
+  localparam logic [15:0] SAMPLE_COUNT = 16'hB;
 
   // DUT SIGNALS
   logic             clk_core = 1'b0;
@@ -117,13 +120,14 @@ module four_state_reset_tb;
   always #(SCAN_PERIOD / 2) scan_clk = !scan_clk;
 
   // Every fclk runs from time 0 at a phase of its own, and the ADC words
-  // change a quarter period before each edge.
+  // change a quarter period before each edge. With +fclk_stopped no fclk
+  // ever runs, so every fclk flop without an asynchronous reset stays unknown.
   for (genvar lane = 0; lane < 8; lane++) begin : g_adc
     initial begin
       int sample;
       sample = 0;
       #(0.29 * lane);
-      forever begin
+      if (!$test$plusargs("fclk_stopped")) forever begin
         #(FCLK_PERIOD / 4);
         adc_data[lane] = {8'(sample * 37 + lane), 8'(sample * 11 + 3 * lane)};
         sample++;
@@ -181,6 +185,53 @@ module four_state_reset_tb;
     end
   end
 
+  // LANE DECISIONS WITH THE FCLKS STOPPED
+  // Icarus takes the else branch of an if on an unknown condition, so a
+  // register can stay known while the decision behind it is not. The
+  // synchronized fclk values that the decisions read are checked as well.
+  localparam int LANE_SIGNALS = 12;
+
+  bit lane_checking = 0;
+  int lane_unknown_count = 0;
+  bit lane_unknown_seen [8][LANE_SIGNALS];
+
+  task automatic lane_signal(int lane, int index, string name, bit is_unknown);
+    if (is_unknown) begin
+      if (!lane_unknown_seen[lane][index])
+        $display("cycle %0d: u_lane%0d.%0s is unknown", cycle, lane, name);
+      lane_unknown_seen[lane][index] = 1;
+      lane_unknown_count++;
+    end
+  endtask
+
+`define CHECK_LANE(number, path) \
+  always @(negedge clk_core) \
+    if (lane_checking) begin \
+      lane_signal(number, 0, "u_control.restart_state", $isunknown(path.u_control.restart_state)); \
+      lane_signal(number, 1, "u_control.restart_req", $isunknown(path.u_control.restart_req)); \
+      lane_signal(number, 2, "u_control.flush_n", $isunknown(path.u_control.flush_n)); \
+      lane_signal(number, 3, "u_control.ack_sync", $isunknown(path.u_control.ack_sync)); \
+      lane_signal(number, 4, "u_control.start_toggle", $isunknown(path.u_control.start_toggle)); \
+      lane_signal(number, 5, "u_control.load_busy", $isunknown(path.u_control.load_busy)); \
+      lane_signal(number, 6, "u_control.load_pending", $isunknown(path.u_control.load_pending)); \
+      lane_signal(number, 7, "u_control.count_running_sync", $isunknown(path.u_control.count_running_sync)); \
+      lane_signal(number, 8, "u_control.sample_count", $isunknown(path.u_control.sample_count)); \
+      lane_signal(number, 9, "u_fifo.write_pointer_zero", $isunknown(path.u_fifo.write_pointer_zero)); \
+      lane_signal(number, 10, "u_fifo.pointers_aligned", $isunknown(path.u_fifo.pointers_aligned)); \
+      lane_signal(number, 11, "u_fifo.empty", $isunknown(path.u_fifo.empty)); \
+    end
+
+  `CHECK_LANE(0, dut.u_lane0)
+  `CHECK_LANE(1, dut.u_lane1)
+  `CHECK_LANE(2, dut.u_lane2)
+  `CHECK_LANE(3, dut.u_lane3)
+  `CHECK_LANE(4, dut.u_lane4)
+  `CHECK_LANE(5, dut.u_lane5)
+  `CHECK_LANE(6, dut.u_lane6)
+  `CHECK_LANE(7, dut.u_lane7)
+
+`undef CHECK_LANE
+
   // CONFIGURATION MASTER
   logic [31:0] response;
   bit          response_seen = 0;
@@ -231,11 +282,84 @@ module four_state_reset_tb;
     return 16'h0100 + 16'(16 * lane) + offset;
   endfunction
 
+  // SEQUENCE WITH THE FCLKS STOPPED
+  int count_reads_unknown = 0;
+
+  task automatic read_sample_counts(string step);
+    logic [31:0] answer;
+    string       values;
+    values = "";
+    for (int lane = 0; lane < 8; lane++) begin
+      request(1'b0, lane_register(lane, SAMPLE_COUNT), '0, answer);
+      values = {values, $sformatf(" %0h", answer)};
+      if ($isunknown(answer)) begin
+        $display("cycle %0d: SAMPLE_COUNT of lane %0d is unknown", cycle, lane);
+        count_reads_unknown++;
+      end
+    end
+    $display("SAMPLE_COUNT %0s:%0s", step, values);
+  endtask
+
+  task automatic run_fclk_stopped();
+    logic [31:0] answer;
+    bit          failed;
+
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(posedge clk_core);
+    #(CORE_PERIOD / 4);
+    rst_n = 1'b1;
+    $display("reset released at cycle %0d with every fclk stopped", cycle);
+    checking = 1;
+    lane_checking = 1;
+    repeat (16) @(posedge clk_core);
+    #(CORE_PERIOD / 4);
+
+    request(1'b1, LANE_ENABLE, 32'hFF, answer);
+    repeat (STOPPED_WAIT) @(posedge clk_core);
+    #(CORE_PERIOD / 4);
+    read_sample_counts("after enable");
+
+    request(1'b1, CAPTURE_RESTART, 32'hFF, answer);
+    repeat (STOPPED_WAIT) @(posedge clk_core);
+    #(CORE_PERIOD / 4);
+    for (int lane = 0; lane < 8; lane++)
+      request(1'b1, lane_register(lane, START_COUNT), 32'(START), answer);
+    repeat (STOPPED_WAIT) @(posedge clk_core);
+    #(CORE_PERIOD / 4);
+    read_sample_counts("after restart and start count");
+
+    // RESULT
+    failed = 0;
+    if (lane_unknown_count == 0 && count_reads_unknown == 0)
+      $display("PASS four_state: no lane decision and no SAMPLE_COUNT read unknown with the fclks stopped, to cycle %0d",
+               cycle);
+    else begin
+      $display("FAIL four_state: %0d unknown lane decision samples and %0d unknown SAMPLE_COUNT reads with the fclks stopped",
+               lane_unknown_count, count_reads_unknown);
+      failed = 1;
+    end
+    if (unknown_count == 0)
+      $display("PASS four_state: no control output unknown with the fclks stopped, to cycle %0d", cycle);
+    else begin
+      $display("FAIL four_state: %0d unknown control output samples with the fclks stopped", unknown_count);
+      failed = 1;
+    end
+    if (failed)
+      $display("FAIL four_state_reset");
+    else
+      $display("PASS four_state_reset");
+  endtask
+
   // SEQUENCE
   initial begin
     logic [31:0] answer;
     logic [31:0] idle_status;
     bit          failed;
+
+    if ($test$plusargs("fclk_stopped")) begin
+      run_fclk_stopped();
+      $finish;
+    end
 
     // Chip reset with every clock running and every input known.
     rst_n = 1'b0;
