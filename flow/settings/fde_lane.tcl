@@ -123,12 +123,18 @@ set scan_domains {
   {name core source *            chains {1 2 3 4 5}}
 }
 
-# Flops that stay off the chains: every reset synchronizer flop and the first
-# stage of every other synchronizer.
+# Flops that stay off the chains: every reset synchronizer flop, the first
+# stage of every other synchronizer, and the fclk flops that clk_core reads,
+# which the fclk resets clear asynchronously (the kit has no scan flop with a
+# reset).
 set scan_exclude {
   *u_chip_reset.*
   *u_lane_reset.*
   *_sync.stage1*
+  *u_capture.restart_ack*
+  *u_capture.count_running*
+  *u_capture.start_toggle_seen*
+  *u_fifo.write_gray*
 }
 set lockup_latch_rising DLLx1_ASAP7_75t_R
 set lockup_latch_falling DHLx1_ASAP7_75t_R

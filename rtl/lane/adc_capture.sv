@@ -67,7 +67,9 @@ module adc_capture (
 
   assign restart_clear = lane_rst_n && request_sync && !restart_ack;
 
-  always_ff @(posedge fclk) begin
+  // The registers that clk_core reads clear asynchronously, so that a reset
+  // defines them while fclk is stopped.
+  always_ff @(posedge fclk or negedge lane_rst_n) begin
     if (!lane_rst_n)
       restart_ack <= 1'b0;
     else
@@ -86,13 +88,18 @@ module adc_capture (
       pair_count_next = pair_count;
   end
 
+  always_ff @(posedge fclk or negedge chip_rst_n) begin
+    if (!chip_rst_n)
+      count_running <= 1'b0;
+    else
+      count_running <= 1'b1;
+  end
+
   always_ff @(posedge fclk) begin
     if (!chip_rst_n) begin
-      count_running <= 1'b0;
       pair_count <= '0;
       count_gray <= '0;
     end else begin
-      count_running <= 1'b1;
       pair_count <= pair_count_next;
       count_gray <= pair_count_next ^ (pair_count_next >> 1);
     end
@@ -107,15 +114,18 @@ module adc_capture (
 
   assign start_load = (toggle_sync != start_toggle_seen);
 
-  always_ff @(posedge fclk) begin
-    if (!chip_rst_n) begin
+  always_ff @(posedge fclk or negedge chip_rst_n) begin
+    if (!chip_rst_n)
       start_toggle_seen <= 1'b0;
-      start_value <= '0;
-    end else begin
+    else
       start_toggle_seen <= toggle_sync;
-      if (start_load)
-        start_value <= start_count;
-    end
+  end
+
+  always_ff @(posedge fclk) begin
+    if (!chip_rst_n)
+      start_value <= '0;
+    else if (start_load)
+      start_value <= start_count;
   end
 
   // START MARKS

@@ -43,13 +43,21 @@ module async_fifo (
   assign write_binary_next = write_binary + 4'd1;
 
   always_ff @(posedge write_clk) begin
-    if (!write_rst_n || write_clear) begin
+    if (!write_rst_n || write_clear)
       write_binary <= '0;
-      write_gray <= '0;
-    end else if (write_enable) begin
+    else if (write_enable)
       write_binary <= write_binary_next;
+  end
+
+  // The pointer that clk_core reads clears asynchronously, so that a reset
+  // defines it while the write clock is stopped.
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n)
+      write_gray <= '0;
+    else if (write_clear)
+      write_gray <= '0;
+    else if (write_enable)
       write_gray <= write_binary_next ^ (write_binary_next >> 1);
-    end
   end
 
   always_ff @(posedge write_clk) begin
@@ -58,9 +66,8 @@ module async_fifo (
   end
 
   // READ SIDE
-  // After a lane reset the read side waits until it has seen the write
-  // pointer at zero, because a stopped fclk leaves the write side out of
-  // reset until its clock returns.
+  // After a lane reset the read side waits until its synchronizer shows the
+  // cleared write pointer.
   sync_2ff #(.WIDTH(4)) u_write_pointer_sync (
     .clk (read_clk),
     .d   (write_gray),

@@ -154,9 +154,7 @@ module lane_control (
   // START COUNT CROSSING
   // The fclk side samples start_count one toggle later, so the register is
   // held until the toggle has come back. A load that arrives meanwhile waits
-  // and then takes the port value, which is the latest write. The busy test
-  // comes first so that an undefined fclk side before its first clock lets
-  // the load through in a four-state simulation.
+  // and then takes the port value, which is the latest write.
   sync_2ff #(.WIDTH(1)) u_seen_sync (
     .clk (clk),
     .d   (start_toggle_seen),
@@ -183,8 +181,8 @@ module lane_control (
   // SAMPLE COUNT READBACK
   // The count jumps to zero on a restart, which a Gray copy cannot carry in
   // one step, so the readback holds its value while the handshake runs. It
-  // also keeps its reset value until the fclk side has left reset, because
-  // that side is undefined until fclk has run.
+  // also holds while the running flag is low, which the fclk side's reset
+  // clears at once, since the count itself clears only on an fclk edge.
   sync_2ff #(.WIDTH(23)) u_count_sync (
     .clk (clk),
     .d   (count_gray),
