@@ -643,9 +643,10 @@ detailed route, so the stage takes one more route on the lane.
 
 Each incremental route stops at 30 iterations at the lane and 10 at the top. In run
 54 the lane's repair route kept 3 violations from its 28th iteration on, and a late
-iteration ran over 20 minutes. When violations remain, the nets named in the
-router's report lose their wires and are routed again from their guides, in up to
-three rounds.
+iteration ran over 20 minutes. When violations remain at the top, the nets named
+in the router's report lose their wires and are routed again from their guides, in
+up to three rounds. The lane's route gets one round only, because in run 55 such
+rounds took its 3 violations against the supplies to 6 and then 9.
 
 The budget at SS, with the figures of the first clock-tree run of the new trunk on
 the run-11 placement (estimates from placement parasitics):

@@ -429,13 +429,14 @@ proc violation_nets {report} {
 # The nets to reroute lose their wires, and the incremental global route
 # opened before the changes ends. An ECO route on a routed block can stop on
 # DRT-1231 at nets it was not given; their wires are destroyed too and the
-# route runs again. The route also stops at eco_drt_end_iteration, and the
-# nets of the violations it leaves are routed again from their guides, since
-# a few violations that the router keeps through its late iterations can stall
-# one of them for longer than the whole pass. Returns the violations left, the
-# rounds and the nets routed again.
+# route runs again. The route also stops at eco_drt_end_iteration, since a few
+# violations that the router keeps through its late iterations can stall one
+# of them for longer than the whole pass, and the nets of the violations it
+# leaves are routed again from their guides for up to eco_violation_rounds
+# rounds in all. Returns the violations left, the rounds and the nets routed
+# again.
 proc route_pass {pass reroute} {
-  global out eco_drt_end_iteration
+  global out eco_drt_end_iteration eco_violation_rounds
   destroy_wires $reroute
   global_route -end_incremental -congestion_report_file $out/7_eco_congestion_$pass.rpt
   if {[info exists ::env(ROUTE_THREADS)]} {
@@ -458,7 +459,7 @@ proc route_pass {pass reroute} {
       puts "pass $pass: round $round stopped on DRT-1231, rerouting [llength $nets] more nets: [lrange $nets 0 9]"
     } else {
       set violations [detailed_route_num_drvs]
-      if {$violations == 0 || $round >= 3} {
+      if {$violations == 0 || $round >= $eco_violation_rounds} {
         break
       }
       set nets [violation_nets $drc_report]

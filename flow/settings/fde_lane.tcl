@@ -246,10 +246,12 @@ set hold_repair_passes 1
 
 set route_adjustment {M2 0.4 M3 0.3 M4 0.2 M5 0.2}
 set drt_end_iteration 64
-# The ECO's route stays at 30 iterations, then the nets of what is left are
-# routed again. Run 54's ECO route came down to 3 violations at the 28th
-# iteration, kept them to the 52nd, and its 53rd ran over 20 minutes.
+# The ECO's route stays at 30 iterations. Run 54's ECO route came down to 3
+# violations at the 28th iteration, kept them to the 52nd, and its 53rd ran
+# over 20 minutes. Routing the nets of such violations again from their guides
+# took them from 3 to 6 and 9 in run 55, so the route gets one round only.
 set eco_drt_end_iteration 30
+set eco_violation_rounds 1
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
 # TIMING VIEWS

@@ -256,6 +256,7 @@ set route_adjustment {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 # first routed top, so the router stops at ten and the rest is listed.
 set drt_end_iteration 10
 set eco_drt_end_iteration 10
+set eco_violation_rounds 3
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
 # TIMING VIEWS
