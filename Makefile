@@ -239,7 +239,7 @@ check-vt-bad:
 # run the slow and the fast corner side by side, each in its own session, and
 # share THREADS among their sessions. Until the top has a clock tree,
 # FLAT_CLOCK_TREE_BUILT=0 keeps its clocks ideal in the checks.
-.PHONY: flat-timing flat-timing-bad clock-table clock-table-bad
+.PHONY: flat-timing flat-timing-bad clock-table clock-table-bad clock-table-skew-bad
 
 STA ?= sta
 STA_RUN = $(STA) -no_init -no_splash -exit
@@ -277,18 +277,48 @@ flat-timing-bad:
 	  tail -n 30 $(FLAT_BAD).log; echo "flat_timing failed for another reason"; exit 1; \
 	fi
 
-# Items 4 and 5 of every lane at both corners, in
-# build/ownchecks/clock_table/clock_table.txt. The clk_core skew across
-# partitions is the spread of the mean latencies of the nine partitions (the
-# eight lanes and the top's own registers).
+# Items 4 and 5 of every lane and R10 at both corners, in
+# build/ownchecks/clock_table/clock_table.txt. Each corner's session writes
+# its rows and clk_core latencies, and scripts/clock_table_report.tcl judges
+# them.
 clock-table:
 	$(FLAT_INPUTS) $(STA_RUN) scripts/clock_table.tcl
+
+# The report alone, on latency lists without a layout. The good case must
+# pass. In the bad one a register of lane 2 arrives 108 ps after a register
+# of lane 5 at both corners while the nine means lie within 29 ps, so only
+# the clk_core skew across partitions may fail.
+TABLE_SKEW := $(OWN)/clock_table/skew
+TABLE_SKEW_CASES := tests/cases/clock_table_bad
+TABLE_REPORT = $(STA_RUN) scripts/clock_table_report.tcl
+
+clock-table-skew-bad:
+	@rm -rf $(TABLE_SKEW)
+	@mkdir -p $(TABLE_SKEW)
+	@if CLOCK_ROWS=$(TABLE_SKEW_CASES)/latencies_good FLAT_WORK=$(TABLE_SKEW)/good \
+	    $(TABLE_REPORT) > $(TABLE_SKEW)/good.log 2>&1 && grep -q "^PASS clock_table:" $(TABLE_SKEW)/good.log; then \
+	  grep "core_skew:" $(TABLE_SKEW)/good.log; \
+	else \
+	  tail -n 20 $(TABLE_SKEW)/good.log; echo "clock_table_report failed on the good latencies"; exit 1; \
+	fi
+	@if CLOCK_ROWS=$(TABLE_SKEW_CASES)/one_register_far FLAT_WORK=$(TABLE_SKEW)/bad \
+	    $(TABLE_REPORT) > $(TABLE_SKEW)/bad.log 2>&1; then \
+	  tail -n 20 $(TABLE_SKEW)/bad.log; echo "clock_table_report passed with 108 ps between lanes 2 and 5"; exit 1; \
+	elif grep -q "^FAIL clock_table slow core_skew: worst 108.0 ps between u_lane5/r0/CLK .* and u_lane2/r3/CLK " \
+	      $(TABLE_SKEW)/bad.log && \
+	    grep -q "^FAIL clock_table fast core_skew: worst 108.0 ps between u_lane5/r0/CLK .* and u_lane2/r3/CLK " \
+	      $(TABLE_SKEW)/bad.log && \
+	    grep -qx "FAIL clock_table: slow core_skew, fast core_skew" $(TABLE_SKEW)/bad.log; then \
+	  grep "core_balance\|^FAIL" $(TABLE_SKEW)/bad.log; echo "clock_table_report failed as expected"; \
+	else \
+	  tail -n 20 $(TABLE_SKEW)/bad.log; echo "clock_table_report failed for another reason"; exit 1; \
+	fi
 
 # The case sets 60 ps on the top's wire of one ADC bit of lane 3, so the top
 # route's share of that lane's skew must fail at both corners.
 TABLE_BAD := $(OWN)/clock_table/bad
 
-clock-table-bad:
+clock-table-bad: clock-table-skew-bad
 	@mkdir -p $(TABLE_BAD)
 	@if $(FLAT_INPUTS) FLAT_CASE=tests/cases/clock_table_bad/adc3_bit5_late.tcl FLAT_WORK=$(TABLE_BAD) \
 	    $(STA_RUN) scripts/clock_table.tcl > $(TABLE_BAD).log 2>&1; then \

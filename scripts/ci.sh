@@ -6,6 +6,7 @@ status=0
 
 make check-cases || status=1
 make view-derate-bad || status=1
+make clock-table-skew-bad || status=1
 
 signoff run signoff/fde_top.toml --only lock,design,bench,mutants,coverage -D lane_views=placed -j 6 --out build/signoff/ci_top > build/ci/top.log 2>&1 &
 top_job=$!

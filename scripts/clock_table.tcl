@@ -2,137 +2,11 @@ set flat_check clock_table
 set flat_main [info script]
 source [file join [file dirname [info script]] flat_timing.tcl]
 
-# The specification's limits, in ps
-set limits {
-  fclk_insertion 350
-  capture_skew 50
-  top_route_skew 15
-  core_insertion 590
-  core_skew 100
-}
-set table_file $work/clock_table.txt
-
 # TABLE OF BOTH CORNERS
 
-proc table_line {corner name values} {
-  set cells {}
-  foreach key {fclk_insertion capture_skew top_route_skew core_insertion core_mean core_registers} {
-    if {[dict exists $values $key]} {
-      lappend cells [format [expr {$key eq "core_registers" ? "%9d" : "%9.1f"}] [dict get $values $key]]
-    } else {
-      lappend cells [format "%9s" -]
-    }
-  }
-  return [format "%-6s %-8s %s" $corner $name [join $cells " "]]
-}
-
-# Rows from a corner's session: lane NAME VALUES, top VALUES, skew VALUE,
-# note TEXT. Each item of each corner gives one line, with its worst figure
-# and the partitions over the limit.
 if {$corner eq ""} {
-  set failures {}
-  set items {}
-  set lines {}
-  lappend lines "Flat clock table, items 4 and 5, in ps: fclk insertion and clock-to-data skew over each lane's"
-  lappend lines "32 capture flops, with the top route's share of that skew, and clk_core insertion (max) and mean"
-  lappend lines "latency over each partition's registers. The skew across partitions is the spread of the nine"
-  lappend lines "partitions' mean clk_core latencies."
-  lappend lines ""
-  lappend lines [format "%-6s %-8s %9s %9s %9s %9s %9s %9s  %s" corner part fclk_ins capt_skew top_route \
-    core_ins core_mean core_regs result]
-  foreach corner_name {slow fast} {
-    set rows_file $work/$corner_name.rows
-    if {$corner_name in $failed || ![file readable $rows_file]} {
-      lappend failures "$corner_name session failed, see $work/$corner_name.log"
-      continue
-    }
-    set stream [open $rows_file]
-    set rows [split [string trim [read $stream]] \n]
-    close $stream
-    set parts {}
-    set worst [dict create]
-    set over [dict create]
-    foreach row $rows {
-      switch -- [lindex $row 0] {
-        lane {
-          lassign $row kind name values
-          set keys {fclk_insertion capture_skew top_route_skew core_insertion}
-        }
-        top {
-          lassign $row kind values
-          set name top
-          set keys {core_insertion}
-        }
-        skew {
-          lassign $row kind value
-          set name all
-          set values [dict create core_skew $value]
-          set keys {core_skew}
-        }
-        note {
-          lappend lines "$corner_name note: [lindex $row 1]"
-          continue
-        }
-        default {
-          lappend failures "$rows_file: unparsed line: $row"
-          continue
-        }
-      }
-      set result {}
-      foreach key $keys {
-        if {![dict exists $values $key] || ![string is double -strict [dict get $values $key]]} {
-          lappend failures "$rows_file: no $key for $name"
-          continue
-        }
-        set value [dict get $values $key]
-        if {![dict exists $worst $key] || $value > [lindex [dict get $worst $key] 0]} {
-          dict set worst $key [list $value $name]
-        }
-        if {$value > [dict get $limits $key]} {
-          dict lappend over $key $name
-          lappend result $key
-        }
-      }
-      lappend parts $name
-      set result [expr {[llength $result] > 0 ? "FAIL [join $result ,]" : "PASS"}]
-      if {$kind eq "skew"} {
-        lappend lines [format "%-6s %-8s clk_core skew across partitions %.1f  %s" $corner_name all $value $result]
-      } else {
-        lappend lines "[table_line $corner_name $name $values]  $result"
-      }
-    }
-    if {[lsort $parts] ne [lsort {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7 top all}]} {
-      lappend failures "$rows_file holds rows for [join $parts {, }], not for the 8 lanes, the top and the skew"
-      continue
-    }
-    dict for {key limit} $limits {
-      lassign [dict get $worst $key] value name
-      set where [expr {$name eq "all" ? "across the nine partitions" : "in $name"}]
-      if {[dict exists $over $key]} {
-        set item [format "FAIL %s %s %s: worst %.1f ps %s, limit %s ps, over the limit in: %s" $check \
-          $corner_name $key $value $where $limit [join [dict get $over $key] " "]]
-        lappend failures "$corner_name $key"
-      } else {
-        set item [format "PASS %s %s %s: worst %.1f ps %s, limit %s ps" $check $corner_name $key $value $where $limit]
-      }
-      lappend items $item
-    }
-  }
-  lappend lines ""
-  lappend lines "Limits: fclk insertion [dict get $limits fclk_insertion], capture skew [dict get $limits capture_skew],\
- top route share [dict get $limits top_route_skew], clk_core insertion [dict get $limits core_insertion],\
- clk_core skew across partitions [dict get $limits core_skew]."
-  lappend lines "" {*}$items
-  if {[llength $failures] > 0} {
-    lappend lines "FAIL $check: [join $failures {, }]"
-  } else {
-    lappend lines "PASS $check: items 4 and 5 met for every lane at the slow and the fast corner"
-  }
-  set stream [open $table_file w]
-  puts $stream [join $lines \n]
-  close $stream
-  puts [join $lines \n]
-  exit [expr {[llength $failures] > 0}]
+  set rows_folder $work
+  source [file join [file dirname [info script]] clock_table_report.tcl]
 }
 
 # ARRIVALS
@@ -255,14 +129,13 @@ foreach lane $lane_instances {
 
 # CLK_CORE, ITEM 5
 
-# Every flop and latch on clk_core, macros left out, by partition. The
+# Every flop and latch on clk_core, macros left out, with its partition. The
 # latency is the late arrival at the register's active edge less that of the
-# same edge at the clk_core pin. The skew across partitions is the spread of
-# the nine partitions' mean latencies.
+# same edge at the clk_core pin.
 set macros [lsort -unique [concat $macro_masters $lane_macros]]
 set core_clock [get_clocks clk_core]
 set core_port [get_property $core_clock sources]
-set latencies [dict create]
+set stream [open $work/$corner.latencies w]
 foreach edge {rise fall} {
   set port_time [arrival $core_port max $edge]
   foreach pin [all_registers -${edge}_clock $core_clock -clock_pins] {
@@ -275,33 +148,17 @@ foreach edge {rise fall} {
     if {$partition ni $lane_instances} {
       set partition top
     }
-    dict lappend latencies $partition [expr {[arrival $pin max $edge] - $port_time}]
+    puts $stream [list $partition $edge [format %.3f [expr {[arrival $pin max $edge] - $port_time}]] $name]
   }
 }
-elapsed "clk_core latencies measured"
-set means {}
-foreach partition [concat $lane_instances top] {
-  if {![dict exists $latencies $partition]} {
-    fail $check "no clk_core register found in $partition"
-  }
-  set values [dict get $latencies $partition]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  lappend means $mean
-  set core [dict create core_insertion [tcl::mathfunc::max {*}$values] core_mean $mean core_registers [llength $values]]
-  if {$partition eq "top"} {
-    set top_values $core
-  } else {
-    dict set lane_values $partition [dict merge [dict get $lane_values $partition] $core]
-  }
-}
+close $stream
+elapsed "clk_core latencies written to $work/$corner.latencies"
 
 # ROWS
 
 foreach lane $lane_instances {
   lappend rows [list lane $lane [dict get $lane_values $lane]]
 }
-lappend rows [list top $top_values]
-lappend rows [list skew [spread $means]]
 set stream [open $work/$corner.rows w]
 foreach row $rows {
   puts $stream $row

@@ -75,7 +75,7 @@ proc run_corners {check script work modes} {
     set ::env(FLAT_MODE) $mode
     set ::env(FLAT_WORK) $folder
     foreach corner {slow fast} {
-      file delete $folder/$corner.log $folder/$corner.rpt $folder/$corner.rows
+      file delete $folder/$corner.log $folder/$corner.rpt $folder/$corner.rows $folder/$corner.latencies
       set ::env(CORNER) $corner
       set log $folder/$corner.log
       set name [expr {$check eq "flat_timing" ? "$mode $corner" : $corner}]
