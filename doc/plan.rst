@@ -522,9 +522,16 @@ Clocks, power and test
 
 - clk_core: insertion at most 590 ps, budgeted as 275 ps from the pin (buffer, scan
   mux, trunk) to each lane's clk_core port and 290 ps in the lane to its latest
-  register, with 25 ps spare (see Clock distribution). The top's registers and CE
-  stores hang on trees from taps of the trunk, balanced to the lanes' mean arrival
-  within 50 ps, because skew across partitions must stay within 100 ps.
+  register, with 25 ps spare (see Clock distribution). Skew across partitions is
+  at most 100 ps. It is the largest difference in ``clk_core`` arrival between two
+  registers in different partitions, over every such pair at SS and at FF, where
+  the nine partitions are the eight lanes and the top's own registers. The arrival
+  at a register is its late arrival at the active edge, and macros are left out,
+  as for the insertion. The top's registers and CE stores hang on trees from taps
+  of the trunk, and their mean arrival is balanced to the mean of the eight lanes'
+  means within 50 ps (R10, the balance of means). A mean hides the spread inside a
+  partition, so the balance of means bounds no pair of registers and item 5 is
+  judged on the pairs.
 - fclk: at most 350 ps pin to capture flop. The 32 capture flops hang on a shallow
   branch next to the lane's ports, and each data bit is delay-matched to it.
   Clock-to-data skew at each capture flop is within 50 ps, of which the top-level

@@ -99,8 +99,8 @@ failing `ready_stall` run of review case R4.
 | mutants | 26 of 30, 14 of 20 | lane 29 of 30 and 20 of 20, top 26 of 30 and 19 of 20 (18 of 20 in run 38); the surviving top control mutants are argued in `tb/README.rst` | `signoff run`, runs 45 and 46 |
 | coverage | 90% of lines and branches | 100% at both levels, with three reasoned exclusions | `signoff run`, runs 45 and 46 |
 | item 4 (fclk) | insertion at most 350 ps, capture skew 50 ps, top route 15 ps | 210.8 ps, 42.1 ps, 9.0 ps at SS; 118.1, 23.1, 6.2 ps at FF; all eight lanes pass | `make clock-table`, run 46 |
-| item 5 (clk_core) | insertion at most 590 ps, skew 100 ps across partitions | 701.3 ps (fails in every partition; 704.2 ps in run 38), 26.0 ps at SS; 481.0 ps, 58.7 ps at FF | `make clock-table`, run 46 |
-| R10 (balance) | top's registers within 50 ps of the lanes' mean | 4.6 ps at SS and 45.8 ps at FF, from the partitions' mean latencies | `make clock-table`, run 46 |
+| item 5 (clk_core) | insertion at most 590 ps, skew 100 ps across partitions | insertion 701.3 ps at SS (fails in every partition; 704.2 ps in run 38) and 481.0 ps at FF; skew FIGURE ps at SS and FIGURE ps at FF | `make clock-table`, run 46 (skew: run FIGURE) |
+| R10 (balance of means) | top's registers within 50 ps of the lanes' mean | 4.6 ps at SS and 45.8 ps at FF | `make clock-table`, run 46 |
 | item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 0.41% (VDD) and 0.42% (VSS); top 0.73% (VDD), 1.11% (VSS) with every lane at its full power (estimates, SRAM power as stated) | runs 45 and 46, `signoff run` |
 | flat timing | no violation at SS and FF | functional mode: setup -31.0 ps at SS (a scan input of lane 7 timed in functional mode; `sym_ready` into lanes 0 to 3 down to -19.8 ps), hold met (+5.2 ps at FF); shift mode met. With the derated views of 688e2c8 and 36930d0 (run 53, top only): setup -5.7 ps at SS, hold -2.3 ps at FF, shift hold -1.9 ps at FF | `make flat-timing`, runs 46 and 53 on run 45's lane |
 | four-state reset | no control output unknown after reset | passes, lane 7 disabled through reset | `make four-state`, run 46 |
@@ -234,7 +234,7 @@ and Python 3 with NumPy.
 | `make check-floorplan`, `make check-floorplan-top` | floorplan and scan targets |
 | `make four-state`, `make scan-shift-lane`, `make scan-shift-top` | four-state reset and scan shift through every chain |
 | `make check-vt-lane`, `make check-vt-top` | SLVT share (`CHECK_STAGE=7_eco` for the final databases) |
-| `make flat-timing`, `make clock-table` | flat timing of the whole chip in sta, and the table of items 4 and 5 |
+| `make flat-timing`, `make clock-table` | flat timing of the whole chip in sta, and the table of items 4 and 5 and R10 |
 | `make drc-black-boxes` | stand-in for the top's DRC at the lanes' SRAM pins (a 'tool:' row): every marker of a failing rule in sign-off's DRC report must lie on a pin of an SRAM inside a lane; `make drc-black-boxes-bad` shows it failing |
 
 Each own check has a `-bad` target that runs it on a bad input from `tests/cases/`
