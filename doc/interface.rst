@@ -4,7 +4,7 @@ Pochard-FDE interface
 This note gives what is seen at the ports and registers of ``fde_top`` and of the
 hardened lane ``fde_lane``, with the outcome wherever two requests can meet on one
 address or resource. The arithmetic behind the symbols is in the plan, section
-"Datapath arithmetic". ``W`` is the transform word width (10).
+"Datapath arithmetic". ``W`` is the transform word width (9).
 
 Top-level ports
 ---------------

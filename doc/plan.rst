@@ -54,8 +54,8 @@ Sizing parameter
 The transform word width ``W`` is the number of bits per rail in the FFT, the
 weighting and the IFFT. It is a package parameter (``fde_pkg::W``), so no instance
 overrides it. The requirements accept 9 to 11. Each delay SRAM word holds two complex
-samples (4W bits), so the 32x46 macro caps W at 11. We set W from the first
-synthesis (runs/, first synthesis record) and keep it at 10.
+samples (4W bits), so the 32x46 macro caps W at 11. We set W to 9 at the first
+synthesis (runs/, first synthesis record).
 
 Traffic model
 -------------
