@@ -491,22 +491,21 @@ Est. per lane: 30,000 cells at about 0.12 um2 with scan, 3,600 um2, plus 2,639 u
 SRAM. At 52% that is a lane of about 12,000 um2, drawn as 64 x 188 um. The top holds
 16,000 cells (1,900 um2) and eight 256x64 macros (5,618 um2) in a south band of
 48 um. The first synthesis replaces these estimates (runs/). At RTL freeze the lane
-is 79.812 x 236.25 um, where the 9,104 um2 of cells and macros start at 52%, and the
-die is 732.3 x 288.3 um (211,105 um2, 2.54:1) with 12 um channels.
+is 79.812 x 236.25 um, where the 9,104 um2 of cells and macros start at 52%.
 
 .. list-table::
    :header-rows: 1
 
    * - region
-     - place (est.)
+     - place
    * - die
-     - about 606 x 240 um, 5:2, fixed at RTL freeze
+     - 732.3 x 288.3 um (211,105 um2, 2.54:1), fixed at RTL freeze
    * - south band
      - y 0 to 48 um, full width: slices of the top per lane, CE stores upright (R0 or MY, pins facing the band logic), engine beside and above the keep-out, config decoder at the west end
    * - PLL keep-out
-     - 40 x 30 um on the south edge, x 303 to 343 (centred 20 um right of the die centre), no cell and no wire on any layer. Lane 4's CE store sits east of it
+     - 40 x 30 um on the south edge, x = 366.162 to 406.162 um (20 um east of the die centre), no cell and no wire on any layer. Lane 4's CE store sits east of it
    * - lanes
-     - one row from y = 50 um to 2 um below the north edge, lane k at x = 5 + 76k, 12 um channels, 5 um side margins, R0
+     - one row from y = 50.016 um to 2 um below the north edge, lane k at x = 5.040 + 91.776k, 11.964 um channels, 5.040 um side margins, R0
    * - ADC pins
      - under each lane's ADC ports, except lane 4's, which sit east of the keep-out. One buffer of the same cell at every ADC pin, fclk included, in a row by the pins, and each lane's 17 nets routed as a matched bundle
 
