@@ -207,8 +207,9 @@ high.
      - ``0xC000_0000`` or the address of the first word. The request has no effect
 
 A header whose bits [30:16] are not zero addresses no register. The decoder takes
-one request at a time. The response to a register access leaves 18 cycles after the
-request's last word. ``cfg_ready`` is low from the last word of
+one request at a time. ``sts_valid`` rises on the 18th rising edge after the edge that
+takes the request's last word, and on the next edge for a request of the wrong length.
+``cfg_ready`` is low from the last word of
 a request until its response has been accepted on ``sts_*``, so requests are served
 in arrival order and a read returns the value left by every earlier write. The
 decoder holds ``cfg_ready`` low while ``rst_n`` is asserted and raises it in the
