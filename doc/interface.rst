@@ -399,7 +399,8 @@ Lane reset and disable
 ``LANE_RESET`` and a cleared ``LANE_ENABLE`` both reset the lane's core logic, its
 fclk capture and FIFO write side, and the lane's state at the top (engine slot,
 reservation, armings, load complete, active weights). They do not clear the sample
-counter, S, or whether marks are being made. The lane's clock gate closes only
+counter, S, or whether marks are being made. Sticky ``STATUS`` bits are kept. Only a
+write of 1 and the chip reset clear them. The lane's clock gate closes only
 after the core logic has been held in reset for 8 cycles, and opens 8 cycles before
 the reset is released, so a disabled lane leaves reset with every register
 defined. After release the lane waits for its next start mark, and it delivers no
