@@ -374,10 +374,16 @@ its inactive weight bank.
      - the new arming replaces the old one
    * - swap with no load outstanding
      - waits with ``swap_late`` set until a load completes
+   * - CE armed for the block at which the armed swap takes place
+     - not allowed, since that block is the training block (the design captures it after the swap)
    * - ``LANE_RESET`` or a disable during a capture or an engine service
      - capture abandoned, the engine drops the lane's service or queue slot, no weight write reaches the lane, reservation, load and both armings cleared, weights no longer valid
    * - ``CAPTURE_RESTART`` during a capture
      - capture abandoned, reservation released, armings cleared, loaded weights and tracker state kept
+   * - ``CAPTURE_RESTART`` outside a capture
+     - both armings cleared, a completed load and its reservation kept
+   * - ``CAPTURE_RESTART`` during an engine service
+     - the service finishes and the load completes
    * - ``CAPTURE_RESTART`` while the lane is in reset or disabled
      - ignored
    * - ``START_COUNT`` write while the aligner runs
