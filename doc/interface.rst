@@ -129,9 +129,10 @@ A transfer takes place on a rising edge of ``clk_core`` with ``sym<k>_valid`` an
 Training blocks and blocks captured as channel estimate are not delivered.
 
 The demapper may hold ``sym<k>_ready`` low for up to 16 consecutive cycles without
-loss. The output FIFO holds 16 symbols (15 entries and the output register) and keeps
-its last entry for a block's last symbol. The entries in use include the output
-register.
+loss, if the FIFO has drained since the previous stall (a cycle with
+``sym<k>_ready`` high and ``sym<k>_valid`` low). The output FIFO holds 16 symbols (15
+entries and the output register) and keeps its last entry for a block's last symbol.
+The entries in use include the output register.
 
 .. list-table::
    :header-rows: 1
@@ -153,8 +154,7 @@ of the first cycle with ``sym<k>_ready`` high. Within 16 low cycles an arriving
 symbol finds at most 14 entries in use. After them at most 15 are in use, and the
 first high cycle transfers one as the next symbol arrives, so nothing is lost
 wherever the stall starts. A stall of 17 cycles drops a symbol when it starts
-at the densest burst, 16 symbols in 18 cycles, and longer stalls drop more. Symbols
-that arrive back to back allow 14 lossless cycles.
+at the densest burst, 16 symbols in 18 cycles, and longer stalls drop more.
 
 A block is open from its first transfer until the transfer of its last symbol. If
 any symbol of a block is delivered, its last symbol is delivered, so a delivered

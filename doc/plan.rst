@@ -157,6 +157,22 @@ write pointer of zero, then drops its request. The fclk side drops the acknowled
 and resumes writing, and the core side resumes reading when it sees the acknowledge
 fall.
 
+The fclk side's reset synchronizers assert at once, with or without fclk, but its
+other flops clear only on an fclk edge. While fclk is stopped they keep their
+power-up value or the value they held when the clock stopped. The core side acts on
+four of them through its synchronizers: the restart acknowledge, the FIFO's Gray
+write pointer, the count-running flag and the start toggle echo. These four clear
+asynchronously from the fclk reset synchronizers (the lane reset for the acknowledge
+and the pointer, the chip reset for the flag and the echo), so the reset in force
+defines them whether or not fclk runs. We chose this over qualifying each decision
+on the core side with a synchronized copy of the fclk reset, because it changes no
+core-side logic and keeps the start toggle's timing. After a chip reset with fclk
+stopped, the echo reads 0, so a ``START_COUNT`` write goes out at once and the fclk
+side loads S on its first edge out of reset, the edge that gives count 0. The Gray
+count and the FIFO words still clear on fclk, and the core side reads them only
+while the running flag is high or below the write pointer. The kit has no scan flop
+with a reset, so the seven flops stay off the scan chains.
+
 FFT
 ~~~
 

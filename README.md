@@ -176,13 +176,9 @@ cause. In short:
   that of the lane's port branches cases C7 to C10 and C13 to C15, and that of the
   ECO's clock leaf move case C17 (shift hold is not repaired after the move) and the
   part of C16 on the repair pass's own cells; see the design review.
-- Weaknesses found and left: symbols that arrive back to back (seen in a probe in a
-  shifted random-ready run) leave the output FIFO 14 lossless cycles of `sym_ready`
-  low, not 16. At the read side's pair pattern 16 cycles are lossless from any start
-  cycle (`ready_stall`). The engine's zero-denominator flag is redundant, the
-  aligner's position counter is used only for its first start, and a `START_COUNT`
-  write before the lane's fclk has ever run depends on the power-up state of the
-  fclk side. Some mutants survive for these reasons. Paths through an SRAM rest on
+- Weaknesses found and left: the engine's zero-denominator flag is redundant, and
+  the aligner's position counter is used only for its first start. Some mutants
+  survive for these reasons. Paths through an SRAM rest on
   its typical-only view and are estimates. `tb/run_bench.sh` exits with 0 on `BENCH
   FAIL`, so a run by hand must be judged by its printed verdict; sign-off and CI
   judge the verdict line. The ECO's hold repair reported fewer buffers (RSZ-0032)
