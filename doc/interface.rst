@@ -4,7 +4,7 @@ Pochard-FDE interface
 This note gives what is seen at the ports and registers of ``fde_top`` and of the
 hardened lane ``fde_lane``, with the outcome wherever two requests can meet on one
 address or resource. The arithmetic behind the symbols is in the plan, section
-"Datapath arithmetic". ``W`` is the transform word width (10).
+"Datapath arithmetic". ``W`` is the transform word width (9).
 
 Top-level ports
 ---------------
@@ -129,9 +129,10 @@ A transfer takes place on a rising edge of ``clk_core`` with ``sym<k>_valid`` an
 Training blocks and blocks captured as channel estimate are not delivered.
 
 The demapper may hold ``sym<k>_ready`` low for up to 16 consecutive cycles without
-loss. The output FIFO holds 16 symbols (15 entries and the output register) and keeps
-its last entry for a block's last symbol. The entries in use include the output
-register.
+loss, if the FIFO has drained since the previous stall (a cycle with
+``sym<k>_ready`` high and ``sym<k>_valid`` low). The output FIFO holds 16 symbols (15
+entries and the output register) and keeps its last entry for a block's last symbol.
+The entries in use include the output register.
 
 .. list-table::
    :header-rows: 1
@@ -153,18 +154,20 @@ of the first cycle with ``sym<k>_ready`` high. Within 16 low cycles an arriving
 symbol finds at most 14 entries in use. After them at most 15 are in use, and the
 first high cycle transfers one as the next symbol arrives, so nothing is lost
 wherever the stall starts. A stall of 17 cycles drops a symbol when it starts
-at the densest burst, 16 symbols in 18 cycles, and longer stalls drop more. Symbols
-that arrive back to back allow 14 lossless cycles.
+at the densest burst, 16 symbols in 18 cycles, and longer stalls drop more.
 
 A block is open from its first transfer until the transfer of its last symbol. If
 any symbol of a block is delivered, its last symbol is delivered, so a delivered
 block always ends with ``sym<k>_last``, possibly short. A block of which no symbol
 is accepted is absent from the stream.
 
-A lane reset, a disable or a capture restart ends a block early. The symbols already
-in the output FIFO are discarded, ``sym<k>_valid`` falls in the next cycle, the cut
-block is not closed by ``sym<k>_last``, and ``block_cut`` is set in status if a block
-was open.
+A chip reset, a lane reset, a disable or a capture restart ends a block early. The
+symbols already in the output FIFO are discarded, the cut block is not closed by
+``sym<k>_last``, and ``block_cut`` is set in status if a block was open, except at a
+chip reset, which clears the status. After the write of a lane reset, a disable or
+a capture restart, ``sym<k>_valid`` is low from 12 cycles after the last word of the
+write, before its response. After ``rst_n`` falls, a lane's symbol stream can
+continue for up to 12 cycles until the reset reaches it.
 
 Configuration packets
 ---------------------
@@ -207,8 +210,9 @@ high.
      - ``0xC000_0000`` or the address of the first word. The request has no effect
 
 A header whose bits [30:16] are not zero addresses no register. The decoder takes
-one request at a time. The response to a register access leaves 18 cycles after the
-request's last word. ``cfg_ready`` is low from the last word of
+one request at a time. ``sts_valid`` rises on the 18th rising edge after the edge that
+takes the request's last word, and on the next edge for a request of the wrong length.
+``cfg_ready`` is low from the last word of
 a request until its response has been accepted on ``sts_*``, so requests are served
 in arrival order and a read returns the value left by every earlier write. The
 decoder holds ``cfg_ready`` low while ``rst_n`` is asserted and raises it in the
@@ -370,10 +374,16 @@ its inactive weight bank.
      - the new arming replaces the old one
    * - swap with no load outstanding
      - waits with ``swap_late`` set until a load completes
+   * - CE armed for the block at which the armed swap takes place
+     - not allowed, since that block is the training block (the design captures it after the swap)
    * - ``LANE_RESET`` or a disable during a capture or an engine service
      - capture abandoned, the engine drops the lane's service or queue slot, no weight write reaches the lane, reservation, load and both armings cleared, weights no longer valid
    * - ``CAPTURE_RESTART`` during a capture
      - capture abandoned, reservation released, armings cleared, loaded weights and tracker state kept
+   * - ``CAPTURE_RESTART`` outside a capture
+     - both armings cleared, a completed load and its reservation kept
+   * - ``CAPTURE_RESTART`` during an engine service
+     - the service finishes and the load completes
    * - ``CAPTURE_RESTART`` while the lane is in reset or disabled
      - ignored
    * - ``START_COUNT`` write while the aligner runs
@@ -398,7 +408,8 @@ Lane reset and disable
 ``LANE_RESET`` and a cleared ``LANE_ENABLE`` both reset the lane's core logic, its
 fclk capture and FIFO write side, and the lane's state at the top (engine slot,
 reservation, armings, load complete, active weights). They do not clear the sample
-counter, S, or whether marks are being made. The lane's clock gate closes only
+counter, S, or whether marks are being made. Sticky ``STATUS`` bits are kept. Only a
+write of 1 and the chip reset clear them. The lane's clock gate closes only
 after the core logic has been held in reset for 8 cycles, and opens 8 cycles before
 the reset is released, so a disabled lane leaves reset with every register
 defined. After release the lane waits for its next start mark, and it delivers no

@@ -54,8 +54,8 @@ Sizing parameter
 The transform word width ``W`` is the number of bits per rail in the FFT, the
 weighting and the IFFT. It is a package parameter (``fde_pkg::W``), so no instance
 overrides it. The requirements accept 9 to 11. Each delay SRAM word holds two complex
-samples (4W bits), so the 32x46 macro caps W at 11. We set W from the first
-synthesis (runs/, first synthesis record) and keep it at 10.
+samples (4W bits), so the 32x46 macro caps W at 11. We set W to 9 at the first
+synthesis (runs/, first synthesis record).
 
 Traffic model
 -------------
@@ -156,6 +156,22 @@ its acknowledge. The core side waits for the acknowledge and for a synchronized
 write pointer of zero, then drops its request. The fclk side drops the acknowledge
 and resumes writing, and the core side resumes reading when it sees the acknowledge
 fall.
+
+The fclk side's reset synchronizers assert at once, with or without fclk, but its
+other flops clear only on an fclk edge. While fclk is stopped they keep their
+power-up value or the value they held when the clock stopped. The core side acts on
+four of them through its synchronizers: the restart acknowledge, the FIFO's Gray
+write pointer, the count-running flag and the start toggle echo. These four clear
+asynchronously from the fclk reset synchronizers (the lane reset for the acknowledge
+and the pointer, the chip reset for the flag and the echo), so the reset in force
+defines them whether or not fclk runs. We chose this over qualifying each decision
+on the core side with a synchronized copy of the fclk reset, because it changes no
+core-side logic and keeps the start toggle's timing. After a chip reset with fclk
+stopped, the echo reads 0, so a ``START_COUNT`` write goes out at once and the fclk
+side loads S on its first edge out of reset, the edge that gives count 0. The Gray
+count and the FIFO words still clear on fclk, and the core side reads them only
+while the running flag is high or below the write pointer. The kit has no scan flop
+with a reset, so the seven flops stay off the scan chains.
 
 FFT
 ~~~
@@ -491,22 +507,21 @@ Est. per lane: 30,000 cells at about 0.12 um2 with scan, 3,600 um2, plus 2,639 u
 SRAM. At 52% that is a lane of about 12,000 um2, drawn as 64 x 188 um. The top holds
 16,000 cells (1,900 um2) and eight 256x64 macros (5,618 um2) in a south band of
 48 um. The first synthesis replaces these estimates (runs/). At RTL freeze the lane
-is 79.812 x 236.25 um, where the 9,104 um2 of cells and macros start at 52%, and the
-die is 732.3 x 288.3 um (211,105 um2, 2.54:1) with 12 um channels.
+is 79.812 x 236.25 um, where the 9,104 um2 of cells and macros start at 52%.
 
 .. list-table::
    :header-rows: 1
 
    * - region
-     - place (est.)
+     - place
    * - die
-     - about 606 x 240 um, 5:2, fixed at RTL freeze
+     - 732.3 x 288.3 um (211,105 um2, 2.54:1), fixed at RTL freeze
    * - south band
      - y 0 to 48 um, full width: slices of the top per lane, CE stores upright (R0 or MY, pins facing the band logic), engine beside and above the keep-out, config decoder at the west end
    * - PLL keep-out
-     - 40 x 30 um on the south edge, x 303 to 343 (centred 20 um right of the die centre), no cell and no wire on any layer. Lane 4's CE store sits east of it
+     - 40 x 30 um on the south edge, x = 366.162 to 406.162 um (20 um east of the die centre), no cell and no wire on any layer. Lane 4's CE store sits east of it
    * - lanes
-     - one row from y = 50 um to 2 um below the north edge, lane k at x = 5 + 76k, 12 um channels, 5 um side margins, R0
+     - one row from y = 50.016 um to 2 um below the north edge, lane k at x = 5.040 + 91.776k, 11.964 um channels, 5.040 um side margins, R0
    * - ADC pins
      - under each lane's ADC ports, except lane 4's, which sit east of the keep-out. One buffer of the same cell at every ADC pin, fclk included, in a row by the pins, and each lane's 17 nets routed as a matched bundle
 
@@ -522,9 +537,16 @@ Clocks, power and test
 
 - clk_core: insertion at most 590 ps, budgeted as 275 ps from the pin (buffer, scan
   mux, trunk) to each lane's clk_core port and 290 ps in the lane to its latest
-  register, with 25 ps spare (see Clock distribution). The top's registers and CE
-  stores hang on trees from taps of the trunk, balanced to the lanes' mean arrival
-  within 50 ps, because skew across partitions must stay within 100 ps.
+  register, with 25 ps spare (see Clock distribution). Skew across partitions is
+  at most 100 ps. It is the largest difference in ``clk_core`` arrival between two
+  registers in different partitions, over every such pair at SS and at FF, where
+  the nine partitions are the eight lanes and the top's own registers. The arrival
+  at a register is its late arrival at the active edge, and macros are left out,
+  as for the insertion. The top's registers and CE stores hang on trees from taps
+  of the trunk, and their mean arrival is balanced to the mean of the eight lanes'
+  means within 50 ps (R10, the balance of means). A mean hides the spread inside a
+  partition, so the balance of means bounds no pair of registers and item 5 is
+  judged on the pairs.
 - fclk: at most 350 ps pin to capture flop. The 32 capture flops hang on a shallow
   branch next to the lane's ports, and each data bit is delay-matched to it.
   Clock-to-data skew at each capture flop is within 50 ps, of which the top-level
@@ -643,9 +665,10 @@ detailed route, so the stage takes one more route on the lane.
 
 Each incremental route stops at 30 iterations at the lane and 10 at the top. In run
 54 the lane's repair route kept 3 violations from its 28th iteration on, and a late
-iteration ran over 20 minutes. When violations remain, the nets named in the
-router's report lose their wires and are routed again from their guides, in up to
-three rounds.
+iteration ran over 20 minutes. When violations remain at the top, the nets named
+in the router's report lose their wires and are routed again from their guides, in
+up to three rounds. The lane's route gets one round only, because in run 55 such
+rounds took its 3 violations against the supplies to 6 and then 9.
 
 The budget at SS, with the figures of the first clock-tree run of the new trunk on
 the run-11 placement (estimates from placement parasitics):

@@ -123,12 +123,18 @@ set scan_domains {
   {name core source *            chains {1 2 3 4 5}}
 }
 
-# Flops that stay off the chains: every reset synchronizer flop and the first
-# stage of every other synchronizer.
+# Flops that stay off the chains: every reset synchronizer flop, the first
+# stage of every other synchronizer, and the fclk flops that clk_core reads,
+# which the fclk resets clear asynchronously (the kit has no scan flop with a
+# reset).
 set scan_exclude {
   *u_chip_reset.*
   *u_lane_reset.*
   *_sync.stage1*
+  *u_capture.restart_ack*
+  *u_capture.count_running*
+  *u_capture.start_toggle_seen*
+  *u_fifo.write_gray*
 }
 set lockup_latch_rising DLLx1_ASAP7_75t_R
 set lockup_latch_falling DHLx1_ASAP7_75t_R
@@ -240,10 +246,12 @@ set hold_repair_passes 1
 
 set route_adjustment {M2 0.4 M3 0.3 M4 0.2 M5 0.2}
 set drt_end_iteration 64
-# The ECO's route stays at 30 iterations, then the nets of what is left are
-# routed again. Run 54's ECO route came down to 3 violations at the 28th
-# iteration, kept them to the 52nd, and its 53rd ran over 20 minutes.
+# The ECO's route stays at 30 iterations. Run 54's ECO route came down to 3
+# violations at the 28th iteration, kept them to the 52nd, and its 53rd ran
+# over 20 minutes. Routing the nets of such violations again from their guides
+# took them from 3 to 6 and 9 in run 55, so the route gets one round only.
 set eco_drt_end_iteration 30
+set eco_violation_rounds 1
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
 # TIMING VIEWS
