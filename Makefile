@@ -179,8 +179,11 @@ OWN := build/ownchecks
 four-state:
 	scripts/four_state_reset.sh
 
-# The patch removes the reset of sym_last in a copy of the RTL, so the run
-# must fail, and this target passes only when it fails on unknown outputs.
+# The first patch removes the reset of sym_last in a copy of the RTL, so the
+# runs must fail on unknown outputs. The second removes the asynchronous clear
+# of the restart acknowledge, which only the run with every fclk stopped can
+# see, so that run must fail on an unknown acknowledge. The target passes only
+# when both fail for these reasons.
 four-state-bad:
 	@mkdir -p $(OWN)
 	@if FOUR_STATE_PATCH=tests/cases/four_state_bad/out_fifo_last_reset.patch \
@@ -190,6 +193,16 @@ four-state-bad:
 	  grep -m 2 " is unknown$$" $(OWN)/four_state_bad.log; grep "^FAIL" $(OWN)/four_state_bad.log; echo "four_state_reset failed as expected"; \
 	else \
 	  cat $(OWN)/four_state_bad.log; echo "four_state_reset failed for another reason"; exit 1; \
+	fi
+	@if FOUR_STATE_STOPPED_ONLY=1 FOUR_STATE_PATCH=tests/cases/four_state_bad/restart_ack_clear.patch \
+	    scripts/four_state_reset.sh > $(OWN)/four_state_stopped_bad.log 2>&1; then \
+	  cat $(OWN)/four_state_stopped_bad.log; echo "four_state_reset passed without the clear of restart_ack"; exit 1; \
+	elif grep -q "^FAIL four_state: .* unknown lane decision samples" $(OWN)/four_state_stopped_bad.log && \
+	     grep -q "u_control.ack_sync is unknown$$" $(OWN)/four_state_stopped_bad.log; then \
+	  grep " is unknown$$" $(OWN)/four_state_stopped_bad.log; grep "^FAIL" $(OWN)/four_state_stopped_bad.log; \
+	  echo "four_state_reset failed as expected with the fclks stopped"; \
+	else \
+	  cat $(OWN)/four_state_stopped_bad.log; echo "four_state_reset with the fclks stopped failed for another reason"; exit 1; \
 	fi
 
 # CI runs these on the placed databases, and make signoff on the final ones.

@@ -3,7 +3,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 patch_file=${FOUR_STATE_PATCH:-}
-work=build/ownchecks/four_state${patch_file:+_patched}
+work=build/ownchecks/four_state${patch_file:+_$(basename "$patch_file" .patch)}
 mkdir -p "$work"
 
 # RTL AND MODELS
@@ -23,7 +23,7 @@ if [ -n "$patch_file" ]; then
   sources=$(printf "$work/copy/%s\n" $sources)
 fi
 
-# BUILD AND RUN
+# BUILD
 if ! iverilog -g2012 -s four_state_reset_tb -o "$work/four_state.vvp" $sources scripts/four_state_reset_tb.sv \
      > "$work/build.log" 2>&1; then
   grep -i error "$work/build.log" | head -20
@@ -31,28 +31,42 @@ if ! iverilog -g2012 -s four_state_reset_tb -o "$work/four_state.vvp" $sources s
   exit 1
 fi
 
-# The run with every fclk stopped goes alongside on a second core.
+# RUNS
+# The run with every fclk stopped goes alongside on a second core. A bad case
+# that needs only that run sets FOUR_STATE_STOPPED_ONLY, and the check then
+# cannot pass.
+modes="running stopped"
+if [ -n "${FOUR_STATE_STOPPED_ONLY:-}" ]; then
+  modes=stopped
+fi
+declare -A process
 start=$SECONDS
-timeout "${FOUR_STATE_TIMEOUT:-3600}" vvp -n "$work/four_state.vvp" > "$work/run.log" 2>&1 &
-running=$!
-timeout "${FOUR_STATE_TIMEOUT:-3600}" vvp -n "$work/four_state.vvp" +fclk_stopped > "$work/stopped.log" 2>&1 &
-stopped=$!
-status=0
-wait "$running" || status=$?
-stopped_status=0
-wait "$stopped" || stopped_status=$?
+for mode in $modes; do
+  plusarg=
+  if [ "$mode" = stopped ]; then
+    plusarg=+fclk_stopped
+  fi
+  timeout "${FOUR_STATE_TIMEOUT:-3600}" vvp -n "$work/four_state.vvp" $plusarg > "$work/$mode.log" 2>&1 &
+  process[$mode]=$!
+done
 
-cat "$work/run.log"
-echo "with every fclk stopped:"
-cat "$work/stopped.log"
+# RESULT
+failed=0
+for mode in $modes; do
+  status=0
+  wait "${process[$mode]}" || status=$?
+  echo "fclks $mode:"
+  cat "$work/$mode.log"
+  if [ "$status" != 0 ]; then
+    echo "FAIL four_state_reset: vvp with the fclks $mode ended with status $status"
+    failed=1
+  elif ! grep -q '^PASS four_state_reset$' "$work/$mode.log"; then
+    failed=1
+  fi
+done
 echo "simulation $((SECONDS - start)) s"
-if [ "$status" != 0 ]; then
-  echo "FAIL four_state_reset: vvp ended with status $status"
+if [ "$modes" = stopped ]; then
+  echo "FAIL four_state_reset: the run with the fclks running was left out"
   exit 1
 fi
-if [ "$stopped_status" != 0 ]; then
-  echo "FAIL four_state_reset: vvp with the fclks stopped ended with status $stopped_status"
-  exit 1
-fi
-grep -q '^PASS four_state_reset$' "$work/run.log"
-grep -q '^PASS four_state_reset$' "$work/stopped.log"
+exit "$failed"

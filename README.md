@@ -103,7 +103,7 @@ failing `ready_stall` run of review case R4.
 | R10 (balance of means) | top's registers within 50 ps of the lanes' mean | 4.6 ps at SS and 45.8 ps at FF | `make clock-table`, run 46 |
 | item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 0.41% (VDD) and 0.42% (VSS); top 0.73% (VDD), 1.11% (VSS) with every lane at its full power (estimates, SRAM power as stated) | runs 45 and 46, `signoff run` |
 | flat timing | no violation at SS and FF | functional mode: setup -31.0 ps at SS (a scan input of lane 7 timed in functional mode; `sym_ready` into lanes 0 to 3 down to -19.8 ps), hold met (+5.2 ps at FF); shift mode met. With the derated views of 688e2c8 and 36930d0 (run 53, top only): setup -5.7 ps at SS, hold -2.3 ps at FF, shift hold -1.9 ps at FF | `make flat-timing`, runs 46 and 53 on run 45's lane |
-| four-state reset | no control output unknown after reset; with every fclk stopped, no lane crossing decision and no `SAMPLE_COUNT` read unknown after reset, through enable, `CAPTURE_RESTART` and `START_COUNT` | fclks running: passes, lane 7 disabled through reset (run 46); fclks stopped: fails on the frozen RTL, where the synchronized restart acknowledge, start toggle echo, count-running flag and write pointer are unknown in every lane | `make four-state` (about 5 min) |
+| four-state reset | no control output unknown after reset; with every fclk stopped, no lane crossing decision and no `SAMPLE_COUNT` read unknown after reset, through enable, `CAPTURE_RESTART` and `START_COUNT` | passes with the fclks running (lane 7 disabled through reset) and with them stopped; the RTL before the fclk side's asynchronous clears fails the stopped run | `make four-state` (5 min) |
 | sign-off | SIGNOFF PASS at both levels, both modes | lane: SIGNOFF FAIL with 26 passed, setup at SS failing (run 45; run 36 passed on run 33's layout); top: SIGNOFF FAIL with 25 passed, setup at SS and levels failing, DRC open (run 46) | runs 36, 45 and 46 |
 
 ## Power
