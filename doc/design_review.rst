@@ -3,7 +3,7 @@ Pochard-FDE design review
 
 The plan was reviewed against the requirements before design work, by reviewers who
 had no part in it, each case worked through step by step. A second reading of the
-plan and the requirements added cases S1 to S6, the first synthesis added S7, and the top's first gate-level run added S8. Every fault below was fixed in the
+plan and the requirements added cases S1 to S6, the first synthesis added S7, the top's first gate-level run added S8, and bench runs with the fclks stopped across a chip reset added S9. Every fault below was fixed in the
 plan without easing a requirement, and each has a test or run. Test names are the
 testbench runs (``+test=NAME``) or the project's own scripts.
 
@@ -121,6 +121,11 @@ testbench runs (``+test=NAME``) or the project's own scripts.
      - low
      - The assertions wait until their unit has seen ``rst_n`` low once. The flag is simulation-only, and the synthesized lane is unchanged
      - gate-level bench of the top (sign-off gatesim); run 11
+   * - S9
+     - The fclk flops that the core side reads (restart acknowledge, FIFO write pointer, count-running flag, start toggle echo) cleared only on an fclk edge. With fclk stopped, a chip or lane reset left them stale, so a capture restart completed without reaching the fclk side, a ``START_COUNT`` load waited past count 0, and ``SAMPLE_COUNT`` read the old count
+     - high
+     - The four clear asynchronously from the fclk reset synchronizers and stay off the scan chains
+     - ``fclk_stopped``, four-state reset run with every fclk stopped; run 58
 
 The changed clock distribution, port budgets and power grid of runs 12 and 13 were
 reviewed against the requirements by a reviewer who had no part in the change and
