@@ -4,7 +4,8 @@ module adc_driver
   input  int          lane,
   input  logic        start,
   input  real         time_zero,     // ns, time 0 of events.txt
-  input  logic        run,           // low holds fclk low after its current cycle
+  input  logic        run,           // low stops fclk
+  input  logic        park_high,     // a stop holds fclk high after its rising edge
   output logic        fclk = 1'b0,
   output logic [15:0] data = '0,
   output int          lines_driven = 0,  // lines of adc<k>.hex clocked so far
@@ -79,7 +80,7 @@ module adc_driver
     edge_time = time_zero + fclk_phase_ns(lane);
     forever begin
       wait_until(edge_time - period / 4.0);
-      if (run !== 1'b1) begin
+      if (run !== 1'b1 && park_high !== 1'b1) begin
         wait (run === 1'b1);
         edge_time = $realtime + period / 2.0;
         wait_until(edge_time - period / 4.0);
@@ -90,6 +91,11 @@ module adc_driver
       lines_driven++;
 
       wait_until(edge_time + period / 4.0);
+      if (run !== 1'b1 && park_high === 1'b1) begin
+        wait (run === 1'b1);
+        edge_time = $realtime;
+        wait_until(edge_time + period / 4.0);
+      end
       data = next_sample();
       wait_until(edge_time + period / 2.0);
       fclk = 1'b0;

@@ -206,6 +206,7 @@ module fde_tb;
   logic        armed = 1'b0;
   logic        finish = 1'b0;
   logic [7:0]  fclk_run = '1;
+  logic [7:0]  fclk_park_high = '0;
   logic [1:0]  check_mode [LANES];
   int          ready_request [LANES];
   int          ready_cycles [LANES];
@@ -413,9 +414,13 @@ module fde_tb;
         if (!hex_fits(token(line, index), 64'hffffffff))
           return "PKT word does not parse";
     end
-    else if (op == "FSTOP" || op == "FSTART") begin
+    else if (op == "FSTOP") begin
+      if (!(count == 3 || count == 4 && token(line, 3) == "high") || !is_lane(token(line, 2)))
+        return "FSTOP needs a lane and may end with high";
+    end
+    else if (op == "FSTART") begin
       if (count != 3 || !is_lane(token(line, 2)))
-        return {op, " needs a lane"};
+        return "FSTART needs a lane";
     end
     else if (op == "RDY") begin
       if (count != 4 || !is_lane(token(line, 2)) || !is_decimal(token(line, 3)))
@@ -551,8 +556,10 @@ module fde_tb;
       lane = lane_of(line);
       if (op == "W" || op == "R" || op == "PKT")
         start_packet(line);
-      else if (op == "FSTOP")
+      else if (op == "FSTOP") begin
+        fclk_park_high[lane] = token(line, 3) == "high";
         fclk_run[lane] = 1'b0;
+      end
       else if (op == "FSTART")
         fclk_run[lane] = 1'b1;
       else if (op == "RDY") begin
@@ -605,6 +612,7 @@ module fde_tb;
       .start        (start),
       .time_zero    (time_zero),
       .run          (fclk_run[LANE]),
+      .park_high    (fclk_park_high[LANE]),
       .fclk         (adc_fclk[LANE]),
       .data         (adc_data[LANE]),
       .lines_driven (lines_driven[LANE]),
