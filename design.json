@@ -131,6 +131,9 @@
       "+test=ce_race",
       "+test=lane_reset",
       "+test=restart",
+      "+test=fclk_stopped_count",
+      "+test=fclk_stopped_start",
+      "+test=fclk_stopped_restart",
       "+test=training",
       "+test=config"
     ],

@@ -1348,6 +1348,269 @@ restart on lanes 0, 3 and 4, and all five lanes are reset inside the hold block.
           readme, margins)
 
 
+# STOPPED FCLK THROUGH A CHIP RESET
+
+# Every case runs its fclks first, so the fclk side holds state from that traffic when
+# its clock stops before the chip reset.
+STOPPED_RUN_CYCLES = 1500
+STOPPED_CE = 1
+STOPPED_SWAP = 10
+STOPPED_HOLD = 15
+
+
+def resume_at_start_count(lanes, last_lines, start_time, start_counts):
+    # Samples lost during the stop put an air block edge on the line of count S.
+    zero = 0
+    for lane in lanes:
+        _, air = lane.run.air_of_line(last_lines[lane.lane] + 1)
+        zero = max(zero, -(-(air + 4 + start_counts[lane.lane]) // N) - lane.origin)
+    for lane in lanes:
+        _, air = lane.run.air_of_line(last_lines[lane.lane] + 1)
+        lost = (lane.origin + zero) * N - air - 4 - start_counts[lane.lane]
+        lane.resume(last_lines[lane.lane], start_time, lost=lost, new_count=True)
+        lane.start_count = start_counts[lane.lane]
+        lane.block0_line = lane.line(zero)
+        if lane.block0_line != lane.zero_line + lane.start_count:
+            raise RuntimeError("lane %d: block 0 is not on count S" % lane.lane)
+    return zero
+
+
+# Block 0 at count S, CE block 1, swap at block 10, then data up to a hold block that
+# each lane reaches at about the same time.
+def stopped_traffic(events, margins, lanes, zero):
+    ce = zero + STOPPED_CE
+    swap = zero + STOPPED_SWAP
+    check_load(margins, lanes, ce, swap)
+    latest = max(lane.t_tracker(zero + STOPPED_HOLD) for lane in lanes)
+    block_ns = N * ln.FCLK_PERIOD_PS / 2000.0
+    hold = {}
+    for lane in lanes:
+        behind = (latest - lane.t_tracker(zero + STOPPED_HOLD)) / block_ns
+        hold[lane.lane] = zero + STOPPED_HOLD + int(round(behind))
+    hold_time = max(lane.t_fft(ce, N) for lane in lanes) + 300
+    for lane in lanes:
+        arm_ce(events, margins, hold_time, lane, hold[lane.lane], after_block=ce, first=zero)
+    for lane in sorted(lanes, key=lambda item: item.t_tracker(hold[item.lane] - 1)):
+        read_block_count(events, margins, lane, hold[lane.lane] - 1, zero)
+    end_time = end_checks(events, margins, [(lane, hold[lane.lane]) for lane in lanes])
+
+    for lane in lanes:
+        lane.stream.set_kind(lane.air(ce), "ce")
+        lane.stream.set_kind(lane.air(swap), "training")
+        lane.stream.render()
+        lane.process(zero, hold[lane.lane], ce=(ce, hold[lane.lane]), swap=(swap,),
+                     check=range(swap + 1, hold[lane.lane]))
+    finish_lines([lane.run for lane in lanes], end_time)
+    return hold
+
+
+def hold_text(lanes, hold, zero):
+    blocks = sorted(set(hold[lane.lane] - zero for lane in lanes))
+    if len(blocks) == 1:
+        return "block %d on every lane" % blocks[0]
+    return ", ".join("lane %d block %d" % (lane.lane, hold[lane.lane] - zero) for lane in lanes)
+
+
+def case_fclk_stopped_count(root):
+    events = sc.Events()
+    phases = [200, 1750, 930, 60, 1480, 2150, 610, 1320]
+    lanes = [Lane(k, False, phases[k], 0, 16, seed=1100 + 10 * k) for k in range(8)]
+    half = lanes[0].run.clock.half_ns
+
+    # even lanes stop low and odd lanes high
+    planned = []
+    for lane in lanes:
+        line = 2 * (STOPPED_RUN_CYCLES + 140 * lane.lane)
+        if lane.lane % 2:
+            planned.append((float(np.ceil(lane.run.t_line(line) - 0.5)), lane.lane, line))
+        else:
+            planned.append((fclk_stop_time(lane, lane.run.t_line(line) + 0.5), lane.lane, None))
+    last_lines = {}
+    for when, k, line in sorted(planned):
+        if events.plain(when, "FSTOP %d%s" % (k, " high" if line is not None else "")) != when:
+            raise ln.MarginError("fclk_stopped_count: lane %d stops late" % k)
+        last_lines[k] = line if line is not None else lanes[k].stop(when)
+
+    # SAMPLE_COUNT 40 and 440 cycles after the release, with every fclk stopped
+    reset_cycles = 19
+    reset_time = events.reset(events.last_time + 100, reset_cycles)
+    first_read = reset_time + (reset_cycles + 1 + 40) * CLK
+    for lane in lanes:
+        events.read(first_read, sc.lane_base(lane.lane) + sc.REG_SAMPLE_COUNT, 0, 0xFFFFFF)
+    second_read = first_read + 400 * CLK
+    if events.cfg_done > second_read:
+        raise ln.MarginError("fclk_stopped_count: the first reads end after the second begin")
+    for lane in lanes:
+        events.read(second_read, sc.lane_base(lane.lane) + sc.REG_SAMPLE_COUNT, 0, 0xFFFFFF)
+
+    # Once the fclks run, count 0 falls on line 5 or 6 after FSTART. The reads may be
+    # 8 cycles old and lie anywhere in their transaction, so they must find 600 to 991.
+    start_time = events.cfg_done + 100
+    for lane in lanes:
+        lane.resume(last_lines[lane.lane], start_time)
+        events.plain(start_time, "FSTART %d" % lane.lane)
+    count_time = float(np.ceil(start_time + 6 * half + 8 * CLK + 600 * half))
+    for lane in lanes:
+        events.read(count_time, sc.lane_base(lane.lane) + sc.REG_SAMPLE_COUNT, 0x200, 0xFFFE00)
+    if (events.cfg_done - start_time - 5 * half) / half > 1023 - 32:
+        raise ln.MarginError("fclk_stopped_count: the last count read may pass 991")
+    end_time = events.plain(events.cfg_done + 100, "END", quiet=False)
+    for lane in lanes:
+        lane.stream.render()
+    finish_lines([lane.run for lane in lanes], end_time)
+
+    readme = """Generated by model/gen_cases.py (case fclk_stopped_count), do not edit.
+
+All eight fclks run from time 0, lane k for %d + 140 k cycles, and then stop.
+Even lanes stop low and odd lanes high (FSTOP k high). The chip is reset for %d
+cycles with every fclk stopped, and SAMPLE_COUNT of every lane must read 0 from
+40 cycles after the release and again 400 cycles later. The fclks then start
+again, and some 600 samples after count 0 each SAMPLE_COUNT must lie between 512
+and 1,023. No lane is enabled and no symbols are expected.
+""" % (STOPPED_RUN_CYCLES, reset_cycles)
+    sc.write_case(root, "fclk_stopped_count", {lane.lane: lane.run for lane in lanes}, events,
+                  base_params({}, 0, 0, phases, 0), readme)
+    print("  fclk_stopped_count: %d events" % len(events.lines))
+
+
+def case_fclk_stopped_start(root):
+    margins = sc.MarginLog("fclk_stopped_start")
+    events = sc.Events()
+    phases = [300, 1900, 650, 1200, 2050, 80, 1450, 900]
+    lanes = [Lane(k, k % 2 == 1, phases[k], 700 + 64 * k, 40, seed=1200 + 10 * k) for k in range(8)]
+
+    # START_COUNT crosses once with the fclks running, then stop and chip reset
+    for lane in lanes:
+        events.write(0, sc.lane_base(lane.lane) + sc.REG_START_COUNT, lane.start_count)
+    last_lines = stop_lanes(events, lanes, STOPPED_RUN_CYCLES * ln.FCLK_PERIOD_PS / 1000.0)
+    events.reset(events.last_time + 100, 12)
+
+    # settings, enable and armings with the fclks still stopped
+    counts = {lane.lane: 1100 + 24 * lane.lane for lane in lanes}
+    config_time = events.cfg_done
+    start_effect = 0.0
+    for lane in lanes:
+        effect = configure(events, config_time, lane, counts[lane.lane], STOPPED_CE, STOPPED_SWAP)
+        start_effect = max(start_effect, effect)
+    _, enable_effect = events.write(config_time, sc.LANE_ENABLE, 0xFF)
+    arm_effect = 0.0
+    for lane in lanes:
+        base = sc.lane_base(lane.lane)
+        events.write(config_time, base + sc.REG_CE_ARM, 1)
+        arm_effect = events.write(config_time, base + sc.REG_SWAP_ARM, 1)[1]
+
+    start_time = arm_effect + 1000
+    zero = resume_at_start_count(lanes, last_lines, start_time, counts)
+    for lane in lanes:
+        events.plain(start_time, "FSTART %d" % lane.lane)
+    for lane in lanes:
+        margins.before(start_effect, lane.t_pin(zero), sc.MARGIN_NS, "start count: lane %d" % lane.lane)
+        margins.before(enable_effect, lane.t_pin(zero), sc.MARGIN_NS, "enable before mark: lane %d" % lane.lane)
+        margins.before(arm_effect, lane.t_fft(zero + STOPPED_CE), sc.MARGIN_NS,
+                       "arm before CE block: lane %d" % lane.lane)
+    hold = stopped_traffic(events, margins, lanes, zero)
+    ser_line("fclk_stopped_start", [lane.run for lane in lanes])
+
+    readme = """Generated by model/gen_cases.py (case fclk_stopped_start), do not edit.
+
+All eight fclks run from time 0, and START_COUNT of every lane is written once
+while they run. After about %d fclk cycles they stop, and the chip is reset for
+12 cycles. With the fclks still stopped every lane gets its settings,
+START_COUNT = 1100 + 24 k, CE_BLOCK 1 and SWAP_BLOCK 10, then LANE_ENABLE 0xFF and
+both armings. At FSTART the pair of the fifth line gets count 0, so block 0 must
+start S samples later. Each lane captures block 1, swaps at block 10 and delivers
+data blocks up to its hold block, %s. Every symbol is
+compared. BLOCK_COUNT is read during the last data block, and all lanes are reset
+inside the hold block.
+""" % (STOPPED_RUN_CYCLES, hold_text(lanes, hold, zero))
+    write(root, "fclk_stopped_start", lanes, events,
+          params_for(lanes, max(hold.values()) - zero + 1, STOPPED_SWAP + 1, phases), readme, margins)
+
+
+def case_fclk_stopped_restart(root):
+    margins = sc.MarginLog("fclk_stopped_restart")
+    events = sc.Events()
+    phases = [1100, 450, 1980, 830, 260, 1640, 1290, 20]
+    lanes = [Lane(k, k % 2 == 0, phases[k], 0, 40, seed=1300 + 10 * k) for k in range(8)]
+    half = lanes[0].run.clock.half_ns
+
+    # Every lane gets a capture restart while enabled, and its fclk stops while the
+    # handshake runs. The last rising edges fall 8 to 17 cycles after the last word,
+    # spread over the lanes, since the acknowledge is not seen at the pins.
+    events.write(0, sc.LANE_ENABLE, 0xFF)
+    restart_time = float(np.ceil(STOPPED_RUN_CYCLES * ln.FCLK_PERIOD_PS / 1000.0))
+    if events.cfg_done > restart_time:
+        raise ln.MarginError("fclk_stopped_restart: the restart waits for another request")
+    events.write(restart_time, sc.CAPTURE_RESTART, 0xFF)
+    last_word = (np.ceil(restart_time / CLK - 0.5) + 2.5) * CLK
+    planned = []
+    for lane in lanes:
+        centre = 9.2 + 6.6 * lane.lane / 7
+        planned.append((fclk_stop_time(lane, last_word + (centre + 1.2) * CLK), lane.lane))
+    last_lines = {}
+    delays = {}
+    for when, k in sorted(planned):
+        if events.plain(when, "FSTOP %d" % k, quiet=False) != when:
+            raise ln.MarginError("fclk_stopped_restart: lane %d stops late" % k)
+        last_lines[k] = lanes[k].stop(when)
+        delays[k] = (lanes[k].run.t_line(last_lines[k] - 1) - last_word) / CLK
+    if min(delays.values()) < 8 or max(delays.values()) > 17:
+        raise ln.MarginError("fclk_stopped_restart: stops %.1f to %.1f cycles after the last word"
+                             % (min(delays.values()), max(delays.values())))
+    events.reset(events.last_time + 60 * CLK, 16)
+
+    # settings, enable and a capture restart with the fclks still stopped
+    config_time = events.cfg_done
+    for lane in lanes:
+        configure(events, config_time, lane, None, STOPPED_CE, STOPPED_SWAP)
+    _, enable_effect = events.write(config_time, sc.LANE_ENABLE, 0xFF)
+    _, restart_effect = events.write(enable_effect + 100 * CLK, sc.CAPTURE_RESTART, 0xFF)
+    start_time = restart_effect + 100
+
+    # START_COUNT 100 cycles after FSTART puts S about 1,200 samples ahead of the count
+    write_time = float(np.ceil(start_time + 100 * CLK))
+    counts = {}
+    effect = write_time
+    for lane in lanes:
+        effect = max(write_time, effect - sc.EFFECT_NS) + sc.TRANSACTION_NS + sc.EFFECT_NS
+        counts[lane.lane] = int((effect - start_time - 5 * half) / half) + 1200
+    zero = resume_at_start_count(lanes, last_lines, start_time, counts)
+    for lane in lanes:
+        events.plain(start_time, "FSTART %d" % lane.lane)
+    for lane in lanes:
+        effect = events.write(write_time, sc.lane_base(lane.lane) + sc.REG_START_COUNT, counts[lane.lane])[1]
+        margins.before(effect, lane.t_pin(zero), 1000, "start count: lane %d" % lane.lane)
+    arm_effect = 0.0
+    for lane in lanes:
+        base = sc.lane_base(lane.lane)
+        events.write(write_time, base + sc.REG_CE_ARM, 1)
+        arm_effect = events.write(write_time, base + sc.REG_SWAP_ARM, 1)[1]
+    for lane in lanes:
+        margins.before(arm_effect, lane.t_fft(zero + STOPPED_CE), 1000, "arm before CE block: lane %d" % lane.lane)
+    hold = stopped_traffic(events, margins, lanes, zero)
+    ser_line("fclk_stopped_restart", [lane.run for lane in lanes])
+    print("  fclk_stopped_restart: last rising edges %s cycles after the restart's last word"
+          % " ".join("%d:%.1f" % (k, delays[k]) for k in sorted(delays)))
+
+    readme = """Generated by model/gen_cases.py (case fclk_stopped_restart), do not edit.
+
+All eight lanes are enabled with their fclks running. After about %d fclk cycles
+a capture restart of every lane is written, and each fclk stops while its
+handshake runs. The last rising fclk edges fall %.1f to %.1f cycles after the
+request's last word, spread over the lanes. 60 cycles after the last stop the
+chip is reset for 16 cycles. With the fclks still stopped every lane gets its
+settings, CE_BLOCK 1 and SWAP_BLOCK 10, then LANE_ENABLE 0xFF, and 100 cycles
+later a capture restart. The fclks start, so the pair of the fifth line gets count
+0. START_COUNT follows 100 cycles later, about 1,200 samples ahead of the count,
+with both armings after it. Block 0 must start at count S. Each lane captures
+block 1, swaps at block 10 and delivers data blocks up to its hold block, %s.
+Every symbol is compared. BLOCK_COUNT is read during the last data block, and all
+lanes are reset inside the hold block.
+""" % (STOPPED_RUN_CYCLES, min(delays.values()), max(delays.values()), hold_text(lanes, hold, zero))
+    write(root, "fclk_stopped_restart", lanes, events,
+          params_for(lanes, max(hold.values()) - zero + 1, STOPPED_SWAP + 1, phases), readme, margins)
+
+
 # CONFIGURATION
 
 ID_VALUE = 0x46444531
@@ -1473,7 +1736,8 @@ high, the chip is reset again and SAMPLE_COUNT of every lane must lie between
 
 # MAIN
 
-CASES = ["workload", "ready_stall", "ce_race", "training", "enable_mid", "lane_reset", "disabled_reset", "restart", "config"]
+CASES = ["workload", "ready_stall", "ce_race", "training", "enable_mid", "lane_reset", "disabled_reset", "restart",
+         "fclk_stopped_count", "fclk_stopped_start", "fclk_stopped_restart", "config"]
 
 
 def main():
