@@ -87,10 +87,10 @@
       "+test=random_ready +seed=3",
       "+test=ready_stall",
       "+test=enable_mid",
-      "+test=disabled_reset",
       "+test=ce_race",
       "+test=lane_reset",
       "+test=restart",
+      "+test=fclk_stopped",
       "+test=training",
       "+test=config"
     ],

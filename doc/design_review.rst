@@ -45,7 +45,7 @@ testbench runs (``+test=NAME``) or the project's own scripts.
      - A lane disabled at reset had its root gate closed, so its flops never reset and its enable register could never capture a later enable
      - high
      - Enable and reset port registers on the ungated clock, and the gate open while the lane enters and leaves reset
-     - ``disabled_reset``, four-state reset run with one lane disabled
+     - ``fclk_stopped`` (its last part, a lane disabled through chip reset), four-state reset run with one lane disabled
    * - R7
      - With eight CE blocks at once, a second CE on lane 7 overwrote the first unread, and a CE between load complete and swap overwrote loaded weights
      - high
@@ -95,7 +95,7 @@ testbench runs (``+test=NAME``) or the project's own scripts.
      - Disabling a running lane kept ``sym_valid`` high on a stopped clock and left the read pointer and the aligner's count stale for the next enable
      - high
      - Disable performs a lane reset before the gate closes, and the aligner waits for a new mark after enable
-     - ``enable_mid``, ``disabled_reset``
+     - ``enable_mid``, ``fclk_stopped`` (last part)
    * - S4
      - Capture restart and lane reset cleared the sample counter, so S marked the wrong samples if the ADC framing continued
      - high
@@ -236,7 +236,7 @@ The review added cases C13 to C15. None of them is fixed in the plan yet.
      - The Clock distribution section still has the tree builder's ungated branch serving the lane control registers and the root gate, while the Ports section moves the 29 control registers to their own chain. An ungated register that is not a port register (a reset synchronizer, or state of S3's disable sequence) stays on the builder's chain, which extracted 50 ps late in run 25. A path to it from the ungated port registers then sees about 96 ps on hold at SS before OCV, and the hold repair at global routing sees only the 46 ps of the estimate
      - medium
      - Name every ungated sink in the Clock distribution section and put each one on the new chain, so that the builder's ungated branch drives the gate's clock pin alone
-     - lane sign-off, hold at SS and FF after routing on paths from the ungated port registers; ``disabled_reset`` and ``lane_reset`` on the lane netlist
+     - lane sign-off, hold at SS and FF after routing on paths from the ungated port registers; ``fclk_stopped`` and ``lane_reset`` on the lane netlist
    * - C15
      - Only the root gate is fixed before placement. The ten buffers and two BUFx8 leaves of the ungated branch, like the seven of the gated one, are neither fixed nor kept from the tree builder and the clock-net repair. These can move the cells, rebuffer their nets or balance their registers back to the mean, and the branch delay then no longer holds from the estimate to extraction
      - medium

@@ -136,7 +136,7 @@ def read_block_count(events, margins, lane, block, first=0, position=256):
 
 # A lane reset in the final hold block cuts no block. Each lane must then show its own
 # sticky bits, no live state but "in reset", and block count 0.
-def end_checks(events, margins, holds, sticky=None, others=()):
+def end_checks(events, margins, holds, sticky=None, others=(), end=True):
     sticky = sticky or {}
     earliest = max(lane.t_tracker(hold - 1, ch.DATA) + sc.TRACKER_SLACK_NS for lane, hold in holds)
     latest = min(lane.t_tracker(hold + 1) for lane, hold in holds)
@@ -149,7 +149,8 @@ def end_checks(events, margins, holds, sticky=None, others=()):
         events.read(effect, status_addr(lane), sc.STATUS_IN_RESET | value, sc.STATUS_LIVE | mask)
         events.read(effect, sc.lane_base(lane.lane) + sc.REG_BLOCK_COUNT, 0, 0xFFFF)
     end_time = max(middle, events.cfg_done + 10)
-    events.plain(end_time, "END")
+    if end:
+        events.plain(end_time, "END")
     return end_time
 
 
@@ -405,6 +406,24 @@ def status_addr(lane):
     return sc.lane_base(lane.lane) + sc.REG_STATUS
 
 
+# FCLK STOPS
+
+def fclk_stop_time(lane, near):
+    line = lane.run.clock.line_at(near)
+    line -= line % 2
+    return float(np.ceil(lane.run.t_line(line) + lane.run.clock.half_ns / 4))
+
+
+def stop_lanes(events, lanes, near):
+    # FSTOP lands a quarter period or more after a rising edge, so the last line is known
+    planned = sorted((max(fclk_stop_time(lane, near), events.last_time), lane.lane, lane) for lane in lanes)
+    last_lines = {}
+    for when, _, lane in planned:
+        stamped = events.plain(when, "FSTOP %d" % lane.lane)
+        last_lines[lane.lane] = lane.stop(stamped)
+    return last_lines
+
+
 def params_for(lanes, blocks, latency_block, phases, ppm=0):
     table = [0] * 8
     for lane in lanes:
@@ -412,13 +431,15 @@ def params_for(lanes, blocks, latency_block, phases, ppm=0):
     return base_params({lane.lane: lane for lane in lanes}, blocks, latency_block, table, ppm)
 
 
-def settings_text(lanes):
+def settings_text(lanes, channel=True):
     rows = ["", "lane  S (first)  FFT_SHIFT  IFFT_SHIFT  TRACK_CFG  NOISE_VAR  WEIGHT_SHIFT  modulation"]
     for lane in sorted(lanes, key=lambda item: item.lane):
         s = lane.settings
         rows.append("%-4d  %-9d  %03x        %03x         %08x   %-9d  %-12d  %s"
                     % (lane.lane, lane.start_count, s.fft_shift, s.ifft_shift, s.track.register(),
                        s.noise_var, s.weight_shift, "16-QAM" if s.track.qam16 else "QPSK"))
+    if not channel:
+        return "\n".join(rows)
     rows.append("")
     rows.append("Channel: taps at delays %s with powers %s, Wiener phase noise 0.002 rad per"
                 % (TAP_DELAYS, TAP_POWERS))
@@ -982,144 +1003,6 @@ data block, and both lanes are reset inside the hold block.
           readme, margins)
 
 
-# DISABLED THROUGH CHIP RESET
-
-def fclk_stop_time(lane, near):
-    line = lane.run.clock.line_at(near)
-    line -= line % 2
-    return float(np.ceil(lane.run.t_line(line) + lane.run.clock.half_ns / 4))
-
-
-def stop_lanes(events, lanes, near):
-    # FSTOP lands a quarter period or more after a rising edge, so the last line is known
-    planned = sorted((max(fclk_stop_time(lane, near), events.last_time), lane.lane, lane) for lane in lanes)
-    last_lines = {}
-    for when, _, lane in planned:
-        stamped = events.plain(when, "FSTOP %d" % lane.lane)
-        last_lines[lane.lane] = lane.stop(stamped)
-    return last_lines
-
-
-def case_disabled_reset(root):
-    margins = sc.MarginLog("disabled_reset")
-    events = sc.Events()
-    keep = Lane(1, False, 1800, 6000, 30, seed=900)
-    cycle = Lane(4, True, 500, 6000 + 56, 30, seed=910)
-    lanes = [keep, cycle]
-
-    # before the chip reset: lane 4 disabled, lane 1 enabled without marks
-    for lane in lanes:
-        configure(events, 0, lane, 0xFFFFFF, 0, 0)
-    events.write(0, sc.LANE_ENABLE, 0x12)
-    events.write(events.cfg_done + 300, sc.LANE_ENABLE, 0x02)
-    last_lines = stop_lanes(events, lanes, events.cfg_done + 500)
-    reset_time = events.last_time + 300
-    events.reset(reset_time, 32)
-
-    # after the chip reset every register is at its reset value
-    config_time = events.cfg_done
-    events.read(config_time, sc.LANE_ENABLE, 0, 0xFF)
-
-    # Both lanes are configured, enabled and armed while their fclks are still stopped.
-    # S keeps its reset value 0, so block 0 starts with the first pair that each capture
-    # side writes into its FIFO after FSTART.
-    for lane in lanes:
-        configure(events, config_time, lane, None, 0, 4)
-    _, enable_effect = events.write(config_time, sc.LANE_ENABLE, 0x12)
-    arm_time = enable_effect + 300
-    arm_effect = 0.0
-    for lane in lanes:
-        base = sc.lane_base(lane.lane)
-        events.write(arm_time, base + sc.REG_CE_ARM, 1)
-        arm_effect = events.write(arm_time, base + sc.REG_SWAP_ARM, 1)[1]
-    start_time = arm_effect + sc.MARGIN_NS
-
-    # Samples lost during the stop put an air block edge on the line of count 0.
-    resume_air = {}
-    for lane in lanes:
-        _, air = lane.run.air_of_line(last_lines[lane.lane] + 1)
-        resume_air[lane.lane] = air
-    zero = max(-(-(resume_air[lane.lane] + 4) // N) - lane.origin for lane in lanes)
-    for lane in lanes:
-        lost = (lane.origin + zero) * N - resume_air[lane.lane] - 4
-        lane.resume(last_lines[lane.lane], start_time, lost=lost, new_count=True)
-        if lane.line(zero) != lane.zero_line:
-            raise RuntimeError("disabled_reset: lane %d block %d is not on count 0" % (lane.lane, zero))
-        lane.start_count = 0
-        lane.block0_line = lane.zero_line
-        events.plain(start_time, "FSTART %d" % lane.lane)
-    swap = zero + 4
-    cut = zero + 6
-    again = zero + 10
-    ce_again = again + 3
-    swap_again = again + 6
-    hold = again + 9
-    for lane in lanes:
-        margins.before(enable_effect, lane.t_pin(zero), sc.MARGIN_NS, "enable before mark: lane %d" % lane.lane)
-        margins.before(arm_effect, lane.t_fft(zero), sc.MARGIN_NS, "arm before CE block: lane %d" % lane.lane)
-    check_load(margins, lanes, zero, swap)
-
-    # lane 4 disabled while block 6 is delivered, enabled again mid-block
-    events.plain(cycle.t_tracker(cut - 1, ch.DATA) + sc.TRACKER_SLACK_NS + 10, "CHECK 4 subseq")
-    disable_time = cycle.t_pin(cut + 2, 256)
-    _, disable_effect = events.write(disable_time, sc.LANE_ENABLE, 0x02)
-    margins.before(cycle.t_tracker(cut) + sc.TRACKER_SLACK_NS, disable_time, sc.MID_BLOCK_MARGIN_NS,
-                   "disable during delivery: lane 4")
-    margins.before(disable_effect, cycle.t_tracker(cut, ch.DATA), sc.MID_BLOCK_MARGIN_NS,
-                   "disable during delivery: lane 4")
-    base = sc.lane_base(cycle.lane)
-    events.read(disable_effect + 100, base + sc.REG_STATUS,
-                sc.STATUS_IN_RESET | sc.STATUS_BLOCK_CUT | sc.STATUS_CE_CAPTURED, sc.STATUS_ALL)
-    enable_time = cycle.t_pin(again - 1, 250)
-    _, effect = events.write(enable_time, sc.LANE_ENABLE, 0x12)
-    margins.clear_of((enable_time, effect), mark_times(cycle, again - 2, again + 1), sc.MID_BLOCK_MARGIN_NS,
-                     "re-enable: lane 4")
-    events.write(effect + 300, base + sc.REG_CE_BLOCK, ce_again - again)
-    events.write(effect + 300, base + sc.REG_SWAP_BLOCK, swap_again - again)
-    events.write(effect + 300, base + sc.REG_CE_ARM, 1)
-    arm_effect = events.write(effect + 300, base + sc.REG_SWAP_ARM, 1)[1]
-    margins.before(arm_effect, cycle.t_fft(ce_again), sc.MARGIN_NS, "arm before CE block: lane 4 again")
-    check_load(margins, [cycle], ce_again, swap_again, sharing=1)
-
-    hold_time = cycle.t_fft(ce_again, N) + 300
-    arm_ce(events, margins, hold_time, cycle, hold, after_block=ce_again, first=again)
-    arm_ce(events, margins, hold_time, keep, hold, first=zero)
-    for lane, first in sorted(((keep, zero), (cycle, again)), key=lambda item: item[0].t_tracker(hold - 1)):
-        read_block_count(events, margins, lane, hold - 1, first)
-    sticky = {cycle.lane: (sc.STATUS_BLOCK_CUT | sc.STATUS_CE_CAPTURED, sc.STATUS_STICKY)}
-    end_time = end_checks(events, margins, [(lane, hold) for lane in lanes], sticky)
-
-    for lane in lanes:
-        lane.stream.set_kind(lane.air(zero), "ce")
-        lane.stream.set_kind(lane.air(swap), "training")
-    cycle.stream.set_kind(cycle.air(ce_again), "ce")
-    cycle.stream.set_kind(cycle.air(swap_again), "training")
-    for lane in lanes:
-        lane.stream.render()
-    keep.process(zero, hold, ce=(zero, hold), swap=(swap,), check=range(swap + 1, hold))
-    cycle.process(zero, cut, ce=(zero,), swap=(swap,), check=range(swap + 1, cut + 1))
-    cycle.run.core.reset()
-    cycle.process(again, hold, ce=(ce_again, hold), swap=(swap_again,), check=range(swap_again + 1, hold))
-    finish_lines([lane.run for lane in lanes], end_time)
-    ser_line("disabled_reset", [lane.run for lane in lanes])
-    readme = """Generated by model/gen_cases.py (case disabled_reset), do not edit.
-
-Lanes 1 and 4 are enabled, then lane 4 is disabled. Both fclks are stopped and
-the chip is reset for 32 cycles. While the fclks are still stopped, both lanes
-are configured from reset values, enabled and armed. S keeps its reset value 0,
-so the pair of the fifth line after FSTART gets count 0 and the start mark, and
-block 0 begins with the first pair each lane writes after FSTART. Both lanes
-capture block 0, swap at block 4 and deliver data. Lane 4 is disabled while
-block 6 is delivered (block_cut, CHECK subseq from just before) and enabled
-again mid-block. It takes its next mark as block 0, captures block 3, swaps at
-block 6 and delivers blocks 7 and 8. Lane 1 delivers blocks 5 to 18. BLOCK_COUNT
-is read during the last data block, and both lanes are reset inside the hold
-block.
-"""
-    write(root, "disabled_reset", lanes, events, params_for(lanes, hold + 1, swap + 1, [1800] * 4 + [500] * 4),
-          readme, margins)
-
-
 # CAPTURE RESTART AND STOPPED FCLK
 
 def restart_lanes(offset):
@@ -1350,12 +1233,60 @@ restart on lanes 0, 3 and 4, and all five lanes are reset inside the hold block.
 
 # STOPPED FCLK THROUGH A CHIP RESET
 
-# Every case runs its fclks first, so the fclk side holds state from that traffic when
-# its clock stops before the chip reset.
+# The fclk_stopped case runs four parts one after the other. Every part runs its
+# fclks first, so the fclk side holds state from that traffic when its clock stops
+# before the part's chip reset.
 STOPPED_RUN_CYCLES = 1500
 STOPPED_CE = 1
 STOPPED_SWAP = 10
 STOPPED_HOLD = 15
+PART_RESET_CYCLES = 16
+PART_START_CYCLES = 128     # release to the next part's first FSTART
+
+COUNT_PHASES = [200, 1750, 930, 60, 1480, 2150, 610, 1320]
+START_OFFSETS = {0: 0, 1: 5, 2: 2, 3: 7, 4: 4, 5: 1, 6: 6, 7: 3}
+RESTART_OFFSETS = {0: 3, 1: 6, 2: 1, 3: 4, 4: 7, 5: 2, 6: 5, 7: 0}
+DISABLED_OFFSETS = {1: 2, 4: 5}
+
+
+# A lane's file over the parts. Each part's lines end at the lane's last stop, so the
+# next part's first line is the one driven after its FSTART.
+class JoinedRun:
+    def __init__(self):
+        self.runs = []
+
+    def adc_lines(self):
+        return [word for run in self.runs for word in run.adc_lines()]
+
+    @property
+    def words(self):
+        return [word for run in self.runs for word in run.words]
+
+
+def cut_lines(run, count):
+    run.sources = [(first, min(length, count - first), stream, air)
+                   for first, length, stream, air in run.sources if first < count]
+    if run.line_count() != count:
+        raise RuntimeError("lane %d: the file has %d lines, the stop needs %d" % (run.lane, run.line_count(), count))
+
+
+# Every fclk of the part stops low and the chip is reset, as at the start of a run.
+def end_part(events, lanes, end_time):
+    last_lines = stop_lanes(events, lanes, end_time)
+    for lane in lanes:
+        cut_lines(lane.run, last_lines[lane.lane] + 1)
+    reset_time = events.reset(events.last_time + 100, PART_RESET_CYCLES)
+    return float(np.ceil(reset_time + (PART_RESET_CYCLES + 1 + PART_START_CYCLES) * CLK))
+
+
+# After a stop low the first rising edge comes half an fclk period after FSTART, so
+# each lane's pin phase follows from its FSTART time.
+def start_part(events, time, offsets):
+    phases = {}
+    for k in sorted(offsets, key=lambda lane: offsets[lane]):
+        start = events.plain(time + offsets[k], "FSTART %d" % k)
+        phases[k] = 1000.0 * start + ln.FCLK_PERIOD_PS / 2
+    return phases, events.last_time
 
 
 def resume_at_start_count(lanes, last_lines, start_time, start_counts):
@@ -1392,7 +1323,7 @@ def stopped_traffic(events, margins, lanes, zero):
         arm_ce(events, margins, hold_time, lane, hold[lane.lane], after_block=ce, first=zero)
     for lane in sorted(lanes, key=lambda item: item.t_tracker(hold[item.lane] - 1)):
         read_block_count(events, margins, lane, hold[lane.lane] - 1, zero)
-    end_time = end_checks(events, margins, [(lane, hold[lane.lane]) for lane in lanes])
+    end_time = end_checks(events, margins, [(lane, hold[lane.lane]) for lane in lanes], end=False)
 
     for lane in lanes:
         lane.stream.set_kind(lane.air(ce), "ce")
@@ -1401,7 +1332,7 @@ def stopped_traffic(events, margins, lanes, zero):
         lane.process(zero, hold[lane.lane], ce=(ce, hold[lane.lane]), swap=(swap,),
                      check=range(swap + 1, hold[lane.lane]))
     finish_lines([lane.run for lane in lanes], end_time)
-    return hold
+    return hold, end_time
 
 
 def hold_text(lanes, hold, zero):
@@ -1411,9 +1342,11 @@ def hold_text(lanes, hold, zero):
     return ", ".join("lane %d block %d" % (lane.lane, hold[lane.lane] - zero) for lane in lanes)
 
 
-def case_fclk_stopped_count(root):
-    events = sc.Events()
-    phases = [200, 1750, 930, 60, 1480, 2150, 610, 1320]
+# SAMPLE COUNT PART
+
+# This part comes first, because its fclks start with the run at the phases of
+# params.txt.
+def part_count(events, phases):
     lanes = [Lane(k, False, phases[k], 0, 16, seed=1100 + 10 * k) for k in range(8)]
     half = lanes[0].run.clock.half_ns
 
@@ -1428,7 +1361,7 @@ def case_fclk_stopped_count(root):
     last_lines = {}
     for when, k, line in sorted(planned):
         if events.plain(when, "FSTOP %d%s" % (k, " high" if line is not None else "")) != when:
-            raise ln.MarginError("fclk_stopped_count: lane %d stops late" % k)
+            raise ln.MarginError("fclk_stopped count: lane %d stops late" % k)
         last_lines[k] = line if line is not None else lanes[k].stop(when)
 
     # SAMPLE_COUNT 40 and 440 cycles after the release, with every fclk stopped
@@ -1439,7 +1372,7 @@ def case_fclk_stopped_count(root):
         events.read(first_read, sc.lane_base(lane.lane) + sc.REG_SAMPLE_COUNT, 0, 0xFFFFFF)
     second_read = first_read + 400 * CLK
     if events.cfg_done > second_read:
-        raise ln.MarginError("fclk_stopped_count: the first reads end after the second begin")
+        raise ln.MarginError("fclk_stopped count: the first reads end after the second begin")
     for lane in lanes:
         events.read(second_read, sc.lane_base(lane.lane) + sc.REG_SAMPLE_COUNT, 0, 0xFFFFFF)
 
@@ -1453,36 +1386,33 @@ def case_fclk_stopped_count(root):
     for lane in lanes:
         events.read(count_time, sc.lane_base(lane.lane) + sc.REG_SAMPLE_COUNT, 0x200, 0xFFFE00)
     if (events.cfg_done - start_time - 5 * half) / half > 1023 - 32:
-        raise ln.MarginError("fclk_stopped_count: the last count read may pass 991")
-    end_time = events.plain(events.cfg_done + 100, "END", quiet=False)
+        raise ln.MarginError("fclk_stopped count: the last count read may pass 991")
+    end_time = events.cfg_done + 100
     for lane in lanes:
         lane.stream.render()
     finish_lines([lane.run for lane in lanes], end_time)
+    print("  fclk_stopped count part: %d events" % len(events.lines))
 
-    readme = """Generated by model/gen_cases.py (case fclk_stopped_count), do not edit.
-
-All eight fclks run from time 0, lane k for %d + 140 k cycles, and then stop.
-Even lanes stop low and odd lanes high (FSTOP k high). The chip is reset for %d
-cycles with every fclk stopped, and SAMPLE_COUNT of every lane must read 0 from
-40 cycles after the release and again 400 cycles later. The fclks then start
-again, and some 600 samples after count 0 each SAMPLE_COUNT must lie between 512
-and 1,023. No lane is enabled and no symbols are expected.
+    text = """Part 1, sample count. All eight fclks run from time 0, lane k for %d + 140 k
+cycles, and then stop. Even lanes stop low and odd lanes high (FSTOP k high). The
+chip is reset for %d cycles with every fclk stopped, and SAMPLE_COUNT of every
+lane must read 0 from 40 cycles after the release and again 400 cycles later. The
+fclks then start again, and some 600 samples after count 0 each SAMPLE_COUNT must
+lie between 512 and 1,023. No lane is enabled and no symbols are expected.
 """ % (STOPPED_RUN_CYCLES, reset_cycles)
-    sc.write_case(root, "fclk_stopped_count", {lane.lane: lane.run for lane in lanes}, events,
-                  base_params({}, 0, 0, phases, 0), readme)
-    print("  fclk_stopped_count: %d events" % len(events.lines))
+    return lanes, end_time, text
 
 
-def case_fclk_stopped_start(root):
-    margins = sc.MarginLog("fclk_stopped_start")
-    events = sc.Events()
-    phases = [300, 1900, 650, 1200, 2050, 80, 1450, 900]
+# START COUNT PART
+
+def part_start(events, begin, phases):
+    margins = sc.MarginLog("fclk_stopped start")
     lanes = [Lane(k, k % 2 == 1, phases[k], 700 + 64 * k, 40, seed=1200 + 10 * k) for k in range(8)]
 
     # START_COUNT crosses once with the fclks running, then stop and chip reset
     for lane in lanes:
-        events.write(0, sc.lane_base(lane.lane) + sc.REG_START_COUNT, lane.start_count)
-    last_lines = stop_lanes(events, lanes, STOPPED_RUN_CYCLES * ln.FCLK_PERIOD_PS / 1000.0)
+        events.write(begin, sc.lane_base(lane.lane) + sc.REG_START_COUNT, lane.start_count)
+    last_lines = stop_lanes(events, lanes, begin + STOPPED_RUN_CYCLES * ln.FCLK_PERIOD_PS / 1000.0)
     events.reset(events.last_time + 100, 12)
 
     # settings, enable and armings with the fclks still stopped
@@ -1508,39 +1438,37 @@ def case_fclk_stopped_start(root):
         margins.before(enable_effect, lane.t_pin(zero), sc.MARGIN_NS, "enable before mark: lane %d" % lane.lane)
         margins.before(arm_effect, lane.t_fft(zero + STOPPED_CE), sc.MARGIN_NS,
                        "arm before CE block: lane %d" % lane.lane)
-    hold = stopped_traffic(events, margins, lanes, zero)
-    ser_line("fclk_stopped_start", [lane.run for lane in lanes])
+    hold, end_time = stopped_traffic(events, margins, lanes, zero)
+    ser_line("fclk_stopped start", [lane.run for lane in lanes])
+    print("  fclk_stopped start part margins: %s" % margins.report())
 
-    readme = """Generated by model/gen_cases.py (case fclk_stopped_start), do not edit.
-
-All eight fclks run from time 0, and START_COUNT of every lane is written once
-while they run. After about %d fclk cycles they stop, and the chip is reset for
-12 cycles. With the fclks still stopped every lane gets its settings,
+    text = """Part 2, start count. All eight fclks run, and START_COUNT of every lane is
+written once while they run. After about %d fclk cycles they stop, and the chip
+is reset for 12 cycles. With the fclks still stopped every lane gets its settings,
 START_COUNT = 1100 + 24 k, CE_BLOCK 1 and SWAP_BLOCK 10, then LANE_ENABLE 0xFF and
 both armings. At FSTART the pair of the fifth line gets count 0, so block 0 must
 start S samples later. Each lane captures block 1, swaps at block 10 and delivers
-data blocks up to its hold block, %s. Every symbol is
-compared. BLOCK_COUNT is read during the last data block, and all lanes are reset
-inside the hold block.
+data blocks up to its hold block, %s. Every symbol is compared.
+BLOCK_COUNT is read during the last data block, and all lanes are reset inside
+the hold block.
 """ % (STOPPED_RUN_CYCLES, hold_text(lanes, hold, zero))
-    write(root, "fclk_stopped_start", lanes, events,
-          params_for(lanes, max(hold.values()) - zero + 1, STOPPED_SWAP + 1, phases), readme, margins)
+    return lanes, end_time, text.rstrip() + "\n" + settings_text(lanes, channel=False)
 
 
-def case_fclk_stopped_restart(root):
-    margins = sc.MarginLog("fclk_stopped_restart")
-    events = sc.Events()
-    phases = [1100, 450, 1980, 830, 260, 1640, 1290, 20]
+# CAPTURE RESTART PART
+
+def part_restart(events, begin, phases):
+    margins = sc.MarginLog("fclk_stopped restart")
     lanes = [Lane(k, k % 2 == 0, phases[k], 0, 40, seed=1300 + 10 * k) for k in range(8)]
     half = lanes[0].run.clock.half_ns
 
     # Every lane gets a capture restart while enabled, and its fclk stops while the
     # handshake runs. The last rising edges fall 8 to 17 cycles after the last word,
     # spread over the lanes, since the acknowledge is not seen at the pins.
-    events.write(0, sc.LANE_ENABLE, 0xFF)
-    restart_time = float(np.ceil(STOPPED_RUN_CYCLES * ln.FCLK_PERIOD_PS / 1000.0))
+    events.write(begin, sc.LANE_ENABLE, 0xFF)
+    restart_time = float(np.ceil(begin + STOPPED_RUN_CYCLES * ln.FCLK_PERIOD_PS / 1000.0))
     if events.cfg_done > restart_time:
-        raise ln.MarginError("fclk_stopped_restart: the restart waits for another request")
+        raise ln.MarginError("fclk_stopped restart: the restart waits for another request")
     events.write(restart_time, sc.CAPTURE_RESTART, 0xFF)
     last_word = (np.ceil(restart_time / CLK - 0.5) + 2.5) * CLK
     planned = []
@@ -1551,11 +1479,11 @@ def case_fclk_stopped_restart(root):
     delays = {}
     for when, k in sorted(planned):
         if events.plain(when, "FSTOP %d" % k, quiet=False) != when:
-            raise ln.MarginError("fclk_stopped_restart: lane %d stops late" % k)
+            raise ln.MarginError("fclk_stopped restart: lane %d stops late" % k)
         last_lines[k] = lanes[k].stop(when)
         delays[k] = (lanes[k].run.t_line(last_lines[k] - 1) - last_word) / CLK
     if min(delays.values()) < 8 or max(delays.values()) > 17:
-        raise ln.MarginError("fclk_stopped_restart: stops %.1f to %.1f cycles after the last word"
+        raise ln.MarginError("fclk_stopped restart: stops %.1f to %.1f cycles after the last word"
                              % (min(delays.values()), max(delays.values())))
     events.reset(events.last_time + 60 * CLK, 16)
 
@@ -1587,28 +1515,188 @@ def case_fclk_stopped_restart(root):
         arm_effect = events.write(write_time, base + sc.REG_SWAP_ARM, 1)[1]
     for lane in lanes:
         margins.before(arm_effect, lane.t_fft(zero + STOPPED_CE), 1000, "arm before CE block: lane %d" % lane.lane)
-    hold = stopped_traffic(events, margins, lanes, zero)
-    ser_line("fclk_stopped_restart", [lane.run for lane in lanes])
-    print("  fclk_stopped_restart: last rising edges %s cycles after the restart's last word"
+    hold, end_time = stopped_traffic(events, margins, lanes, zero)
+    ser_line("fclk_stopped restart", [lane.run for lane in lanes])
+    print("  fclk_stopped restart part margins: %s" % margins.report())
+    print("  fclk_stopped restart part: last rising edges %s cycles after the restart's last word"
           % " ".join("%d:%.1f" % (k, delays[k]) for k in sorted(delays)))
 
-    readme = """Generated by model/gen_cases.py (case fclk_stopped_restart), do not edit.
-
-All eight lanes are enabled with their fclks running. After about %d fclk cycles
-a capture restart of every lane is written, and each fclk stops while its
-handshake runs. The last rising fclk edges fall %.1f to %.1f cycles after the
-request's last word, spread over the lanes. 60 cycles after the last stop the
-chip is reset for 16 cycles. With the fclks still stopped every lane gets its
-settings, CE_BLOCK 1 and SWAP_BLOCK 10, then LANE_ENABLE 0xFF, and 100 cycles
-later a capture restart. The fclks start, so the pair of the fifth line gets count
-0. START_COUNT follows 100 cycles later, about 1,200 samples ahead of the count,
-with both armings after it. Block 0 must start at count S. Each lane captures
-block 1, swaps at block 10 and delivers data blocks up to its hold block, %s.
-Every symbol is compared. BLOCK_COUNT is read during the last data block, and all
-lanes are reset inside the hold block.
+    text = """Part 3, capture restart. All eight lanes are enabled with their fclks running.
+After about %d fclk cycles a capture restart of every lane is written, and each
+fclk stops while its handshake runs. The last rising fclk edges fall %.1f to %.1f
+cycles after the request's last word, spread over the lanes. 60 cycles after the
+last stop the chip is reset for 16 cycles. With the fclks still stopped every lane
+gets its settings, CE_BLOCK 1 and SWAP_BLOCK 10, then LANE_ENABLE 0xFF, and 100
+cycles later a capture restart. The fclks start, so the pair of the fifth line
+gets count 0. START_COUNT follows 100 cycles later, about 1,200 samples ahead of
+the count, with both armings after it. Block 0 must start at count S. Each lane
+captures block 1, swaps at block 10 and delivers data blocks up to its hold
+block, %s. Every symbol is compared. BLOCK_COUNT is read during
+the last data block, and all lanes are reset inside the hold block.
 """ % (STOPPED_RUN_CYCLES, min(delays.values()), max(delays.values()), hold_text(lanes, hold, zero))
-    write(root, "fclk_stopped_restart", lanes, events,
-          params_for(lanes, max(hold.values()) - zero + 1, STOPPED_SWAP + 1, phases), readme, margins)
+    return lanes, end_time, text.rstrip() + "\n" + settings_text(lanes, channel=False)
+
+
+# DISABLED THROUGH CHIP RESET PART
+
+def part_disabled_reset(events, begin, phases):
+    margins = sc.MarginLog("fclk_stopped disabled reset")
+    keep = Lane(1, False, phases[1], 6000, 30, seed=900)
+    cycle = Lane(4, True, phases[4], 6000 + 56, 30, seed=910)
+    lanes = [keep, cycle]
+
+    # before the chip reset: lane 4 disabled, lane 1 enabled without marks
+    for lane in lanes:
+        configure(events, begin, lane, 0xFFFFFF, 0, 0)
+    events.write(begin, sc.LANE_ENABLE, 0x12)
+    events.write(events.cfg_done + 300, sc.LANE_ENABLE, 0x02)
+    last_lines = stop_lanes(events, lanes, events.cfg_done + 500)
+    reset_time = events.last_time + 300
+    events.reset(reset_time, 32)
+
+    # after the chip reset every register is at its reset value
+    config_time = events.cfg_done
+    events.read(config_time, sc.LANE_ENABLE, 0, 0xFF)
+
+    # Both lanes are configured, enabled and armed while their fclks are still stopped.
+    # S keeps its reset value 0, so block 0 starts with the first pair that each capture
+    # side writes into its FIFO after FSTART.
+    for lane in lanes:
+        configure(events, config_time, lane, None, 0, 4)
+    _, enable_effect = events.write(config_time, sc.LANE_ENABLE, 0x12)
+    arm_time = enable_effect + 300
+    arm_effect = 0.0
+    for lane in lanes:
+        base = sc.lane_base(lane.lane)
+        events.write(arm_time, base + sc.REG_CE_ARM, 1)
+        arm_effect = events.write(arm_time, base + sc.REG_SWAP_ARM, 1)[1]
+    start_time = arm_effect + sc.MARGIN_NS
+
+    # Samples lost during the stop put an air block edge on the line of count 0.
+    resume_air = {}
+    for lane in lanes:
+        _, air = lane.run.air_of_line(last_lines[lane.lane] + 1)
+        resume_air[lane.lane] = air
+    zero = max(-(-(resume_air[lane.lane] + 4) // N) - lane.origin for lane in lanes)
+    for lane in lanes:
+        lost = (lane.origin + zero) * N - resume_air[lane.lane] - 4
+        lane.resume(last_lines[lane.lane], start_time, lost=lost, new_count=True)
+        if lane.line(zero) != lane.zero_line:
+            raise RuntimeError("fclk_stopped disabled reset: lane %d block %d is not on count 0" % (lane.lane, zero))
+        lane.start_count = 0
+        lane.block0_line = lane.zero_line
+        events.plain(start_time, "FSTART %d" % lane.lane)
+    swap = zero + 4
+    cut = zero + 6
+    again = zero + 10
+    ce_again = again + 3
+    swap_again = again + 6
+    hold = again + 9
+    for lane in lanes:
+        margins.before(enable_effect, lane.t_pin(zero), sc.MARGIN_NS, "enable before mark: lane %d" % lane.lane)
+        margins.before(arm_effect, lane.t_fft(zero), sc.MARGIN_NS, "arm before CE block: lane %d" % lane.lane)
+    check_load(margins, lanes, zero, swap)
+
+    # lane 4 disabled while block 6 is delivered, enabled again mid-block
+    events.plain(cycle.t_tracker(cut - 1, ch.DATA) + sc.TRACKER_SLACK_NS + 10, "CHECK 4 subseq")
+    disable_time = cycle.t_pin(cut + 2, 256)
+    _, disable_effect = events.write(disable_time, sc.LANE_ENABLE, 0x02)
+    margins.before(cycle.t_tracker(cut) + sc.TRACKER_SLACK_NS, disable_time, sc.MID_BLOCK_MARGIN_NS,
+                   "disable during delivery: lane 4")
+    margins.before(disable_effect, cycle.t_tracker(cut, ch.DATA), sc.MID_BLOCK_MARGIN_NS,
+                   "disable during delivery: lane 4")
+    base = sc.lane_base(cycle.lane)
+    events.read(disable_effect + 100, base + sc.REG_STATUS,
+                sc.STATUS_IN_RESET | sc.STATUS_BLOCK_CUT | sc.STATUS_CE_CAPTURED, sc.STATUS_ALL)
+    enable_time = cycle.t_pin(again - 1, 250)
+    _, effect = events.write(enable_time, sc.LANE_ENABLE, 0x12)
+    margins.clear_of((enable_time, effect), mark_times(cycle, again - 2, again + 1), sc.MID_BLOCK_MARGIN_NS,
+                     "re-enable: lane 4")
+    events.write(effect + 300, base + sc.REG_CE_BLOCK, ce_again - again)
+    events.write(effect + 300, base + sc.REG_SWAP_BLOCK, swap_again - again)
+    events.write(effect + 300, base + sc.REG_CE_ARM, 1)
+    arm_effect = events.write(effect + 300, base + sc.REG_SWAP_ARM, 1)[1]
+    margins.before(arm_effect, cycle.t_fft(ce_again), sc.MARGIN_NS, "arm before CE block: lane 4 again")
+    check_load(margins, [cycle], ce_again, swap_again, sharing=1)
+
+    hold_time = cycle.t_fft(ce_again, N) + 300
+    arm_ce(events, margins, hold_time, cycle, hold, after_block=ce_again, first=again)
+    arm_ce(events, margins, hold_time, keep, hold, first=zero)
+    for lane, first in sorted(((keep, zero), (cycle, again)), key=lambda item: item[0].t_tracker(hold - 1)):
+        read_block_count(events, margins, lane, hold - 1, first)
+    sticky = {cycle.lane: (sc.STATUS_BLOCK_CUT | sc.STATUS_CE_CAPTURED, sc.STATUS_STICKY)}
+    end_time = end_checks(events, margins, [(lane, hold) for lane in lanes], sticky, end=False)
+
+    for lane in lanes:
+        lane.stream.set_kind(lane.air(zero), "ce")
+        lane.stream.set_kind(lane.air(swap), "training")
+    cycle.stream.set_kind(cycle.air(ce_again), "ce")
+    cycle.stream.set_kind(cycle.air(swap_again), "training")
+    for lane in lanes:
+        lane.stream.render()
+    keep.process(zero, hold, ce=(zero, hold), swap=(swap,), check=range(swap + 1, hold))
+    cycle.process(zero, cut, ce=(zero,), swap=(swap,), check=range(swap + 1, cut + 1))
+    cycle.run.core.reset()
+    cycle.process(again, hold, ce=(ce_again, hold), swap=(swap_again,), check=range(swap_again + 1, hold))
+    finish_lines([lane.run for lane in lanes], end_time)
+    ser_line("fclk_stopped disabled reset", [lane.run for lane in lanes])
+    print("  fclk_stopped disabled reset part margins: %s" % margins.report())
+
+    text = """Part 4, disabled through chip reset. Only the fclks of lanes 1 and 4 start.
+Both lanes are enabled, then lane 4 is disabled. Both fclks are stopped and the
+chip is reset for 32 cycles. While the fclks are still stopped, both lanes are
+configured from reset values, enabled and armed. S keeps its reset value 0, so
+the pair of the fifth line after FSTART gets count 0 and the start mark, and
+block 0 begins with the first pair each lane writes after FSTART. Both lanes
+capture block 0, swap at block 4 and deliver data. Lane 4 is disabled while
+block 6 is delivered (block_cut, CHECK subseq from just before) and enabled again
+mid-block. It takes its next mark as block 0, captures block 3, swaps at block 6
+and delivers blocks 7 and 8. Lane 1 delivers blocks 5 to 18. BLOCK_COUNT is read
+during the last data block, and both lanes are reset inside the hold block.
+"""
+    return lanes, end_time, text.rstrip() + "\n" + settings_text(lanes, channel=False)
+
+
+# ONE RUN OVER THE PARTS
+
+def case_fclk_stopped(root):
+    events = sc.Events()
+    files = {k: JoinedRun() for k in range(8)}
+    texts = []
+    lanes, end_time, text = part_count(events, COUNT_PHASES)
+    for build, offsets in ((part_start, START_OFFSETS), (part_restart, RESTART_OFFSETS),
+                           (part_disabled_reset, DISABLED_OFFSETS)):
+        for lane in lanes:
+            files[lane.lane].runs.append(lane.run)
+        texts.append(text)
+        if any(line.split()[1] == "CHECK" for line in events.lines):
+            raise RuntimeError("fclk_stopped: a CHECK mode would carry into the next part")
+        first_start = end_part(events, lanes, end_time)
+        phases, begin = start_part(events, first_start, offsets)
+        lanes, end_time, text = build(events, begin, phases)
+    for lane in lanes:
+        files[lane.lane].runs.append(lane.run)
+    texts.append(text)
+    events.plain(end_time, "END")
+
+    readme = """Generated by model/gen_cases.py (case fclk_stopped), do not edit.
+
+Four parts check the lane's fclk side across a chip reset applied while the fclks
+are stopped. They run one after the other. Every part runs its fclks first, so
+the fclk side holds state from that traffic when its clocks stop. After each part
+every running fclk stops low, and the chip is reset for %d cycles. The next part
+starts %d cycles after the release, as a run does, with the FSTART of its lanes
+spread over 8 ns. Times below count from the start of each part.
+
+%s
+
+Channel: taps at delays %s with powers %s, Wiener phase noise 0.002 rad per
+sample, carrier offset 2e-5 rad per sample, AWGN at 32 dB, ADC rms %d LSB per
+rail, 8-bit clipping.
+""" % (PART_RESET_CYCLES, PART_START_CYCLES, "\n\n".join(text.rstrip() for text in texts), TAP_DELAYS, TAP_POWERS,
+       ADC_RMS)
+    sc.write_case(root, "fclk_stopped", files, events, base_params({}, 0, 0, COUNT_PHASES, 0), readme)
+    print("  fclk_stopped: %d events, END at %.0f ns" % (len(events.lines), end_time))
 
 
 # CONFIGURATION
@@ -1736,8 +1824,8 @@ high, the chip is reset again and SAMPLE_COUNT of every lane must lie between
 
 # MAIN
 
-CASES = ["workload", "ready_stall", "ce_race", "training", "enable_mid", "lane_reset", "disabled_reset", "restart",
-         "fclk_stopped_count", "fclk_stopped_start", "fclk_stopped_restart", "config"]
+CASES = ["workload", "ready_stall", "ce_race", "training", "enable_mid", "lane_reset", "restart", "fclk_stopped",
+         "config"]
 
 
 def main():
