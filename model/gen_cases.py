@@ -1726,12 +1726,12 @@ def case_config(root):
     events.read(t, 0x0000, ID_VALUE, full)
     for addr in (0x0001, 0x0002, 0x0003, 0x0004):
         events.read(t, addr, 0, full)
-    # No fclk has run since power-up, so SAMPLE_COUNT is undefined in a simulation that
-    # starts from random values, and its reads are not compared until test mode below.
+    # SAMPLE_COUNT reads 0 until the fclk domain has left reset, and no fclk runs
+    # before test mode below, so every count read here must find 0.
     for lane in (0, 7):
         base = sc.lane_base(lane)
         for offset, value, _ in LANE_DEFAULTS:
-            events.read(t, base + offset, value, 0 if offset == sc.REG_SAMPLE_COUNT else full)
+            events.read(t, base + offset, value, full)
     for addr in (0x0005, 0x00FF, 0x010D, 0x010F, 0x0180, 0x0800, 0xFFFF):
         events.read(t, addr, 0, full)
 
@@ -1749,8 +1749,7 @@ def case_config(root):
             events.write(t, base + offset, value)
     for offset in (0x7, 0x9, 0xA, 0xB, 0xC):
         events.write(t, base + offset, full)
-        events.read(t, base + offset, 0x00000100 if offset == 0xA else 0,
-                    0 if offset == sc.REG_SAMPLE_COUNT else full)
+        events.read(t, base + offset, 0x00000100 if offset == 0xA else 0, full)
     for lane in range(8):
         events.write(t, sc.lane_base(lane) + 0x0, 0x111111 * (lane + 1) & 0xFFFFFF)
     for lane in range(8):
