@@ -77,8 +77,14 @@ cells per lane and 9,104 um2 of cells and macros, which start at 52% in a lane o
 79.812 x 236.25 um (core 17,509 um2). With eight lanes, 12 um channels and 5 um side
 margins, the die is 732.3 x 288.3 um, 211,105 um2 (2.54:1). This outline is fixed as
 a limit. Later RTL changes need a reason from a report, a review or a failing test.
-The one change since is the output FIFO's drop rule (commit f65d0d5), for the
-failing `ready_stall` run of review case R4.
+Two changes have followed, each laid out by a new run from the changed RTL:
+
+- the output FIFO's drop rule (commit f65d0d5), for the failing `ready_stall` run of
+  review case R4;
+- the asynchronous clears of the four fclk registers that the core side reads
+  (commit 0e9b73d), for the failing `fclk_stopped` run and four-state run of review
+  case S9. The lane's synthesis gives 11 flops with a reset per lane and 7,106 scan
+  flops.
 
 ## Targets and results
 
