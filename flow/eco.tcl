@@ -537,8 +537,17 @@ repair_design_every_mode $::env(SDC)
 # so a repaired path loses slack once routed: on run 45's lane the repair
 # reached +0.8 ps on u_weighting.product_im_sum[13]_reg/D, and the route
 # took it to -2.6 ps.
+# Rebuffering builds its tree from the net's global route, and on run 58's lane
+# it stopped the stage on a route that reached 1 of 3 pins (RSZ-0074), so the
+# repair is then run again without buffering.
 set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal} message]} {
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  puts "setup repair stopped on RSZ-0074 ($message), run again without buffering"
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering
+}
 # The hold buffers are placed on estimated wires, and in run 37's lane the
 # ones on sym_ready took setup at SS to -4.7 ps once routed, so the hold
 # repair keeps a setup margin.
