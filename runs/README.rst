@@ -637,3 +637,25 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 0 in the router's check
      - not read
      - ECO route rounds and the clock edge in the lane views
+   * - 58
+     - 9648fcc
+     - lane
+     - make signoff (first started on 069b1dc): routed database, then two ECO stages, the first stopped by RSZ-0074 in its setup repair, the second stopped in its repair route at 6,624 violations; signed off as routed (FINAL_STAGE=6_final)
+     - -110.3 (sign-off, SS; -108.2 in the 6_final report)
+     - -195.8 (6_final report)
+     - -8.5 at FF (sign-off)
+     - 0
+     - 0 after routing; 6,624 in the stopped ECO route
+     - 7,429
+     - fclk side clears and a new make signoff
+   * - 59
+     - 9648fcc
+     - top
+     - make signoff with FINAL_STAGE=6_final on run 58's routed lane: routed database, signed off as routed
+     - +5.3 (sign-off, SS; -5.7 in the 6_final report)
+     - -5.7 (6_final report)
+     - -15.5 at FF (sign-off, sym5_ready); -17.0 after the hold repair at global route
+     - 0
+     - 0 in the router's check; 3,472 and 64 sign-off DRC markers at the lanes' SRAM pins ('tool:' row)
+     - 3,739
+     - fclk side clears and a new make signoff

@@ -1,31 +1,31 @@
 name,figure,value
 fde_lane,bench_latency_cycles,681.3
 fde_lane,bench_sustained_msps,880.28
-fde_lane,cell_area_um2,7429.02
+fde_lane,cell_area_um2,7429.49
 fde_lane,core_area_um2,17508.9
 fde_lane,die_area_um2,18855.6
-fde_lane,excepted_endpoints,7313
+fde_lane,excepted_endpoints,7307
 fde_lane,exceptions,34
-fde_lane,hold_slack_ns,0.007607
-fde_lane,max_delays_ns,2.13669
+fde_lane,hold_slack_ns,-0.008472
+fde_lane,max_delays_ns,2.14846
 fde_lane,period_ns,0.941
-fde_lane,power_mw,82.6856
-fde_lane,setup_slack_ns,-0.002568
-fde_lane,synth_cells,48339
-fde_lane,timed_endpoints,22525
-fde_lane,wire_length_um,227348
+fde_lane,power_mw,82.6409
+fde_lane,setup_slack_ns,-0.11031
+fde_lane,synth_cells,48719
+fde_lane,timed_endpoints,22533
+fde_lane,wire_length_um,223598
 fde_top,bench_latency_cycles,681.3
 fde_top,bench_sustained_msps,880.28
-fde_top,cell_area_um2,3748.97
+fde_top,cell_area_um2,3739.23
 fde_top,core_area_um2,209866
 fde_top,die_area_um2,211104
 fde_top,excepted_endpoints,4485
 fde_top,exceptions,15
-fde_top,hold_slack_ns,0.019806
+fde_top,hold_slack_ns,-0.015498
 fde_top,max_delays_ns,10.941
 fde_top,period_ns,0.941
-fde_top,power_mw,725.726
-fde_top,setup_slack_ns,-0.000425
+fde_top,power_mw,725.432
+fde_top,setup_slack_ns,0.005297
 fde_top,synth_cells,19682
 fde_top,timed_endpoints,17967
-fde_top,wire_length_um,326490
+fde_top,wire_length_um,328292

@@ -11,64 +11,45 @@ placed eight times in the top level (`fde_top`), with 72 SRAMs in all.
 
 ![fde_top after routing](doc/images/fde_top_final.png)
 
-The picture is the routed top level of run 46 before its ECO stage (eight lanes over
-the south band with the CE stores and the engine beside the PLL keep-out), drawn by
-`flow/image.tcl` and reduced to 1,270 pixels and 64 colours with ImageMagick. The
-routed lane of run 45, with its SRAMs on the long edges, is in
-`doc/images/fde_lane_final.png`.
+The picture is the routed top level of run 59 (eight lanes over the south band with
+the CE stores and the engine beside the PLL keep-out), drawn by `flow/image.tcl` and
+reduced to 1,270 pixels and 64 colours with ImageMagick. The routed lane of run 58,
+with its SRAMs on the long edges, is in `doc/images/fde_lane_final.png`.
 
-**Status: not signed off.** The latest `make signoff` that ran to its end is that of
-commit c9781e8, from a clean checkout with an empty `build/` (runs 45 and 46, record
-24 in `runs/`), in 3 h 39 min through the ECO stage at both levels. Release 1.0
-(below) stays on the run of commit 378b93a. The flow at the head of `main` differs
-from c9781e8 in these commits, judged on single levels in records 25 and 26 and none
-yet in a full `make signoff`:
+**Status: not signed off.** The latest `make signoff` (runs 58 and 59, record 27 in
+`runs/`) started from a clean checkout of commit 069b1dc with an empty `build/`, and
+its checkout was moved forward to commit 9648fcc before its sign-off steps. The
+commits between change the bench, the documents and the ECO stage, and nothing that
+the routed databases depend on, so its figures are those of 9648fcc. It lays out
+the RTL with the fclk side's asynchronous clears (review case S9). The
+lane's ECO stage did not finish: its repair pass's route still held 6,624 violations
+after two rounds and about 70 minutes, so the run was completed with
+`FINAL_STAGE=6_final`, which builds the top on the routed lane and signs off both
+levels as routed, without the ECO stage at either level. The results:
 
-- 59576ab: the ECO's setup repair works to an 8 ps margin at both levels, and the
-  top's hold repair keeps 10 ps of setup. On run 46's routed top (run 49) sign-off's
-  slack and electrical items pass (setup +6.8 ps at SS, where run 46 missed by
-  0.4 ps). On run 51's routed lane (run 52) the lane's ECO met setup by 5.3 ps and
-  hold by 8.5 ps, and a full lane sign-off gave SIGNOFF PASS with 28 passed, on a lane
-  that is not part of a full run.
-- 688e2c8 and 36930d0: the lane's timing views carry the lane's derates on every
-  check arc, and a 320 ps slew limit on every input pin. The top built on them (run
-  53) passes sign-off's slack and electrical items (setup +8.8 ps at SS), and flat
-  setup improves from -31.0 ps to -5.7 ps, while flat hold at FF misses by 2.3 ps.
-- 4ccac3b, 9ec0481 and record 26's commit: the views leave the clock-to-output arcs
-  as written, since the top's SDC derates the lanes' cell delays too, and their hold
-  arcs are timed again at the slowest clock edge at the lane pins of the extracted
-  top of run 57 (73 ps on `clk_core` at SS, 69 ps at FF), which adds 5.8 to 6.8 ps at
-  FF. In run 57, a top to its routed database on views of that kind, flat hold at the
-  lane inputs is met (+3.6 ps) and `sym7_ready` misses flat setup by 3.3 ps.
-- 007f82e: the ECO route stops at 30 iterations at the lane (10 at the top) and
-  routes the nets of any violations left again, in up to three rounds. In run 55 the
-  rounds did not clear the three violations that the lane's route kept against the
-  supplies on M3, so the lane's ECO is not clean on this flow.
+- Lane (run 58): SIGNOFF FAIL with 25 passed. Setup at SS misses by 110.3 ps on the
+  shift-mode hold buffers of `scan_in[5]`, which the functional SDC times into an SI
+  pin. Hold misses by 5.5 ps at TT and 8.5 ps at FF, and port skew is 55.7 ps at SS
+  against 47.05 ps. These are the items that the ECO stage repairs (its repair met
+  setup by 8.6 ps and hold by 6.4 ps in its own timing before its route was
+  stopped). Every other check passes, among them the bench with the new
+  `fclk_stopped` run, gate-level simulation, equivalence, crossings, DRC and LVS.
+- Top (run 59): SIGNOFF FAIL with 23 passed. Setup passes (+5.3 ps at SS). Hold
+  misses by 15.5 ps at FF on `sym_ready` into the lanes (9 endpoints) and by 0.1 ps
+  in shift mode, and 15 scan enable pins of the engine reach 335.9 ps of slew
+  against 320 ps; the top's ECO stage repairs both kinds. Gate-level simulation of
+  the `config` run fails from two of its random starts, where `SAMPLE_COUNT` of lane
+  7 reads a random count before any fclk has run (see Open items). DRC stays on its
+  'tool:' row and the level check follows the lane.
+- Own checks: four-state reset (both runs), scan shift through all 52 chains,
+  floorplan, scan and Vt targets pass. The clock table meets item 4 in all eight
+  lanes and R10, and fails item 5: insertion 739.6 ps at SS against 590 ps, and skew
+  across partitions 170.1 ps at SS and 131.2 ps at FF against 100 ps. Flat timing
+  fails setup at SS by 17.1 ps, hold at FF by 16.8 ps and shift hold by 0.1 ps.
 
-Three starts of `make signoff` were stopped. Runs 50 and 51 (59576ab) stalled in the
-lane's detailed route and were stopped in the lane's ECO stage. Run 54 (19c079b)
-routed the lane clean in 37 minutes, but its ECO route kept 3 violations from its
-28th iteration on and one late iteration ran over 20 minutes. Between the runs the
-lane's placement and clock tree did not repeat exactly, so the lane's flow does not
-repeat from placement on.
-
-The last full run gave:
-
-- Lane (run 45): SIGNOFF FAIL with 26 passed. The one miss is setup at SS by 2.6 ps
-  on three internal paths into the weighting's product sums, through cells that the
-  ECO's repairs placed on estimated wires. Port skew passes (39.9 ps against
-  47.05 ps), and so do hold at every corner and every other check.
-- Top (run 46): SIGNOFF FAIL with 25 passed. Setup at SS misses by 0.4 ps on
-  `sym0_ready` into lane 0, through a hold buffer that the top's ECO added without
-  setup margin. The level check follows the lane, and DRC stays on its 'tool:' row,
-  whose stand-in `make drc-black-boxes` passes.
-- Own checks: four-state reset, scan shift through all 52 chains, floorplan, scan
-  and Vt targets pass. The clock table meets item 4 in all eight lanes and R10, and
-  fails item 5 (701.3 ps at SS against 590 ps). Flat timing meets hold and fails
-  setup at SS by 31.0 ps (see Open items).
-
-The figures below come from runs 45 and 46 unless a row names another run. Every
-miss of the last full run stands in `signoff/pending` with its figure and cause.
+Release 1.0 (below) stays on the run of commit 378b93a. The figures below come from
+runs 58 and 59 unless a row names another run. Every miss of the last full run
+stands in `signoff/pending` with its figure and cause.
 
 ## RTL freeze
 
@@ -90,43 +71,43 @@ Two changes have followed, each laid out by a new run from the changed RTL:
 
 | item | target | result | from |
 |---|---|---|---|
-| clk_core | 941 ps at SS, 5% OCV, 28 ps uncertainty | lane: setup -2.6 ps at SS (3 endpoints), hold met at every corner in both modes (+7.6 ps at FF), met on run 37's layout by the same flow (run 42); top: setup -0.4 ps at SS (1 endpoint), hold met at every corner in both modes (run 46) | runs 42, 45 and 46, `signoff run` |
+| clk_core | 941 ps at SS, 5% OCV, 28 ps uncertainty | lane (routed, no ECO stage): setup -110.3 ps at SS (4 endpoints, the shift-mode hold buffers of `scan_in[5]`), hold -5.5 ps at TT and -8.5 ps at FF; top (routed, no ECO stage): setup +5.3 ps at SS, hold -15.5 ps at FF on `sym_ready` and -0.1 ps in shift mode | runs 58 and 59, `signoff run` |
 | throughput (goal) | at least 880 Msym/s per lane | 880.28 Msym/s | testbench, workload |
 | latency, item 10 | at most 700 cycles | 681.3 cycles | testbench, workload |
 | decision loop, item 10 | at most 6 cycles | 6 cycles (symbol k uses the phasor of k-4) | tracker unit bench |
 | word width W | 9 to 11, nearest 30,000 cells per lane | W = 9 | run 1 |
-| lane cells | 30,000 planned, 60,000 ceiling | 48,339 after synthesis | run 45 |
-| top cells | 16,000 planned, 32,000 ceiling | 19,682 after synthesis | run 46 |
+| lane cells | 30,000 planned, 60,000 ceiling | 48,719 after synthesis | run 58 |
+| top cells | 16,000 planned, 32,000 ceiling | 19,682 after synthesis | run 59 |
 | outline, item 7 | about 5:2, 52% start in the lanes, channels at most 12 um | 732.3 x 288.3 um (211,105 um2, 2.54:1), 52.0% start, 58% routed, 11.96 um channels; die-area goals pass at both levels | runs 15 and 16, floorplan checks |
 | keep-out, item 7 | 40 x 30 um, 20 um right of centre, no cell or wire | clear on the final database | `make check-floorplan-top` |
 | routing layers, item 7 | lanes to M5, top to M7 | nothing above M5 in the lane, above M7 at the top | floorplan checks |
-| SLVT, item 8 | at most 35% of cells | 0.7% in the lane, 0.0% at the top | `make check-vt-lane check-vt-top`, runs 45 and 46 |
-| scan | chains of at most 1,500 flops | lane 6 chains of at most 1,345 flops, top 4 of at most 1,116; all 52 chains shift on the final netlists | `make scan-shift-lane scan-shift-top`, runs 45 and 46 |
-| mutants | 26 of 30, 14 of 20 | lane 29 of 30 and 20 of 20, top 26 of 30 and 19 of 20 (18 of 20 in run 38); the surviving top control mutants are argued in `tb/README.rst` | `signoff run`, runs 45 and 46 |
-| coverage | 90% of lines and branches | 100% at both levels, with three reasoned exclusions | `signoff run`, runs 45 and 46 |
-| item 4 (fclk) | insertion at most 350 ps, capture skew 50 ps, top route 15 ps | 210.8 ps, 42.1 ps, 9.0 ps at SS; 118.1, 23.1, 6.2 ps at FF; all eight lanes pass | `make clock-table`, run 46 |
-| item 5 (clk_core) | insertion at most 590 ps, skew 100 ps across partitions | insertion 701.3 ps at SS (fails in every partition; 704.2 ps in run 38) and 481.0 ps at FF; skew FIGURE ps at SS and FIGURE ps at FF | `make clock-table`, run 46 (skew: run FIGURE) |
-| R10 (balance of means) | top's registers within 50 ps of the lanes' mean | 4.6 ps at SS and 45.8 ps at FF | `make clock-table`, run 46 |
-| item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 0.41% (VDD) and 0.42% (VSS); top 0.73% (VDD), 1.11% (VSS) with every lane at its full power (estimates, SRAM power as stated) | runs 45 and 46, `signoff run` |
-| flat timing | no violation at SS and FF | functional mode: setup -31.0 ps at SS (a scan input of lane 7 timed in functional mode; `sym_ready` into lanes 0 to 3 down to -19.8 ps), hold met (+5.2 ps at FF); shift mode met. With the derated views of 688e2c8 and 36930d0 (run 53, top only): setup -5.7 ps at SS, hold -2.3 ps at FF, shift hold -1.9 ps at FF | `make flat-timing`, runs 46 and 53 on run 45's lane |
+| SLVT, item 8 | at most 35% of cells | 0.7% in the lane, 0.0% at the top | `make check-vt-lane check-vt-top`, runs 58 and 59 |
+| scan | chains of at most 1,500 flops | lane 6 chains of at most 1,345 flops, top 4 of at most 1,116; all 52 chains shift on the routed netlists | `make scan-shift-lane scan-shift-top`, runs 58 and 59 |
+| mutants | 26 of 30, 14 of 20 | lane 29 of 30 and 20 of 20, top 26 of 30 and 19 of 20; the surviving top control mutants are argued in `tb/README.rst` | `signoff run`, runs 58 and 59 |
+| coverage | 90% of lines and branches | 100% at both levels, with three reasoned exclusions | `signoff run`, runs 58 and 59 |
+| item 4 (fclk) | insertion at most 350 ps, capture skew 50 ps, top route 15 ps | 213.1 ps, 39.3 ps, 7.5 ps at SS; 120.8, 20.0, 4.7 ps at FF; all eight lanes pass | `make clock-table`, run 59 |
+| item 5 (clk_core) | insertion at most 590 ps, skew 100 ps across partitions | fails: insertion 739.6 ps at SS (over in every partition) and 500.2 ps at FF; skew 170.1 ps at SS (lane 3's `start_count[11]` at 569.5 ps, lane 5's first lockup latch at 739.6 ps) and 131.2 ps at FF | `make clock-table`, run 59 |
+| R10 (balance of means) | top's registers within 50 ps of the lanes' mean | 1.9 ps at SS and 42.8 ps at FF | `make clock-table`, run 59 |
+| item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 0.42%, top 1.11%, with every lane at its full power (estimates, SRAM power as stated) | runs 58 and 59, `signoff run` |
+| flat timing | no violation at SS and FF | fails: functional mode setup -17.1 ps at SS and hold -16.8 ps at FF, shift mode hold -0.1 ps at FF; both levels without their ECO stage | `make flat-timing`, run 59 on run 58's lane |
 | four-state reset | no control output unknown after reset; with every fclk stopped, no lane crossing decision and no `SAMPLE_COUNT` read unknown after reset, through enable, `CAPTURE_RESTART` and `START_COUNT` | passes with the fclks running (lane 7 disabled through reset) and with them stopped; the RTL before the fclk side's asynchronous clears fails the stopped run | `make four-state` (5 min) |
-| sign-off | SIGNOFF PASS at both levels, both modes | lane: SIGNOFF FAIL with 26 passed, setup at SS failing (run 45; run 36 passed on run 33's layout); top: SIGNOFF FAIL with 25 passed, setup at SS and levels failing, DRC open (run 46) | runs 36, 45 and 46 |
+| sign-off | SIGNOFF PASS at both levels, both modes | lane: SIGNOFF FAIL with 25 passed (slack, port skew); top: SIGNOFF FAIL with 23 passed (slack, slew, gatesim; DRC and levels open) | runs 58 and 59 |
 
 ## Power
 
 Power at the workload's activity (zero-delay simulation, TT), from the sign-off runs
-of runs 45 and 46, by the classes of sign-off's power figures (clock tree cells and
+of runs 58 and 59, by the classes of sign-off's power figures (clock tree cells and
 clock gates, flip-flops, other cells, macros). The SRAMs' power is what their views
 state, so every macro figure and the totals are estimates. The top's macro power
 holds the eight lanes, each at the lane's own total.
 
 | class | lane (mW) | top (mW) |
 |---|---|---|
-| clock | 4.80 | 3.15 |
-| sequential | 10.11 | 3.78 |
-| combinational | 7.50 | 1.38 |
-| macros (SRAMs; at the top, the lanes too) | 60.27 | 717.41 |
-| total | 82.69 | 725.73 |
+| clock | 4.83 | 3.23 |
+| sequential | 10.09 | 3.78 |
+| combinational | 7.45 | 1.36 |
+| macros (SRAMs; at the top, the lanes too) | 60.27 | 717.05 |
+| total | 82.64 | 725.43 |
 | of which cell leakage | 1.08 | 1.05 |
 
 ## Open items
@@ -134,49 +115,37 @@ holds the eight lanes, each at the lane's own total.
 Every sign-off miss and own-check miss stands in `signoff/pending` with its figure and
 cause. In short:
 
-- Setup at SS in `make signoff` (runs 45 and 46): the lane misses by 2.6 ps on
-  `ce_data[33]` into the weighting's product sums and the top by 0.4 ps on
-  `sym0_ready` into lane 0. Both paths run through cells that the ECO's repair pass
-  placed on estimated wires, which cost setup once routed (design review case C16).
-  The ECO's setup margin of 59576ab met the top's on run 46's layout (run 49).
-  The same margin gave the lane SIGNOFF PASS on run 51's routed lane (run 52). A threshold voltage swap alone on the routed lane met setup (+4.5 ps,
-  run 47) but dropped the swapped cells' wires, so it is not in the flow.
-- The lane's flow does not repeat exactly from placement on: two flops were mirrored
-  apart after `optimize_mirroring` in run 50, and the clock tree stage of run 51 differs
-  from run 45's on the same placement. Run 50's detailed route then stalled at one
-  violation. The cause was not found.
-- The lane's ECO route kept 283 violations in the router's own check around the
-  edited clock nets in run 45 and ran all 64 iterations on them (the stage took 67
-  minutes); sign-off's routing, DRC and LVS find none on the written database. The
-  top's ECO route kept 96 in the same way in run 46 and none in run 53. In run 54 it
-  kept 3 from its 28th iteration on, and one late iteration ran over 20 minutes. From
-  007f82e the route stops at 30 iterations and routes the nets of what is left again,
-  which in run 55 left the same three nets at 9 violations against VDD and VSS.
-- Clock insertion (item 5): 701.3 ps at SS against 590 ps in every partition (run
-  46; 704.2 ps in run 38, 695.9 ps in run 34, 696.6 ps in run 27, 666.9 ps in run 21,
-  685.8 ps in run 13, 757.5 ps in run 11). The routed trunk comes out later than the
-  clock-tree estimate. No new attempt was made in records 23 to 25.
-- Flat timing: setup -31.0 ps at SS in run 46, on lane 7's scan inputs timed in
-  functional mode and on `sym_ready` into lanes 0 to 3. The gap to the levels was
-  traced path by path (record 25): the lane's views left out the lane's derates
-  (25 to 31 ps a path) and any slew limit at the lane's pins (a 579 ps edge on lane
-  7's `scan_in[4]` cost 94 ps inside the lane). With both in the views (run 53, not
-  yet a full run), flat setup is -5.7 ps, from edges under the limit that the scalar
-  arcs do not see, and flat hold at FF misses by 2.3 ps on `sym0_ready`, since the
-  views took a sharp `clk_core` edge; shift-mode hold misses by 1.9 ps at the
-  top's own `scan_in[18]` register, which the ECO does not repair in that mode. The
-  view writer's two guards fail on their bad cases in `make view-derate-bad`. From
-  4ccac3b the views leave the clock-to-output arcs as written, and the hand-off
-  models carry the same check derates. The views' hold arcs hold the top's slowest
-  clock edge at the lane pins, from run 57's extracted top. None of these has been
-  through a full run.
-- The top's `clk_core` edge is slow: in run 57's extracted top the trunk buffer
-  ahead of each lane pair receives 162 to 174 ps and the lane pins 42 to 73 ps, at
-  every corner, which adds to item 5's insertion.
+- The lane's ECO stage does not finish on this flow. In run 58 its setup repair
+  stopped on RSZ-0074 (a rebuffer tree built from a global route that reached one
+  of three pins), which 9648fcc now catches, and its repair route then held 6,624
+  violations after two rounds and about 70 minutes (it had restarted once on
+  DRT-1231). The lane and the top were therefore signed off as routed, and each
+  misses what its ECO stage repairs: the lane's setup on the shift-mode hold
+  buffers of `scan_in[5]`, hold and port skew, the top's hold on `sym_ready` and
+  the slew of 15 scan enable pins. The lane's flow also does not repeat exactly from
+  placement on, so each run's ECO starts from a different lane.
+- Gate-level simulation of the `config` run from a random start: a lane whose fclk
+  reset synchronizer flop starts at 0 never sees it fall in a two-state simulation,
+  so the asynchronously cleared `count_running` keeps a start value of 1 and
+  `SAMPLE_COUNT` reads a random count before any fclk has run (lane 7 from starts 2
+  and 3 of the top's sign-off; the RTL under Verilator fails the same way from four
+  of five random starts). In silicon the clear acts on the level, and the four-state
+  run, where the start value is unknown, passes. Taking the clear from the reset
+  source as well would give the simulation its edge; that is an RTL change and
+  needs another layout.
+- Item 5: insertion 739.6 ps at SS against 590 ps in every partition, and skew
+  across partitions 170.1 ps at SS and 131.2 ps at FF against 100 ps, from the late
+  lane 5 registers against the early ones of lane 3 and of the top. The routed trunk
+  comes out later than the clock-tree estimate. No clock-tree change was made for
+  this run.
+- Flat timing (run 59, both levels without their ECO stage): setup -17.1 ps at SS
+  and hold -16.8 ps at FF in functional mode, and hold -0.1 ps in shift mode. The
+  top's hold repair at global route left `sym_ready` at -17.0 ps in its view timing,
+  whose hold arcs hold the slowest `clk_core` edge at the lane pins (record 26).
 - Top DRC: a 'tool:' row. Sign-off takes the kit's SRAMs as their LEF pins only where
   the top places them, not inside the lanes, whose GDS holds those cells empty. All
   markers lie on the lanes' SRAM pins, which `make drc-black-boxes` checks in its
-  stead and passes (run 46, 64 and 3,498 markers).
+  stead and passes (run 59, 3,472 and 64 markers).
 - The top's level check, which follows the lane's verdict.
 - The review of the changed clock and power plan left cases C1, C2, C3 and C5 open,
   that of the lane's port branches cases C7 to C10 and C13 to C15, and that of the
@@ -184,15 +153,14 @@ cause. In short:
   part of C16 on the repair pass's own cells; see the design review.
 - Weaknesses found and left: the engine's zero-denominator flag is redundant, and
   the aligner's position counter is used only for its first start. Some mutants
-  survive for these reasons. Paths through an SRAM rest on
-  its typical-only view and are estimates. `tb/run_bench.sh` exits with 0 on `BENCH
-  FAIL`, so a run by hand must be judged by its printed verdict; sign-off and CI
-  judge the verdict line. The ECO's hold repair reported fewer buffers (RSZ-0032)
-  than its change list held on the top of runs 34 and 46 and on the lane of run 37,
-  which was not explained. The lane's shift-mode hand-off read-back shows hold misses
-  on its stat outputs (-79.4 ps at SS, -84.3 ps at FF in run 45) where sign-off
-  passes. In run 42 the ECO stage's `tee -variable` failed after two routes in one
-  session, which was not explained; the stage no longer uses it there.
+  survive for these reasons. Paths through an SRAM rest on its typical-only view and
+  are estimates. `tb/run_bench.sh` exits with 0 on `BENCH FAIL`, so a run by hand
+  must be judged by its printed verdict; sign-off and CI judge the verdict line. The
+  folded `fclk_stopped` run starts each scenario from the state the previous one
+  left, and a scenario that delivers too many or too few symbols shifts the
+  comparisons of those after it. The lane's shift-mode hand-off read-back showed
+  hold misses on its stat outputs (-79.4 ps at SS, -84.3 ps at FF in run 45) where
+  sign-off passes.
 
 ## Release 1.0
 
