@@ -224,3 +224,7 @@ The DRC stand-in passes on run 59::
 
 Not done: the lane's and the top's ECO stages on this layout, and any clock-tree
 change for item 5.
+
+With the new rows of ``signoff/pending``, ``signoff run --only`` on the failing
+checks reads OPEN for every one of them at both levels (lane: slack and clocks;
+top: slack, electrical, gatesim and levels).
