@@ -47,8 +47,9 @@ levels as routed, without the ECO stage at either level. The results:
   across partitions 170.1 ps at SS and 131.2 ps at FF against 100 ps. Flat timing
   fails setup at SS by 17.1 ps, hold at FF by 16.8 ps and shift hold by 0.1 ps.
 
-Release 1.0 (below) stays on the run of commit 378b93a. The figures below come from
-runs 58 and 59 unless a row names another run. Every miss of the last full run
+Every failing check of both levels reads OPEN under `signoff run --only` with the
+rows of `signoff/pending` (record 27). Release 1.0 (below) stays on the run of
+commit 378b93a. The figures below come from runs 58 and 59 unless a row names another run. Every miss of the last full run
 stands in `signoff/pending` with its figure and cause.
 
 ## RTL freeze
