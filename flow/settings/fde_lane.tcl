@@ -197,7 +197,14 @@ set port_clock_buffer BUFx8_ASAP7_75t_SL
 # tree builder lengthened that chain to 16 buffers; eight levels take two more
 # buffers of about 10 ps at FF.
 set root_gate_at_pin {u_control.u_root_gate.u_icg clk_core}
-set port_clock_chain {BUFx12f_ASAP7_75t_SL 7 1.0} ;# master, stages, pitch in um
+# On run 58's routed lane the chains left 8 of the 11 port leaves (125 of
+# the 173 registers) 48.7 to 55.7 ps ahead of the mean at SS, outside the
+# 47.05 ps window, and the ECO stage delayed those leaves by one buffer
+# (14.5 to 16.0 ps at SS, 9.1 to 9.5 ps at FF). That took hold at FF to
+# -23.8 ps at 105 endpoints, and the route after its hold repair stood at
+# 7,212 violations after one iteration. Each chain is therefore one stage shorter, so that the
+# repairs at global routing pad those paths before any wire is drawn.
+set port_clock_chain {BUFx12f_ASAP7_75t_SL 6 1.0} ;# master, stages, pitch in um
 set port_clock_levels_ungated 8
 # Eight levels up put them 65 ps ahead of the lane's mean at SS in run 25
 # (start_count and sample_count, 48 of the 77 registers outside the port skew
@@ -207,7 +214,7 @@ set port_clock_levels_ungated 8
 # the gated chain and a window from 205.5 ps, since it starts at the gate's
 # input and the gate is slower than a buffer. Two more stages of about 14 ps
 # at SS put them with the gated ones.
-set port_clock_chain_ungated {BUFx12f_ASAP7_75t_SL 10 1.0}
+set port_clock_chain_ungated {BUFx12f_ASAP7_75t_SL 9 1.0}
 # Nets that leave global routing just within the 320 ps slew limit ended up to
 # 383 ps once routed (record 15), so the repair there keeps a margin.
 set slew_margin 20                     ;# percent

@@ -51,6 +51,7 @@ module lane_control (
   logic           load_busy;
   logic [22:0]    count_gray_sync;
   logic           count_running_sync;
+  logic           count_armed;
   logic [22:0]    count_prefix [6];
   logic [22:0]    count_binary;
 
@@ -209,10 +210,22 @@ module lane_control (
     count_binary = count_prefix[5];
   end
 
+  // The readback takes a count only after the running flag has been seen low
+  // since the chip reset, so that it uses only a count that the fclk side has
+  // made since that reset. A running flag whose clear has not been seen, as in
+  // a two-state simulation that starts it high with fclk stopped, loads no
+  // stale count.
+  always_ff @(posedge clk) begin
+    if (!chip_rst_n)
+      count_armed <= 1'b0;
+    else if (!count_running_sync)
+      count_armed <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (!chip_rst_n)
       sample_count <= '0;
-    else if (count_running_sync && restart_state == RESTART_IDLE)
+    else if (count_armed && count_running_sync && restart_state == RESTART_IDLE)
       sample_count <= {count_binary, 1'b0};
   end
 
