@@ -3,8 +3,9 @@ Pochard-FDE design review
 
 The plan was reviewed against the requirements before design work, by reviewers who
 had no part in it, each case worked through step by step. A second reading of the
-plan and the requirements added cases S1 to S6, the first synthesis added S7, the top's first gate-level run added S8, and bench runs with the fclks stopped across a chip reset added S9. Every fault below was fixed in the
-plan without easing a requirement, and each has a test or run. Test names are the
+plan and the requirements added cases S1 to S6, the first synthesis added S7, the top's first gate-level run added S8, bench runs with the fclks stopped across a chip reset added S9, and the top's gate-level runs from random starts added S10. Every fault below was fixed in the
+plan without easing a requirement, and each has a test or run. S10 leaves open the
+same exposure of the acknowledge and the echo in two-state simulation. Test names are the
 testbench runs (``+test=NAME``) or the project's own scripts.
 
 .. list-table::
@@ -126,6 +127,11 @@ testbench runs (``+test=NAME``) or the project's own scripts.
      - high
      - The four clear asynchronously from the fclk reset synchronizers and stay off the scan chains
      - ``fclk_stopped``, four-state reset run with every fclk stopped; run 58
+   * - S10
+     - In a two-state simulation that starts a lane's fclk chip-reset synchronizer at 0 with fclk stopped, the synchronizer never falls, so the count-running flag's asynchronous clear of S9 does not act, and ``SAMPLE_COUNT`` read a random count before any fclk had run (gate-level ``config`` run from random starts 2 and 3, run 59). The restart acknowledge and the start toggle echo keep the same exposure in such a simulation, for a write before a lane's fclk has ever run
+     - low
+     - The readback takes a count only after it has seen the running flag low since the chip reset. The acknowledge and the echo are left as they are, and the plan's "Capture and crossing" section says so
+     - ``config`` at gate level from three random starts and from all ones (sign-off gatesim); the RTL probe of the ``config`` run from eight random starts failed six of them before the change and passes all eight after it; runs 60 and 61
 
 The changed clock distribution, port budgets and power grid of runs 12 and 13 were
 reviewed against the requirements by a reviewer who had no part in the change and

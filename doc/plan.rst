@@ -173,6 +173,19 @@ count and the FIFO words still clear on fclk, and the core side reads them only
 while the running flag is high or below the write pointer. The kit has no scan flop
 with a reset, so the seven flops stay off the scan chains.
 
+The ``SAMPLE_COUNT`` readback also takes a count only after it has seen the
+synchronized running flag low since the chip reset (``count_armed``), so it uses
+only a count that the fclk side has made since that reset. In silicon the flag's
+clear acts on the level of the synchronizer's last stage. A two-state simulation
+that starts that stage at 0 sees no falling edge there while fclk is stopped, so
+the clear does not act, and without the qualification the gate-level ``config``
+run from random starts read a random count before any fclk had run (run 59). The
+restart handshake and the start toggle have no such qualification: in such a
+simulation, a ``CAPTURE_RESTART`` or ``START_COUNT`` write before a lane's fclk has
+ever run can still meet a stale acknowledge or echo. No bench run writes either
+before the fclks start, and the four-state runs, which start every flop unknown,
+show no unknown decision.
+
 FFT
 ~~~
 
