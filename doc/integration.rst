@@ -171,9 +171,9 @@ and sign-off) unless a row says read-back.*
 In functional mode the mean ``clk_core`` arrival at the registers is 549.0 ps
 at SS and 327.1 ps at FF (read-back). The synchronous port budgets below count from
 that arrival, not from the pin. The ``clk_core`` skew across partitions (item 5) is
-170.1 ps at SS and 131.2 ps at FF against 100 ps, so item 5 fails (run 59). The
-top's registers sit 1.9 ps ahead of the lanes' mean at SS and 42.8 ps ahead of it at
-FF against 50 ps (R10, the balance of means, run 59), so 7.2 ps of that limit is
+163.3 ps at SS and 133.3 ps at FF against 100 ps, so item 5 fails (run 61). The
+top's registers sit 0.8 ps ahead of the lanes' mean at SS and 43.7 ps ahead of it at
+FF against 50 ps (R10, the balance of means, run 61), so 6.3 ps of that limit is
 left at FF.
 
 The SDCs drive every clock pin from a BUFx2, but the timing models are written
@@ -193,7 +193,7 @@ another, for the pair of partitions where that is largest. The script's table al
 gives each partition's earliest latency and its own worst skew against the other
 partitions (the ``core_earl`` and ``core_skew`` columns). The table below is the
 script's own, copied from ``make clock-table`` (``scripts/clock_table.tcl``, judged by
-``scripts/clock_table_report.tcl``) on the routed databases of runs 58 (lane) and 59
+``scripts/clock_table_report.tcl``) on the routed databases of runs 60 (lane) and 61
 (top), which had no ECO stage. An SS figure that rests on a path through an SRAM
 would be an estimate (Estimates), but none here does, because item 5 leaves the
 macros out and item 4 ends at the capture flops. Only the SRAM clock pins' load on
@@ -202,35 +202,35 @@ the tree comes from their typical views.
 ::
 
     corner part      fclk_ins capt_skew top_route  core_ins core_earl core_mean core_regs core_skew  result
-    slow   u_lane0      203.8      31.5       3.4     724.7     573.9     635.8      6752     165.7  FAIL core_insertion,core_skew
-    slow   u_lane1      204.3      32.5       3.8     722.0     571.6     633.5      6752     168.0  FAIL core_insertion,core_skew
-    slow   u_lane2      205.2      33.8       4.0     728.5     577.2     639.1      6752     162.4  FAIL core_insertion,core_skew
-    slow   u_lane3      213.1      31.5       3.6     719.7     569.5     631.4      6752     170.1  FAIL core_insertion,core_skew
-    slow   u_lane4      208.9      39.3       7.2     732.5     582.1     644.0      6752     163.0  FAIL core_insertion,core_skew
-    slow   u_lane5      205.7      32.6       3.8     739.6     588.4     650.3      6752     170.1  FAIL core_insertion,core_skew
-    slow   u_lane6      204.2      31.8       5.2     736.0     584.5     646.4      6752     166.5  FAIL core_insertion,core_skew
-    slow   u_lane7      206.8      38.4       7.5     722.6     572.8     634.7      6752     166.8  FAIL core_insertion,core_skew
-    slow   top              -         -         -     699.8     612.1     637.5      4623     130.3  FAIL core_insertion,core_skew
-    slow   all      balance of means, the top's mean less the lanes' mean: -1.9  PASS
-    slow   all      skew across partitions 170.1, from u_lane3/u_control.start_count[11]_reg/CLK (rise) at 569.5 ps to u_lane5/scan_lockup_0/CLK (fall) at 739.6 ps
-    fast   u_lane0      113.9      13.0       0.8     487.0     379.4     429.7      6752     120.8  FAIL core_skew
-    fast   u_lane1      114.2      13.8       1.5     483.9     376.8     427.1      6752     123.4  FAIL core_skew
-    fast   u_lane2      114.8      15.1       1.6     490.5     382.3     432.6      6752     121.5  FAIL core_skew
-    fast   u_lane3      120.8      15.0       2.2     481.6     374.8     425.1      6752     125.3  FAIL core_skew
-    fast   u_lane4      116.6      20.0       4.7     493.0     384.6     434.9      6752     124.0  FAIL core_skew
-    fast   u_lane5      115.3      15.1       1.4     500.2     390.7     441.0      6752     131.2  FAIL core_skew
-    fast   u_lane6      114.2      13.9       1.5     498.0     388.7     438.9      6752     129.0  FAIL core_skew
-    fast   u_lane7      116.0      18.5       4.7     484.5     377.4     427.6      6752     122.8  FAIL core_skew
-    fast   top              -         -         -     429.8     369.0     389.3      4623     131.2  FAIL core_skew
-    fast   all      balance of means, the top's mean less the lanes' mean: -42.8  PASS
-    fast   all      skew across partitions 131.2, from u_registers3.sticky[2]_reg/CLK (rise) at 369.0 ps to u_lane5/scan_lockup_0/CLK (fall) at 500.2 ps
+    slow   u_lane0      209.7      32.0       5.1     675.0     521.6     590.7      6753     163.3  FAIL core_insertion,core_skew
+    slow   u_lane1      209.3      29.5       4.8     663.9     511.7     580.9      6753     163.3  FAIL core_insertion,core_skew
+    slow   u_lane2      210.4      31.2       4.5     666.5     513.3     582.5      6753     161.7  FAIL core_insertion,core_skew
+    slow   u_lane3      214.5      29.8       6.0     665.5     512.5     581.6      6753     162.6  FAIL core_insertion,core_skew
+    slow   u_lane4      213.3      39.1       9.9     672.8     519.9     589.1      6753     161.1  FAIL core_insertion,core_skew
+    slow   u_lane5      209.7      29.1       4.6     670.7     518.1     587.2      6753     159.0  FAIL core_insertion,core_skew
+    slow   u_lane6      208.6      29.5       4.9     671.4     518.6     587.7      6753     159.7  FAIL core_insertion,core_skew
+    slow   u_lane7      209.9      40.2      10.2     669.3     516.7     585.9      6753     158.3  FAIL core_insertion,core_skew
+    slow   top              -         -         -     638.3     526.1     584.8      4623     148.9  FAIL core_insertion,core_skew
+    slow   all      balance of means, the top's mean less the lanes' mean: -0.8  PASS
+    slow   all      skew across partitions 163.3, from u_lane1/u_control.start_count[18]_reg/CLK (rise) at 511.7 ps to u_lane0/scan_lockup_0/CLK (fall) at 675.0 ps
+    fast   u_lane0      116.8      15.5       2.5     464.0     350.4     405.6      6753     133.3  FAIL core_skew
+    fast   u_lane1      116.3      14.0       2.4     454.3     340.7     395.9      6753     123.6  FAIL core_skew
+    fast   u_lane2      117.2      14.3       2.3     457.5     344.0     399.1      6753     126.8  FAIL core_skew
+    fast   u_lane3      120.3      15.8       3.7     456.7     343.1     398.3      6753     126.0  FAIL core_skew
+    fast   u_lane4      118.4      22.2       7.3     460.7     347.2     402.3      6753     130.0  FAIL core_skew
+    fast   u_lane5      116.8      13.9       2.3     459.0     345.5     400.6      6753     128.3  FAIL core_skew
+    fast   u_lane6      115.9      14.7       2.4     459.4     345.8     401.0      6753     128.7  FAIL core_skew
+    fast   u_lane7      116.8      21.5       6.9     457.7     344.1     399.3      6753     127.0  FAIL core_skew
+    fast   top              -         -         -     406.3     330.7     356.6      4623     133.3  FAIL core_skew
+    fast   all      balance of means, the top's mean less the lanes' mean: -43.7  PASS
+    fast   all      skew across partitions 133.3, from u_cfg_decoder.access_data[25]_reg/CLK (rise) at 330.7 ps to u_lane0/u_weighting.bank_data[31]_reg/CLK (rise) at 464.0 ps
 
 Item 4 passes in every lane at both corners. Item 5's insertion fails at SS in all
-nine partitions, worst in lane 5, and passes at FF. Its skew across partitions is
-set by lane 3's ``u_control.start_count[11]_reg`` (569.5 ps) and lane 5's
-``scan_lockup_0`` (739.6 ps, falling edge) at SS, and by the top's
-``u_registers3.sticky[2]_reg`` (369.0 ps) and the same lockup latch (500.2 ps) at
-FF.
+nine partitions, worst in lane 0, and passes at FF. Its skew across partitions is
+set by lane 1's ``u_control.start_count[18]_reg`` (511.7 ps) and lane 0's
+``scan_lockup_0`` (675.0 ps, falling edge) at SS, and by the top's
+``u_cfg_decoder.access_data[25]_reg`` (330.7 ps) and lane 0's
+``u_weighting.bank_data[31]_reg`` (464.0 ps) at FF.
 
 ADC bundles
 -----------

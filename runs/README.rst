@@ -659,3 +659,25 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 0 in the router's check; 3,472 and 64 sign-off DRC markers at the lanes' SRAM pins ('tool:' row)
      - 3,739
      - fclk side clears and a new make signoff
+   * - 60
+     - db30fe7
+     - lane
+     - make signoff from a clean clone: routed database, then the ECO stage, stopped after its hold repair (645 buffers, 1,026 nets to reroute); signed off as routed (FINAL_STAGE=6_final, from a23f670)
+     - -134.8 (sign-off, SS; -127.6 in the 6_final report)
+     - -2,800.4 (6_final report)
+     - -30.0 at FF (sign-off, both modes)
+     - 0
+     - 0 after routing
+     - 7,442
+     - SAMPLE_COUNT qualification and a new make signoff
+   * - 61
+     - a23f670
+     - top
+     - make signoff with FINAL_STAGE=6_final on run 60's routed lane: routed database, signed off as routed
+     - +1.0 (sign-off, SS; met in the 6_final report)
+     - 0 (6_final report)
+     - -8.6 at FF (sign-off, sym0_ready); -24.1 after the hold repair at global route
+     - 0
+     - 0 in the router's check; 3,498 and 64 sign-off DRC markers at the lanes' SRAM pins ('tool:' row)
+     - 3,736
+     - SAMPLE_COUNT qualification and a new make signoff
