@@ -182,9 +182,10 @@ the clear does not act, and without the qualification the gate-level ``config``
 run from random starts read a random count before any fclk had run (run 59). The
 restart handshake and the start toggle have no such qualification: in such a
 simulation, a ``CAPTURE_RESTART`` or ``START_COUNT`` write before a lane's fclk has
-ever run can still meet a stale acknowledge or echo. No bench run writes either
-before the fclks start, and the four-state runs, which start every flop unknown,
-show no unknown decision.
+ever run can still meet a stale acknowledge or echo. The ``config`` run writes
+both before any fclk has run but delivers no symbols, and it passes at gate level
+from every start. The four-state runs, which start every flop unknown, show no
+unknown decision.
 
 FFT
 ~~~

@@ -38,8 +38,9 @@ the chip reset. The RTL under Verilator, ``config`` from random starts
 With db30fe7 all eight pass, and so do the twelve bench runs from the default start,
 from random starts 1 to 3 and from all ones (60 runs). The four-state check passes
 both its runs. The restart acknowledge and the start toggle echo keep the same
-exposure in such a simulation, for a write before a lane's fclk has ever run; no
-bench run writes either before the fclks start, and the plan says so.
+exposure in such a simulation, for a write before a lane's fclk has ever run. The
+``config`` run makes both writes before any fclk has run, but it delivers no
+symbols, so a block placed from a stale value would not show there; the plan says so.
 
 The lane's mutant check on the RTL (``signoff run --only mutants``) caught 29 of 30
 mutants and 18 of 20 control mutants. The two control survivors are both in

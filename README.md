@@ -165,7 +165,8 @@ cause. In short:
   sign-off passes. The `SAMPLE_COUNT` qualification of review case S10 covers the
   readback only: in a two-state simulation from a random start, a `CAPTURE_RESTART`
   or `START_COUNT` write before a lane's fclk has ever run can still meet a stale
-  acknowledge or echo (no bench run writes either before the fclks start). The top's
+  acknowledge or echo. The `config` run makes both writes before any fclk has run,
+  but it delivers no symbols, so a block placed from a stale value would not show there. The top's
   mutant draw of run 61 leaves four survivors outside control: the reciprocal's
   zero flag (the redundant flag above) and three that were not examined, a carry
   bit of the loop filter's adder, a bit of the tag queue's entries, and the sample
