@@ -153,9 +153,9 @@ Flat timing fails setup at SS by 83.1 ps and hold at FF by 30.0 ps in functional
 mode, on the lane's own misses; shift mode passes.
 
 The pending list was rewritten for runs 60 and 61 (22 rows). With it, ``signoff run
---only slack,clocks,electrical`` on the lane reads OPEN on all three, and the same
-with ``gatesim,slack,clocks,electrical,drc,levels`` on the top reads as given in the
-README.
+--only slack,clocks,electrical`` on the lane reads OPEN on all three, and ``--only
+gatesim,slack,clocks,electrical,drc,levels`` on the top reads OPEN on drc, slack,
+clocks and levels, with gatesim and electrical passing.
 
 An ECO probe without the clock pass
 -----------------------------------
