@@ -152,6 +152,11 @@ FF) and fails item 5::
 Flat timing fails setup at SS by 83.1 ps and hold at FF by 30.0 ps in functional
 mode, on the lane's own misses; shift mode passes.
 
+After the own checks, ``make signoff`` went on to the hand-off views. The top's
+slow timing model was still being written at 07:52, about 80 minutes into that
+step, and this record was landed without waiting for the end of ``make signoff``,
+so the hand-off views and their read-back of runs 60 and 61 are not reported here.
+
 The pending list was rewritten for runs 60 and 61 (22 rows). With it, ``signoff run
 --only slack,clocks,electrical`` on the lane reads OPEN on all three, and ``--only
 gatesim,slack,clocks,electrical,drc,levels`` on the top reads OPEN on drc, slack,
@@ -171,10 +176,12 @@ outside the repository that sources the lane's settings and unsets
 
 Its setup repair reached +8.4 ps (59 resizes, 1 clone). Its route stood at 3,563,
 1,544 and 1,346 violations after its first three iterations and at 467 after the
-tenth, when a memory guard stopped it at 06:14, beside the top's sign-off. Without
-the clock pass the repair needed 193 hold buffers instead of 645, and the route
-started from a quarter of the violations, but it had not converged after ten
-iterations.
+tenth, when a memory guard stopped it at 06:14, beside the top's sign-off. Run
+again from the start at 06:35 (the same figures up to the tenth iteration, at 8
+threads), it came to 125 violations at its 30th iteration, the stage's limit, about
+75 minutes after the repair. Without the clock pass the repair needed 193 hold
+buffers instead of 645, and the route started from a quarter of the violations,
+but it did not converge within the stage's 30 iterations either.
 
 .. list-table::
    :header-rows: 1

@@ -48,7 +48,8 @@ are signed off as routed, without the ECO stage at either level. The results:
   mode passes.
 
 Every failing check of both levels reads OPEN under `signoff run --only` with the
-rows of `signoff/pending` (record 28). Release 1.0 (below) stays on the run of
+rows of `signoff/pending` (record 28). The hand-off views of runs 60 and 61 were still
+being written when these figures were landed, so none of them is reported. Release 1.0 (below) stays on the run of
 commit 378b93a. The figures below come from runs 60 and 61 unless a row names
 another run.
 
