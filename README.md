@@ -49,7 +49,7 @@ are signed off as routed, without the ECO stage at either level. The results:
 
 Every failing check of both levels reads OPEN under `signoff run --only` with the
 rows of `signoff/pending` (record 28). The hand-off views of runs 60 and 61 were still
-being written when these figures were landed, so none of them is reported. Release 1.0 (below) stays on the run of
+being written when this README was updated, so none of them is reported. Release 1.0 (below) stays on the run of
 commit 378b93a. The figures below come from runs 60 and 61 unless a row names
 another run.
 
