@@ -223,4 +223,4 @@ but it did not converge within the stage's 30 iterations either.
 What follows from this record: the port clock chains need an offset set from a
 measurement of the built tree, not a fixed length, and the lane's flow needs its
 timing met before detailed routing, since the ECO stage's route does not converge
-within a session once it reroutes a few hundred nets.
+within hours once it reroutes a few hundred nets.
