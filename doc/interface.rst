@@ -165,8 +165,9 @@ A chip reset, a lane reset, a disable or a capture restart ends a block early. T
 symbols already in the output FIFO are discarded, the cut block is not closed by
 ``sym<k>_last``, and ``block_cut`` is set in status if a block was open, except at a
 chip reset, which clears the status. After the write of a lane reset, a disable or
-a capture restart, ``sym<k>_valid`` is low from 12 cycles after the last word of the
-write, before its response. After ``rst_n`` falls, a lane's symbol stream can
+a capture restart, ``sym<k>_valid`` falls at the latest on the 12th rising edge
+after the edge that takes the last word of the write, before its response; a symbol
+can still transfer on that edge. After ``rst_n`` falls, a lane's symbol stream can
 continue for up to 12 cycles until the reset reaches it.
 
 Configuration packets
