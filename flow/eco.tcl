@@ -435,8 +435,27 @@ proc violation_nets {report} {
 # leaves are routed again from their guides for up to eco_violation_rounds
 # rounds in all. Returns the violations left, the rounds and the nets routed
 # again.
+#
+# With eco_full_route, the repair pass routes every signal net again from its
+# guide, as the detailed route stage does, and only the clock nets keep their
+# wires. On run 60's lane the incremental route of 1,026 nets stood at 15,248
+# violations after its first iteration, and with 370 nets (without the clock
+# pass) at 125 after its 30th, where the detailed route stage reached 0 from
+# the same guides in runs 58 and 60.
 proc route_pass {pass reroute} {
-  global out eco_drt_end_iteration eco_violation_rounds
+  global out eco_drt_end_iteration eco_violation_rounds drt_end_iteration
+  set end_iteration $eco_drt_end_iteration
+  set full [expr {$pass eq "repair" && [info exists ::eco_full_route] && $::eco_full_route}]
+  if {$full} {
+    set end_iteration $drt_end_iteration
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] eq "SIGNAL"} {
+        lappend reroute [$net getName]
+      }
+    }
+    set reroute [lsort -unique $reroute]
+    puts "pass $pass: every signal net is routed again, [llength $reroute] nets"
+  }
   destroy_wires $reroute
   global_route -end_incremental -congestion_report_file $out/7_eco_congestion_$pass.rpt
   if {[info exists ::env(ROUTE_THREADS)]} {
@@ -448,7 +467,7 @@ proc route_pass {pass reroute} {
     set route_log $out/7_eco_route_${pass}_$round.log
     set drc_report $out/7_eco_drc_${pass}_$round.rpt
     set failed [catch {
-      tee -file $route_log [list detailed_route -droute_end_iter $eco_drt_end_iteration -save_guide_updates -verbose 1 \
+      tee -file $route_log [list detailed_route -droute_end_iter $end_iteration -save_guide_updates -verbose 1 \
         -output_drc $drc_report -output_maze $out/7_eco_maze.log]
     } message]
     if {$failed} {

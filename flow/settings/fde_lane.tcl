@@ -197,15 +197,17 @@ set port_clock_buffer BUFx8_ASAP7_75t_SL
 # tree builder lengthened that chain to 16 buffers; eight levels take two more
 # buffers of about 10 ps at FF.
 set root_gate_at_pin {u_control.u_root_gate.u_icg clk_core}
-# On run 58's routed lane the chains left 8 of the 11 port leaves (125 of
-# the 173 registers) 48.7 to 55.7 ps ahead of the mean at SS, outside the
-# 47.05 ps window, and the ECO stage delayed those leaves by one buffer
-# (14.5 to 16.0 ps at SS, 9.1 to 9.5 ps at FF). That took hold at FF to
-# -23.8 ps at 105 endpoints, and the route after its hold repair stood at
-# 7,212 violations after one iteration. Each chain is therefore one stage shorter, so that the
-# repairs at global routing pad those paths before any wire is drawn.
-set port_clock_chain {BUFx12f_ASAP7_75t_SL 6 1.0} ;# master, stages, pitch in um
-set port_clock_levels_ungated 8
+# The chains' lengths come from the routed lanes of runs 58 and 60, where
+# each gated stage added 18.8 ps at SS and 11.3 ps at FF and each ungated
+# stage 14.6 and 9.2 ps. With seven and ten stages (run 58) the gated leaves
+# stood 40.9 to 55.7 ps ahead of the mean at SS and the ungated ones 52.4 to
+# 55.3; with six and nine (run 60) 48.7 to 55.1 and 60.3 to 62.1, against the
+# 47.05 ps window. Eight and eleven put them about 11 to 37 ps ahead by those
+# figures, so that no leaf is left to the ECO's clock pass. The global-route
+# estimate reads them 25 to 40 ps further ahead than extraction, since it
+# takes the gated tree's long wires about 35 to 44 ps later at SS.
+set port_clock_chain {BUFx12f_ASAP7_75t_SL 8 1.0} ;# master, stages, pitch in um
+set port_clock_levels_ungated 9
 # Eight levels up put them 65 ps ahead of the lane's mean at SS in run 25
 # (start_count and sample_count, 48 of the 77 registers outside the port skew
 # window), since that branch's delay chain extracted 50 ps later than the
@@ -214,7 +216,12 @@ set port_clock_levels_ungated 8
 # the gated chain and a window from 205.5 ps, since it starts at the gate's
 # input and the gate is slower than a buffer. Two more stages of about 14 ps
 # at SS put them with the gated ones.
-set port_clock_chain_ungated {BUFx12f_ASAP7_75t_SL 9 1.0}
+# The ungated port registers that stay on the tree (north half) hang on
+# its delay chain port_clock_levels_ungated stages up. Eight levels put them
+# 41.1 to 50.1 ps after the mean at SS in run 60 (41.3 to 46.4 in run 58),
+# beyond the ECO's late threshold; one level more takes 21.7 ps at SS and
+# 11.4 at FF off them.
+set port_clock_chain_ungated {BUFx12f_ASAP7_75t_SL 11 1.0}
 # Nets that leave global routing just within the 320 ps slew limit ended up to
 # 383 ps once routed (record 15), so the repair there keeps a margin.
 set slew_margin 20                     ;# percent
@@ -259,6 +266,10 @@ set drt_end_iteration 64
 # took them from 3 to 6 and 9 in run 55, so the route gets one round only.
 set eco_drt_end_iteration 30
 set eco_violation_rounds 1
+# The ECO's repair pass routes every signal net again from its guide (see
+# the stage), since its incremental route of a few hundred nets did not
+# converge on runs 58 and 60.
+set eco_full_route 1
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
 # TIMING VIEWS
