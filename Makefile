@@ -421,13 +421,14 @@ ci:
 
 # Both levels to GDS (through the ECO with FINAL_STAGE=7_eco), then the
 # sign-off command and the own checks on the final databases, then the
-# hand-off views and their read-back. The lane's sign-off runs while the top
-# builds. The sign-off verdict does not stop the hand-off, which is built from
+# hand-off views and their read-back. The top is laid out on the routed
+# lane's views while the lane's ECO runs, and the lane's sign-off runs while
+# the top's ECO does. The sign-off verdict does not stop the hand-off, which is built from
 # the final databases either way; make signoff then fails if either level is
 # not signed off. It takes hours and runs outside CI, and each stage's time
 # is in make's output.
-SIGNOFF_LANE_6_final = final-lane
-SIGNOFF_LANE_7_eco = final-lane eco-lane
+SIGNOFF_LANE_6_final =
+SIGNOFF_LANE_7_eco = eco-lane
 SIGNOFF_TOP_6_final = lane-views-final final-top
 SIGNOFF_TOP_7_eco = lane-views-final final-top eco-top
 
@@ -440,7 +441,8 @@ signoff-top-build:
 
 signoff:
 	@date -u +"make signoff started %F %T UTC"
-	$(MAKE) $(SIGNOFF_LANE_$(FINAL_STAGE))
+	$(MAKE) final-lane
+	$(MAKE) -j 2 $(SIGNOFF_LANE_$(FINAL_STAGE)) final-top
 	$(MAKE) -j 2 signoff-lane-run signoff-top-build
 	FINAL_STAGE=$(FINAL_STAGE) SIGNOFF_JOBS=13 scripts/signoff.sh top; status=$$?; \
 	$(MAKE) handoff handoff-readback || status=1; \

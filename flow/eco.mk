@@ -21,6 +21,7 @@ build/%/7_eco.gds: build/%/7_eco.odb flow/gds.py
 # its GDS takes the lane's GDS from that stage.
 $(TOP)/7_eco.odb: export LANE_VIEW_SET = final
 $(TOP)/7_eco.odb: $(FINAL_VIEWS)
+$(TOP)/7_eco.gds: GDS_ENV_fde_top = LEFS="$(KIT_LEFS) $(SRAM_LEFS) $(FINAL_DIR)/fde_lane.lef" GDS_FILES="$(KIT_GDS) $(LANE)/$(FINAL_STAGE).gds"
 $(TOP)/7_eco.gds: $(LANE)/$(FINAL_STAGE).gds $(FINAL_DIR)/fde_lane.lef
 
 eco-lane: $(LANE)/7_eco.odb $(LANE)/7_eco.spef $(LANE)/7_eco.gds

@@ -1,4 +1,4 @@
-.PHONY: lane-views lane-views-final synth-top floorplan-top ports-top pdn-top scan-top place-top \
+.PHONY: lane-views lane-views-routed lane-views-final synth-top floorplan-top ports-top pdn-top scan-top place-top \
         check-floorplan-top check-floorplan-top-bad clean-top
 
 # LANE VIEWS
@@ -6,11 +6,15 @@
 # The top reads the lane as an abstract and a timing model for each corner.
 # Synthesis reads the views of the placed lane, which are estimates, so that
 # CI can synthesize the top without routing the lane. The floorplan and every
-# later stage read those of the routed lane, from the database and extracted
-# parasitics of its final stage, so the top's database holds the routed lane's
-# master from the start. Each view is written in a session of its own.
+# later stage up to fill read those of the routed lane (routed: its database
+# and extracted parasitics after detailed routing, 6_final), so the top's
+# database holds the routed lane's master from the start and the top is laid
+# out while the lane's ECO runs. The top's ECO, sign-off and hand-off read
+# those of the lane's final stage (final: FINAL_STAGE). Each view is written
+# in a session of its own.
 VIEWS := build/lane_views
 PLACED_DIR := $(VIEWS)/placed
+ROUTED_DIR := $(VIEWS)/routed
 FINAL_DIR := $(VIEWS)/final
 VIEW_ENV = SETTINGS=$(SETTINGS_fde_lane) OUT=$(LANE) SDC="$(SDC_fde_lane)" FINAL_STAGE=$(FINAL_STAGE)
 
@@ -26,6 +30,7 @@ endef
 
 VIEW_SCRIPTS = flow/top/lane_views.tcl flow/model_derate.tcl flow/load.tcl flow/platform.tcl $(SETTINGS_fde_lane)
 VIEW_INPUTS_placed = $(LANE)/5_place.odb $(VIEW_SCRIPTS)
+VIEW_INPUTS_routed = $(LANE)/6_final.odb $(LANE)/6_final.spef $(VIEW_SCRIPTS)
 VIEW_INPUTS_final = $(LANE)/$(FINAL_STAGE).odb $(LANE)/$(FINAL_STAGE).spef $(VIEW_SCRIPTS)
 
 define view_rules
@@ -43,12 +48,15 @@ $(VIEWS)/$(1)/fde_lane_ff.lib: $$(VIEW_INPUTS_$(1)) $$(SDC_fde_lane)
 endef
 
 $(eval $(call view_rules,placed))
+$(eval $(call view_rules,routed))
 $(eval $(call view_rules,final))
 
 PLACED_VIEWS := $(foreach file,fde_lane.lef fde_lane_ss.lib fde_lane_tt.lib fde_lane_ff.lib,$(PLACED_DIR)/$(file))
+ROUTED_VIEWS := $(foreach file,fde_lane.lef fde_lane_ss.lib fde_lane_tt.lib fde_lane_ff.lib,$(ROUTED_DIR)/$(file))
 FINAL_VIEWS := $(foreach file,fde_lane.lef fde_lane_ss.lib fde_lane_tt.lib fde_lane_ff.lib,$(FINAL_DIR)/$(file))
 
 lane-views: $(PLACED_VIEWS)
+lane-views-routed: $(ROUTED_VIEWS)
 lane-views-final: $(FINAL_VIEWS)
 
 # TOP LEVEL
@@ -79,9 +87,9 @@ clean-top:
 $(TOP)/1_synth.v: build/%/1_synth.v: $(RTL_fde_top) $(PLACED_DIR)/fde_lane_ss.lib flow/top/synth_top.tcl flow/synth.tcl $(TOP_COMMON)
 	$(call run_stage,1_synth,LANE_VIEW_SET=placed $(YOSYS) -c flow/top/synth_top.tcl)
 
-$(TOP)/2_floorplan.odb $(TOP)/2_ports.odb $(TOP)/3_pdn.odb $(TOP)/4_scan.odb $(TOP)/5_place.odb: export LANE_VIEW_SET = final
+$(TOP)/2_floorplan.odb $(TOP)/2_ports.odb $(TOP)/3_pdn.odb $(TOP)/4_scan.odb $(TOP)/5_place.odb: export LANE_VIEW_SET = routed
 
-$(TOP)/2_floorplan.odb: build/%/2_floorplan.odb: build/%/1_synth.v $(FINAL_VIEWS) flow/top/floorplan_top.tcl flow/top/pins_top.tcl flow/top/load_top.tcl $(TOP_COMMON)
+$(TOP)/2_floorplan.odb: build/%/2_floorplan.odb: build/%/1_synth.v $(ROUTED_VIEWS) flow/top/floorplan_top.tcl flow/top/pins_top.tcl flow/top/load_top.tcl $(TOP_COMMON)
 	$(call run_stage,2_floorplan,$(OPENROAD_RUN) flow/top/floorplan_top.tcl)
 
 $(TOP)/2_ports.odb: build/%/2_ports.odb: build/%/2_floorplan.odb flow/top/port_buffers.tcl flow/top/buffer_port.tcl flow/top/load_top.tcl $(TOP_COMMON)
@@ -95,7 +103,7 @@ $(TOP)/4_scan.odb: build/%/4_scan.odb: build/%/3_pdn.odb flow/scan.tcl $(TOP_COM
 	$(call run_stage,4_scan,$(OPENROAD_RUN) flow/scan.tcl)
 
 # Placement reads the lanes' mean clock arrival from the slow view's report.
-$(TOP)/5_place.odb: build/%/5_place.odb: build/%/4_scan.odb $(SDC_fde_top) $(FINAL_DIR)/fde_lane_ss.lib flow/top/place_top.tcl \
+$(TOP)/5_place.odb: build/%/5_place.odb: build/%/4_scan.odb $(SDC_fde_top) $(ROUTED_DIR)/fde_lane_ss.lib flow/top/place_top.tcl \
                     flow/stitch.tcl flow/top/scan_order.tcl flow/top/buffer_port.tcl flow/top/load_top.tcl $(TOP_COMMON)
 	$(call run_stage,5_place,$(OPENROAD_RUN) flow/top/place_top.tcl)
 
@@ -129,17 +137,19 @@ check-floorplan-top-bad: $(TOP_BAD)/2_ports.odb flow/top/check_floorplan_top.tcl
 
 # The top's tree is its own script. Routing, fill and the GDS follow the
 # generic rules, which read the lane's views through the settings, from the
-# routed lane from here on.
+# routed lane up to fill.
 .PHONY: cts-top grt-top shift-top route-top final-top
 
-$(TOP)/6_1_cts.odb $(TOP)/6_2_shift.odb $(TOP)/6_2_grt.odb $(TOP)/6_3_route.odb $(TOP)/6_final.odb: export LANE_VIEW_SET = final
+$(TOP)/6_1_cts.odb $(TOP)/6_2_shift.odb $(TOP)/6_2_grt.odb $(TOP)/6_3_route.odb $(TOP)/6_final.odb: export LANE_VIEW_SET = routed
 
-$(TOP)/6_1_cts.odb: build/%/6_1_cts.odb: build/%/5_place.odb $(SDC_fde_top) $(FINAL_VIEWS) flow/top/cts_top.tcl \
+$(TOP)/6_1_cts.odb: build/%/6_1_cts.odb: build/%/5_place.odb $(SDC_fde_top) $(ROUTED_VIEWS) flow/top/cts_top.tcl \
                     flow/top/load_top.tcl $(TOP_COMMON)
 	$(call run_stage,6_1_cts,$(OPENROAD_RUN) flow/top/cts_top.tcl)
 
-GDS_ENV_fde_top = LEFS="$(KIT_LEFS) $(SRAM_LEFS) $(FINAL_DIR)/fde_lane.lef" GDS_FILES="$(KIT_GDS) $(LANE)/$(FINAL_STAGE).gds"
-$(TOP)/6_final.gds: $(LANE)/$(FINAL_STAGE).gds $(FINAL_DIR)/fde_lane.lef
+# The top's GDS of each stage takes the lane's GDS and abstract of the stage
+# its views came from.
+$(TOP)/6_final.gds: GDS_ENV_fde_top = LEFS="$(KIT_LEFS) $(SRAM_LEFS) $(ROUTED_DIR)/fde_lane.lef" GDS_FILES="$(KIT_GDS) $(LANE)/6_final.gds"
+$(TOP)/6_final.gds: $(LANE)/6_final.gds $(ROUTED_DIR)/fde_lane.lef
 
 cts-top: $(TOP)/6_1_cts.odb
 grt-top: $(TOP)/6_2_grt.odb

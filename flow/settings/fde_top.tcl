@@ -14,8 +14,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set keep_registers {u_engine.u_datapath.u_reciprocal.*}
 
 # The lane is a hardened block. Synthesis reads the views written from the
-# placed lane, which are estimates. The floorplan and every later stage read
-# those of the routed lane (LANE_VIEW_SET final).
+# placed lane, which are estimates. The floorplan and every later stage up to
+# fill read those of the routed lane (LANE_VIEW_SET routed), and the ECO those
+# of the lane's final stage (final).
 set lane_master fde_lane
 set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7}
 set lane_view_set placed

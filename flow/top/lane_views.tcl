@@ -9,8 +9,8 @@ set source $::env(VIEW_SOURCE)
 file mkdir $views
 set name fde_lane
 
-# Placed or final database
-set stage [expr {$source eq "placed" ? "5_place" : $::env(FINAL_STAGE)}]
+# Placed, routed (before the ECO) or final database
+set stage [dict get [dict create placed 5_place routed 6_final final $::env(FINAL_STAGE)] $source]
 read_db $out/$stage.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
