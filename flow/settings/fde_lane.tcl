@@ -203,11 +203,11 @@ set root_gate_at_pin {u_control.u_root_gate.u_icg clk_core}
 # stood 40.9 to 55.7 ps ahead of the mean at SS and the ungated ones 52.4 to
 # 55.3; with six and nine (run 60) 48.7 to 55.1 and 60.3 to 62.1, against the
 # 47.05 ps window. Eight and eleven put them about 11 to 37 ps ahead by those
-# figures, so that no leaf is left to the ECO's clock pass. The global-route
+# figures, so that the ECO's clock pass delays no leaf. The global-route
 # estimate reads them 25 to 40 ps further ahead than extraction, since it
 # takes the gated tree's long wires about 35 to 44 ps later at SS.
 set port_clock_chain {BUFx12f_ASAP7_75t_SL 8 1.0} ;# master, stages, pitch in um
-set port_clock_levels_ungated 9
+set port_clock_levels_ungated 8
 # Eight levels up put them 65 ps ahead of the lane's mean at SS in run 25
 # (start_count and sample_count, 48 of the 77 registers outside the port skew
 # window), since that branch's delay chain extracted 50 ps later than the
@@ -216,11 +216,6 @@ set port_clock_levels_ungated 9
 # the gated chain and a window from 205.5 ps, since it starts at the gate's
 # input and the gate is slower than a buffer. Two more stages of about 14 ps
 # at SS put them with the gated ones.
-# The ungated port registers that stay on the tree (north half) hang on
-# its delay chain port_clock_levels_ungated stages up. Eight levels put them
-# 41.1 to 50.1 ps after the mean at SS in run 60 (41.3 to 46.4 in run 58),
-# beyond the ECO's late threshold; one level more takes 21.7 ps at SS and
-# 11.4 at FF off them.
 set port_clock_chain_ungated {BUFx12f_ASAP7_75t_SL 11 1.0}
 # Nets that leave global routing just within the 320 ps slew limit ended up to
 # 383 ps once routed (record 15), so the repair there keeps a margin.
