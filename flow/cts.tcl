@@ -83,7 +83,14 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set port_registers [lsort -unique $port_registers]
+# Sorted by name: the database's objects sort by their addresses, which
+# change from one session to the next, and the order decides which registers
+# share a leaf. With lsort -unique on the objects, three runs of this stage on
+# run 62's placement gave three different legalisations.
+proc by_name {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+set port_registers [lsort -unique -command by_name $port_registers]
 
 proc driver_input {net} {
   set driver [$net getFirstOutput]
@@ -205,7 +212,12 @@ set emptied [dict create]
 dict for {name clocks} $groups {
   set source [$block findNet $name]
   set clocks [lsort -command {apply {{a b} {
-    expr {[lindex [$a getAvgXY] 1] < [lindex [$b getAvgXY] 1] ? -1 : 1}
+    set xa [lindex [$a getAvgXY] 1]
+    set xb [lindex [$b getAvgXY] 1]
+    if {$xa != $xb} {
+      return [expr {$xa < $xb ? -1 : 1}]
+    }
+    return [string compare [[$a getInst] getName] [[$b getInst] getName]]
   }}} $clocks]
   for {set first 0} {$first < [llength $clocks]} {incr first $port_clock_fanout} {
     set part [lrange $clocks $first [expr {$first + $port_clock_fanout - 1}]]
