@@ -59,21 +59,6 @@ detailed_placement
 # crowd the lane's south edge, which detailed routing clears. Run 23's lane
 # stopped here on GRT-0232 after a first route with one overflowing edge.
 global_route -end_incremental -allow_congestion -congestion_report_file $out/6_2_grt_congestion_repair.rpt
-
-# The repairs time the nets they change on estimates until the incremental
-# route ends, and a port net's route then detours where the ports crowd the
-# south edge: on run 62's lane the setup repair reached +0.1 ps and the
-# stage's report read -137.4 ps once routed (ce_addr[6]_reg to its port). A
-# level may repair once more on the new routes (repair_after_route).
-if {[info exists repair_after_route] && $repair_after_route} {
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  repair_design {*}$repair_design_margins
-  repair_timing -setup -repair_tns 100 {*}$repair_setup_options
-  repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $out/6_2_grt_congestion_second.rpt
-}
 check_placement -verbose
 global_connect
 check_supply_pins

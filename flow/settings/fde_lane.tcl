@@ -250,9 +250,6 @@ set eco_setup_margin 8
 # Setup margin kept by the ECO's hold repair (ps)
 set eco_hold_setup_margin 10
 set hold_repair_passes 1
-# The repairs at global routing run once more on the routes of their own
-# changes (see the stage).
-set repair_after_route 1
 
 # ROUTING
 
