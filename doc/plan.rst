@@ -492,17 +492,23 @@ pin, fixed before timing-driven placement, so that the port path is one short wi
 at every corner and the wire to the logic behind it is an internal path with a
 whole cycle. Input port registers, including those behind one enable or mode mux of
 their own, are clocked ahead of the lane's mean, so that the least input delay needs
-few hold buffers at FF. The gated ones (about 145, the band's weight and CE inputs)
-take a branch of their own from the root gate's output: seven BUFx12f (SLVT) along
-the south edge, then a BUFx8 leaf for every 16 registers. The ungated ones (29,
-lane control) take a branch of the same kind from the gate's input, two rows above
-it: ten BUFx12f, two more than the gate and its seven, because the gate is slower
-than a buffer. Both branches are made of cells and short wires, so their delay
-holds from the clock-tree estimate to extraction. The port skew limit (5% of the
-period about the lane's mean, 47 ps) bounds how far ahead they may be: in run 29
-the gated ones come 35 to 40 ps and the ungated ones up to 46 ps ahead of the mean
-at SS. The tree builder's own delay chain on the ungated branch is no place for
-them, since it is balanced against the estimate and extracted 50 ps late in run 25.
+few hold buffers at FF. The gated ones (144, the band's weight and CE inputs)
+take a branch of their own from the root gate's output: eight BUFx12f (SLVT) along
+the south edge, then a BUFx8 leaf for every 16 registers, grouped in the order of
+their x and then their names. The ungated ones (29, lane control) take a branch of
+the same kind from the gate's input, two rows above it: eleven BUFx12f, three more
+than the gated branch, because the gate is slower than a buffer. Both branches are
+made of cells and short wires, so their delay holds from the clock-tree estimate to
+extraction, while the tree's long wires do not: the global-route estimate put run
+60's mean 44 ps later at SS than extraction did, and the port registers that much
+further ahead. The port skew limit (5% of the period about the lane's mean, 47 ps)
+bounds how far ahead they may be. On the routed lanes of runs 58 and 60 a stage of
+the gated branch added 18.8 ps at SS and one of the ungated branch 14.6 ps. With
+seven and ten stages (run 58) the registers stood 40.9 to 55.7 ps ahead of the mean
+at SS, and with six and nine (run 60) 48.7 to 62.1 ps, so the branches have eight
+and eleven stages. The tree builder's own delay chain on the ungated branch is no
+place for them, since it is balanced against the estimate and extracted 50 ps late
+in run 25.
 
 The functional SDC holds ``scan_en`` low, so the repairs at global routing never see
 a shift path. The flow therefore repairs the hold misses of shift mode in a stage of
@@ -598,16 +604,18 @@ roots a tree for the top's registers and CE stores nearest that pair, so that th
 top's registers share the trunk with the lanes up to the quarter points. Delay
 buffers ahead of each tap bring its registers to the lanes' mean arrival.
 
-The top times each lane through timing models of the routed lane, one per
-corner. Their setup and hold arcs are scalars that already contain the lane's clock
-insertion at the sharp edge of the view session, so the top cannot add what its own
-slower edge at the lane pins costs inside the lane. A slower edge delays the lane's
-clock, which costs hold at the lane's inputs and gives setup there. The hold arcs
-are therefore timed again with the slowest edge at the lane pins
-(``view_clock_slew`` in the lane's settings), while the setup arcs and the
-clock-to-output arcs stay at the sharp edge. The view then bounds both checks for
-any edge up to that value. The values are the slowest of the eight lanes in the
-extracted top of run 57, in ps:
+The top times each lane through timing models of the routed lane, one per corner.
+The top is laid out up to fill on the views of the lane after detailed routing,
+while the lane's ECO runs, and its ECO, sign-off and hand-off read the views of the
+lane's final stage; the lane's abstract is the same for both. Their setup and hold
+arcs are scalars that already contain the lane's clock insertion at the sharp edge
+of the view session, so the top cannot add what its own slower edge at the lane pins
+costs inside the lane. A slower edge delays the lane's clock, which costs hold at
+the lane's inputs and gives setup there. The hold arcs are therefore timed again
+with the slowest edge at the lane pins (``view_clock_slew`` in the lane's settings),
+while the setup arcs and the clock-to-output arcs stay at the sharp edge. The view
+then bounds both checks for any edge up to that value. The values are the slowest of
+the eight lanes in the extracted top of run 57, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -681,8 +689,12 @@ Each incremental route stops at 30 iterations at the lane and 10 at the top. In 
 54 the lane's repair route kept 3 violations from its 28th iteration on, and a late
 iteration ran over 20 minutes. When violations remain at the top, the nets named
 in the router's report lose their wires and are routed again from their guides, in
-up to three rounds. The lane's route gets one round only, because in run 55 such
-rounds took its 3 violations against the supplies to 6 and then 9.
+up to three rounds. At the lane the repair pass routes every signal net again from
+its guide, with the detailed route stage's 64 iterations, and only the clock nets
+keep their wires. Its incremental route did not converge in runs 58 and 60: with
+636 nets it stood at 6,624 violations after two rounds, with 1,026 nets at 15,248
+after its first iteration, and with 370 nets (a probe without the clock pass) at 125
+after its 30th, while the detailed route stage reached 0 from the same guides.
 
 The budget at SS, with the figures of the first clock-tree run of the new trunk on
 the run-11 placement (estimates from placement parasitics):
