@@ -72,10 +72,10 @@ set_wire_rc -clock -layer $clock_estimate_layer
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_route_layers
 set_dont_use $dont_use
 
-# The database keeps route.tcl's guides but not its routing graph, which the
-# incremental route needs, so the design is routed globally again first. That
-# route may keep a few overflowing edges, as route.tcl's incremental route
-# does, since detailed routing clears them: run 22's lane stopped here on 2.
+# The database keeps route.tcl's guides but not its routing graph, so the
+# design is routed globally again first. That route may keep a few
+# overflowing edges, as route.tcl's incremental route does, since detailed
+# routing clears them: run 22's lane stopped here on 2.
 foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -93,12 +93,15 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-global_route -start_incremental
+# The repair runs without an incremental route, whose maze route of every
+# changed net crawls where edges overflow: on run 62's lane the fresh route
+# above kept 36 overflowing edges, and the repair inside an incremental route
+# stopped on GRT-0232 after 22 minutes. The new cells' nets are timed on
+# estimates, and the design is routed globally again afterwards, which may
+# keep a few overflowing edges that detailed routing clears.
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-# The fresh route above may keep a few overflowing edges at the south edge,
-# and the incremental one keeps them too (run 24 stopped here on GRT-0232).
-global_route -end_incremental -allow_congestion -congestion_report_file $out/6_2_shift_congestion.rpt
+global_route -congestion_iterations 50 -verbose -allow_congestion -congestion_report_file $out/6_2_shift_congestion.rpt
 check_placement -verbose
 global_connect
 check_supply_pins
