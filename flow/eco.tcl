@@ -436,9 +436,12 @@ proc violation_nets {report} {
 # rounds in all. Returns the violations left, the rounds and the nets routed
 # again.
 #
-# With eco_full_route, the repair pass routes every signal net again from its
-# guide, as the detailed route stage does, and only the clock nets keep their
-# wires. On run 60's lane the incremental route of 1,026 nets stood at 15,248
+# With eco_full_route, the repair pass routes the design globally again and
+# every signal net in detail from its new guide, as the detailed route stage
+# does, and only the clock nets keep their wires. Its repairs then run
+# without an incremental global route, which gives the timer no wires for
+# the changed nets here either, and whose maze route of each changed net
+# crawled where edges overflow (the shift-mode stage of run 62). On run 60's lane the incremental route of 1,026 nets stood at 15,248
 # violations after its first iteration, and with 370 nets (without the clock
 # pass) at 125 after its 30th, where the detailed route stage reached 0 from
 # the same guides in runs 58 and 60.
@@ -457,7 +460,11 @@ proc route_pass {pass reroute} {
     puts "pass $pass: every signal net is routed again, [llength $reroute] nets"
   }
   destroy_wires $reroute
-  global_route -end_incremental -congestion_report_file $out/7_eco_congestion_$pass.rpt
+  if {$full} {
+    global_route -congestion_iterations 50 -verbose -allow_congestion -congestion_report_file $out/7_eco_congestion_$pass.rpt
+  } else {
+    global_route -end_incremental -congestion_report_file $out/7_eco_congestion_$pass.rpt
+  }
   if {[info exists ::env(ROUTE_THREADS)]} {
     set_thread_count $::env(ROUTE_THREADS)
   }
@@ -543,7 +550,10 @@ if {$clock_edits > 0} {
 
 # REPAIR
 
-global_route -start_incremental
+set full_route [expr {[info exists eco_full_route] && $eco_full_route}]
+if {!$full_route} {
+  global_route -start_incremental
+}
 # Slew is repaired on the extracted wires first, since a few nets that left
 # global routing within the limit exceed it once routed (run 27's top, a 70 um
 # net from an SDFHx1 at 331.5 ps). It sees the scan enable nets too.
