@@ -512,7 +512,10 @@ in run 25.
 
 The functional SDC holds ``scan_en`` low, so the repairs at global routing never see
 a shift path. The flow therefore repairs the hold misses of shift mode in a stage of
-its own after the functional repairs, at FF, before detailed routing.
+its own after the functional repairs, at FF, before detailed routing. That stage
+repairs without an incremental global route and routes the design globally again
+afterwards, since on run 62's lane the incremental route's maze route of each
+changed net crawled over a few overflowing edges and stopped on GRT-0232.
 
 The same constant hides the scan enable nets from slew repair, since repair_design
 passes over a net held at a constant. Run 38's top left the ten SE pins of one
@@ -689,9 +692,10 @@ Each incremental route stops at 30 iterations at the lane and 10 at the top. In 
 54 the lane's repair route kept 3 violations from its 28th iteration on, and a late
 iteration ran over 20 minutes. When violations remain at the top, the nets named
 in the router's report lose their wires and are routed again from their guides, in
-up to three rounds. At the lane the repair pass routes every signal net again from
-its guide, with the detailed route stage's 64 iterations, and only the clock nets
-keep their wires. Its incremental route did not converge in runs 58 and 60: with
+up to three rounds. At the lane the repairs run without an incremental global
+route, and the repair pass routes the design globally afresh and every signal net
+in detail, with the detailed route stage's 64 iterations; only the clock nets keep
+their wires. Its incremental route did not converge in runs 58 and 60: with
 636 nets it stood at 6,624 violations after two rounds, with 1,026 nets at 15,248
 after its first iteration, and with 370 nets (a probe without the clock pass) at 125
 after its 30th, while the detailed route stage reached 0 from the same guides.
