@@ -463,7 +463,9 @@ proc route_pass {pass reroute} {
   if {$full} {
     global_route -congestion_iterations 50 -verbose -allow_congestion -congestion_report_file $out/7_eco_congestion_$pass.rpt
   } else {
-    global_route -end_incremental -congestion_report_file $out/7_eco_congestion_$pass.rpt
+    # Overflowing edges that the routed design's guides already hold are
+    # left to detailed routing, as in the global route stage.
+    global_route -end_incremental -allow_congestion -congestion_report_file $out/7_eco_congestion_$pass.rpt
   }
   if {[info exists ::env(ROUTE_THREADS)]} {
     set_thread_count $::env(ROUTE_THREADS)
