@@ -681,3 +681,14 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 0 in the router's check; 3,498 and 64 sign-off DRC markers at the lanes' SRAM pins ('tool:' row)
      - 3,736
      - SAMPLE_COUNT qualification and a new make signoff
+   * - 62
+     - 3757520
+     - lane
+     - make final-lane eco-lane from a clean clone: through the shift-mode stage; the detailed route stood at 2 violations from about its 29th iteration and was stopped in its 53rd, so there is no routed database
+     - -137.4 (global route stage's report, SS, estimate)
+     - -660.4 (same report)
+     - +5.9 (same report); +9.7 at FF in shift mode after the shift-mode stage
+     - global route stage ended with congestion (GRT-0115); 38 overflowing edges after the shift-mode stage
+     - 2 (M3 spacing) when stopped
+     - n/a
+     - Port clock chains, a repeatable clock-tree stage and a full ECO route

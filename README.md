@@ -53,6 +53,19 @@ being written when this README was updated, so none of them is reported. Release
 commit 378b93a. The figures below come from runs 60 and 61 unless a row names
 another run.
 
+**The flow has changed since runs 60 and 61** (record 29, commits e34f24e to
+be37a69), and no layout of it has reached sign-off yet. The lane's port clock
+chains have 8 and 11 stages, set from the offsets measured on the routed lanes of
+runs 58 and 60. The clock tree stage sorts the port registers by name, so that it
+repeats; before, it gave different databases from the same placement. The shift-mode stage
+repairs without an incremental global route, whose maze route stalled on
+overflowing edges, and so do the lane's ECO repairs. The ECO's repair pass routes
+the lane globally afresh and every signal net in detail. The top is laid out on the
+routed lane's views while the lane's ECO runs. Run 62 laid out the lane with this
+flow up to detailed routing. Its route kept 2 violations from about its 29th
+iteration, and its 53rd iteration ran for more than 25 minutes, so the run was
+stopped without a routed database.
+
 ## RTL freeze
 
 The RTL is frozen from commit 4b10d76. Synthesis of the frozen RTL gives 48,475
@@ -120,23 +133,27 @@ holds the eight lanes, each at the lane's own total.
 Every sign-off miss and own-check miss stands in `signoff/pending` with its figure and
 cause. In short:
 
-- The lane's ECO stage does not finish on this flow. In run 58 its repair route held
-  6,624 violations after two rounds and about 70 minutes. In run 60 its clock pass
-  delayed 11 port leaves that stood 51.2 to 62.1 ps ahead of the mean and moved 11
-  late ones up a level, which took hold at FF to -40.0 ps at 153 endpoints, and its
-  hold repair then put in 645 buffers, with 1,026 nets to reroute; the stage was
-  stopped there. Both levels were therefore signed off as routed, and each misses
-  what its ECO stage repairs: the lane's setup, output setup, hold in both modes,
-  port skew and signal slew, and the top's hold on `sym_ready`. The lane's flow
-  also does not repeat exactly from placement on, so each run's ECO starts from a
-  different lane.
+- No layout of the current flow has been signed off. Runs 60 and 61 were signed
+  off as routed, because the lane's ECO stage did not finish: in run 60 its clock
+  pass delayed 11 port leaves that stood 51.2 to 62.1 ps ahead of the mean, its hold
+  repair then put in 645 buffers, and its incremental route of 1,026 nets stood at
+  15,248 violations after one iteration. Each level therefore misses what its ECO
+  stage repairs: the lane's setup, output setup, hold in both modes, port skew and
+  signal slew, and the top's hold on `sym_ready`. The flow's answers (record 29)
+  are untested by a layout: port clock chains of 8 and 11 stages (db30fe7's shorter
+  chains had clocked the registers earlier, not later), a clock tree stage that
+  repeats, and an ECO repair pass that routes every signal net again.
+- The lane's detailed route stage can run without bound: in run 62 it kept 2 M3
+  spacing violations from about its 29th iteration, and its 53rd iteration ran for
+  more than 25 minutes. It writes its database only at its end.
+- The global-route estimate puts the lane's clock mean 34 to 44 ps later at SS than
+  extraction (runs 58 and 60), mostly on the root gate's long output wire, so the
+  repairs before routing see port paths and port registers that far off. Run 62's
+  global route stage read -137.4 ps on port paths after its incremental route; a
+  second repair pass on those routes stalled in the incremental maze route and was
+  taken out again (d6b818d).
 - Clock slew at TT: 8 clock pins of the lane at 66.1 ps and one of the top at
   67.4 ps, against 60 ps. Not diagnosed.
-- Run 60 took each port clock chain one stage shorter (db30fe7), so that fewer port
-  leaves would need the ECO's delay. The routed leaves still stood 51.2 to 62.1 ps
-  ahead of the lane's mean, against 48.7 to 55.7 ps in run 58, so the change did
-  not bring them into the window; the next layout should set the chain from a
-  measured offset instead.
 - Item 5: insertion 675.0 ps at SS against 590 ps in every partition, and skew
   across partitions 163.3 ps at SS and 133.3 ps at FF against 100 ps, from the late
   lane registers (a falling-edge lockup latch the latest) against the early ones of
@@ -208,9 +225,9 @@ and Python 3 with NumPy.
 | `make cases` | regenerates `tests/cases/` from the reference model (`model/`) |
 | `tb/run_bench.sh +test=NAME` | one testbench run under Verilator |
 | `make place-lane`, `make place-top` | the flow to placement, one database per stage in `build/` |
-| `make final-lane`, `make final-top` | the flow to the routed database, GDS and picture, with the lane's final views for the top |
+| `make final-lane`, `make final-top` | the flow to the routed database, GDS and picture; the top reads the routed lane's views (`build/lane_views/routed`) |
 | `make eco-lane`, `make eco-top` | the ECO stage on the routed database (`7_eco`), with its change list in `7_eco.rpt`; it is the final database everywhere, and `FINAL_STAGE=6_final` takes the routed one instead |
-| `make signoff` | both levels from a clean checkout to GDS through the ECO stage, then `signoff run` at both levels, every own check, and the hand-off views (3 h 39 min on 15 cores in record 24) |
+| `make signoff` | both levels from a clean checkout to GDS through the ECO stage (the top laid out beside the lane's ECO, its ECO on the lane's final views), then `signoff run` at both levels, every own check, and the hand-off views (3 h 39 min on 15 cores in record 24, before the lane's ECO routed every net again) |
 | `make handoff`, `make handoff-readback` | the hand-off views of both levels in `build/handoff/`, and each read back once as the chip would read it |
 | `make check-floorplan`, `make check-floorplan-top` | floorplan and scan targets |
 | `make four-state`, `make scan-shift-lane`, `make scan-shift-top` | four-state reset and scan shift through every chain |
