@@ -610,11 +610,11 @@ buffers ahead of each tap bring its registers to the lanes' mean arrival.
 The top times each lane through timing models of the routed lane, one per corner.
 The top is laid out up to fill on the views of the lane after detailed routing,
 while the lane's ECO runs, and its ECO, sign-off and hand-off read the views of the
-lane's final stage; the lane's abstract is the same for both. Their setup and hold
-arcs are scalars that already contain the lane's clock insertion at the sharp edge
-of the view session, so the top cannot add what its own slower edge at the lane pins
-costs inside the lane. A slower edge delays the lane's clock, which costs hold at
-the lane's inputs and gives setup there. The hold arcs are therefore timed again
+lane's final stage; the lane's abstract is the same for both. The views' setup and
+hold arcs are scalars that already contain the lane's clock insertion at the sharp
+edge of the view session, so the top cannot add what its own slower edge at the lane
+pins costs inside the lane. A slower edge delays the lane's clock, which costs hold
+at the lane's inputs and gives setup there. The hold arcs are therefore timed again
 with the slowest edge at the lane pins (``view_clock_slew`` in the lane's settings),
 while the setup arcs and the clock-to-output arcs stay at the sharp edge. The view
 then bounds both checks for any edge up to that value. The values are the slowest of
