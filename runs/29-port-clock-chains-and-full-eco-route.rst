@@ -47,7 +47,7 @@ database (``clock_arrival::measure``, as the SDC and the ECO take the mean), at 
      - -52.4 to -55.3
      - -101.0 to -102.8
      - -60.3 to -62.1
-   * - ungated tree, output registers (7 leaves)
+   * - ungated tree, output registers (6 and 7 leaves)
      - +15.1 to +19.9
      - +41.3 to +46.4
      - +5.8 to +14.4
@@ -72,7 +72,7 @@ and each of the ungated chain 14.6 ps (9.2 ps), from the ECO's own measurement i
 run 60. With 7 and 10 stages (run 58) the chains' registers stood 40.9 to 55.7 ps
 ahead; with 6 and 9 (run 60) 48.7 to 62.1 ps. The change of db30fe7 had the wrong
 sign: a shorter chain clocks its registers earlier. With 8 and 11 stages the same
-figures give 11 to 37 ps ahead, inside the window without the ECO's delay.
+figures give 11 to 41 ps ahead, inside the window without the ECO's delay.
 
 The late output registers on the ungated tree are not on any chain. Their leaves
 stood 41 to 50 ps after the mean in runs 58 and 60, beyond the ECO's late threshold
@@ -88,13 +88,13 @@ A clock tree stage that did not repeat
 Four runs of the clock tree stage on run 62's first placement gave three different
 legalisations after the port leaves (total displacement 1,231.6, 1,231.7 and twice
 1,231.8 um, and 191 or 193 hold buffers). The tree itself, before the port leaves,
-came out the same in two runs. The difference came
-from ``lsort -unique`` on the port registers' database objects, which sorts them by
-their addresses; those change from session to session, and the order decides which
-registers share a port leaf. From b597a84 the stage sorts the registers by name and
-a leaf's registers by x and then name, and three runs then gave the same database.
-Three runs of the placement stage gave the same database, and two of the global
-route stage the same log and reports.
+came out the same in two runs. The difference came from ``lsort -unique`` on the
+port registers' database objects, which sorts them by their addresses; those change
+from session to session, and the order decides which registers share a port leaf.
+From b597a84 the stage sorts the registers by name and a leaf's registers by x and
+then name, and three runs then gave the same database. Three runs of the placement
+stage gave the same database, and two of the global route stage the same log and
+reports.
 
 Global routing and the shift-mode stage
 ---------------------------------------
@@ -128,12 +128,12 @@ global route stage's report (estimate, SS)::
     wns max -137.40
     worst slack min 5.88
 
-The port registers on the estimate of the first attempt's global route (the same
-chains, before b597a84): gated chain -45.5 to -54.5 ps, ungated chain -73.7 to
--75.7 ps, output registers on the ungated tree +4.3 to +10.7 ps. With run 60's bias
-the gated ones would extract at about -20 to -29 ps and the ungated ones at about
--33 to -35 ps, inside the window, and the output registers at about +37 to +47 ps,
-for the ECO's clock pass.
+The port registers on the estimate of the first attempt's shift-mode database,
+routed globally afresh (the same chains, before b597a84): gated chain -45.5 to -54.5
+ps, ungated chain -73.7 to -75.7 ps, output registers on the ungated tree +4.3 to
++10.7 ps. With run 60's bias the gated ones would extract at about -20 to -29 ps and
+the ungated ones at about -33 to -35 ps, inside the window, and the output registers
+at about +37 to +47 ps, for the ECO's clock pass.
 
 Detailed routing started at 11:25 and went from 13,149 violations at the 0th
 iteration to 3 at the 16th and 2 (M3 spacing) at about the 29th, and then stayed at

@@ -202,7 +202,7 @@ set root_gate_at_pin {u_control.u_root_gate.u_icg clk_core}
 # stage 14.6 and 9.2 ps. With seven and ten stages (run 58) the gated leaves
 # stood 40.9 to 55.7 ps ahead of the mean at SS and the ungated ones 52.4 to
 # 55.3; with six and nine (run 60) 48.7 to 55.1 and 60.3 to 62.1, against the
-# 47.05 ps window. Eight and eleven put them about 11 to 37 ps ahead by those
+# 47.05 ps window. Eight and eleven put them about 11 to 41 ps ahead by those
 # figures, so that the ECO's clock pass delays no leaf. The global-route
 # estimate reads them 25 to 40 ps further ahead than extraction, since it
 # takes the gated tree's long wires about 35 to 44 ps later at SS.
