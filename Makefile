@@ -92,7 +92,7 @@ build/%/6_2_grt.odb: build/%/6_1_cts.odb $$(SDC_$$*) flow/route.tcl flow/corners
 build/%/6_2_shift.odb: build/%/6_2_grt.odb $$(SHIFT_SDC_$$*) flow/hold_shift.tcl flow/load.tcl $(COMMON)
 	$(call run_stage,6_2_shift,SHIFT_SDC="$(SHIFT_SDC_$*)" $(OPENROAD_RUN) flow/hold_shift.tcl)
 
-build/%/6_3_route.odb: build/%/6_2_shift.odb flow/droute.tcl flow/load.tcl $(COMMON)
+build/%/6_3_route.odb: build/%/6_2_shift.odb flow/droute.tcl flow/reroute.tcl flow/load.tcl $(COMMON)
 	$(call run_stage,6_3_route,THREADS=$(ROUTE_THREADS_$*) $(OPENROAD_RUN) flow/droute.tcl)
 
 build/%/6_final.odb: build/%/6_3_route.odb $$(SDC_$$*) flow/final.tcl flow/load.tcl $(COMMON)

@@ -5,7 +5,7 @@
 # Timing repair on the routed database of either level, routed and filled
 # again, with hand-off files of its own. Repair runs on THREADS and detailed
 # routing on ROUTE_THREADS, in one session.
-build/%/7_eco.odb: build/%/6_final.odb build/%/6_final.spef $$(SDC_$$*) flow/eco.tcl flow/corners.tcl flow/load.tcl $(COMMON)
+build/%/7_eco.odb: build/%/6_final.odb build/%/6_final.spef $$(SDC_$$*) flow/eco.tcl flow/reroute.tcl flow/corners.tcl flow/load.tcl $(COMMON)
 	$(call run_stage,7_eco,ROUTE_THREADS=$(ROUTE_THREADS_$*) $(OPENROAD_RUN) flow/eco.tcl)
 
 build/%/7_eco.spef: build/%/7_eco.odb

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/reroute.tcl
 
 # A level with hardened blocks reads their views too, for both corners.
 read_db $out/6_final.odb
@@ -362,16 +363,6 @@ proc changes_since {old_cells old_nets} {
   return [list $changes [lsort [dict keys $reroute]]]
 }
 
-proc destroy_wires {names} {
-  set block [ord::get_db_block]
-  foreach name $names {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-
 # The nets named in DRT-1231 messages (a pin without access point).
 proc access_failures {log} {
   set block [ord::get_db_block]
@@ -406,48 +397,32 @@ proc access_failures {log} {
   return [lsort -unique $nets]
 }
 
-# The nets named as sources of the router's violations in its report.
-proc violation_nets {report} {
-  set block [ord::get_db_block]
-  set nets {}
-  set channel [open $report]
-  foreach line [split [read $channel] \n] {
-    if {![regexp {^\s*srcs:} $line]} {
-      continue
-    }
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [signal_net $net]} {
-        lappend nets $name
-      }
-    }
-  }
-  close $channel
-  return [lsort -unique $nets]
-}
-
 # The nets to reroute lose their wires, and the incremental global route
 # opened before the changes ends. An ECO route on a routed block can stop on
 # DRT-1231 at nets it was not given; their wires are destroyed too and the
 # route runs again. The route also stops at eco_drt_end_iteration, since a few
 # violations that the router keeps through its late iterations can stall one
 # of them for longer than the whole pass, and the nets of the violations it
-# leaves are routed again from their guides for up to eco_violation_rounds
-# rounds in all. Returns the violations left, the rounds and the nets routed
-# again.
+# leaves, with every net whose guide comes within drt_violation_halo um of
+# one, are routed again from their guides for up to eco_violation_rounds
+# rounds in all, each further round of drt_round_end_iteration iterations, as
+# in the detailed route stage. Returns the violations left, the rounds and
+# the nets routed again.
 #
 # With eco_full_route, the repair pass routes the design globally again and
 # every signal net in detail from its new guide, as the detailed route stage
 # does, and only the clock nets keep their wires. Its repairs then run
 # without an incremental global route, which gives the timer no wires for
 # the changed nets here either, and whose maze route of each changed net
-# crawled where edges overflow (the shift-mode stage of run 62). On run 60's lane the incremental route of 1,026 nets stood at 15,248
+# crawled where edges overflow (the shift-mode stage of run 62). On run 60's
+# lane the incremental route of 1,026 nets stood at 15,248
 # violations after its first iteration, and with 370 nets (without the clock
 # pass) at 125 after its 30th, where the detailed route stage reached 0 from
 # the same guides in runs 58 and 60.
 proc route_pass {pass reroute} {
   global out eco_drt_end_iteration eco_violation_rounds drt_end_iteration
   set end_iteration $eco_drt_end_iteration
+  set halo [expr {[info exists ::drt_violation_halo] ? $::drt_violation_halo : 0}]
   set full [expr {$pass eq "repair" && [info exists ::eco_full_route] && $::eco_full_route}]
   if {$full} {
     set end_iteration $drt_end_iteration
@@ -490,7 +465,7 @@ proc route_pass {pass reroute} {
       if {$violations == 0 || $round >= $eco_violation_rounds} {
         break
       }
-      set nets [violation_nets $drc_report]
+      set nets [violation_nets $drc_report $halo]
       if {[llength $nets] == 0} {
         error "pass $pass: round $round left $violations violations on no signal net, see $drc_report"
       }
@@ -498,6 +473,9 @@ proc route_pass {pass reroute} {
     }
     destroy_wires $nets
     lappend access_nets {*}$nets
+    if {[info exists ::drt_round_end_iteration]} {
+      set end_iteration $::drt_round_end_iteration
+    }
     incr round
   }
   set_thread_count $::env(THREADS)

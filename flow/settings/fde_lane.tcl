@@ -254,13 +254,25 @@ set hold_repair_passes 1
 # ROUTING
 
 set route_adjustment {M2 0.4 M3 0.3 M4 0.2 M5 0.2}
-set drt_end_iteration 64
-# The ECO's route stays at 30 iterations. Run 54's ECO route came down to 3
-# violations at the 28th iteration, kept them to the 52nd, and its 53rd ran
-# over 20 minutes. Routing the nets of such violations again from their guides
-# took them from 3 to 6 and 9 in run 55, so the route gets one round only.
-set eco_drt_end_iteration 30
-set eco_violation_rounds 1
+# The detailed route stops at its 20th iteration. Run 62's came down to 3
+# violations by its 16th iteration, at 48 minutes, and kept 2 or 3 to its
+# 52nd, with 16 minutes for each of its 43rd and 46th iterations; run 54's ECO
+# route kept 3 from its 28th iteration on. The nets of the violations left,
+# with every net whose guide comes within 0.5 um of one (79 nets for the one
+# violation of run 60's ECO clock pass), are then routed again
+# for 10 iterations. Routing the violations' own nets again took run 55's 3
+# violations against the supplies to 6 and 9, so the neighbours' nets are
+# routed again with them.
+set drt_end_iteration 20
+set drt_violation_rounds 1
+set drt_round_end_iteration 10
+set drt_violation_halo 0.5
+# The ECO's clock pass routes its changed nets for 10 iterations, since the
+# full route of its repair pass works on every violation in the block after
+# it; run 60's clock pass took 37 minutes over 30 iterations for 17 nets.
+# The repair pass routes for drt_end_iteration and one round as above.
+set eco_drt_end_iteration 10
+set eco_violation_rounds 2
 # The ECO's repair pass routes every signal net again from its guide (see
 # the stage), since its incremental route of a few hundred nets did not
 # converge on runs 58 and 60.
