@@ -419,13 +419,23 @@ proc access_failures {log} {
 # violations after its first iteration, and with 370 nets (without the clock
 # pass) at 125 after its 30th, where the detailed route stage reached 0 from
 # the same guides in runs 58 and 60.
+#
+# The full route runs for full_route_end_iteration iterations in one round.
+# Run 60's detailed route stage reached 0 violations in its 32nd iteration;
+# run 62's took 66 minutes to its 40th, and then 16 minutes for each of its
+# stubborn-tile iterations. A further round over the violations'
+# neighbourhood took run 63's route stage from 3 violations to 43, since the
+# router starts its schedule again for the nets it is given.
+set full_route_end_iteration 42
 proc route_pass {pass reroute} {
-  global out eco_drt_end_iteration eco_violation_rounds drt_end_iteration
+  global out eco_drt_end_iteration eco_violation_rounds full_route_end_iteration
   set end_iteration $eco_drt_end_iteration
+  set rounds $eco_violation_rounds
   set halo [expr {[info exists ::drt_violation_halo] ? $::drt_violation_halo : 0}]
   set full [expr {$pass eq "repair" && [info exists ::eco_full_route] && $::eco_full_route}]
   if {$full} {
-    set end_iteration $drt_end_iteration
+    set end_iteration $full_route_end_iteration
+    set rounds 1
     foreach net [[ord::get_db_block] getNets] {
       if {[$net getSigType] eq "SIGNAL"} {
         lappend reroute [$net getName]
@@ -462,7 +472,7 @@ proc route_pass {pass reroute} {
       puts "pass $pass: round $round stopped on DRT-1231, rerouting [llength $nets] more nets: [lrange $nets 0 9]"
     } else {
       set violations [detailed_route_num_drvs]
-      if {$violations == 0 || $round >= $eco_violation_rounds} {
+      if {$violations == 0 || $round >= $rounds} {
         break
       }
       set nets [violation_nets $drc_report $halo]
