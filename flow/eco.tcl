@@ -290,21 +290,28 @@ proc same_footprint {old_name master} {
 }
 
 # Cells that kept their footprint since the snapshot are locked, so that only
-# new and resized cells move in legalisation. Each gets its own status back
-# afterwards.
+# new and resized cells move in legalisation. A FIRM cell (the port buffers)
+# that a repair resized is placed for the legalisation, since the legaliser
+# keeps a FIRM cell where it is: run 63's setup repair grew the port path's
+# INVx1 _46249_ to an INVx2 in place, and the check found it over a hold
+# buffer (DPL-0033). Each cell gets its own status back afterwards.
 proc legalize {old_cells} {
-  set locked {}
+  set restore {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $old_cells $name] && [same_footprint [lindex [dict get $old_cells $name] 0] [$inst getMaster]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+    set status [$inst getPlacementStatus]
+    set kept [expr {[dict exists $old_cells $name] && [same_footprint [lindex [dict get $old_cells $name] 0] [$inst getMaster]]}]
+    if {$kept && $status eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend restore $inst $status
+    } elseif {!$kept && $status eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend restore $inst $status
     }
   }
   detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  foreach {inst status} $restore {
+    $inst setPlacementStatus $status
   }
   check_placement -verbose
 }
@@ -432,7 +439,14 @@ proc route_pass {pass reroute} {
   set end_iteration $eco_drt_end_iteration
   set rounds $eco_violation_rounds
   set halo [expr {[info exists ::drt_violation_halo] ? $::drt_violation_halo : 0}]
-  set full [expr {$pass eq "repair" && [info exists ::eco_full_route] && $::eco_full_route}]
+  set full_mode [expr {[info exists ::eco_full_route] && $::eco_full_route}]
+  set full [expr {$pass eq "repair" && $full_mode}]
+  if {$full_mode && !$full} {
+    # The full route after this pass works on every violation left. A round
+    # over the neighbourhood of run 63's 3 clock-pass violations rerouted 175
+    # nets in 20 minutes and left 17.
+    set rounds 1
+  }
   if {$full} {
     set end_iteration $full_route_end_iteration
     set rounds 1
