@@ -81,6 +81,10 @@ build/%/6_final.png: build/%/6_final.odb flow/image.tcl
 	$(call run_stage,6_final_image,IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/image.tcl)
 	@test -s $@ || { echo "no picture written"; exit 1; }
 
+build/%/7_eco.png: build/%/7_eco.odb flow/image.tcl
+	$(call run_stage,7_eco_image,IMAGE_STAGE=7_eco QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/image.tcl)
+	@test -s $@ || { echo "no picture written"; exit 1; }
+
 build/%/6_1_cts.odb: build/%/5_place.odb $$(SDC_$$*) flow/cts.tcl flow/load.tcl $(COMMON)
 	$(call run_stage,6_1_cts,$(OPENROAD_RUN) flow/cts.tcl)
 

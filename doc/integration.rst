@@ -171,10 +171,10 @@ and sign-off) unless a row says read-back.*
 In functional mode the mean ``clk_core`` arrival at the registers is 549.0 ps
 at SS and 327.1 ps at FF (read-back). The synchronous port budgets below count from
 that arrival, not from the pin. The ``clk_core`` skew across partitions (item 5) is
-163.3 ps at SS and 133.3 ps at FF against 100 ps, so item 5 fails (run 61). The
-top's registers sit 0.8 ps ahead of the lanes' mean at SS and 43.7 ps ahead of it at
-FF against 50 ps (R10, the balance of means, run 61), so 6.3 ps of that limit is
-left at FF.
+135.0 ps at SS and 129.8 ps at FF against 100 ps, so item 5 fails (run 64). The
+top's registers sit 2.2 ps after the lanes' mean at SS and 40.1 ps ahead of it at FF
+against 50 ps (R10, the balance of means, run 64), so 9.9 ps of that limit is left
+at FF.
 
 The SDCs drive every clock pin from a BUFx2, but the timing models are written
 without it, because its delay would be counted into every arc. The chip times its own
@@ -193,8 +193,8 @@ another, for the pair of partitions where that is largest. The script's table al
 gives each partition's earliest latency and its own worst skew against the other
 partitions (the ``core_earl`` and ``core_skew`` columns). The table below is the
 script's own, copied from ``make clock-table`` (``scripts/clock_table.tcl``, judged by
-``scripts/clock_table_report.tcl``) on the routed databases of runs 60 (lane) and 61
-(top), which had no ECO stage. An SS figure that rests on a path through an SRAM
+``scripts/clock_table_report.tcl``) on the ECO databases of runs 63 (lane) and 64
+(top). An SS figure that rests on a path through an SRAM
 would be an estimate (Estimates), but none here does, because item 5 leaves the
 macros out and item 4 ends at the capture flops. Only the SRAM clock pins' load on
 the tree comes from their typical views.
@@ -202,35 +202,35 @@ the tree comes from their typical views.
 ::
 
     corner part      fclk_ins capt_skew top_route  core_ins core_earl core_mean core_regs core_skew  result
-    slow   u_lane0      209.7      32.0       5.1     675.0     521.6     590.7      6753     163.3  FAIL core_insertion,core_skew
-    slow   u_lane1      209.3      29.5       4.8     663.9     511.7     580.9      6753     163.3  FAIL core_insertion,core_skew
-    slow   u_lane2      210.4      31.2       4.5     666.5     513.3     582.5      6753     161.7  FAIL core_insertion,core_skew
-    slow   u_lane3      214.5      29.8       6.0     665.5     512.5     581.6      6753     162.6  FAIL core_insertion,core_skew
-    slow   u_lane4      213.3      39.1       9.9     672.8     519.9     589.1      6753     161.1  FAIL core_insertion,core_skew
-    slow   u_lane5      209.7      29.1       4.6     670.7     518.1     587.2      6753     159.0  FAIL core_insertion,core_skew
-    slow   u_lane6      208.6      29.5       4.9     671.4     518.6     587.7      6753     159.7  FAIL core_insertion,core_skew
-    slow   u_lane7      209.9      40.2      10.2     669.3     516.7     585.9      6753     158.3  FAIL core_insertion,core_skew
-    slow   top              -         -         -     638.3     526.1     584.8      4623     148.9  FAIL core_insertion,core_skew
-    slow   all      balance of means, the top's mean less the lanes' mean: -0.8  PASS
-    slow   all      skew across partitions 163.3, from u_lane1/u_control.start_count[18]_reg/CLK (rise) at 511.7 ps to u_lane0/scan_lockup_0/CLK (fall) at 675.0 ps
-    fast   u_lane0      116.8      15.5       2.5     464.0     350.4     405.6      6753     133.3  FAIL core_skew
-    fast   u_lane1      116.3      14.0       2.4     454.3     340.7     395.9      6753     123.6  FAIL core_skew
-    fast   u_lane2      117.2      14.3       2.3     457.5     344.0     399.1      6753     126.8  FAIL core_skew
-    fast   u_lane3      120.3      15.8       3.7     456.7     343.1     398.3      6753     126.0  FAIL core_skew
-    fast   u_lane4      118.4      22.2       7.3     460.7     347.2     402.3      6753     130.0  FAIL core_skew
-    fast   u_lane5      116.8      13.9       2.3     459.0     345.5     400.6      6753     128.3  FAIL core_skew
-    fast   u_lane6      115.9      14.7       2.4     459.4     345.8     401.0      6753     128.7  FAIL core_skew
-    fast   u_lane7      116.8      21.5       6.9     457.7     344.1     399.3      6753     127.0  FAIL core_skew
-    fast   top              -         -         -     406.3     330.7     356.6      4623     133.3  FAIL core_skew
-    fast   all      balance of means, the top's mean less the lanes' mean: -43.7  PASS
-    fast   all      skew across partitions 133.3, from u_cfg_decoder.access_data[25]_reg/CLK (rise) at 330.7 ps to u_lane0/u_weighting.bank_data[31]_reg/CLK (rise) at 464.0 ps
+    slow   u_lane0      208.7      32.8       5.1     684.1     561.4     598.3      6753     131.3  FAIL core_insertion,core_skew
+    slow   u_lane1      209.2      32.7       4.8     681.0     558.6     595.5      6753     134.1  FAIL core_insertion,core_skew
+    slow   u_lane2      209.8      30.4       4.1     679.3     558.0     595.0      6753     134.7  FAIL core_insertion,core_skew
+    slow   u_lane3      216.0      29.2       7.1     680.7     559.2     596.2      6753     133.5  FAIL core_insertion,core_skew
+    slow   u_lane4      211.6      44.2       8.0     679.5     557.8     594.7      6753     135.0  FAIL core_insertion,core_skew
+    slow   u_lane5      210.5      31.6       4.8     684.1     561.8     598.8      6753     130.9  FAIL core_insertion,core_skew
+    slow   u_lane6      208.3      31.7       5.4     692.7     569.6     606.6      6753     135.0  FAIL core_insertion,core_skew
+    slow   u_lane7      210.0      37.2       9.3     679.6     558.1     595.1      6753     134.6  FAIL core_insertion,core_skew
+    slow   top              -         -         -     663.2     558.5     599.7      4623     134.2  FAIL core_insertion,core_skew
+    slow   all      balance of means, the top's mean less the lanes' mean: 2.2  PASS
+    slow   all      skew across partitions 135.0, from u_lane4/u_control.start_count[18]_reg/CLK (rise) at 557.8 ps to u_lane6/scan_lockup_0/CLK (fall) at 692.7 ps
+    fast   u_lane0      116.4      14.6       2.5     461.8     376.3     410.6      6753     122.4  FAIL core_skew
+    fast   u_lane1      116.7      14.7       2.5     458.8     373.8     408.1      6753     119.4  FAIL core_skew
+    fast   u_lane2      117.2      13.4       2.1     454.7     370.6     404.9      6753     115.3  FAIL core_skew
+    fast   u_lane3      121.8      16.1       4.8     456.5     372.2     406.5      6753     117.2  FAIL core_skew
+    fast   u_lane4      117.5      24.0       5.5     455.5     371.2     405.4      6753     116.1  FAIL core_skew
+    fast   u_lane5      117.8      14.7       2.6     460.6     375.4     409.7      6753     121.2  FAIL core_skew
+    fast   u_lane6      116.1      14.3       3.0     469.2     382.8     417.0      6753     129.8  FAIL core_skew
+    fast   u_lane7      117.4      19.8       6.2     455.9     371.6     405.9      6753     116.5  FAIL core_skew
+    fast   top              -         -         -     425.0     339.4     368.5      4623     129.8  FAIL core_skew
+    fast   all      balance of means, the top's mean less the lanes' mean: -40.1  PASS
+    fast   all      skew across partitions 129.8, from u_registers0.access_data_out[10]_reg/CLK (rise) at 339.4 ps to u_lane6/scan_lockup_0/CLK (fall) at 469.2 ps
 
 Item 4 passes in every lane at both corners. Item 5's insertion fails at SS in all
-nine partitions, worst in lane 0, and passes at FF. Its skew across partitions is
-set by lane 1's ``u_control.start_count[18]_reg`` (511.7 ps) and lane 0's
-``scan_lockup_0`` (675.0 ps, falling edge) at SS, and by the top's
-``u_cfg_decoder.access_data[25]_reg`` (330.7 ps) and lane 0's
-``u_weighting.bank_data[31]_reg`` (464.0 ps) at FF.
+nine partitions, worst in lane 6, and passes at FF. Its skew across partitions is
+set by lane 4's ``u_control.start_count[18]_reg`` (557.8 ps) and lane 6's
+``scan_lockup_0`` (692.7 ps, falling edge) at SS, and by the top's
+``u_registers0.access_data_out[10]_reg`` (339.4 ps) and lane 6's ``scan_lockup_0``
+(469.2 ps, falling edge) at FF.
 
 ADC bundles
 -----------

@@ -692,3 +692,14 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 2 (M3 spacing) when stopped
      - n/a
      - Port clock chains, a repeatable clock-tree stage and a full ECO route
+   * - 63
+     - 1890195 (ECO stage from 790672f)
+     - lane
+     - make signoff from a clean clone: routed database (3 violations after 20 iterations, 43 after the round), then the ECO stage, started three times, the third from 790672f: clock pass, 165 hold buffers, every signal net routed again
+     - -100.1 (sign-off, SS; -100.7 in the ECO report)
+     - -122.7 (sign-off)
+     - +2.9 at FF (sign-off); +8.6 at FF in shift mode
+     - 162 overflowing edges in the ECO's global route (GRT-0115); 38 after the shift-mode stage
+     - 4 in the router's check after the ECO (1 short); the kit's DRC deck passes
+     - 7,456
+     - Bounded detailed route, ECO legalisation and make signoff

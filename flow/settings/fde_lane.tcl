@@ -270,7 +270,8 @@ set drt_violation_halo 0.5
 # The ECO's clock pass routes its changed nets for 10 iterations, since the
 # full route of its repair pass works on every violation in the block after
 # it; run 60's clock pass took 37 minutes over 30 iterations for 17 nets.
-# The repair pass routes for drt_end_iteration and one round as above.
+# The full route of the repair pass has its own bound and no further round
+# (see the stage).
 set eco_drt_end_iteration 10
 set eco_violation_rounds 2
 # The ECO's repair pass routes every signal net again from its guide (see

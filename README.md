@@ -9,62 +9,57 @@ tracker. A shared engine at the top forms the weights one bin per cycle from eac
 lane's channel-estimation spectrum. The lane (`fde_lane`) is hardened once and
 placed eight times in the top level (`fde_top`), with 72 SRAMs in all.
 
-![fde_top after routing](doc/images/fde_top_final.png)
+![fde_top after its ECO stage](doc/images/fde_top_final.png)
 
-The picture is the routed top level of run 61 (eight lanes over the south band with
-the CE stores and the engine beside the PLL keep-out), drawn by `flow/image.tcl` and
-reduced to 1,270 pixels and 64 colours with ImageMagick. The routed lane of run 60,
-with its SRAMs on the long edges, is in `doc/images/fde_lane_final.png`.
+The picture is the top level of run 64 after its ECO stage (eight lanes over the
+south band with the CE stores and the engine beside the PLL keep-out), drawn by
+`flow/image.tcl` (`make build/fde_top/7_eco.png`) and reduced to 1,270 pixels and
+64 colours with ImageMagick. The lane of run 63 after its ECO stage, with its SRAMs
+on the long edges, is in `doc/images/fde_lane_final.png`.
 
-**Status: not signed off.** The latest layout (runs 60 and 61, record 28 in `runs/`)
-lays out the RTL of commit db30fe7, with the fclk side's asynchronous clears (review
-case S9) and the `SAMPLE_COUNT` readback's qualification on the running flag (case
-S10). `make signoff` started on a clean clone of db30fe7 with an empty `build/` and
-routed the lane (run 60). Its ECO stage was stopped after its hold repair had put in
-645 buffers with 1,026 nets to reroute, a route of the kind that did not converge in
-run 58. The top (run 61) and both sign-offs then ran as `make signoff
-FINAL_STAGE=6_final` on a clean clone of a23f670, with run 60's lane databases
-copied in; the commits between change only documents and bench notes. Both levels
-are signed off as routed, without the ECO stage at either level. The results:
+**Status: not signed off.** The latest layout is runs 63 (lane) and 64 (top),
+record 30 in `runs/`: one `make signoff` on a clean clone of commit 1890195 with an
+empty `build/`, of the RTL of commit db30fe7, through the ECO stage at both levels.
+The lane's ECO stage was started again twice in that run, each time after a change
+to the ECO script alone (c61d5f4 and 790672f), and make carried on from the stages
+already built. The flow since runs 60 and 61: port clock chains of 8 and 11
+stages, a clock tree stage that repeats, shift-mode and ECO repairs without an
+incremental global route, a bounded detailed route, and an ECO whose repair pass
+routes every signal net of the lane again (records 29 and 30). The results:
 
-- Lane (run 60): SIGNOFF FAIL with 24 passed. The bench, gate-level simulation of all
-  twelve runs from three random starts and all ones, equivalence, crossings, DRC,
-  LVS and IR pass. Setup misses by 134.8 ps at SS (the hold buffers on `scan_in[5]`,
-  which the functional SDC times into an SI pin) and output setup by 104.6 ps; hold
-  misses by 30.0 ps at FF in both modes on a scan chain pair in the FFT; port skew
-  is 62.1 ps at SS against 47.05 ps; 8 clock pins reach 66.1 ps of slew against
-  60 ps at TT and 15 signal pins 450.9 ps against 320 ps. Run 60's lane is worse
-  than run 58's on every one of these items.
-- Top (run 61): SIGNOFF FAIL with 22 passed. Setup passes (+1.0 ps at SS), and so
-  does shift-mode hold, the slew of every signal pin, and gate-level simulation,
-  the `config` run included, from every start. Hold misses by 8.6 ps at FF on
-  `sym0_ready` into lane 0 (8 endpoints), and one clock pin reaches 67.4 ps of slew
-  at TT. DRC stays on its 'tool:' row and the level check follows the lane.
-- Own checks: four-state reset (both runs), scan shift through all 52 chains,
-  floorplan, scan and Vt targets pass. The clock table meets item 4 in all eight
-  lanes and R10, and fails item 5: insertion 675.0 ps at SS against 590 ps, and skew
-  across partitions 163.3 ps at SS and 133.3 ps at FF against 100 ps. Flat timing
-  fails setup at SS by 83.1 ps and hold at FF by 30.0 ps in functional mode; shift
-  mode passes.
+- Lane (run 63): SIGNOFF FAIL with 22 passed, on its misses and on the rows of
+  run 60 that now pass and are removed. Hold passes in both modes at every corner (+2.9 ps at FF),
+  port skew passes (32.0 ps at SS against 47.05 ps) and so does clock slew (58.0 ps
+  at TT). The bench, gate-level simulation, equivalence, crossings, DRC, power and
+  IR pass. Setup misses by 100.1 ps at SS on 5 input port paths, output setup by
+  29.6 ps on 2, and 15 signal pins reach 443.3 ps of slew against 320 ps. The
+  routing and LVS checks fail on one M3 short of VSS and `net5033`, which the ECO's
+  detailed route left among 4 violations at the supply via stacks near the lane's
+  south edge.
+- Top (run 64): SIGNOFF FAIL with 24 passed, only on its three pending rows of
+  run 61 (hold and clock slew), which now pass and are removed. Setup passes
+  (+16.0 ps at SS), hold passes in both modes (+1.2 ps at FF on `sym0_ready`), and
+  so do every slew, routing, LVS, the bench and gate-level simulation. DRC stays on
+  its 'tool:' row and the level check follows the lane. The router's own check
+  after the top's ECO counted 87 violations, mostly on M2, in the south band, which
+  sign-off's routing check does not report.
+- Own checks: four-state reset, scan shift through all 52 chains, floorplan, scan
+  and Vt targets and `make drc-black-boxes` pass. The clock table meets item 4 in
+  all eight lanes and R10, and fails item 5: insertion 692.7 ps at SS against
+  590 ps, skew across partitions 135.0 ps at SS and 129.8 ps at FF against 100 ps.
+  Flat timing misses setup at SS by 1.6 ps inside each lane and hold at FF by 0.3 ps
+  on `sym0_ready` into lane 0; shift mode passes.
 
-Every failing check of both levels reads OPEN under `signoff run --only` with the
-rows of `signoff/pending` (record 28). The hand-off views of runs 60 and 61 were still
-being written when this README was updated, so none of them is reported. Release 1.0 (below) stays on the run of
-commit 378b93a. The figures below come from runs 60 and 61 unless a row names
-another run.
-
-**The flow has changed since runs 60 and 61** (record 29, commits e34f24e to
-be37a69), and no layout of it has reached sign-off yet. The lane's port clock
-chains have 8 and 11 stages, set from the offsets measured on the routed lanes of
-runs 58 and 60. The clock tree stage sorts the port registers by name, so that it
-repeats; before, it gave different databases from the same placement. The shift-mode stage
-repairs without an incremental global route, whose maze route stalled on
-overflowing edges, and so do the lane's ECO repairs. The ECO's repair pass routes
-the lane globally afresh and every signal net in detail. The top is laid out on the
-routed lane's views while the lane's ECO runs. Run 62 laid out the lane with this
-flow up to detailed routing. Its route kept 2 violations from about its 29th
-iteration, and its 53rd iteration ran for more than 25 minutes, so the run was
-stopped without a routed database.
+With the pending rows of this commit, every failing check of the lane reads OPEN
+under `signoff run --only slack,clocks,electrical,routing,lvs` (record 30), and the
+top's only open items are DRC and the level check. Measured against runs 45 and 46,
+the layout before the RTL changes of records 27 and 28: hold, port skew and every
+clock slew pass again at the lane, the top meets setup and hold, and flat setup
+misses by 1.6 ps against 31.0 ps. The lane's setup (-2.6 ps then), output setup and
+signal slew still miss, by more than then; its routing and LVS checks, which passed
+then, fail on the short; and flat hold, met then by 5.2 ps, misses by 0.3 ps. Release 1.0 (below) stays on the
+run of commit 378b93a. The figures below come from runs 63 and 64 unless a row
+names another run.
 
 ## RTL freeze
 
@@ -89,43 +84,43 @@ Three changes have followed, each laid out by a new run from the changed RTL:
 
 | item | target | result | from |
 |---|---|---|---|
-| clk_core | 941 ps at SS, 5% OCV, 28 ps uncertainty | lane (routed, no ECO stage): setup -134.8 ps at SS (61 endpoints, from the hold buffers of `scan_in[5]`), output setup -104.6 ps, hold -14.9 ps at TT and -30.0 ps at FF in both modes; top (routed, no ECO stage): setup +1.0 ps at SS, hold -8.6 ps at FF on `sym0_ready`, shift mode met | runs 60 and 61, `signoff run` |
+| clk_core | 941 ps at SS, 5% OCV, 28 ps uncertainty | lane (after its ECO): setup -100.1 ps at SS (5 input port paths), output setup -29.6 ps, hold met in both modes (+2.9 ps at FF); top (after its ECO): setup +16.0 ps at SS, hold +1.2 ps at FF, shift mode met | runs 63 and 64, `signoff run` |
 | throughput (goal) | at least 880 Msym/s per lane | 880.28 Msym/s | testbench, workload |
 | latency, item 10 | at most 700 cycles | 681.3 cycles | testbench, workload |
 | decision loop, item 10 | at most 6 cycles | 6 cycles (symbol k uses the phasor of k-4) | tracker unit bench |
 | word width W | 9 to 11, nearest 30,000 cells per lane | W = 9 | run 1 |
-| lane cells | 30,000 planned, 60,000 ceiling | 48,468 after synthesis | run 60 |
-| top cells | 16,000 planned, 32,000 ceiling | 19,682 after synthesis | run 61 |
+| lane cells | 30,000 planned, 60,000 ceiling | 48,468 after synthesis | run 63 |
+| top cells | 16,000 planned, 32,000 ceiling | 19,682 after synthesis | run 64 |
 | outline, item 7 | about 5:2, 52% start in the lanes, channels at most 12 um | 732.3 x 288.3 um (211,105 um2, 2.54:1), 52.0% start, 58% routed, 11.96 um channels; die-area goals pass at both levels | runs 15 and 16, floorplan checks |
 | keep-out, item 7 | 40 x 30 um, 20 um right of centre, no cell or wire | clear on the final database | `make check-floorplan-top` |
 | routing layers, item 7 | lanes to M5, top to M7 | nothing above M5 in the lane, above M7 at the top | floorplan checks |
-| SLVT, item 8 | at most 35% of cells | 0.7% in the lane, 0.0% at the top | `make check-vt-lane check-vt-top`, runs 60 and 61 |
-| scan | chains of at most 1,500 flops | lane 6 chains of at most 1,345 flops (7,107 scan flops), top 4 of at most 1,121; all 52 chains shift on the routed netlists | `make scan-shift-lane scan-shift-top`, runs 60 and 61 |
-| mutants | 26 of 30, 14 of 20 | lane 29 of 30 and 18 of 20, top 26 of 30 and 18 of 20; the surviving control mutants are argued in `tb/README.rst` | `signoff run`, runs 60 and 61 |
-| coverage | 90% of lines and branches | 100% at both levels, with three reasoned exclusions | `signoff run`, runs 60 and 61 |
-| item 4 (fclk) | insertion at most 350 ps, capture skew 50 ps, top route 15 ps | 214.5 ps, 40.2 ps, 10.2 ps at SS; 120.3, 22.2, 7.3 ps at FF; all eight lanes pass | `make clock-table`, run 61 |
-| item 5 (clk_core) | insertion at most 590 ps, skew 100 ps across partitions | fails: insertion 675.0 ps at SS (over in every partition), 464.0 ps at FF; skew 163.3 ps at SS (lane 1's `start_count[18]` at 511.7 ps, lane 0's first lockup latch at 675.0 ps) and 133.3 ps at FF | `make clock-table`, run 61 |
-| R10 (balance of means) | top's registers within 50 ps of the lanes' mean | 0.8 ps at SS and 43.7 ps at FF | `make clock-table`, run 61 |
-| item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 0.41%, top 1.11%, with every lane at its full power (estimates, SRAM power as stated) | runs 60 and 61, `signoff run` |
-| flat timing | no violation at SS and FF | fails: functional mode setup -83.1 ps at SS and hold -30.0 ps at FF; shift mode passes; both levels without their ECO stage | `make flat-timing`, run 61 on run 60's lane |
+| SLVT, item 8 | at most 35% of cells | 0.8% in the lane, 0.0% at the top | `make check-vt-lane check-vt-top`, runs 63 and 64 |
+| scan | chains of at most 1,500 flops | lane 6 chains of at most 1,345 flops (7,107 scan flops), top 4 of at most 1,121; all 52 chains shift on the final netlists | `make scan-shift-lane scan-shift-top`, runs 63 and 64 |
+| mutants | 26 of 30, 14 of 20 | lane 29 of 30 and 18 of 20, top 26 of 30 and 18 of 20; the surviving control mutants are argued in `tb/README.rst` | `signoff run`, runs 63 and 64 |
+| coverage | 90% of lines and branches | 100% at both levels, with three reasoned exclusions | `signoff run`, runs 63 and 64 |
+| item 4 (fclk) | insertion at most 350 ps, capture skew 50 ps, top route 15 ps | 216.0 ps, 44.2 ps, 9.3 ps at SS; 121.8, 24.0, 6.2 ps at FF; all eight lanes pass | `make clock-table`, run 64 |
+| item 5 (clk_core) | insertion at most 590 ps, skew 100 ps across partitions | fails: insertion 692.7 ps at SS (over in every partition), 469.2 ps at FF; skew 135.0 ps at SS (lane 4's `start_count[18]` at 557.8 ps, lane 6's first lockup latch at 692.7 ps) and 129.8 ps at FF | `make clock-table`, run 64 |
+| R10 (balance of means) | top's registers within 50 ps of the lanes' mean | 2.2 ps at SS and 40.1 ps at FF | `make clock-table`, run 64 |
+| item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 0.41%, top 1.11%, with every lane at its full power (estimates, SRAM power as stated) | runs 63 and 64, `signoff run` |
+| flat timing | no violation at SS and FF | fails: functional mode setup -1.6 ps at SS (inside each lane) and hold -0.3 ps at FF (`sym0_ready` into lane 0); shift mode passes | `make flat-timing`, run 64 on run 63's lane |
 | four-state reset | no control output unknown after reset; with every fclk stopped, no lane crossing decision and no `SAMPLE_COUNT` read unknown after reset, through enable, `CAPTURE_RESTART` and `START_COUNT` | passes with the fclks running (lane 7 disabled through reset) and with them stopped; the RTL before the fclk side's asynchronous clears fails the stopped run | `make four-state` (5 min) |
-| sign-off | SIGNOFF PASS at both levels, both modes | lane: SIGNOFF FAIL with 24 passed (slack, clocks, slew); top: SIGNOFF FAIL with 22 passed (hold, clock slew; DRC and levels open) | runs 60 and 61 |
+| sign-off | SIGNOFF PASS at both levels, both modes | lane: SIGNOFF FAIL with 22 passed (setup, output setup, signal slew, one short in routing and LVS, and rows of run 60 to remove); top: SIGNOFF FAIL with 24 passed (rows of run 61 to remove; DRC and levels open) | runs 63 and 64 |
 
 ## Power
 
 Power at the workload's activity (zero-delay simulation, TT), from the sign-off runs
-of runs 60 and 61, by the classes of sign-off's power figures (clock tree cells and
+of runs 63 and 64, by the classes of sign-off's power figures (clock tree cells and
 clock gates, flip-flops, other cells, macros). The SRAMs' power is what their views
 state, so every macro figure and the totals are estimates. The top's macro power
 holds the eight lanes, each at the lane's own total.
 
 | class | lane (mW) | top (mW) |
 |---|---|---|
-| clock | 4.87 | 3.12 |
+| clock | 4.83 | 3.14 |
 | sequential | 10.11 | 3.78 |
-| combinational | 7.50 | 1.38 |
-| macros (SRAMs; at the top, the lanes too) | 60.27 | 717.96 |
-| total | 82.75 | 726.24 |
+| combinational | 7.49 | 1.39 |
+| macros (SRAMs; at the top, the lanes too) | 60.27 | 717.56 |
+| total | 82.70 | 725.86 |
 | of which cell leakage | 1.08 | 1.05 |
 
 ## Open items
@@ -133,39 +128,48 @@ holds the eight lanes, each at the lane's own total.
 Every sign-off miss and own-check miss stands in `signoff/pending` with its figure and
 cause. In short:
 
-- No layout of the current flow has been signed off. Runs 60 and 61 were signed
-  off as routed, because the lane's ECO stage did not finish: in run 60 its clock
-  pass delayed 11 port leaves that stood 51.2 to 62.1 ps ahead of the mean, its hold
-  repair then put in 645 buffers, and its incremental route of 1,026 nets stood at
-  15,248 violations after one iteration. Each level therefore misses what its ECO
-  stage repairs: the lane's setup, output setup, hold in both modes, port skew and
-  signal slew, and the top's hold on `sym_ready`. The flow's answers (record 29)
-  are untested by a layout: port clock chains of 8 and 11 stages (db30fe7's shorter
-  chains had clocked the registers earlier, not later), a clock tree stage that
-  repeats, and an ECO repair pass that routes every signal net again.
-- The lane's detailed route stage can run without bound: in run 62 it kept 2 M3
-  spacing violations from about its 29th iteration, and its 53rd iteration ran for
-  more than 25 minutes. It writes its database only at its end.
+- The lane's setup, output setup and signal slew (run 63). The misses sit on port
+  paths: input port registers far from their pins, whose input buffers drive wires
+  of about 25 fF, a hold buffer that the ECO put ahead of one such buffer, and
+  SDFHx1 port registers whose QN drives a wire of about 10 um. The ECO's repairs
+  time the lane on the route before its full reroute, so they do not see the
+  rerouted wires of the nets they change.
+- The lane's routing and LVS checks: one M3 short of VSS and `net5033` (run 63).
+  The ECO's full route left 4 violations, all at the M3 landings of the supply via
+  stacks at x 66.3 to 66.8 um, 8 to 9.5 um from the lane's south edge, where 6
+  input port buffers, an output buffer and 10 hold buffers crowd around the
+  `ce_target` and `ce_block` port registers. Runs 55 and 60 left their last
+  violations at the same stacks. Spreading those cells, or an ECO step for the last
+  violations, is not done.
+- The lane's detailed route stage ends with 43 violations (run 63). Its first route
+  of 20 iterations left 3, and its round over their neighbourhood (302 nets) left
+  43, since the router starts its schedule again for the nets it is given. The
+  ECO's full route does not keep them, and the settings still hold that round
+  (`drt_violation_rounds`), as run 63 ran it.
+- The ECO's full global route ends with 162 overflowing edges, against 38 after the
+  shift-mode stage (run 63); its detailed route needed 42 iterations to come to 4
+  violations, where the route stage came to 3 in 20.
 - The global-route estimate puts the lane's clock mean 34 to 44 ps later at SS than
   extraction (runs 58 and 60), mostly on the root gate's long output wire, so the
-  repairs before routing see port paths and port registers that far off. Run 62's
-  global route stage read -137.4 ps on port paths after its incremental route; a
-  second repair pass on those routes stalled in the incremental maze route and was
-  taken out again (d6b818d).
-- Clock slew at TT: 8 clock pins of the lane at 66.1 ps and one of the top at
-  67.4 ps, against 60 ps. Not diagnosed.
-- Item 5: insertion 675.0 ps at SS against 590 ps in every partition, and skew
-  across partitions 163.3 ps at SS and 133.3 ps at FF against 100 ps, from the late
+  repairs before routing see port paths and port registers that far off. Run 63's
+  global route stage read -137.4 ps on port paths after its incremental route.
+- Item 5: insertion 692.7 ps at SS against 590 ps in every partition, and skew
+  across partitions 135.0 ps at SS and 129.8 ps at FF against 100 ps, from the late
   lane registers (a falling-edge lockup latch the latest) against the early ones of
   another lane and of the top. The routed trunk comes out later than the clock-tree
   estimate. No clock-tree change was made for it.
-- Flat timing (run 61, both levels without their ECO stage): setup -83.1 ps at SS
-  and hold -30.0 ps at FF in functional mode, on the lane's own misses; shift mode
-  passes.
+- Flat timing (run 64): setup -1.6 ps at SS on a path inside each lane
+  (`swap_target[0]` to `bank_address[12]`) and hold -0.3 ps at FF on `sym0_ready`
+  into lane 0, where the top's own timing on the lane's views reads +1.2 ps; shift
+  mode passes.
+- The top's ECO (run 64) put in 226 hold buffers for 2 endpoints at -5.4 ps, and its
+  routing rounds ended at 87 violations of the router's own check in the south band
+  (M2 spacing against the rails, on clock and data nets of the bands), while the
+  route stage before it ended at 0 and sign-off's routing check reports none.
 - Top DRC: a 'tool:' row. Sign-off takes the kit's SRAMs as their LEF pins only where
   the top places them, not inside the lanes, whose GDS holds those cells empty. All
   markers lie on the lanes' SRAM pins, which `make drc-black-boxes` checks in its
-  stead and passes (run 61, 3,498 and 64 markers).
+  stead and passes (run 64, 3,602 and 72 markers).
 - The top's level check, which follows the lane's verdict.
 - The review of the changed clock and power plan left cases C1, C2, C3 and C5 open,
   that of the lane's port branches cases C7 to C10 and C13 to C15, and that of the
@@ -185,7 +189,7 @@ cause. In short:
   or `START_COUNT` write before a lane's fclk has ever run can still meet a stale
   acknowledge or echo. The `config` run makes both writes before any fclk has run,
   but it delivers no symbols, so a block placed from a stale value would not show there. The top's
-  mutant draw of run 61 leaves four survivors outside control: the reciprocal's
+  mutant draw of runs 61 and 64 leaves four survivors outside control: the reciprocal's
   zero flag (the redundant flag above) and three that were not examined, a carry
   bit of the loop filter's adder, a bit of the tag queue's entries, and the sample
   FIFO's write enable with its reset and valid terms held at 1.
