@@ -29,7 +29,7 @@ from the top's stages already built; no other stage's inputs had changed.
 
 Stage times at the lane: synthesis 42 s, floorplan 7 s, supplies 32 s, scan 8 s,
 placement 162 s, clock tree 58 s, global route 326 s, shift-mode repair 376 s,
-detailed route 4,176 s (of which about 17 minutes for the round).
+detailed route 4,176 s (of which about 22 minutes for the round).
 
 The stages up to the shift-mode repair repeat run 62: the placement database is
 byte for byte the same, and the reports of the global route and shift-mode
@@ -243,6 +243,9 @@ its bad-input run.
   ``u_lane0/u_out_fifo.write_index[0]_reg/D``. Shift mode passes. The lane's port
   path misses of its own sign-off do not appear flat, where the top's drivers stand
   in for the input budget of the lane's SDC.
+
+The hand-off stage (views and read-back) was still running at 20:08 UTC, after the
+top's sign-off, and is not reported here.
 
 Against runs 45 and 46
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -52,7 +52,9 @@ routes every signal net of the lane again (records 29 and 30). The results:
 
 With the pending rows of this commit, every failing check of the lane reads OPEN
 under `signoff run --only slack,clocks,electrical,routing,lvs` (record 30), and the
-top's only open items are DRC and the level check. Measured against runs 45 and 46,
+top's only open items are DRC and the level check. The hand-off views of runs 63
+and 64 and their read-back were still being written when this README was updated,
+so none of them is reported. Measured against runs 45 and 46,
 the layout before the RTL changes of records 27 and 28: hold, port skew and every
 clock slew pass again at the lane, the top meets setup and hold, and flat setup
 misses by 1.6 ps against 31.0 ps. The lane's setup (-2.6 ps then), output setup and
@@ -130,7 +132,7 @@ cause. In short:
 
 - The lane's setup, output setup and signal slew (run 63). The misses sit on port
   paths: input port registers far from their pins, whose input buffers drive wires
-  of about 25 fF, a hold buffer that the ECO put ahead of one such buffer, and
+  of 17 to 25 fF, a hold buffer that the ECO put ahead of one such buffer, and
   SDFHx1 port registers whose QN drives a wire of about 10 um. The ECO's repairs
   time the lane on the route before its full reroute, so they do not see the
   rerouted wires of the nets they change.
@@ -162,7 +164,8 @@ cause. In short:
   (`swap_target[0]` to `bank_address[12]`) and hold -0.3 ps at FF on `sym0_ready`
   into lane 0, where the top's own timing on the lane's views reads +1.2 ps; shift
   mode passes.
-- The top's ECO (run 64) put in 226 hold buffers for 2 endpoints at -5.4 ps, and its
+- The top's ECO (run 64) put in 226 hold buffers where 2 endpoints missed hold
+  (-5.4 ps at FF) before it, and its
   routing rounds ended at 87 violations of the router's own check in the south band
   (M2 spacing against the rails, on clock and data nets of the bands), while the
   route stage before it ended at 0 and sign-off's routing check reports none.
@@ -192,7 +195,9 @@ cause. In short:
   mutant draw of runs 61 and 64 leaves four survivors outside control: the reciprocal's
   zero flag (the redundant flag above) and three that were not examined, a carry
   bit of the loop filter's adder, a bit of the tag queue's entries, and the sample
-  FIFO's write enable with its reset and valid terms held at 1.
+  FIFO's write enable with its reset and valid terms held at 1. The detailed route
+  stage and the ECO's route passes each have a loop of route rounds of the same
+  shape (`flow/droute.tcl`, `flow/eco.tcl`), not yet one procedure.
 
 ## Release 1.0
 
