@@ -289,8 +289,8 @@ proc same_footprint {old_name master} {
   return [expr {[routing_shapes [[ord::get_db] findMaster $old_name]] eq [routing_shapes $master]}]
 }
 
-# Cells that kept their footprint since the snapshot are locked, so that only
-# new and resized cells move in legalisation. A FIRM cell (the port buffers)
+# Cells that kept their footprint and place since the snapshot are locked, so
+# that only new, resized and moved cells move in legalisation. A FIRM cell (the port buffers)
 # that a repair resized is placed for the legalisation, since the legaliser
 # keeps a FIRM cell where it is: run 63's setup repair grew the port path's
 # INVx1 _46249_ to an INVx2 in place, and the check found it over a hold
@@ -300,7 +300,8 @@ proc legalize {old_cells} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set status [$inst getPlacementStatus]
-    set kept [expr {[dict exists $old_cells $name] && [same_footprint [lindex [dict get $old_cells $name] 0] [$inst getMaster]]}]
+    set kept [expr {[dict exists $old_cells $name] && [same_footprint [lindex [dict get $old_cells $name] 0] [$inst getMaster]]
+      && [lindex [dict get $old_cells $name] 1] eq [$inst getLocation]}]
     if {$kept && $status eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend restore $inst $status
@@ -552,6 +553,133 @@ if {$clock_edits > 0} {
   set pass_old_nets $old_nets
 }
 
+# HOLD BUFFER RELEASE
+
+# The hold repair after global routing works on estimated wires, which put
+# the port registers' chains later than extraction does (see the settings),
+# and on run 63's lane it left 679 hold buffers among the 257 registers of
+# the port corner (x 55 to 80 um, y 0 to 12 um), where the cells filled 95
+# to 100% of the rows. Routed again in the ECO, nets there detoured up to
+# six times their length (net5029 from input5030, 13 um apart, 86 um of
+# wire), and those wires made the lane's worst setup, output setup and slew
+# misses. On the extracted wires, a hold buffer whose paths all end on
+# register D pins and keep more than eco_hold_release ps of hold slack is
+# taken out, the fullest first, each judged again after the ones before it.
+# The shift mode samples no D pin of a scan flop (its SDC), so a D pin's
+# hold is the functional one timed here; scan inputs, outputs and macro
+# pins keep their buffers. The hold repair below puts back what the
+# released nets then need, with its own margin.
+proc hold_release_candidates {threshold} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match hold* $name] || ![[$inst getMaster] isCoreAutoPlaceable]} {
+      continue
+    }
+    set output [get_pins -quiet $name/Y]
+    if {$output eq ""} {
+      continue
+    }
+    set slack [get_property $output slack_min]
+    if {![string is double -strict $slack] || $slack < $threshold} {
+      continue
+    }
+    set register_inputs 1
+    foreach pin [get_fanout -from $output -endpoints_only -flat] {
+      set pin_name [get_full_name $pin]
+      if {![string match */D $pin_name]} {
+        set register_inputs 0
+        break
+      }
+      set sink [$block findInst [string map {\[ \\\[ \] \\\]} [string range $pin_name 0 end-2]]]
+      if {$sink eq "NULL" || ![[$sink getMaster] isSequential] || [[$sink getMaster] isBlock]} {
+        set register_inputs 0
+        break
+      }
+    }
+    if {$register_inputs} {
+      lappend candidates [list $name $slack]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $candidates]
+}
+
+proc release_hold_buffers {threshold} {
+  set released {}
+  foreach candidate [hold_release_candidates $threshold] {
+    set name [lindex $candidate 0]
+    set slack [get_property [get_pins $name/Y] slack_min]
+    if {![string is double -strict $slack] || $slack < $threshold} {
+      continue
+    }
+    remove_buffers $name
+    lappend released $name
+  }
+  # The timer's worst slack keeps stale entries after buffers are removed
+  # (-954.1 ps at SS on run 63's lane, where a full search found -86.8).
+  sta::arrivals_invalid
+  return $released
+}
+
+# PORT BUFFERS
+
+# A buffer on a port's net that stands more than eco_port_buffer_reach um
+# from the port's pin is moved to the pin, and legalisation puts it on the
+# nearest free sites. On run 63's lane output5244 stood 23.6 um east of its
+# port ce_data[3], with the inverter that drives it beside the port, and
+# input5030 12.6 um east of ctl_ce_block[11] and 11 um from its register.
+proc move_port_buffers {reach} {
+  set block [ord::get_db_block]
+  set rows [$block getRows]
+  set core [$block getCoreArea]
+  set moved {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ni {PLACED FIRM}} {
+      continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance <= [dbu $reach]} {
+      continue
+    }
+    set target_x [expr {min(max($pin_x - [$box getDX] / 2, [$core xMin]), [$core xMax] - [$box getDX])}]
+    set target_y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$box getDY])}]
+    $inst setLocation $target_x $target_y
+    $inst setPlacementStatus PLACED
+    lappend moved [format "%s %.1f um" [$inst getName] [microns $distance]]
+  }
+  return $moved
+}
+
+set released {}
+set port_moves {}
+if {[info exists eco_hold_release] || [info exists eco_port_buffer_reach]} {
+  if {!([info exists eco_full_route] && $eco_full_route)} {
+    error "eco_hold_release and eco_port_buffer_reach need eco_full_route, which routes the changed nets again"
+  }
+}
+if {[info exists eco_hold_release]} {
+  set released [release_hold_buffers $eco_hold_release]
+  puts "released [llength $released] hold buffers: [slack_summary]"
+}
+if {[info exists eco_port_buffer_reach]} {
+  set port_moves [move_port_buffers $eco_port_buffer_reach]
+  puts "moved [llength $port_moves] port buffers to their pins"
+  legalize $pass_old_cells
+  puts "after the port buffers: [slack_summary]"
+}
+
 # REPAIR
 
 set full_route [expr {[info exists eco_full_route] && $eco_full_route}]
@@ -684,6 +812,15 @@ puts $report ""
 puts $report "Routing violations: $violations"
 puts $report "Route rounds: $route_round"
 puts $report "Cell changes: [llength $changes]"
+if {[info exists eco_hold_release]} {
+  puts $report "Hold buffers released above $eco_hold_release ps of hold slack: [llength $released]"
+}
+if {[info exists eco_port_buffer_reach]} {
+  puts $report "Port buffers moved to their pins from beyond $eco_port_buffer_reach um: [llength $port_moves]"
+  foreach move $port_moves {
+    puts $report "  $move"
+  }
+}
 puts $report "Nets rerouted: [expr {[llength $rerouted] + [llength $access_nets]}]"
 if {[info exists eco_port_clock]} {
   puts $report "Port registers about the mean after the reroute: [join $port_window {, }]"

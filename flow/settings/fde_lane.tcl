@@ -249,6 +249,13 @@ set eco_port_clock {clk_core 32 46}
 set eco_setup_margin 8
 # Setup margin kept by the ECO's hold repair (ps)
 set eco_hold_setup_margin 10
+# The ECO takes out, on the extracted wires, the hold buffers whose paths end
+# on register D pins with more than this hold slack (ps): a BUFx2 and its
+# wire give up to about 35 ps at FF, so the path keeps more than twice the
+# hold margin. It moves a port's buffer that stands further than the reach
+# (um) from the pin to the pin. Both need eco_full_route (see the stage).
+set eco_hold_release 60
+set eco_port_buffer_reach 8
 set hold_repair_passes 1
 
 # ROUTING
