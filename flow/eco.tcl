@@ -564,11 +564,18 @@ if {$clock_edits > 0} {
 # wire), and those wires made the lane's worst setup, output setup and slew
 # misses. On the extracted wires, a hold buffer whose paths all end on
 # register D pins and keep more than eco_hold_release ps of hold slack is
-# taken out, the fullest first, each judged again after the ones before it.
-# The shift mode samples no D pin of a scan flop (its SDC), so a D pin's
-# hold is the functional one timed here; scan inputs, outputs and macro
-# pins keep their buffers. The hold repair below puts back what the
+# taken out of its net, the fullest first, each judged again after the ones
+# before it. The shift mode samples no D pin of a scan flop (its SDC), so a
+# D pin's hold is the functional one timed here; scan inputs, outputs and
+# macro pins keep their buffers. The hold repair below puts back what the
 # released nets then need, with its own margin.
+#
+# A released buffer's loads move to its input net, and the cell and its
+# output net stay, unconnected, until the full route is done. Run 65's first
+# start deleted them in the session after the clock pass's detailed route,
+# and its setup repair then stopped on a segmentation fault in the router's
+# pin access update of changed cells (FlexPA::updateDirtyInsts), reached
+# from the parasitics update of the global route.
 proc hold_release_candidates {threshold} {
   set block [ord::get_db_block]
   set candidates {}
@@ -578,7 +585,8 @@ proc hold_release_candidates {threshold} {
       continue
     }
     set output [get_pins -quiet $name/Y]
-    if {$output eq ""} {
+    set output_net [[$inst findITerm Y] getNet]
+    if {$output eq "" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0} {
       continue
     }
     set slack [get_property $output slack_min]
@@ -605,7 +613,21 @@ proc hold_release_candidates {threshold} {
   return [lsort -real -decreasing -index 1 $candidates]
 }
 
+proc bypass_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+}
+
 proc release_hold_buffers {threshold} {
+  set block [ord::get_db_block]
   set released {}
   foreach candidate [hold_release_candidates $threshold] {
     set name [lindex $candidate 0]
@@ -613,8 +635,9 @@ proc release_hold_buffers {threshold} {
     if {![string is double -strict $slack] || $slack < $threshold} {
       continue
     }
-    remove_buffers $name
-    lappend released $name
+    set inst [$block findInst $name]
+    lappend released $name [[[$inst findITerm Y] getNet] getName]
+    bypass_buffer $inst
   }
   # The timer's worst slack keeps stale entries after buffers are removed
   # (-954.1 ps at SS on run 63's lane, where a full search found -86.8).
@@ -631,7 +654,6 @@ proc release_hold_buffers {threshold} {
 # input5030 12.6 um east of ctl_ce_block[11] and 11 um from its register.
 proc move_port_buffers {reach} {
   set block [ord::get_db_block]
-  set rows [$block getRows]
   set core [$block getCoreArea]
   set moved {}
   foreach bterm [$block getBTerms] {
@@ -668,10 +690,14 @@ if {[info exists eco_hold_release] || [info exists eco_port_buffer_reach]} {
   if {!([info exists eco_full_route] && $eco_full_route)} {
     error "eco_hold_release and eco_port_buffer_reach need eco_full_route, which routes the changed nets again"
   }
+  # Nets changed from here on take their parasitics from their placement.
+  # Taken from the global route, as after the clock pass, they make the
+  # router update the pin access of every moved cell in the session.
+  est::set_parasitics_src placement
 }
 if {[info exists eco_hold_release]} {
   set released [release_hold_buffers $eco_hold_release]
-  puts "released [llength $released] hold buffers: [slack_summary]"
+  puts "released [expr {[llength $released] / 2}] hold buffers: [slack_summary]"
 }
 if {[info exists eco_port_buffer_reach]} {
   set port_moves [move_port_buffers $eco_port_buffer_reach]
@@ -744,6 +770,13 @@ set access_nets [lsort -unique $access_nets]
 
 # FILL
 
+# The released hold buffers and their output nets, unconnected since the
+# release, leave the layout.
+foreach {name net} $released {
+  odb::dbInst_destroy [$block findInst $name]
+  odb::dbNet_destroy [$block findNet $net]
+}
+
 set fillers {}
 foreach vt $vt_list {
   foreach cell $fill_cells {
@@ -813,7 +846,7 @@ puts $report "Routing violations: $violations"
 puts $report "Route rounds: $route_round"
 puts $report "Cell changes: [llength $changes]"
 if {[info exists eco_hold_release]} {
-  puts $report "Hold buffers released above $eco_hold_release ps of hold slack: [llength $released]"
+  puts $report "Hold buffers released above $eco_hold_release ps of hold slack: [expr {[llength $released] / 2}]"
 }
 if {[info exists eco_port_buffer_reach]} {
   puts $report "Port buffers moved to their pins from beyond $eco_port_buffer_reach um: [llength $port_moves]"
@@ -832,6 +865,9 @@ if {[info exists eco_port_clock]} {
 puts $report ""
 foreach change $changes {
   puts $report $change
+}
+foreach {name net} $released {
+  puts $report "released $name"
 }
 foreach name $rerouted {
   puts $report "rerouted $name"
