@@ -714,8 +714,15 @@ if {!$full_route} {
 }
 # Slew is repaired on the extracted wires first, since a few nets that left
 # global routing within the limit exceed it once routed (run 27's top, a 70 um
-# net from an SDFHx1 at 331.5 ps). It sees the scan enable nets too.
-repair_design_every_mode $::env(SDC)
+# net from an SDFHx1 at 331.5 ps). It sees the scan enable nets too. A level
+# may keep slew and load a margin (percent) under their limits for the full
+# reroute: run 65's lane ended with 4 pins at up to 333.6 ps, hold buffer
+# inputs behind QN pins of port registers, after a repair without margin.
+set eco_design_margins {}
+if {[info exists eco_slew_margin]} {
+  set eco_design_margins [list -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin]
+}
+repair_design_every_mode $::env(SDC) {*}$eco_design_margins
 
 # No buffer is removed, since that rewires routed nets, and the move crashed
 # OpenROAD (signal 11 in UnbufferMove) on run 29's lane.
@@ -738,8 +745,13 @@ if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sk
 # The hold buffers are placed on estimated wires, and in run 37's lane the
 # ones on sym_ready took setup at SS to -4.7 ps once routed, so the hold
 # repair keeps a setup margin.
+# A level may give the ECO's hold repair a margin of its own
+# (eco_hold_margin, ps), for what the full reroute takes: on run 65's lane
+# the repair reached +10.1 ps at FF, and the rerouted port corner, with
+# shorter wires than before, left ce_block_q[3] to ce_target[3] at -11.3 ps.
 set hold_setup_margin [expr {[info exists eco_hold_setup_margin] ? $eco_hold_setup_margin : 0}]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+set eco_hold_repair_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
+repair_timing -hold -hold_margin $eco_hold_repair_margin -setup_margin $hold_setup_margin
 
 legalize $pass_old_cells
 
@@ -775,6 +787,25 @@ set access_nets [lsort -unique $access_nets]
 foreach {name net} $released {
   odb::dbInst_destroy [$block findInst $name]
   odb::dbNet_destroy [$block findNet $net]
+}
+# The placer keeps the cells of its last legalisation until it legalises
+# again, and fill then left the released buffers' sites empty: run 65's lane
+# had four n-well islands without a tap among them (x 73 to 76 um, y 4 to 6
+# um). A legalisation with every cell locked reads the database again; on
+# run 65's database a deleted buffer's site was filled after it and not
+# without it.
+if {[llength $released] > 0} {
+  set restore {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend restore $inst
+    }
+  }
+  detailed_placement
+  foreach inst $restore {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 set fillers {}

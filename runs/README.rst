@@ -703,3 +703,14 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 4 in the router's check after the ECO (1 short); the kit's DRC deck passes
      - 7,456
      - Bounded detailed route, ECO legalisation and make signoff
+   * - 64
+     - 1890195
+     - top
+     - make signoff, with run 63: the top laid out on run 63's routed lane, then its ECO stage on the lane's ECO views: 226 hold buffers, three routing rounds
+     - +16.0 (sign-off, SS; +15.5 in the ECO report)
+     - 0 (sign-off)
+     - +1.2 at FF (sign-off, ``sym0_ready``)
+     - n/a (the ECO routes the changed nets incrementally)
+     - 87 in the router's check after the ECO, 0 in sign-off's routing check; 3,602 and 72 sign-off DRC markers at the lanes' SRAM pins ('tool:' row)
+     - 3,765
+     - Bounded detailed route, ECO legalisation and make signoff

@@ -256,6 +256,11 @@ set eco_hold_setup_margin 10
 # (um) from the pin to the pin. Both need eco_full_route (see the stage).
 set eco_hold_release 60
 set eco_port_buffer_reach 8
+# Margins of the ECO's slew and hold repairs, for the full reroute after
+# them: run 65 lost 21.4 ps of hold at FF from the repair to the extracted
+# reroute, and 4 pins ended 4% over the slew limit.
+set eco_hold_margin 30                 ;# ps
+set eco_slew_margin 20                 ;# percent
 set hold_repair_passes 1
 
 # ROUTING
