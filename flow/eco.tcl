@@ -645,65 +645,17 @@ proc release_hold_buffers {threshold} {
   return $released
 }
 
-# PORT BUFFERS
-
-# A buffer on a port's net that stands more than eco_port_buffer_reach um
-# from the port's pin is moved to the pin, and legalisation puts it on the
-# nearest free sites. On run 63's lane output5244 stood 23.6 um east of its
-# port ce_data[3], with the inverter that drives it beside the port, and
-# input5030 12.6 um east of ctl_ce_block[11] and 11 um from its register.
-proc move_port_buffers {reach} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set moved {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
-      continue
-    }
-    set inst [[lindex [$net getITerms] 0] getInst]
-    if {![string match BUF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ni {PLACED FIRM}} {
-      continue
-    }
-    set pin [[lindex [$bterm getBPins] 0] getBBox]
-    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance <= [dbu $reach]} {
-      continue
-    }
-    set target_x [expr {min(max($pin_x - [$box getDX] / 2, [$core xMin]), [$core xMax] - [$box getDX])}]
-    set target_y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$box getDY])}]
-    $inst setLocation $target_x $target_y
-    $inst setPlacementStatus PLACED
-    lappend moved [format "%s %.1f um" [$inst getName] [microns $distance]]
-  }
-  return $moved
-}
-
 set released {}
-set port_moves {}
-if {[info exists eco_hold_release] || [info exists eco_port_buffer_reach]} {
+if {[info exists eco_hold_release]} {
   if {!([info exists eco_full_route] && $eco_full_route)} {
-    error "eco_hold_release and eco_port_buffer_reach need eco_full_route, which routes the changed nets again"
+    error "eco_hold_release needs eco_full_route, which routes the changed nets again"
   }
   # Nets changed from here on take their parasitics from their placement.
   # Taken from the global route, as after the clock pass, they make the
-  # router update the pin access of every moved cell in the session.
+  # router update the pin access of every changed cell in the session.
   est::set_parasitics_src placement
-}
-if {[info exists eco_hold_release]} {
   set released [release_hold_buffers $eco_hold_release]
   puts "released [expr {[llength $released] / 2}] hold buffers: [slack_summary]"
-}
-if {[info exists eco_port_buffer_reach]} {
-  set port_moves [move_port_buffers $eco_port_buffer_reach]
-  puts "moved [llength $port_moves] port buffers to their pins"
-  legalize $pass_old_cells
-  puts "after the port buffers: [slack_summary]"
 }
 
 # REPAIR
@@ -878,12 +830,6 @@ puts $report "Route rounds: $route_round"
 puts $report "Cell changes: [llength $changes]"
 if {[info exists eco_hold_release]} {
   puts $report "Hold buffers released above $eco_hold_release ps of hold slack: [expr {[llength $released] / 2}]"
-}
-if {[info exists eco_port_buffer_reach]} {
-  puts $report "Port buffers moved to their pins from beyond $eco_port_buffer_reach um: [llength $port_moves]"
-  foreach move $port_moves {
-    puts $report "  $move"
-  }
 }
 puts $report "Nets rerouted: [expr {[llength $rerouted] + [llength $access_nets]}]"
 if {[info exists eco_port_clock]} {

@@ -252,10 +252,8 @@ set eco_hold_setup_margin 10
 # The ECO takes out, on the extracted wires, the hold buffers whose paths end
 # on register D pins with more than this hold slack (ps): a BUFx2 and its
 # wire give up to about 35 ps at FF, so the path keeps more than twice the
-# hold margin. It moves a port's buffer that stands further than the reach
-# (um) from the pin to the pin. Both need eco_full_route (see the stage).
+# hold margin. It needs eco_full_route (see the stage).
 set eco_hold_release 60
-set eco_port_buffer_reach 8
 # Margins of the ECO's slew and hold repairs, for the full reroute after
 # them: run 65 lost 21.4 ps of hold at FF from the repair to the extracted
 # reroute, and 4 pins ended 4% over the slew limit.
