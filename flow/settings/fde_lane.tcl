@@ -254,10 +254,12 @@ set eco_hold_setup_margin 10
 # wire give up to about 35 ps at FF, so the path keeps more than twice the
 # hold margin. It needs eco_full_route (see the stage).
 set eco_hold_release 60
-# Margins of the ECO's slew and hold repairs, for the full reroute after
-# them: run 65 lost 21.4 ps of hold at FF from the repair to the extracted
-# reroute, and 4 pins ended 4% over the slew limit.
-set eco_hold_margin 30                 ;# ps
+# Margin of the ECO's slew and load repair, for the full reroute after it:
+# run 65's lane ended with 4 pins 4% over the slew limit. Run 65 also lost
+# 21.4 ps of hold at FF from the repair to the extracted reroute, but a hold
+# margin of 30 ps for the whole lane (run 67) took 5,474 hold buffers for
+# 5,825 endpoints and left 1,654 overflowing edges in the full global route,
+# so the lane's ECO keeps the hold margin of the earlier stages.
 set eco_slew_margin 20                 ;# percent
 set hold_repair_passes 1
 
