@@ -171,9 +171,9 @@ and sign-off) unless a row says read-back.*
 In functional mode the mean ``clk_core`` arrival at the registers is 549.0 ps
 at SS and 327.1 ps at FF (read-back). The synchronous port budgets below count from
 that arrival, not from the pin. The ``clk_core`` skew across partitions (item 5) is
-135.0 ps at SS and 129.8 ps at FF against 100 ps, so item 5 fails (run 64). The
-top's registers sit 2.2 ps after the lanes' mean at SS and 40.1 ps ahead of it at FF
-against 50 ps (R10, the balance of means, run 64), so 9.9 ps of that limit is left
+135.4 ps at SS and 130.5 ps at FF against 100 ps, so item 5 fails (run 66). The
+top's registers sit 1.7 ps after the lanes' mean at SS and 40.5 ps ahead of it at FF
+against 50 ps (R10, the balance of means, run 66), so 9.5 ps of that limit is left
 at FF.
 
 The SDCs drive every clock pin from a BUFx2, but the timing models are written
@@ -193,7 +193,7 @@ another, for the pair of partitions where that is largest. The script's table al
 gives each partition's earliest latency and its own worst skew against the other
 partitions (the ``core_earl`` and ``core_skew`` columns). The table below is the
 script's own, copied from ``make clock-table`` (``scripts/clock_table.tcl``, judged by
-``scripts/clock_table_report.tcl``) on the ECO databases of runs 63 (lane) and 64
+``scripts/clock_table_report.tcl``) on the ECO databases of runs 65 (lane) and 66
 (top). An SS figure that rests on a path through an SRAM
 would be an estimate (Estimates), but none here does, because item 5 leaves the
 macros out and item 4 ends at the capture flops. Only the SRAM clock pins' load on
@@ -202,35 +202,35 @@ the tree comes from their typical views.
 ::
 
     corner part      fclk_ins capt_skew top_route  core_ins core_earl core_mean core_regs core_skew  result
-    slow   u_lane0      208.7      32.8       5.1     684.1     561.4     598.3      6753     131.3  FAIL core_insertion,core_skew
-    slow   u_lane1      209.2      32.7       4.8     681.0     558.6     595.5      6753     134.1  FAIL core_insertion,core_skew
-    slow   u_lane2      209.8      30.4       4.1     679.3     558.0     595.0      6753     134.7  FAIL core_insertion,core_skew
-    slow   u_lane3      216.0      29.2       7.1     680.7     559.2     596.2      6753     133.5  FAIL core_insertion,core_skew
-    slow   u_lane4      211.6      44.2       8.0     679.5     557.8     594.7      6753     135.0  FAIL core_insertion,core_skew
-    slow   u_lane5      210.5      31.6       4.8     684.1     561.8     598.8      6753     130.9  FAIL core_insertion,core_skew
-    slow   u_lane6      208.3      31.7       5.4     692.7     569.6     606.6      6753     135.0  FAIL core_insertion,core_skew
-    slow   u_lane7      210.0      37.2       9.3     679.6     558.1     595.1      6753     134.6  FAIL core_insertion,core_skew
-    slow   top              -         -         -     663.2     558.5     599.7      4623     134.2  FAIL core_insertion,core_skew
-    slow   all      balance of means, the top's mean less the lanes' mean: 2.2  PASS
-    slow   all      skew across partitions 135.0, from u_lane4/u_control.start_count[18]_reg/CLK (rise) at 557.8 ps to u_lane6/scan_lockup_0/CLK (fall) at 692.7 ps
-    fast   u_lane0      116.4      14.6       2.5     461.8     376.3     410.6      6753     122.4  FAIL core_skew
-    fast   u_lane1      116.7      14.7       2.5     458.8     373.8     408.1      6753     119.4  FAIL core_skew
-    fast   u_lane2      117.2      13.4       2.1     454.7     370.6     404.9      6753     115.3  FAIL core_skew
-    fast   u_lane3      121.8      16.1       4.8     456.5     372.2     406.5      6753     117.2  FAIL core_skew
-    fast   u_lane4      117.5      24.0       5.5     455.5     371.2     405.4      6753     116.1  FAIL core_skew
-    fast   u_lane5      117.8      14.7       2.6     460.6     375.4     409.7      6753     121.2  FAIL core_skew
-    fast   u_lane6      116.1      14.3       3.0     469.2     382.8     417.0      6753     129.8  FAIL core_skew
-    fast   u_lane7      117.4      19.8       6.2     455.9     371.6     405.9      6753     116.5  FAIL core_skew
-    fast   top              -         -         -     425.0     339.4     368.5      4623     129.8  FAIL core_skew
-    fast   all      balance of means, the top's mean less the lanes' mean: -40.1  PASS
-    fast   all      skew across partitions 129.8, from u_registers0.access_data_out[10]_reg/CLK (rise) at 339.4 ps to u_lane6/scan_lockup_0/CLK (fall) at 469.2 ps
+    slow   u_lane0      205.2      35.5       5.0     685.1     561.8     598.8      6753     131.8  FAIL core_insertion,core_skew
+    slow   u_lane1      205.6      34.2       4.6     681.9     559.0     596.0      6753     134.6  FAIL core_insertion,core_skew
+    slow   u_lane2      206.3      33.4       3.9     680.3     558.5     595.4      6753     135.1  FAIL core_insertion,core_skew
+    slow   u_lane3      212.5      32.2       6.7     681.6     559.7     596.6      6753     133.9  FAIL core_insertion,core_skew
+    slow   u_lane4      208.1      43.4       8.1     680.5     558.2     595.2      6753     135.4  FAIL core_insertion,core_skew
+    slow   u_lane5      207.0      33.3       4.8     685.0     562.2     599.2      6753     131.4  FAIL core_insertion,core_skew
+    slow   u_lane6      204.8      37.1       5.4     693.6     570.0     607.0      6753     135.4  FAIL core_insertion,core_skew
+    slow   u_lane7      206.5      43.2       9.4     680.5     558.5     595.4      6753     135.1  FAIL core_insertion,core_skew
+    slow   top              -         -         -     663.2     558.5     599.7      4623     135.1  FAIL core_insertion,core_skew
+    slow   all      balance of means, the top's mean less the lanes' mean: 1.7  PASS
+    slow   all      skew across partitions 135.4, from u_lane4/u_control.start_count[18]_reg/CLK (rise) at 558.2 ps to u_lane6/scan_lockup_0/CLK (fall) at 693.6 ps
+    fast   u_lane0      114.6      16.1       2.4     462.5     376.1     411.1      6753     123.1  FAIL core_skew
+    fast   u_lane1      114.9      15.1       2.3     459.5     373.6     408.5      6753     120.1  FAIL core_skew
+    fast   u_lane2      115.4      14.8       1.9     455.4     370.5     405.4      6753     116.0  FAIL core_skew
+    fast   u_lane3      120.0      17.0       4.5     457.2     372.0     407.0      6753     117.9  FAIL core_skew
+    fast   u_lane4      115.7      23.4       5.6     456.2     371.0     405.9      6753     116.8  FAIL core_skew
+    fast   u_lane5      116.0      15.0       2.6     461.3     375.2     410.2      6753     121.9  FAIL core_skew
+    fast   u_lane6      114.3      17.9       3.0     469.8     382.5     417.5      6753     130.5  FAIL core_skew
+    fast   u_lane7      115.5      23.4       6.2     456.5     371.4     406.3      6753     117.2  FAIL core_skew
+    fast   top              -         -         -     425.0     339.4     368.4      4623     130.5  FAIL core_skew
+    fast   all      balance of means, the top's mean less the lanes' mean: -40.5  PASS
+    fast   all      skew across partitions 130.5, from u_registers0.access_data_out[10]_reg/CLK (rise) at 339.4 ps to u_lane6/scan_lockup_0/CLK (fall) at 469.8 ps
 
 Item 4 passes in every lane at both corners. Item 5's insertion fails at SS in all
 nine partitions, worst in lane 6, and passes at FF. Its skew across partitions is
-set by lane 4's ``u_control.start_count[18]_reg`` (557.8 ps) and lane 6's
-``scan_lockup_0`` (692.7 ps, falling edge) at SS, and by the top's
+set by lane 4's ``u_control.start_count[18]_reg`` (558.2 ps) and lane 6's
+``scan_lockup_0`` (693.6 ps, falling edge) at SS, and by the top's
 ``u_registers0.access_data_out[10]_reg`` (339.4 ps) and lane 6's ``scan_lockup_0``
-(469.2 ps, falling edge) at FF.
+(469.8 ps, falling edge) at FF.
 
 ADC bundles
 -----------

@@ -714,3 +714,47 @@ a congestion estimate. Areas are standard cells (macros excluded) after repair.
      - 87 in the router's check after the ECO, 0 in sign-off's routing check; 3,602 and 72 sign-off DRC markers at the lanes' SRAM pins ('tool:' row)
      - 3,765
      - Bounded detailed route, ECO legalisation and make signoff
+   * - 65
+     - 2bb4af0 (route stage of run 63, 1890195)
+     - lane
+     - make signoff on run 63's databases up to 6_final: the ECO stage with 139 hold buffers released and 203 port buffers moved before its repairs, 190 hold buffers, every signal net routed again
+     - +8.8 (sign-off, SS; +8.8 in the ECO report)
+     - 0 (sign-off)
+     - -11.3 at FF, -1.5 at TT (sign-off)
+     - 0 in the ECO's global route (run 63: 162)
+     - 3 in the router's check after the ECO (M3 spacing, no short); sign-off's routing check passes; LVS fails on 4 n-well islands
+     - 7,446
+     - Hold buffer release in the ECO
+   * - 66
+     - 2bb4af0
+     - top
+     - make signoff, with run 65: the top's ECO on run 65's final lane views: 233 hold buffers, three routing rounds
+     - +16.0 (sign-off, SS; +15.5 in the ECO report)
+     - 0 (sign-off)
+     - +0.1 at FF (sign-off)
+     - n/a (the ECO routes the changed nets incrementally)
+     - 85 in the router's check after the ECO, 0 in sign-off's routing check; LVS fails on the lanes' 32 n-well islands; 3,602 and 72 sign-off DRC markers at the lanes' SRAM pins ('tool:' row)
+     - 3,765
+     - Hold buffer release in the ECO
+   * - 67
+     - cdc8884
+     - lane
+     - make eco-lane on run 63's databases up to 6_final, with the ECO's hold repair to 30 ps: 5,474 hold buffers; stopped in the full detailed route
+     - +10.7 (the ECO's setup repair, estimate)
+     - n/a
+     - +30.0 at FF (the ECO's hold repair, estimate)
+     - 1,654 overflowing edges in the ECO's global route
+     - n/a
+     - n/a
+     - Hold buffer release in the ECO
+   * - 68
+     - 5d0cdd2
+     - lane
+     - make eco-lane on run 63's databases up to 6_final; stopped by the kernel for want of memory in the ECO's clock pass (8th iteration, 9 violations)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Hold buffer release in the ECO

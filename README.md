@@ -11,57 +11,58 @@ placed eight times in the top level (`fde_top`), with 72 SRAMs in all.
 
 ![fde_top after its ECO stage](doc/images/fde_top_final.png)
 
-The picture is the top level of run 64 after its ECO stage (eight lanes over the
+The picture is the top level of run 66 after its ECO stage (eight lanes over the
 south band with the CE stores and the engine beside the PLL keep-out), drawn by
 `flow/image.tcl` (`make build/fde_top/7_eco.png`) and reduced to 1,270 pixels and
-64 colours with ImageMagick. The lane of run 63 after its ECO stage, with its SRAMs
+64 colours with ImageMagick. The lane of run 65 after its ECO stage, with its SRAMs
 on the long edges, is in `doc/images/fde_lane_final.png`.
 
-**Status: not signed off.** The latest layout is runs 63 (lane) and 64 (top),
-record 30 in `runs/`: one `make signoff` on a clean clone of commit 1890195 with an
-empty `build/`, of the RTL of commit db30fe7, through the ECO stage at both levels.
-The lane's ECO stage was started again twice in that run, each time after a change
-to the ECO script alone (c61d5f4 and 790672f), and make carried on from the stages
-already built. The flow since runs 60 and 61: port clock chains of 8 and 11
-stages, a clock tree stage that repeats, shift-mode and ECO repairs without an
-incremental global route, a bounded detailed route, and an ECO whose repair pass
-routes every signal net of the lane again (records 29 and 30). The results:
+**Status: not signed off.** The latest layout is runs 65 (lane) and 66 (top),
+record 31 in `runs/`: one `make signoff` of commit 2bb4af0, of the RTL of commit
+db30fe7, in a clean clone whose `build/` held run 63's databases up to the routed
+stage (`6_final`) at both levels. Make ran the lane's ECO stage and everything after
+it; no input of an earlier stage had changed in content. The ECO stage of that
+commit releases, on the extracted wires, hold buffers that keep more than 60 ps of
+hold slack, and moves far port buffers to their pins, before its repairs; its full
+route then met no overflow, where run 63's met 162 overflowing edges in the lane's
+port corner. The results:
 
-- Lane (run 63): SIGNOFF FAIL with 22 passed, on its misses and on the rows of
-  run 60 that now pass and are removed. Hold passes in both modes at every corner (+2.9 ps at FF),
-  port skew passes (32.0 ps at SS against 47.05 ps) and so does clock slew (58.0 ps
-  at TT). The bench, gate-level simulation, equivalence, crossings, DRC, power and
-  IR pass. Setup misses by 100.1 ps at SS on 5 input port paths, output setup by
-  29.6 ps on 2, and 15 signal pins reach 443.3 ps of slew against 320 ps. The
-  routing and LVS checks fail on one M3 short of VSS and `net5033`, which the ECO's
-  detailed route left among 4 violations at the supply via stacks near the lane's
-  south edge.
-- Top (run 64): SIGNOFF FAIL with 24 passed, only on its three pending rows of
-  run 61 (hold and clock slew), which now pass and are removed. Setup passes
-  (+16.0 ps at SS), hold passes in both modes (+1.2 ps at FF on `sym0_ready`), and
-  so do every slew, routing, LVS, the bench and gate-level simulation. DRC stays on
-  its 'tool:' row and the level check follows the lane. The router's own check
-  after the top's ECO counted 87 violations, mostly on M2, in the south band, which
-  sign-off's routing check does not report.
+- Lane (run 65): SIGNOFF FAIL with 23 passed. Setup and output setup pass (+8.8 ps
+  at SS, against -100.1 ps in run 63), and so do routing (no short), port skew, clock
+  slew, the bench, gate-level simulation, equivalence, crossings, DRC, power and IR.
+  Hold misses by 11.3 ps at FF on 3 endpoints (port register `ce_block_q[3]` into
+  the weighting's `ce_target[3]`) and by 1.5 ps at TT on one input port path. 4
+  signal pins reach 333.6 ps of slew against 320 ps (15 pins at 443.3 ps in run 63).
+  LVS fails on 4 n-well islands without a tap, the sites of released hold buffers
+  that fill left empty.
+- Top (run 66): SIGNOFF FAIL with 25 passed, on LVS alone: the lanes' n-well islands,
+  32 in all. Setup passes (+16.0 ps at SS), hold passes in both modes at every corner
+  (+0.1 ps at FF), and so do every slew, routing, the bench and gate-level
+  simulation. DRC stays on its 'tool:' row and the level check follows the lane.
 - Own checks: four-state reset, scan shift through all 52 chains, floorplan, scan
   and Vt targets and `make drc-black-boxes` pass. The clock table meets item 4 in
-  all eight lanes and R10, and fails item 5: insertion 692.7 ps at SS against
-  590 ps, skew across partitions 135.0 ps at SS and 129.8 ps at FF against 100 ps.
-  Flat timing misses setup at SS by 1.6 ps inside each lane and hold at FF by 0.3 ps
-  on `sym0_ready` into lane 0; shift mode passes.
+  all eight lanes and R10, and fails item 5: insertion 693.6 ps at SS against
+  590 ps, skew across partitions 135.4 ps at SS and 130.5 ps at FF against 100 ps.
+  Flat timing meets setup (+2.4 ps at SS) and misses hold at FF by 11.3 ps on the
+  lane's own miss in each lane; shift mode passes.
 
-With the pending rows of this commit, every failing check of the lane reads OPEN
-under `signoff run --only slack,clocks,electrical,routing,lvs` (record 30), and the
-top's only open items are DRC and the level check. The hand-off views of runs 63
-and 64 and their read-back were still being written when this README was updated,
-so none of them is reported. Measured against runs 45 and 46,
-the layout before the RTL changes of records 27 and 28: hold, port skew and every
-clock slew pass again at the lane, the top meets setup and hold, and flat setup
-misses by 1.6 ps against 31.0 ps. The lane's setup (-2.6 ps then), output setup and
-signal slew still miss, by more than then; its routing and LVS checks, which passed
-then, fail on the short; and flat hold, met then by 5.2 ps, misses by 0.3 ps. Release 1.0 (below) stays on the
-run of commit 378b93a. The figures below come from runs 63 and 64 unless a row
-names another run.
+The flow at the head of `main` differs from the one that laid out runs 65 and 66,
+by changes that answer run 65's misses and are not yet laid out at both levels:
+fill reaches the released buffers' sites (23cd4a9, tried on run 65's database), the
+lane's ECO repairs slew and load with a 20% margin, and no port buffer is moved
+(cdc8884: of the 204 far ports, 50 came closer and 71 went further in run 65). A
+hold margin of 30 ps for the lane's ECO (run 67) took 5,474 hold buffers and left
+1,654 overflowing edges, and is not kept (5d0cdd2). Record 31 states how far the
+lane's ECO of that head flow (run 68) came in this session.
+
+With the pending rows of this commit, every failing check of runs 65 and 66 reads
+OPEN. Measured against runs 45 and 46, the layout before the RTL changes of records
+27 and 28: the lane's setup, output setup, routing, port skew, slew of the clocks and
+the top's setup and hold pass, and flat setup passes (-31.0 ps then). The lane's
+hold (+7.6 ps then) and flat hold (+5.2 ps then) miss, the lane's signal slew still
+misses, and LVS, which passed then, fails on the n-well islands at both levels.
+Release 1.0 (below) stays on the run of commit 378b93a. The figures below come from
+runs 65 and 66 unless a row names another run.
 
 ## RTL freeze
 
@@ -86,43 +87,43 @@ Three changes have followed, each laid out by a new run from the changed RTL:
 
 | item | target | result | from |
 |---|---|---|---|
-| clk_core | 941 ps at SS, 5% OCV, 28 ps uncertainty | lane (after its ECO): setup -100.1 ps at SS (5 input port paths), output setup -29.6 ps, hold met in both modes (+2.9 ps at FF); top (after its ECO): setup +16.0 ps at SS, hold +1.2 ps at FF, shift mode met | runs 63 and 64, `signoff run` |
+| clk_core | 941 ps at SS, 5% OCV, 28 ps uncertainty | lane (after its ECO): setup +8.8 ps at SS, output setup met, hold -11.3 ps at FF (3 endpoints) and -1.5 ps at TT (1), shift mode met; top (after its ECO): setup +16.0 ps at SS, hold +0.1 ps at FF, shift mode met | runs 65 and 66, `signoff run` |
 | throughput (goal) | at least 880 Msym/s per lane | 880.28 Msym/s | testbench, workload |
 | latency, item 10 | at most 700 cycles | 681.3 cycles | testbench, workload |
 | decision loop, item 10 | at most 6 cycles | 6 cycles (symbol k uses the phasor of k-4) | tracker unit bench |
 | word width W | 9 to 11, nearest 30,000 cells per lane | W = 9 | run 1 |
-| lane cells | 30,000 planned, 60,000 ceiling | 48,468 after synthesis | run 63 |
-| top cells | 16,000 planned, 32,000 ceiling | 19,682 after synthesis | run 64 |
+| lane cells | 30,000 planned, 60,000 ceiling | 48,468 after synthesis | run 63 (synthesis of runs 65 and 66) |
+| top cells | 16,000 planned, 32,000 ceiling | 19,682 after synthesis | run 64 (synthesis of run 66) |
 | outline, item 7 | about 5:2, 52% start in the lanes, channels at most 12 um | 732.3 x 288.3 um (211,105 um2, 2.54:1), 52.0% start, 58% routed, 11.96 um channels; die-area goals pass at both levels | runs 15 and 16, floorplan checks |
 | keep-out, item 7 | 40 x 30 um, 20 um right of centre, no cell or wire | clear on the final database | `make check-floorplan-top` |
 | routing layers, item 7 | lanes to M5, top to M7 | nothing above M5 in the lane, above M7 at the top | floorplan checks |
-| SLVT, item 8 | at most 35% of cells | 0.8% in the lane, 0.0% at the top | `make check-vt-lane check-vt-top`, runs 63 and 64 |
-| scan | chains of at most 1,500 flops | lane 6 chains of at most 1,345 flops (7,107 scan flops), top 4 of at most 1,121; all 52 chains shift on the final netlists | `make scan-shift-lane scan-shift-top`, runs 63 and 64 |
-| mutants | 26 of 30, 14 of 20 | lane 29 of 30 and 18 of 20, top 26 of 30 and 18 of 20; the surviving control mutants are argued in `tb/README.rst` | `signoff run`, runs 63 and 64 |
-| coverage | 90% of lines and branches | 100% at both levels, with three reasoned exclusions | `signoff run`, runs 63 and 64 |
-| item 4 (fclk) | insertion at most 350 ps, capture skew 50 ps, top route 15 ps | 216.0 ps, 44.2 ps, 9.3 ps at SS; 121.8, 24.0, 6.2 ps at FF; all eight lanes pass | `make clock-table`, run 64 |
-| item 5 (clk_core) | insertion at most 590 ps, skew 100 ps across partitions | fails: insertion 692.7 ps at SS (over in every partition), 469.2 ps at FF; skew 135.0 ps at SS (lane 4's `start_count[18]` at 557.8 ps, lane 6's first lockup latch at 692.7 ps) and 129.8 ps at FF | `make clock-table`, run 64 |
-| R10 (balance of means) | top's registers within 50 ps of the lanes' mean | 2.2 ps at SS and 40.1 ps at FF | `make clock-table`, run 64 |
-| item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 0.41%, top 1.11%, with every lane at its full power (estimates, SRAM power as stated) | runs 63 and 64, `signoff run` |
-| flat timing | no violation at SS and FF | fails: functional mode setup -1.6 ps at SS (inside each lane) and hold -0.3 ps at FF (`sym0_ready` into lane 0); shift mode passes | `make flat-timing`, run 64 on run 63's lane |
+| SLVT, item 8 | at most 35% of cells | 0.7% in the lane, 0.0% at the top | `make check-vt-lane check-vt-top`, runs 65 and 66 |
+| scan | chains of at most 1,500 flops | lane 6 chains of at most 1,345 flops (7,107 scan flops), top 4 of at most 1,121; all 52 chains shift on the final netlists | `make scan-shift-lane scan-shift-top`, runs 65 and 66 |
+| mutants | 26 of 30, 14 of 20 | lane 29 of 30 and 18 of 20, top 26 of 30 and 18 of 20 (one more of each proved equivalent); the surviving control mutants are argued in `tb/README.rst` | `signoff run`, runs 65 and 66 |
+| coverage | 90% of lines and branches | 100% at both levels, with three reasoned exclusions | `signoff run`, runs 65 and 66 |
+| item 4 (fclk) | insertion at most 350 ps, capture skew 50 ps, top route 15 ps | 212.5 ps, 43.4 ps, 9.4 ps at SS; 120.0, 23.4, 6.2 ps at FF; all eight lanes pass | `make clock-table`, run 66 |
+| item 5 (clk_core) | insertion at most 590 ps, skew 100 ps across partitions | fails: insertion 693.6 ps at SS (over in every partition), 469.8 ps at FF; skew 135.4 ps at SS (lane 4's `start_count[18]` at 558.2 ps, lane 6's first lockup latch at 693.6 ps) and 130.5 ps at FF | `make clock-table`, run 66 |
+| R10 (balance of means) | top's registers within 50 ps of the lanes' mean | 1.7 ps at SS and 40.5 ps at FF | `make clock-table`, run 66 |
+| item 9 (static IR drop) | 1.0% lane, 2.0% top | lane 0.41%, top 1.11%, with every lane at its full power (estimates, SRAM power as stated) | runs 65 and 66, `signoff run` |
+| flat timing | no violation at SS and FF | fails: functional mode hold -11.3 ps at FF (the lane's own miss, in each lane); setup met (+2.4 ps at SS); shift mode passes | `make flat-timing`, run 66 on run 65's lane |
 | four-state reset | no control output unknown after reset; with every fclk stopped, no lane crossing decision and no `SAMPLE_COUNT` read unknown after reset, through enable, `CAPTURE_RESTART` and `START_COUNT` | passes with the fclks running (lane 7 disabled through reset) and with them stopped; the RTL before the fclk side's asynchronous clears fails the stopped run | `make four-state` (5 min) |
-| sign-off | SIGNOFF PASS at both levels, both modes | lane: SIGNOFF FAIL with 22 passed (setup, output setup, signal slew, one short in routing and LVS, and rows of run 60 to remove); top: SIGNOFF FAIL with 24 passed (rows of run 61 to remove; DRC and levels open) | runs 63 and 64 |
+| sign-off | SIGNOFF PASS at both levels, both modes | lane: SIGNOFF FAIL with 23 passed (hold, signal slew, n-well islands in LVS, and rows of run 63 to remove); top: SIGNOFF FAIL with 25 passed (LVS on the lanes' n-well islands; DRC and levels open) | runs 65 and 66 |
 
 ## Power
 
 Power at the workload's activity (zero-delay simulation, TT), from the sign-off runs
-of runs 63 and 64, by the classes of sign-off's power figures (clock tree cells and
+of runs 65 and 66, by the classes of sign-off's power figures (clock tree cells and
 clock gates, flip-flops, other cells, macros). The SRAMs' power is what their views
 state, so every macro figure and the totals are estimates. The top's macro power
 holds the eight lanes, each at the lane's own total.
 
 | class | lane (mW) | top (mW) |
 |---|---|---|
-| clock | 4.83 | 3.14 |
-| sequential | 10.11 | 3.78 |
-| combinational | 7.49 | 1.39 |
-| macros (SRAMs; at the top, the lanes too) | 60.27 | 717.56 |
-| total | 82.70 | 725.86 |
+| clock | 4.82 | 3.14 |
+| sequential | 10.10 | 3.78 |
+| combinational | 7.48 | 1.38 |
+| macros (SRAMs; at the top, the lanes too) | 60.27 | 717.33 |
+| total | 82.68 | 725.63 |
 | of which cell leakage | 1.08 | 1.05 |
 
 ## Open items
@@ -130,49 +131,47 @@ holds the eight lanes, each at the lane's own total.
 Every sign-off miss and own-check miss stands in `signoff/pending` with its figure and
 cause. In short:
 
-- The lane's setup, output setup and signal slew (run 63). The misses sit on port
-  paths: input port registers far from their pins, whose input buffers drive wires
-  of 17 to 25 fF, a hold buffer that the ECO put ahead of one such buffer, and
-  SDFHx1 port registers whose QN drives a wire of about 10 um. The ECO's repairs
-  time the lane on the route before its full reroute, so they do not see the
-  rerouted wires of the nets they change.
-- The lane's routing and LVS checks: one M3 short of VSS and `net5033` (run 63).
-  The ECO's full route left 4 violations, all at the M3 landings of the supply via
-  stacks at x 66.3 to 66.8 um, 8 to 9.5 um from the lane's south edge, where 6
-  input port buffers, an output buffer and 10 hold buffers crowd around the
-  `ce_target` and `ce_block` port registers. Runs 55 and 60 left their last
-  violations at the same stacks. Spreading those cells, or an ECO step for the last
-  violations, is not done.
-- The lane's detailed route stage ends with 43 violations (run 63). Its first route
-  of 20 iterations left 3, and its round over their neighbourhood (302 nets) left
-  43, since the router starts its schedule again for the nets it is given. The
-  ECO's full route does not keep them, and the settings still hold that round
-  (`drt_violation_rounds`), as run 63 ran it.
-- The ECO's full global route ends with 162 overflowing edges, against 38 after the
-  shift-mode stage (run 63); its detailed route needed 42 iterations to come to 4
-  violations, where the route stage came to 3 in 20.
+- The lane's hold (run 65): -11.3 ps at FF on 3 endpoints from the port register
+  `ce_block_q[3]`, clocked 60 ps before the `ce_target[3]` register it feeds, and
+  -1.5 ps at TT on `wt_data[3]`, whose buffer the ECO had moved beside the port. The
+  ECO's hold repair reached +10.1 ps at FF on the wires before its full reroute, which
+  then gave the decongested port corner shorter wires. A hold margin for the whole
+  lane's ECO took 5,474 buffers (run 67) and is not kept; a pass after the full route
+  for the few endpoints left, or a margin on the port registers' paths alone, is not
+  written yet.
+- The lane's signal slew (run 65): 4 pins at up to 333.6 ps at SS, hold buffer inputs
+  behind QN pins of port registers. The flow at the head repairs slew with a 20%
+  margin in the ECO, not yet laid out at both levels.
+- LVS at both levels (runs 65 and 66): 4 n-well islands without a tap in the lane,
+  32 at the top, where fill left the released hold buffers' sites empty. The flow at
+  the head legalises with every cell locked before fill, which filled such a site on
+  run 65's database; not yet laid out at both levels.
+- The lane's ECO route leaves 3 M3 spacing markers of the router's own check at the
+  supply via stacks at x 66.5 and 66.8 um, 8 to 9.5 um from the south edge (run 65;
+  run 63 left the same three and a short there). Sign-off's routing check passes.
+- The lane's detailed route stage ends with 43 violations (run 63, whose routed
+  database runs 65 and 66 reuse). Its first route of 20 iterations left 3, and its
+  round over their neighbourhood (302 nets) left 43, since the router starts its
+  schedule again for the nets it is given. The ECO's full route does not keep them,
+  and the settings still hold that round (`drt_violation_rounds`).
 - The global-route estimate puts the lane's clock mean 34 to 44 ps later at SS than
-  extraction (runs 58 and 60), mostly on the root gate's long output wire, so the
-  repairs before routing see port paths and port registers that far off. Run 63's
-  global route stage read -137.4 ps on port paths after its incremental route.
-- Item 5: insertion 692.7 ps at SS against 590 ps in every partition, and skew
-  across partitions 135.0 ps at SS and 129.8 ps at FF against 100 ps, from the late
+  extraction (runs 58 and 60), so the hold repair at global route puts buffers on port
+  paths that extraction does not need (679 in the lane's port corner in run 63); the
+  ECO releases those with more than 60 ps of slack.
+- Item 5: insertion 693.6 ps at SS against 590 ps in every partition, and skew
+  across partitions 135.4 ps at SS and 130.5 ps at FF against 100 ps, from the late
   lane registers (a falling-edge lockup latch the latest) against the early ones of
   another lane and of the top. The routed trunk comes out later than the clock-tree
   estimate. No clock-tree change was made for it.
-- Flat timing (run 64): setup -1.6 ps at SS on a path inside each lane
-  (`swap_target[0]` to `bank_address[12]`) and hold -0.3 ps at FF on `sym0_ready`
-  into lane 0, where the top's own timing on the lane's views reads +1.2 ps; shift
-  mode passes.
-- The top's ECO (run 64) put in 226 hold buffers where 2 endpoints missed hold
-  (-5.4 ps at FF) before it, and its
-  routing rounds ended at 87 violations of the router's own check in the south band
-  (M2 spacing against the rails, on clock and data nets of the bands), while the
-  route stage before it ended at 0 and sign-off's routing check reports none.
+- Flat timing (run 66): hold -11.3 ps at FF, the lane's own miss in each lane; setup
+  and shift mode pass.
+- The top's ECO (run 66) put in 233 hold buffers where 3 endpoints missed hold
+  (-6.3 ps at FF) before it, and its routing rounds ended at 85 violations of the
+  router's own check in the south band, while sign-off's routing check reports none.
 - Top DRC: a 'tool:' row. Sign-off takes the kit's SRAMs as their LEF pins only where
   the top places them, not inside the lanes, whose GDS holds those cells empty. All
   markers lie on the lanes' SRAM pins, which `make drc-black-boxes` checks in its
-  stead and passes (run 64, 3,602 and 72 markers).
+  stead and passes (run 66, 3,602 and 72 markers).
 - The top's level check, which follows the lane's verdict.
 - The review of the changed clock and power plan left cases C1, C2, C3 and C5 open,
   that of the lane's port branches cases C7 to C10 and C13 to C15, and that of the
@@ -192,7 +191,7 @@ cause. In short:
   or `START_COUNT` write before a lane's fclk has ever run can still meet a stale
   acknowledge or echo. The `config` run makes both writes before any fclk has run,
   but it delivers no symbols, so a block placed from a stale value would not show there. The top's
-  mutant draw of runs 61 and 64 leaves four survivors outside control: the reciprocal's
+  mutant draw of runs 61, 64 and 66 leaves survivors outside control: the reciprocal's
   zero flag (the redundant flag above) and three that were not examined, a carry
   bit of the loop filter's adder, a bit of the tag queue's entries, and the sample
   FIFO's write enable with its reset and valid terms held at 1. The detailed route
