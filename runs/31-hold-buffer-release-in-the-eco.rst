@@ -143,6 +143,10 @@ Sign-off of the lane, run 65
   buffer's site was filled after a legalisation with every cell locked, and not
   without it; 23cd4a9 does that before fill.
 
+Check with this record's pending rows: ``signoff run signoff/fde_lane.toml -D
+stage=7_eco --only slack,electrical,lvs`` with its own ``--out`` on run 65's
+databases reads OPEN for all three. The top's rows were not run again with them.
+
 Run 66: the top on run 65's lane
 --------------------------------
 

@@ -55,8 +55,9 @@ hold margin of 30 ps for the lane's ECO (run 67) took 5,474 hold buffers and lef
 1,654 overflowing edges, and is not kept (5d0cdd2). Record 31 states how far the
 lane's ECO of that head flow (run 68) came in this session.
 
-With the pending rows of this commit, every failing check of runs 65 and 66 reads
-OPEN. Measured against runs 45 and 46, the layout before the RTL changes of records
+With the pending rows of this commit, every failing check of run 65 reads OPEN
+under `signoff run --only slack,electrical,lvs` (record 31); the top's rows were
+not run again with them. Measured against runs 45 and 46, the layout before the RTL changes of records
 27 and 28: the lane's setup, output setup, routing, port skew, slew of the clocks and
 the top's setup and hold pass, and flat setup passes (-31.0 ps then). The lane's
 hold (+7.6 ps then) and flat hold (+5.2 ps then) miss, the lane's signal slew still
