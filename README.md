@@ -52,13 +52,15 @@ fill reaches the released buffers' sites (23cd4a9, tried on run 65's database), 
 lane's ECO repairs slew and load with a 20% margin, and no port buffer is moved
 (cdc8884: of the 204 far ports, 50 came closer and 71 went further in run 65). A
 hold margin of 30 ps for the lane's ECO (run 67) took 5,474 hold buffers and left
-1,654 overflowing edges, and is not kept (5d0cdd2). Record 31 states how far the
-lane's ECO of that head flow (run 68) came in this session.
+1,654 overflowing edges, and is not kept (5d0cdd2). Run 68, the lane's ECO of that head
+flow, was stopped by the kernel for want of memory in its clock pass, so the head
+flow has no layout yet (record 31). The hand-off views of run 66 and their
+read-back are not reported.
 
 With the pending rows of this commit, every failing check of run 65 reads OPEN
 under `signoff run --only slack,electrical,lvs` (record 31); the top's rows were
-not run again with them. Measured against runs 45 and 46, the layout before the RTL changes of records
-27 and 28: the lane's setup, output setup, routing, port skew, slew of the clocks and
+not run again with them. Measured against runs 45 and 46, the layout before the
+RTL changes of records 27 and 28: the lane's setup, output setup, routing, port skew, slew of the clocks and
 the top's setup and hold pass, and flat setup passes (-31.0 ps then). The lane's
 hold (+7.6 ps then) and flat hold (+5.2 ps then) miss, the lane's signal slew still
 misses, and LVS, which passed then, fails on the n-well islands at both levels.
